@@ -1,0 +1,519 @@
+Bedstraw-QPA specification
+==========================
+
+Bedstraw-QPA is a broadcast-SIMD array of binary128 elements. A sequencer
+in the top level (``qpa_array``) reads one 64-bit microcode word per cycle,
+pairs it with one 128-bit word from the broadcast memory, and sends the pair
+east through two rows of identical element tiles (``qpa_tile``). Every tile
+executes every word, one cycle after its west neighbor, on operands held in
+its own register file. Results travel west along a second chain of
+registers into the result collector, which sends them out on the stream
+output. The structure follows the GRAPE-MP accelerator (the microcode word
+and broadcast memory described in "GRAPE-MP: An SIMD Accelerator Board for
+Quadruple-Precision Arithmetic", sections on the processor element and the
+broadcast memory), with IEEE binary128 in place of its number format.
+
+The number of elements is the parameter ``ELEMENTS`` of ``qpa_array``, an
+even number from 6 to 14 (12 as built). The tiles stand in two rows of
+``ELEMENTS/2``. Throughout this document *N* means ``ELEMENTS`` and *R*
+means ``ELEMENTS/2``, the tiles in a row.
+
+Port lists, the register map and the packet formats are in
+:doc:`interface`. This document states the behaviour that you verify
+against. The reference model (``model/``) implements it bit for bit.
+
+Elements and their numbering
+----------------------------
+
+Tile *k* of the north row (counted from the west, starting at 0) is element
+2\ *k*, and tile *k* of the south row is element 2\ *k* + 1. The top ties
+each tile's ``tile_id`` input to its element number. Results leave the
+array in element order.
+
+Element tile
+------------
+
+Each tile contains a broadcast register, a decoder, an 8-entry register
+file, an add pipeline, an iterated multiplier, a reciprocal square root
+seed unit and one result chain register.
+
+Steps and held cycles
+~~~~~~~~~~~~~~~~~~~~~
+
+The bundle that enters a tile holds a valid bit, a reset bit, the microcode
+word and the broadcast word. The broadcast register captures the bundle in
+every cycle and drives both the tile's decoder and the east edge, so the
+next tile sees the same bundle one cycle later.
+
+A cycle in which the registered bundle is valid is a *step*. In a step the
+word is executed and every operation already in flight advances by one
+stage. A cycle with the valid bit low is a *held cycle*: no word is
+executed, every execution stage, the multiplier's iteration and both write
+ports keep their state, and no register file entry is written. The
+broadcast register and the result chain register keep moving in held
+cycles.
+
+All latencies below count steps, not cycles. Held cycles therefore change
+no result, and a program computes the same values however the sequencer
+spaces its words.
+
+The step in which a word is executed is its step 0. A value written "in
+step *j*" is stored at the end of that step, so a word executed *j* + 1
+steps later is the first to read it.
+
+Microcode word
+~~~~~~~~~~~~~~
+
+Every field is decoded in every tile. Bits marked reserved are ignored and
+should be written as 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 1:0
+     - ``op0``
+     - Write port W0 operation: 0 none, 1 add (*a* + *b*), 2 subtract
+       (*a* − *b*), 3 move (*a*, copied unchanged)
+   * - 2
+     - ``a_bc``
+     - Operand *a* is the broadcast word instead of register ``ra``
+   * - 3
+     - ``b_bc``
+     - Operand *b* is the broadcast word instead of register ``rb``
+   * - 6:4
+     - ``ra``
+     - Read port A address
+   * - 9:7
+     - ``rb``
+     - Read port B address
+   * - 12:10
+     - ``wd0``
+     - Destination of the W0 operation
+   * - 13
+     - ``mul``
+     - Start a multiply of *c* by *b*
+   * - 14
+     - ``seed``
+     - Start a reciprocal square root seed of *c*
+   * - 15
+     - ``c_bc``
+     - Operand *c* is the broadcast word instead of register ``rc``
+   * - 18:16
+     - ``rc``
+     - Read port C address
+   * - 21:19
+     - ``wd1``
+     - Destination of a multiply or seed started by this word (W1)
+   * - 22
+     - ``rload``
+     - Load operand *c* into the result chain
+   * - 23
+     - ``elem_en``
+     - A move writes only in the element whose number equals ``elem``
+   * - 27:24
+     - ``elem``
+     - Element number for ``elem_en``
+   * - 28
+     - ``first_only``
+     - Execute the word in the first pass of a kernel only
+   * - 29
+     - ``last_only``
+     - Execute the word in the last pass of a kernel only
+   * - 31:30
+     - reserved
+     -
+   * - 40:32
+     - ``bc_addr``
+     - Broadcast memory address, before the pass offset is added
+   * - 63:41
+     - reserved
+     -
+
+A word whose ``first_only`` or ``last_only`` condition is false is issued as
+a no-operation (a valid word with every operation field cleared), so it
+still takes a step. A word with both bits set executes only in a pass that
+is both first and last.
+
+Operands *a*, *b* and *c* are read in step 0. ``elem_en`` applies to moves
+only. An add or subtract with ``elem_en`` set executes in every element.
+
+Latencies and write ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Port
+     - Written in step
+     - First word that reads the result
+   * - add, subtract, move
+     - W0
+     - 7
+     - step 8
+   * - seed
+     - W1
+     - 2
+     - step 3
+   * - multiply
+     - W1
+     - 11
+     - step 12
+   * - result load
+     - result chain
+     - 0
+     - (leaves the tile)
+
+A read and a write of the same entry in the same step return the old value.
+There is no bypass and no interlock, because the microcode is statically
+scheduled.
+
+When W0 and W1 write the same entry in the same step, the W1 value is
+stored and the W0 value is lost.
+
+When a multiply and a seed would both write W1 in the same step, the
+product is written and the seed is lost.
+
+The multiplier accepts a start only when at least 8 steps have passed since
+the last start that it accepted. A ``mul`` bit in steps 1 to 7 after an
+accepted start is ignored: nothing is written for it, and the product in
+progress completes normally. One product can therefore be started every
+eighth step.
+
+Result chain
+~~~~~~~~~~~~
+
+The result chain register holds a valid bit and 128 data bits. In each
+cycle it either loads operand *c* with the valid bit set (a step whose word
+has ``rload``) or takes the value arriving on ``rc_in`` from the east tile.
+It drives ``rc_out`` on the west edge. The last tile of each row receives
+zeros on ``rc_in``.
+
+A result load at cycle *T* in the first tile of a row reaches tile *k* at
+cycle *T* + *k*, and the value of tile *k* reaches the collector at cycle
+*T* + 2\ *k* + 1. A row therefore delivers one result every second cycle,
+and the south row, which is one cycle behind, fills the other cycles. Two
+result loads must be at least *N* cycles apart (12 for 12 elements), or a
+tile would load its own value over one passing from the east. The sequencer
+enforces this spacing by holding (see below), so no program can break it. A
+tile that loaded over a passing value would keep its own value, and the
+passing one would be lost. This cannot occur in the array as built.
+
+Reset of a tile
+~~~~~~~~~~~~~~~
+
+A bundle whose reset bit is set clears, at the end of that cycle, every
+valid and busy flag in the tile: the operations in flight in the add
+pipeline, the multiplier and the seed unit, and the result chain register's
+valid bit. The register file is not cleared. Its contents after a reset are
+undefined until written, and a program must write an entry before reading
+it. The reset bit travels east with the bundle, so tile *k* of a row is
+cleared one cycle after tile *k* − 1.
+
+Arithmetic
+----------
+
+Numbers are IEEE 754 binary128: one sign bit, a 15-bit exponent with bias
+16383, and a 112-bit fraction. The arithmetic differs from the standard in
+the following points.
+
+* An input with exponent field 0 is taken as a zero of its sign
+  (subnormal inputs are flushed).
+* Every NaN result is the canonical NaN, ``0x7FFF8000_00000000_00000000_00000000``
+  (sign 0, quiet bit set, every other fraction bit 0).
+* There are no exception flags.
+* The only rounding mode is round to nearest, ties to even.
+
+A finite non-zero result is computed in this order, for add, subtract and
+multiply alike:
+
+#. The exact result is rounded to a 113-bit significand, with the exponent
+   unbounded.
+#. If the rounded magnitude is at least 2\ :sup:`16384`, the result is an
+   infinity of the result's sign.
+#. If the rounded magnitude is below 2\ :sup:`-16382`, the result is a zero
+   of the result's sign (a subnormal result is flushed after rounding).
+
+For example, the product of (1 + 2\ :sup:`-112`) × 2\ :sup:`-8191` and
+(2 − 2\ :sup:`-111`) × 2\ :sup:`-8192` is exactly
+2\ :sup:`-16382` × (1 − 2\ :sup:`-224`). It rounds up to 2\ :sup:`-16382`,
+the smallest normal number, which is the result. It is not flushed.
+
+Add and subtract
+~~~~~~~~~~~~~~~~
+
+Subtract is an add with the sign of *b* inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operands
+     - Result
+   * - either is a NaN
+     - canonical NaN
+   * - +∞ and −∞
+     - canonical NaN
+   * - one infinity and a finite value, or two infinities of one sign
+     - that infinity
+   * - two zeros of the same sign
+     - that zero
+   * - two zeros of opposite signs
+     - +0
+   * - a zero and a finite non-zero *x*
+     - *x*
+   * - *x* and −*x*, finite and non-zero
+     - +0
+   * - other finite values
+     - rounded as above
+
+Multiply
+~~~~~~~~
+
+The sign of every result but a NaN is the exclusive OR of the operands'
+signs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operands
+     - Result
+   * - either is a NaN
+     - canonical NaN
+   * - an infinity and a zero
+     - canonical NaN
+   * - an infinity and a finite non-zero value, or two infinities
+     - infinity
+   * - a zero and a finite value
+     - zero
+   * - two finite non-zero values
+     - rounded as above
+
+Move
+~~~~
+
+A move copies the 128 bits of operand *a* unchanged. NaNs and subnormals
+are not altered.
+
+Reciprocal square root seed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The seed gives an approximation of 1/√\ *x* with about 8 correct bits, for
+Newton steps that a program runs on the adder and the multiplier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operand *x*
+     - Result
+   * - NaN
+     - canonical NaN
+   * - negative and non-zero, −∞ included
+     - canonical NaN
+   * - +0 (or a positive subnormal)
+     - +∞
+   * - −0 (or a negative subnormal)
+     - −∞
+   * - +∞
+     - +0
+   * - positive normal
+     - the table seed below
+
+For a positive normal *x* with exponent field *E* and fraction *f*, let
+*u* = *E* − 16383, *p* = *u* mod 2 (0 or 1) and *q* = (*u* − *p*)/2. The
+table index is *i* = 128·\ *p* + *f*\ [111:105], the parity and the top
+seven fraction bits. The result has sign 0, exponent field 16382 − *q*, and
+fraction ``T[i]`` in bits 111:104 with every lower bit 0. Its value is
+(1 + ``T[i]``/256) × 2\ :sup:`-q-1`.
+
+The 256 entries ``T[i]`` are
+min(255, round(256 × (2/√\ *z* − 1))), rounded to nearest with ties to
+even, where *z* = (1 + (*j* + ½)/128) × 2\ :sup:`p` is the middle of the
+interval of index *i* = 128·\ *p* + *j*. The table is listed in
+:doc:`seed_table`, which ``model/seed_table.py`` generates together with
+the RTL's table.
+
+Top level
+---------
+
+Sequencer
+~~~~~~~~~
+
+A kernel runs the selected program *P* times (``LOOP_LAST`` + 1 passes).
+Each pass issues program words 0 to ``PROGRAM_LAST`` in order. The
+broadcast word of a word is read from the selected bank at
+(``bc_addr`` + *o*) mod 512, where the pass offset *o* is ``BROADCAST_BASE``
+in the first pass and grows by ``BROADCAST_STRIDE`` (mod 512) in each
+later pass. The program select, bank select, ``PROGRAM_LAST``,
+``LOOP_LAST``, ``BROADCAST_BASE`` and ``BROADCAST_STRIDE`` are sampled
+when the kernel starts. Later writes to them apply to the next kernel.
+
+After the last word of the last pass the sequencer issues 12 valid
+no-operation words. They complete every operation in flight, the longest
+being a multiply written in step 11. The kernel ends when those words are
+issued and every result of the kernel has been written into the collector.
+Only then is ``STATUS.done`` set and can the next kernel start. A new
+kernel therefore always starts with empty pipelines and sees every write of
+the kernels before it.
+
+The sequencer sends held cycles (valid low) when no kernel runs, and in a
+kernel when it must wait. It holds a word that has ``rload`` until:
+
+* at least *N* cycles have passed since the previous result load, and
+* the collector has room for the *N* results that the load will produce.
+
+It may also hold while it re-reads a memory word after a wait. Held cycles
+never change results (see `Steps and held cycles`_). The sequencer counts
+the kernel's cycles, its executed words and its held cycles (see
+:doc:`interface`).
+
+The bundle of the north row leaves the top one cycle ahead of the south
+row's, so that the rows' results reach the collector in alternate cycles.
+
+Start conditions
+~~~~~~~~~~~~~~~~
+
+Each program memory and each broadcast bank has two flags:
+
+* *loaded*, set when the last word that its header's length names has been
+  written, and cleared by a new header for that memory.
+* *fresh*, set with *loaded*, and cleared when a kernel that uses the memory
+  starts.
+
+A start command names a program and a bank, and can require a fresh
+program, a fresh bank or both. The kernel starts at the first cycle in
+which the named memories are loaded (and fresh where required) and the core
+is idle. Until then the start is *pending*. A start command written while a
+kernel runs, while another start is pending, or while the core is in reset
+is dropped, and ``STATUS.dropped`` is set.
+
+The fresh flags let a host send new operands and a start without waiting
+for the load to finish, in either order of arrival. For example, when a
+start that requires a fresh bank 0 arrives before the packet that reloads
+bank 0, the start stays pending until that packet has been written, even
+though bank 0 is still loaded from the previous kernel.
+
+Loads
+~~~~~
+
+The stream input takes packets (see :doc:`interface`). A header beat names
+a target (program 0, program 1, bank 0 or bank 1), a start address and a
+length. Data beats follow and are written in order. A header for a memory
+that the running kernel uses is not accepted (``s_axis_tready`` stays low)
+until the kernel ends. A header for the other program or bank is accepted
+and loads while the kernel runs.
+
+Result collector
+~~~~~~~~~~~~~~~~
+
+The collector has two SRAMs of 256 results. One fills from the result
+chains while the other drains to the stream output. A *result set* is the
+results of one kernel, in the order of its result loads, and within a load
+in element order. The stream output sends each result set as one packet,
+two results per beat, with ``tlast`` on the packet's last beat. A kernel
+that loads no result sends no packet.
+
+The filling SRAM is switched to draining when the other SRAM is empty and
+either a result load is waiting for room or the kernel has ended with
+results in it. A waiting result load therefore proceeds as soon as the
+stream output has taken the previous SRAM's results. Results are never
+dropped, reordered or mixed between kernels.
+
+Control registers
+~~~~~~~~~~~~~~~~~
+
+The control registers are reached over AXI4-Lite on ``cfg_clk``. Counters
+and sticky status bits are ``core_clk`` registers, which the read
+multiplexer samples directly. A command write becomes one strobe of one
+``core_clk`` cycle on the core side, so every command acts exactly once.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Drives
+   * - ``core_clk``
+     - port
+     - 833 ps (1.2 GHz)
+     - everything except the control registers
+   * - ``cfg_clk``
+     - ``core_clk`` divided by 2
+     - 1666 ps
+     - AXI4-Lite slave and control registers
+
+The divider is a register without reset that samples the input
+``cfg_phase`` at every rising edge of ``core_clk``, and ``cfg_clk`` is its
+output. So ``cfg_clk`` rises at every rising edge of ``core_clk`` at which
+``cfg_phase`` is 1, and the chip, which drives ``cfg_phase`` from its
+common half-rate divider, clocks the AXI4-Lite master in the same phase.
+``cfg_phase`` must toggle at every ``core_clk`` edge from before either
+reset is released. Paths between the two clocks are timed as synchronous,
+at one ``core_clk`` period.
+
+Modes
+-----
+
+In the functional mode (``func``) ``scan_mode`` and ``scan_en`` are 0. In
+the shift mode (``shift``) both are 1 and ``core_clk`` runs at 200 MHz. A
+clock multiplexer in the divider then puts the ``cfg_clk`` registers on
+``core_clk``, so that every scan chain shifts on one clock, and the reset
+synchronizers' outputs are held inactive. Every clock gate passes the clock
+while ``scan_en`` is 1.
+
+Resets
+------
+
+Each domain has its own active-low reset input: ``core_rst_n`` for
+``core_clk`` and ``cfg_rst_n`` for ``cfg_clk``. ``core_rst_n`` is the
+ARESETn of both stream interfaces, and ``cfg_rst_n`` that of the AXI4-Lite
+interface, so the NoC endpoints on each interface are reset with it.
+
+Each input is asserted asynchronously into a two-stage synchronizer of its
+own clock, and the synchronizer's output passes through two more registers
+of that clock. The last register is the domain's reset, so the domain's
+logic sees both edges of its reset synchronously: it is asserted two to
+three cycles after the input falls and released four to five cycles after
+the input rises. Every register other than the synchronizers is reset
+synchronously. ``cfg_clk`` runs through every reset, because its divider
+has no reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - During the reset
+     - After it ends
+   * - ``core_rst_n`` alone
+     - ``s_axis_tready``, ``m_axis_tvalid`` and ``m_axis_tlast`` are 0. Any
+       packet in progress on either stream ends. The sequencer stops, the
+       loaded and fresh flags, the collector and the counters clear, and
+       the tiles are cleared through the bundle's reset bit. The control
+       registers stay readable, ``STATUS.core_reset`` reads 1, and a start
+       command is dropped.
+     - The first beat offered in any cycle is accepted as soon as the
+       domain's reset has been released, and it is taken as a header.
+       Programs and banks must be loaded again before a start. Register
+       file contents are undefined.
+   * - ``cfg_rst_n`` alone
+     - Every ready and valid output of the AXI4-Lite port is 0, and a
+       transfer in progress is abandoned. The configuration registers
+       return to their reset values. A running kernel finishes and its
+       results are sent. No command reaches the core.
+     - The first request offered is accepted as soon as the domain's reset
+       has been released.
+   * - both
+     - as above for each domain
+     - Either may be released first.
+
+A request that a master offers in the first cycle after its reset input
+rises is held off (its ready stays 0) until the domain's reset has been
+released, and is then accepted normally.

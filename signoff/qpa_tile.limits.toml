@@ -1,0 +1,29 @@
+# Element tile: the specification's limits
+kind = "block"
+kit = "asap7"
+
+# Planned size: twice the estimate of 25,000 cells
+cells = 50000
+
+# Share of the 3% static drop inside the tile
+[limits]
+ir_drop_pct = 1.0
+
+# Tiles route on M1 to M6 only
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# Functional clock, 1.2 GHz
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.833
+uncertainty_ns = [0.008, 0.025]
+
+# Scan shift, 200 MHz
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.025]
