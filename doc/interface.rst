@@ -126,7 +126,7 @@ A packet is one header beat followed by data beats, the last of which has
      - First address, in beats
    * - 24:16
      - ``length``
-     - Number of data beats, 0 to 256
+     - Number of data beats, 0 to 256 (larger values are reserved)
    * - others
      - reserved
      - Ignored
@@ -197,9 +197,9 @@ read 0.
      - 0
      - bit 0 ``busy``, a kernel runs; bit 1 ``pending``, a start waits for
        its memories; bit 2 ``done``, a kernel has ended since the last
-       start; bit 3 ``core_reset``, the core domain is in reset; bit 4
-       ``dropped``, a start command was dropped since the last start that
-       was accepted; bits 11:8 loaded flags and bits 15:12 fresh flags, of
+       start command that was not dropped; bit 3 ``core_reset``, the core
+       domain is in reset; bit 4 ``dropped``, a start command was dropped
+       since the last one that was not dropped; bits 11:8 loaded flags and bits 15:12 fresh flags, of
        program 0, program 1, bank 0 and bank 1 in that order
    * - 0x00C
      - ``PROGRAM_LAST``
@@ -263,7 +263,8 @@ Requests that meet
      - The read returns the value before the write.
    * - A start written while a kernel runs, a start is pending, or the core
        is in reset
-     - Dropped, and ``STATUS.dropped`` set.
+     - Dropped, and ``STATUS.dropped`` set (held clear during a core
+       reset).
    * - A start arrives before the packet that loads its program or bank
      - The start is pending until the load is complete (and fresh if the
        start requires it), then runs.

@@ -380,15 +380,17 @@ Each program memory and each broadcast bank has two flags:
 
 * *loaded*, set when the last word that its header's length names has been
   written, and cleared by a new header for that memory.
-* *fresh*, set with *loaded*, and cleared when a kernel that uses the memory
-  starts.
+* *fresh*, set with *loaded*, and cleared by a new header for that memory
+  and when a kernel that uses the memory starts.
 
 A start command names a program and a bank, and can require a fresh
 program, a fresh bank or both. The kernel starts at the first cycle in
 which the named memories are loaded (and fresh where required) and the core
 is idle. Until then the start is *pending*. A start command written while a
 kernel runs, while another start is pending, or while the core is in reset
-is dropped, and ``STATUS.dropped`` is set.
+is dropped. ``STATUS.dropped`` is then set, except during a core reset,
+which holds it clear. A pending start whose memories become ready starts
+before the next header is accepted.
 
 The fresh flags let a host send new operands and a start without waiting
 for the load to finish, in either order of arrival. For example, when a
@@ -496,7 +498,8 @@ has no reset.
      - ``s_axis_tready``, ``m_axis_tvalid`` and ``m_axis_tlast`` are 0. Any
        packet in progress on either stream ends. The sequencer stops, the
        loaded and fresh flags, the collector and the counters clear, and
-       the tiles are cleared through the bundle's reset bit. The control
+       the tiles are cleared through the bundle's reset bit. The program
+       and bank memories keep their contents. The control
        registers stay readable, ``STATUS.core_reset`` reads 1, and a start
        command is dropped.
      - The first beat offered in any cycle is accepted as soon as the

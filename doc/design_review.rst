@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed twice before RTL work, against the requirements
+alone. Each row gives a case that failed in the plan as first written, its
+severity, the fix that the specification now carries, and the testbench run
+(``+test=NAME`` of ``tb/qpa_array_tb.sv``) or flow run that covers it.
+Runs are listed in ``tb/README.rst``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - The sequencer held a result load with valid-low cycles while operations
+       already issued kept their fixed write cycles. A multiply at word *n*, a
+       result load at *n* + 1 and a seed at *n* + 3 with a hold of 6 cycles put
+       the seed's write on top of the product's.
+     - high
+     - Latencies count steps. A held cycle freezes every execution stage, the
+       multiplier and both write ports, and the result chain keeps moving.
+     - ``backpressure``, ``random``
+   * - O2
+     - The kit's SRAM model ORs a write into the old word and loses read data
+       after an idle cycle, so a reloaded program became the OR of two
+       programs and a reused collector word turned 2.0 into infinity.
+     - high
+     - The project's own overwrite models stand in for the kit's in every
+       simulation. Read data is used only in the cycle after the read, and a
+       waiting consumer reads again.
+     - ``reuse``
+   * - O3
+     - A divider cleared by reset stopped ``cfg_clk`` while the core was in
+       reset, so the control synchronizer could not release.
+     - high
+     - The divider samples ``cfg_phase`` and has no reset.
+     - ``reset_order``
+   * - O4
+     - A start could race the load of its own program or bank, losing an SRAM
+       access.
+     - medium
+     - Loaded flags, a start that waits for them, and a header for a memory in
+       use held until the kernel ends.
+     - ``start``
+   * - L1
+     - The ``cfg_clk`` phase was chosen inside the block. In the wrong phase an
+       AXI4-Lite input launched at the master's edge had 83 ps instead of
+       916 ps.
+     - high
+     - ``cfg_clk`` is the input ``cfg_phase`` registered on ``core_clk``, and
+       the chip clocks the master in the same phase.
+     - ``reset_order``, SDC of ``qpa_array``
+   * - L2
+     - With both resets low at power-on, no control register saw a clock edge,
+       so the AXI4-Lite ready outputs kept their power-up values.
+     - high
+     - As L1, ``cfg_clk`` runs through every reset.
+     - ``reset_order``, four-state simulation after reset
+   * - L3
+     - A core reset in the middle of a 64-beat load made the next data beat a
+       header.
+     - high
+     - ``core_rst_n`` is the ARESETn of both streams, so the NoC endpoints are
+       reset with the block and a packet ends on both sides.
+     - ``core_reset``
+   * - L4
+     - Back-pressure on the stream output changed results, from the same cause
+       as O1.
+     - medium
+     - As O1.
+     - ``backpressure``
+   * - L5
+     - Core-rate events were held in ``cfg_clk`` registers. An issue counter
+       sampled on control edges counted 2,048 for 4,096 issues, and a start
+       held two core cycles started twice.
+     - medium
+     - Counters and sticky status are core registers sampled by the read
+       multiplexer, and each command is one core strobe.
+     - ``counters``
+   * - B1
+     - The sizing rule could lower the element count, read as missing the
+       throughput target.
+     - high as raised, partly accepted
+     - Throughput is stated per element. The count is set from placed cells.
+     - first placement, ``runs/``
+   * - B2
+     - Cores sized from synthesized area exceed 68% and 62% once placed.
+     - medium
+     - Utilization is measured on the placed design before the clock tree,
+       and the outlines are derived from placed area.
+     - ``flow/check_floorplan.py`` on each placed level
+   * - B3
+     - Hold repair on 976 SRAM inputs would break the 7% hold-buffer cap at the
+       top.
+     - medium
+     - SRAM clock pins on an early branch, and the cap applied to each level.
+     - hold-buffer script on the routed top (not built yet)
+   * - B4
+     - ``cfg_clk`` flip-flops would land about 230 ps after the core
+       flip-flops.
+     - medium
+     - The divider is clocked from an early point of the trunk.
+     - insertion and skew script on the flat design (not built yet)
+   * - B5
+     - Add stage 4 held a leading-zero count and a 7-level shifter, 709 ps
+       against about 670 ps for logic in LVT.
+     - medium
+     - Six stages with leading-zero anticipation beside the adder.
+     - placed timing of ``qpa_tile`` at SS, ``runs/``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - After one kernel on bank 0 its loaded flag stays set. A host sends new
+       operands for bank 0 and then a start, the start arrives first and runs
+       on the old operands, and polling the flag cannot tell old from new.
+     - high
+     - A fresh flag per program and bank, cleared when a kernel that uses the
+       memory starts, and start commands that can require a fresh program or
+       bank.
+     - ``start``
+   * - S2
+     - Operations in flight at the end of a kernel froze in the pipeline and
+       completed inside the next kernel, and result loads at the end of one
+       kernel and the start of the next could break the spacing.
+     - high
+     - Each kernel ends with 12 valid no-operations and waits for every result
+       before it is reported done.
+     - ``spacing``
+   * - S3
+     - The asynchronous assertion of a synchronizer's output reached
+       synchronous reset inputs of a running domain, so a captured address
+       could clear while its valid bit stayed, sending a wrong command.
+     - medium
+     - Each synchronizer's output passes through two more registers of its
+       clock, and the last one is the domain's reset, so assertion is
+       synchronous too.
+     - ``cfg_reset``, ``core_reset``, crossings check
+   * - S4
+     - The collector had no rule for switching its SRAMs. After 21 loads of 12
+       results, the 22nd waited for room that never came.
+     - high
+     - A result set is one kernel's results. The filling SRAM switches when the
+       other is empty and either a load waits for room or the kernel has
+       ended, and ``tlast`` marks only a kernel's end.
+     - ``reuse``
+   * - S5
+     - A product just below the smallest normal number could be flushed before
+       or after rounding, and both readings met the plan.
+     - medium
+     - Results are rounded with the exponent unbounded and flushed only if the
+       rounded magnitude is below 2\ :sup:`-16382`.
+     - ``arith``, ``tests/model``, unit tests of the multiplier
