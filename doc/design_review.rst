@@ -113,7 +113,8 @@ First review
      - Add stage 4 held a leading-zero count and a 7-level shifter, 709 ps
        against about 670 ps for logic in LVT.
      - medium
-     - Six stages with leading-zero anticipation beside the adder.
+     - Six stages with the add and the leading-zero count in stages of their
+       own, so no stage holds both a count and a wide shifter.
      - placed timing of ``qpa_tile`` at SS, ``runs/``
 
 Second review
