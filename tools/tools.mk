@@ -1,0 +1,65 @@
+# Tool commands
+
+# Threads
+SYNTH_THREADS ?= 8
+LAYOUT_THREADS ?= 8
+SIM_THREADS ?= 4
+PROOF_THREADS ?= 8
+
+# Slow-corner cells for synthesis
+# LVT comes first so that flops are LVT; RVT serves paths with time to spare.
+# SLVT is left to timing repair, which must keep it under a quarter of the cells.
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SYNTH_VTS ?= LVT RVT
+SYNTH_LIBS ?= $(foreach vt,$(SYNTH_VTS),\
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+SYNTH_LEFS ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+SYNTH_WIRE_RC ?= $(PLATFORM_DIR)/setRC.tcl
+
+# Cells that the platform bars
+SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+
+# Synthesis effort and the extra late derate that leaves room for layout
+SYNTH_EFFORT ?= medium
+SYNTH_LATE_DERATE ?= 1.10
+
+# Synthesize one level into build/LEVEL/1_synth.v
+# $(call SYNTHESIZE,LEVEL,RTL files,SDC files,macro Liberty files,black boxes)
+SYNTHESIZE = mkdir -p build/$(1)/logs build/$(1)/reports && \
+	SYNTH_RTL_FILES='$(2)' \
+	SYNTH_SDC='$(3)' \
+	SYNTH_MACRO_LIBS='$(4)' \
+	SYNTH_BLACKBOXES='$(5)' \
+	SYNTH_LIBS='$(SYNTH_LIBS)' \
+	SYNTH_LEFS='$(SYNTH_LEFS)' \
+	SYNTH_WIRE_RC='$(SYNTH_WIRE_RC)' \
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	SYNTH_EFFORT='$(SYNTH_EFFORT)' \
+	SYNTH_LATE_DERATE='$(SYNTH_LATE_DERATE)' \
+	SYNTH_THREADS='$(SYNTH_THREADS)' \
+	SYNTH_STAGES_DIR='build/$(1)/synth_stages' \
+	gatesyn tools/synth.tcl $(1) build/$(1) > build/$(1)/logs/1_synth.log 2>&1
+
+# Reference netlist of the RTL for the equivalence check
+# $(call WRITE_REFERENCE,TOP,output file,RTL files,Liberty files,black boxes)
+WRITE_REFERENCE = gatesyn ref --top $(1) -o $(2) \
+	$(foreach lib,$(4),--lib $(lib)) \
+	$(foreach box,$(5),--blackbox $(box)) \
+	$(3)
+
+# Layout: the router's Tcl shell, as OPENROAD_EXE for the stock flow or with a script behind it
+LAYOUT_EXE ?= laypnr
+LAYOUT = $(LAYOUT_EXE) -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
+
+# Simulation: compile and run in one step, or build a Verilator-style model
+SIMULATE = poppy sim --threads $(SIM_THREADS)
+VERILATE = poppy verilate
+
+# Equivalence check of a job file
+PROVE_EQUAL = eqcheck --config
