@@ -1,0 +1,71 @@
+include = "signoff/qpa_array.limits.toml"
+design = "designs/qpa_array.json"
+
+# Twelve tiles as macros and eight SRAMs make each tool run longer
+patience = 3
+
+[files]
+synth = "build/qpa_array/1_synth.v"
+def = "build/qpa_array/6_final.def"
+gds = "build/qpa_array/6_final.gds"
+
+# Functional mode, the main one
+[[mode]]
+name = "func"
+sdc = ["constraints/qpa_array.sdc"]
+
+# Scan shift at 200 MHz, with the cfg_clk registers on core_clk
+[[mode]]
+name = "shift"
+sdc = ["constraints/qpa_array.sdc"]
+
+# Scan ports: 40% of the shift period outside the array
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# SRAMs of the kit, simulated by models that overwrite on a write
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+# Element tile, hardened and signed off at its own level
+[[macro]]
+name = "qpa_tile"
+lef = "build/qpa_tile/qpa_tile.lef"
+gds = "build/qpa_tile/6_final.gds"
+lib = { slow = "build/qpa_tile/qpa_tile_slow.lib", typical = "build/qpa_tile/qpa_tile_typical.lib", fast = "build/qpa_tile/qpa_tile_fast.lib" }
+
+# Reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously into a two-stage synchronizer of its own clock, which times the release"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "scan_mode holds the synchronizer outputs inactive, so no shifting register sees the raw resets"
+
+# Scan flops, clock gates and chains come with layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained after placement, and the RTL ties the scan outputs to 0"
