@@ -132,10 +132,8 @@ set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
 if {$mode eq "flow"} {
   set_input_delay {*}$core_edge -max $scan_outside [get_ports scan_en]
   set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
-  # scan_en only changes between shift and capture, at the 200 MHz test
-  # clock, so its paths get the six core periods of one test cycle.
-  set_multicycle_path -setup 6 -from [get_ports scan_en]
-  set_multicycle_path -hold 5 -from [get_ports scan_en]
+  # Time scan_en at the functional period with no exception, which is
+  # stricter than the 200 MHz shift clock that it serves.
 }
 
 # Resets
