@@ -209,7 +209,8 @@ Reset of a tile
 A bundle whose reset bit is set clears, at the end of that cycle, every
 valid and busy flag in the tile: the operations in flight in the add
 pipeline, the multiplier and the seed unit, and the result chain register's
-valid bit. The register file is not cleared. Its contents after a reset are
+valid bit. The register file is not cleared. The top never sends a bundle with both the
+valid and the reset bit set. Its contents after a reset are
 undefined until written, and a program must write an entry before reading
 it. The reset bit travels east with the bundle, so tile *k* of a row is
 cleared one cycle after tile *k* − 1.

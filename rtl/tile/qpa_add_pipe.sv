@@ -86,7 +86,9 @@ module qpa_add_pipe (
   assign a_sign = s0_a[127];
   assign b_sign = s0_b[127] ^ (s0_op == OP_SUB);
   assign a_exp  = s0_a[126:112];
-  assign b_exp  = s0_b[126:112];
+  // Ignore b in a move, so that an unwritten register behind it cannot
+  // make the alignment unknown in four-state simulation
+  assign b_exp  = move ? '0 : s0_b[126:112];
   assign a_frac = s0_a[111:0];
   assign b_frac = s0_b[111:0];
 

@@ -1,0 +1,32 @@
+#!/usr/bin/env bash
+# Element tile test
+
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=$root/build/unit/tile
+seed=${SEED:-1}
+
+# Build the testbench
+echo "building the tile testbench in $build"
+mkdir -p "$build"
+verilator --binary --timing -j 4 -Wno-fatal -Wno-UNUSEDSIGNAL \
+  --top-module tile_tb -Mdir "$build" \
+  "$root/tests/unit/models/ICGx1_ASAP7_75t_R.sv" \
+  "$root"/rtl/common/qpa_clock_gate.sv \
+  "$root"/rtl/tile/*.sv \
+  "$root/tests/unit/tile_tb.sv" > "$build/build.log" 2>&1 || {
+  cat "$build/build.log" >&2
+  exit 1
+}
+
+# Run it
+echo "running with seed $seed"
+"$build/Vtile_tb" +verilator+seed+"$seed" | tee "$build/run.log"
+
+# Pass only on a clean summary line
+if ! grep -Eq '^[0-9]+ passed, 0 failed$' "$build/run.log"; then
+  echo "tile test failed" >&2
+  exit 1
+fi
+echo "tile test passed"
