@@ -1,0 +1,47 @@
+# Design load
+
+source flow/settings/common.tcl
+source flow/settings/$::env(LEVEL).tcl
+set build_dir $::env(BUILD_DIR)
+set top_level [expr {$::env(LEVEL) == "qpa_array"}]
+
+# Read the slow corner
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+if {$top_level} {
+  foreach lib $sram_libs {
+    read_liberty $lib
+  }
+  if {$::env(TILE_LIB) != ""} {
+    read_liberty $::env(TILE_LIB)
+  }
+}
+
+# Read the netlist or the previous stage
+if {$::env(STAGE_INPUT) == "netlist"} {
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  if {$top_level} {
+    foreach lef $sram_lefs {
+      read_lef $lef
+    }
+    read_lef $::env(TILE_LEF)
+  }
+  read_verilog $::env(NETLIST)
+  link_design $::env(LEVEL)
+} else {
+  read_db $::env(STAGE_INPUT)
+}
+read_sdc $::env(SDC_FILE)
+
+# Set the wire values
+source $platform_dir/setRC.tcl
+if {$top_level} {
+  # Give M8 and M9 the extraction rules' resistance, which the platform leaves out
+  set_layer_rc -layer M8 -resistance $m8_resistance
+  set_layer_rc -layer M9 -resistance $m9_resistance
+}
+set_dont_use $dont_use_cells

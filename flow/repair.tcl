@@ -1,0 +1,19 @@
+# Placement repair
+
+source flow/open.tcl
+set_routing_layers -signal M2-$max_routing_layer
+estimate_parasitics -placement
+
+# Repair slew, capacitance and fanout, the scan enable tree among them
+repair_design
+
+# Repair setup at the slow corner
+repair_timing -setup -setup_margin $setup_margin
+
+# Report slack and the threshold mix
+report_worst_slack -max
+report_tns
+source flow/vt_share.tcl
+
+write_def $::env(STAGE_OUTPUT).def
+write_db $::env(STAGE_OUTPUT).odb
