@@ -104,7 +104,7 @@ Every port of ``qpa_array`` is on the west edge.
 
 The stream ports follow AXI4-Stream and the control port AXI4-Lite. A
 source that has asserted a valid keeps it and its data until ready is 1 in
-a rising edge. No ready waits for a valid.
+a rising edge. No ready output of the array waits for the matching valid.
 
 Stream input packets
 --------------------
@@ -244,8 +244,10 @@ read 0.
      - 0
      - Results written into the collector by the running or last kernel
 
-The counters and ``STATUS`` bits 0 to 4 and 8 to 15 are core registers and
-clear during a core reset. The counters clear when a kernel starts, count while it runs, keep their
+The counters and ``STATUS`` bits 0 to 2, 4 and 8 to 15 are core registers
+and clear during a core reset, while bit 3 reads 1. ``KERNEL_CYCLES`` counts
+every cycle from the first word that the kernel issues to its end, so it
+equals ``WORDS_ISSUED`` + 12 + ``HELD_CYCLES``. The counters clear when a kernel starts, count while it runs, keep their
 values after it ends, and stop at their largest value. The configuration
 registers clear during a control reset.
 

@@ -423,7 +423,9 @@ The filling SRAM is switched to draining when the other SRAM is empty and
 either a result load is waiting for room or the kernel has ended with
 results in it. A waiting result load therefore proceeds as soon as the
 stream output has taken the previous SRAM's results. Results are never
-dropped, reordered or mixed between kernels.
+dropped, reordered or mixed between kernels, so the first result load of a
+kernel waits while the filling SRAM still holds results of an earlier
+kernel.
 
 Control registers
 ~~~~~~~~~~~~~~~~~

@@ -214,6 +214,7 @@ class Array:
 
     def _accept_header(self, target, start, length, last):
         self.loaded[target] = False
+        self.fresh[target] = False
         if last:
             return
         self._packet = {"target": target, "start": start, "length": length, "count": 0}
