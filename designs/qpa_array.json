@@ -31,6 +31,7 @@
     "rtl/top/qpa_program_memory.sv",
     "rtl/top/qpa_sequencer.sv",
     "rtl/top/qpa_stream_in.sv",
+    "rtl/top/qpa_status_hold.sv",
     "rtl/top/qpa_stream_out.sv"
   ],
   "inc": [],

@@ -44,6 +44,7 @@
       "rtl/top/qpa_program_memory.sv",
       "rtl/top/qpa_sequencer.sv",
       "rtl/top/qpa_stream_in.sv",
+      "rtl/top/qpa_status_hold.sv",
       "rtl/top/qpa_stream_out.sv",
       "tb/qpa_array_tb.sv"
     ],

@@ -169,4 +169,4 @@ Second review
      - medium
      - Results are rounded with the exponent unbounded and flushed only if the
        rounded magnitude is below 2\ :sup:`-16382`.
-     - ``arith``, ``tests/model``, unit tests of the multiplier
+     - ``corners``, ``tests/model``, unit tests of the multiplier

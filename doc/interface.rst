@@ -104,7 +104,9 @@ Every port of ``qpa_array`` is on the west edge.
 
 The stream ports follow AXI4-Stream and the control port AXI4-Lite. A
 source that has asserted a valid keeps it and its data until ready is 1 in
-a rising edge. No ready output of the array waits for the matching valid.
+a rising edge. The array's ready outputs wait for no valid, except that
+``s_axis_tready`` falls at each packet boundary and rises again for a header
+only once the header's target is not in use.
 
 Stream input packets
 --------------------

@@ -14,7 +14,9 @@ Quadruple-Precision Arithmetic", sections on the processor element and the
 broadcast memory), with IEEE binary128 in place of its number format.
 
 The number of elements is the parameter ``ELEMENTS`` of ``qpa_array``, an
-even number from 6 to 14 (12 as built). The tiles stand in two rows of
+even number from 6 to 14. It is 14 as built: the first placement gave
+19,500 cells a tile, and 14 elements bring the placed cells of all levels
+nearest the planned 330,000. The tiles stand in two rows of
 ``ELEMENTS/2``. Throughout this document *N* means ``ELEMENTS`` and *R*
 means ``ELEMENTS/2``, the tiles in a row.
 
@@ -417,7 +419,9 @@ chains while the other drains to the stream output. A *result set* is the
 results of one kernel, in the order of its result loads, and within a load
 in element order. The stream output sends each result set as one packet,
 two results per beat, with ``tlast`` on the packet's last beat. A kernel
-that loads no result sends no packet.
+that loads no result sends no packet. Both results of a beat are read from
+one single-port SRAM, so the output sends at most one beat every two
+cycles, which matches the rate at which the result chains deliver.
 
 The filling SRAM is switched to draining when the other SRAM is empty and
 either a result load is waiting for room or the kernel has ended with

@@ -1,0 +1,44 @@
+#!/bin/sh
+# Build and run the top-level unit tests, with the tiles, at several sizes.
+ROOT=$(cd "$(dirname "$0")/../.." && pwd)
+CELLS=$FLOW_HOME/platforms/asap7/verilog/stdcell
+PASSED=0
+FAILED=0
+
+run() {
+  BENCH=$1
+  SIZE=$2
+  BUILD=$ROOT/build/unit/${BENCH}_$SIZE
+  mkdir -p "$BUILD"
+  echo "Building $BENCH with $SIZE elements"
+  if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+      --timescale 1ps/1ps --top-module "$BENCH" -GELEMENTS="$SIZE" -Mdir "$BUILD" \
+      -I"$ROOT"/tests/unit "$ROOT"/tests/unit/"$BENCH".sv \
+      "$ROOT"/rtl/top/*.sv "$ROOT"/rtl/common/*.sv "$ROOT"/rtl/tile/*.sv \
+      "$ROOT"/rtl/macros/*.v \
+      -v "$CELLS"/asap7sc7p5t_AO_RVT_TT_201020.v \
+      -v "$CELLS"/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+      -v "$CELLS"/asap7sc7p5t_SEQ_RVT_TT_220101.v > "$BUILD"/build.log 2>&1; then
+    tail -20 "$BUILD"/build.log
+    FAILED=$((FAILED + 1))
+    return
+  fi
+  echo "Running $BENCH with $SIZE elements"
+  "$BUILD"/V"$BENCH" > "$BUILD"/run.log 2>&1
+  grep -v '^- ' "$BUILD"/run.log
+  LINE=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$BUILD"/run.log | tail -1)
+  if [ -z "$LINE" ]; then
+    FAILED=$((FAILED + 1))
+    return
+  fi
+  PASSED=$((PASSED + $(echo "$LINE" | cut -d' ' -f1)))
+  FAILED=$((FAILED + $(echo "$LINE" | cut -d' ' -f3)))
+}
+
+run top_array 12
+run top_array 6
+run top_array 14
+run top_reset 12
+
+echo "$PASSED passed, $FAILED failed"
+[ "$FAILED" -eq 0 ]
