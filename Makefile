@@ -8,7 +8,7 @@ export PYTHONDONTWRITEBYTECODE := 1
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth floorplan place image abstract check FORCE
+.PHONY: all synth floorplan place image abstract check-floorplan test FORCE
 FORCE:
 
 # Sources of each level
@@ -42,8 +42,12 @@ place: build/$(LEVEL)/3_4_detail_place.odb image $(if $(filter qpa_tile,$(LEVEL)
 image: build/$(LEVEL)/3_place.png
 abstract: $(TILE_LEF)
 
+# Every test that CI runs
+test:
+	python3 tests/run_all.py
+
 # Check the placed level against the floorplan and scan targets
-check: build/$(LEVEL)/3_4_detail_place.odb
+check-floorplan: build/$(LEVEL)/3_4_detail_place.odb
 	python3 flow/check_floorplan.py $(LEVEL) --def build/$(LEVEL)/3_4_detail_place.def \
 	  --settings flow/settings/common.tcl flow/settings/$(LEVEL).tcl \
 	  $(if $(filter qpa_array,$(LEVEL)),--tile-lef $(TILE_LEF))
@@ -86,7 +90,7 @@ build/%/stamps/$(1).hash: FORCE $(if $(filter netlist,$(3)),build/%/1_synth.v,bu
 endef
 
 FLOORPLAN_NUMBERS = python3 flow/floorplan.py $* $(SETTINGS) --output build/$*/floorplan.tcl \
-	$(if $(filter qpa_array,$*),--tile-lef $(TILE_LEF) --sram-lefs $(SRAM_LEFS))
+	$(if $(filter qpa_array,$*),--tile-lef $(TILE_LEF) --sram-lefs $(SRAM_LEFS) --netlist build/$*/1_synth.v)
 PIN_PLAN = python3 flow/pins.py $* --def build/$*/2_1_floorplan.def $(SETTINGS) \
 	--output build/$*/pins_place.tcl
 

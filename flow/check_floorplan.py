@@ -22,7 +22,6 @@ SLVT_MAX = 0.25
 TOP_SIGNAL_LAYER = {"qpa_tile": "M6", "qpa_array": "M7"}
 TOP_POWER_LAYERS = {"qpa_tile": {"M6"}, "qpa_array": {"M8", "M9"}}
 SCAN_CHAINS = {"qpa_tile": 8, "qpa_array": 4}
-TILES_PER_ROW = 6
 EDGE_TOLERANCE = 0.001
 
 WEST_PORTS = ("bc_in_", "rc_out_", "scan_in_e", "scan_out_w")
@@ -223,7 +222,7 @@ def check_channels(layout):
     widths = []
     for row in ([b for b in tiles if b[1] > middle], [b for b in tiles if b[1] <= middle]):
         row.sort()
-        if len(row) != TILES_PER_ROW:
+        if 2 * len(row) != len(tiles):
             return False, f"a row holds {len(row)} tiles"
         widths += [b[0] - a[2] for a, b in zip(row, row[1:])]
     north = min(b[1] for b in tiles if b[1] > middle)

@@ -3,6 +3,7 @@
 
 import argparse
 import math
+import re
 import sys
 
 from settings_file import lef_macro_size, read_settings
@@ -44,7 +45,7 @@ def tile_numbers(settings):
     return {"die_area": die, "core_area": core}
 
 
-def array_numbers(settings, tile_lef, sram_lefs):
+def array_numbers(settings, tile_lef, sram_lefs, tiles_per_row):
     tile_width, tile_height = lef_macro_size(tile_lef, "qpa_tile")
     sram_sizes = {}
     for path in sram_lefs:
@@ -117,7 +118,7 @@ def array_numbers(settings, tile_lef, sram_lefs):
     # Put each tile column on the 0.432 um grid that every vertical track shares
     tile_x = []
     x = snap_up(region_east, 0.432)
-    for column in range(settings["tiles_per_row"]):
+    for column in range(tiles_per_row):
         tile_x.append(x)
         x = snap_up(x + tile_width + settings["tile_gap"], 0.432)
     width = snap_up(tile_x[-1] + tile_width + settings["east_end_strip"] + margin, 0.432)
@@ -136,6 +137,16 @@ def array_numbers(settings, tile_lef, sram_lefs):
         "tile_rows": [(north_y, "R0"), (south_y, "MX")],
         "middle_channel": middle,
     }
+
+
+def count_tiles(netlist):
+    """Tiles in a row, from the qpa_tile instances of the synthesized top."""
+    text = open(netlist).read()
+    tiles = len(re.findall(r"^\s*qpa_tile\s", text, re.M))
+    if tiles < 2 or tiles % 2:
+        raise SystemExit(f"{netlist}: {tiles} tiles, expected an even number")
+    print(f"tiles                 {tiles:8d} in two rows")
+    return tiles // 2
 
 
 def write_tcl(numbers, path):
@@ -164,6 +175,7 @@ def main():
     parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--tile-lef")
     parser.add_argument("--sram-lefs", nargs="*", default=[])
+    parser.add_argument("--netlist", help="synthesized top, to count its tiles")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -172,7 +184,7 @@ def main():
     if args.level == "qpa_tile":
         numbers = tile_numbers(settings)
     else:
-        numbers = array_numbers(settings, args.tile_lef, args.sram_lefs)
+        numbers = array_numbers(settings, args.tile_lef, args.sram_lefs, count_tiles(args.netlist))
     write_tcl(numbers, args.output)
     print(f"Wrote {args.output}")
     return 0

@@ -6,7 +6,6 @@ set placed_cell_area 2050.0
 set target_utilization 0.61
 set core_margin 0.54
 set max_routing_layer M7
-set tiles_per_row 6
 set tile_gap 1.728
 set middle_channel 8.64
 set east_end_strip 4.32

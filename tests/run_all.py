@@ -1,0 +1,105 @@
+#!/usr/bin/env python3
+# Project test run
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+LOGS = ROOT / "build" / "tests" / "logs"
+LEVELS = ("qpa_tile", "qpa_array")
+
+
+def pending_keys():
+    keys = []
+    for line in (ROOT / "signoff" / "pending").read_text().splitlines():
+        if line.strip() and not line.startswith("#"):
+            keys.append(line.split()[0])
+    return keys
+
+
+def placed_slack(level):
+    """Worst setup slack of the placed level, in ps, from its last stage's log."""
+    log = ROOT / "build" / level / "logs" / "3_4_detail_place.log"
+    match = re.search(r"^worst slack max (-?[0-9.]+)", log.read_text(), re.M)
+    if not match:
+        raise RuntimeError(f"no worst slack line in {log}")
+    return float(match[1])
+
+
+def slack_gate(level):
+    slack = placed_slack(level)
+    listed = f"{level}:slack" in pending_keys()
+    print(f"  placed worst slack of {level}: {slack:+.1f} ps" + (" (listed as pending)" if listed else ""))
+    return slack >= 0 or listed
+
+
+def steps(selected):
+    python = sys.executable
+    unit_scripts = sorted((ROOT / "tests" / "unit").glob("run_*.sh"))
+    plan = [
+        ("model", "model tests", [python, "tests/model/run_tests.py"]),
+        ("model", "seed table is current", [python, "model/seed_table.py", "--check"]),
+        ("model", "arithmetic vectors are current", [python, "model/make_arith_cases.py", "--check"]),
+        ("model", "bench cases are current", [python, "tb/make_cases.py", "--check"]),
+    ]
+    for script in unit_scripts:
+        plan.append(("unit", f"unit bench {script.stem[4:]}", ["bash", str(script.relative_to(ROOT))]))
+    for level in LEVELS:
+        plan.append(("function", f"sign-off function checks of {level}",
+                     ["signoff", "run", f"signoff/{level}.toml", "--only", "lock,design,bench",
+                      "--out", f"build/tests/signoff/{level}.function"]))
+    for level in LEVELS:
+        plan.append(("flow", f"flow of {level} through placement", ["make", "place", f"LEVEL={level}"]))
+        plan.append(("flow", f"floorplan check of {level}", ["make", "check-floorplan", f"LEVEL={level}"]))
+        plan.append(("flow", f"placed slack of {level}", lambda level=level: slack_gate(level)))
+        plan.append(("flow", f"early sign-off of {level}",
+                     ["signoff", "run", f"signoff/{level}.toml", "--early", f"build/{level}/3_4_detail_place.def",
+                      "--out", f"build/tests/signoff/{level}.early"]))
+    return [step for step in plan if not selected or step[0] in selected]
+
+
+def run(name, command):
+    LOGS.mkdir(parents=True, exist_ok=True)
+    log = LOGS / (re.sub(r"[^\w]+", "_", name).strip("_") + ".log")
+    started = time.time()
+    if callable(command):
+        try:
+            passed = command()
+        except Exception as error:
+            print(f"  {error}")
+            passed = False
+    else:
+        with open(log, "w") as out:
+            result = subprocess.run(command, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT)
+        passed = result.returncode == 0
+        if not passed:
+            lines = log.read_text(errors="replace").splitlines()
+            print("\n".join("  | " + line for line in lines[-25:]))
+    print(f"{'PASS' if passed else 'FAIL'} {name} ({time.time() - started:.0f} s)", flush=True)
+    return passed
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("groups", nargs="*", help="model, unit, function, flow (default: all)")
+    arguments = parser.parse_args()
+    os.environ.setdefault("PYTHONDONTWRITEBYTECODE", "1")
+
+    passed = failed = 0
+    for group, name, command in steps(arguments.groups):
+        print(f"running {name}", flush=True)
+        if run(name, command):
+            passed += 1
+        else:
+            failed += 1
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
