@@ -21,57 +21,84 @@ module qpa_stream_out (
   input  logic              m_axis_tready
 );
 
-  logic         active;
-  logic [8:0]   count;
-  logic         ends_set;
-  logic [8:0]   read_index;
-  logic         rewind;
-  logic [7:0]   resume_index;
-  logic         read_valid;
-  logic [7:0]   read_tag;
-  logic         data_valid;
-  logic [7:0]   data_tag;
-  logic [127:0] data;
-  logic [127:0] low_result;
-  logic         beat_ready;
-  logic         beat_last;
-  logic         beat_load;
-  logic         beat_drop;
+  // A beat holds its entry from its first read to the cycle after it leaves,
+  // five cycles at best, so one beat every two cycles needs three entries
+  localparam int DEPTH = 3;
 
-  // Read one result a cycle, two reads to a beat
-  assign read_enable = active & ~rewind & (read_index != count);
-  assign read_address = read_index[7:0];
+  logic                    reading;
+  logic [7:0]              last_index;
+  logic                    ends_set;
+  logic [7:0]              read_index;
+  logic                    read_last;
+  logic                    room;
+  logic                    beat_issue;
+  logic [1:0]              beats_reserved;
+  logic                    read_valid;
+  logic                    read_odd;
+  logic                    read_final;
+  logic                    data_valid;
+  logic                    data_odd;
+  logic                    data_final;
+  logic [127:0]            data;
+  logic                    low_write;
+  logic                    beat_written;
+  logic                    beat_taken;
+  logic [DEPTH-1:0]        write_entry;
+  logic [DEPTH-1:0]        send_entry;
+  logic [DEPTH-1:0]        entry_full;
+  logic [DEPTH-1:0]        entry_last;
+  logic [DEPTH-1:0][255:0] entry_data;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      active <= 1'b0;
-    end else if (batch_start) begin
-      active <= 1'b1;
-    end else if (beat_load && beat_last) begin
-      active <= 1'b0;
-    end
-  end
-
+  // Take the batch
   always_ff @(posedge clk) begin
     if (batch_start) begin
-      count <= batch_count;
+      last_index <= 8'(batch_count - 9'd1);
       ends_set <= batch_ends_set;
     end
   end
 
+  // Read one result a cycle, two reads to a beat. The even read of a beat
+  // is issued only while the buffer has an entry for it beside every beat
+  // already reserved, and the odd read always follows. A beat taken in the
+  // same cycle is not counted, so that tready stays off the SRAM address.
+  assign room = beats_reserved != 2'(DEPTH);
+  assign read_enable = reading & (read_index[0] | room);
+  assign read_address = read_index;
+  assign read_last = read_index == last_index;
+  assign beat_issue = read_enable & ~read_index[0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reading <= 1'b0;
+    end else if (batch_start) begin
+      reading <= 1'b1;
+    end else if (read_enable && read_last) begin
+      reading <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (batch_start) begin
-      read_index <= 9'd0;
-    end else if (rewind) begin
-      read_index <= {1'b0, resume_index};
+      read_index <= 8'd0;
     end else if (read_enable) begin
-      read_index <= read_index + 9'd1;
+      read_index <= read_index + 8'd1;
+    end
+  end
+
+  // Count beats in flight and in the buffer
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beats_reserved <= 2'd0;
+    end else if (beat_issue && !beat_taken) begin
+      beats_reserved <= beats_reserved + 2'd1;
+    end else if (!beat_issue && beat_taken) begin
+      beats_reserved <= beats_reserved - 2'd1;
     end
   end
 
   // Follow each read to its registered data
   always_ff @(posedge clk) begin
-    if (reset || rewind) begin
+    if (reset) begin
       read_valid <= 1'b0;
       data_valid <= 1'b0;
     end else begin
@@ -81,73 +108,80 @@ module qpa_stream_out (
   end
 
   always_ff @(posedge clk) begin
-    read_tag <= read_address;
-    data_tag <= read_tag;
+    read_odd <= read_index[0];
+    read_final <= read_last;
+    data_odd <= read_odd;
+    data_final <= read_final;
   end
 
   assign data = read_data[drain_select];
+  assign low_write = data_valid & ~data_odd;
+  assign beat_written = data_valid & data_odd;
 
-  // Keep the even result until its odd partner arrives
+  // Write the even result, then the odd one, into the next entry
   always_ff @(posedge clk) begin
-    if (data_valid && !data_tag[0]) begin
-      low_result <= data;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (low_write && write_entry[entry]) begin
+        entry_data[entry][127:0] <= data;
+      end
+      if (beat_written && write_entry[entry]) begin
+        entry_data[entry][255:128] <= data;
+      end
     end
   end
-
-  // Load the output register only while it is empty. A beat leaves at most
-  // every second cycle, so the port's ready needs to reach only the valid
-  // register. A beat that finds the register full is dropped, and its reads
-  // are issued again once the pipeline has flushed.
-  assign beat_ready = data_valid & data_tag[0] & ~rewind;
-  assign beat_last = 9'(data_tag) == count - 9'd1;
-  assign beat_load = beat_ready & ~m_axis_tvalid;
-  assign beat_drop = beat_ready & m_axis_tvalid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      rewind <= 1'b0;
-    end else begin
-      rewind <= beat_drop;
+      write_entry <= DEPTH'(1);
+    end else if (beat_written) begin
+      write_entry <= {write_entry[DEPTH-2:0], write_entry[DEPTH-1]};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (beat_drop) begin
-      resume_index <= {data_tag[7:1], 1'b0};
+    if (reset) begin
+      send_entry <= DEPTH'(1);
+    end else if (beat_taken) begin
+      send_entry <= {send_entry[DEPTH-2:0], send_entry[DEPTH-1]};
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (reset) begin
+        entry_full[entry] <= 1'b0;
+        entry_last[entry] <= 1'b0;
+      end else if (beat_written && write_entry[entry]) begin
+        entry_full[entry] <= 1'b1;
+        entry_last[entry] <= data_final & ends_set;
+      end else if (beat_taken && send_entry[entry]) begin
+        entry_full[entry] <= 1'b0;
+        entry_last[entry] <= 1'b0;
+      end
+    end
+  end
+
+  // Release the SRAM once the last read of the batch has returned
   always_ff @(posedge clk) begin
     if (reset) begin
       batch_done <= 1'b0;
     end else begin
-      batch_done <= beat_load & beat_last;
+      batch_done <= beat_written & data_final;
     end
   end
 
-  // Output register
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      m_axis_tvalid <= 1'b0;
-    end else begin
-      m_axis_tvalid <= beat_load | (m_axis_tvalid & ~m_axis_tready);
+  // Drive the port from the oldest entry
+  always_comb begin
+    m_axis_tdata = '0;
+    m_axis_tvalid = 1'b0;
+    m_axis_tlast = 1'b0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      m_axis_tdata = m_axis_tdata | ({256{send_entry[entry]}} & entry_data[entry]);
+      m_axis_tvalid = m_axis_tvalid | (send_entry[entry] & entry_full[entry]);
+      m_axis_tlast = m_axis_tlast | (send_entry[entry] & entry_last[entry]);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      m_axis_tlast <= 1'b0;
-    end else if (beat_load) begin
-      m_axis_tlast <= beat_last & ends_set;
-    end else begin
-      m_axis_tlast <= m_axis_tlast & m_axis_tvalid & ~m_axis_tready;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (beat_load) begin
-      m_axis_tdata <= {data, low_result};
-    end
-  end
+  assign beat_taken = m_axis_tvalid & m_axis_tready;
 
 endmodule
