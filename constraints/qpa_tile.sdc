@@ -91,8 +91,8 @@ set edge_outputs [get_ports {bc_out_* rc_out_* scan_out_e* scan_out_w*}]
 set_output_delay {*}$core_edge -max $outside $edge_outputs
 set_output_delay {*}$core_edge -min 0 $edge_outputs
 
-# Element number, tied to constants at the top
-set_input_delay {*}$core_edge -max 0 [get_ports tile_id*]
+# Element number, tied to constants at the top and budgeted as an edge input
+set_input_delay {*}$core_edge -max $outside [get_ports tile_id*]
 set_input_delay {*}$core_edge -min 0 [get_ports tile_id*]
 
 # Scan enable in layout

@@ -34,6 +34,30 @@ output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# Scan ports in the functional mode: 40% of the period outside the array
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3332]
+output_ns = [0.0, 0.3332]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Clock, resets and test controls
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# Every other port in the shift mode: 40% of the 5 ns period outside
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # SRAMs of the kit, simulated by models that overwrite on a write
 [[macro]]
 name = "fakeram_256x128"

@@ -49,6 +49,37 @@ output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# Scan ports in the functional mode cross the channels as the feedthroughs do
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4998]
+output_ns = [0.0, 0.4998]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Element number, tied to constants at the top
+[[timing.port]]
+name = "tile_id*"
+modes = ["func"]
+input_ns = [0.0, 0.4998]
+driver = "BUFx4_ASAP7_75t_R"
+
+# Clock and test controls
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# Every other port in the shift mode, at 60% of the 5 ns period outside
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # Scan flops, clock gates and chains come with layout
 [[inserted]]
 hold = { scan_en = 0 }

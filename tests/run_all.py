@@ -12,6 +12,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 LOGS = ROOT / "build" / "tests" / "logs"
 LEVELS = ("qpa_tile", "qpa_array")
+SIGNOFF_CORES = int(os.environ.get("SIGNOFF_CORES", "12"))
 
 
 def pending_keys():
@@ -51,8 +52,8 @@ def steps(selected):
         plan.append(("unit", f"unit bench {script.stem[4:]}", ["bash", str(script.relative_to(ROOT))]))
     for level in LEVELS:
         plan.append(("function", f"sign-off function checks of {level}",
-                     ["signoff", "run", f"signoff/{level}.toml", "--only", "lock,design,bench",
-                      "--out", f"build/tests/signoff/{level}.function"]))
+                     ["signoff", "run", f"signoff/{level}.toml", "--only", "lock,design,bench,mutants",
+                      "-j", str(SIGNOFF_CORES), "--out", f"build/tests/signoff/{level}.function"]))
     for level in LEVELS:
         plan.append(("flow", f"flow of {level} through placement", ["make", "place", f"LEVEL={level}"]))
         plan.append(("flow", f"floorplan check of {level}", ["make", "check-floorplan", f"LEVEL={level}"]))

@@ -1,0 +1,152 @@
+Floorplan, clocking and power
+=============================
+
+The array is a long rectangle. The top region with its eight SRAMs stands at
+the west end, where every port is, and the 14 tiles stand east of it in two
+rows of seven. The bundle runs east through each row and the results run
+west, so every tile-to-tile net crosses a narrow channel straight. The
+sizes below are derived from the first placements (``runs/``), and the
+flow recomputes them from its settings (``flow/floorplan.py``).
+
+Element tile
+------------
+
+The tile is tall and narrow, so that its feedthroughs are short and its 331
+pins a side fit on one layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Placed cell area
+     - 3,079 um2
+     - first placement, after repair and legalization
+   * - Core
+     - 48.0 x 96.1 um (889 sites x 356 rows)
+     - 3,079 um2 at a 67% target, 48 um wide, rows rounded up to an even
+       count
+   * - Die
+     - 49.1 x 97.2 um
+     - core plus a 0.54 um margin
+   * - Utilization, placed
+     - 67.2%
+     - limit 68%
+   * - Edge pins
+     - 331 west, 331 east, on M4
+     - 194 bundle, 129 result chain and 8 scan pins a side, 0.288 um (six
+       M4 tracks) apart
+   * - South pins
+     - 7, on M5
+     - ``core_clk``, ``scan_en``, ``scan_mode``, ``tile_id[3:0]``
+
+Every west pin lies at exactly the same height as its east partner
+(``bc_in_*`` with ``bc_out_*``, ``rc_out_*`` with ``rc_in_*`` and the scan
+pairs), so a net between neighbors is one straight M4 wire across the
+channel. Only M4 carries edge pins: a south-row tile is mirrored about the x
+axis, and no placement of a mirrored copy puts both its M4 and its M6 pins
+on the top's tracks.
+
+The tile's port budget splits the period of a feedthrough between the two
+tiles and the channel: 40% (333 ps) inside the driving tile, 20% (167 ps)
+for the channel and 40% inside the receiving tile. Each edge port therefore
+sees 60% of the period outside the tile. Every bundle and result bit leaves
+a register directly and enters one directly, so the inside share is mostly
+clock-to-output and wire.
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Die
+     - 457.1 x 204.1 um
+     - two tile rows and the middle channel high; the top region and seven
+       tile columns wide
+   * - Middle channel
+     - 8.6 um
+     - clock trunk, ``scan_en``, ``scan_mode`` and the identity ties
+   * - Channels between tiles
+     - 1.9 um
+     - limit 10 um
+   * - Top region
+     - 96.3 x 203.0 um
+     - (9,831 um2 of SRAM + 2,050 um2 of cells) at a 61% target
+   * - Utilization of the top region, placed
+     - 60.8%
+     - limit 62%
+   * - Logic channels between SRAM columns
+     - 9.7 um each
+     - the spare width shared by weight between the strips and channels
+
+The eight SRAMs stand in four columns of two, stacked about the middle
+channel. From west to east the columns hold the broadcast memory (placed
+MY, pins facing east), the broadcast memory (R0, pins facing west), the
+result collector (MY) and the microcode memory (R0), so each pair faces a
+logic channel. The broadcast memory is nearest the stream input, and the
+collector and microcode memory are next to the sequencer and the first
+tiles. The north row is placed R0 and the south row MX, so both rows face
+the middle channel with their south edges. A strip at the east end holds the
+scan turn-arounds and the ties on the last tiles' result inputs.
+
+Every port of the array is on the west edge, with ``core_clk`` level with
+the middle channel.
+
+Clocking
+--------
+
+``core_clk`` enters at the west edge and runs along the middle channel as a
+trunk to the south-edge clock pins of the tiles. The insertion budget from
+the array's clock pin is 650 ps to any flip-flop, split as about 200 ps
+inside a tile and at most about 400 ps for the top trunk. The top region's
+branches are delayed to match the tiles. Skew must stay within 120 ps.
+
+The ``cfg_clk`` divider is clocked from an early point of the trunk, so that
+the divider, its scan bypass and the ``cfg_clk`` tree bring the control
+registers within about 50 ps of the core flip-flops, inside the 765 ps that
+the limits allow through the divider.
+
+The SRAM inputs need about 50 ps of hold at every corner. The SRAM clock
+pins are placed on an early branch, about 60 ps ahead at FF, so that the
+976 SRAM inputs do not each need several hold buffers. Their setup keeps
+over 300 ps of slack, and their read paths gain the same time.
+
+Adjacent tiles sit on separate branches of the trunk. A feedthrough bit
+must meet setup at SS and hold at FF between them, so the skew between
+neighboring tiles is the figure to watch in the flat timing.
+
+Power
+-----
+
+Each tile has M1 and M2 rails, M5 and M6 straps 5.4 um apart, and its
+supply pins on M6. The top has M7 straps 10.8 um apart that reach down to
+the tiles and the top region, and M8 and M9 straps 21.6 um apart for power
+only. The array is fed at its M9 straps.
+
+The 3% static drop is shared as 1.0% inside a tile and 2.0% from the
+array's pins to the tile pins, since the two drops add. For IR analysis each
+256x128 SRAM draws 5 mW and each 256x64 SRAM 3 mW.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - Setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty
+     - 833 ps, both levels and flat
+   * - Hold at SS and FF, 8 ps uncertainty
+     - 0, both levels and flat
+   * - Hold buffers
+     - under 7% of cell area, each level and the whole
+   * - SLVT
+     - at most 25% of cells
+   * - Layers
+     - tile M1 to M6; top signals M1 to M7, M8 and M9 for power

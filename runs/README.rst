@@ -1,0 +1,89 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided
+something. Its record (``NN-name.rst``) gives the failing paths or report
+lines, the diagnosis and the change that followed. Slack is at SS
+(0.63 V, 100 C) with 5% derates and 25 ps setup uncertainty, in ps. Hold
+is not timed before the clock tree. Area is the cell area of the level,
+taps excluded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 12 12 8 8 8 8 8 10
+
+   * - Record
+     - Level
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `01-trial-synthesis`_
+     - tile
+     - 1687992
+     - synthesis
+     - −12
+     - —
+     - —
+     - —
+     - —
+     - 2,725
+   * - `01-trial-synthesis`_
+     - top (12)
+     - 1687992
+     - synthesis
+     - −35
+     - —
+     - —
+     - —
+     - —
+     - 1,712
+   * - `02-first-placement`_
+     - tile
+     - 40ade39
+     - detailed placement
+     - +13.6
+     - 0
+     - —
+     - 0 (trial)
+     - —
+     - 3,102
+   * - `02-first-placement`_
+     - top (12)
+     - 40ade39
+     - detailed placement
+     - +98.5
+     - 0
+     - —
+     - 0 (trial)
+     - —
+     - 2,050
+   * - `03-stream-output`_
+     - top (14)
+     - ae1b26d
+     - bench
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+   * - `04-placement-14`_
+     - top (14)
+     - d90710f
+     - detailed placement
+     - +55.7
+     - 0
+     - —
+     - —
+     - —
+     - 2,094
+
+.. _01-trial-synthesis: 01-trial-synthesis.rst
+.. _02-first-placement: 02-first-placement.rst
+.. _03-stream-output: 03-stream-output.rst
+.. _04-placement-14: 04-placement-14.rst
