@@ -63,3 +63,10 @@ VERILATE = poppy verilate
 
 # Equivalence check of a job file
 PROVE_EQUAL = eqcheck --config
+
+# Project checks
+# The scan, reset and flat timing scripts run these at four threads. A script
+# fills in {top} and {files}, or adds the path of its Tcl script.
+CHECK_THREADS ?= 4
+CHECK_SIMULATOR = $(SIMULATE) -nospecify --top {top} -f {files}
+CHECK_TIMER = $(LAYOUT_EXE) -no_init -no_splash -exit -threads $(CHECK_THREADS)
