@@ -1,0 +1,104 @@
+#!/usr/bin/env python3
+# Four-state reset check of the array
+
+import argparse
+import json
+import os
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent.parent
+PLATFORM_DIR = Path(os.environ.get("PLATFORM_DIR") or
+                    Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7")
+CELL_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
+               "asap7sc7p5t_SEQ_RVT_TT_220101.v"]
+
+# Lines that the bench must print, one for each output and handshake
+EXPECTED = {
+    "s_axis_tready": 2, "m_axis_tdata": 1, "m_axis_tvalid": 2, "m_axis_tlast": 2,
+    "s_axil_awready": 2, "s_axil_wready": 2, "s_axil_bresp": 1, "s_axil_bvalid": 2,
+    "s_axil_arready": 2, "s_axil_rdata": 1, "s_axil_rresp": 1, "s_axil_rvalid": 3,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--simulator", default=os.environ.get("BENCH_SIMULATOR"),
+                        help="simulator command with {top} and {files} in it")
+    parser.add_argument("--replace", action="append", default=[], metavar="RTL=COPY",
+                        help="simulate COPY in place of the RTL file RTL")
+    parser.add_argument("--work", help="build folder, default build/checks/reset")
+    args = parser.parse_args()
+
+    started = time.time()
+    work = Path(args.work).resolve() if args.work else ROOT / "build" / "checks" / "reset"
+    work.mkdir(parents=True, exist_ok=True)
+    passed = failed = 0
+    counts = dict.fromkeys(EXPECTED, 0)
+
+    try:
+        if not args.simulator:
+            raise RuntimeError("no simulator command (set BENCH_SIMULATOR or --simulator)")
+
+        # List the design, the memory and cell models and the bench
+        design = json.loads((ROOT / "designs" / "qpa_array.json").read_text())
+        files = [ROOT / name for name in design["files"]]
+        for replacement in args.replace:
+            original, copy = replacement.split("=", 1)
+            index = files.index(ROOT / original)
+            files[index] = Path(copy).resolve()
+            print(f"Simulating {copy} in place of {original}")
+        files += sorted((ROOT / "rtl" / "macros").glob("*.v"))
+        files += [PLATFORM_DIR / "verilog" / "stdcell" / name for name in CELL_MODELS]
+        files.append(ROOT / "tests" / "reset" / "reset_tb.sv")
+        for path in files:
+            if not path.exists():
+                raise FileNotFoundError(f"no file {path}")
+        file_list = work / "files.f"
+        file_list.write_text("\n".join(str(f) for f in files) + "\n")
+
+        # Run the bench
+        print(f"Simulating {design['top']} from an unknown state through both resets", flush=True)
+        log = work / "simulation.log"
+        command = args.simulator.format(top="reset_tb", files=file_list)
+        with open(log, "w") as handle:
+            run = subprocess.run(command, shell=True, cwd=work, stdout=handle, stderr=subprocess.STDOUT)
+        print(f"Simulated in {time.time() - started:.1f} s", flush=True)
+
+        # Read the bench's verdicts
+        ended = False
+        for line in log.read_text(errors="replace").splitlines():
+            if not line.startswith("RESET "):
+                continue
+            words = line.split()
+            if words[1] == "END":
+                ended = True
+            elif words[1] in ("PASS", "FAIL") and words[2] in EXPECTED:
+                print(" ".join(words[1:]))
+                counts[words[2]] += 1
+                passed += words[1] == "PASS"
+                failed += words[1] == "FAIL"
+            elif words[1] in ("asserting", "releasing"):
+                print("  " + " ".join(words[1:]))
+            else:
+                raise ValueError(f"unparsed bench line: {line}")
+        if run.returncode != 0 or not ended:
+            tail = log.read_text(errors="replace").splitlines()[-15:]
+            print("\n".join("  | " + line for line in tail))
+            raise RuntimeError(f"simulator exited with {run.returncode}"
+                               f"{'' if ended else ' before the bench ended'}, see {log}")
+        missing = [name for name, count in EXPECTED.items() if counts[name] != count]
+        if missing:
+            raise ValueError(f"no verdict or too many for {', '.join(missing)}")
+    except Exception as error:
+        print(f"FAIL reset check: {error}")
+        failed += 1
+
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed or not passed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
