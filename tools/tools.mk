@@ -46,13 +46,6 @@ SYNTHESIZE = mkdir -p build/$(1)/logs build/$(1)/reports && \
 	SYNTH_STAGES_DIR='build/$(1)/synth_stages' \
 	gatesyn tools/synth.tcl $(1) build/$(1) > build/$(1)/logs/1_synth.log 2>&1
 
-# Reference netlist of the RTL for the equivalence check
-# $(call WRITE_REFERENCE,TOP,output file,RTL files,Liberty files,black boxes)
-WRITE_REFERENCE = gatesyn ref --top $(1) -o $(2) \
-	$(foreach lib,$(4),--lib $(lib)) \
-	$(foreach box,$(5),--blackbox $(box)) \
-	$(3)
-
 # Layout: the router's Tcl shell, as OPENROAD_EXE for the stock flow or with a script behind it
 LAYOUT_EXE ?= laypnr
 LAYOUT = $(LAYOUT_EXE) -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
@@ -60,9 +53,6 @@ LAYOUT = $(LAYOUT_EXE) -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
 # Simulation: compile and run in one step, or build a Verilator-style model
 SIMULATE = poppy sim --threads $(SIM_THREADS)
 VERILATE = poppy verilate
-
-# Equivalence check of a job file
-PROVE_EQUAL = eqcheck --config
 
 # Project checks
 # The scan, reset and flat timing scripts run these at four threads. A script
