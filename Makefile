@@ -8,7 +8,7 @@ export PYTHONDONTWRITEBYTECODE := 1
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth floorplan place image abstract check-floorplan test FORCE
+.PHONY: all synth floorplan place image abstract cts route final gds views check-floorplan test FORCE
 FORCE:
 
 # Sources of each level
@@ -24,6 +24,8 @@ SRAM_LEFS := $(foreach sram,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(sram).lef)
 SRAM_LIBS := $(foreach sram,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
 TILE_LEF := build/qpa_tile/qpa_tile.lef
 TILE_LIB ?=
+VIEW_CORNERS := slow typical fast
+TILE_VIEWS := $(foreach corner,$(VIEW_CORNERS),build/qpa_tile/qpa_tile_$(corner).lib)
 MACRO_LIBS_qpa_array := $(SRAM_LIBS) $(TILE_LIB)
 BLACKBOXES_qpa_array := qpa_tile
 
@@ -38,9 +40,14 @@ all:
 
 synth: build/$(LEVEL)/1_synth.v
 floorplan: build/$(LEVEL)/2_5_scan_swap.odb
-place: build/$(LEVEL)/3_4_detail_place.odb image $(if $(filter qpa_tile,$(LEVEL)),abstract)
+place: build/$(LEVEL)/3_4_detail_place.odb image
 image: build/$(LEVEL)/3_place.png
 abstract: $(TILE_LEF)
+cts: build/$(LEVEL)/4_1_cts.odb
+route: build/$(LEVEL)/5_2_detail_route.odb
+final: build/$(LEVEL)/6_final.odb
+gds: build/$(LEVEL)/6_final.gds
+views: $(TILE_LEF) $(TILE_VIEWS)
 
 # Every test that CI runs
 test:
@@ -101,7 +108,7 @@ $(eval $(call LAYOUT_STAGE,2_4_power,power,2_3_taps))
 $(eval $(call LAYOUT_STAGE,2_5_scan_swap,scan_swap,2_4_power))
 $(eval $(call LAYOUT_STAGE,3_1_global_place,global_place,2_5_scan_swap))
 $(eval $(call LAYOUT_STAGE,3_2_scan_stitch,scan_stitch,3_1_global_place,flow/scan_order.py))
-$(eval $(call LAYOUT_STAGE,3_3_repair,repair,3_2_scan_stitch,flow/vt_share.tcl))
+$(eval $(call LAYOUT_STAGE,3_3_repair,repair,3_2_scan_stitch,flow/vt_share.tcl flow/port_buffers.tcl))
 $(eval $(call LAYOUT_STAGE,3_4_detail_place,detail_place,3_3_repair,flow/vt_share.tcl))
 
 # The top floorplan needs the tile abstract first
@@ -117,22 +124,118 @@ build/%/3_place.png: build/%/stamps/3_place_image.hash
 build/%/stamps/3_place_image.hash: FORCE build/%/3_4_detail_place.odb
 	@$(call STAMP,flow/image.tcl flow/settings/common.tcl build/$*/3_4_detail_place.def)
 
-# Tile abstract from the placed tile
+# Tile abstract from the routed tile
 $(TILE_LEF): build/qpa_tile/stamps/abstract.hash
 	@echo "Writing the tile abstract"
-	$(LAYOUT_ENV) STAGE_INPUT=build/qpa_tile/3_4_detail_place.odb ABSTRACT_LEF=$@ \
+	$(LAYOUT_ENV) STAGE_INPUT=build/qpa_tile/6_final.odb ABSTRACT_LEF=$@ \
 	  $(LAYOUT) flow/abstract.tcl > build/qpa_tile/logs/abstract.log 2>&1 \
 	  || { tail -20 build/qpa_tile/logs/abstract.log; exit 1; }
 
 $(TILE_LEF): LAYOUT_ENV = LEVEL=qpa_tile BUILD_DIR=build/qpa_tile \
 	PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC_qpa_tile) TILE_LEF= TILE_LIB=
 
-build/qpa_tile/stamps/abstract.hash: FORCE build/qpa_tile/3_4_detail_place.odb
+build/qpa_tile/stamps/abstract.hash: FORCE build/qpa_tile/6_final.odb
 	@$(call STAMP,flow/abstract.tcl flow/open.tcl flow/settings/common.tcl flow/settings/qpa_tile.tcl \
-	  $(SDC_qpa_tile) build/qpa_tile/3_4_detail_place.odb,$(LAYOUT_EXE))
+	  $(SDC_qpa_tile) build/qpa_tile/6_final.odb,$(LAYOUT_EXE))
+
+# Clock tree, routing and the final database
+# The top times its tiles by their slow and fast views from here on.
+BACK_END_INPUTS = flow/settings/back_end.tcl flow/settings/$*_back_end.tcl flow/stage_report.tcl tools/cts_options.tcl \
+	flow/vt_share.tcl $(if $(filter qpa_array,$*),$(TILE_VIEWS))
+BACK_END_ENV = $(LAYOUT_ENV) $(if $(filter qpa_array,$*),TILE_LIB=build/qpa_tile/qpa_tile_slow.lib)
+
+# $(call BACK_END_STAGE,stage,script,previous stage)
+define BACK_END_STAGE
+build/%/$(1).odb: build/%/stamps/$(1).hash
+	@echo "Running $(1) of $$*"
+	@mkdir -p build/$$*/logs build/$$*/reports
+	$$(BACK_END_ENV) STAGE_INPUT=build/$$*/$(3).odb STAGE_OUTPUT=build/$$*/$(1) \
+	  $$(LAYOUT) flow/$(2).tcl > build/$$*/logs/$(1).log 2>&1 \
+	  || { tail -30 build/$$*/logs/$(1).log; exit 1; }
+	@grep -h "^Cells\|^Cell area\|worst slack\|^tns\|violations:" build/$$*/logs/$(1).log || true
+
+build/%/stamps/$(1).hash: FORCE build/%/$(3).odb
+	@$$(call STAMP,$$(LAYOUT_INPUTS) $$(BACK_END_INPUTS) flow/$(2).tcl build/$$*/$(3).odb,$$(LAYOUT_EXE))
+endef
+
+$(eval $(call BACK_END_STAGE,4_1_cts,cts,3_4_detail_place))
+$(eval $(call BACK_END_STAGE,5_1_global_route,global_route,4_1_cts))
+$(eval $(call BACK_END_STAGE,5_2_detail_route,detail_route,5_1_global_route))
+$(eval $(call BACK_END_STAGE,6_final,final,5_2_detail_route))
+
+# The top's back end needs the tile's timing views
+$(foreach stage,4_1_cts 5_1_global_route 5_2_detail_route 6_final,\
+	$(eval build/qpa_array/stamps/$(stage).hash: $(TILE_VIEWS)))
+
+# GDS from the final DEF and the cells' layouts
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	$(if $(filter qpa_array,$*),$(SRAM_LEFS) $(TILE_LEF))
+GDS_CELLS = $(foreach tag,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) \
+	$(if $(filter qpa_array,$*),build/qpa_tile/6_final.gds)
+
+build/%/6_final.gds: build/%/stamps/6_final_gds.hash
+	@echo "Merging the GDS of $*"
+	klayout -zz -r flow/merge_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd def_file=build/$*/6_final.def -rd lefs='$(GDS_LEFS)' -rd cells='$(GDS_CELLS)' \
+	  -rd allow_empty='fakeram_.*' -rd output=$@ > build/$*/logs/6_final_gds.log 2>&1 \
+	  || { tail -20 build/$*/logs/6_final_gds.log; exit 1; }
+
+build/%/stamps/6_final_gds.hash: FORCE build/%/6_final.odb
+	@$(call STAMP,flow/merge_gds.py build/$*/6_final.def $(GDS_LEFS) $(GDS_CELLS))
+
+build/qpa_array/stamps/6_final_gds.hash: build/qpa_tile/6_final.gds $(TILE_LEF)
+
+# Tile timing views, one session a corner, from the SDC without port drivers
+build/qpa_tile/qpa_tile_%.lib: build/qpa_tile/stamps/view_%.hash
+	@echo "Writing the tile's $* view"
+	LEVEL=qpa_tile BUILD_DIR=build/qpa_tile PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC_qpa_tile) \
+	  SDC_FOR_VIEWS=1 TILE_LEF= TILE_LIB= STAGE_INPUT=build/qpa_tile/6_final.odb \
+	  VIEW_CORNER=$* VIEW_FILE=$@ $(LAYOUT) flow/views.tcl > build/qpa_tile/logs/view_$*.log 2>&1 \
+	  || { tail -20 build/qpa_tile/logs/view_$*.log; exit 1; }
+
+build/qpa_tile/stamps/view_%.hash: FORCE build/qpa_tile/6_final.odb
+	@$(call STAMP,flow/views.tcl flow/open.tcl flow/settings/common.tcl flow/settings/qpa_tile.tcl \
+	  $(SDC_qpa_tile) build/qpa_tile/6_final.odb,$(LAYOUT_EXE))
+
+build/qpa_tile/qpa_tile_%.lib: LAYOUT_THREADS := 4
 
 # Stage names as targets of the chosen level
 STAGES := 2_1_floorplan 2_2_pins 2_3_taps 2_4_power 2_5_scan_swap \
-	3_1_global_place 3_2_scan_stitch 3_3_repair 3_4_detail_place
+	3_1_global_place 3_2_scan_stitch 3_3_repair 3_4_detail_place \
+	4_1_cts 5_1_global_route 5_2_detail_route 6_final
 .PHONY: $(STAGES)
 $(STAGES): %: build/$(LEVEL)/%.odb
+
+# Project checks
+# Targets that sign-off does not measure, on what the flow has built so far
+.PHONY: checks check-scan check-reset check-targets check-timing
+CHECK_ENV = BENCH_SIMULATOR='$(CHECK_SIMULATOR)' CHECK_TIMER='$(CHECK_TIMER)' PLATFORM_DIR=$(PLATFORM_DIR)
+
+checks: check-reset check-scan check-targets check-timing
+
+check-scan:
+	@status=0; for case in tile top array; do \
+	  $(CHECK_ENV) python3 tests/scan/scan_shift.py $$case || status=1; \
+	done; exit $$status
+
+check-reset:
+	$(CHECK_ENV) python3 tests/reset/run_reset.py
+
+check-targets:
+	@status=0; for level in qpa_tile qpa_array; do \
+	  $(CHECK_ENV) python3 tests/targets/check_targets.py $$level || status=1; \
+	done; exit $$status
+
+check-timing:
+	$(CHECK_ENV) python3 tests/timing/flat_timing.py
+
+# Equivalence of the last layout with the RTL
+# The routed DEF is proved unless it is older than the placed one.
+PROOF_BUDGET ?= 1500
+
+.PHONY: equivalence
+equivalence:
+	python3 tests/equivalence/prove.py $(LEVEL) --platform $(PLATFORM_DIR) --tile-lef $(TILE_LEF) \
+	  --rtl $(RTL_$(LEVEL)) $(if $(BLACKBOXES_$(LEVEL)),--blackbox $(BLACKBOXES_$(LEVEL))) \
+	  --threads $(PROOF_THREADS) --budget $(PROOF_BUDGET)

@@ -130,10 +130,11 @@ set_output_delay {*}$core_edge -max $scan_outside [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
 
 if {$mode eq "flow"} {
-  set_input_delay {*}$core_edge -max $scan_outside [get_ports scan_en]
+  # Time the scan_en tree at the functional period with no exception and no
+  # outside share. It reaches every flop of 14 tiles, and it changes only at
+  # the 200 MHz shift clock, which the shift mode times with 40% outside.
+  set_input_delay {*}$core_edge -max 0 [get_ports scan_en]
   set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
-  # Time scan_en at the functional period with no exception, which is
-  # stricter than the 200 MHz shift clock that it serves.
 }
 
 # Resets

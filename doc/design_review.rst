@@ -102,13 +102,13 @@ First review
        top.
      - medium
      - SRAM clock pins on an early branch, and the cap applied to each level.
-     - hold-buffer script on the routed top (not built yet)
+     - ``tests/targets/check_targets.py`` on the routed top
    * - B4
      - ``cfg_clk`` flip-flops would land about 230 ps after the core
        flip-flops.
      - medium
      - The divider is clocked from an early point of the trunk.
-     - insertion and skew script on the flat design (not built yet)
+     - ``tests/timing/flat_timing.py`` on the routed levels
    * - B5
      - Add stage 4 held a leading-zero count and a 7-level shifter, 709 ps
        against about 670 ps for logic in LVT.

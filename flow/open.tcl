@@ -5,16 +5,31 @@ source flow/settings/$::env(LEVEL).tcl
 set build_dir $::env(BUILD_DIR)
 set top_level [expr {$::env(LEVEL) == "qpa_array"}]
 
-# Read the slow corner
-foreach lib $slow_libs {
-  read_liberty $lib
+# Read the libraries of the stage's corners
+# A stage that times hold sets stage_corners before sourcing this file. The
+# SRAMs have one view, which serves every corner.
+if {![info exists stage_corners]} {
+  set stage_corners slow
 }
-if {$top_level} {
-  foreach lib $sram_libs {
-    read_liberty $lib
+set corner_option {}
+if {[llength $stage_corners] > 1} {
+  define_corners {*}$stage_corners
+}
+foreach corner $stage_corners {
+  if {[llength $stage_corners] > 1} {
+    set corner_option [list -corner $corner]
   }
-  if {$::env(TILE_LIB) != ""} {
-    read_liberty $::env(TILE_LIB)
+  foreach lib [dict get $corner_libs $corner] {
+    read_liberty {*}$corner_option $lib
+  }
+  if {$top_level} {
+    foreach lib $sram_libs {
+      read_liberty {*}$corner_option $lib
+    }
+    # TILE_LIB names the slow view, and the other corners' lie beside it
+    if {$::env(TILE_LIB) != ""} {
+      read_liberty {*}$corner_option [file dirname $::env(TILE_LIB)]/qpa_tile_$corner.lib
+    }
   }
 }
 

@@ -4,6 +4,9 @@ source flow/open.tcl
 set_routing_layers -signal M2-$max_routing_layer
 estimate_parasitics -placement
 
+# Buffer the inputs that meet logic
+source flow/port_buffers.tcl
+
 # Repair slew, capacitance and fanout, the scan enable tree among them
 repair_design
 

@@ -1,10 +1,10 @@
 # Threshold mix
 
-# Count the logic cells of each flavor, taps left out
+# Count the logic cells of each flavor, taps and fillers left out
 set counts [dict create R 0 L 0 SL 0]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {![string match CORE* [$master getType]] || [$master getType] == "CORE_WELLTAP"} {
+  if {![string match CORE* [$master getType]] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
     continue
   }
   if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavor]} {

@@ -58,9 +58,13 @@ def steps(selected):
         plan.append(("flow", f"flow of {level} through placement", ["make", "place", f"LEVEL={level}"]))
         plan.append(("flow", f"floorplan check of {level}", ["make", "check-floorplan", f"LEVEL={level}"]))
         plan.append(("flow", f"placed slack of {level}", lambda level=level: slack_gate(level)))
+        plan.append(("flow", f"equivalence of {level}", ["make", "equivalence", f"LEVEL={level}"]))
         plan.append(("flow", f"early sign-off of {level}",
                      ["signoff", "run", f"signoff/{level}.toml", "--early", f"build/{level}/3_4_detail_place.def",
                       "--out", f"build/tests/signoff/{level}.early"]))
+    plan.append(("checks", "four-state reset", ["make", "check-reset"]))
+    plan.append(("checks", "scan shift", ["make", "check-scan"]))
+    plan.append(("checks", "targets and pin alignment", ["make", "check-targets"]))
     return [step for step in plan if not selected or step[0] in selected]
 
 

@@ -12,17 +12,25 @@ foreach tag $threshold_tags {
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
 
-# Slow corner libraries for placement and repair
+# Cell libraries of each corner
+# Placement and repair use the slow corner alone. The clock tree and routing
+# stages add the fast one for hold, and the typical one serves the views.
 set lib_dir $platform_dir/lib/NLDM
-set slow_libs {}
-foreach tag $threshold_tags {
-  lappend slow_libs \
-    $lib_dir/asap7sc7p5t_AO_${tag}VT_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_INVBUF_${tag}VT_SS_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${tag}VT_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${tag}VT_SS_nldm_220123.lib \
-    $lib_dir/asap7sc7p5t_SIMPLE_${tag}VT_SS_nldm_211120.lib.gz
+set corner_codes {slow SS typical TT fast FF}
+set corner_libs [dict create]
+dict for {corner code} $corner_codes {
+  set libs {}
+  foreach tag $threshold_tags {
+    lappend libs \
+      $lib_dir/asap7sc7p5t_AO_${tag}VT_${code}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_INVBUF_${tag}VT_${code}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${tag}VT_${code}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${tag}VT_${code}_nldm_220123.lib \
+      $lib_dir/asap7sc7p5t_SIMPLE_${tag}VT_${code}_nldm_211120.lib.gz
+  }
+  dict set corner_libs $corner $libs
 }
+set slow_libs [dict get $corner_libs slow]
 
 # Memories
 set sram_masters {fakeram_256x128 fakeram_256x64}
@@ -39,6 +47,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_*}
 # Special cells
 set tap_master TAPCELL_ASAP7_75t_R
 set port_buffer_master BUFx2_ASAP7_75t_R
+# Input buffers are SLVT, because repair may not resize them and some inputs
+# feed clock gate enables, whose clock arrives early
+set input_buffer_master BUFx2_ASAP7_75t_SL
 
 # Pin layers and tracks
 # Every edge pin is on M4. A south-row tile is mirrored, and no origin puts

@@ -1,0 +1,59 @@
+# Clock tree
+
+set stage_corners {slow fast}
+source flow/open.tcl
+source flow/settings/back_end.tcl
+source flow/settings/$::env(LEVEL)_back_end.tcl
+set_routing_layers -signal $bottom_routing_layer-$max_routing_layer \
+  -clock $clock_bottom_layer-$max_routing_layer
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+set block [ord::get_db_block]
+
+# Take the SRAM clock pins off the net
+# The tree builder would put the SRAMs on a branch of their own, far from the
+# registers that they talk to. They are hung on an early branch after the tree.
+set srams {}
+if {$top_level} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $sram_masters} {
+      lappend srams [$inst getName]
+      [$inst findITerm $sram_clock_pin] disconnect
+    }
+  }
+}
+
+# Build the tree
+source tools/cts_options.tcl
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_size $clock_sink_cluster_size \
+  -sink_clustering_max_diameter $clock_sink_cluster_diameter {*}$clock_tree_tool_options
+report_cts
+
+# Time with propagated clocks
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# Hang the SRAMs, the divider and the scan bypass on early branches
+if {$top_level} {
+  source flow/early_branches.tcl
+}
+
+# Count port budgets from the tree's mean arrival
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# Repair setup, then hold at both corners
+repair_design
+repair_timing -setup -setup_margin $post_tree_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# Report the tree and the repaired design
+estimate_parasitics -placement
+source flow/stage_report.tcl
+
+write_def $::env(STAGE_OUTPUT).def
+write_db $::env(STAGE_OUTPUT).odb
