@@ -444,30 +444,57 @@ def run_workload():
 
 
 def corner_program():
-    """Per pass: twelve operands x, one y, and every operation on them."""
+    """Per pass: one operand x for each element, then y, z and w, and every operation on them."""
+    y_address = ELEMENTS
     words = [move_word(element, 0, element) for element in range(ELEMENTS)]
     words += [
-        move_word(12, 1),                       # 12: y in r1
-        move_word(13, 2),                       # 13: z in r2, overwritten at 27
-        move_word(13, 4),                       # 14: z in r4
-        move_word(14, 6),                       # 15: w in r6
+        move_word(y_address, 1),                # y in r1
+        move_word(y_address + 1, 2),            # z in r2, overwritten by the sum below
+        move_word(y_address + 1, 4),            # z in r4
+        move_word(y_address + 2, 6),            # w in r6
     ]
-    words += [0] * 4                            # 16 to 19
+    words += [0] * 4
     words += [
-        word(op0="add", ra=0, b_bc=1, bc_addr=12, wd0=2, mul=1, rc=0, wd1=4),      # 20: x + y, x * y
-        word(op0="sub", ra=0, b_bc=1, bc_addr=12, wd0=3, seed=1, rc=0, wd1=5),     # 21: x - y, seed x
-        word(op0="sub", a_bc=1, rb=0, bc_addr=12, wd0=6),                          # 22: y - x
+        word(op0="add", ra=0, b_bc=1, bc_addr=y_address, wd0=2, mul=1, rc=0, wd1=4),   # x + y, x * y
+        word(op0="sub", ra=0, b_bc=1, bc_addr=y_address, wd0=3, seed=1, rc=0, wd1=5),  # x - y, seed x
+        word(op0="sub", a_bc=1, rb=0, bc_addr=y_address, wd0=6),                       # y - x
         0,
-        word(op0="add", ra=0, rb=0, wd0=4),                                        # 24: W0 on r4 meets the product
+        word(op0="add", ra=0, rb=0, wd0=4),                                             # W0 on r4 meets the product
         0, 0,
-        word(rload=1, rc=2),                                                       # 27: r2 read as the sum lands
-        word(mul=1, rc=1, rb=0, wd1=7),                                            # 28: y * x
-        word(seed=1, c_bc=1, bc_addr=12, wd1=1),                                   # 29: seed y, lost to the product
-        word(mul=1, rc=0, rb=1, wd1=1),                                            # 30: ignored multiply
+        word(rload=1, rc=2),                                                            # r2 read as the sum lands
+        word(mul=1, rc=1, rb=0, wd1=7),                                                 # y * x
+        word(seed=1, c_bc=1, bc_addr=y_address, wd1=1),                                 # seed y, lost to the product
+        word(mul=1, rc=0, rb=1, wd1=1),                                                 # ignored multiply
     ]
-    words += [0] * 9                            # 31 to 39
+    words += [0] * 9
     words += [word(rload=1, rc=entry) for entry in range(8)]
     return words
+
+
+PASS_WORDS = ELEMENTS + 4
+CORNER_PASSES = 512 // PASS_WORDS
+
+
+def corner_bank(rng, groups):
+    """Bank words of the operand groups, one pass of x values, y, z, w and a spare word each."""
+    bank = []
+    for xs, y in groups:
+        xs = list(xs) + [random_normal(rng) for _ in range(ELEMENTS - len(xs))]
+        bank += xs[:ELEMENTS] + [y, random_normal(rng), random_normal(rng), 0]
+    return bank
+
+
+def seed_sweep_groups(rng):
+    """Operands whose seeds reach every entry of the table, in both exponent parities."""
+    values = []
+    for index in range(256):
+        parity, top = divmod(index, 128)
+        exponent = fp.BIAS + parity + 2 * rng.randrange(-40, 40)
+        values.append(fp.pack(0, exponent, (top << 105) | rng.getrandbits(105)))
+    groups = []
+    for first in range(0, len(values), ELEMENTS):
+        groups.append((values[first:first + ELEMENTS], random_normal(rng)))
+    return groups
 
 
 def corner_passes(rng):
@@ -580,10 +607,10 @@ def corner_passes(rng):
     groups.append((xs, y))
 
     # Random values of every magnitude
-    while len(groups) < 32:
+    while len(groups) < CORNER_PASSES:
         xs = [random_normal(rng, 1, fp.EXPONENT_MAX - 1) if rng.random() < 0.5 else random_normal(rng) for _ in range(ELEMENTS)]
         groups.append((xs, random_normal(rng)))
-    return groups[:32]
+    return groups
 
 
 def run_corners():
@@ -592,17 +619,24 @@ def run_corners():
     run.watchdog(60000)
     run.power_up(core_first=False)
 
-    # Sixteen words of bank a pass: x for each element, then y, z and w
+    # One pass of bank words for each operand group, as many as a bank holds
     groups = corner_passes(rng)
-    bank = []
-    for xs, y in groups:
-        bank += xs + [y, random_normal(rng), random_normal(rng), 0]
+    later = groups[CORNER_PASSES:]
+    groups = groups[:CORNER_PASSES]
     words = corner_program()
     run.note("load the arithmetic cases")
     run.load_program(0, words)
-    run.load_bank(0, bank)
-    run.configure(len(words) - 1, len(groups) - 1, 0, 16)
-    run.note("run 32 passes of operands")
+    run.load_bank(0, corner_bank(rng, groups))
+    run.configure(len(words) - 1, len(groups) - 1, 0, PASS_WORDS)
+    run.note("run %d passes of operands" % len(groups))
+    run.kernel(0, 0)
+
+    # Seed every table entry, after the groups that did not fit
+    groups = later + seed_sweep_groups(rng)
+    run.note("load operands for every seed table entry")
+    run.load_bank(0, corner_bank(rng, groups))
+    run.configure(len(words) - 1, len(groups) - 1, 0, PASS_WORDS)
+    run.note("run %d passes of seeds" % len(groups))
     run.kernel(0, 0)
     run.end()
     return run
