@@ -53,6 +53,30 @@ views: $(TILE_LEF) $(TILE_VIEWS)
 test:
 	python3 tests/run_all.py
 
+# Sign-off of every level from a clean checkout, then the project's own checks
+.PHONY: signoff
+signoff:
+	$(MAKE) final gds views LEVEL=qpa_tile
+	signoff run signoff/qpa_tile.toml
+	$(MAKE) final gds LEVEL=qpa_array
+	signoff run signoff/qpa_array.toml
+	$(MAKE) equivalence LEVEL=qpa_tile
+	$(MAKE) equivalence LEVEL=qpa_array
+	$(MAKE) checks
+
+# Hand-off views of both levels
+HANDOFF := build/handoff
+.PHONY: handoff
+handoff:
+	$(MAKE) final gds views LEVEL=qpa_tile
+	$(MAKE) final gds LEVEL=qpa_array
+	mkdir -p $(HANDOFF)/qpa_tile $(HANDOFF)/qpa_array
+	cp build/qpa_tile/6_final.gds build/qpa_tile/6_final.v build/qpa_tile/6_final.spef \
+	  $(TILE_LEF) $(TILE_VIEWS) $(SDC_qpa_tile) $(HANDOFF)/qpa_tile/
+	cp build/qpa_array/6_final.gds build/qpa_array/6_final.v build/qpa_array/6_final.spef \
+	  $(SDC_qpa_array) $(HANDOFF)/qpa_array/
+	@echo "Hand-off views are in $(HANDOFF)"
+
 # Check the placed level against the floorplan and scan targets
 check-floorplan: build/$(LEVEL)/3_4_detail_place.odb
 	python3 flow/check_floorplan.py $(LEVEL) --def build/$(LEVEL)/3_4_detail_place.def \

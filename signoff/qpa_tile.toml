@@ -95,3 +95,9 @@ model = ["rtl/macros/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.v"]
+
+# Test mode input with nothing to bypass inside the tile
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "every tile register is a scan flop with a synchronous reset, and the tile has no clock mux or synchronizer for scan_mode to bypass; the port stays so that each tile's south-edge test controls match"

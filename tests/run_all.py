@@ -23,20 +23,33 @@ def pending_keys():
     return keys
 
 
-def placed_slack(level):
-    """Worst setup slack of the placed level, in ps, from its last stage's log."""
-    log = ROOT / "build" / level / "logs" / "3_4_detail_place.log"
-    match = re.search(r"^worst slack max (-?[0-9.]+)", log.read_text(), re.M)
+def log_figure(level, stage, pattern):
+    """A number that a stage's log prints on a line of its own."""
+    log = ROOT / "build" / level / "logs" / f"{stage}.log"
+    match = re.search(pattern, log.read_text(), re.M)
     if not match:
-        raise RuntimeError(f"no worst slack line in {log}")
+        raise RuntimeError(f"no line matching '{pattern}' in {log}")
     return float(match[1])
 
 
-def slack_gate(level):
-    slack = placed_slack(level)
+def slack_gate(level, stage):
     listed = f"{level}:slack" in pending_keys()
-    print(f"  placed worst slack of {level}: {slack:+.1f} ps" + (" (listed as pending)" if listed else ""))
-    return slack >= 0 or listed
+    passed = True
+    for kind, name in (("max", "setup"), ("min", "hold")):
+        if stage.startswith("3_") and kind == "min":
+            continue
+        slack = log_figure(level, stage, rf"^worst slack {kind} (-?[0-9.]+)")
+        print(f"  worst {name} slack of {level} after {stage}: {slack:+.1f} ps"
+              + (" (listed as pending)" if listed and slack < 0 else ""))
+        passed = passed and (slack >= 0 or listed)
+    return passed
+
+
+def router_gate(level):
+    violations = log_figure(level, "6_final", r"^Rule violations: ([0-9]+)")
+    listed = f"{level}:routing" in pending_keys()
+    print(f"  router rule violations of {level}: {violations:.0f}" + (" (listed as pending)" if listed else ""))
+    return violations == 0 or listed
 
 
 def steps(selected):
@@ -52,16 +65,20 @@ def steps(selected):
         plan.append(("unit", f"unit bench {script.stem[4:]}", ["bash", str(script.relative_to(ROOT))]))
     for level in LEVELS:
         plan.append(("function", f"sign-off function checks of {level}",
-                     ["signoff", "run", f"signoff/{level}.toml", "--only", "lock,design,bench,mutants",
+                     ["signoff", "run", f"signoff/{level}.toml", "--only", "lock,design,bench,mutants,coverage",
                       "-j", str(SIGNOFF_CORES), "--out", f"build/tests/signoff/{level}.function"]))
     for level in LEVELS:
         plan.append(("flow", f"flow of {level} through placement", ["make", "place", f"LEVEL={level}"]))
         plan.append(("flow", f"floorplan check of {level}", ["make", "check-floorplan", f"LEVEL={level}"]))
-        plan.append(("flow", f"placed slack of {level}", lambda level=level: slack_gate(level)))
-        plan.append(("flow", f"equivalence of {level}", ["make", "equivalence", f"LEVEL={level}"]))
+        plan.append(("flow", f"placed slack of {level}", lambda level=level: slack_gate(level, "3_4_detail_place")))
         plan.append(("flow", f"early sign-off of {level}",
                      ["signoff", "run", f"signoff/{level}.toml", "--early", f"build/{level}/3_4_detail_place.def",
                       "--out", f"build/tests/signoff/{level}.early"]))
+        plan.append(("flow", f"flow of {level} through detailed routing",
+                     ["make", "final", f"LEVEL={level}"] + (["views"] if level == "qpa_tile" else [])))
+        plan.append(("flow", f"routed slack of {level}", lambda level=level: slack_gate(level, "6_final")))
+        plan.append(("flow", f"router violations of {level}", lambda level=level: router_gate(level)))
+        plan.append(("flow", f"equivalence of {level}", ["make", "equivalence", f"LEVEL={level}"]))
     plan.append(("checks", "four-state reset", ["make", "check-reset"]))
     plan.append(("checks", "scan shift", ["make", "check-scan"]))
     plan.append(("checks", "targets and pin alignment", ["make", "check-targets"]))
