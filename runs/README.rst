@@ -4,8 +4,8 @@ Runs
 Each row is one run of the flow or of the sign-off command that decided
 something. Its record (``NN-name.rst``) gives the failing paths or report
 lines, the diagnosis and the change that followed. Slack is at SS
-(0.63 V, 100 C) with 5% derates and 25 ps setup uncertainty, in ps. Hold
-is not timed before the clock tree. Area is the cell area of the level,
+(0.63 V, 100 C) with 5% derates and 25 ps setup uncertainty, in ps, and
+hold is the worst of SS and FF. Hold is not timed before the clock tree. Area is the cell area of the level,
 taps excluded.
 
 .. list-table::
@@ -83,7 +83,40 @@ taps excluded.
      - —
      - 2,094
 
+   * - `05-back-end`_
+     - tile
+     - 1966c26
+     - GDS
+     - +9.8
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 3,227
+   * - `05-back-end`_
+     - top (14)
+     - 1966c26
+     - GDS
+     - +43.0
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 2,347
+   * - `06-tile-signoff`_
+     - tile
+     - c28f243
+     - sign-off, PASS
+     - +13.2
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 3,227
+
 .. _01-trial-synthesis: 01-trial-synthesis.rst
 .. _02-first-placement: 02-first-placement.rst
 .. _03-stream-output: 03-stream-output.rst
 .. _04-placement-14: 04-placement-14.rst
+.. _05-back-end: 05-back-end.rst
+.. _06-tile-signoff: 06-tile-signoff.rst
