@@ -1,8 +1,9 @@
 # Input port buffers
 
 # Put a buffer behind each input that meets logic, so that a cell stands at
-# every switching port. Inputs that reach only registers keep their nets, and
-# clock ports are left to the tree.
+# every switching port. Inputs that reach only register data pins keep their
+# nets, a reset that reaches clear pins is buffered, and clock ports are left
+# to the tree.
 set block [ord::get_db_block]
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -18,7 +19,8 @@ foreach port [$block getBTerms] {
   }
   set reaches_logic 0
   foreach load [$net getITerms] {
-    if {![[[$load getInst] getMaster] isSequential]} {
+    set master [[$load getInst] getMaster]
+    if {![$master isSequential] || [[$load getMTerm] getName] in {RESETN SETN}} {
       set reaches_logic 1
     }
   }

@@ -484,6 +484,14 @@ def corner_bank(rng, groups):
     return bank
 
 
+def cancellation_groups(rng):
+    """Differences with y = 1 whose leading zeros take every count of the add pipeline."""
+    values = [fp.pack(0, fp.BIAS, 1 << k) for k in range(112)]
+    values += [fp.pack(0, fp.BIAS - 1, (1 << 112) - (1 << j)) for j in range(112)]
+    rng.shuffle(values)
+    return [(values[first:first + ELEMENTS], fp.ONE) for first in range(0, len(values), ELEMENTS)]
+
+
 def seed_sweep_groups(rng):
     """Operands whose seeds reach every entry of the table, in both exponent parities."""
     values = []
@@ -637,6 +645,14 @@ def run_corners():
     run.load_bank(0, corner_bank(rng, groups))
     run.configure(len(words) - 1, len(groups) - 1, 0, PASS_WORDS)
     run.note("run %d passes of seeds" % len(groups))
+    run.kernel(0, 0)
+
+    # Cancel to every leading zero count
+    groups = cancellation_groups(rng)
+    run.note("load operands that cancel to every count")
+    run.load_bank(0, corner_bank(rng, groups))
+    run.configure(len(words) - 1, len(groups) - 1, 0, PASS_WORDS)
+    run.note("run %d passes of cancellations" % len(groups))
     run.kernel(0, 0)
     run.end()
     return run
