@@ -108,6 +108,9 @@ def judge(lines, corner, mode, propagated, result):
             print(f"  {words[1]} registers in the top, {words[2]} in the tiles")
         elif words[0] in GROUPS and words[1] in ("max", "min") and len(words) in (3, 5):
             slacks[(words[0], words[1])] = words[2:]
+        elif words[:2] == ["clock", "makers"]:
+            makers = " ".join(words[2:]).strip("{}") or "none"
+            print(f"  registers that make a clock, left out of the skew: {makers}")
         elif words[0] == "flops" and len(words) == 3:
             flops = (int(words[1]), int(words[2]))
         elif words[0] == "insertion" and len(words) == 7:

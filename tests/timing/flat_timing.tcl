@@ -84,8 +84,26 @@ report_check_types -violators -max_slew -max_capacitance -max_fanout
 set unclocked 0
 set flops 0
 set arrivals [dict create]
+
+# Leave the divider out of the skew, because it makes cfg_clk and is clocked
+# early on purpose so that the control registers land with the core ones
+set clock_makers {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    foreach cell [get_fanin -to $source -flat -only_cells] {
+      if {[get_property $cell is_sequential]} {
+        lappend clock_makers [get_full_name $cell]
+      }
+    }
+  }
+}
+puts "FLAT clock makers [lsort -unique $clock_makers]"
+
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if {[get_property [get_cells -of_objects $pin] is_macro]} {
+    continue
+  }
+  if {[get_full_name [get_cells -of_objects $pin]] in $clock_makers} {
     continue
   }
   incr flops
