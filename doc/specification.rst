@@ -20,6 +20,10 @@ nearest the planned 330,000. The tiles stand in two rows of
 ``ELEMENTS/2``. Throughout this document *N* means ``ELEMENTS`` and *R*
 means ``ELEMENTS/2``, the tiles in a row.
 
+The RTL is frozen at commit d90710f. A later change to it must give its
+reason from a report, a review or a failing test, in its commit message
+and in ``runs/``.
+
 Port lists, the register map and the packet formats are in
 :doc:`interface`. This document states the behaviour that you verify
 against. The reference model (``model/``) implements it bit for bit.

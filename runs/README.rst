@@ -114,9 +114,33 @@ taps excluded.
      - 0
      - 3,227
 
+   * - `07-top-signoff`_
+     - top (14)
+     - 3eec7e1
+     - sign-off, PASS
+     - +27.2
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 2,353
+   * - `09-flat-timing`_
+     - array, flat
+     - 3eec7e1
+     - flat timing
+     - +6.5
+     - 0
+     - +1.4
+     - —
+     - —
+     - —
+
 .. _01-trial-synthesis: 01-trial-synthesis.rst
 .. _02-first-placement: 02-first-placement.rst
 .. _03-stream-output: 03-stream-output.rst
 .. _04-placement-14: 04-placement-14.rst
 .. _05-back-end: 05-back-end.rst
 .. _06-tile-signoff: 06-tile-signoff.rst
+.. _07-top-signoff: 07-top-signoff.rst
+.. _08-project-checks: 08-project-checks.rst
+.. _09-flat-timing: 09-flat-timing.rst

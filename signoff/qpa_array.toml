@@ -109,5 +109,5 @@ reason = "the interface ignores the write strobes, and no control register has b
 # the cfg_clk registers land with the core registers; it samples cfg_phase
 # about 190 ps ahead of the mean and still keeps the port's 400 ps budget.
 [[timing.offset]]
-name = ["u_clock_reset.cfg_divided"]
+name = ["u_clock_reset.cfg_divided*"]
 reason = "the cfg_clk divider is clocked early on purpose, so that the control registers' clock lands with the core registers' clock"
