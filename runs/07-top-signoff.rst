@@ -61,7 +61,7 @@ its output net, which the netlist does not keep. Named by its instance
 (``u_clock_reset.cfg_divided*``), ``--only clocks`` passed 13 of 13, and
 the second run was stopped in its DRC step.
 
-The third run (commit 3eec7e1, 31.8 minutes at 10 cores, recorded in
+The third run (the configuration of commit cc2d7bd, 31.8 minutes at 10 cores, recorded in
 ``runs/signoff.csv``) gave SIGNOFF PASS with 29 checks passed.
 
 .. list-table:: Third run

@@ -4,7 +4,7 @@ Flat timing of the array
 ``make check-timing`` linked the routed top with its 14 routed tiles,
 read each level's parasitics from the sign-off runs into every copy, and
 timed the functional and shift modes at SS and FF, one corner and mode per
-session (commit of this record). 55,409 flip-flops are timed, and none is
+session (commit cc2d7bd). 55,409 flip-flops are timed, and none is
 without a clock.
 
 .. list-table::

@@ -116,7 +116,7 @@ taps excluded.
 
    * - `07-top-signoff`_
      - top (14)
-     - 3eec7e1
+     - cc2d7bd
      - sign-off, PASS
      - +27.2
      - 0
@@ -126,7 +126,7 @@ taps excluded.
      - 2,353
    * - `09-flat-timing`_
      - array, flat
-     - 3eec7e1
+     - cc2d7bd
      - flat timing
      - +6.5
      - 0
