@@ -135,6 +135,17 @@ taps excluded.
      - —
      - —
 
+   * - `10-make-signoff`_
+     - both, clean checkout
+     - dcb30df
+     - sign-off, PASS
+     - +13.2 / +27.2
+     - 0
+     - +6.6 / +2.7
+     - 0
+     - 0
+     - 3,227 / 2,353
+
 .. _01-trial-synthesis: 01-trial-synthesis.rst
 .. _02-first-placement: 02-first-placement.rst
 .. _03-stream-output: 03-stream-output.rst
@@ -144,3 +155,4 @@ taps excluded.
 .. _07-top-signoff: 07-top-signoff.rst
 .. _08-project-checks: 08-project-checks.rst
 .. _09-flat-timing: 09-flat-timing.rst
+.. _10-make-signoff: 10-make-signoff.rst
