@@ -9,6 +9,13 @@ cells = 60000
 [limits]
 ir_drop_pct = 2.0
 
+# Outline, frozen with the RTL: 457.1 x 204.1 um, the top region at the
+# specification's 62% utilization and two rows of seven tiles with channels
+# under 10 um
+[[goal]]
+figure = "die_area_um2"
+max = 93600.0
+
 # Signals on M1 to M7, M8 and M9 for power
 [routing]
 top_layer = "M7"

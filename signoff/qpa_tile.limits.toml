@@ -9,6 +9,12 @@ cells = 50000
 [limits]
 ir_drop_pct = 1.0
 
+# Outline, frozen with the RTL: 49.1 x 97.2 um, in which the routed tile's
+# cells fill its core at the specification's 68% utilization or more
+[[goal]]
+figure = "die_area_um2"
+max = 4800.0
+
 # Tiles route on M1 to M6 only
 [routing]
 top_layer = "M6"
