@@ -70,8 +70,6 @@ if {$mode eq "func"} {
 } elseif {$mode eq "shift"} {
   # Shift mode: the bypass mux puts the cfg_clk registers on core_clk
   set_case_analysis 1 [get_ports scan_mode]
-  # Shift mode: every scan flop takes its scan input and every clock gate passes the clock
-  set_case_analysis 1 [get_ports scan_en]
 } else {
   # Layout: functional clocking, with scan_en free so that shift paths are timed too
   set_case_analysis 0 [get_ports scan_mode]
@@ -79,7 +77,11 @@ if {$mode eq "func"} {
 
 # Drivers and loads
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Leave out the port drivers when writing the array's timing views
+# A driving cell on core_clk would be counted into every arc of the views.
+if {!([info exists ::env(SDC_FOR_VIEWS)] && $::env(SDC_FOR_VIEWS) eq "1")} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Count budgets from the mean clock arrival at the registers
@@ -129,10 +131,17 @@ set_input_delay {*}$core_edge -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_edge -max $scan_outside [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
 
-if {$mode eq "flow"} {
-  # Time the scan_en tree at the functional period with no exception and no
-  # outside share. It reaches every flop of 14 tiles, and it changes only at
-  # the 200 MHz shift clock, which the shift mode times with 40% outside.
+# Scan enable
+# In the shift mode scan_en is free and timed at the 200 MHz shift clock with
+# the scan ports' 40% outside. That covers the shift-to-capture and
+# capture-to-shift transitions into every flop and clock gate of the top and
+# of the 14 tiles. The layout mode times its tree at the functional period
+# with no outside share, which is stricter, and the functional mode holds it
+# at 0.
+if {$mode eq "shift"} {
+  set_input_delay {*}$core_edge -max $scan_outside [get_ports scan_en]
+  set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+} elseif {$mode eq "flow"} {
   set_input_delay {*}$core_edge -max 0 [get_ports scan_en]
   set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
 }

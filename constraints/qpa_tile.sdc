@@ -54,8 +54,6 @@ if {$mode eq "func"} {
 } elseif {$mode eq "shift"} {
   # Shift mode: test mode on
   set_case_analysis 1 [get_ports scan_mode]
-  # Shift mode: every scan flop takes its scan input and every clock gate passes the clock
-  set_case_analysis 1 [get_ports scan_en]
 } else {
   # Layout: functional clocking, with scan_en free so that shift paths are timed too
   set_case_analysis 0 [get_ports scan_mode]
@@ -95,10 +93,12 @@ set_output_delay {*}$core_edge -min 0 $edge_outputs
 set_input_delay {*}$core_edge -max $outside [get_ports tile_id*]
 set_input_delay {*}$core_edge -min 0 [get_ports tile_id*]
 
-# Scan enable in layout
-if {$mode eq "flow"} {
+# Scan enable
+# scan_en is free in the shift and layout modes. In the shift mode it is timed
+# at the 200 MHz shift clock with the scan ports' 60% outside, which covers the
+# shift-to-capture and capture-to-shift transitions into every flop and clock
+# gate. The layout mode times it at the functional period, which is stricter.
+if {$mode ne "func"} {
   set_input_delay {*}$core_edge -max $outside [get_ports scan_en]
   set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
-  # Time scan_en at the functional period with no exception, which is
-  # stricter than the 200 MHz shift clock that it serves.
 }

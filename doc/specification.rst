@@ -475,11 +475,39 @@ Modes
 -----
 
 In the functional mode (``func``) ``scan_mode`` and ``scan_en`` are 0. In
-the shift mode (``shift``) both are 1 and ``core_clk`` runs at 200 MHz. A
-clock multiplexer in the divider then puts the ``cfg_clk`` registers on
-``core_clk``, so that every scan chain shifts on one clock, and the reset
-synchronizers' outputs are held inactive. Every clock gate passes the clock
-while ``scan_en`` is 1.
+the test mode (``shift``) ``scan_mode`` is 1 and ``core_clk`` runs at
+200 MHz. A clock multiplexer in the divider then puts the ``cfg_clk``
+registers on ``core_clk``, so that every scan chain shifts on one clock, and
+the reset synchronizers' outputs are held inactive. ``scan_en`` selects
+between shift (1) and capture (0), and every clock gate passes the clock
+while it is 1.
+
+The timing modes cover the transitions as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Mode
+     - ``scan_en``
+     - What is timed
+   * - ``func``
+     - 0
+     - Functional paths at 1.2 GHz.
+   * - ``shift``
+     - Free, with the test controller's budget
+     - Shift paths, capture paths, and the ``scan_en`` tree into every
+       scan flop and clock gate (the shift-to-capture and
+       capture-to-shift transitions), all at 200 MHz. The budget of
+       ``scan_en`` is that of the scan inputs: 40% of the period outside
+       the array, 60% outside a tile.
+   * - Layout only
+     - Free, no outside share
+     - The ``scan_en`` tree at 1.2 GHz, which is stricter than the shift
+       mode, so that hold repair also sees the shift paths.
+
+Sign-off and the flat timing check time both ``func`` and ``shift`` at the
+slow and fast corners, at both levels.
 
 Resets
 ------
