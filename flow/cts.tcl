@@ -4,6 +4,7 @@ set stage_corners {slow fast}
 source flow/open.tcl
 source flow/settings/back_end.tcl
 source flow/settings/$::env(LEVEL)_back_end.tcl
+source tools/hold_options.tcl
 set_routing_layers -signal $bottom_routing_layer-$max_routing_layer \
   -clock $clock_bottom_layer-$max_routing_layer
 set_wire_rc -clock -layer $clock_wire_layer
@@ -47,7 +48,7 @@ estimate_parasitics -placement
 # Repair setup, then hold at both corners
 repair_design
 repair_timing -setup -setup_margin $post_tree_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_tool_options
 detailed_placement
 check_placement
 

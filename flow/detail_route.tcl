@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 source flow/open.tcl
 source flow/settings/back_end.tcl
 source flow/settings/$::env(LEVEL)_back_end.tcl
+source tools/hold_options.tcl
 set_routing_layers -signal $bottom_routing_layer-$max_routing_layer \
   -clock $clock_bottom_layer-$max_routing_layer
 set_thread_count $route_threads
@@ -24,7 +25,7 @@ if {$post_route_hold} {
   read_sdc $::env(SDC_FILE)
   set_global_routing_layer_adjustment $bottom_routing_layer-$max_routing_layer $layer_adjustment
   global_route -start_incremental
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_tool_options
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $build_dir/reports/route_drc.rpt \

@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 source flow/open.tcl
 source flow/settings/back_end.tcl
 source flow/settings/$::env(LEVEL)_back_end.tcl
+source tools/hold_options.tcl
 set_routing_layers -signal $bottom_routing_layer-$max_routing_layer \
   -clock $clock_bottom_layer-$max_routing_layer
 set_global_routing_layer_adjustment $bottom_routing_layer-$max_routing_layer $layer_adjustment
@@ -27,7 +28,7 @@ report_worst_slack -min
 # coupling, which no limit asks for, and those buffers overflow the channels.
 global_route -start_incremental
 repair_timing -setup -setup_margin $routed_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_tool_options
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt

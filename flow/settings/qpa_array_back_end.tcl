@@ -25,10 +25,9 @@ set bypass_clock_lead 20
 
 # Repair after the tree
 set post_tree_setup_margin 5
-# A hold margin just under zero stops the padding of ends that already meet
-# hold. At 2 ps, repair on the routes padded 1,500 such ends and passed the
-# 7% cap on hold buffers.
-set hold_margin -0.5
+# The ends that need hold padding are the input ports' registers and short
+# scan links (runs/11-hold-diagnosis.rst), so the margin is the tile's.
+set hold_margin 5
 
 # Global routing
 set layer_adjustment 0.2
