@@ -48,6 +48,8 @@ estimate_parasitics -placement
 # Repair setup, then hold at both corners
 repair_design
 repair_timing -setup -setup_margin $post_tree_setup_margin
+source flow/hold_ends.tcl
+report_hold_ends $hold_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_tool_options
 detailed_placement
 check_placement
