@@ -33,7 +33,8 @@ set tap_distance 25
 set macro_row_halo 1.08
 
 # Power grid
-set supply_pin_layer M9
+# Supply pins on the two top layers, where the chip grid can land
+set supply_pin_layers {M8 M9}
 set rail_width 0.018
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072

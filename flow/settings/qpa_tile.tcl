@@ -18,7 +18,7 @@ set tap_distance 25
 set macro_row_halo 1.08
 
 # Power grid
-set supply_pin_layer M6
+set supply_pin_layers M6
 set rail_width 0.018
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
