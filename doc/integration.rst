@@ -1,70 +1,381 @@
 Integration notes
 =================
 
-These notes are for you if you place ``qpa_array`` on the chip's NoC. The
-ports, packets and registers are in :doc:`interface`, and the behaviour in
-:doc:`specification`.
+``qpa_array`` is a hardened block for the ASAP7 kit. It contains 14
+element tiles (``qpa_tile``) in two rows of seven and a top region with the
+sequencer and eight SRAMs at its west end. It runs on one clock,
+``core_clk`` at 1.2 GHz, and talks to the chip over a 256-bit AXI4-Stream
+input, a 256-bit AXI4-Stream output and an AXI4-Lite control port. These
+notes give what you need to place eight arrays on the chip's NoC. The
+packet formats and the register map are in :doc:`interface`.
+
+Each figure below names the run record (under ``runs/``) that gives it.
+
+Outline and pins
+----------------
+
+The die is 457.056 x 204.120 um with its origin at the lower left corner.
+Signals are routed on M1 to M7, and M8 and M9 carry only the supplies.
+
+Every signal pin is on the west edge, on M4, as a 0.192 x 0.024 um
+rectangle from x = 0 to x = 0.192 um. The pins below the middle of the
+edge are 0.240 um (five M4 tracks) apart, and those from the middle up are
+0.288 um (six tracks) apart. Within a bus the bits rise with the index,
+except on the AXI4-Lite port, whose pins are sorted by name (so
+``s_axil_araddr[10]`` follows ``s_axil_araddr[1]``). The positions below
+are those of the routed DEF of ``runs/07-top-signoff.rst``, and the
+hand-off views give every pin exactly.
+
+.. list-table:: West edge pins, from south to north
+   :header-rows: 1
+   :widths: 44 8 8 20 20
+
+   * - Ports
+     - Dir
+     - Pins
+     - y of the first pin (um)
+     - y of the last pin (um)
+   * - ``m_axis_tdata[0]`` to ``m_axis_tdata[255]``
+     - out
+     - 256
+     - 14.604
+     - 75.804
+   * - ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``
+     - out, out, in
+     - 3
+     - 76.044
+     - 76.524
+   * - ``s_axil_*``, all five channels
+     - both
+     - 106
+     - 76.764
+     - 101.964
+   * - ``core_clk``
+     - in
+     - 1
+     - 102.060
+     -
+   * - ``scan_en``, ``scan_mode``, ``cfg_phase``, ``core_rst_n``,
+       ``cfg_rst_n``
+     - in
+     - 5
+     - 102.348
+     - 103.500
+   * - ``scan_in[0]`` to ``scan_in[11]``
+     - in
+     - 12
+     - 103.788
+     - 106.956
+   * - ``scan_out[0]`` to ``scan_out[11]``
+     - out
+     - 12
+     - 107.244
+     - 110.412
+   * - ``s_axis_tdata[0]`` to ``s_axis_tdata[255]``
+     - in
+     - 256
+     - 110.700
+     - 184.140
+   * - ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``
+     - in, in, out
+     - 3
+     - 184.428
+     - 185.004
+
+``core_clk`` sits level with the array's middle channel, where its clock
+trunk runs east between the two rows of tiles.
+
+.. list-table:: Ports
+   :header-rows: 1
+   :widths: 34 8 12 46
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     -
+     - Core clock
+   * - ``core_rst_n``
+     - in
+     - (async)
+     - Core domain reset, active low, and ARESETn of both streams
+   * - ``cfg_rst_n``
+     - in
+     - (async)
+     - Control domain reset, active low, and ARESETn of AXI4-Lite
+   * - ``cfg_phase``
+     - in
+     - ``core_clk``
+     - Phase of the chip's half-rate clock
+   * - ``s_axis_tdata[255:0]``, ``s_axis_tvalid``, ``s_axis_tlast``,
+       ``s_axis_tready``
+     - in, in, in, out
+     - ``core_clk``
+     - Stream input (programs and broadcast data)
+   * - ``m_axis_tdata[255:0]``, ``m_axis_tvalid``, ``m_axis_tlast``,
+       ``m_axis_tready``
+     - out, out, out, in
+     - ``core_clk``
+     - Stream output (results, two a beat)
+   * - ``s_axil_*``
+     - both
+     - ``cfg_clk``
+     - AXI4-Lite slave with 12-bit addresses and 32-bit data
+   * - ``scan_en``
+     - in
+     - ``core_clk``
+     - Scan shift enable
+   * - ``scan_mode``
+     - in
+     - (static)
+     - Test mode
+   * - ``scan_in[11:0]``, ``scan_out[11:0]``
+     - in, out
+     - ``core_clk``
+     - Scan chains
 
 Clocks
 ------
 
-Drive ``core_clk`` from the chip's balanced tree at 1.2 GHz. The array's
-own insertion delay is at most 650 ps to any flip-flop (765 ps through the
-``cfg_clk`` divider), so that all eight arrays on the NoC balance with each
-other.
+Drive ``core_clk`` from the chip's balanced tree at 1.2 GHz (833 ps). The
+array's own insertion delay, from its clock pin to any flip-flop, is held
+within 650 ps, and within 765 ps for the control registers, which are
+reached through the ``cfg_clk`` divider. Skew within each clock is held
+within 120 ps. Every array meets the same bounds, so the eight arrays
+balance with each other.
 
-Drive ``cfg_phase`` from the chip's common half-rate divider, so that it
-toggles at every ``core_clk`` edge, and clock the AXI4-Lite master with the
-same phase: the array's ``cfg_clk`` is ``cfg_phase`` registered on
-``core_clk``. ``cfg_phase`` must toggle before either reset is released,
-and it must keep toggling through every reset.
+The port budgets count from the mean clock arrival at the array's port
+registers. Clock the NoC endpoint registers that face an array so that
+their clock arrives with that mean. The port registers lie within 15.9 ps
+of their mean at every corner (``runs/07-top-signoff.rst``).
 
-Port timing
------------
-
-Port budgets count from the mean clock arrival at the array's port
-registers, because neighbor arrays share that insertion delay.
-
-.. list-table::
+.. list-table:: Clock insertion and skew
    :header-rows: 1
+   :widths: 36 12 12 12 28
 
-   * - Ports
-     - Clock
-     - Input delay
-     - Output delay
-   * - ``s_axis_*``, ``m_axis_*``
-     - ``core_clk``
-     - 400 ps
-     - 380 ps
-   * - ``s_axil_*``
-     - ``cfg_clk``
-     - 750 ps
-     - 700 ps
-   * - ``cfg_phase``
-     - ``core_clk``
-     - 400 ps
+   * - Figure
+     - SS
+     - FF
+     - Limit
+     - Run
+   * - ``core_clk`` insertion, flat across the 14 tiles
+     - 351.8 ps
+     - 232.1 ps
+     - 650 ps
+     - ``runs/09-flat-timing.rst``
+   * - ``core_clk`` skew, flat
+     - 91.3 ps
+     - 73.5 ps
+     - 120 ps
+     - ``runs/09-flat-timing.rst``
+   * - ``cfg_clk`` insertion, flat
+     - 331.0 ps
+     - 187.9 ps
+     - 765 ps
+     - ``runs/09-flat-timing.rst``
+   * - ``cfg_clk`` skew, flat
+     - 5.6 ps
+     - 4.1 ps
+     - 120 ps
+     - ``runs/09-flat-timing.rst``
+   * - ``core_clk`` insertion, top level alone
+     - 329 ps
      -
-   * - ``scan_in``, ``scan_out`` (shift mode)
-     - ``core_clk`` at 200 MHz
-     - 2.0 ns
-     - 2.0 ns
+     -
+     - ``runs/07-top-signoff.rst``
 
-The raw resets reach only the clear pins of the reset synchronizers and
-are bounded to one core period.
+The insertion of a flip-flop is the mean of its early and late arrival, so
+the timing derate is left out, and each insertion row gives the latest
+flip-flop.
+The latest one lies in the east-most tile of the south row, and the
+earliest clock pin is a microcode SRAM on its early branch.
+
+Control clock
+~~~~~~~~~~~~~
+
+``cfg_clk`` is ``core_clk`` divided by two (1666 ps) inside the array. The
+divider is
+a register without reset that samples ``cfg_phase`` at every rising edge of
+``core_clk``. Drive ``cfg_phase`` from the chip's common half-rate divider,
+so that it toggles at every ``core_clk`` edge, and clock the AXI4-Lite
+master with ``cfg_phase`` registered on ``core_clk``. Both sides then see
+the same rising edges. In the other phase an AXI4-Lite input would have
+83 ps instead of 916 ps (``doc/design_review.rst``, item L1).
+``cfg_phase`` must toggle before either reset is released and keep
+toggling through every reset, because the control domain's reset
+synchronizer can only release on ``cfg_clk`` edges.
+
+The divider register (``u_clock_reset.cfg_divided``) is clocked from an
+early branch of the trunk of its own. That lead makes up for the divider,
+its scan bypass mux and the ``cfg_clk`` tree, so the control registers land
+with the core registers. It is the one register that samples
+``cfg_phase``, about 190 ps ahead of the port registers' mean
+(``signoff/qpa_array.toml``), and it meets the usual input budget with that
+early clock. Time ``cfg_phase`` like any other ``core_clk`` input. The
+divider is left out of the ``core_clk`` skew above, because it makes a
+clock.
 
 Resets
 ------
 
-Connect ``core_rst_n`` to the ARESETn of both stream interfaces' NoC
-endpoints and ``cfg_rst_n`` to that of the AXI4-Lite master. Either reset
-can be asserted alone. A reset of the core domain ends any stream packet on
-both sides, clears the loaded flags and the collector, and leaves the
-control registers readable. A reset of the control domain lets a running
-kernel finish. A transfer offered in the first cycle after a reset ends is
-held off until the domain's reset has been released, and is then accepted.
+Connect ``core_rst_n`` to the ARESETn of both stream endpoints and
+``cfg_rst_n`` to that of the AXI4-Lite master, so that each NoC endpoint is
+reset with the domain that it talks to. Each input is asserted
+asynchronously into a two-stage synchronizer of its own clock, followed by
+two more registers of that clock, so the domain sees both edges
+synchronously. You do not need to time the reset inputs against a clock.
+Inside the array the wire from each reset pin to its synchronizer is bound
+to one ``core_clk`` period and has no hold check.
 
-Programming sequence
---------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 20 20 30
+
+   * - Reset
+     - Clock
+     - Asserted inside
+     - Released inside
+     - During the reset
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 2 to 3 cycles after the pin falls
+     - 4 to 5 cycles after the pin rises
+     - ``s_axis_tready``, ``m_axis_tvalid`` and ``m_axis_tlast`` are 0, and
+       a packet in progress on either stream ends. The loaded flags, the
+       collector and the counters clear. The program and bank memories keep
+       their contents, and the control registers stay readable.
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - 2 to 3 cycles after the pin falls
+     - 4 to 5 cycles after the pin rises
+     - Every ready and valid output of the AXI4-Lite port is 0, and a
+       transfer in progress is abandoned. The configuration registers
+       return to their reset values. A running kernel finishes and sends its
+       results.
+
+Either reset can be asserted alone, and when both are asserted either can
+be released first. A transfer offered in the first cycle after a reset pin
+rises is held off (its ready stays 0) until the domain's reset is released,
+and is then accepted. After a core reset, programs and banks must be
+loaded again before a start.
+
+Port timing
+-----------
+
+The budgets below come from ``constraints/qpa_array.sdc`` and the
+sign-off configuration (``signoff/qpa_array.toml`` and
+``signoff/qpa_array.limits.toml``). The outside share of an input is the
+time from the clock edge at the mean of the port registers to the data at
+the pin, and that of an output is the time from the pin to the next such
+edge. A minimum of 0 means that the data may change from that edge on,
+and not before it.
+Every input, ``core_clk`` included, is timed as driven by a
+``BUFx4_ASAP7_75t_R``, and every output drives 10 fF. The constraints add
+25 ps of setup and 8 ps of hold uncertainty and a 5% derate, early and
+late, on cells and nets.
+
+.. list-table:: Functional mode (``func``)
+   :header-rows: 1
+   :widths: 44 10 16 15 15
+
+   * - Ports
+     - Dir
+     - Clock
+     - Outside, max
+     - Outside, min
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``,
+       ``m_axis_tready``
+     - in
+     - ``core_clk``
+     - 400 ps
+     - 0
+   * - ``s_axis_tready``, ``m_axis_tdata``, ``m_axis_tvalid``,
+       ``m_axis_tlast``
+     - out
+     - ``core_clk``
+     - 380 ps
+     - 0
+   * - ``cfg_phase``
+     - in
+     - ``core_clk``
+     - 400 ps
+     - 0
+   * - ``s_axil_*`` inputs
+     - in
+     - ``cfg_clk``
+     - 750 ps
+     - 0
+   * - ``s_axil_*`` outputs
+     - out
+     - ``cfg_clk``
+     - 700 ps
+     - 0
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - ``core_clk``
+     - 333.2 ps (40%)
+     - 0
+   * - ``scan_en``, ``scan_mode``
+     - in
+     -
+     - held at 0
+     -
+
+.. list-table:: Shift mode (``shift``)
+   :header-rows: 1
+   :widths: 44 10 16 15 15
+
+   * - Ports
+     - Dir
+     - Clock
+     - Outside, max
+     - Outside, min
+   * - ``scan_in``, ``scan_en``, ``scan_out``
+     - in, in, out
+     - ``core_clk``
+     - 2.0 ns (40%)
+     - 0
+   * - Every stream and AXI4-Lite port, and ``cfg_phase``
+     - in, out
+     - ``core_clk``
+     - 2.0 ns
+     - 0
+   * - ``scan_mode``
+     - in
+     -
+     - held at 1
+     -
+
+In the shift mode there is no ``cfg_clk``, and the control registers run
+on ``core_clk``. ``scan_en`` is free there and timed like the scan ports,
+so its changes between shift and capture cycles are checked at every flop
+and clock gate of the top and of the 14 tiles. Earlier constraints held it
+at 1 in this mode, and the shift-mode results of runs 07 and 09 below were
+timed that way. In the functional mode the scan outputs toggle with the
+last flop of their chains.
+
+.. list-table:: Timing results
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Setup
+     - Hold
+     - Run
+   * - Top level, tiles by their timing views, worst of SS, TT and FF and
+       both modes
+     - +27.2 ps (func, SS)
+     - +2.7 ps (shift, FF)
+     - ``runs/07-top-signoff.rst``
+   * - Flat across the 14 tiles, SS and FF, both modes
+     - +6.5 ps (func, SS)
+     - +1.4 ps (shift, FF)
+     - ``runs/09-flat-timing.rst``
+
+Operation
+---------
 
 #. Load a program and a broadcast bank with stream packets.
 #. Write ``PROGRAM_LAST``, ``LOOP_LAST``, ``BROADCAST_BASE`` and
@@ -72,27 +383,235 @@ Programming sequence
 #. Write ``COMMAND`` with the start bit, the program and bank selects and,
    when new data is on its way, the bits that require a fresh program or
    bank. The start may arrive before the load ends.
-#. Poll ``STATUS.done``, or simply take the result packet from the stream
-   output, which ends with ``tlast``.
+#. Poll ``STATUS.done``, or take the result packet from the stream output,
+   which ends with ``tlast``.
 
 While a kernel runs you can load the other program and the other bank. A
-header for the program or bank in use waits until the kernel ends.
-
-The stream output sends at most one beat every two cycles. A sink that
-holds ``m_axis_tready`` high takes results as fast as the array makes them.
-
-Test
-----
-
-In the shift mode hold ``scan_mode`` and ``scan_en`` at 1 and run
-``core_clk`` at 200 MHz. The twelve chains are ``scan_in[11:0]`` and
-``scan_out[11:0]``: chains 0 to 3 run east through the north row and back,
-4 to 7 through the south row, and 8 to 11 through the top region. The two
-asynchronous stages of each reset synchronizer and the ``cfg_clk`` divider
-register are not on a chain.
+header for the program or bank in use waits, with ``s_axis_tready`` at 0,
+until the kernel ends. A sink that holds ``m_axis_tready`` high takes
+results as fast as the array makes them.
 
 Power
 -----
 
-Feed the array's supplies at its M9 straps. The array's share of the static
-drop is 2% from its pins to the tile pins, and each tile's is 1%.
+The supply pins ``VDD`` and ``VSS`` are the M9 straps of the top. They run
+north to south over the whole height of the die, in 21 pairs. Below them,
+M8 straps of the same width and pitch run east to west, and M7 straps
+reach down to the tiles' M6 supply pins and, through M5, to the SRAMs'
+M4 pins.
+
+.. list-table:: Upper straps of the routed top (``runs/07-top-signoff.rst``)
+   :header-rows: 1
+   :widths: 10 12 10 10 29 29
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch
+     - ``VDD`` centres (um)
+     - ``VSS`` centres (um)
+   * - M9 (pins)
+     - vertical
+     - 1.6 um
+     - 21.6 um
+     - x = 8.14 to 440.14, 21 straps, y 0.531 to 203.589
+     - x = 5.54 to 437.54, 21 straps, y 0.531 to 203.589
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 21.6 um
+     - y = 8.14 to 202.54, 10 straps
+     - y = 5.54 to 199.94, 10 straps
+   * - M7
+     - vertical
+     - 0.544 um
+     - 10.8 um
+     -
+     -
+
+The strap widths, pitches and offsets are set in
+``flow/settings/qpa_array.tcl`` and laid by ``flow/power.tcl``. The array
+has no shape on V9 or above, so your grid drops onto the M9 straps from
+the layer above through V9 vias. The vias can land anywhere along a strap,
+within its 1.6 um width. Connect every strap, with vias spread along its
+length, because the IR analysis fed the array over all of its M9 pins.
+
+The static drop is shared as 1.0% inside a tile and 2.0% from the array's
+pins to the tile pins, 3% in all. Your grid's own drop to the M9 straps
+comes on top of that.
+
+.. list-table:: Static IR drop and power
+   :header-rows: 1
+   :widths: 40 20 15 25
+
+   * - Figure
+     - Measured
+     - Limit
+     - Run
+   * - Drop from the array's pins to the tile pins
+     - 1.86% (13.1 mV)
+     - 2.0%
+     - ``runs/07-top-signoff.rst``
+   * - Drop inside a tile
+     - 0.52% (3.6 mV)
+     - 1.0%
+     - ``runs/06-tile-signoff.rst``
+   * - Power of one array on the sign-off workload, at TT
+     - 227.5 mW
+     -
+     - ``runs/07-top-signoff.rst``
+
+The IR analysis counts 5 mW for each 256x128 SRAM and 3 mW for each
+256x64 SRAM (``signoff/qpa_array.limits.toml``).
+
+Test
+----
+
+The array has one functional mode and one shift mode. The chip's test
+controller sets the mode with ``scan_mode`` and shifts the chains with
+``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - ``core_clk``
+   * - Functional (``func``)
+     - 0
+     - 0
+     - 1.2 GHz
+   * - Shift (``shift``)
+     - 1
+     - 1 while the chains shift
+     - 200 MHz
+
+``scan_mode`` does two things. A clock mux behind the divider passes
+``core_clk`` in place of the divided clock, so every chain shifts on one
+clock, and the outputs of both reset synchronizers are held inactive. The
+tiles take ``scan_mode`` but make no use of it. While ``scan_en`` is 1
+every scan flop takes its scan input and every clock gate passes the
+clock.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - Chains
+     - Path
+     - Flops
+     - Run
+   * - 0 to 3
+     - Chain *n* runs east through east-bound chain *n* of each tile of the
+       north row, turns at the east end and runs back west through
+       west-bound chain *n* of each tile
+     - about 6,430 (14 tile segments of 459 or 460)
+     - ``runs/08-project-checks.rst``
+   * - 4 to 7
+     - The same through the south row
+     - about 6,430
+     - ``runs/08-project-checks.rst``
+   * - 8 to 11
+     - Through the top region
+     - 990
+     - ``runs/08-project-checks.rst``
+
+Chain *n* enters at ``scan_in[n]`` and leaves at ``scan_out[n]``. Every
+scan flop drives the next from its inverted output, so a chain of odd
+length inverts its data. The stitching records (``scan_chains.txt`` of
+each level's build) give the exact length of each chain, and
+``tests/scan/scan_shift.py`` traces and prints them from the netlists. A
+walking one and a walking zero were shifted through every chain of the
+routed netlists in the shift mode (``runs/08-project-checks.rst``).
+
+Five registers are on no chain: the divider register, because it makes
+``cfg_clk``, and the two asynchronous stages of each reset synchronizer.
+The SRAM contents are not scanned.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into
+``build/handoff/qpa_array`` and ``build/handoff/qpa_tile``. The array's
+netlist contains 14 instances of ``qpa_tile``, so the tile's views are
+handed over too. The SRAM views are the kit's own (``fakeram_256x128`` and
+``fakeram_256x64``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - View
+     - Levels
+     - Use
+   * - GDS
+     - both
+     - Merge into the chip's layout. The array's GDS contains the tile's
+       layout.
+   * - LEF abstract
+     - both
+     - The array's for chip placement and routing, and the tile's to read
+       the array's netlist in a layout tool
+   * - Liberty at SS, TT and FF
+     - both
+     - The array's for chip timing, and the tile's to time the array's own
+       netlist
+   * - Routed netlist
+     - both
+     - Flat timing, gate-level simulation and the chip's LVS
+   * - SPEF
+     - both
+     - Wires of the routed netlist. The kit has one set of extraction
+       rules, so one file serves every corner.
+   * - SDC
+     - both
+     - Constraints of the ``func`` and ``shift`` modes
+
+Time setup at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C). TT
+(0.70 V, 25 C) serves power and IR drop. For flat timing, link the array's
+netlist with a copy of the tile netlist for every tile, read the tile SPEF
+into each copy and the array's SPEF into the top, and time each corner and
+mode in a session of its own, as ``runs/09-flat-timing.rst`` did.
+
+Known limits
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Limit
+   * - SRAM timing
+     - The SRAM Liberty has one corner, typical. The flow and sign-off use it
+       at every corner and widen its derate to 10%, early and late.
+       Its clock-to-output is a fixed 218 ps at every corner
+       (``runs/05-back-end.rst``). Figures on paths through the SRAMs, in
+       the array's Liberty arcs too, are estimates.
+   * - SRAM layout
+     - The kit gives the SRAMs as abstracts only, so their cells are empty
+       in the array's GDS.
+   * - Stream output rate
+     - At most one beat every two cycles, because both results of a beat
+       come from one single-port SRAM. With ``m_axis_tready`` held at 1 a
+       beat took 2.07 cycles (``runs/03-stream-output.rst``).
+   * - DRC
+     - The kit has no sign-off deck. Sign-off runs the flow's KLayout deck
+       on sampled 10 um windows (194 of the array's 966 in
+       ``runs/07-top-signoff.rst``, 36 of the tile's 50 in
+       ``runs/06-tile-signoff.rst``) and does not judge the rules that
+       stock blocks break (127,795 such markers at the top). A full DRC of
+       the array has not been run.
+   * - LVS
+     - Sign-off holds each cell's layout to its library's and traces the
+       GDS's metal and vias to every pin, supplies included. It extracts no
+       device, and the SRAMs are black boxes.
+   * - Edge pins
+     - Every signal pin is on M4 alone, with no second layer, so your
+       router must reach each pin on M4 from the west. The tiles' edge pins
+       inside the array are on M4 alone too, because a south-row tile is
+       mirrored.
+   * - Scan
+     - The chains have been checked by shifting alone. No capture pattern
+       has been run.
