@@ -65,17 +65,7 @@ signoff:
 	$(MAKE) checks
 
 # Hand-off views of both levels
-HANDOFF := build/handoff
-.PHONY: handoff
-handoff:
-	$(MAKE) final gds views LEVEL=qpa_tile
-	$(MAKE) final gds LEVEL=qpa_array
-	mkdir -p $(HANDOFF)/qpa_tile $(HANDOFF)/qpa_array
-	cp build/qpa_tile/6_final.gds build/qpa_tile/6_final.v build/qpa_tile/6_final.spef \
-	  $(TILE_LEF) $(TILE_VIEWS) $(SDC_qpa_tile) $(HANDOFF)/qpa_tile/
-	cp build/qpa_array/6_final.gds build/qpa_array/6_final.v build/qpa_array/6_final.spef \
-	  $(SDC_qpa_array) $(HANDOFF)/qpa_array/
-	@echo "Hand-off views are in $(HANDOFF)"
+include flow/handoff.mk
 
 # Check the placed level against the floorplan and scan targets
 check-floorplan: build/$(LEVEL)/3_4_detail_place.odb

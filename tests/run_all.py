@@ -82,6 +82,8 @@ def steps(selected):
     plan.append(("checks", "four-state reset", ["make", "check-reset"]))
     plan.append(("checks", "scan shift", ["make", "check-scan"]))
     plan.append(("checks", "targets and pin alignment", ["make", "check-targets"]))
+    plan.append(("checks", "hand-off views, read back", ["make", "handoff"]))
+    plan.append(("checks", "hand-off checks on damaged views", ["make", "handoff-damage"]))
     return [step for step in plan if not selected or step[0] in selected]
 
 

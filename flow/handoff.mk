@@ -1,0 +1,93 @@
+# Hand-off views of both levels
+
+# HANDOFF_BUILD names the folder that the views are taken from. The back end
+# of build/ is brought up to date first, and any other folder is taken as it is.
+HANDOFF_BUILD ?= build
+HANDOFF ?= $(HANDOFF_BUILD)/handoff
+HANDOFF_NEW := $(HANDOFF).new
+HANDOFF_LOGS := $(HANDOFF_BUILD)/handoff_logs
+HANDOFF_LEVELS := qpa_tile qpa_array
+HANDOFF_MODES := func shift
+HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TILE_VIEW_DIR=$(HANDOFF_BUILD)/qpa_tile
+HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_NEW)/$(level)/$(level),\
+	.gds .v .pg.v .spef .lef $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) $(foreach corner,$(VIEW_CORNERS),_$(corner).lib)))
+
+.PHONY: handoff handoff-views handoff-check handoff-damage
+
+handoff:
+ifeq ($(HANDOFF_BUILD),build)
+	$(MAKE) final gds views LEVEL=qpa_tile
+	$(MAKE) final gds LEVEL=qpa_array
+endif
+	rm -rf $(HANDOFF_NEW)
+	$(MAKE) handoff-views
+	$(MAKE) handoff-check
+	python3 flow/handoff_manifest.py $(HANDOFF_NEW) --build $(HANDOFF_BUILD)
+	rm -rf $(HANDOFF) && mv $(HANDOFF_NEW) $(HANDOFF)
+	@echo "Hand-off views are in $(HANDOFF)"
+
+handoff-views: $(HANDOFF_VIEWS)
+
+# Read every view back before it is handed over
+handoff-check:
+	$(CHECK_ENV) python3 tests/handoff/check_handoff.py $(HANDOFF_NEW) --build $(HANDOFF_BUILD) \
+	  --work $(HANDOFF_LOGS)/checks
+
+# Show that the read-back checks reject damaged copies of the views
+handoff-damage:
+	$(CHECK_ENV) python3 tests/handoff/test_damaged_views.py --handoff $(HANDOFF) --build $(HANDOFF_BUILD) \
+	  --work $(HANDOFF_LOGS)/damage
+
+$(HANDOFF_NEW)/%: LAYOUT_THREADS := 4
+
+# $(call HANDOFF_LEVEL,level)
+define HANDOFF_LEVEL
+# Routed layout, netlist and parasitics of $(1) as the flow wrote them
+$(HANDOFF_NEW)/$(1)/$(1).gds: $(HANDOFF_BUILD)/$(1)/6_final.gds
+	@mkdir -p $$(@D) && cp $$< $$@
+$(HANDOFF_NEW)/$(1)/$(1).v: $(HANDOFF_BUILD)/$(1)/6_final.v
+	@mkdir -p $$(@D) && cp $$< $$@
+$(HANDOFF_NEW)/$(1)/$(1).spef: $(HANDOFF_BUILD)/$(1)/6_final.spef
+	@mkdir -p $$(@D) && cp $$< $$@
+
+# Netlist with supply connections
+$(HANDOFF_NEW)/$(1)/$(1).pg.v: $(HANDOFF_BUILD)/$(1)/6_final.odb
+	@echo "Writing the netlist of $(1) with its supplies"
+	@mkdir -p $$(@D) $(HANDOFF_LOGS)
+	$(HANDOFF_ENV) LEVEL=$(1) BUILD_DIR=$(HANDOFF_BUILD)/$(1) HANDOFF_NETLIST=$$@ \
+	  $$(LAYOUT) flow/handoff_constraints.tcl > $(HANDOFF_LOGS)/$(1)_netlist.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/$(1)_netlist.log; exit 1; }
+
+# Constraints of each mode, written by the timer
+$(HANDOFF_NEW)/$(1)/$(1)_%.sdc: $(HANDOFF_BUILD)/$(1)/6_final.odb $$(SDC_$(1))
+	@echo "Writing the $$* constraints of $(1)"
+	@mkdir -p $$(@D) $(HANDOFF_LOGS)
+	$(HANDOFF_ENV) LEVEL=$(1) BUILD_DIR=$(HANDOFF_BUILD)/$(1) SDC_FILE=$$(SDC_$(1)) HANDOFF_MODE=$$* \
+	  HANDOFF_SDC=$$@ $$(LAYOUT) flow/handoff_constraints.tcl > $(HANDOFF_LOGS)/$(1)_$$*_sdc.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/$(1)_$$*_sdc.log; exit 1; }
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call HANDOFF_LEVEL,$(level))))
+
+# Tile abstract and timing views, as the flow wrote them
+$(HANDOFF_NEW)/qpa_tile/qpa_tile.lef: $(HANDOFF_BUILD)/qpa_tile/qpa_tile.lef
+	@mkdir -p $(@D) && cp $< $@
+$(HANDOFF_NEW)/qpa_tile/qpa_tile_%.lib: $(HANDOFF_BUILD)/qpa_tile/qpa_tile_%.lib
+	@mkdir -p $(@D) && cp $< $@
+
+# Array abstract
+$(HANDOFF_NEW)/qpa_array/qpa_array.lef: $(HANDOFF_BUILD)/qpa_array/6_final.odb
+	@echo "Writing the array abstract"
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	$(HANDOFF_ENV) LEVEL=qpa_array BUILD_DIR=$(HANDOFF_BUILD)/qpa_array SDC_FILE=$(SDC_qpa_array) TILE_LIB= \
+	  STAGE_INPUT=$< ABSTRACT_LEF=$@ $(LAYOUT) flow/abstract.tcl \
+	  > $(HANDOFF_LOGS)/qpa_array_abstract.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/qpa_array_abstract.log; exit 1; }
+
+# Array timing views, one session a corner, from the SDC without port drivers
+$(HANDOFF_NEW)/qpa_array/qpa_array_%.lib: $(HANDOFF_BUILD)/qpa_array/6_final.odb $(HANDOFF_BUILD)/qpa_tile/qpa_tile_%.lib
+	@echo "Writing the array's $* view"
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	$(HANDOFF_ENV) LEVEL=qpa_array BUILD_DIR=$(HANDOFF_BUILD)/qpa_array SDC_FILE=$(SDC_qpa_array) SDC_FOR_VIEWS=1 \
+	  TILE_LIB=$(HANDOFF_BUILD)/qpa_tile/qpa_tile_slow.lib STAGE_INPUT=$< VIEW_CORNER=$* VIEW_FILE=$@ \
+	  $(LAYOUT) flow/views.tcl > $(HANDOFF_LOGS)/qpa_array_view_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/qpa_array_view_$*.log; exit 1; }
