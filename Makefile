@@ -54,12 +54,14 @@ test:
 	python3 tests/run_all.py
 
 # Sign-off of every level from a clean checkout, then the project's own checks
+# SIGNOFF_OPTIONS=--release applies the release bars.
+SIGNOFF_OPTIONS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) final gds views LEVEL=qpa_tile
-	signoff run signoff/qpa_tile.toml
+	signoff run $(SIGNOFF_OPTIONS) signoff/qpa_tile.toml
 	$(MAKE) final gds LEVEL=qpa_array
-	signoff run signoff/qpa_array.toml
+	signoff run $(SIGNOFF_OPTIONS) signoff/qpa_array.toml
 	$(MAKE) equivalence LEVEL=qpa_tile
 	$(MAKE) equivalence LEVEL=qpa_array
 	$(MAKE) checks
