@@ -156,7 +156,7 @@ build/qpa_tile/stamps/abstract.hash: FORCE build/qpa_tile/6_final.odb
 
 # Clock tree, routing and the final database
 # The top times its tiles by their slow and fast views from here on.
-BACK_END_INPUTS = flow/settings/back_end.tcl flow/settings/$*_back_end.tcl flow/stage_report.tcl flow/hold_ends.tcl tools/cts_options.tcl tools/hold_options.tcl \
+BACK_END_INPUTS = flow/settings/back_end.tcl flow/settings/$*_back_end.tcl flow/stage_report.tcl flow/hold_ends.tcl flow/early_branches.tcl tools/cts_options.tcl tools/hold_options.tcl \
 	flow/vt_share.tcl $(if $(filter qpa_array,$*),$(TILE_VIEWS))
 BACK_END_ENV = $(LAYOUT_ENV) $(if $(filter qpa_array,$*),TILE_LIB=build/qpa_tile/qpa_tile_slow.lib)
 

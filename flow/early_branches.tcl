@@ -55,8 +55,8 @@ lassign [mean_arrival $core_pins] late_mean early_mean
 puts [format "Top registers: %d, mean arrival %.1f late, %.1f early" [llength $core_pins] $late_mean $early_mean]
 
 # Hang the SRAMs on a branch of their own from the root
-# Each SRAM gets a buffer at its clock pin, fed by one driver at their
-# center, and the branch grows until the SRAMs lead the registers by at most
+# Each SRAM gets a buffer at its clock pin, fed by one driver between
+# their columns, and the branch grows until the SRAMs lead the registers by at most
 # the set lead at the fast corner, so that their inputs need less hold
 # padding. The SRAM view gives one clock-to-output time at every corner while
 # the tree slows down, so the lead at the slow corner is bounded too, or the
@@ -68,7 +68,33 @@ foreach name $srams {
   incr sum_x $x
   incr sum_y $y
 }
-set center [list [ord::dbu_to_microns [expr {$sum_x / [llength $srams]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $srams]}]]]
+set mean_x [expr {$sum_x / [llength $srams]}]
+
+# Put the driver in the middle of the channel between SRAM columns nearest
+# their mean clock pin, east on a tie, toward the registers. Left to the
+# legalizer, it landed at a channel's edge, where the rows' rails meet no via
+# stack, and gave the top its worst IR drop.
+set columns {}
+foreach name $srams {
+  set box [[$block findInst $name] getBBox]
+  lappend columns [list [$box xMin] [$box xMax]]
+}
+set columns [lsort -integer -index 0 $columns]
+set column_end [lindex $columns 0 1]
+set narrowest_channel [ord::microns_to_dbu [expr {2 * $sram_halo + 2.0}]]
+set best_distance {}
+foreach column [lrange $columns 1 end] {
+  lassign $column left right
+  if {$left - $column_end >= $narrowest_channel} {
+    set middle [expr {($column_end + $left) / 2}]
+    if {$best_distance eq "" || abs($middle - $mean_x) <= $best_distance} {
+      set best_distance [expr {abs($middle - $mean_x)}]
+      set driver_x $middle
+    }
+  }
+  set column_end [expr {max($column_end, $right)}]
+}
+set center [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns [expr {$sum_y / [llength $srams]}]]]
 set sram_net [odb::dbNet_create $block sram_clock]
 foreach name $srams {
   [[$block findInst $name] findITerm $sram_clock_pin] connect $sram_net
