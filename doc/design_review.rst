@@ -90,7 +90,7 @@ First review
        throughput target.
      - high as raised, partly accepted
      - Throughput is stated per element. The count is set from placed cells.
-     - first placement, ``runs/``
+     - ``runs/02-first-placement.rst``, ``runs/04-placement-14.rst``
    * - B2
      - Cores sized from synthesized area exceed 68% and 62% once placed.
      - medium
@@ -102,7 +102,9 @@ First review
        top.
      - medium
      - SRAM clock pins on an early branch, and the cap applied to each level.
-     - ``tests/targets/check_targets.py`` on the routed top
+     - ``tests/targets/check_targets.py`` on the routed top, and the hold
+       ends listed by kind in the clock tree stage
+       (``runs/11-hold-diagnosis.rst``: no SRAM pin needs padding)
    * - B4
      - ``cfg_clk`` flip-flops would land about 230 ps after the core
        flip-flops.
@@ -115,7 +117,7 @@ First review
      - medium
      - Six stages with the add and the leading-zero count in stages of their
        own, so no stage holds both a count and a wide shifter.
-     - placed timing of ``qpa_tile`` at SS, ``runs/``
+     - placed timing of ``qpa_tile`` at SS, ``runs/02-first-placement.rst``
 
 Second review
 -------------

@@ -24,6 +24,29 @@ if {$top_level} {
   }
 }
 
+# Keep the nets between neighboring tiles as single wires
+# Each crosses its channel straight from pin to pin. Hold repair would pad
+# them from the tiles' views, which fold the worst register of a tile into
+# every port, while flat timing reads these ends at +35 ps or more at FF.
+if {$top_level} {
+  foreach net [$block getNets] {
+    set iterms [$net getITerms]
+    if {[llength $iterms] < 2 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set between_tiles 1
+    foreach iterm $iterms {
+      if {[[[$iterm getInst] getMaster] getName] ne "qpa_tile"} {
+        set between_tiles 0
+        break
+      }
+    }
+    if {$between_tiles} {
+      $net setDoNotTouch 1
+    }
+  }
+}
+
 # Build the tree
 source tools/cts_options.tcl
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
