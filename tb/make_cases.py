@@ -47,6 +47,8 @@ OP_ABANDON = 0x12
 OP_WRITE_READ = 0x13
 OP_WATCHDOG = 0x14
 OP_READ_RANGE = 0x15
+OP_EXPECT_READY = 0x16
+OP_SCAN_MODE = 0x17
 
 # Flags of OP_KERNEL
 NOT_MEASURED = 1
@@ -87,6 +89,7 @@ class Run:
         self.waited = 0
         self.drained = 0
         self.predicted = None
+        self.scan_mode = False
         self.traffic(ready_pct, gap_pct, jitter)
 
         # The bench asserts both resets at time zero
@@ -180,6 +183,12 @@ class Run:
 
     def expect_sent(self, index):
         self.command(OP_EXPECT_SENT, b=index)
+
+    def expect_ready(self):
+        """With no packet under way and no kernel busy or pending, s_axis_tready waits high for a header."""
+        if self.model.busy or self.model.pending is not None or self.model.queued_beats() or self.waited != len(self.stream_in):
+            raise RuntimeError("%s: the stream input is not idle" % self.name)
+        self.command(OP_EXPECT_READY, b=1)
 
     def load_program(self, program, words, start=0, wait=True):
         return self.send(qa.program_packet(program, words, start), wait)
@@ -283,6 +292,17 @@ class Run:
     def cfg_reset(self, asserted):
         if asserted:
             self.model.cfg_reset()
+        self.command(OP_CFG_RESET, a=0 if asserted else 1)
+
+    def test_mode(self, enabled):
+        """Set scan_mode, which puts the control registers on core_clk and holds both resets off."""
+        self.scan_mode = enabled
+        self.command(OP_SCAN_MODE, a=int(enabled))
+
+    def held_cfg_reset(self, asserted):
+        """Drive cfg_rst_n in the test mode, where it must reset nothing."""
+        if not self.scan_mode:
+            raise RuntimeError("%s: a held control reset needs the test mode" % self.name)
         self.command(OP_CFG_RESET, a=0 if asserted else 1)
 
     def power_up(self, core_first=True, gap=12):
@@ -484,12 +504,37 @@ def corner_bank(rng, groups):
     return bank
 
 
-def cancellation_groups(rng):
-    """Differences with y = 1 whose leading zeros take every count of the add pipeline."""
+def cancellation_values():
+    """Operands whose differences with 1 take every leading zero count of the add pipeline, 2 to 114."""
     values = [fp.pack(0, fp.BIAS, 1 << k) for k in range(112)]
     values += [fp.pack(0, fp.BIAS - 1, (1 << 112) - (1 << j)) for j in range(112)]
+    return values
+
+
+def cancellation_groups(rng):
+    """Differences with y = 1 whose leading zeros take every count of the add pipeline."""
+    values = cancellation_values()
     rng.shuffle(values)
     return [(values[first:first + ELEMENTS], fp.ONE) for first in range(0, len(values), ELEMENTS)]
+
+
+def count_program(count, one_address):
+    """Each broadcast operand minus 1 in every element, each difference loaded 14 words later.
+
+    The differences rotate over seven entries, so every result load meets the
+    write of the difference issued seven words after the one it reads, and
+    the hold before it leaves that write waiting at the write port.
+    """
+    slots = (0, 2, 3, 4, 5, 6, 7)
+    words = [move_word(one_address, 1)] + [0] * 7
+    for index in range(count + 14):
+        fields = {}
+        if index < count:
+            fields.update(op0="sub", a_bc=1, bc_addr=index, rb=1, wd0=slots[index % 7])
+        if index >= 14:
+            fields.update(rload=1, rc=slots[index % 7])
+        words.append(word(**fields))
+    return words
 
 
 def seed_sweep_groups(rng):
@@ -654,6 +699,16 @@ def run_corners():
     run.configure(len(words) - 1, len(groups) - 1, 0, PASS_WORDS)
     run.note("run %d passes of cancellations" % len(groups))
     run.kernel(0, 0)
+
+    # Every count in every element, with the sink always ready
+    values = cancellation_values()
+    words = count_program(len(values), len(values))
+    run.note("cancel to every count in every element")
+    run.traffic(100, 0, False)
+    run.load_program(1, words)
+    run.load_bank(1, values + [fp.ONE, 0])
+    run.configure(len(words) - 1, 0)
+    run.kernel(1, 1)
     run.end()
     return run
 
@@ -1028,6 +1083,11 @@ def run_start():
     run.power_up(core_first=True)
     initialize_registers(run, initial_values(rng))
 
+    # With nothing running, ready waits high for the next header
+    run.note("ready before a header")
+    run.wait(8)
+    run.expect_ready()
+
     # A start written while the last beats of its program are still to come
     words = [word(op0="add", ra=entry % 8, b_bc=1, bc_addr=entry % 16, wd0=(entry + 1) % 8) for entry in range(244)]
     words += [word(rload=1, rc=entry) for entry in range(4)] + [0] * 4 + [word(rload=1, rc=entry) for entry in range(4)]
@@ -1078,6 +1138,7 @@ def run_start():
     run.wait_sent(len(run.stream_in))
     run.wait(8)
     run.status()
+    run.expect_ready()
 
     # A start that needs a fresh bank comes before the packet that refreshes it
     run.note("start needing a fresh bank")
@@ -1141,6 +1202,23 @@ def run_counters():
     run.read(qa.PROGRAM_LAST, 0x33)
     run.command(OP_WRITE_READ, a=qa.BROADCAST_STRIDE, b=0x1FF, c=0x05A)
     run.model.write_register(qa.BROADCAST_STRIDE, 0x1FF)
+
+    # In the test mode the registers run on core_clk, and cfg_rst_n resets nothing
+    run.note("registers in the test mode")
+    run.test_mode(True)
+    run.write(qa.PROGRAM_LAST, 0xA5)
+    run.read(qa.PROGRAM_LAST)
+    run.write(qa.BROADCAST_BASE, 0x155)
+    run.held_cfg_reset(True)
+    run.wait(12)
+    for address in (qa.PROGRAM_LAST, qa.BROADCAST_BASE, qa.BROADCAST_STRIDE, qa.ID):
+        run.read(address)
+    run.status()
+    run.held_cfg_reset(False)
+    run.wait(12)
+    run.test_mode(False)
+    run.read(qa.BROADCAST_BASE)
+    run.write(qa.PROGRAM_LAST, 0x33)
 
     initialize_registers(run, initial_values(rng))
 
@@ -1253,6 +1331,24 @@ def run_spacing():
     run.load_program(0, ports)
     run.configure(len(ports) - 1, 1)
     run.kernel(0, 0)
+
+    # A result load held just before the step in which its entry is written
+    # still reads the old value, on both write ports and every entry
+    run.note("reads meeting writes after holds")
+    held = []
+    for entry in range(8):
+        held.append(word(rload=1, rc=(entry + 7) % 8, op0="add", ra=entry, b_bc=1, bc_addr=entry, wd0=entry))
+        held += [0] * 6
+    held.append(word(rload=1, rc=7))
+    for entry in range(8):
+        held += [word(mul=1, rc=entry, rb=(entry + 3) % 8, wd1=entry)] + [0] * 3
+        held += [word(rload=1, rc=(entry + 5) % 8)] + [0] * 6 + [word(rload=1, rc=entry)]
+    for entry in range(8):
+        held += [word(rload=1, rc=(entry + 2) % 8), word(seed=1, rc=(entry + 1) % 8, wd1=entry), 0]
+        held.append(word(rload=1, rc=entry))
+    run.load_program(1, held)
+    run.configure(len(held) - 1, 0)
+    run.kernel(1, 0)
     run.end()
     return run
 

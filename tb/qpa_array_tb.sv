@@ -33,6 +33,8 @@ module qpa_array_tb;
   localparam logic [7:0] OP_WRITE_READ = 8'h13;
   localparam logic [7:0] OP_WATCHDOG = 8'h14;
   localparam logic [7:0] OP_READ_RANGE = 8'h15;
+  localparam logic [7:0] OP_EXPECT_READY = 8'h16;
+  localparam logic [7:0] OP_SCAN_MODE = 8'h17;
 
   // Control registers
   localparam logic [11:0] REG_COMMAND = 12'h004;
@@ -150,12 +152,16 @@ module qpa_array_tb;
     end
   end
 
-  // Own copy of cfg_clk for the AXI4-Lite master
-  logic cfg_clk = 1'b0;
+  // Own copy of cfg_clk for the AXI4-Lite master. In the test mode the
+  // design runs its cfg_clk registers on core_clk, and so does the master.
+  logic cfg_divided = 1'b0;
+  wire  cfg_clk;
 
   always @(posedge core_clk) begin
-    cfg_clk <= cfg_phase;
+    cfg_divided <= cfg_phase;
   end
+
+  assign cfg_clk = scan_mode ? core_clk : cfg_divided;
 
   int unsigned cycle = 0;
   int unsigned cfg_cycle = 0;
@@ -277,12 +283,15 @@ module qpa_array_tb;
   int unsigned cfg_low_edges = 0;
   bit cfg_reset_seen = 1'b0;
 
+  // The test mode holds the control reset off, so a pulse in it is no reset
+  bit cfg_reset_held = 1'b0;
+
   function automatic int unsigned cfg_edges_since_rise(input int unsigned now);
     return now - cfg_rise_cycle + 1;
   endfunction
 
   function automatic bit cfg_settled(input int unsigned now);
-    return cfg_reset_seen && cfg_rst_n && cfg_edges_since_rise(now) > RELEASE_EDGES;
+    return cfg_reset_seen && (cfg_rst_n || cfg_reset_held) && cfg_edges_since_rise(now) > RELEASE_EDGES;
   endfunction
 
   always @(posedge cfg_clk) begin
@@ -290,7 +299,7 @@ module qpa_array_tb;
     bit in_reset;
     now = cfg_cycle;
     in_reset = 1'b0;
-    if (!cfg_rst_n && now - cfg_fall_cycle + 1 >= RESET_EDGES) begin
+    if (!cfg_rst_n && !cfg_reset_held && now - cfg_fall_cycle + 1 >= RESET_EDGES) begin
       in_reset = 1'b1;
       cfg_reset_seen = 1'b1;
     end
@@ -441,24 +450,32 @@ module qpa_array_tb;
   logic [1:0]  held_rresp;
 
   always @(negedge cfg_rst_n) begin
-    s_axil_awvalid = 1'b0;
-    s_axil_wvalid = 1'b0;
-    s_axil_bready = 1'b0;
-    s_axil_arvalid = 1'b0;
-    s_axil_rready = 1'b0;
-    aw_count = 0;
-    w_count = 0;
-    b_count = 0;
-    ar_count = 0;
-    r_count = 0;
-    held_bvalid = 1'b0;
-    held_rvalid = 1'b0;
-    cfg_fall_cycle = cfg_cycle;
+    if (scan_mode) begin
+      cfg_reset_held = 1'b1;
+    end else begin
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      s_axil_bready = 1'b0;
+      s_axil_arvalid = 1'b0;
+      s_axil_rready = 1'b0;
+      aw_count = 0;
+      w_count = 0;
+      b_count = 0;
+      ar_count = 0;
+      r_count = 0;
+      held_bvalid = 1'b0;
+      held_rvalid = 1'b0;
+      cfg_fall_cycle = cfg_cycle;
+    end
   end
 
   always @(posedge cfg_rst_n) begin
-    cfg_rise_cycle = cfg_cycle;
-    cfg_low_edges = cfg_cycle - cfg_fall_cycle;
+    if (cfg_reset_held) begin
+      cfg_reset_held = 1'b0;
+    end else begin
+      cfg_rise_cycle = cfg_cycle;
+      cfg_low_edges = cfg_cycle - cfg_fall_cycle;
+    end
   end
 
   always @(posedge cfg_clk) begin
@@ -929,6 +946,19 @@ module qpa_array_tb;
         end
         OP_WATCHDOG: begin
           watchdog_cycles = cycle + b;
+        end
+        OP_EXPECT_READY: begin
+          @(posedge core_clk);
+          if (s_tready_s !== b[0]) fail($sformatf("s_axis_tready is %b with no beat offered, expected %b", s_tready_s, b[0]));
+        end
+        OP_SCAN_MODE: begin
+          if (!core_rst_n || !cfg_rst_n) fail("script error: test mode changed during a reset");
+
+          // Switch while core_clk and the divided clock are both low, so that cfg_clk has no extra edge
+          @(negedge core_clk);
+          while (cfg_divided) @(negedge core_clk);
+          scan_mode = a[0];
+          $display("cycle %0d: scan_mode %0d", cycle, scan_mode);
         end
         default: begin
           fail($sformatf("script error: unknown command %02h on line %0d", op, line - 1));

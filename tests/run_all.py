@@ -63,6 +63,8 @@ def steps(selected):
     ]
     for script in unit_scripts:
         plan.append(("unit", f"unit bench {script.stem[4:]}", ["bash", str(script.relative_to(ROOT))]))
+    plan.append(("unit", "proofs of the surviving mutants",
+                 [python, "tests/mutants/prove.py", "-j", "4", "--output", "build/tests/mutants"]))
     for level in LEVELS:
         plan.append(("function", f"sign-off function checks of {level}",
                      ["signoff", "run", f"signoff/{level}.toml", "--only", "lock,design,bench,mutants,coverage",
