@@ -532,47 +532,116 @@ The SRAM contents are not scanned.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into
-``build/handoff/qpa_array`` and ``build/handoff/qpa_tile``. The array's
-netlist contains 14 instances of ``qpa_tile``, so the tile's views are
-handed over too. The SRAM views are the kit's own (``fakeram_256x128`` and
+``make handoff`` brings the back end of both levels up to date, writes the
+views into ``build/handoff.new``, reads every one back, and only when all
+of them pass writes the manifest and replaces ``build/handoff``. A failing
+view leaves the previous hand-off in place. Give ``HANDOFF_BUILD=FOLDER`` to
+take the views from another build folder as it is. The array's netlist
+contains 14 instances of ``qpa_tile``, so the tile's views are handed over
+too. The SRAM views are the kit's own (``fakeram_256x128`` and
 ``fakeram_256x64``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 16 56
+   :widths: 34 66
 
-   * - View
-     - Levels
-     - Use
-   * - GDS
-     - both
-     - Merge into the chip's layout. The array's GDS contains the tile's
-       layout.
-   * - LEF abstract
-     - both
-     - The array's for chip placement and routing, and the tile's to read
-       the array's netlist in a layout tool
-   * - Liberty at SS, TT and FF
-     - both
-     - The array's for chip timing, and the tile's to time the array's own
-       netlist
-   * - Routed netlist
-     - both
-     - Flat timing, gate-level simulation and the chip's LVS
-   * - SPEF
-     - both
-     - Wires of the routed netlist. The kit has one set of extraction
-       rules, so one file serves every corner.
-   * - SDC
-     - both
-     - Constraints of the ``func`` and ``shift`` modes
+   * - File, in ``qpa_array/`` and ``qpa_tile/``
+     - Contents and use
+   * - ``LEVEL.gds``
+     - Routed layout with its cells, to merge into the chip's layout. The
+       array's holds the tile's layout and empty SRAM cells.
+   * - ``LEVEL.lef``
+     - Abstract. The array's has every signal pin on the west edge (M4),
+       supply pins on M8 and M9, and obstructions over the die on M1 to
+       M9, for chip placement and routing. The tile's lets a layout tool
+       read the array's netlist.
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - Timing views at SS, TT and FF. The array's stand in for the flat
+       array in chip timing, and the tile's time the array's own netlist.
+   * - ``LEVEL.v``, ``LEVEL.pg.v``
+     - Routed netlist without and with supply connections, for flat
+       timing, gate-level simulation and the chip's LVS
+   * - ``LEVEL.spef``
+     - Extracted wires of the routed netlist. The kit has one set of
+       extraction rules, so one file serves every corner.
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Constraints of each mode as the timer holds them, written in a
+       session of that mode. Each port budget names the register nearest
+       the mean clock arrival of this layout, so the files fit only this
+       netlist and need no other script.
+   * - ``reports/``
+     - Read-back output, the array's port arc tables at each corner, the
+       pin alignment of every neighbor net and the figures that pass an
+       SRAM
+   * - ``manifest.json``, ``SHA256SUMS``
+     - Checksum of every file, the commit, and each level's sign-off run
 
 Time setup at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C). TT
-(0.70 V, 25 C) serves power and IR drop. For flat timing, link the array's
-netlist with a copy of the tile netlist for every tile, read the tile SPEF
-into each copy and the array's SPEF into the top, and time each corner and
-mode in a session of its own, as ``runs/09-flat-timing.rst`` did.
+(0.70 V, 25 C) serves power and IR drop.
+
+The array's views are written one corner per session, in the layout mode,
+from the constraints without port drivers, with the routed top's wires and
+the tile views of the same corner. Every arc is related to ``core_clk``.
+The AXI4-Lite arcs include the ``cfg_clk`` divider, so you must time them
+as two-cycle paths (setup 2, hold 1). Setup and hold values include the
+array's derates, and clock-to-output arcs include none, so your own derate
+scales them.
+
+For flat timing in place of the views, link the array's netlist with a copy
+of the tile netlist for every tile, read the tile SPEF into each copy and
+the array's SPEF into the top, and time each corner and mode in a session
+of its own, as ``runs/09-flat-timing.rst`` did.
+
+Read-back checks
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Pass condition
+   * - LEF
+     - Read by the router. Pins on their planned edges and layers, supply
+       pins present, and obstructions on every routing layer that the level
+       uses.
+   * - Liberty
+     - Read by the timer without error. Library ``LEVEL_CORNER``, cell
+       ``LEVEL``, the routed netlist's pins and directions, and the kit's
+       process, voltage and temperature of that corner.
+   * - Port arcs
+     - Each array port's setup, hold and clock-to-output figure, timed from
+       the view in a harness, lies within the tolerance of the routed
+       array's own timing at the same corner, with 30 ps slews and 10 fF.
+   * - Pin alignment
+     - Every net between neighbouring tiles is one straight wire on one
+       layer, and every west pin of the first tiles connects into the top
+       region.
+
+The tolerance is *I* + 0.03 *D* + 0.01 ps. *I* bounds the error of linear
+interpolation in each arc's own table, from the table's second differences:
+at most 0.37 ps for setup and hold and 4.8 ps for clock-to-output. *D* is
+the latest clock arrival at any register of the array (318.5 ps at SS,
+250.8 ps at TT and 215.3 ps at FF). The view folds the worst register's
+clock delay and the data delay into one value a table point, and at the
+tables' own index points it differed from the array's timing by up to 2.2%
+of *D*, always pessimistic. Its dependence on input slew makes the
+``s_axis_tdata`` inputs up to 2.7 ps optimistic at 30 ps, the only
+optimistic figures. 3% of *D* covers both. The last 0.01 ps is the
+rounding of the written values. ``make handoff-damage`` shows that the
+checks reject a moved arc, a view of the wrong corner, a truncated view, a
+pin off its edge, missing M8 supply pins and a tile pin off its track.
+
+No port arc's worst path passes an SRAM at any corner, and neither do the
+worst setup and hold paths inside the array, so no figure in the array's
+views rests on the SRAMs' typical-only view. ``reports/sram_figures.txt``
+repeats this at every hand-off. Paths inside the array that do pass an
+SRAM are estimates (see below).
+
+Not handed over: an SRAM layout (the kit has none) and a SPEF for each
+corner (the kit has one set of extraction rules). The tile's Liberty is
+read back, but its arcs are not held against the tile's own timing, and
+the views' minimum period and clock arcs are not compared.
 
 Known limits
 ------------
@@ -587,8 +656,9 @@ Known limits
      - The SRAM Liberty has one corner, typical. The flow and sign-off use it
        at every corner and widen its derate to 10%, early and late.
        Its clock-to-output is a fixed 218 ps at every corner
-       (``runs/05-back-end.rst``). Figures on paths through the SRAMs, in
-       the array's Liberty arcs too, are estimates.
+       (``runs/05-back-end.rst``). Figures on paths through the SRAMs are
+       estimates. None of the array's Liberty arcs rests on such a path,
+       which each hand-off checks again (``reports/sram_figures.txt``).
    * - SRAM layout
      - The kit gives the SRAMs as abstracts only, so their cells are empty
        in the array's GDS.
