@@ -140,6 +140,13 @@ build/%/3_place.png: build/%/stamps/3_place_image.hash
 build/%/stamps/3_place_image.hash: FORCE build/%/3_4_detail_place.odb
 	@$(call STAMP,flow/image.tcl flow/settings/common.tcl build/$*/3_4_detail_place.def)
 
+# Routed picture
+build/%/6_final.png: build/%/6_final.odb
+	@echo "Drawing the routed $*"
+	LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) TILE_LEF=$(TILE_LEF) IMAGE_DEF=build/$*/6_final.def \
+	  IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/image.tcl \
+	  > build/$*/logs/6_final_image.log 2>&1 || { tail -20 build/$*/logs/6_final_image.log; exit 1; }
+
 # Tile abstract from the routed tile
 $(TILE_LEF): build/qpa_tile/stamps/abstract.hash
 	@echo "Writing the tile abstract"
