@@ -23,7 +23,7 @@ edge are 0.240 um (five M4 tracks) apart, and those from the middle up are
 0.288 um (six tracks) apart. Within a bus the bits rise with the index,
 except on the AXI4-Lite port, whose pins are sorted by name (so
 ``s_axil_araddr[10]`` follows ``s_axil_araddr[1]``). The positions below
-are those of the routed DEF of ``runs/07-top-signoff.rst``, and the
+are those of the routed DEF of ``runs/12-release-1.0.rst``, and the
 hand-off views give every pin exactly.
 
 .. list-table:: West edge pins, from south to north
@@ -148,8 +148,8 @@ balance with each other.
 
 The port budgets count from the mean clock arrival at the array's port
 registers. Clock the NoC endpoint registers that face an array so that
-their clock arrives with that mean. The port registers lie within 15.9 ps
-of their mean at every corner (``runs/07-top-signoff.rst``).
+their clock arrives with that mean. The port registers lie within 21.3 ps
+of their mean at every corner (``runs/12-release-1.0.rst``).
 
 .. list-table:: Clock insertion and skew
    :header-rows: 1
@@ -161,30 +161,30 @@ of their mean at every corner (``runs/07-top-signoff.rst``).
      - Limit
      - Run
    * - ``core_clk`` insertion, flat across the 14 tiles
-     - 351.8 ps
-     - 232.1 ps
+     - 358.8 ps
+     - 236.9 ps
      - 650 ps
-     - ``runs/09-flat-timing.rst``
+     - ``runs/12-release-1.0.rst``
    * - ``core_clk`` skew, flat
-     - 91.3 ps
-     - 73.5 ps
+     - 77.9 ps
+     - 65.2 ps
      - 120 ps
-     - ``runs/09-flat-timing.rst``
+     - ``runs/12-release-1.0.rst``
    * - ``cfg_clk`` insertion, flat
-     - 331.0 ps
-     - 187.9 ps
+     - 340.0 ps
+     - 192.0 ps
      - 765 ps
-     - ``runs/09-flat-timing.rst``
+     - ``runs/12-release-1.0.rst``
    * - ``cfg_clk`` skew, flat
-     - 5.6 ps
-     - 4.1 ps
+     - 1.7 ps
+     - 1.6 ps
      - 120 ps
-     - ``runs/09-flat-timing.rst``
+     - ``runs/12-release-1.0.rst``
    * - ``core_clk`` insertion, top level alone
-     - 329 ps
+     - 339 ps
      -
      -
-     - ``runs/07-top-signoff.rst``
+     - ``runs/12-release-1.0.rst``
 
 The insertion of a flip-flop is the mean of its early and late arrival, so
 the timing derate is left out, and each insertion row gives the latest
@@ -351,9 +351,7 @@ late, on cells and nets.
 In the shift mode there is no ``cfg_clk``, and the control registers run
 on ``core_clk``. ``scan_en`` is free there and timed like the scan ports,
 so its changes between shift and capture cycles are checked at every flop
-and clock gate of the top and of the 14 tiles. Earlier constraints held it
-at 1 in this mode, and the shift-mode results of runs 07 and 09 below were
-timed that way. In the functional mode the scan outputs toggle with the
+and clock gate of the top and of the 14 tiles. In the functional mode the scan outputs toggle with the
 last flop of their chains.
 
 .. list-table:: Timing results
@@ -366,13 +364,13 @@ last flop of their chains.
      - Run
    * - Top level, tiles by their timing views, worst of SS, TT and FF and
        both modes
-     - +27.2 ps (func, SS)
-     - +2.7 ps (shift, FF)
-     - ``runs/07-top-signoff.rst``
+     - +46.8 ps (func, SS)
+     - +5.6 ps (shift, FF)
+     - ``runs/12-release-1.0.rst``
    * - Flat across the 14 tiles, SS and FF, both modes
-     - +6.5 ps (func, SS)
-     - +1.4 ps (shift, FF)
-     - ``runs/09-flat-timing.rst``
+     - +23.8 ps (func, SS)
+     - +5.4 ps (func, FF)
+     - ``runs/12-release-1.0.rst``
 
 Operation
 ---------
@@ -394,13 +392,14 @@ results as fast as the array makes them.
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are the M9 straps of the top. They run
-north to south over the whole height of the die, in 21 pairs. Below them,
-M8 straps of the same width and pitch run east to west, and M7 straps
+The supply pins ``VDD`` and ``VSS`` are the M9 and M8 straps of the top.
+The M9 straps run north to south over the whole height of the die, in 21
+pairs. Below them, M8 straps of the same width and pitch run east to west
+in 10 pairs, and M7 straps
 reach down to the tiles' M6 supply pins and, through M5, to the SRAMs'
 M4 pins.
 
-.. list-table:: Upper straps of the routed top (``runs/07-top-signoff.rst``)
+.. list-table:: Upper straps of the routed top (``runs/12-release-1.0.rst``)
    :header-rows: 1
    :widths: 10 12 10 10 29 29
 
@@ -416,7 +415,7 @@ M4 pins.
      - 21.6 um
      - x = 8.14 to 440.14, 21 straps, y 0.531 to 203.589
      - x = 5.54 to 437.54, 21 straps, y 0.531 to 203.589
-   * - M8
+   * - M8 (pins)
      - horizontal
      - 1.6 um
      - 21.6 um
@@ -433,8 +432,10 @@ The strap widths, pitches and offsets are set in
 ``flow/settings/qpa_array.tcl`` and laid by ``flow/power.tcl``. The array
 has no shape on V9 or above, so your grid drops onto the M9 straps from
 the layer above through V9 vias. The vias can land anywhere along a strap,
-within its 1.6 um width. Connect every strap, with vias spread along its
-length, because the IR analysis fed the array over all of its M9 pins.
+within its 1.6 um width. Connect every M9 strap, with vias spread along its
+length, because the IR analysis fed the array over all of its M9 pins. A
+grid that ends on M8 can join the M8 pins at the array's edges instead,
+but the IR figures below do not cover that.
 
 The static drop is shared as 1.0% inside a tile and 2.0% from the array's
 pins to the tile pins, 3% in all. Your grid's own drop to the M9 straps
@@ -449,17 +450,17 @@ comes on top of that.
      - Limit
      - Run
    * - Drop from the array's pins to the tile pins
-     - 1.86% (13.1 mV)
+     - 1.93% (13.5 mV)
      - 2.0%
-     - ``runs/07-top-signoff.rst``
+     - ``runs/12-release-1.0.rst``
    * - Drop inside a tile
      - 0.52% (3.6 mV)
      - 1.0%
-     - ``runs/06-tile-signoff.rst``
+     - ``runs/12-release-1.0.rst``
    * - Power of one array on the sign-off workload, at TT
-     - 227.5 mW
+     - 227.7 mW
      -
-     - ``runs/07-top-signoff.rst``
+     - ``runs/12-release-1.0.rst``
 
 The IR analysis counts 5 mW for each 256x128 SRAM and 3 mW for each
 256x64 SRAM (``signoff/qpa_array.limits.toml``).
@@ -506,16 +507,16 @@ clock.
      - Chain *n* runs east through east-bound chain *n* of each tile of the
        north row, turns at the east end and runs back west through
        west-bound chain *n* of each tile
-     - about 6,430 (14 tile segments of 459 or 460)
-     - ``runs/08-project-checks.rst``
+     - 6,426 or 6,433 (14 tile segments of 459 or 460)
+     - ``runs/12-release-1.0.rst``
    * - 4 to 7
      - The same through the south row
-     - about 6,430
-     - ``runs/08-project-checks.rst``
+     - 6,426 or 6,433
+     - ``runs/12-release-1.0.rst``
    * - 8 to 11
      - Through the top region
      - 990
-     - ``runs/08-project-checks.rst``
+     - ``runs/12-release-1.0.rst``
 
 Chain *n* enters at ``scan_in[n]`` and leaves at ``scan_out[n]``. Every
 scan flop drives the next from its inverted output, so a chain of odd

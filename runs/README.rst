@@ -124,6 +124,16 @@ taps excluded.
      - 0
      - 0
      - 2,353
+   * - `08-project-checks`_
+     - both
+     - a70015a
+     - project checks
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
    * - `09-flat-timing`_
      - array, flat
      - cc2d7bd
@@ -146,6 +156,27 @@ taps excluded.
      - 0
      - 3,227 / 2,353
 
+   * - `11-hold-diagnosis`_
+     - both
+     - 1d120e7
+     - GDS, timing
+     - +12.4 / +38.7
+     - 0
+     - +7.9 / +5.6
+     - 0
+     - 0
+     - 3,226 / 2,394
+   * - `12-release-1.0`_
+     - both, clean checkout
+     - 8b09220
+     - sign-off with release bars, PASS
+     - +14.3 / +46.8
+     - 0
+     - +7.9 / +5.6
+     - 0
+     - 0
+     - 3,226 / 2,394
+
 .. _01-trial-synthesis: 01-trial-synthesis.rst
 .. _02-first-placement: 02-first-placement.rst
 .. _03-stream-output: 03-stream-output.rst
@@ -156,3 +187,5 @@ taps excluded.
 .. _08-project-checks: 08-project-checks.rst
 .. _09-flat-timing: 09-flat-timing.rst
 .. _10-make-signoff: 10-make-signoff.rst
+.. _11-hold-diagnosis: 11-hold-diagnosis.rst
+.. _12-release-1.0: 12-release-1.0.rst
