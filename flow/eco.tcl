@@ -1,0 +1,145 @@
+# Functional ECO on a routed database
+
+set stage_corners {slow fast}
+set ::clock_tree_built 1
+source flow/open.tcl
+source flow/settings/back_end.tcl
+source flow/settings/$::env(LEVEL)_back_end.tcl
+source tools/hold_options.tcl
+set_routing_layers -signal $bottom_routing_layer-$max_routing_layer \
+  -clock $clock_bottom_layer-$max_routing_layer
+set_global_routing_layer_adjustment $bottom_routing_layer-$max_routing_layer $layer_adjustment
+set_thread_count $route_threads
+set block [ord::get_db_block]
+
+# Time the start on its own extracted wires
+read_spef $::env(START_SPEF)
+read_sdc $::env(SDC_FILE)
+puts "Before the ECO"
+report_worst_slack -max
+report_worst_slack -min
+
+# Note where every cell stands
+set start_places [dict create]
+foreach inst [$block getInsts] {
+  dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getWidth]]
+}
+
+# Apply the edits
+remove_fillers
+global_route -start_incremental
+source $::env(ECO_EDITS)
+puts "Added [llength $eco_added_cells] cells and removed [llength $eco_removed_cells]"
+
+# Lock every cell that was there before
+# Only the new cells may move, and the fillers come back at the end.
+set start_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend start_cells $inst
+  }
+}
+puts "Locked [llength $start_cells] cells"
+
+# Place each new cell at the middle of the placed pins it joins
+# A second pass lets cells that join only new cells follow the first ones.
+set new_cells {}
+foreach name $eco_added_cells {
+  lappend new_cells [$block findInst $name]
+}
+foreach pass {1 2} {
+  foreach inst $new_cells {
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst || [$other_inst getPlacementStatus] eq "NONE"} {
+          continue
+        }
+        set box [$other_inst getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr count
+      }
+    }
+    if {$count > 0} {
+      $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+foreach inst $new_cells {
+  if {[$inst getPlacementStatus] eq "NONE"} {
+    error "new cell [$inst getName] joins no placed cell"
+  }
+}
+detailed_placement
+check_placement
+
+# Unlock the start
+foreach inst $start_cells {
+  $inst setPlacementStatus PLACED
+}
+
+# Route the nets whose pins changed
+# Their old wires go, so that the router lays them anew from their new pins.
+set eco_nets {}
+foreach name $eco_touched_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "no net $name"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend eco_nets $net
+}
+puts "Routing [llength $eco_nets] nets again"
+global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+detailed_route -output_drc $build_dir/reports/eco_route_drc.rpt \
+  -bottom_routing_layer $bottom_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+
+# Time the edit on extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_route.spef
+read_spef $build_dir/eco_route.spef
+read_sdc $::env(SDC_FILE)
+puts "After routing the edits"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# Fill the rows and join the fillers to the supplies
+filler_placement $filler_cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement
+
+# Check the rules once more
+check_antennas
+drt::check_drc -output_file $build_dir/reports/final_drc.rpt
+set report [open $build_dir/reports/final_drc.rpt]
+set violations [regexp -all -line {violation type} [read $report]]
+close $report
+puts "Rule violations: $violations"
+
+# Save before extraction, which drops the router's patches
+write_def $::env(STAGE_OUTPUT).def
+write_db $::env(STAGE_OUTPUT).odb
+write_verilog $build_dir/6_final.v
+
+# Extract the final wires and report the design
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+read_spef $build_dir/6_final.spef
+read_sdc $::env(SDC_FILE)
+source flow/stage_report.tcl
