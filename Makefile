@@ -69,6 +69,10 @@ signoff:
 # Hand-off views of both levels
 include flow/handoff.mk
 
+# ECO of the array
+include tools/eco.mk
+include flow/eco.mk
+
 # Check the placed level against the floorplan and scan targets
 check-floorplan: build/$(LEVEL)/3_4_detail_place.odb
 	python3 flow/check_floorplan.py $(LEVEL) --def build/$(LEVEL)/3_4_detail_place.def \
@@ -193,9 +197,9 @@ $(foreach stage,4_1_cts 5_1_global_route 5_2_detail_route 6_final,\
 # GDS from the final DEF and the cells' layouts
 GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
-	$(if $(filter qpa_array,$*),$(SRAM_LEFS) $(TILE_LEF))
+	$(if $(filter qpa_array%,$*),$(SRAM_LEFS) $(TILE_LEF))
 GDS_CELLS = $(foreach tag,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) \
-	$(if $(filter qpa_array,$*),build/qpa_tile/6_final.gds)
+	$(if $(filter qpa_array%,$*),build/qpa_tile/6_final.gds)
 
 build/%/6_final.gds: build/%/stamps/6_final_gds.hash
 	@echo "Merging the GDS of $*"
@@ -231,27 +235,36 @@ STAGES := 2_1_floorplan 2_2_pins 2_3_taps 2_4_power 2_5_scan_swap \
 $(STAGES): %: build/$(LEVEL)/%.odb
 
 # Project checks
-# Targets that sign-off does not measure, on what the flow has built so far
+# Targets that sign-off does not measure, on what the flow has built so far.
+# The array is the database of RELEASE (see flow/handoff.mk), and its reset
+# check simulates the RTL of that release.
 .PHONY: checks check-scan check-reset check-targets check-timing
 CHECK_ENV = BENCH_SIMULATOR='$(CHECK_SIMULATOR)' CHECK_TIMER='$(CHECK_TIMER)' PLATFORM_DIR=$(PLATFORM_DIR)
+CHECK_ARRAY = build/$(RELEASE_ARRAY_$(RELEASE))
+CHECK_RTL = $(if $(filter qpa_array_eco,$(RELEASE_ARRAY_$(RELEASE))),\
+	$(foreach file,$(RTL_qpa_array),--replace $(file)=$(ECO_SOURCE)/$(file)))
 
 checks: check-reset check-scan check-targets check-timing
 
 check-scan:
-	@status=0; for case in tile top array; do \
-	  $(CHECK_ENV) python3 tests/scan/scan_shift.py $$case || status=1; \
+	@status=0; \
+	$(CHECK_ENV) python3 tests/scan/scan_shift.py tile || status=1; \
+	for case in top array; do \
+	  $(CHECK_ENV) python3 tests/scan/scan_shift.py $$case --netlist $(CHECK_ARRAY)/6_final.v || status=1; \
 	done; exit $$status
 
 check-reset:
-	$(CHECK_ENV) python3 tests/reset/run_reset.py
+	$(CHECK_ENV) python3 tests/reset/run_reset.py $(CHECK_RTL)
 
 check-targets:
-	@status=0; for level in qpa_tile qpa_array; do \
-	  $(CHECK_ENV) python3 tests/targets/check_targets.py $$level || status=1; \
-	done; exit $$status
+	@status=0; \
+	$(CHECK_ENV) python3 tests/targets/check_targets.py qpa_tile || status=1; \
+	$(CHECK_ENV) python3 tests/targets/check_targets.py qpa_array --def $(CHECK_ARRAY)/6_final.def \
+	  --report $(CHECK_ARRAY)/reports/pin_alignment.txt || status=1; \
+	exit $$status
 
 check-timing:
-	$(CHECK_ENV) python3 tests/timing/flat_timing.py
+	$(CHECK_ENV) python3 tests/timing/flat_timing.py --top-db $(CHECK_ARRAY)/6_final.odb
 
 # Equivalence of the last layout with the RTL
 # The routed DEF is proved unless it is older than the placed one.
