@@ -1,8 +1,20 @@
 # Hand-off views of both levels
 
-# HANDOFF_BUILD names the folder that the views are taken from. The back end
-# of build/ is brought up to date first, and any other folder is taken as it is.
-HANDOFF_BUILD ?= build
+# RELEASE picks the array's database: the routed array for 1.0, its ECO for
+# 1.1. The folder build/release-RELEASE links each level's build folder and
+# sign-off run under the level's own name, so that the views, the read-back
+# and the manifest take them from there.
+RELEASE ?= 1.1
+RELEASE_ARRAY_1.0 := qpa_array
+RELEASE_ARRAY_1.1 := qpa_array_eco
+RELEASE_BUILD := build/release-$(RELEASE)
+ifeq ($(RELEASE_ARRAY_$(RELEASE)),)
+$(error no release $(RELEASE); the releases are 1.0 and 1.1)
+endif
+
+# HANDOFF_BUILD names the folder that the views are taken from. The release
+# folder is brought up to date first, and any other folder is taken as it is.
+HANDOFF_BUILD ?= $(RELEASE_BUILD)
 HANDOFF ?= $(HANDOFF_BUILD)/handoff
 HANDOFF_NEW := $(HANDOFF).new
 HANDOFF_LOGS := $(HANDOFF_BUILD)/handoff_logs
@@ -12,19 +24,31 @@ HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TILE_VIEW_DIR=$(HANDOFF_BUILD)/qpa_ti
 HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_NEW)/$(level)/$(level),\
 	.gds .v .pg.v .spef .lef $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) $(foreach corner,$(VIEW_CORNERS),_$(corner).lib)))
 
-.PHONY: handoff handoff-views handoff-check handoff-damage
+.PHONY: handoff handoff-views handoff-check handoff-damage release-folder
 
 handoff:
-ifeq ($(HANDOFF_BUILD),build)
+ifeq ($(HANDOFF_BUILD),$(RELEASE_BUILD))
 	$(MAKE) final gds views LEVEL=qpa_tile
 	$(MAKE) final gds LEVEL=qpa_array
+ifeq ($(RELEASE_ARRAY_$(RELEASE)),qpa_array_eco)
+	$(MAKE) eco
+endif
+	$(MAKE) release-folder
 endif
 	rm -rf $(HANDOFF_NEW)
 	$(MAKE) handoff-views
 	$(MAKE) handoff-check
-	python3 flow/handoff_manifest.py $(HANDOFF_NEW) --build $(HANDOFF_BUILD)
+	python3 flow/handoff_manifest.py $(HANDOFF_NEW) --build $(HANDOFF_BUILD) --release $(RELEASE)
 	rm -rf $(HANDOFF) && mv $(HANDOFF_NEW) $(HANDOFF)
-	@echo "Hand-off views are in $(HANDOFF)"
+	@echo "Hand-off views of release $(RELEASE) are in $(HANDOFF)"
+
+# Link the release's build folders and sign-off runs
+release-folder:
+	mkdir -p $(RELEASE_BUILD)/signoff
+	ln -sfn ../qpa_tile $(RELEASE_BUILD)/qpa_tile
+	ln -sfn ../$(RELEASE_ARRAY_$(RELEASE)) $(RELEASE_BUILD)/qpa_array
+	ln -sfn ../../signoff/qpa_tile $(RELEASE_BUILD)/signoff/qpa_tile
+	ln -sfn ../../signoff/$(RELEASE_ARRAY_$(RELEASE)) $(RELEASE_BUILD)/signoff/qpa_array
 
 handoff-views: $(HANDOFF_VIEWS)
 

@@ -41,7 +41,7 @@ def signoff_run(build, level):
         return {"report": "none", "verdict": "none", "time": "none"}
     data = json.loads(report.read_text())
     written = datetime.datetime.fromtimestamp(report.stat().st_mtime, datetime.timezone.utc)
-    run = {"report": str(report), "verdict": data.get("verdict", "none"),
+    run = {"report": str(report), "configuration": data.get("name", "none"), "verdict": data.get("verdict", "none"),
            "time": data.get("time") or data.get("date") or "none",
            "report_file_modified": written.strftime("%Y-%m-%d %H:%M:%S UTC")}
 
@@ -63,6 +63,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("handoff", help="folder of the views")
     parser.add_argument("--build", default=str(ROOT / "build"), help="build folder that the views came from")
+    parser.add_argument("--release", required=True, help="release that the views belong to")
     args = parser.parse_args()
     handoff = Path(args.handoff)
     build = Path(args.build)
@@ -82,6 +83,7 @@ def main():
     # Record the commit and the sign-off runs
     changed = [line[3:] for line in git("status", "--porcelain", "--untracked-files=no").splitlines()]
     manifest = {
+        "release": args.release,
         "commit": git("rev-parse", "HEAD").strip(),
         "dirty": bool(changed),
         "changed_files": changed,
@@ -94,11 +96,11 @@ def main():
     (handoff / "manifest.json").write_text(json.dumps(manifest, indent=2) + "\n")
     (handoff / "SHA256SUMS").write_text("".join(f"{entry['sha256']}  {entry['file']}\n" for entry in files))
 
-    print(f"Manifest of {len(files)} files at commit {manifest['commit'][:12]}"
+    print(f"Manifest of release {args.release}, {len(files)} files at commit {manifest['commit'][:12]}"
           f"{' with changes in ' + ', '.join(changed) if changed else ''}")
     for level, run in manifest["signoff"].items():
         note = f", changed since: {', '.join(run['inputs_changed'])}" if run.get("inputs_changed") else ""
-        print(f"  {level}: sign-off {run['verdict']}, time {run['time']}, report file of {run.get('report_file_modified', 'none')}{note}")
+        print(f"  {level}: sign-off of {run.get('configuration', 'none')} {run['verdict']}, time {run['time']}, report file of {run.get('report_file_modified', 'none')}{note}")
     return 0
 
 

@@ -39,7 +39,9 @@ def prepare_level(timer, level, database, work, corners):
     """Write the level's netlist and its parasitics, estimated or extracted."""
     work.mkdir(parents=True, exist_ok=True)
     routed = database.name.startswith("6_final")
-    signoff_spefs = {c: ROOT / "build" / "signoff" / level / "parasitics" / f"{c}.spef" for c in corners}
+    # A sign-off run is named after the build folder of its database (qpa_array_eco for the ECO)
+    run = database.resolve().parent.name
+    signoff_spefs = {c: ROOT / "build" / "signoff" / run / "parasitics" / f"{c}.spef" for c in corners}
     if routed and all(p.exists() for p in signoff_spefs.values()):
         method = "signoff"
     else:
