@@ -54,17 +54,26 @@ test:
 	python3 tests/run_all.py
 
 # Sign-off of every level from a clean checkout, then the project's own checks
-# SIGNOFF_OPTIONS=--release applies the release bars.
+# The array is signed off as its ECO, which starts from the rebuilt 1.0
+# database. SIGNOFF_OPTIONS=--release applies the release bars.
 SIGNOFF_OPTIONS ?=
-.PHONY: signoff
+.PHONY: signoff check-release-1.0
 signoff:
 	$(MAKE) final gds views LEVEL=qpa_tile
 	signoff run $(SIGNOFF_OPTIONS) signoff/qpa_tile.toml
 	$(MAKE) final gds LEVEL=qpa_array
-	signoff run $(SIGNOFF_OPTIONS) signoff/qpa_array.toml
+	$(MAKE) eco
+	signoff run $(SIGNOFF_OPTIONS) signoff/qpa_array_eco.toml
 	$(MAKE) equivalence LEVEL=qpa_tile
 	$(MAKE) equivalence LEVEL=qpa_array
+	$(MAKE) eco-equivalence
 	$(MAKE) checks
+	$(MAKE) check-release-1.0
+
+# Rebuilt release 1.0 against the checksums of its hand-off
+check-release-1.0:
+	$(MAKE) handoff RELEASE=1.0
+	python3 tests/handoff/compare_release.py runs/12-release-1.0.sha256 --build build/release-1.0
 
 # Hand-off views of both levels
 include flow/handoff.mk

@@ -1,0 +1,101 @@
+#!/usr/bin/env python3
+# Rebuilt release against its recorded checksums
+
+import argparse
+import hashlib
+import re
+import struct
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent.parent
+
+# GDSII records that carry the time of writing: BGNLIB and BGNSTR
+DATED_RECORDS = {0x0102, 0x0502}
+
+
+def sha256(data):
+    return hashlib.sha256(data).hexdigest()
+
+
+def undated_gds(data):
+    """The stream with the dates of its library and cells set to zero."""
+    out = bytearray()
+    position = 0
+    while position + 4 <= len(data):
+        length, kind = struct.unpack(">HH", data[position:position + 4])
+        if length < 4:
+            raise ValueError(f"bad GDS record at byte {position}")
+        record = data[position:position + length]
+        if kind in DATED_RECORDS:
+            record = record[:4] + bytes(length - 4)
+        out += record
+        position += length
+    return bytes(out)
+
+
+def plain_read_back(data):
+    """The read-back report without its folder names and run time."""
+    text = re.sub(r"/\S*/handoff\.new", "HANDOFF", data.decode())
+    return re.sub(r"^Finished in \d+ s$", "Finished in N s", text, flags=re.M).encode()
+
+
+# Forms of a file that leave out what differs from run to run
+PLAIN = {".gds": undated_gds, "read_back.txt": plain_read_back}
+
+
+def plain_form(name):
+    for ending, function in PLAIN.items():
+        if name.endswith(ending):
+            return function
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Compare a rebuilt release with its recorded checksums")
+    parser.add_argument("record", help="checksum file of the release, as kept in runs/")
+    parser.add_argument("--build", required=True, help="release folder whose build/ and handoff/ entries are read")
+    args = parser.parse_args()
+    folder = Path(args.build)
+
+    passed = failed = 0
+    entries = []
+    for line in Path(args.record).read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        entries.append((fields[0], fields[1], fields[2] if len(fields) > 2 else None))
+    if not entries:
+        print(f"no checksums in {args.record}")
+        return 1
+    print(f"Comparing {len(entries)} files of {folder} with {args.record}", flush=True)
+
+    for digest, name, plain_digest in entries:
+        relative = name.split("/", 1)[1] if name.startswith("build/") else name
+        path = folder / relative
+        if not path.exists():
+            print(f"FAIL {name}: missing")
+            failed += 1
+            continue
+        data = path.read_bytes()
+        if sha256(data) == digest:
+            print(f"PASS {name}: equal")
+            passed += 1
+            continue
+
+        # Compare the plain forms where the file holds a date, a folder or a run time
+        form = plain_form(name)
+        if form and plain_digest and sha256(form(data)) == plain_digest:
+            what = "dates of its library and cells" if name.endswith(".gds") else "folder names and run time"
+            print(f"PASS {name}: differs only in the {what}")
+            passed += 1
+        else:
+            print(f"FAIL {name}: checksum {sha256(data)[:12]}, recorded {digest[:12]}")
+            failed += 1
+
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
