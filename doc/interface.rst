@@ -184,8 +184,10 @@ read 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5150_00\ *NN*
-     - bits 7:0 the element count *N*, bits 31:16 0x5150
+     - 0x5150_01\ *NN*
+     - bits 7:0 the element count *N*, bits 15:8 the revision, bits 31:16
+       0x5150. The revision is 0x01 from release 1.1 and 0x00 in release
+       1.0, so ``ID`` reads 0x5150_010E with 14 elements.
    * - 0x004
      - ``COMMAND``
      - WO

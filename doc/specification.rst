@@ -20,9 +20,11 @@ nearest the planned 330,000. The tiles stand in two rows of
 ``ELEMENTS/2``. Throughout this document *N* means ``ELEMENTS`` and *R*
 means ``ELEMENTS/2``, the tiles in a row.
 
-The RTL is frozen at commit d90710f. A later change to it must give its
-reason from a report, a review or a failing test, in its commit message
-and in ``runs/``.
+The RTL of release 1.0 is frozen at commit d90710f. Every later release
+changes it by a patch in ``eco/``, made as an ECO on the routed 1.0
+database, and gives its reason in its commit message and in ``runs/``.
+Release 1.1 adds the revision number to the ``ID`` register (revision 1,
+where 1.0 reads revision 0). This document describes release 1.1.
 
 Port lists, the register map and the packet formats are in
 :doc:`interface`. This document states the behaviour that you verify
