@@ -84,5 +84,5 @@ build/qpa_array_eco/stamps/6_final_gds.hash: build/qpa_tile/6_final.gds $(TILE_L
 eco-equivalence: $(ECO_DIR)/6_final.odb
 	python3 tests/equivalence/prove.py qpa_array --layout $(ECO_DIR)/6_final.def \
 	  --platform $(PLATFORM_DIR) --tile-lef $(TILE_LEF) --rtl $(RTL_qpa_array_eco) \
-	  --blackbox $(BLACKBOXES_qpa_array) --output build/equivalence/qpa_array_eco \
+	  --blackbox $(BLACKBOXES_qpa_array) --stages $(ECO_DIR)/synth_stages --output build/equivalence/qpa_array_eco \
 	  --threads $(PROOF_THREADS) --budget $(PROOF_BUDGET)

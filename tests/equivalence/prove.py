@@ -80,6 +80,7 @@ def main():
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--budget", type=int, default=1500, help="wall-clock budget of the proof in seconds")
     parser.add_argument("--output", help="work folder (default: build/equivalence/LEVEL)")
+    parser.add_argument("--stages", help="synthesis stages of the RTL (default: build/LEVEL/synth_stages)")
     args = parser.parse_args()
     layout = layout_def(args.layout or last_layout(args.level))
     os.chdir(ROOT)
@@ -131,7 +132,7 @@ def main():
 
     # Guide the search with the synthesis stages where they exist
     hints = []
-    stages = ROOT / "build" / args.level / "synth_stages"
+    stages = Path(args.stages) if args.stages else ROOT / "build" / args.level / "synth_stages"
     if stages.is_dir():
         shutil.copytree(stages, inputs / "stages")
         hints.append("in/stages")
