@@ -158,8 +158,9 @@ Second review
        synchronous too.
      - ``cfg_reset``, ``core_reset``, crossings check
    * - S4
-     - The collector had no rule for switching its SRAMs. After 21 loads of 12
-       results, the 22nd waited for room that never came.
+     - The collector had no rule for switching its SRAMs. After 18 loads of 14
+       results (21 of 12 in the plan as reviewed), the next load waited for
+       room that never came.
      - high
      - A result set is one kernel's results. The filling SRAM switches when the
        other is empty and either a load waits for room or the kernel has

@@ -203,11 +203,11 @@ A result load at cycle *T* in the first tile of a row reaches tile *k* at
 cycle *T* + *k*, and the value of tile *k* reaches the collector at cycle
 *T* + 2\ *k* + 1. A row therefore delivers one result every second cycle,
 and the south row, which is one cycle behind, fills the other cycles. Two
-result loads must be at least *N* cycles apart (12 for 12 elements), or a
-tile would load its own value over one passing from the east. The sequencer
-enforces this spacing by holding (see below), so no program can break it. A
-tile that loaded over a passing value would keep its own value, and the
-passing one would be lost. This cannot occur in the array as built.
+result loads must be at least *N* cycles apart (14 in the array as built),
+or a tile would load its own value over one passing from the east. The
+sequencer enforces this spacing by holding (see below), so no program can
+break it. A tile that loaded over a passing value would keep its own value,
+and the passing one would be lost. This cannot occur in the array as built.
 
 Reset of a tile
 ~~~~~~~~~~~~~~~

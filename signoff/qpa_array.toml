@@ -1,7 +1,7 @@
 include = "signoff/qpa_array.limits.toml"
 design = "designs/qpa_array.json"
 
-# Twelve tiles as macros and eight SRAMs make each tool run longer
+# The 14 tiles as macros and eight SRAMs make each tool run longer
 patience = 3
 
 [files]
