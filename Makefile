@@ -54,9 +54,11 @@ test:
 	python3 tests/run_all.py
 
 # Sign-off of every level from a clean checkout, then the project's own checks
-# SIGNOFF_OPTIONS=--release applies the release bars.
+# SIGNOFF_OPTIONS=--release applies the release bars. The mutant proofs and
+# the damaged-view check depend only on the frozen RTL and the hand-off
+# scripts, so they run here and not in CI.
 SIGNOFF_OPTIONS ?=
-.PHONY: signoff
+.PHONY: signoff prove-mutants
 signoff:
 	$(MAKE) final gds views LEVEL=qpa_tile
 	signoff run $(SIGNOFF_OPTIONS) signoff/qpa_tile.toml
@@ -65,6 +67,14 @@ signoff:
 	$(MAKE) equivalence LEVEL=qpa_tile
 	$(MAKE) equivalence LEVEL=qpa_array
 	$(MAKE) checks
+	$(MAKE) handoff
+	$(MAKE) handoff-damage
+	$(MAKE) prove-mutants
+
+# Proofs that the mutants which survive the bench change no output
+PROOF_JOBS ?= 4
+prove-mutants:
+	python3 tests/mutants/prove.py -j $(PROOF_JOBS)
 
 # Hand-off views of both levels
 include flow/handoff.mk
