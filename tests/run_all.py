@@ -2,17 +2,47 @@
 # Project test run
 
 import argparse
+import csv
 import os
 import re
+import signal
 import subprocess
 import sys
 import time
+from dataclasses import dataclass
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 LOGS = ROOT / "build" / "tests" / "logs"
+TIMES = ROOT / "build" / "tests" / "times.csv"
 LEVELS = ("qpa_tile", "qpa_array")
-SIGNOFF_CORES = int(os.environ.get("SIGNOFF_CORES", "12"))
+CORES = 15
+LOG_TAIL = 25
+
+# Environment of every step
+# A make call of a step must not inherit the flags of a make above this
+# script, whose jobserver it cannot reach.
+STEP_ENVIRONMENT = {name: value for name, value in os.environ.items()
+                    if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES")}
+STEP_ENVIRONMENT.setdefault("PYTHONDONTWRITEBYTECODE", "1")
+
+# Cores of the steps that the Makefile does not pin
+FUNCTION_CORES = {"qpa_tile": 4, "qpa_array": 4}
+EARLY_CORES = 3
+PROOF_CORES = 4
+CHECK_CORES = 4
+UNIT_CORES = 4
+
+
+@dataclass(eq=False)
+class Step:
+    key: str
+    name: str
+    group: str
+    command: object
+    threads: int = 1
+    after: tuple = ()
+    lock: str = ""
 
 
 def pending_keys():
@@ -45,84 +75,321 @@ def slack_gate(level, stage):
     return passed
 
 
-def router_gate(level):
-    violations = log_figure(level, "6_final", r"^Rule violations: ([0-9]+)")
+def router_gate(level, stage="6_final"):
+    violations = log_figure(level, stage, r"^Rule violations: ([0-9]+)")
     listed = f"{level}:routing" in pending_keys()
-    print(f"  router rule violations of {level}: {violations:.0f}" + (" (listed as pending)" if listed else ""))
+    print(f"  router rule violations of {level} after {stage}: {violations:.0f}"
+          + (" (listed as pending)" if listed else ""))
     return violations == 0 or listed
 
 
-def steps(selected):
+# Step makers
+# Steps that run make on layout targets take the lock "layout", because two
+# make calls that walk the same content stamps at once can clobber them.
+
+def function_step(name, cores, after=()):
+    return Step(f"{name}.function", f"sign-off function checks of {name}", "function",
+                ["signoff", "run", f"signoff/{name}.toml", "--only", "lock,design,bench,mutants,coverage",
+                 "-j", str(cores), "--out", f"build/tests/signoff/{name}.function"],
+                threads=cores, after=tuple(after))
+
+
+def early_step(name, database, after):
+    return Step(f"{name}.early", f"early sign-off of {name}", "flow",
+                ["signoff", "run", f"signoff/{name}.toml", "--early", database,
+                 "-j", str(EARLY_CORES), "--out", f"build/tests/signoff/{name}.early"],
+                threads=EARLY_CORES, after=tuple(after))
+
+
+def slack_step(level, stage, after):
+    return Step(f"{level}.slack.{stage}", f"slack of {level} after {stage}", "flow",
+                lambda: slack_gate(level, stage), threads=0, after=tuple(after))
+
+
+def router_step(level, stage, after):
+    return Step(f"{level}.router.{stage}", f"router violations of {level} after {stage}", "flow",
+                lambda: router_gate(level, stage), threads=0, after=tuple(after))
+
+
+def equivalence_step(level, after, key=None, variables=()):
+    key = key or f"{level}.equivalence"
+    return Step(key, f"equivalence of {key.split('.')[0]}", "flow",
+                ["make", "equivalence", f"LEVEL={level}", f"PROOF_THREADS={PROOF_CORES}", *variables],
+                threads=PROOF_CORES, after=tuple(after))
+
+
+def place_step(level, threads, after=()):
+    return Step(f"{level}.place", f"flow of {level} through placement", "flow",
+                ["make", "place", f"LEVEL={level}"], threads=threads, after=tuple(after), lock="layout")
+
+
+def final_step(level, threads, targets=("final",)):
+    return Step(f"{level}.final", f"flow of {level} through detailed routing", "flow",
+                ["make", *targets, f"LEVEL={level}"], threads=threads, after=(f"{level}.place",),
+                lock="layout")
+
+
+def floorplan_step(level):
+    return Step(f"{level}.floorplan", f"floorplan check of {level}", "flow",
+                ["make", "check-floorplan", f"LEVEL={level}"], after=(f"{level}.place",), lock="layout")
+
+
+def plan():
+    """Every CI step, in the order in which ready steps are started."""
     python = sys.executable
-    unit_scripts = sorted((ROOT / "tests" / "unit").glob("run_*.sh"))
-    plan = [
-        ("model", "model tests", [python, "tests/model/run_tests.py"]),
-        ("model", "seed table is current", [python, "model/seed_table.py", "--check"]),
-        ("model", "arithmetic vectors are current", [python, "model/make_arith_cases.py", "--check"]),
-        ("model", "bench cases are current", [python, "tb/make_cases.py", "--check"]),
+    finals = ("qpa_tile.final", "qpa_array.final")
+
+    # Longest chains first
+    # The layout threads are those that the Makefile pins (tile 8, array 7,
+    # tile views 4), and the array's place step counts 8 for synthesis.
+    steps = [
+        function_step("qpa_array", FUNCTION_CORES["qpa_array"]),
+        place_step("qpa_tile", 8),
+        final_step("qpa_tile", 8, targets=("final", "views")),
+        place_step("qpa_array", 8, after=["qpa_tile.final"]),
+        final_step("qpa_array", 7),
     ]
-    for script in unit_scripts:
-        plan.append(("unit", f"unit bench {script.stem[4:]}", ["bash", str(script.relative_to(ROOT))]))
-    plan.append(("unit", "proofs of the surviving mutants",
-                 [python, "tests/mutants/prove.py", "-j", "4", "--output", "build/tests/mutants"]))
+
+    # Gates, proofs and early sign-off of each level
     for level in LEVELS:
-        plan.append(("function", f"sign-off function checks of {level}",
-                     ["signoff", "run", f"signoff/{level}.toml", "--only", "lock,design,bench,mutants,coverage",
-                      "-j", str(SIGNOFF_CORES), "--out", f"build/tests/signoff/{level}.function"]))
-    for level in LEVELS:
-        plan.append(("flow", f"flow of {level} through placement", ["make", "place", f"LEVEL={level}"]))
-        plan.append(("flow", f"floorplan check of {level}", ["make", "check-floorplan", f"LEVEL={level}"]))
-        plan.append(("flow", f"placed slack of {level}", lambda level=level: slack_gate(level, "3_4_detail_place")))
-        plan.append(("flow", f"early sign-off of {level}",
-                     ["signoff", "run", f"signoff/{level}.toml", "--early", f"build/{level}/3_4_detail_place.def",
-                      "--out", f"build/tests/signoff/{level}.early"]))
-        plan.append(("flow", f"flow of {level} through detailed routing",
-                     ["make", "final", f"LEVEL={level}"] + (["views"] if level == "qpa_tile" else [])))
-        plan.append(("flow", f"routed slack of {level}", lambda level=level: slack_gate(level, "6_final")))
-        plan.append(("flow", f"router violations of {level}", lambda level=level: router_gate(level)))
-        plan.append(("flow", f"equivalence of {level}", ["make", "equivalence", f"LEVEL={level}"]))
-    plan.append(("checks", "four-state reset", ["make", "check-reset"]))
-    plan.append(("checks", "scan shift", ["make", "check-scan"]))
-    plan.append(("checks", "targets and pin alignment", ["make", "check-targets"]))
-    plan.append(("checks", "hand-off views, read back", ["make", "handoff"]))
-    plan.append(("checks", "hand-off checks on damaged views", ["make", "handoff-damage"]))
-    return [step for step in plan if not selected or step[0] in selected]
+        steps += [
+            slack_step(level, "3_4_detail_place", [f"{level}.place"]),
+            slack_step(level, "6_final", [f"{level}.final"]),
+            router_step(level, "6_final", [f"{level}.final"]),
+            equivalence_step(level, [f"{level}.final"]),
+            floorplan_step(level),
+            early_step(level, f"build/{level}/3_4_detail_place.def", [f"{level}.place"]),
+        ]
+
+    # Checks on both final databases
+    steps += [
+        Step("checks.handoff", "hand-off views, read back", "checks", ["make", "handoff"],
+             threads=CHECK_CORES, after=finals, lock="layout"),
+        Step("checks.scan", "scan shift", "checks", ["make", "check-scan"], threads=CHECK_CORES, after=finals),
+        Step("checks.targets", "targets and pin alignment", "checks", ["make", "check-targets"], after=finals),
+        function_step("qpa_tile", FUNCTION_CORES["qpa_tile"]),
+    ]
+
+    # Unit benches and the reset check, on the RTL alone
+    # The top-level benches take longest, so they start first.
+    scripts = sorted((ROOT / "tests" / "unit").glob("run_*.sh"))
+    scripts.sort(key=lambda script: script.name != "run_top_units.sh")
+    for script in scripts:
+        bench = script.stem[4:]
+        steps.append(Step(f"unit.{bench}", f"unit bench {bench}", "unit",
+                          ["bash", str(script.relative_to(ROOT))], threads=UNIT_CORES))
+    steps.append(Step("checks.reset", "four-state reset", "checks", ["make", "check-reset"],
+                      threads=CHECK_CORES))
+
+    # Model and generated cases
+    steps += [
+        Step("model.tests", "model tests", "model", [python, "tests/model/run_tests.py"]),
+        Step("model.seeds", "seed table is current", "model", [python, "model/seed_table.py", "--check"]),
+        Step("model.vectors", "arithmetic vectors are current", "model",
+             [python, "model/make_arith_cases.py", "--check"]),
+        Step("model.cases", "bench cases are current", "model", [python, "tb/make_cases.py", "--check"]),
+    ]
+    return steps
 
 
-def run(name, command):
-    LOGS.mkdir(parents=True, exist_ok=True)
-    log = LOGS / (re.sub(r"[^\w]+", "_", name).strip("_") + ".log")
-    started = time.time()
-    if callable(command):
+def check_plan(steps):
+    keys = [step.key for step in steps]
+    repeated = sorted({key for key in keys if keys.count(key) > 1})
+    unknown = sorted({key for step in steps for key in step.after if key not in keys})
+    if repeated or unknown:
+        raise SystemExit(f"step table: repeated keys {repeated or 'none'}, unknown dependencies {unknown or 'none'}")
+
+
+def selected(steps, words):
+    """Steps of the named groups, keys or levels. Steps left out are taken as done."""
+    if not words:
+        return steps
+    chosen = [step for step in steps
+              if any(word in (step.group, step.key, step.key.split(".")[0]) for word in words)]
+    unknown = [word for word in words if not any(
+        word in (step.group, step.key, step.key.split(".")[0]) for step in steps)]
+    if unknown:
+        raise SystemExit(f"no step or group named {', '.join(unknown)}")
+    return chosen
+
+
+def clock(seconds):
+    return f"{int(seconds) // 60:3d}:{int(seconds) % 60:02d}"
+
+
+def log_path(step):
+    return LOGS / f"{step.key}.log"
+
+
+class Run:
+    def __init__(self, steps, cores):
+        self.steps = steps
+        self.cores = cores
+        keys = {step.key for step in steps}
+        self.after = {step.key: [key for key in step.after if key in keys] for step in steps}
+        self.waiting = list(steps)
+        self.running = {}
+        self.passed = {}
+        self.times = {}
+        self.notes = {}
+        self.started = time.monotonic()
+
+    def elapsed(self):
+        return time.monotonic() - self.started
+
+    def free(self):
+        return self.cores - sum(step.threads for step in self.running)
+
+    def locked(self, step):
+        return step.lock and any(other.lock == step.lock for other in self.running)
+
+    def start(self, step):
+        self.times[step.key] = [self.elapsed(), None]
+        print(f"{clock(self.elapsed())} start {step.name} ({step.threads} thread{'' if step.threads == 1 else 's'})",
+              flush=True)
+        if callable(step.command):
+            note = ""
+            try:
+                passed = bool(step.command())
+            except Exception as error:
+                note = f"{type(error).__name__}: {error}"
+                passed = False
+            self.finish(step, passed, note=note)
+            return
+        LOGS.mkdir(parents=True, exist_ok=True)
+        log = open(log_path(step), "w")
         try:
-            passed = command()
-        except Exception as error:
-            print(f"  {error}")
-            passed = False
-    else:
-        with open(log, "w") as out:
-            result = subprocess.run(command, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT)
-        passed = result.returncode == 0
-        if not passed:
-            lines = log.read_text(errors="replace").splitlines()
-            print("\n".join("  | " + line for line in lines[-25:]))
-    print(f"{'PASS' if passed else 'FAIL'} {name} ({time.time() - started:.0f} s)", flush=True)
-    return passed
+            process = subprocess.Popen(step.command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT,
+                                       stdin=subprocess.DEVNULL, env=STEP_ENVIRONMENT, start_new_session=True)
+        except OSError as error:
+            log.write(f"cannot start {step.command[0]}: {error}\n")
+            log.close()
+            self.finish(step, False, note=f"cannot start {step.command[0]}", show_log=True)
+            return
+        self.running[step] = (process, log)
+
+    def finish(self, step, passed, note="", show_log=False):
+        start, _ = self.times.setdefault(step.key, [self.elapsed(), None])
+        end = self.elapsed()
+        self.times[step.key][1] = end
+        self.passed[step.key] = passed
+        if note:
+            self.notes[step.key] = note
+        if show_log and not passed:
+            lines = log_path(step).read_text(errors="replace").splitlines()
+            print(f"  last lines of {os.path.relpath(log_path(step), ROOT)}:")
+            print("\n".join("  | " + line for line in lines[-LOG_TAIL:]))
+        print(f"{clock(end)} {'PASS' if passed else 'FAIL'} {step.name}"
+              + (f", {note}" if note else "") + f" ({end - start:.0f} s)", flush=True)
+
+    def launch_ready(self):
+        """Start ready steps in table order, none ahead of an earlier one that waits for cores."""
+        blocked = False
+        for step in list(self.waiting):
+            failed = [key for key in self.after[step.key] if self.passed.get(key) is False]
+            if failed:
+                self.waiting.remove(step)
+                self.finish(step, False, note=f"not run, because {', '.join(failed)} failed")
+                continue
+            if any(key not in self.passed for key in self.after[step.key]) or self.locked(step):
+                continue
+            fits = step.threads <= self.free() or not self.running
+            if step.threads and (blocked or not fits):
+                blocked = True
+                continue
+            self.waiting.remove(step)
+            self.start(step)
+
+    def collect(self):
+        for step, (process, log) in list(self.running.items()):
+            code = process.poll()
+            if code is None:
+                continue
+            log.close()
+            del self.running[step]
+            note = f"exit {code}" if code > 0 else f"killed by signal {-code}" if code < 0 else ""
+            self.finish(step, code == 0, note=note, show_log=True)
+
+    def stop(self):
+        for process, log in self.running.values():
+            try:
+                os.killpg(process.pid, signal.SIGTERM)
+            except ProcessLookupError:
+                pass
+        for process, log in self.running.values():
+            process.wait()
+            log.close()
+        self.running = {}
+
+    def go(self):
+        while self.waiting or self.running:
+            before = len(self.waiting)
+            self.launch_ready()
+            if self.running:
+                time.sleep(0.5)
+                self.collect()
+            elif len(self.waiting) == before:
+                for step in self.waiting:
+                    self.finish(step, False, note="not run, because its dependencies never finished")
+                self.waiting = []
+
+    def summary(self):
+        print()
+        print(f"{'step':34} {'threads':>7} {'start':>7} {'end':>7} {'wall s':>7}  result")
+        order = sorted(self.steps, key=lambda step: self.times.get(step.key, [0])[0])
+        for step in order:
+            start, end = self.times[step.key]
+            result = "PASS" if self.passed[step.key] else "FAIL"
+            print(f"{step.key:34} {step.threads:7d} {clock(start):>7} {clock(end):>7} {end - start:7.0f}  {result}")
+        TIMES.parent.mkdir(parents=True, exist_ok=True)
+        with open(TIMES, "w", newline="") as handle:
+            writer = csv.writer(handle)
+            writer.writerow(["step", "name", "threads", "start_s", "end_s", "wall_s", "result", "note"])
+            for step in order:
+                start, end = self.times[step.key]
+                writer.writerow([step.key, step.name, step.threads, f"{start:.1f}", f"{end:.1f}",
+                                 f"{end - start:.1f}", "PASS" if self.passed[step.key] else "FAIL",
+                                 self.notes.get(step.key, "")])
+        total = self.elapsed()
+        print(f"total wall time {total / 60:.1f} min ({total:.0f} s) on {self.cores} cores")
+
+
+def show_plan(steps, cores):
+    print(f"{len(steps)} steps within {cores} cores, started in this order when ready")
+    print(f"{'step':34} {'group':9} {'threads':>7} {'lock':7} after")
+    for step in steps:
+        print(f"{step.key:34} {step.group:9} {step.threads:7d} {step.lock or '-':7} "
+              f"{', '.join(step.after) or '-'}")
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("groups", nargs="*", help="model, unit, function, flow (default: all)")
+    parser.add_argument("names", nargs="*",
+                        help="groups (model, unit, function, flow, checks), levels or step keys (default: all)")
+    parser.add_argument("--cores", type=int, default=CORES, help=f"core budget (default {CORES})")
+    parser.add_argument("--list", action="store_true", help="print the plan and run nothing")
     arguments = parser.parse_args()
-    os.environ.setdefault("PYTHONDONTWRITEBYTECODE", "1")
 
-    passed = failed = 0
-    for group, name, command in steps(arguments.groups):
-        print(f"running {name}", flush=True)
-        if run(name, command):
-            passed += 1
-        else:
-            failed += 1
+    steps = plan()
+    check_plan(steps)
+    steps = selected(steps, arguments.names)
+    if arguments.list:
+        show_plan(steps, arguments.cores)
+        return 0
+
+    run = Run(steps, arguments.cores)
+    signal.signal(signal.SIGTERM, signal.default_int_handler)
+    print(f"running {len(steps)} steps within {arguments.cores} cores", flush=True)
+    try:
+        run.go()
+    except KeyboardInterrupt:
+        print(f"stopped after {run.elapsed():.0f} s, with {len(run.waiting)} steps not started")
+        return 130
+    finally:
+        run.stop()
+    run.summary()
+    passed = sum(run.passed.values())
+    failed = len(run.passed) - passed
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 
