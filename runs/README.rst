@@ -177,6 +177,12 @@ taps excluded.
      - 0
      - 3,226 / 2,394
 
+Records of other runs, whose figures do not fit the table:
+
+* `13-ci-time`_, the CI run on commit dcc689a (68 minutes for 33 steps,
+  one after the other) and the first run of the CI that runs its steps
+  side by side.
+
 .. _01-trial-synthesis: 01-trial-synthesis.rst
 .. _02-first-placement: 02-first-placement.rst
 .. _03-stream-output: 03-stream-output.rst
@@ -189,3 +195,4 @@ taps excluded.
 .. _10-make-signoff: 10-make-signoff.rst
 .. _11-hold-diagnosis: 11-hold-diagnosis.rst
 .. _12-release-1.0: 12-release-1.0.rst
+.. _13-ci-time: 13-ci-time.rst
