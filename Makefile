@@ -55,10 +55,21 @@ test:
 
 # Sign-off of every level from a clean checkout, then the project's own checks
 # The array is signed off as its ECO, which starts from the rebuilt 1.0
-# database. SIGNOFF_OPTIONS=--release applies the release bars.
+# database. SIGNOFF_OPTIONS=--release applies the release bars. The mutant
+# proofs and the damaged-view check depend only on the frozen RTL and the
+# hand-off scripts, so they run here and not in CI. The proofs run beside
+# the rest, on PROOF_JOBS cores.
 SIGNOFF_OPTIONS ?=
-.PHONY: signoff check-release-1.0
+.PHONY: signoff signoff-levels check-release-1.0 prove-mutants
 signoff:
+	@mkdir -p build/logs
+	@$(MAKE) prove-mutants > build/logs/prove_mutants.log 2>&1 & proofs=$$!; \
+	status=0; $(MAKE) signoff-levels || status=1; \
+	echo "Waiting for the mutant proofs"; \
+	wait $$proofs || { tail -20 build/logs/prove_mutants.log; status=1; }; \
+	tail -3 build/logs/prove_mutants.log; exit $$status
+
+signoff-levels:
 	$(MAKE) final gds views LEVEL=qpa_tile
 	signoff run $(SIGNOFF_OPTIONS) signoff/qpa_tile.toml
 	$(MAKE) final gds LEVEL=qpa_array
@@ -68,12 +79,19 @@ signoff:
 	$(MAKE) equivalence LEVEL=qpa_array
 	$(MAKE) eco-equivalence
 	$(MAKE) checks
+	$(MAKE) handoff
+	$(MAKE) handoff-damage
 	$(MAKE) check-release-1.0
 
 # Rebuilt release 1.0 against the checksums of its hand-off
 check-release-1.0:
 	$(MAKE) handoff RELEASE=1.0
 	python3 tests/handoff/compare_release.py runs/12-release-1.0.sha256 --build build/release-1.0
+
+# Proofs that the mutants which survive the bench change no output
+PROOF_JOBS ?= 4
+prove-mutants:
+	python3 tests/mutants/prove.py -j $(PROOF_JOBS)
 
 # Hand-off views of both levels
 include flow/handoff.mk
