@@ -27,7 +27,7 @@ STEP_ENVIRONMENT = {name: value for name, value in os.environ.items()
 STEP_ENVIRONMENT.setdefault("PYTHONDONTWRITEBYTECODE", "1")
 
 # Cores of the steps that the Makefile does not pin
-FUNCTION_CORES = {"qpa_tile": 4, "qpa_array": 4}
+FUNCTION_CORES = {"qpa_tile": 4, "qpa_array": 4, "qpa_array_eco": 3}
 EARLY_CORES = 3
 PROOF_CORES = 4
 CHECK_CORES = 4
@@ -144,11 +144,16 @@ def plan():
     # tile views 4), and the array's place step counts 8 for synthesis.
     steps = [
         function_step("qpa_array", FUNCTION_CORES["qpa_array"]),
+        Step("qpa_array_eco.sources", "patched sources of the ECO", "flow", ["make", "eco-sources"]),
+        function_step("qpa_array_eco", FUNCTION_CORES["qpa_array_eco"], after=["qpa_array_eco.sources"]),
         place_step("qpa_tile", 8),
         final_step("qpa_tile", 8, targets=("final", "views")),
         place_step("qpa_array", 8, after=["qpa_tile.final"]),
         final_step("qpa_array", 7),
+        Step("qpa_array_eco.final", "ECO of qpa_array on its routed database", "flow", ["make", "eco"],
+             threads=8, after=("qpa_array.final", "qpa_array_eco.sources"), lock="layout"),
     ]
+    finals += ("qpa_array_eco.final",)
 
     # Gates, proofs and early sign-off of each level
     for level in LEVELS:
@@ -161,7 +166,18 @@ def plan():
             early_step(level, f"build/{level}/3_4_detail_place.def", [f"{level}.place"]),
         ]
 
-    # Checks on both final databases
+    # Gates, proof and early sign-off of the ECO
+    # The early run judges the constraints and taps on the edited layout.
+    steps += [
+        slack_step("qpa_array_eco", "6_final", ["qpa_array_eco.final"]),
+        router_step("qpa_array_eco", "6_final", ["qpa_array_eco.final"]),
+        Step("qpa_array_eco.equivalence", "equivalence of qpa_array_eco", "flow",
+             ["make", "eco-equivalence", f"PROOF_THREADS={PROOF_CORES}"], threads=PROOF_CORES,
+             after=("qpa_array_eco.final",)),
+        early_step("qpa_array_eco", "build/qpa_array_eco/6_final.def", ["qpa_array_eco.final"]),
+    ]
+
+    # Checks on the final databases of release 1.1
     steps += [
         Step("checks.handoff", "hand-off views, read back", "checks", ["make", "handoff"],
              threads=CHECK_CORES, after=finals, lock="layout"),
@@ -179,7 +195,7 @@ def plan():
         steps.append(Step(f"unit.{bench}", f"unit bench {bench}", "unit",
                           ["bash", str(script.relative_to(ROOT))], threads=UNIT_CORES))
     steps.append(Step("checks.reset", "four-state reset", "checks", ["make", "check-reset"],
-                      threads=CHECK_CORES))
+                      threads=CHECK_CORES, after=("qpa_array_eco.sources",)))
 
     # Model and generated cases
     steps += [
