@@ -54,12 +54,12 @@ def pending_keys():
 
 
 def log_figure(level, stage, pattern):
-    """A number that a stage's log prints on a line of its own."""
+    """A number that a stage's log prints on a line of its own, the last time it does."""
     log = ROOT / "build" / level / "logs" / f"{stage}.log"
-    match = re.search(pattern, log.read_text(), re.M)
-    if not match:
+    matches = re.findall(pattern, log.read_text(), re.M)
+    if not matches:
         raise RuntimeError(f"no line matching '{pattern}' in {log}")
-    return float(match[1])
+    return float(matches[-1])
 
 
 def slack_gate(level, stage):
