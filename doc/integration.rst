@@ -11,6 +11,25 @@ packet formats and the register map are in :doc:`interface`.
 
 Each figure below names the run record (under ``runs/``) that gives it.
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 is an ECO of release 1.0 on its routed database. Its one
+functional change is the revision number in bits 15:8 of the ``ID``
+register, so that software can tell the releases apart. ``ID`` reads
+0x5150_010E, where release 1.0 reads 0x5150_000E. Nothing else of the
+function changes, and the tile is the tile of release 1.0.
+
+* The outline, the pins and their order, the supply pins and the clock
+  tree are those of release 1.0. The array's LEF is unchanged
+  (``runs/15-release-1.1.rst``).
+* Take the new GDS, netlists, SPEF, SDC and Liberty views of the array.
+  The ECO changed three gates in front of one ``s_axil_rdata`` register,
+  so only the AXI4-Lite read data timing can move, and the port figures of
+  the new views are within the read-back tolerance of the array's own
+  timing.
+* The tile's views are those of release 1.0.
+
 Outline and pins
 ----------------
 
@@ -533,11 +552,15 @@ The SRAM contents are not scanned.
 Hand-off views
 --------------
 
-``make handoff`` brings the back end of both levels up to date, writes the
-views into ``build/handoff.new``, reads every one back, and only when all
-of them pass writes the manifest and replaces ``build/handoff``. A failing
-view leaves the previous hand-off in place. Give ``HANDOFF_BUILD=FOLDER`` to
-take the views from another build folder as it is. The array's netlist
+``make handoff`` brings the back end of both levels and the array's ECO up
+to date, writes the views of release 1.1 into
+``build/release-1.1/handoff.new``, reads every one back, and only when all
+of them pass writes the manifest and replaces
+``build/release-1.1/handoff``. A failing view leaves the previous hand-off
+in place. ``make handoff RELEASE=1.0`` writes the views of release 1.0
+into ``build/release-1.0/handoff`` in the same way. Give
+``HANDOFF_BUILD=FOLDER`` to take the views from another build folder as it
+is. The array's netlist
 contains 14 instances of ``qpa_tile``, so the tile's views are handed over
 too. The SRAM views are the kit's own (``fakeram_256x128`` and
 ``fakeram_256x64``).

@@ -14,6 +14,8 @@ endif
 
 # HANDOFF_BUILD names the folder that the views are taken from. The release
 # folder is brought up to date first, and any other folder is taken as it is.
+# The views are made with the folder's absolute path, so that the rules of
+# the levels' build folders never apply to the files behind its links.
 HANDOFF_BUILD ?= $(RELEASE_BUILD)
 HANDOFF ?= $(HANDOFF_BUILD)/handoff
 HANDOFF_NEW := $(HANDOFF).new
@@ -36,8 +38,8 @@ endif
 	$(MAKE) release-folder
 endif
 	rm -rf $(HANDOFF_NEW)
-	$(MAKE) handoff-views
-	$(MAKE) handoff-check
+	$(MAKE) handoff-views HANDOFF_BUILD=$(abspath $(HANDOFF_BUILD))
+	$(MAKE) handoff-check HANDOFF_BUILD=$(abspath $(HANDOFF_BUILD))
 	python3 flow/handoff_manifest.py $(HANDOFF_NEW) --build $(HANDOFF_BUILD) --release $(RELEASE)
 	rm -rf $(HANDOFF) && mv $(HANDOFF_NEW) $(HANDOFF)
 	@echo "Hand-off views of release $(RELEASE) are in $(HANDOFF)"
