@@ -89,7 +89,7 @@ foreach inst $start_cells {
   $inst setPlacementStatus PLACED
 }
 
-# Route the nets whose pins changed
+# Clear the nets whose pins changed
 # Their old wires go, so that the router lays them anew from their new pins.
 set eco_nets {}
 foreach name $eco_touched_nets {
@@ -102,10 +102,75 @@ foreach name $eco_touched_nets {
   }
   lappend eco_nets $net
 }
+
+# Shapes of a routed wire, each a layer or via name and a box
+proc wire_shapes {wire} {
+  set shapes {}
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {![$shape isVia]} {
+      set name [[$shape getTechLayer] getName]
+    } elseif {[$shape getTechVia] ne "NULL"} {
+      set name [[$shape getTechVia] getName]
+    } else {
+      set name [[$shape getVia] getName]
+    }
+    lappend shapes [list $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+  }
+  return $shapes
+}
+
+# Hold every other routed net as a special net
+# The router moves plain neighbours to clear its own violations, even with
+# FIXED wires or dont_touch, but leaves the wires of special nets as they are.
+# The wires stay on their nets, since a wire that a script attaches again is
+# taken as given and left out of later antenna repair. Nets on a non-default
+# rule stay plain, because the router keeps their wider spacing only from
+# wires that it may move.
+set touched [dict create]
+foreach name $eco_touched_nets {
+  dict set touched $name 1
+}
+set start_wires [dict create]
+set held_nets {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  dict set start_wires [$net getName] [wire_shapes $wire]
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    $net setSpecial
+    lappend held_nets $net
+  }
+}
+puts "Holding [llength $held_nets] of [dict size $start_wires] routed nets outside the edit"
+
+# Route them among the held wires
 puts "Routing [llength $eco_nets] nets again"
 global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
 detailed_route -output_drc $build_dir/reports/eco_route_drc.rpt \
   -bottom_routing_layer $bottom_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+
+# Release the held nets
+foreach net $held_nets {
+  $net clearSpecial
+}
+
+# Check that every net outside the edit kept its wire
+set moved {}
+dict for {name shapes} $start_wires {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL" || [wire_shapes $wire] ne $shapes} {
+    lappend moved $name
+  }
+}
+if {[llength $moved] > 0} {
+  error "wires changed outside the edit: [join $moved { }]"
+}
+puts "Kept the wires of [dict size $start_wires] nets outside the edit"
 
 # Time the edit on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
