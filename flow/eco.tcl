@@ -89,20 +89,6 @@ foreach inst $start_cells {
   $inst setPlacementStatus PLACED
 }
 
-# Clear the nets whose pins changed
-# Their old wires go, so that the router lays them anew from their new pins.
-set eco_nets {}
-foreach name $eco_touched_nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "no net $name"
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  lappend eco_nets $net
-}
-
 # Shapes of a routed wire, each a layer or via name and a box
 proc wire_shapes {wire} {
   set shapes {}
@@ -122,65 +108,134 @@ proc wire_shapes {wire} {
   return $shapes
 }
 
-# Hold every other routed net as a special net
+# Route the given nets anew, and no other
 # The router moves plain neighbours to clear its own violations, even with
 # FIXED wires or dont_touch, but leaves the wires of special nets as they are.
-# The wires stay on their nets, since a wire that a script attaches again is
-# taken as given and left out of later antenna repair. Nets on a non-default
-# rule stay plain, because the router keeps their wider spacing only from
-# wires that it may move.
-set touched [dict create]
-foreach name $eco_touched_nets {
-  dict set touched $name 1
-}
-set start_wires [dict create]
-set held_nets {}
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} {
-    continue
+# So every other routed net is held as a special net while the given ones
+# are routed. The wires stay on their nets, since a wire that a script
+# attaches again is taken as given and left out of later antenna repair.
+# Nets on a non-default rule stay plain, because the router keeps their wider
+# spacing only from wires that it may move. The route fails if any net
+# outside the given ones has a wire that changed.
+proc route_only {names} {
+  global block build_dir bottom_routing_layer max_routing_layer
+  set given [dict create]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "no net $name"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set given $name 1
   }
-  dict set start_wires [$net getName] [wire_shapes $wire]
-  if {[$net getNonDefaultRule] eq "NULL"} {
-    $net setSpecial
-    lappend held_nets $net
+  set start_wires [dict create]
+  set held_nets {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial] || [dict exists $given [$net getName]]} {
+      continue
+    }
+    dict set start_wires [$net getName] [wire_shapes $wire]
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      $net setSpecial
+      lappend held_nets $net
+    }
   }
-}
-puts "Holding [llength $held_nets] of [dict size $start_wires] routed nets outside the edit"
+  puts "Routing [dict size $given] nets, holding [llength $held_nets] of [dict size $start_wires] routed nets"
 
-# Route them among the held wires
-puts "Routing [llength $eco_nets] nets again"
-global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
-detailed_route -output_drc $build_dir/reports/eco_route_drc.rpt \
-  -bottom_routing_layer $bottom_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+  global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+  detailed_route -output_drc $build_dir/reports/eco_route_drc.rpt \
+    -bottom_routing_layer $bottom_routing_layer -top_routing_layer $max_routing_layer -verbose 1
 
-# Release the held nets
-foreach net $held_nets {
-  $net clearSpecial
-}
-
-# Check that every net outside the edit kept its wire
-set moved {}
-dict for {name shapes} $start_wires {
-  set wire [[$block findNet $name] getWire]
-  if {$wire eq "NULL" || [wire_shapes $wire] ne $shapes} {
-    lappend moved $name
+  foreach net $held_nets {
+    $net clearSpecial
   }
+  set moved {}
+  dict for {name shapes} $start_wires {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL" || [wire_shapes $wire] ne $shapes} {
+      lappend moved $name
+    }
+  }
+  if {[llength $moved] > 0} {
+    error "wires changed outside the edit: [join $moved { }]"
+  }
+  puts "Kept the wires of [dict size $start_wires] nets outside the edit"
 }
-if {[llength $moved] > 0} {
-  error "wires changed outside the edit: [join $moved { }]"
-}
-puts "Kept the wires of [dict size $start_wires] nets outside the edit"
 
-# Time the edit on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_route.spef
-read_spef $build_dir/eco_route.spef
-read_sdc $::env(SDC_FILE)
-puts "After routing the edits"
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators
+# Time the design on freshly extracted wires
+proc time_extracted {label} {
+  global build_dir platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/eco_route.spef
+  read_spef $build_dir/eco_route.spef
+  read_sdc $::env(SDC_FILE)
+  puts $label
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+# Route the nets whose pins changed
+route_only $eco_touched_nets
+time_extracted "After routing the edits"
+
+# Repair where the edit broke timing
+# Only cells that the repair adds or resizes move, and only their nets are
+# routed again. Each repair acts only on the ends that miss. A broken slew or
+# load limit stops the stage, because the router's limit repair rebuffers
+# nets across the whole design.
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$limit_violations > 0} {
+  error "the edit breaks $limit_violations slew or load limits"
+}
+if {$setup_slack < 0 || $hold_slack < $hold_margin} {
+  puts [format "Repairing setup slack %.2f and hold slack %.2f" $setup_slack $hold_slack]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  if {$setup_slack < 0} {
+    repair_timing -setup -setup_margin 0
+  }
+  if {$hold_slack < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_tool_options
+  }
+
+  set repaired_cells {}
+  set repaired_nets [dict create]
+  set kept_cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend kept_cells $inst
+      }
+      continue
+    }
+    lappend repaired_cells $name
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set repaired_nets [$net getName] 1
+      }
+    }
+  }
+  puts "Repair added or resized [llength $repaired_cells] cells: [join $repaired_cells { }]"
+  detailed_placement
+  check_placement
+  foreach inst $kept_cells {
+    $inst setPlacementStatus PLACED
+  }
+  route_only [dict keys $repaired_nets]
+  time_extracted "After the repair"
+}
 
 # Fill the rows and join the fillers to the supplies
 filler_placement $filler_cells
