@@ -46,9 +46,15 @@ How make builds an ECO
    (``eco_summary.json``).
 #. Run ``flow/eco.tcl`` on ``build/qpa_array/6_final.odb``. It applies the
    edits, locks every cell of the start, places the new cells at the middle
-   of the pins they join and legalizes them, routes again only the nets
-   whose pins changed, times the result on extracted wires, fills the rows
-   and writes ``build/qpa_array_eco/6_final.{odb,def,v,spef}``.
+   of the pins they join and legalizes them, and routes again only the nets
+   whose pins changed. Every other routed net is held as a special net
+   while they are routed, because the router otherwise moves neighbours to
+   clear its own violations, and the stage stops if any other wire
+   changed. The result is timed on extracted wires. Where setup or hold
+   misses, a repair round pads or resizes only the failing paths, places
+   only those cells and routes only their nets in the same way. A broken
+   slew or load limit stops the stage. The rows are then filled and
+   ``build/qpa_array_eco/6_final.{odb,def,v,spef}`` written.
 #. Merge the GDS as for any level.
 
 ``make eco-equivalence`` proves the edited netlist equal to the patched
