@@ -17,6 +17,24 @@ qpa_array,setup_slack_ns,0.048594
 qpa_array,synth_cells,10188
 qpa_array,timed_endpoints,31146
 qpa_array,wire_length_um,245445
+qpa_array_eco,bench_add_sustained_pct,98.51
+qpa_array_eco,bench_cycles,4158
+qpa_array_eco,bench_mul_sustained_pct,98.51
+qpa_array_eco,bench_workload_end_ns,4354.62
+qpa_array_eco,bench_workload_start_ns,879.241
+qpa_array_eco,cell_area_um2,2393.63
+qpa_array_eco,core_area_um2,92581.4
+qpa_array_eco,die_area_um2,93294.3
+qpa_array_eco,excepted_endpoints,16
+qpa_array_eco,exceptions,5
+qpa_array_eco,hold_slack_ns,0.005696
+qpa_array_eco,max_delays_ns,0.833
+qpa_array_eco,period_ns,0.833
+qpa_array_eco,power_mw,227.716
+qpa_array_eco,setup_slack_ns,0.046891
+qpa_array_eco,synth_cells,10046
+qpa_array_eco,timed_endpoints,31146
+qpa_array_eco,wire_length_um,244719
 qpa_tile,bench_add_sustained_pct,98.51
 qpa_tile,bench_cycles,4158
 qpa_tile,bench_mul_sustained_pct,98.51
