@@ -86,3 +86,10 @@ eco-equivalence: $(ECO_DIR)/6_final.odb
 	  --platform $(PLATFORM_DIR) --tile-lef $(TILE_LEF) --rtl $(RTL_qpa_array_eco) \
 	  --blackbox $(BLACKBOXES_qpa_array) --stages $(ECO_DIR)/synth_stages --output build/equivalence/qpa_array_eco \
 	  --threads $(PROOF_THREADS) --budget $(PROOF_BUDGET)
+
+# Draw the edited array
+$(ECO_DIR)/6_final.png: $(ECO_DIR)/6_final.odb
+	@echo "Drawing the edited qpa_array"
+	LEVEL=qpa_array PLATFORM_DIR=$(PLATFORM_DIR) TILE_LEF=$(TILE_LEF) IMAGE_DEF=$(ECO_DIR)/6_final.def \
+	  IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/image.tcl \
+	  > $(ECO_DIR)/logs/6_final_image.log 2>&1 || { tail -20 $(ECO_DIR)/logs/6_final_image.log; exit 1; }
