@@ -169,6 +169,193 @@ with the array's function checks at 4 cores beside the layout chain.
 After
 -----
 
-This section holds the first full run of the new CI, on an idle machine
-with 15 cores, of the merged branch (``make test``, with the per-step times
-of ``build/tests/times.csv``).
+``.ci/run`` ran on a clean clone of commit 073d89f, with an empty
+``build/`` and a copy of the locked limits beside it, on the 15 cores of
+this machine with nothing else running. It exited 0 after 864 s (14.4
+minutes), of which ``make test`` took 858 s: 38 passed, 0 failed. The run
+includes the ECO of release 1.1, which adds 7 steps (the patched sources,
+the ECO's function checks, the ECO stage, its slack and router gates, its
+proof and its early sign-off) to the 31 of the new table.
+
+.. list-table:: Steps of the CI run on 073d89f, by start (``build/tests/times.csv``)
+   :header-rows: 1
+   :widths: 46 12 14 14
+
+   * - Step
+     - Threads
+     - Start (min:s)
+     - Seconds
+   * - ``qpa_array.function``
+     - 4
+     - 0:00
+     - 649
+   * - ``qpa_array_eco.sources``
+     - 1
+     - 0:00
+     - 7
+   * - ``qpa_tile.place``
+     - 8
+     - 0:00
+     - 38
+   * - ``qpa_array_eco.function``
+     - 3
+     - 0:07
+     - 806
+   * - ``qpa_tile.final``
+     - 8
+     - 0:38
+     - 109
+   * - ``qpa_tile.slack.3_4_detail_place``
+     - 0
+     - 0:38
+     - 0
+   * - ``qpa_array.place``
+     - 8
+     - 2:26
+     - 34
+   * - ``qpa_tile.slack.6_final``
+     - 0
+     - 2:26
+     - 0
+   * - ``qpa_tile.router.6_final``
+     - 0
+     - 2:26
+     - 0
+   * - ``qpa_array.final``
+     - 7
+     - 3:01
+     - 87
+   * - ``qpa_array.slack.3_4_detail_place``
+     - 0
+     - 3:01
+     - 0
+   * - ``qpa_array_eco.final``
+     - 8
+     - 4:27
+     - 97
+   * - ``qpa_array.slack.6_final``
+     - 0
+     - 4:27
+     - 0
+   * - ``qpa_array.router.6_final``
+     - 0
+     - 4:27
+     - 0
+   * - ``qpa_tile.equivalence``
+     - 4
+     - 6:04
+     - 16
+   * - ``qpa_tile.floorplan``
+     - 1
+     - 6:04
+     - 2
+   * - ``qpa_tile.early``
+     - 3
+     - 6:04
+     - 260
+   * - ``qpa_array_eco.slack.6_final``
+     - 0
+     - 6:04
+     - 0
+   * - ``qpa_array_eco.router.6_final``
+     - 0
+     - 6:04
+     - 0
+   * - ``qpa_array.equivalence``
+     - 4
+     - 6:21
+     - 13
+   * - ``qpa_array.floorplan``
+     - 1
+     - 6:21
+     - 5
+   * - ``qpa_array.early``
+     - 3
+     - 6:34
+     - 167
+   * - ``qpa_array_eco.equivalence``
+     - 4
+     - 9:21
+     - 18
+   * - ``qpa_array_eco.early``
+     - 3
+     - 9:39
+     - 230
+   * - ``checks.handoff``
+     - 4
+     - 10:24
+     - 111
+   * - ``checks.scan``
+     - 4
+     - 10:48
+     - 27
+   * - ``checks.targets``
+     - 1
+     - 10:48
+     - 12
+   * - ``qpa_tile.function``
+     - 4
+     - 11:15
+     - 182
+   * - ``unit.top_units``
+     - 4
+     - 12:15
+     - 106
+   * - ``unit.add_pipe``
+     - 4
+     - 13:29
+     - 11
+   * - ``unit.tile``
+     - 4
+     - 13:40
+     - 13
+   * - ``unit.tile_multiplier``
+     - 4
+     - 13:53
+     - 10
+   * - ``unit.tile_seed``
+     - 4
+     - 14:01
+     - 10
+   * - ``checks.reset``
+     - 4
+     - 14:03
+     - 0
+   * - ``model.tests``
+     - 1
+     - 14:03
+     - 4
+   * - ``model.seeds``
+     - 1
+     - 14:03
+     - 0
+   * - ``model.vectors``
+     - 1
+     - 14:03
+     - 3
+   * - ``model.cases``
+     - 1
+     - 14:04
+     - 4
+
+The array's function checks (649 s at 4 cores) and the ECO's (806 s at 3)
+set the length of the run, with the layout chain beside them: tile
+through routing at 2:26, array at 4:27, ECO at 6:04. The unit benches, the
+model steps and the tile's function checks come last in the table, so they
+started once cores were free and ended by 14:17. The tile, array and ECO
+DEFs of this run equal, byte for byte, those of release 1.0
+(``runs/12-release-1.0.sha256``) and of the working build of
+``runs/14-eco-id-revision.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Steps
+     - Wall time
+   * - Before, dcc689a, beside the release run
+     - 33, one after the other
+     - 4,071 s (67.9 min)
+   * - After, 073d89f, alone, with the ECO
+     - 38, side by side within 15 cores
+     - 858 s (14.3 min)

@@ -176,12 +176,22 @@ taps excluded.
      - 0
      - 0
      - 3,226 / 2,394
+   * - `14-eco-id-revision`_
+     - top (ECO)
+     - 1284462
+     - ECO and sign-off, PASS
+     - +46.9
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 2,394
 
 Records of other runs, whose figures do not fit the table:
 
 * `13-ci-time`_, the CI run on commit dcc689a (68 minutes for 33 steps,
   one after the other) and the first run of the CI that runs its steps
-  side by side.
+  side by side, on commit 073d89f (14.3 minutes for 38 steps).
 
 .. _01-trial-synthesis: 01-trial-synthesis.rst
 .. _02-first-placement: 02-first-placement.rst
@@ -196,3 +206,4 @@ Records of other runs, whose figures do not fit the table:
 .. _11-hold-diagnosis: 11-hold-diagnosis.rst
 .. _12-release-1.0: 12-release-1.0.rst
 .. _13-ci-time: 13-ci-time.rst
+.. _14-eco-id-revision: 14-eco-id-revision.rst
