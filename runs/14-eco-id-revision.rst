@@ -153,7 +153,9 @@ What failed on the way
   removed ones made it worse (6 violations, 14 nets changed), and the
   router's own edit-following command moved the same neighbour. The fix
   holds every other routed net as a special net while the changed nets are
-  routed, and the stage now stops if any other wire changed. Copying the
+  routed, and the stage now stops if any other wire changed. With the hold
+  turned off in a scratch copy, that check stopped the stage and named
+  ``s_axil_rdata[28]``. Copying the
   held wires as special shapes instead left 184,760 cut shorts, and holding
   the clock nets too let new wires come within the clock rule's double
   spacing, so those 56 nets stay free and are only checked.
