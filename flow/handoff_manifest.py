@@ -45,10 +45,12 @@ def signoff_run(build, level):
            "time": data.get("time") or data.get("date") or "none",
            "report_file_modified": written.strftime("%Y-%m-%d %H:%M:%S UTC")}
 
-    # Compare the files that the run judged with those of this hand-off
+    # Compare the files that the run judged with those of the project now
+    # The run names them from the project's root. A release folder links a
+    # level's folder under another name, so its own paths would mislead.
     same, changed, missing = [], [], []
     for name, digest in sorted(data.get("inputs", {}).items()):
-        local = build / name[len("build/"):] if name.startswith("build/") else ROOT / name
+        local = ROOT / name
         if not local.exists():
             missing.append(name)
         else:
