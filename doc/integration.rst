@@ -23,11 +23,11 @@ function changes, and the tile is the tile of release 1.0.
 * The outline, the pins and their order, the supply pins and the clock
   tree are those of release 1.0. The array's LEF is unchanged
   (``runs/15-release-1.1.rst``).
-* Take the new GDS, netlists, SPEF, SDC and Liberty views of the array.
-  The ECO changed three gates in front of one ``s_axil_rdata`` register,
-  so only the AXI4-Lite read data timing can move, and the port figures of
-  the new views are within the read-back tolerance of the array's own
-  timing.
+* Take the new GDS, netlists, SPEF and Liberty views of the array. The ECO
+  changed three gates in front of one ``s_axil_rdata`` register. The
+  Liberty views were written again from the edited database, and every port
+  figure in them was read back within its tolerance of the edited array's
+  own timing. The SDC files are unchanged.
 * The tile's views are those of release 1.0.
 
 Outline and pins

@@ -186,6 +186,16 @@ taps excluded.
      - 0
      - 0
      - 2,394
+   * - `15-release-1.1`_
+     - tile, top (ECO), clean checkout
+     - a0ea168
+     - sign-off with release bars, PASS
+     - +14.3 / +46.9
+     - 0
+     - +7.9 / +5.7
+     - 0
+     - 0
+     - 3,226 / 2,394
 
 Records of other runs, whose figures do not fit the table:
 
@@ -207,3 +217,4 @@ Records of other runs, whose figures do not fit the table:
 .. _12-release-1.0: 12-release-1.0.rst
 .. _13-ci-time: 13-ci-time.rst
 .. _14-eco-id-revision: 14-eco-id-revision.rst
+.. _15-release-1.1: 15-release-1.1.rst
