@@ -338,6 +338,12 @@ proof and its early sign-off) to the 31 of the new table.
      - 14:04
      - 4
 
+A second run, on a clean clone of commit b035272 (the release records on
+top of 073d89f), also passed 38 of 38 steps, in 1,085 s (18.1 minutes). It
+too ran with nothing else on the machine, yet every layout step took about
+1.7 times as long as in the first run (tile routing 197 s against 109), so
+the machine's own speed moves the total by that much.
+
 The array's function checks (649 s at 4 cores) and the ECO's (806 s at 3)
 set the length of the run, with the layout chain beside them: tile
 through routing at 2:26, array at 4:27, ECO at 6:04. The unit benches, the
