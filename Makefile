@@ -99,6 +99,7 @@ include flow/handoff.mk
 # ECO of the array
 include tools/eco.mk
 include flow/eco.mk
+include flow/power.mk
 
 # Check the placed level against the floorplan and scan targets
 check-floorplan: build/$(LEVEL)/3_4_detail_place.odb
