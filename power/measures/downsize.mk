@@ -16,6 +16,8 @@ START ?= release
 SETUP_GUARD ?= 0
 FANOUT_BOUND ?= 1000000
 HOLD_REACH ?= -1
+# FLOPS=1 lets the scan flops take a smaller drive too
+FLOPS ?= 0
 VARIANT ?=
 OUTPUT := build/power/measures/downsize/$(LEVEL)/$(START)$(if $(VARIANT),_$(VARIANT))
 INPUTS := build/power/measures/downsize/$(LEVEL)/inputs
@@ -61,7 +63,7 @@ $(OUTPUT)/resized/6_final.odb: $(START_ODB) $(START_SPEF) power/measures/downsiz
 	mkdir -p $(@D)
 	@echo "$(LEVEL): downsizing from $(START), log in $(@D)/downsize.log"
 	$(call SESSION,$(@D),$(START_ODB),$(START_SPEF)) BASELINE_STATE=$(START_STATE) \
-	  SETUP_GUARD=$(SETUP_GUARD) FANOUT_BOUND=$(FANOUT_BOUND) HOLD_REACH=$(HOLD_REACH) \
+	  SETUP_GUARD=$(SETUP_GUARD) FANOUT_BOUND=$(FANOUT_BOUND) HOLD_REACH=$(HOLD_REACH) FLOPS=$(FLOPS) \
 	  $(PIN) $(LAYOUT) power/measures/downsize.tcl > $(@D)/downsize.log 2>&1 || { tail -30 $(@D)/downsize.log; exit 1; }
 	cp $(START_SPEF) $(@D)/6_final.spef
 	@grep "^DOWNSIZE\|^Baseline" $(@D)/downsize.log
@@ -79,7 +81,7 @@ $(OUTPUT)/final/6_final.odb: $(OUTPUT)/resized/6_final.odb power/measures/downsi
 	  folder=$(OUTPUT)/round$$round; \
 	  mkdir -p $$folder/checked; \
 	  echo "$(LEVEL): round $$round, routing $$(wc -l < $$list) resizes, log in $$folder/route.log"; \
-	  $(call SESSION,$$folder,$(START_ODB),$(START_SPEF)) RESIZE_FILE=$$list \
+	  $(call SESSION,$$folder,$(START_ODB),$(START_SPEF)) RESIZE_FILE=$$list FLOPS=$(FLOPS) \
 	    $(PIN) $(LAYOUT) power/measures/downsize_route.tcl > $$folder/route.log 2>&1 \
 	    || { tail -30 $$folder/route.log; exit 1; }; \
 	  grep "^ROUTE" $$folder/route.log; \

@@ -16,7 +16,12 @@ set hold_reach [expr {[info exists ::env(HOLD_REACH)] ? $::env(HOLD_REACH) : -1}
 puts "Guards: setup $setup_guard ps, fanout $fanout_bound, hold reach $hold_reach um"
 
 # Barred masters of synthesis and of the flow's repair
-set barred_masters [concat {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*} $dont_use_cells]
+# Scan flops stay as they are unless FLOPS is set, because synthesis bars
+# them and only the scan swap places them. The flow itself allows SDFH.
+set barred_masters [concat {*x1p*_ASAP7* *xp*_ASAP7* ICG*} $dont_use_cells]
+if {!$::env(FLOPS)} {
+  lappend barred_masters SDF*
+}
 proc is_barred {name} {
   global barred_masters
   foreach pattern $barred_masters {

@@ -74,6 +74,53 @@ foreach name [concat [lmap resize $resizes {lindex $resize 0}] $moved] {
   }
 }
 
+# Route also the nets that pass over a resized flop
+# A smaller scan flop has its pins and blockages elsewhere, so a held wire
+# above it would short or crowd the new pins.
+if {[info exists ::env(FLOPS)] && $::env(FLOPS)} {
+  set boxes {}
+  foreach resize $resizes {
+    lassign $resize name from to
+    if {[string match SDF* $to]} {
+      set box [[$block findInst $name] getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set over 0
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]
+        || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin $wire
+    set hit 0
+    while {!$hit && [$iterator next $shape]} {
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [[$shape getTechLayer] getName]
+      if {$layer ni {M1 M2}} {
+        continue
+      }
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
+          set hit 1
+          break
+        }
+      }
+    }
+    if {$hit} {
+      dict set touched [$net getName] 1
+      incr over
+    }
+  }
+  puts "Routing also $over nets over [llength $boxes] resized flops"
+}
+
 # Shapes of a net's wire, for the check that other nets keep theirs
 proc wire_shapes {wire} {
   set shapes {}
