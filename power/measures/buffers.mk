@@ -8,8 +8,11 @@ LAYOUT_THREADS := 2
 PIN_CORES ?=
 START_qpa_tile := build/qpa_tile
 START_qpa_array := build/qpa_array_eco
+# START and OUTPUT, given on the command line, let a run begin from another
+# routed copy (such as the threshold-raised one) and keep its own folder
 START := $(START_$(LEVEL))
-OUTPUT := build/power/measures/buffers/$(LEVEL)
+DEFAULT_OUTPUT := build/power/measures/buffers/$(LEVEL)
+OUTPUT := $(DEFAULT_OUTPUT)
 BASE := $(OUTPUT)/base
 ACTIVITY_qpa_tile := build/power/activity/qpa_tile/workload.tsv
 ACTIVITY_qpa_array := build/power/activity/qpa_array_eco/workload.tsv
@@ -37,7 +40,13 @@ estimate: $(OUTPUT)/estimate/figures.tsv
 route: $(OUTPUT)/routed/6_final.odb
 routed: $(OUTPUT)/routed/figures.tsv
 power: $(OUTPUT)/base/power.tsv $(OUTPUT)/estimate/power.tsv $(OUTPUT)/routed/power.tsv
+ifeq ($(OUTPUT),$(DEFAULT_OUTPUT))
 results: build/power/measures/buffers/buffers_$(LEVEL).json
+else
+# Refuse the results of another folder, because buffers_results.py reads the default one
+results:
+	@echo "buffers.mk: buffers_results.py reads only $(DEFAULT_OUTPUT), not $(OUTPUT)"; exit 1
+endif
 
 SESSION = LEVEL=$(LEVEL) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=constraints/$(LEVEL).sdc \
 	TILE_LIB=$(TILE_LIB_$(LEVEL)) BUFFERS_DETOUR=$(DETOUR) BUFFERS_DETOUR_MIN=$(DETOUR_MIN) \

@@ -10,7 +10,11 @@ import time
 from pathlib import Path
 
 START = time.monotonic()
+DEFAULT_FOLDER = "build/power/measures/buffers"
 PIN_CORES = ""
+# Settings passed on to every make call, such as START, OUTPUT and SETUP_GUARD
+MAKE_SETTINGS = []
+OUTPUT = None
 
 
 def progress(text):
@@ -18,14 +22,14 @@ def progress(text):
 
 
 def make(level, *targets, check=True, label=None):
-    command = ["make", "-f", "power/measures/buffers.mk", f"LEVEL={level}", *targets]
+    command = ["make", "-f", "power/measures/buffers.mk", f"LEVEL={level}", *MAKE_SETTINGS, *targets]
     if PIN_CORES:
         command.insert(4, f"PIN_CORES={PIN_CORES}")
     progress("running " + " ".join(command[3:]))
     started = time.monotonic()
     result = subprocess.run(command)
     seconds = time.monotonic() - started
-    with open(Path("build/power/measures/buffers") / level / "run_times.tsv", "a") as stream:
+    with open(OUTPUT / "run_times.tsv", "a") as stream:
         stream.write(f"{label or '_'.join(targets)}\t{seconds:.1f}\n")
     progress(f"make {' '.join(targets)} took {seconds:.0f} s")
     if check and result.returncode != 0:
@@ -97,10 +101,31 @@ def main():
     parser.add_argument("--level", default="qpa_tile")
     parser.add_argument("--rounds", type=int, default=6)
     parser.add_argument("--cores", default="", help="cores for the layout runs, such as 11,12")
+    parser.add_argument("--start", help="folder of the routed copy to start from, instead of the release")
+    parser.add_argument("--output", help="folder of the run, instead of " + DEFAULT_FOLDER + "/LEVEL")
+    parser.add_argument("--threads", type=int, help="threads of each layout run, instead of the makefile's")
+    parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
+                        help="make variable for every step, such as SETUP_GUARD=0")
     args = parser.parse_args()
-    global PIN_CORES
+    global PIN_CORES, OUTPUT
     PIN_CORES = args.cores
-    output = Path("build/power/measures/buffers") / args.level
+    default_output = Path(DEFAULT_FOLDER) / args.level
+    output = Path(args.output) if args.output else default_output
+    OUTPUT = output
+    if args.start:
+        if not (Path(args.start) / "6_final.odb").exists():
+            sys.exit(f"buffers_run: no 6_final.odb in {args.start}")
+        MAKE_SETTINGS.append(f"START={args.start}")
+    if args.output:
+        MAKE_SETTINGS.append(f"OUTPUT={args.output}")
+    if args.threads:
+        MAKE_SETTINGS.append(f"LAYOUT_THREADS={args.threads}")
+    for setting in args.set:
+        if "=" not in setting:
+            sys.exit(f"buffers_run: --set takes NAME=VALUE, not '{setting}'")
+        MAKE_SETTINGS.append(setting)
+    if MAKE_SETTINGS:
+        progress("settings: " + " ".join(MAKE_SETTINGS))
     output.mkdir(parents=True, exist_ok=True)
     (output / "run_times.tsv").unlink(missing_ok=True)
     excluded_path = output / "excluded.tsv"
@@ -159,6 +184,13 @@ def main():
         sys.exit(f"buffers_run: no round of {args.rounds} passed")
 
     make(args.level, "estimate", "power")
+
+    # Gather the figures of the default folder only
+    # buffers_results.py reads build/power/measures/buffers/LEVEL, so another
+    # folder must be summed up by its own script.
+    if output != default_output:
+        progress(f"results not gathered: buffers_results.py does not read {output}")
+        return
     make(args.level, "results")
 
 
