@@ -196,6 +196,16 @@ taps excluded.
      - 0
      - 0
      - 3,226 / 2,394
+   * - `16-power-release-1.1`_
+     - tile, top (ECO), copies
+     - 4962880
+     - power at TT, 10.89 / 229.5 mW; measures on copies
+     - +14.3 / +46.9 (release)
+     - 0
+     - +7.9 / +5.7 (release)
+     - 0
+     - 0
+     - 3,226 / 2,394
 
 Records of other runs, whose figures do not fit the table:
 
@@ -218,3 +228,4 @@ Records of other runs, whose figures do not fit the table:
 .. _13-ci-time: 13-ci-time.rst
 .. _14-eco-id-revision: 14-eco-id-revision.rst
 .. _15-release-1.1: 15-release-1.1.rst
+.. _16-power-release-1.1: 16-power-release-1.1.rst
