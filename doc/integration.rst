@@ -479,10 +479,75 @@ comes on top of that.
    * - Power of one array on the sign-off workload, at TT
      - 227.7 mW
      -
-     - ``runs/12-release-1.0.rst``
+     - ``runs/15-release-1.1.rst``
 
 The IR analysis counts 5 mW for each 256x128 SRAM and 3 mW for each
 256x64 SRAM (``signoff/qpa_array.limits.toml``).
+
+Power budget
+~~~~~~~~~~~~
+
+Budget your supply for the figures below. The workload is the sign-off
+testbench's sustained run (5,530 cycles of ``core_clk`` at 1.2 GHz, with
+every tile adding and multiplying), and release 1.1 was analysed on its
+routed databases with their own parasitics. Eight arrays are eight times
+one, because each array has its own clock and the figures include no chip
+wiring.
+
+.. list-table:: Power of release 1.1
+   :header-rows: 1
+   :widths: 34 13 13 14 26
+
+   * - Case
+     - One array
+     - Eight arrays
+     - Kind
+     - Run
+   * - Workload at TT (0.7 V, 25 C), sign-off figure
+     - 227.7 mW
+     - 1,822 mW
+     - measured
+     - ``runs/15-release-1.1.rst``
+   * - Workload at TT, breakdown of the routed databases
+     - 229.5 mW
+     - 1,836 mW
+     - measured
+     - ``runs/16-power-release-1.1.rst``
+   * - Idle at TT: clock running, resets released, no kernel
+     - 87.4 mW
+     - 699 mW
+     - estimate
+     - ``runs/16-power-release-1.1.rst``
+   * - Leakage at FF (0.77 V, 0 C)
+     - 1.37 mW
+     - 11.0 mW
+     - measured, SRAMs at TT
+     - ``runs/16-power-release-1.1.rst``
+   * - Leakage at SS (0.63 V, 100 C)
+     - 5.03 mW
+     - 40.2 mW
+     - measured, SRAMs at TT
+     - ``runs/16-power-release-1.1.rst``
+
+Every figure counts each SRAM twice: once by its Liberty model (27.1 mW for
+the eight SRAMs on the workload) and once by the 5 mW and 3 mW of the IR
+analysis, which the sign-off command adds to each instance (36.0 mW). The
+SRAM models are stand-ins for the memories that your library will supply,
+so replace both parts with your memories' own figures. Without the 36.0 mW,
+one array takes 191.7 mW on the workload and 51.4 mW idle.
+
+The idle figure is an estimate, because the testbench has no stretch of 50
+cycles or more before its first kernel. It is taken from the last 65 cycles
+of the workload run, after the last kernel and the result drain, while the
+testbench drives random data on ``s_axis_tdata`` with ``s_axis_tvalid`` at 0.
+With the stream input held still and every clock gate closed, the array
+takes 84.1 mW. Most of the idle power is the SRAMs' clock pins, the top's
+free-running registers and the clock tree, none of which stop while
+``core_clk`` runs.
+
+The kit's FF corner is at 0 C, so its leakage is below that at TT (1.58 mW).
+The SS corner, at 100 C, gives the hot figure. Only the standard cells
+change with the corner, because the SRAM models have a TT view alone.
 
 Test
 ----
