@@ -18,6 +18,29 @@ RTL_qpa_array := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/tile/qpa_til
 SDC_qpa_tile := constraints/qpa_tile.sdc
 SDC_qpa_array := constraints/qpa_array.sdc
 
+# Levels and their top modules
+# qpa_tile and qpa_array build releases 1.0 and 1.1. qpa_tile_lp and
+# qpa_array_lp build the low-power base of release 1.2 from the patched
+# sources of flow/lp.mk, with the same modules at the top.
+TILE_LEVELS := qpa_tile qpa_tile_lp
+ARRAY_LEVELS := qpa_array qpa_array_lp
+TOP_qpa_tile := qpa_tile
+TOP_qpa_tile_lp := qpa_tile
+TOP_qpa_array := qpa_array
+TOP_qpa_array_lp := qpa_array
+TILE_OF_qpa_tile := qpa_tile
+TILE_OF_qpa_tile_lp := qpa_tile_lp
+TILE_OF_qpa_array := qpa_tile
+TILE_OF_qpa_array_lp := qpa_tile_lp
+SDC_qpa_tile_lp := $(SDC_qpa_tile)
+SDC_qpa_array_lp := $(SDC_qpa_array)
+is_array = $(filter $(ARRAY_LEVELS),$(1))
+ARRAY_OF_qpa_array := qpa_array
+ARRAY_OF_qpa_array_eco := qpa_array
+ARRAY_OF_qpa_array_lp := qpa_array_lp
+tile_lef = build/$(TILE_OF_$(1))/qpa_tile.lef
+tile_views = $(foreach corner,$(VIEW_CORNERS),build/$(TILE_OF_$(1))/qpa_tile_$(corner).lib)
+
 # Memories and the hardened tile
 SRAM_MASTERS := fakeram_256x128 fakeram_256x64
 SRAM_LEFS := $(foreach sram,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(sram).lef)
@@ -27,11 +50,15 @@ TILE_LIB ?=
 VIEW_CORNERS := slow typical fast
 TILE_VIEWS := $(foreach corner,$(VIEW_CORNERS),build/qpa_tile/qpa_tile_$(corner).lib)
 MACRO_LIBS_qpa_array := $(SRAM_LIBS) $(TILE_LIB)
+MACRO_LIBS_qpa_array_lp := $(MACRO_LIBS_qpa_array)
 BLACKBOXES_qpa_array := qpa_tile
+BLACKBOXES_qpa_array_lp := qpa_tile
 
 # Threads of each level, so that both fit in 15 cores side by side
 build/qpa_tile/%: LAYOUT_THREADS := 8
 build/qpa_array/%: LAYOUT_THREADS := 7
+build/qpa_tile_lp/%: LAYOUT_THREADS := 8
+build/qpa_array_lp/%: LAYOUT_THREADS := 7
 
 # Level targets
 all:
@@ -42,12 +69,12 @@ synth: build/$(LEVEL)/1_synth.v
 floorplan: build/$(LEVEL)/2_5_scan_swap.odb
 place: build/$(LEVEL)/3_4_detail_place.odb image
 image: build/$(LEVEL)/3_place.png
-abstract: $(TILE_LEF)
+abstract: build/$(LEVEL)/qpa_tile.lef
 cts: build/$(LEVEL)/4_1_cts.odb
 route: build/$(LEVEL)/5_2_detail_route.odb
 final: build/$(LEVEL)/6_final.odb
 gds: build/$(LEVEL)/6_final.gds
-views: $(TILE_LEF) $(TILE_VIEWS)
+views: build/$(LEVEL)/qpa_tile.lef $(foreach corner,$(VIEW_CORNERS),build/$(LEVEL)/qpa_tile_$(corner).lib)
 
 # Every test that CI runs
 test:
@@ -100,12 +127,13 @@ include flow/handoff.mk
 include tools/eco.mk
 include flow/eco.mk
 include flow/power.mk
+include flow/lp.mk
 
 # Check the placed level against the floorplan and scan targets
 check-floorplan: build/$(LEVEL)/3_4_detail_place.odb
-	python3 flow/check_floorplan.py $(LEVEL) --def build/$(LEVEL)/3_4_detail_place.def \
-	  --settings flow/settings/common.tcl flow/settings/$(LEVEL).tcl \
-	  $(if $(filter qpa_array,$(LEVEL)),--tile-lef $(TILE_LEF))
+	python3 flow/check_floorplan.py $(TOP_$(LEVEL)) --def build/$(LEVEL)/3_4_detail_place.def \
+	  --settings flow/settings/common.tcl $(call level_settings,$(LEVEL)) \
+	  $(if $(call is_array,$(LEVEL)),--tile-lef $(call tile_lef,$(LEVEL)))
 
 # Content stamps
 # A stage is redone when the hash of its inputs changes, not their dates.
@@ -116,17 +144,21 @@ STAMP = mkdir -p $(@D) && { sha256sum $(1); echo '$(2)'; } > $@.new && \
 # Synthesis
 build/%/1_synth.v: build/%/stamps/1_synth.hash
 	@echo "Synthesizing $*"
-	$(call SYNTHESIZE,$*,$(RTL_$*),$(SDC_$*),$(MACRO_LIBS_$*),$(BLACKBOXES_$*))
+	$(call SYNTHESIZE_INTO,$(TOP_$*),build/$*,$(RTL_$*),$(SDC_$*),$(MACRO_LIBS_$*),$(BLACKBOXES_$*))
 
 build/%/stamps/1_synth.hash: FORCE
 	@$(call STAMP,$(RTL_$*) $(SDC_$*) $(MACRO_LIBS_$*) tools/synth.tcl tools/tools.mk)
 
 # Layout stages
-LAYOUT_INPUTS = flow/open.tcl flow/settings/common.tcl flow/settings/$*.tcl $(SDC_$*) \
-	$(if $(filter qpa_array,$*),$(TILE_LEF))
-LAYOUT_ENV = LEVEL=$* BUILD_DIR=build/$* PLATFORM_DIR=$(PLATFORM_DIR) \
-	NETLIST=build/$*/1_synth.v SDC_FILE=$(SDC_$*) TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB)
-SETTINGS = --settings flow/settings/common.tcl flow/settings/$*.tcl
+# A level of the low-power base reads its release 1.0 level's settings first.
+level_settings = $(if $(filter $(TOP_$(1)),$(1)),,flow/settings/$(TOP_$(1)).tcl) flow/settings/$(1).tcl
+level_back_end_settings = $(if $(filter $(TOP_$(1)),$(1)),,flow/settings/$(TOP_$(1))_back_end.tcl) \
+	flow/settings/$(1)_back_end.tcl
+LAYOUT_INPUTS = flow/open.tcl flow/settings/common.tcl $(call level_settings,$*) $(SDC_$*) \
+	$(if $(call is_array,$*),$(call tile_lef,$*))
+LAYOUT_ENV = LEVEL=$* TOP=$(TOP_$*) BUILD_DIR=build/$* PLATFORM_DIR=$(PLATFORM_DIR) \
+	NETLIST=build/$*/1_synth.v SDC_FILE=$(SDC_$*) TILE_LEF=$(call tile_lef,$*) TILE_LIB=$(TILE_LIB)
+SETTINGS = --settings flow/settings/common.tcl $(call level_settings,$*)
 
 # $(call LAYOUT_STAGE,stage,script,previous stage,extra inputs,command before the stage)
 define LAYOUT_STAGE
@@ -144,9 +176,9 @@ build/%/stamps/$(1).hash: FORCE $(if $(filter netlist,$(3)),build/%/1_synth.v,bu
 	  $(if $(filter netlist,$(3)),build/$$*/1_synth.v,build/$$*/$(3).odb),$$(LAYOUT_EXE))
 endef
 
-FLOORPLAN_NUMBERS = python3 flow/floorplan.py $* $(SETTINGS) --output build/$*/floorplan.tcl \
-	$(if $(filter qpa_array,$*),--tile-lef $(TILE_LEF) --sram-lefs $(SRAM_LEFS) --netlist build/$*/1_synth.v)
-PIN_PLAN = python3 flow/pins.py $* --def build/$*/2_1_floorplan.def $(SETTINGS) \
+FLOORPLAN_NUMBERS = python3 flow/floorplan.py $(TOP_$*) $(SETTINGS) --output build/$*/floorplan.tcl \
+	$(if $(call is_array,$*),--tile-lef $(call tile_lef,$*) --sram-lefs $(SRAM_LEFS) --netlist build/$*/1_synth.v)
+PIN_PLAN = python3 flow/pins.py $(TOP_$*) --def build/$*/2_1_floorplan.def $(SETTINGS) \
 	--output build/$*/pins_place.tcl
 
 $(eval $(call LAYOUT_STAGE,2_1_floorplan,floorplan,netlist,flow/floorplan.py flow/settings_file.py flow/place_macros.tcl,$$(FLOORPLAN_NUMBERS)))
@@ -160,12 +192,12 @@ $(eval $(call LAYOUT_STAGE,3_3_repair,repair,3_2_scan_stitch,flow/vt_share.tcl f
 $(eval $(call LAYOUT_STAGE,3_4_detail_place,detail_place,3_3_repair,flow/vt_share.tcl))
 
 # The top floorplan needs the tile abstract first
-build/qpa_array/stamps/2_1_floorplan.hash: $(TILE_LEF)
+$(foreach level,$(ARRAY_LEVELS),$(eval build/$(level)/stamps/2_1_floorplan.hash: $(call tile_lef,$(level))))
 
 # Placement picture
 build/%/3_place.png: build/%/stamps/3_place_image.hash
 	@echo "Drawing the placement of $*"
-	LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) TILE_LEF=$(TILE_LEF) IMAGE_DEF=build/$*/3_4_detail_place.def \
+	LEVEL=$* TOP=$(TOP_$*) PLATFORM_DIR=$(PLATFORM_DIR) TILE_LEF=$(call tile_lef,$*) IMAGE_DEF=build/$*/3_4_detail_place.def \
 	  IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/image.tcl \
 	  > build/$*/logs/3_place_image.log 2>&1 || { tail -20 build/$*/logs/3_place_image.log; exit 1; }
 
@@ -175,29 +207,31 @@ build/%/stamps/3_place_image.hash: FORCE build/%/3_4_detail_place.odb
 # Routed picture
 build/%/6_final.png: build/%/6_final.odb
 	@echo "Drawing the routed $*"
-	LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) TILE_LEF=$(TILE_LEF) IMAGE_DEF=build/$*/6_final.def \
+	LEVEL=$* TOP=$(TOP_$*) PLATFORM_DIR=$(PLATFORM_DIR) TILE_LEF=$(call tile_lef,$*) IMAGE_DEF=build/$*/6_final.def \
 	  IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/image.tcl \
 	  > build/$*/logs/6_final_image.log 2>&1 || { tail -20 build/$*/logs/6_final_image.log; exit 1; }
 
 # Tile abstract from the routed tile
-$(TILE_LEF): build/qpa_tile/stamps/abstract.hash
-	@echo "Writing the tile abstract"
-	$(LAYOUT_ENV) STAGE_INPUT=build/qpa_tile/6_final.odb ABSTRACT_LEF=$@ \
-	  $(LAYOUT) flow/abstract.tcl > build/qpa_tile/logs/abstract.log 2>&1 \
-	  || { tail -20 build/qpa_tile/logs/abstract.log; exit 1; }
+# $(call TILE_ABSTRACT,tile level)
+define TILE_ABSTRACT
+build/$(1)/qpa_tile.lef: build/$(1)/stamps/abstract.hash
+	@echo "Writing the abstract of $(1)"
+	LEVEL=$(1) TOP=qpa_tile BUILD_DIR=build/$(1) PLATFORM_DIR=$$(PLATFORM_DIR) SDC_FILE=$$(SDC_$(1)) TILE_LEF= TILE_LIB= \
+	  STAGE_INPUT=build/$(1)/6_final.odb ABSTRACT_LEF=$$@ \
+	  $$(LAYOUT) flow/abstract.tcl > build/$(1)/logs/abstract.log 2>&1 \
+	  || { tail -20 build/$(1)/logs/abstract.log; exit 1; }
 
-$(TILE_LEF): LAYOUT_ENV = LEVEL=qpa_tile BUILD_DIR=build/qpa_tile \
-	PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC_qpa_tile) TILE_LEF= TILE_LIB=
-
-build/qpa_tile/stamps/abstract.hash: FORCE build/qpa_tile/6_final.odb
-	@$(call STAMP,flow/abstract.tcl flow/open.tcl flow/settings/common.tcl flow/settings/qpa_tile.tcl \
-	  $(SDC_qpa_tile) build/qpa_tile/6_final.odb,$(LAYOUT_EXE))
+build/$(1)/stamps/abstract.hash: FORCE build/$(1)/6_final.odb
+	@$$(call STAMP,flow/abstract.tcl flow/open.tcl flow/settings/common.tcl $$(call level_settings,$(1)) \
+	  $$(SDC_$(1)) build/$(1)/6_final.odb,$$(LAYOUT_EXE))
+endef
+$(foreach level,$(TILE_LEVELS),$(eval $(call TILE_ABSTRACT,$(level))))
 
 # Clock tree, routing and the final database
 # The top times its tiles by their slow and fast views from here on.
-BACK_END_INPUTS = flow/settings/back_end.tcl flow/settings/$*_back_end.tcl flow/stage_report.tcl flow/hold_ends.tcl flow/early_branches.tcl tools/cts_options.tcl tools/hold_options.tcl \
-	flow/vt_share.tcl $(if $(filter qpa_array,$*),$(TILE_VIEWS))
-BACK_END_ENV = $(LAYOUT_ENV) $(if $(filter qpa_array,$*),TILE_LIB=build/qpa_tile/qpa_tile_slow.lib)
+BACK_END_INPUTS = flow/settings/back_end.tcl $(call level_back_end_settings,$*) flow/stage_report.tcl flow/hold_ends.tcl flow/early_branches.tcl tools/cts_options.tcl tools/hold_options.tcl \
+	flow/vt_share.tcl $(if $(call is_array,$*),$(call tile_views,$*))
+BACK_END_ENV = $(LAYOUT_ENV) $(if $(call is_array,$*),TILE_LIB=build/$(TILE_OF_$*)/qpa_tile_slow.lib)
 
 # $(call BACK_END_STAGE,stage,script,previous stage)
 define BACK_END_STAGE
@@ -219,15 +253,15 @@ $(eval $(call BACK_END_STAGE,5_2_detail_route,detail_route,5_1_global_route))
 $(eval $(call BACK_END_STAGE,6_final,final,5_2_detail_route))
 
 # The top's back end needs the tile's timing views
-$(foreach stage,4_1_cts 5_1_global_route 5_2_detail_route 6_final,\
-	$(eval build/qpa_array/stamps/$(stage).hash: $(TILE_VIEWS)))
+$(foreach level,$(ARRAY_LEVELS),$(foreach stage,4_1_cts 5_1_global_route 5_2_detail_route 6_final,\
+	$(eval build/$(level)/stamps/$(stage).hash: $(call tile_views,$(level)))))
 
 # GDS from the final DEF and the cells' layouts
 GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
-	$(if $(filter qpa_array%,$*),$(SRAM_LEFS) $(TILE_LEF))
+	$(if $(filter qpa_array%,$*),$(SRAM_LEFS) $(call tile_lef,$(ARRAY_OF_$*)))
 GDS_CELLS = $(foreach tag,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) \
-	$(if $(filter qpa_array%,$*),build/qpa_tile/6_final.gds)
+	$(if $(filter qpa_array%,$*),build/$(TILE_OF_$(ARRAY_OF_$*))/6_final.gds)
 
 build/%/6_final.gds: build/%/stamps/6_final_gds.hash
 	@echo "Merging the GDS of $*"
@@ -239,21 +273,26 @@ build/%/6_final.gds: build/%/stamps/6_final_gds.hash
 build/%/stamps/6_final_gds.hash: FORCE build/%/6_final.odb
 	@$(call STAMP,flow/merge_gds.py build/$*/6_final.def $(GDS_LEFS) $(GDS_CELLS))
 
-build/qpa_array/stamps/6_final_gds.hash: build/qpa_tile/6_final.gds $(TILE_LEF)
+$(foreach level,$(ARRAY_LEVELS),\
+	$(eval build/$(level)/stamps/6_final_gds.hash: build/$(TILE_OF_$(level))/6_final.gds $(call tile_lef,$(level))))
 
 # Tile timing views, one session a corner, from the SDC without port drivers
-build/qpa_tile/qpa_tile_%.lib: build/qpa_tile/stamps/view_%.hash
-	@echo "Writing the tile's $* view"
-	LEVEL=qpa_tile BUILD_DIR=build/qpa_tile PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC_qpa_tile) \
-	  SDC_FOR_VIEWS=1 TILE_LEF= TILE_LIB= STAGE_INPUT=build/qpa_tile/6_final.odb \
-	  VIEW_CORNER=$* VIEW_FILE=$@ $(LAYOUT) flow/views.tcl > build/qpa_tile/logs/view_$*.log 2>&1 \
-	  || { tail -20 build/qpa_tile/logs/view_$*.log; exit 1; }
+# $(call TILE_VIEWS_OF,tile level)
+define TILE_VIEWS_OF
+build/$(1)/qpa_tile_%.lib: build/$(1)/stamps/view_%.hash
+	@echo "Writing the $$* view of $(1)"
+	LEVEL=$(1) TOP=qpa_tile BUILD_DIR=build/$(1) PLATFORM_DIR=$$(PLATFORM_DIR) SDC_FILE=$$(SDC_$(1)) \
+	  SDC_FOR_VIEWS=1 TILE_LEF= TILE_LIB= STAGE_INPUT=build/$(1)/6_final.odb \
+	  VIEW_CORNER=$$* VIEW_FILE=$$@ $$(LAYOUT) flow/views.tcl > build/$(1)/logs/view_$$*.log 2>&1 \
+	  || { tail -20 build/$(1)/logs/view_$$*.log; exit 1; }
 
-build/qpa_tile/stamps/view_%.hash: FORCE build/qpa_tile/6_final.odb
-	@$(call STAMP,flow/views.tcl flow/open.tcl flow/settings/common.tcl flow/settings/qpa_tile.tcl \
-	  $(SDC_qpa_tile) build/qpa_tile/6_final.odb,$(LAYOUT_EXE))
+build/$(1)/stamps/view_%.hash: FORCE build/$(1)/6_final.odb
+	@$$(call STAMP,flow/views.tcl flow/open.tcl flow/settings/common.tcl $$(call level_settings,$(1)) \
+	  $$(SDC_$(1)) build/$(1)/6_final.odb,$$(LAYOUT_EXE))
 
-build/qpa_tile/qpa_tile_%.lib: LAYOUT_THREADS := 4
+build/$(1)/qpa_tile_%.lib: LAYOUT_THREADS := 4
+endef
+$(foreach level,$(TILE_LEVELS),$(eval $(call TILE_VIEWS_OF,$(level))))
 
 # Stage names as targets of the chosen level
 STAGES := 2_1_floorplan 2_2_pins 2_3_taps 2_4_power 2_5_scan_swap \

@@ -4,7 +4,9 @@ set stage_corners {slow fast}
 set ::clock_tree_built 1
 source flow/open.tcl
 source flow/settings/back_end.tcl
-source flow/settings/$::env(LEVEL)_back_end.tcl
+foreach settings_file [level_settings _back_end] {
+  source $settings_file
+}
 source tools/hold_options.tcl
 set_routing_layers -signal $bottom_routing_layer-$max_routing_layer \
   -clock $clock_bottom_layer-$max_routing_layer

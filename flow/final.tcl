@@ -4,7 +4,9 @@ set stage_corners {slow fast}
 set ::clock_tree_built 1
 source flow/open.tcl
 source flow/settings/back_end.tcl
-source flow/settings/$::env(LEVEL)_back_end.tcl
+foreach settings_file [level_settings _back_end] {
+  source $settings_file
+}
 
 # Fill the rows and join the fillers to the supplies
 # Plain fillers only, because decaps laid after routing can break spacing to wires.

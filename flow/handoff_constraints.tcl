@@ -1,6 +1,14 @@
 # Hand-off constraints of one mode, and the netlist with supplies
 
 source flow/settings/common.tcl
+# A level of the low-power base reads its release 1.0 level's settings first
+set top_name $::env(LEVEL)
+if {[info exists ::env(TOP)] && $::env(TOP) ne ""} {
+  set top_name $::env(TOP)
+}
+if {$::env(LEVEL) ne $top_name} {
+  source flow/settings/$top_name.tcl
+}
 source flow/settings/$::env(LEVEL).tcl
 set build_dir $::env(BUILD_DIR)
 
@@ -11,7 +19,7 @@ foreach corner $corners {
   foreach lib [dict get $corner_libs $corner] {
     read_liberty -corner $corner $lib
   }
-  if {$::env(LEVEL) eq "qpa_array"} {
+  if {$top_name eq "qpa_array"} {
     foreach lib $sram_libs {
       read_liberty -corner $corner $lib
     }

@@ -1,6 +1,14 @@
 # Placement picture
 
 source flow/settings/common.tcl
+# A level of the low-power base reads its release 1.0 level's settings first
+set top_name $::env(LEVEL)
+if {[info exists ::env(TOP)] && $::env(TOP) ne ""} {
+  set top_name $::env(TOP)
+}
+if {$::env(LEVEL) ne $top_name} {
+  source flow/settings/$top_name.tcl
+}
 source flow/settings/$::env(LEVEL).tcl
 
 # Read the placed layout
@@ -8,7 +16,7 @@ read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef
 }
-if {$::env(LEVEL) == "qpa_array"} {
+if {$top_name == "qpa_array"} {
   foreach lef $sram_lefs {
     read_lef $lef
   }

@@ -1,9 +1,25 @@
 # Design load
 
 source flow/settings/common.tcl
-source flow/settings/$::env(LEVEL).tcl
+# Settings files of the level, with a suffix such as _back_end
+# A level of the low-power base reads its release 1.0 level's settings first.
+set top_name $::env(LEVEL)
+if {[info exists ::env(TOP)] && $::env(TOP) ne ""} {
+  set top_name $::env(TOP)
+}
+proc level_settings {{suffix ""}} {
+  global top_name
+  set files {}
+  if {$::env(LEVEL) ne $top_name} {
+    lappend files flow/settings/$top_name$suffix.tcl
+  }
+  lappend files flow/settings/$::env(LEVEL)$suffix.tcl
+}
+foreach settings_file [level_settings] {
+  source $settings_file
+}
 set build_dir $::env(BUILD_DIR)
-set top_level [expr {$::env(LEVEL) == "qpa_array"}]
+set top_level [expr {$top_name == "qpa_array"}]
 
 # Read the libraries of the stage's corners
 # A stage that times hold sets stage_corners before sourcing this file. The
@@ -46,7 +62,7 @@ if {$::env(STAGE_INPUT) == "netlist"} {
     read_lef $::env(TILE_LEF)
   }
   read_verilog $::env(NETLIST)
-  link_design $::env(LEVEL)
+  link_design $top_name
 } else {
   read_db $::env(STAGE_INPUT)
 }

@@ -1,4 +1,4 @@
-# Element array top level: modes, ports, macros and listed cases of every release
+# Element array top level: modes, ports, SRAMs and listed cases of every release
 
 # Functional mode, the main one
 [[mode]]
@@ -57,13 +57,6 @@ model = ["rtl/macros/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.v"]
-
-# Element tile, hardened and signed off at its own level
-[[macro]]
-name = "qpa_tile"
-lef = "build/qpa_tile/qpa_tile.lef"
-gds = "build/qpa_tile/6_final.gds"
-lib = { slow = "build/qpa_tile/qpa_tile_slow.lib", typical = "build/qpa_tile/qpa_tile_typical.lib", fast = "build/qpa_tile/qpa_tile_fast.lib" }
 
 # Reset inputs
 [[crossing]]

@@ -4,6 +4,13 @@ design = "designs/qpa_array_eco.json"
 # Fourteen tiles as macros and eight SRAMs make each tool run longer
 patience = 3
 
+# Element tile, hardened and signed off at its own level
+[[macro]]
+name = "qpa_tile"
+lef = "build/qpa_tile/qpa_tile.lef"
+gds = "build/qpa_tile/6_final.gds"
+lib = { slow = "build/qpa_tile/qpa_tile_slow.lib", typical = "build/qpa_tile/qpa_tile_typical.lib", fast = "build/qpa_tile/qpa_tile_fast.lib" }
+
 [files]
 synth = "build/qpa_array_eco/1_synth.v"
 def = "build/qpa_array_eco/6_final.def"

@@ -1,0 +1,1 @@
+# Element tile, low-power base
