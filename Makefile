@@ -339,6 +339,7 @@ PROOF_BUDGET ?= 1500
 
 .PHONY: equivalence
 equivalence:
-	python3 tests/equivalence/prove.py $(LEVEL) --platform $(PLATFORM_DIR) --tile-lef $(TILE_LEF) \
+	python3 tests/equivalence/prove.py $(TOP_$(LEVEL)) --build-level $(LEVEL) --platform $(PLATFORM_DIR) \
+	  --tile-lef $(call tile_lef,$(LEVEL)) \
 	  --rtl $(RTL_$(LEVEL)) $(if $(BLACKBOXES_$(LEVEL)),--blackbox $(BLACKBOXES_$(LEVEL))) \
 	  --threads $(PROOF_THREADS) --budget $(PROOF_BUDGET)

@@ -13,15 +13,27 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
+# Clock gate of an SRAM, beside its macro in the wrapper
+proc sram_gate_name {sram} {
+  global sram_clock_gate
+  regsub {[^.]+$} $sram $sram_clock_gate
+}
+
 # Take the SRAM clock pins off the net
 # The tree builder would put the SRAMs on a branch of their own, far from the
 # registers that they talk to. They are hung on an early branch after the tree.
+# Where each SRAM has a clock gate of its own, the gate's clock pin comes off
+# instead, and the gate drives the SRAM alone.
 set srams {}
 if {$top_level} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $sram_masters} {
       lappend srams [$inst getName]
-      [$inst findITerm $sram_clock_pin] disconnect
+      if {$sram_clock_gate eq ""} {
+        [$inst findITerm $sram_clock_pin] disconnect
+      } else {
+        [[$block findInst [sram_gate_name [$inst getName]]] findITerm $sram_gate_clock_pin] disconnect
+      }
     }
   }
 }

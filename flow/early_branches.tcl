@@ -97,15 +97,27 @@ foreach column [lrange $columns 1 end] {
 set center [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns [expr {$sum_y / [llength $srams]}]]]
 set sram_net [odb::dbNet_create $block sram_clock]
 foreach name $srams {
-  [[$block findInst $name] findITerm $sram_clock_pin] connect $sram_net
+  if {$sram_clock_gate eq ""} {
+    [[$block findInst $name] findITerm $sram_clock_pin] connect $sram_net
+  } else {
+    [[$block findInst [sram_gate_name $name]] findITerm $sram_gate_clock_pin] connect $sram_net
+  }
 }
 set driver [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_driver] sram_clock_driver]
 [$driver findITerm Y] connect $sram_net
 [$driver findITerm A] connect $root
 $driver setLocation {*}[lmap coordinate $center {ord::microns_to_dbu $coordinate}]
 $driver setPlacementStatus PLACED
+
+# Put a buffer at each SRAM clock pin, or move the SRAM's own clock gate there
 foreach name $srams {
   lassign [pin_center [[$block findInst $name] findITerm $sram_clock_pin]] x y
+  if {$sram_clock_gate ne ""} {
+    set gate [$block findInst [sram_gate_name $name]]
+    $gate setLocation [expr {$x - [[$gate getMaster] getWidth]}] $y
+    $gate setPlacementStatus PLACED
+    continue
+  }
   set base [string map {. _ [ _ ] _ \\ {}} $name]
   insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $name/$sram_clock_pin] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \

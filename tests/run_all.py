@@ -16,6 +16,7 @@ ROOT = Path(__file__).resolve().parent.parent
 LOGS = ROOT / "build" / "tests" / "logs"
 TIMES = ROOT / "build" / "tests" / "times.csv"
 LEVELS = ("qpa_tile", "qpa_array")
+LOW_POWER_LEVELS = ("qpa_tile_lp", "qpa_array_lp")
 CORES = 15
 LOG_TAIL = 25
 
@@ -27,7 +28,7 @@ STEP_ENVIRONMENT = {name: value for name, value in os.environ.items()
 STEP_ENVIRONMENT.setdefault("PYTHONDONTWRITEBYTECODE", "1")
 
 # Cores of the steps that the Makefile does not pin
-FUNCTION_CORES = {"qpa_tile": 4, "qpa_array": 4, "qpa_array_eco": 3}
+FUNCTION_CORES = {"qpa_tile": 4, "qpa_array": 4, "qpa_array_eco": 3, "qpa_tile_lp": 4, "qpa_array_lp": 4}
 EARLY_CORES = 3
 PROOF_CORES = 4
 CHECK_CORES = 4
@@ -118,20 +119,25 @@ def equivalence_step(level, after, key=None, variables=()):
                 threads=PROOF_CORES, after=tuple(after))
 
 
+def layout_lock(level):
+    """The low-power base's levels have build folders and stamps of their own."""
+    return "layout_lp" if level in LOW_POWER_LEVELS else "layout"
+
+
 def place_step(level, threads, after=()):
     return Step(f"{level}.place", f"flow of {level} through placement", "flow",
-                ["make", "place", f"LEVEL={level}"], threads=threads, after=tuple(after), lock="layout")
+                ["make", "place", f"LEVEL={level}"], threads=threads, after=tuple(after), lock=layout_lock(level))
 
 
 def final_step(level, threads, targets=("final",)):
     return Step(f"{level}.final", f"flow of {level} through detailed routing", "flow",
                 ["make", *targets, f"LEVEL={level}"], threads=threads, after=(f"{level}.place",),
-                lock="layout")
+                lock=layout_lock(level))
 
 
 def floorplan_step(level):
     return Step(f"{level}.floorplan", f"floorplan check of {level}", "flow",
-                ["make", "check-floorplan", f"LEVEL={level}"], after=(f"{level}.place",), lock="layout")
+                ["make", "check-floorplan", f"LEVEL={level}"], after=(f"{level}.place",), lock=layout_lock(level))
 
 
 def plan():
@@ -143,6 +149,12 @@ def plan():
     # The layout threads are those that the Makefile pins (tile 8, array 7,
     # tile views 4), and the array's place step counts 8 for synthesis.
     steps = [
+        Step("qpa_lp.sources", "patched sources of the low-power base", "flow", ["make", "lp-sources"]),
+        function_step("qpa_array_lp", FUNCTION_CORES["qpa_array_lp"], after=["qpa_lp.sources"]),
+        place_step("qpa_tile_lp", 8, after=["qpa_lp.sources"]),
+        final_step("qpa_tile_lp", 8, targets=("final", "views")),
+        place_step("qpa_array_lp", 8, after=["qpa_tile_lp.final"]),
+        final_step("qpa_array_lp", 7),
         function_step("qpa_array", FUNCTION_CORES["qpa_array"]),
         Step("qpa_array_eco.sources", "patched sources of the ECO", "flow", ["make", "eco-sources"]),
         function_step("qpa_array_eco", FUNCTION_CORES["qpa_array_eco"], after=["qpa_array_eco.sources"]),
@@ -156,7 +168,7 @@ def plan():
     finals += ("qpa_array_eco.final",)
 
     # Gates, proofs and early sign-off of each level
-    for level in LEVELS:
+    for level in LEVELS + LOW_POWER_LEVELS:
         steps += [
             slack_step(level, "3_4_detail_place", [f"{level}.place"]),
             slack_step(level, "6_final", [f"{level}.final"]),
@@ -184,6 +196,7 @@ def plan():
         Step("checks.scan", "scan shift", "checks", ["make", "check-scan"], threads=CHECK_CORES, after=finals),
         Step("checks.targets", "targets and pin alignment", "checks", ["make", "check-targets"], after=finals),
         function_step("qpa_tile", FUNCTION_CORES["qpa_tile"]),
+        function_step("qpa_tile_lp", FUNCTION_CORES["qpa_tile_lp"], after=["qpa_lp.sources"]),
     ]
 
     # Unit benches and the reset check, on the RTL alone

@@ -15,6 +15,8 @@ set sram_clock_driver BUFx16f_ASAP7_75t_SL
 set sram_clock_buffer BUFx6f_ASAP7_75t_SL
 set sram_clock_lead 60
 set sram_clock_slow_lead 60
+set sram_clock_gate {}
+set sram_gate_clock_pin CLK
 set early_branch_buffer BUFx4_ASAP7_75t_SL
 set half_stage 6
 set divider_pattern {*cfg_divided*}

@@ -72,6 +72,7 @@ def without_ports(netlist, ports):
 def main():
     parser = argparse.ArgumentParser(description="Prove the netlist of a layout equal to the RTL.")
     parser.add_argument("level", choices=sorted(CLOCKS))
+    parser.add_argument("--build-level", help="build folder of the level, such as qpa_tile_lp (default: LEVEL)")
     parser.add_argument("--layout", help="DEF or database (default: the level's last one)")
     parser.add_argument("--rtl", nargs="+", required=True, help="RTL files of the level")
     parser.add_argument("--blackbox", nargs="*", default=[], help="modules compared at their pins")
@@ -82,11 +83,12 @@ def main():
     parser.add_argument("--output", help="work folder (default: build/equivalence/LEVEL)")
     parser.add_argument("--stages", help="synthesis stages of the RTL (default: build/LEVEL/synth_stages)")
     args = parser.parse_args()
-    layout = layout_def(args.layout or last_layout(args.level))
+    folder = args.build_level or args.level
+    layout = layout_def(args.layout or last_layout(folder))
     os.chdir(ROOT)
 
     # Run in the real folder, because the checker refuses paths through links
-    work = Path(args.output or f"build/equivalence/{args.level}").resolve()
+    work = Path(args.output or f"build/equivalence/{folder}").resolve()
     inputs = work / "in"
     if work.exists():
         shutil.rmtree(work)
@@ -132,7 +134,7 @@ def main():
 
     # Guide the search with the synthesis stages where they exist
     hints = []
-    stages = Path(args.stages) if args.stages else ROOT / "build" / args.level / "synth_stages"
+    stages = Path(args.stages) if args.stages else ROOT / "build" / folder / "synth_stages"
     if stages.is_dir():
         shutil.copytree(stages, inputs / "stages")
         hints.append("in/stages")

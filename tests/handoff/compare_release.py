@@ -51,12 +51,43 @@ def plain_form(name):
     return None
 
 
+# Build files that a release's views are made from
+BUILD_FILES = ["qpa_tile/6_final.def", "qpa_tile/6_final.gds", "qpa_tile/6_final.odb", "qpa_tile/6_final.v",
+               "qpa_tile/6_final.spef", "qpa_tile/qpa_tile.lef", "qpa_tile/qpa_tile_slow.lib",
+               "qpa_tile/qpa_tile_typical.lib", "qpa_tile/qpa_tile_fast.lib", "qpa_array/6_final.def",
+               "qpa_array/6_final.gds", "qpa_array/6_final.odb", "qpa_array/6_final.v", "qpa_array/6_final.spef"]
+
+
+def write_record(record, folder, header):
+    """Write the checksums of a release folder's build files and views."""
+    names = [f"build/{name}" for name in BUILD_FILES]
+    names += sorted(f"handoff/{path.relative_to(folder / 'handoff')}" for path in (folder / "handoff").rglob("*")
+                    if path.is_file() and path.name not in ("SHA256SUMS", "manifest.json"))
+    lines = [f"# {line}" if line else "#" for line in header.splitlines()]
+    for name in names:
+        relative = name.split("/", 1)[1] if name.startswith("build/") else name
+        path = folder / relative
+        if not path.exists():
+            print(f"FAIL {name}: missing")
+            return 1
+        data = path.read_bytes()
+        form = plain_form(name)
+        plain = f"  {sha256(form(data))}" if form else ""
+        lines.append(f"{sha256(data)}  {name}{plain}")
+    Path(record).write_text("\n".join(lines) + "\n")
+    print(f"Wrote {len(names)} checksums of {folder} into {record}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare a rebuilt release with its recorded checksums")
     parser.add_argument("record", help="checksum file of the release, as kept in runs/")
     parser.add_argument("--build", required=True, help="release folder whose build/ and handoff/ entries are read")
+    parser.add_argument("--write", metavar="HEADER", help="write the record from the folder, with this header")
     args = parser.parse_args()
     folder = Path(args.build)
+    if args.write:
+        return write_record(args.record, folder, args.write)
 
     passed = failed = 0
     entries = []
