@@ -356,3 +356,26 @@ partner.
 Each of the west and east edges has 331 signal pins: 194 for the bundle,
 129 for the result chain and 8 for scan. In the RTL the tile's scan outputs
 are tied to 0, and the chains are stitched in the layout.
+
+In release 1.2 the broadcast register and the result chain register are
+clocked through gates (see the specification's clock gating section), and
+some tile port values are undefined:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Ports
+     - Undefined while
+   * - ``bc_out_word``, ``bc_out_data``
+     - ``bc_out_valid`` is 0
+   * - ``bc_out_data``
+     - the step's word has none of ``a_bc``, ``b_bc`` and ``c_bc``, because
+       the top clocks the broadcast memory's read data only for a word that
+       reads it
+   * - ``rc_out_data``
+     - ``rc_out_valid`` is 0
+
+In normal operation a held bundle still carries a zero word, and the result
+chain carries zeros between results, as in release 1.1. Nothing changes at
+the array's ports.

@@ -20,11 +20,15 @@ nearest the planned 330,000. The tiles stand in two rows of
 ``ELEMENTS/2``. Throughout this document *N* means ``ELEMENTS`` and *R*
 means ``ELEMENTS/2``, the tiles in a row.
 
-The RTL of release 1.0 is frozen at commit d90710f. Every later release
-changes it by a patch in ``eco/``, made as an ECO on the routed 1.0
-database, and gives its reason in its commit message and in ``runs/``.
-Release 1.1 adds the revision number to the ``ID`` register (revision 1,
-where 1.0 reads revision 0). This document describes release 1.1.
+The RTL of release 1.0 is frozen at commit d90710f. Release 1.1 changes
+it by a patch in ``eco/``, made as an ECO on the routed 1.0 database, and
+gives its reason in its commit message and in ``runs/``. Release 1.1 adds
+the revision number to the ``ID`` register (revision 1, where 1.0 reads
+revision 0). Release 1.2 is a new low-power base of both levels, built
+again from RTL. Its patches in ``lp/`` apply after those of ``eco/`` and
+add the clock gates of `Clock gating`_. They change no function at the
+array's ports, so ``ID`` still reads revision 1. This document describes
+release 1.1, and release 1.2 where it says so.
 
 Port lists, the register map and the packet formats are in
 :doc:`interface`. This document states the behaviour that you verify
@@ -561,3 +565,221 @@ has no reset.
 A request that a master offers in the first cycle after its reset input
 rises is held off (its ready stays 0) until the domain's reset has been
 released, and is then accepted normally.
+
+Clock gating
+------------
+
+Release 1.2 clocks the SRAMs and the registers that mostly hold through
+clock gates. Every gate is the wrapper ``qpa_clock_gate``, one ICGx1 cell,
+whose test enable is the array's ``scan_en``. A register behind a gate keeps
+its name, width and next-state logic. Where the gate's enable is the only
+condition under which the register loads, the hold multiplexer in front of
+it is removed. Releases 1.0 and 1.1 have the tile's add pipeline,
+multiplier, seed and register file gates only.
+
+Gates
+~~~~~
+
+Instance paths are relative to ``qpa_array``, and those of the tile to
+``qpa_tile``. A register behind a gate is read only in the cycles given in
+the last column, and every such cycle follows a cycle in which the gate was
+open, so a closed gate never leaves a stale value where it is read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 7 19 18
+
+   * - Gate
+     - Registers
+     - Bits
+     - Enable
+     - Read only
+   * - ``u_program_memory.program_sram[p].u_sram.u_clock_gate``
+     - program SRAM *p*
+     - macro
+     - the macro's enable (a loader write or a program read)
+     - as a macro
+   * - ``u_broadcast_memory.bank_sram[s].u_sram.u_clock_gate``
+     - broadcast SRAM *s*
+     - macro
+     - the macro's enable (a loader write, or a read for a word with a
+       broadcast operand)
+     - as a macro
+   * - ``u_collector.result_sram[s].u_sram.u_clock_gate``
+     - collector SRAM *s*
+     - macro
+     - the macro's enable (a result written, or a read for the stream
+       output)
+     - as a macro
+   * - ``u_program_memory.u_read_gate``
+     - ``read_data``
+     - 128
+     - a program read in the previous cycle (``read_taken``)
+     - by a word arriving in the sequencer's queue
+   * - ``u_broadcast_memory.u_read_gate``
+     - ``read_data``
+     - 512
+     - a broadcast read in the previous cycle (``read_taken``)
+     - by the issued step of a word with a broadcast operand
+   * - ``u_collector.u_read_gate``
+     - ``read_data``
+     - 256
+     - a collector read in the previous cycle (``read_taken``)
+     - by a result returning to the stream output
+   * - ``u_collector.u_north_gate``, ``u_south_gate``
+     - ``receive_north_data``, ``receive_south_data``
+     - 128 each
+     - a valid result from that row's first tile
+     - while the matching receive valid bit is set
+   * - ``u_collector.u_write_gate``
+     - ``write_select``, ``write_address``, ``write_data``
+     - 137
+     - a result received (``result_written``)
+     - in the SRAM write of the next cycle
+   * - ``u_stream_out.u_entry_gate``
+     - ``entry_data``
+     - 768
+     - a result returning from the collector (``data_valid``)
+     - while the entry is full
+   * - ``u_stream_in.u_beat_gate``
+     - ``beat_data``, ``beat_last``
+     - 257
+     - ``s_axis_tvalid``
+     - for an offered or accepted beat
+   * - ``u_stream_in.u_header_gate``
+     - ``target``, ``address``, ``remaining``
+     - 19
+     - a header or a data write
+     - within the packet
+   * - ``u_stream_in.u_write_gate``
+     - ``write_target``, ``write_address``, ``write_data``
+     - 266
+     - a data write
+     - in the memory write and its flags
+   * - ``u_sequencer.u_config_gate``
+     - ``program_select``, ``bank_select``, ``last_address``,
+       ``last_pass``, ``stride``
+     - 35
+     - core reset or a kernel start
+     - during the kernel
+   * - ``u_sequencer.u_position_gate``
+     - ``read_address``, ``read_pass``, ``read_offset``
+     - 33
+     - a kernel start or a program read
+     - by the next program read
+   * - ``u_sequencer.u_pass_gate``
+     - ``read_first``, ``read_last``, ``read_final``,
+       ``read_pass_offset`` and the ``word_`` copies
+     - 24
+     - a program read in this or the previous cycle
+     - beside the word that they describe
+   * - ``u_sequencer.u_queue_gate``
+     - ``queue_word``, ``queue_address``, ``queue_final``
+     - 222
+     - a word arriving or the head leaving
+     - while the entry holds a word
+   * - ``u_sequencer.u_launch_gate``
+     - ``launch_word``, ``launch_half``
+     - 65
+     - core reset, or a valid word launched in this or the previous cycle
+     - in every cycle (see below)
+   * - ``u_sequencer.u_issue_gate``
+     - ``issue_word``, ``issue_half``
+     - 65
+     - core reset, or a valid word launched in the previous cycle or issued
+     - in every cycle (see below)
+   * - ``u_sequencer.u_kernel_cycles.u_gate`` and the ``u_words_issued``,
+       ``u_held_cycles`` and ``u_results`` gates
+     - ``count`` of each counter
+     - 32 each
+     - core reset, a kernel start, or the counted event
+     - in every cycle
+   * - ``u_status_hold.u_gate``
+     - every register of the status hold
+     - 141
+     - ``cfg_phase`` low
+     - in every cycle
+   * - ``u_north_bundle.u_gate``, ``u_south_bundle.u_gate``
+     - ``out_word``, ``out_data``
+     - 192 each
+     - core reset, or a valid bundle entering or leaving
+     - in every cycle (see below)
+   * - tile ``u_broadcast.u_gate``
+     - ``out_word``, ``out_data``
+     - 192
+     - a valid or reset bundle entering, or a valid one leaving
+     - in every cycle (see below)
+   * - tile ``u_result.u_gate``
+     - ``out_data``
+     - 128
+     - a result load, a valid result from the east, or a valid one leaving
+     - in every cycle (see below)
+
+The top has 31 gates (8 at the SRAMs) in front of 3,696 register bits, and
+each tile has 2 more in front of 320. Groups under 16 bits stay on the free
+clock, because a gate costs about 1.4 uW and a branch of the clock tree.
+
+The bundle, the launch and issue words and the result chain are seen at
+the tiles' ports in every cycle, so their gates also take the first cycle
+behind each valid one. In normal operation a held bundle then still carries
+the zero word of release 1.1, and a result chain carries zeros between
+results. After a reset shorter than the row, or at power-up, they can keep
+a stale value while their valid bit is 0. :doc:`interface` states which
+tile port values are undefined in release 1.2.
+
+SRAMs
+~~~~~
+
+Each SRAM wrapper places its gate beside the macro, with the macro's enable
+as the gate's enable, so the macro is clocked exactly in the cycles in
+which it is selected. The wrappers have a ``test_enable`` input, which the
+memory modules and the collector drive from ``scan_en``. The macro's
+simulation model returns all ones after a clocked cycle with ``ce_in`` low,
+while a gated macro keeps its last output. No logic depends on either,
+because each read data register is clocked only in the cycle after a read
+of its SRAM and read only beside that read's word or result.
+
+The SRAM Liberty model charges a deselected clock edge in full, so by the
+model the gates save the share of the SRAMs' 25.9 mW of clock power that
+falls on deselected edges. What a real memory saves depends on its energy
+for a deselected edge, which its own datasheet must give.
+
+Timing of the gates
+~~~~~~~~~~~~~~~~~~~
+
+A gate sits early on its clock branch, ahead of the buffers that drive its
+registers, so its enable must settle earlier than the registers' data by
+the delay of that branch. Every enable is a function of registers except
+these:
+
+* ``s_axis_tvalid`` and ``cfg_phase``, which come from ports with 400 ps of
+  the period outside the array.
+* The tile's enables from ``bc_in_valid``, ``bc_in_reset`` and
+  ``rc_in_valid``, which come from the neighbor's register across a channel
+  with 60% of the period outside the tile.
+* The SRAM enables, which are the macros' own enables (the sequencer's
+  word pop, the stream output's read and the loader's write), several
+  gates deep.
+
+The SRAM clock must lead the registers that capture the read data by 30 to
+60 ps at FF, and the SRAM gate adds its delay to the SRAM's branch. The
+flow places each SRAM gate at the head of the SRAMs' early branch to keep
+that lead, and the read data registers now sit behind gates of their own,
+which delay their side by about as much. Both the SRAM enables and the
+lead must be checked in the first timing run of the new base.
+
+Scan and reset
+~~~~~~~~~~~~~~
+
+In shift (``scan_en`` at 1) every gate passes every edge, the SRAM gates
+included, so a chain shifts as in release 1.1. In capture the gates follow
+their enables, which are functions of scan flops.
+
+Every register that resets synchronously behind a gate
+(``program_select``, ``bank_select`` and the four counters) has the core
+reset in its gate's enable, and the words of the bundle pipeline do too, so
+a reset that arrives while the gates are closed opens them for as long as
+it lasts. The shortest reset of the domain lasts two cycles, which clears
+every such register. The tile's broadcast gate opens for a reset bundle.
+``tests/gating/run_gating_reset.py`` closes every gate after a kernel,
+applies the core reset and checks that these registers clear.

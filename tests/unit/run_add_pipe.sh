@@ -4,7 +4,9 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/unit/add
+# RTL from SOURCE (a patched copy such as build/qpa_lp/src), else rtl/
+source=$(cd "$root" && cd "${SOURCE:-.}" && pwd)
+build=$root/build/unit/add${UNIT_TAG:+_$UNIT_TAG}
 seed=${SEED:-1}
 
 # Check the vectors are present
@@ -16,14 +18,14 @@ for name in add sub; do
 done
 
 # Build the testbench
-echo "building the add pipeline testbench in $build"
+echo "building from $source/rtl the add pipeline testbench in $build"
 mkdir -p "$build"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-UNUSEDSIGNAL \
   --top-module add_pipe_tb -Mdir "$build" \
   "$root/tests/unit/models/ICGx1_ASAP7_75t_R.sv" \
-  "$root/rtl/common/qpa_clock_gate.sv" \
-  "$root/rtl/tile/qpa_add_lzc.sv" \
-  "$root/rtl/tile/qpa_add_pipe.sv" \
+  "$source/rtl/common/qpa_clock_gate.sv" \
+  "$source/rtl/tile/qpa_add_lzc.sv" \
+  "$source/rtl/tile/qpa_add_pipe.sv" \
   "$root/tests/unit/add_pipe_tb.sv" > "$build/build.log" 2>&1 || {
   cat "$build/build.log" >&2
   exit 1

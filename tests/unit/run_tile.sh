@@ -4,17 +4,19 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/unit/tile
+# RTL from SOURCE (a patched copy such as build/qpa_lp/src), else rtl/
+source=$(cd "$root" && cd "${SOURCE:-.}" && pwd)
+build=$root/build/unit/tile${UNIT_TAG:+_$UNIT_TAG}
 seed=${SEED:-1}
 
 # Build the testbench
-echo "building the tile testbench in $build"
+echo "building from $source/rtl the tile testbench in $build"
 mkdir -p "$build"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-UNUSEDSIGNAL \
   --top-module tile_tb -Mdir "$build" \
   "$root/tests/unit/models/ICGx1_ASAP7_75t_R.sv" \
-  "$root"/rtl/common/qpa_clock_gate.sv \
-  "$root"/rtl/tile/*.sv \
+  "$source"/rtl/common/qpa_clock_gate.sv \
+  "$source"/rtl/tile/*.sv \
   "$root/tests/unit/tile_tb.sv" > "$build/build.log" 2>&1 || {
   cat "$build/build.log" >&2
   exit 1

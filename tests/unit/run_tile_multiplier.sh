@@ -4,7 +4,9 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/unit/tile_multiplier
+# RTL from SOURCE (a patched copy such as build/qpa_lp/src), else rtl/
+source=$(cd "$root" && cd "${SOURCE:-.}" && pwd)
+build=$root/build/unit/tile_multiplier${UNIT_TAG:+_$UNIT_TAG}
 seed=${SEED:-1}
 
 # Check the vectors are present
@@ -14,18 +16,18 @@ if [ ! -s "$root/tests/cases/arith/mul.hex" ]; then
 fi
 
 # Build the testbench
-echo "building the multiplier testbench in $build"
+echo "building from $source/rtl the multiplier testbench in $build"
 mkdir -p "$build"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-UNUSEDSIGNAL \
   --top-module tile_multiplier_tb -Mdir "$build" \
   "$root/tests/unit/models/ICGx1_ASAP7_75t_R.sv" \
-  "$root/rtl/common/qpa_clock_gate.sv" \
-  "$root/rtl/tile/qpa_mul_booth_encode.sv" \
-  "$root/rtl/tile/qpa_mul_booth_row.sv" \
-  "$root/rtl/tile/qpa_mul_csa.sv" \
-  "$root/rtl/tile/qpa_mul_compress.sv" \
-  "$root/rtl/tile/qpa_mul_round.sv" \
-  "$root/rtl/tile/qpa_multiplier.sv" \
+  "$source/rtl/common/qpa_clock_gate.sv" \
+  "$source/rtl/tile/qpa_mul_booth_encode.sv" \
+  "$source/rtl/tile/qpa_mul_booth_row.sv" \
+  "$source/rtl/tile/qpa_mul_csa.sv" \
+  "$source/rtl/tile/qpa_mul_compress.sv" \
+  "$source/rtl/tile/qpa_mul_round.sv" \
+  "$source/rtl/tile/qpa_multiplier.sv" \
   "$root/tests/unit/tile_multiplier_tb.sv" > "$build/build.log" 2>&1 || {
   cat "$build/build.log" >&2
   exit 1

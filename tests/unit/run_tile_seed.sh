@@ -4,7 +4,9 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/unit/tile_seed
+# RTL from SOURCE (a patched copy such as build/qpa_lp/src), else rtl/
+source=$(cd "$root" && cd "${SOURCE:-.}" && pwd)
+build=$root/build/unit/tile_seed${UNIT_TAG:+_$UNIT_TAG}
 seed=${SEED:-1}
 
 # Check the vectors are present
@@ -14,14 +16,14 @@ if [ ! -s "$root/tests/cases/arith/seed.hex" ]; then
 fi
 
 # Build the testbench
-echo "building the seed testbench in $build"
+echo "building from $source/rtl the seed testbench in $build"
 mkdir -p "$build"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-UNUSEDSIGNAL \
   --top-module tile_seed_tb -Mdir "$build" \
   "$root/tests/unit/models/ICGx1_ASAP7_75t_R.sv" \
-  "$root/rtl/common/qpa_clock_gate.sv" \
-  "$root/rtl/tile/qpa_seed_table.sv" \
-  "$root/rtl/tile/qpa_rsqrt_seed.sv" \
+  "$source/rtl/common/qpa_clock_gate.sv" \
+  "$source/rtl/tile/qpa_seed_table.sv" \
+  "$source/rtl/tile/qpa_rsqrt_seed.sv" \
   "$root/tests/unit/tile_seed_tb.sv" > "$build/build.log" 2>&1 || {
   cat "$build/build.log" >&2
   exit 1

@@ -1,6 +1,8 @@
 #!/bin/sh
 # Build and run the top-level unit tests, with the tiles, at several sizes.
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
+# RTL from SOURCE (a patched copy such as build/qpa_lp/src), else rtl/
+SOURCE_ROOT=$(cd "$ROOT" && cd "${SOURCE:-.}" && pwd)
 CELLS=$FLOW_HOME/platforms/asap7/verilog/stdcell
 PASSED=0
 FAILED=0
@@ -8,14 +10,15 @@ FAILED=0
 run() {
   BENCH=$1
   SIZE=$2
-  BUILD=$ROOT/build/unit/${BENCH}_$SIZE
+  PARAMETERS=${3:-}
+  BUILD=$ROOT/build/unit/${BENCH}_$SIZE${UNIT_TAG:+_$UNIT_TAG}
   mkdir -p "$BUILD"
-  echo "Building $BENCH with $SIZE elements"
+  echo "Building $BENCH with $SIZE elements from $SOURCE_ROOT/rtl"
   if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-      --timescale 1ps/1ps --top-module "$BENCH" -GELEMENTS="$SIZE" -Mdir "$BUILD" \
+      --timescale 1ps/1ps --top-module "$BENCH" -GELEMENTS="$SIZE" $PARAMETERS -Mdir "$BUILD" \
       -I"$ROOT"/tests/unit "$ROOT"/tests/unit/"$BENCH".sv \
-      "$ROOT"/rtl/top/*.sv "$ROOT"/rtl/common/*.sv "$ROOT"/rtl/tile/*.sv \
-      "$ROOT"/rtl/macros/*.v \
+      "$SOURCE_ROOT"/rtl/top/*.sv "$SOURCE_ROOT"/rtl/common/*.sv "$SOURCE_ROOT"/rtl/tile/*.sv \
+      "$SOURCE_ROOT"/rtl/macros/*.v \
       -v "$CELLS"/asap7sc7p5t_AO_RVT_TT_201020.v \
       -v "$CELLS"/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
       -v "$CELLS"/asap7sc7p5t_SEQ_RVT_TT_220101.v > "$BUILD"/build.log 2>&1; then
@@ -38,7 +41,8 @@ run() {
 run top_array 12
 run top_array 6
 run top_array 14
-run top_reset 12
+# The ID register's revision is 1 from release 1.1 on (REVISION=1)
+run top_reset 12 -GREVISION="${REVISION:-0}"
 
 echo "$PASSED passed, $FAILED failed"
 [ "$FAILED" -eq 0 ]

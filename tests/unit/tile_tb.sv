@@ -292,14 +292,21 @@ module tile_tb;
     @(negedge core_clk);
     cycles++;
 
-    // Compare the edges with what the last cycle's inputs must give
+    // Compare the edges with what the last cycle's inputs must give. From
+    // release 1.2 the word and data are undefined while their valid bit is 0.
     if (checking) begin
-      expect_equal("bc_out", {bc_out_valid, bc_out_reset, bc_out_word, bc_out_data}, expect_bundle);
+      if (expect_bundle[193]) begin
+        expect_equal("bc_out", {bc_out_valid, bc_out_reset, bc_out_word, bc_out_data}, expect_bundle);
+      end else begin
+        expect_equal("bc_out flags", {bc_out_valid, bc_out_reset}, expect_bundle[193:192]);
+      end
       expect_equal("scan_out", {scan_out_w, scan_out_e}, '0);
       if (expect_cleared) begin
         expect_equal("rc_out_valid", rc_out_valid, 1'b0);
-      end else begin
+      end else if (expect_result[128] !== 1'b0) begin
         expect_equal("rc_out", {rc_out_valid, rc_out_data}, expect_result);
+      end else begin
+        expect_equal("rc_out_valid", rc_out_valid, 1'b0);
       end
     end
 

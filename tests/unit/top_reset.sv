@@ -3,7 +3,8 @@
 `timescale 1ps / 1ps
 
 module top_reset #(
-  parameter int ELEMENTS = 12
+  parameter int ELEMENTS = 12,
+  parameter int REVISION = 0
 );
 
   localparam int PROGRAM_WORDS = ELEMENTS + 9;
@@ -124,7 +125,7 @@ module top_reset #(
 
     $display("Checking the control port");
     register_read(12'h000, value);
-    check("identity", value == (32'h5150_0000 | ELEMENTS));
+    check("identity", value == (32'h5150_0000 | (REVISION << 8) | ELEMENTS));
     register_read(12'h01C, value);
     check("unlisted address reads 0", value == 32'h0);
     register_read(12'h004, value);
