@@ -80,40 +80,51 @@ views: build/$(LEVEL)/qpa_tile.lef $(foreach corner,$(VIEW_CORNERS),build/$(LEVE
 test:
 	python3 tests/run_all.py
 
-# Sign-off of every level from a clean checkout, then the project's own checks
-# The array is signed off as its ECO, which starts from the rebuilt 1.0
-# database. SIGNOFF_OPTIONS=--release applies the release bars. The mutant
-# proofs and the damaged-view check depend only on the frozen RTL and the
-# hand-off scripts, so they run here and not in CI. The proofs run beside
-# the rest, on PROOF_JOBS cores.
+# Sign-off of release 1.2 from a clean checkout, then the project's own checks
+# Both levels of the low-power base are built, signed off, proved equal to
+# their RTL and checked, and their views written. Releases 1.0 and 1.1 are
+# rebuilt beside them and compared with the checksums of their hand-offs.
+# SIGNOFF_OPTIONS=--release applies the release bars. The mutant proofs and
+# the damaged-view check depend only on the RTL and the hand-off scripts, so
+# they run here and not in CI. The proofs run beside the rest, on
+# PROOF_JOBS cores.
 SIGNOFF_OPTIONS ?=
-.PHONY: signoff signoff-levels check-release-1.0 prove-mutants
+.PHONY: signoff signoff-levels check-releases check-release-1.0 check-release-1.1 prove-mutants
 signoff:
 	@mkdir -p build/logs
 	@$(MAKE) prove-mutants > build/logs/prove_mutants.log 2>&1 & proofs=$$!; \
+	$(MAKE) check-releases > build/logs/check_releases.log 2>&1 & releases=$$!; \
 	status=0; $(MAKE) signoff-levels || status=1; \
+	echo "Waiting for the rebuilt releases 1.0 and 1.1"; \
+	wait $$releases || { tail -20 build/logs/check_releases.log; status=1; }; \
+	grep "passed, .* failed" build/logs/check_releases.log; \
 	echo "Waiting for the mutant proofs"; \
 	wait $$proofs || { tail -20 build/logs/prove_mutants.log; status=1; }; \
 	tail -3 build/logs/prove_mutants.log; exit $$status
 
 signoff-levels:
-	$(MAKE) final gds views LEVEL=qpa_tile
-	signoff run $(SIGNOFF_OPTIONS) signoff/qpa_tile.toml
-	$(MAKE) final gds LEVEL=qpa_array
-	$(MAKE) eco
-	signoff run $(SIGNOFF_OPTIONS) signoff/qpa_array_eco.toml
-	$(MAKE) equivalence LEVEL=qpa_tile
-	$(MAKE) equivalence LEVEL=qpa_array
-	$(MAKE) eco-equivalence
-	$(MAKE) checks
-	$(MAKE) handoff
-	$(MAKE) handoff-damage
-	$(MAKE) check-release-1.0
+	$(MAKE) final gds views LEVEL=qpa_tile_lp
+	signoff run $(SIGNOFF_OPTIONS) signoff/qpa_tile_lp.toml
+	$(MAKE) final gds LEVEL=qpa_array_lp
+	signoff run $(SIGNOFF_OPTIONS) signoff/qpa_array_lp.toml
+	$(MAKE) equivalence LEVEL=qpa_tile_lp
+	$(MAKE) equivalence LEVEL=qpa_array_lp
+	$(MAKE) checks RELEASE=1.2
+	$(MAKE) handoff RELEASE=1.2
+	$(MAKE) handoff-damage RELEASE=1.2
 
-# Rebuilt release 1.0 against the checksums of its hand-off
+check-releases:
+	$(MAKE) check-release-1.0
+	$(MAKE) check-release-1.1
+
+# Rebuilt releases 1.0 and 1.1 against the checksums of their hand-offs
 check-release-1.0:
 	$(MAKE) handoff RELEASE=1.0
 	python3 tests/handoff/compare_release.py runs/12-release-1.0.sha256 --build build/release-1.0
+
+check-release-1.1:
+	$(MAKE) handoff RELEASE=1.1
+	python3 tests/handoff/compare_release.py runs/15-release-1.1.sha256 --build build/release-1.1
 
 # Proofs that the mutants which survive the bench change no output
 PROOF_JOBS ?= 4

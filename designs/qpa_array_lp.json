@@ -61,7 +61,7 @@
     ],
     "inc": [],
     "data": [
-      "build/qpa_lp/src/tests/cases"
+      "build/qpa_array_eco/src/tests/cases"
     ],
     "seconds": 12,
     "plusargs": [

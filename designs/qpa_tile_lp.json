@@ -50,7 +50,7 @@
     ],
     "inc": [],
     "data": [
-      "build/qpa_lp/src/tests/cases"
+      "build/qpa_array_eco/src/tests/cases"
     ],
     "instance": "dut.north_row[0].u_north_tile",
     "plusargs": [

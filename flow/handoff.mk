@@ -1,16 +1,25 @@
 # Hand-off views of both levels
 
-# RELEASE picks the array's database: the routed array for 1.0, its ECO for
-# 1.1. The folder build/release-RELEASE links each level's build folder and
-# sign-off run under the level's own name, so that the views, the read-back
+# RELEASE picks the levels' databases: the routed tile and array for 1.0,
+# the same tile and the array's ECO for 1.1, and the low-power base for 1.2.
+# The folder build/release-RELEASE links each level's build folder and
+# sign-off run under the module's name, so that the views, the read-back
 # and the manifest take them from there.
-RELEASE ?= 1.1
+RELEASE ?= 1.2
+RELEASE_TILE_1.0 := qpa_tile
+RELEASE_TILE_1.1 := qpa_tile
+RELEASE_TILE_1.2 := qpa_tile_lp
 RELEASE_ARRAY_1.0 := qpa_array
 RELEASE_ARRAY_1.1 := qpa_array_eco
+RELEASE_ARRAY_1.2 := qpa_array_lp
 RELEASE_BUILD := build/release-$(RELEASE)
 ifeq ($(RELEASE_ARRAY_$(RELEASE)),)
-$(error no release $(RELEASE); the releases are 1.0 and 1.1)
+$(error no release $(RELEASE); the releases are 1.0, 1.1 and 1.2)
 endif
+
+# Level whose settings each module's views are made with
+HANDOFF_SETTINGS_qpa_tile := $(RELEASE_TILE_$(RELEASE))
+HANDOFF_SETTINGS_qpa_array := $(ARRAY_OF_$(RELEASE_ARRAY_$(RELEASE)))
 
 # HANDOFF_BUILD names the folder that the views are taken from. The release
 # folder is brought up to date first, and any other folder is taken as it is.
@@ -30,8 +39,8 @@ HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_NEW)/$(
 
 handoff:
 ifeq ($(HANDOFF_BUILD),$(RELEASE_BUILD))
-	$(MAKE) final gds views LEVEL=qpa_tile
-	$(MAKE) final gds LEVEL=qpa_array
+	$(MAKE) final gds views LEVEL=$(RELEASE_TILE_$(RELEASE))
+	$(MAKE) final gds LEVEL=$(ARRAY_OF_$(RELEASE_ARRAY_$(RELEASE)))
 ifeq ($(RELEASE_ARRAY_$(RELEASE)),qpa_array_eco)
 	$(MAKE) eco
 endif
@@ -47,9 +56,9 @@ endif
 # Link the release's build folders and sign-off runs
 release-folder:
 	mkdir -p $(RELEASE_BUILD)/signoff
-	ln -sfn ../qpa_tile $(RELEASE_BUILD)/qpa_tile
+	ln -sfn ../$(RELEASE_TILE_$(RELEASE)) $(RELEASE_BUILD)/qpa_tile
 	ln -sfn ../$(RELEASE_ARRAY_$(RELEASE)) $(RELEASE_BUILD)/qpa_array
-	ln -sfn ../../signoff/qpa_tile $(RELEASE_BUILD)/signoff/qpa_tile
+	ln -sfn ../../signoff/$(RELEASE_TILE_$(RELEASE)) $(RELEASE_BUILD)/signoff/qpa_tile
 	ln -sfn ../../signoff/$(RELEASE_ARRAY_$(RELEASE)) $(RELEASE_BUILD)/signoff/qpa_array
 
 handoff-views: $(HANDOFF_VIEWS)
@@ -80,7 +89,7 @@ $(HANDOFF_NEW)/$(1)/$(1).spef: $(HANDOFF_BUILD)/$(1)/6_final.spef
 $(HANDOFF_NEW)/$(1)/$(1).pg.v: $(HANDOFF_BUILD)/$(1)/6_final.odb
 	@echo "Writing the netlist of $(1) with its supplies"
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)
-	$(HANDOFF_ENV) LEVEL=$(1) BUILD_DIR=$(HANDOFF_BUILD)/$(1) HANDOFF_NETLIST=$$@ \
+	$(HANDOFF_ENV) LEVEL=$(HANDOFF_SETTINGS_$(1)) TOP=$(1) BUILD_DIR=$(HANDOFF_BUILD)/$(1) HANDOFF_NETLIST=$$@ \
 	  $$(LAYOUT) flow/handoff_constraints.tcl > $(HANDOFF_LOGS)/$(1)_netlist.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/$(1)_netlist.log; exit 1; }
 
@@ -88,7 +97,7 @@ $(HANDOFF_NEW)/$(1)/$(1).pg.v: $(HANDOFF_BUILD)/$(1)/6_final.odb
 $(HANDOFF_NEW)/$(1)/$(1)_%.sdc: $(HANDOFF_BUILD)/$(1)/6_final.odb $$(SDC_$(1))
 	@echo "Writing the $$* constraints of $(1)"
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)
-	$(HANDOFF_ENV) LEVEL=$(1) BUILD_DIR=$(HANDOFF_BUILD)/$(1) SDC_FILE=$$(SDC_$(1)) HANDOFF_MODE=$$* \
+	$(HANDOFF_ENV) LEVEL=$(HANDOFF_SETTINGS_$(1)) TOP=$(1) BUILD_DIR=$(HANDOFF_BUILD)/$(1) SDC_FILE=$$(SDC_$(1)) HANDOFF_MODE=$$* \
 	  HANDOFF_SDC=$$@ $$(LAYOUT) flow/handoff_constraints.tcl > $(HANDOFF_LOGS)/$(1)_$$*_sdc.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/$(1)_$$*_sdc.log; exit 1; }
 endef
@@ -104,7 +113,8 @@ $(HANDOFF_NEW)/qpa_tile/qpa_tile_%.lib: $(HANDOFF_BUILD)/qpa_tile/qpa_tile_%.lib
 $(HANDOFF_NEW)/qpa_array/qpa_array.lef: $(HANDOFF_BUILD)/qpa_array/6_final.odb
 	@echo "Writing the array abstract"
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	$(HANDOFF_ENV) LEVEL=qpa_array BUILD_DIR=$(HANDOFF_BUILD)/qpa_array SDC_FILE=$(SDC_qpa_array) TILE_LIB= \
+	$(HANDOFF_ENV) LEVEL=$(HANDOFF_SETTINGS_qpa_array) TOP=qpa_array BUILD_DIR=$(HANDOFF_BUILD)/qpa_array \
+	  SDC_FILE=$(SDC_qpa_array) TILE_LIB= \
 	  STAGE_INPUT=$< ABSTRACT_LEF=$@ $(LAYOUT) flow/abstract.tcl \
 	  > $(HANDOFF_LOGS)/qpa_array_abstract.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/qpa_array_abstract.log; exit 1; }
@@ -113,7 +123,8 @@ $(HANDOFF_NEW)/qpa_array/qpa_array.lef: $(HANDOFF_BUILD)/qpa_array/6_final.odb
 $(HANDOFF_NEW)/qpa_array/qpa_array_%.lib: $(HANDOFF_BUILD)/qpa_array/6_final.odb $(HANDOFF_BUILD)/qpa_tile/qpa_tile_%.lib
 	@echo "Writing the array's $* view"
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	$(HANDOFF_ENV) LEVEL=qpa_array BUILD_DIR=$(HANDOFF_BUILD)/qpa_array SDC_FILE=$(SDC_qpa_array) SDC_FOR_VIEWS=1 \
+	$(HANDOFF_ENV) LEVEL=$(HANDOFF_SETTINGS_qpa_array) TOP=qpa_array BUILD_DIR=$(HANDOFF_BUILD)/qpa_array \
+	  SDC_FILE=$(SDC_qpa_array) SDC_FOR_VIEWS=1 \
 	  TILE_LIB=$(HANDOFF_BUILD)/qpa_tile/qpa_tile_slow.lib STAGE_INPUT=$< VIEW_CORNER=$* VIEW_FILE=$@ \
 	  $(LAYOUT) flow/views.tcl > $(HANDOFF_LOGS)/qpa_array_view_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/qpa_array_view_$*.log; exit 1; }

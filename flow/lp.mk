@@ -8,8 +8,10 @@ LP_SOURCE := $(LP_DIR)/src
 LP_PATCHES := $(sort $(wildcard eco/1.1-*.patch)) $(sort $(wildcard lp/*.patch))
 LP_COPIED := rtl tb model tests/cases tests/model doc/seed_table.rst
 
+# The bench of release 1.1, which 1.2 keeps, reads its cases from the ECO's
+# copy, so that copy is made too.
 .PHONY: lp-sources
-lp-sources: $(LP_SOURCE)/applied
+lp-sources: $(LP_SOURCE)/applied $(ECO_SOURCE)/applied
 
 # Apply the patches to a copy of the sources
 $(LP_SOURCE)/applied: $(LP_DIR)/stamps/sources.hash
