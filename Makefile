@@ -314,21 +314,44 @@ $(STAGES): %: build/$(LEVEL)/%.odb
 
 # Project checks
 # Targets that sign-off does not measure, on what the flow has built so far.
-# The array is the database of RELEASE (see flow/handoff.mk), and its reset
-# check simulates the RTL of that release.
+# Both levels are those of RELEASE, read through the links of its release
+# folder (see flow/handoff.mk), and the reset check simulates the RTL of that
+# release.
 .PHONY: checks check-scan check-reset check-targets check-timing
 CHECK_ENV = BENCH_SIMULATOR='$(CHECK_SIMULATOR)' CHECK_TIMER='$(CHECK_TIMER)' PLATFORM_DIR=$(PLATFORM_DIR)
-CHECK_ARRAY = build/$(RELEASE_ARRAY_$(RELEASE))
-CHECK_RTL = $(if $(filter qpa_array_eco,$(RELEASE_ARRAY_$(RELEASE))),\
-	$(foreach file,$(RTL_qpa_array),--replace $(file)=$(ECO_SOURCE)/$(file)))
+CHECK_BUILD = $(RELEASE_BUILD)
+CHECK_ARRAY = $(CHECK_BUILD)/qpa_array
+CHECK_OPTIONS = --build $(CHECK_BUILD)
 
-checks: check-reset check-scan check-targets check-timing
+# Patched sources of the releases after 1.0
+# The low-power patches also change tile modules below qpa_tile, so every
+# file of both levels is taken from the copy.
+CHECK_SOURCE_1.1 = $(ECO_SOURCE)
+CHECK_SOURCE_1.2 = $(LP_SOURCE)
+CHECK_RTL = $(if $(CHECK_SOURCE_$(RELEASE)),\
+	$(foreach file,$(sort $(RTL_qpa_tile) $(RTL_qpa_array)),--replace $(file)=$(CHECK_SOURCE_$(RELEASE))/$(file)))
+
+# The ECO keeps the scan chains of the database that it started from
+CHECK_SCAN_RECORD = build/$(ARRAY_OF_$(RELEASE_ARRAY_$(RELEASE)))/scan_chains.txt
+
+checks: check-reset check-scan check-targets check-timing $(if $(filter 1.2,$(RELEASE)),check-gating)
+
+# Clock gate enables, SRAM clocks and a reset with the gates closed, on the RTL of release 1.2
+.PHONY: check-gating
+check-gating: lp-sources
+	@status=0; \
+	$(CHECK_ENV) python3 tests/gating/run_gating_reset.py || status=1; \
+	$(CHECK_ENV) python3 tests/gating/run_gate_check.py || status=1; \
+	exit $$status
+
+check-scan check-targets check-timing: | $(RELEASE_LINKS)
 
 check-scan:
 	@status=0; \
-	$(CHECK_ENV) python3 tests/scan/scan_shift.py tile || status=1; \
+	$(CHECK_ENV) python3 tests/scan/scan_shift.py tile $(CHECK_OPTIONS) || status=1; \
 	for case in top array; do \
-	  $(CHECK_ENV) python3 tests/scan/scan_shift.py $$case --netlist $(CHECK_ARRAY)/6_final.v || status=1; \
+	  $(CHECK_ENV) python3 tests/scan/scan_shift.py $$case $(CHECK_OPTIONS) --netlist $(CHECK_ARRAY)/6_final.v \
+	    --top-record $(CHECK_SCAN_RECORD) || status=1; \
 	done; exit $$status
 
 check-reset:
@@ -336,13 +359,13 @@ check-reset:
 
 check-targets:
 	@status=0; \
-	$(CHECK_ENV) python3 tests/targets/check_targets.py qpa_tile || status=1; \
-	$(CHECK_ENV) python3 tests/targets/check_targets.py qpa_array --def $(CHECK_ARRAY)/6_final.def \
+	$(CHECK_ENV) python3 tests/targets/check_targets.py qpa_tile $(CHECK_OPTIONS) || status=1; \
+	$(CHECK_ENV) python3 tests/targets/check_targets.py qpa_array $(CHECK_OPTIONS) --def $(CHECK_ARRAY)/6_final.def \
 	  --report $(CHECK_ARRAY)/reports/pin_alignment.txt || status=1; \
 	exit $$status
 
 check-timing:
-	$(CHECK_ENV) python3 tests/timing/flat_timing.py --top-db $(CHECK_ARRAY)/6_final.odb
+	$(CHECK_ENV) python3 tests/timing/flat_timing.py $(CHECK_OPTIONS) --top-db $(CHECK_ARRAY)/6_final.odb
 
 # Equivalence of the last layout with the RTL
 # The routed DEF is proved unless it is older than the placed one.

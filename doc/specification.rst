@@ -671,7 +671,8 @@ open, so a closed gate never leaves a stale value where it is read.
      - ``read_first``, ``read_last``, ``read_final``,
        ``read_pass_offset`` and the ``word_`` copies
      - 24
-     - a program read in this or the previous cycle
+     - a program read in this cycle, or one in the previous cycle that no
+       core reset cancelled
      - beside the word that they describe
    * - ``u_sequencer.u_queue_gate``
      - ``queue_word``, ``queue_address``, ``queue_final``

@@ -149,14 +149,15 @@ def plan():
     # The layout threads are those that the Makefile pins (tile 8, array 7,
     # tile views 4), and the array's place step counts 8 for synthesis.
     steps = [
-        Step("qpa_lp.sources", "patched sources of the low-power base", "flow", ["make", "lp-sources"]),
+        Step("qpa_array_eco.sources", "patched sources of the ECO", "flow", ["make", "eco-sources"]),
+        Step("qpa_lp.sources", "patched sources of the low-power base", "flow", ["make", "lp-sources"],
+             after=("qpa_array_eco.sources",)),
         function_step("qpa_array_lp", FUNCTION_CORES["qpa_array_lp"], after=["qpa_lp.sources"]),
         place_step("qpa_tile_lp", 8, after=["qpa_lp.sources"]),
         final_step("qpa_tile_lp", 8, targets=("final", "views")),
         place_step("qpa_array_lp", 8, after=["qpa_tile_lp.final"]),
         final_step("qpa_array_lp", 7),
         function_step("qpa_array", FUNCTION_CORES["qpa_array"]),
-        Step("qpa_array_eco.sources", "patched sources of the ECO", "flow", ["make", "eco-sources"]),
         function_step("qpa_array_eco", FUNCTION_CORES["qpa_array_eco"], after=["qpa_array_eco.sources"]),
         place_step("qpa_tile", 8),
         final_step("qpa_tile", 8, targets=("final", "views")),
@@ -207,6 +208,12 @@ def plan():
         bench = script.stem[4:]
         steps.append(Step(f"unit.{bench}", f"unit bench {bench}", "unit",
                           ["bash", str(script.relative_to(ROOT))], threads=UNIT_CORES))
+        steps.append(Step(f"unit.{bench}_lp", f"unit bench {bench} on the low-power base", "unit",
+                          ["env", "SOURCE=build/qpa_lp/src", "UNIT_TAG=lp", "REVISION=1",
+                           "bash", str(script.relative_to(ROOT))], threads=UNIT_CORES, after=("qpa_lp.sources",)))
+    steps.append(Step("checks.gating", "clock gate enables and SRAM clocks of the low-power base", "checks",
+                      ["make", "check-gating", f"CHECK_THREADS={CHECK_CORES}"], threads=CHECK_CORES,
+                      after=("qpa_lp.sources",)))
     steps.append(Step("checks.reset", "four-state reset", "checks", ["make", "check-reset"],
                       threads=CHECK_CORES, after=("qpa_array_eco.sources",)))
 
