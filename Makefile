@@ -240,7 +240,7 @@ $(foreach level,$(TILE_LEVELS),$(eval $(call TILE_ABSTRACT,$(level))))
 
 # Clock tree, routing and the final database
 # The top times its tiles by their slow and fast views from here on.
-BACK_END_INPUTS = flow/settings/back_end.tcl $(call level_back_end_settings,$*) flow/stage_report.tcl flow/hold_ends.tcl flow/early_branches.tcl tools/cts_options.tcl tools/hold_options.tcl \
+BACK_END_INPUTS = flow/settings/back_end.tcl $(call level_back_end_settings,$*) flow/stage_report.tcl flow/port_hold.tcl flow/hold_ends.tcl flow/early_branches.tcl tools/cts_options.tcl tools/hold_options.tcl \
 	flow/vt_share.tcl $(if $(call is_array,$*),$(call tile_views,$*))
 BACK_END_ENV = $(LAYOUT_ENV) $(if $(call is_array,$*),TILE_LIB=build/$(TILE_OF_$*)/qpa_tile_slow.lib)
 

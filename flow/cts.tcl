@@ -88,6 +88,16 @@ repair_timing -setup -setup_margin $post_tree_setup_margin
 source flow/hold_ends.tcl
 report_hold_ends $hold_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_tool_options
+
+# Pad the input ports' registers further
+# Flat timing counts the input delays from the mean clock arrival of every
+# register of the array, the tiles' among them. Where most top registers sit
+# behind clock gates, the top's own mean lands later than that, and the top
+# alone reads these ends better than flat timing does.
+if {$port_hold_margin > 0} {
+  source flow/port_hold.tcl
+  pad_port_hold $port_hold_margin
+}
 detailed_placement
 check_placement
 

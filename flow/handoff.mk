@@ -35,6 +35,9 @@ HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TILE_VIEW_DIR=$(HANDOFF_BUILD)/qpa_ti
 HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_NEW)/$(level)/$(level),\
 	.gds .v .pg.v .spef .lef $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) $(foreach corner,$(VIEW_CORNERS),_$(corner).lib)))
 
+# The pins and outline of both levels are frozen at release 1.0
+FROZEN_RECORD := runs/12-release-1.0.sha256
+
 .PHONY: handoff handoff-views handoff-check handoff-damage release-folder
 
 handoff:
@@ -49,6 +52,8 @@ endif
 	rm -rf $(HANDOFF_NEW)
 	$(MAKE) handoff-views HANDOFF_BUILD=$(abspath $(HANDOFF_BUILD))
 	$(MAKE) handoff-check HANDOFF_BUILD=$(abspath $(HANDOFF_BUILD))
+	python3 tests/handoff/compare_abstracts.py $(HANDOFF_NEW) --record $(FROZEN_RECORD) \
+	  --report $(HANDOFF_LOGS)/abstracts.txt
 	python3 flow/handoff_manifest.py $(HANDOFF_NEW) --build $(HANDOFF_BUILD) --release $(RELEASE)
 	rm -rf $(HANDOFF) && mv $(HANDOFF_NEW) $(HANDOFF)
 	@echo "Hand-off views of release $(RELEASE) are in $(HANDOFF)"
@@ -60,6 +65,12 @@ release-folder:
 	ln -sfn ../$(RELEASE_ARRAY_$(RELEASE)) $(RELEASE_BUILD)/qpa_array
 	ln -sfn ../../signoff/$(RELEASE_TILE_$(RELEASE)) $(RELEASE_BUILD)/signoff/qpa_tile
 	ln -sfn ../../signoff/$(RELEASE_ARRAY_$(RELEASE)) $(RELEASE_BUILD)/signoff/qpa_array
+
+# Make the links only where they are missing, because the project checks may
+# run beside a hand-off that reads through them
+RELEASE_LINKS := $(RELEASE_BUILD)/qpa_tile $(RELEASE_BUILD)/qpa_array
+$(RELEASE_LINKS) &:
+	@$(MAKE) --no-print-directory release-folder
 
 handoff-views: $(HANDOFF_VIEWS)
 

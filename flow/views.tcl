@@ -15,4 +15,4 @@ report_worst_slack -min
 report_clock_latency
 
 # Write the model
-write_timing_model -library_name $::env(LEVEL)_$corner -cell_name $top_name $::env(VIEW_FILE)
+write_timing_model -library_name ${top_name}_$corner -cell_name $top_name $::env(VIEW_FILE)

@@ -143,7 +143,6 @@ def floorplan_step(level):
 def plan():
     """Every CI step, in the order in which ready steps are started."""
     python = sys.executable
-    finals = ("qpa_tile.final", "qpa_array.final")
 
     # Longest chains first
     # The layout threads are those that the Makefile pins (tile 8, array 7,
@@ -166,7 +165,6 @@ def plan():
         Step("qpa_array_eco.final", "ECO of qpa_array on its routed database", "flow", ["make", "eco"],
              threads=8, after=("qpa_array.final", "qpa_array_eco.sources"), lock="layout"),
     ]
-    finals += ("qpa_array_eco.final",)
 
     # Gates, proofs and early sign-off of each level
     for level in LEVELS + LOW_POWER_LEVELS:
@@ -190,12 +188,13 @@ def plan():
         early_step("qpa_array_eco", "build/qpa_array_eco/6_final.def", ["qpa_array_eco.final"]),
     ]
 
-    # Checks on the final databases of release 1.1
+    # Checks on the final databases of release 1.2
+    lp_finals = ("qpa_tile_lp.final", "qpa_array_lp.final")
     steps += [
-        Step("checks.handoff", "hand-off views, read back", "checks", ["make", "handoff"],
-             threads=CHECK_CORES, after=finals, lock="layout"),
-        Step("checks.scan", "scan shift", "checks", ["make", "check-scan"], threads=CHECK_CORES, after=finals),
-        Step("checks.targets", "targets and pin alignment", "checks", ["make", "check-targets"], after=finals),
+        Step("checks.handoff", "hand-off views of release 1.2, read back", "checks", ["make", "handoff"],
+             threads=CHECK_CORES, after=lp_finals, lock="layout_lp"),
+        Step("checks.scan", "scan shift", "checks", ["make", "check-scan"], threads=CHECK_CORES, after=lp_finals),
+        Step("checks.targets", "targets and pin alignment", "checks", ["make", "check-targets"], after=lp_finals),
         function_step("qpa_tile", FUNCTION_CORES["qpa_tile"]),
         function_step("qpa_tile_lp", FUNCTION_CORES["qpa_tile_lp"], after=["qpa_lp.sources"]),
     ]
@@ -215,7 +214,7 @@ def plan():
                       ["make", "check-gating", f"CHECK_THREADS={CHECK_CORES}"], threads=CHECK_CORES,
                       after=("qpa_lp.sources",)))
     steps.append(Step("checks.reset", "four-state reset", "checks", ["make", "check-reset"],
-                      threads=CHECK_CORES, after=("qpa_array_eco.sources",)))
+                      threads=CHECK_CORES, after=("qpa_lp.sources",)))
 
     # Model and generated cases
     steps += [

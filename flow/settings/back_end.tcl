@@ -11,6 +11,7 @@ set clock_bottom_layer M4
 
 # Repair after the tree
 set hold_buffer_pattern {hold*}
+set port_hold_margin 0
 set max_hold_buffer_share 0.07
 
 # Routing

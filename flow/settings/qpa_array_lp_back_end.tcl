@@ -4,3 +4,10 @@
 # Each SRAM has a clock gate of its own in its wrapper, which takes the
 # place of the buffer at the SRAM's clock pin on the early branch.
 set sram_clock_gate u_clock_gate.u_icg
+
+# Repair after the tree
+# With the top's registers gated, flat timing read hold at the input ports'
+# registers 7.6 ps under the top alone (-2.5 against +5.1 ps at FF), so
+# those ends keep 8 ps more than the margin, and 3 ps for the routes.
+set port_hold_margin 16
+set port_hold_buffer BUFx2_ASAP7_75t_R

@@ -264,14 +264,14 @@ def cell_directions():
     return directions
 
 
-def netlist_from_def(level, def_path, output):
+def netlist_from_def(level, def_path, output, build):
     """Write a placed level's netlist with the open layout tool."""
     script = output.with_suffix(".tcl")
     lefs = [PLATFORM_DIR / "lef" / "asap7_tech_1x_201209.lef"]
     lefs += [PLATFORM_DIR / "lef" / f"asap7sc7p5t_28_{tag}_1x_220121a.lef" for tag in ("R", "L", "SL")]
     if level == "qpa_array":
         lefs += [PLATFORM_DIR / "lef" / f"{m}.lef" for m in ("fakeram_256x128", "fakeram_256x64")]
-        lefs.append(ROOT / "build" / "qpa_tile" / "qpa_tile.lef")
+        lefs.append(build / "qpa_tile" / "qpa_tile.lef")
     lines = [f"read_lef {lef}" for lef in lefs]
     lines.append(f"read_def {def_path}")
     lines.append(f"write_verilog -remove_cells {{FILLER* TAPCELL* DECAP*}} {output}")
@@ -283,20 +283,21 @@ def netlist_from_def(level, def_path, output):
         raise RuntimeError(f"could not write a netlist from {def_path}")
 
 
-def level_netlist(level, placed_only):
+def level_netlist(level, placed_only, build):
     """The final netlist unless the placed DEF is newer, else one written from the placed DEF."""
-    final = ROOT / "build" / level / "6_final.v"
-    placed = ROOT / "build" / level / "3_4_detail_place.def"
+    final = build / level / "6_final.v"
+    placed = build / level / "3_4_detail_place.def"
     if final.exists() and not placed_only and (
             not placed.exists() or final.stat().st_mtime >= placed.stat().st_mtime):
         return final
     if not placed.exists():
         raise FileNotFoundError(f"neither {final} nor {placed} exists")
-    output = ROOT / "build" / "checks" / "netlists" / f"{level}_placed.v"
+    # Name the copy after the level's own folder, which a release folder links under the module's name
+    output = ROOT / "build" / "checks" / "netlists" / f"{(build / level).resolve().name}_placed.v"
     output.parent.mkdir(parents=True, exist_ok=True)
     if not output.exists() or output.stat().st_mtime < placed.stat().st_mtime:
         print(f"Writing the netlist of {placed}")
-        netlist_from_def(level, placed, output)
+        netlist_from_def(level, placed, output, build)
     return output
 
 
@@ -441,10 +442,15 @@ def main():
                         help="simulator command with {top} and {files} in it")
     parser.add_argument("--placed", action="store_true",
                         help="write the netlists from the placed DEFs even where final netlists exist")
+    parser.add_argument("--build", default=str(ROOT / "build"),
+                        help="folder that holds the levels qpa_tile and qpa_array, such as a release folder")
+    parser.add_argument("--top-record", help="stitching record of the top, default BUILD/qpa_array/scan_chains.txt")
     parser.add_argument("--work", help="build folder, default build/checks/scan/CASE")
     args = parser.parse_args()
 
     started = time.time()
+    build = Path(args.build).absolute()
+    top_record = Path(args.top_record) if args.top_record else build / "qpa_array" / "scan_chains.txt"
     work = Path(args.work).resolve() if args.work else ROOT / "build" / "checks" / "scan" / args.case
     work.mkdir(parents=True, exist_ok=True)
     passed = failed = 0
@@ -461,10 +467,10 @@ def main():
 
         # Find the netlists
         tile_source = Path(args.tile_netlist or (args.netlist if args.case == "tile" else "")
-                           or level_netlist("qpa_tile", args.placed))
+                           or level_netlist("qpa_tile", args.placed, build))
         top_source = None
         if args.case != "tile":
-            top_source = Path(args.netlist or level_netlist("qpa_array", args.placed))
+            top_source = Path(args.netlist or level_netlist("qpa_array", args.placed, build))
         for source in (tile_source, top_source):
             if source is not None and not source.exists():
                 raise FileNotFoundError(f"no netlist {source}")
@@ -481,7 +487,7 @@ def main():
         tile_chains = trace_chains(tile_graph, tile_starts, {})
         for start, (end, length, parity, _) in tile_chains.items():
             print(f"  tile chain {start} to {end}: {length} flops, {'inverted' if parity else 'true'}")
-        problems = compare_record(ROOT / "build" / "qpa_tile" / "scan_chains.txt", tile_chains)
+        problems = compare_record(build / "qpa_tile" / "scan_chains.txt", tile_chains)
 
         # Trace the top's chains through the tiles
         if args.case == "tile":
@@ -503,7 +509,7 @@ def main():
                 tiles = sum("/" in step for step in path)
                 print(f"  chain {start} to {end}: {length} flops through {tiles} tile segments,"
                       f" {'inverted' if parity else 'true'}")
-            problems += compare_record(ROOT / "build" / "qpa_array" / "scan_chains.txt",
+            problems += compare_record(top_record,
                                        {k: v for k, v in chains.items()
                                         if not any("/" in s for s in v[3])})
         if len(chains) != CHAINS[args.case]:

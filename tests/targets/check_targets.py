@@ -28,10 +28,10 @@ DELAY_MASTER = re.compile(r"^(BUF|HB)")
 FLAVOR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 
-def default_def(level):
+def default_def(level, build):
     """The final DEF unless the placed one is newer."""
-    final = ROOT / "build" / level / "6_final.def"
-    placed = ROOT / "build" / level / "3_4_detail_place.def"
+    final = build / level / "6_final.def"
+    placed = build / level / "3_4_detail_place.def"
     if final.exists() and (not placed.exists() or final.stat().st_mtime >= placed.stat().st_mtime):
         return final
     return placed
@@ -191,11 +191,15 @@ def main():
     parser.add_argument("level", choices=("qpa_tile", "qpa_array"))
     parser.add_argument("--def", dest="def_file", help="default: the final DEF, or the placed one if newer")
     parser.add_argument("--tile-def", help="the tile's DEF, for the figures of the whole array")
-    parser.add_argument("--tile-lef", default=str(ROOT / "build" / "qpa_tile" / "qpa_tile.lef"))
-    parser.add_argument("--report", help="pin alignment report, default build/LEVEL/reports/pin_alignment.txt")
+    parser.add_argument("--tile-lef", help="default: BUILD/qpa_tile/qpa_tile.lef")
+    parser.add_argument("--build", default=str(ROOT / "build"),
+                        help="folder that holds the levels qpa_tile and qpa_array, such as a release folder")
+    parser.add_argument("--report", help="pin alignment report, default BUILD/LEVEL/reports/pin_alignment.txt")
     args = parser.parse_args()
 
-    def_path = Path(args.def_file) if args.def_file else default_def(args.level)
+    build = Path(args.build).absolute()
+    tile_lef = Path(args.tile_lef) if args.tile_lef else build / "qpa_tile" / "qpa_tile.lef"
+    def_path = Path(args.def_file) if args.def_file else default_def(args.level, build)
     note = " (placed, before the clock tree and hold repair)" if "3_4" in def_path.name else ""
     print(f"Checking the targets of {args.level} in {def_path}", flush=True)
     passed = failed = 0
@@ -208,7 +212,7 @@ def main():
 
     checks = []
     try:
-        masters = read_masters(args.tile_lef if args.level == "qpa_array" else None)
+        masters = read_masters(tile_lef if args.level == "qpa_array" else None)
         design = read_def(def_path)
         figures = cell_figures(design, masters)
     except Exception as error:
@@ -219,7 +223,7 @@ def main():
     checks.append(("hold buffer share", lambda: hold_message(figures, note)))
     checks.append(("SLVT share", lambda: slvt_message(figures)))
     if args.level == "qpa_array":
-        tile_def = Path(args.tile_def) if args.tile_def else default_def("qpa_tile")
+        tile_def = Path(args.tile_def) if args.tile_def else default_def("qpa_tile", build)
 
         def tile_figures():
             print(f"Reading the tile in {tile_def}", flush=True)
@@ -236,7 +240,7 @@ def main():
         checks.append(("hold buffer share of the whole array",
                        lambda: hold_message(whole_figures(), whole_note)))
         checks.append(("SLVT share of the whole array", lambda: slvt_message(whole_figures())))
-        report = Path(args.report) if args.report else ROOT / "build" / args.level / "reports" / "pin_alignment.txt"
+        report = Path(args.report) if args.report else build / args.level / "reports" / "pin_alignment.txt"
         checks.append(("pin alignment", lambda: check_alignment(design, masters, report)))
 
     for label, check in checks:

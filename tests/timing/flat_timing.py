@@ -22,12 +22,12 @@ INSERTION_MAX = {"core_clk": 650.0, "cfg_clk": 765.0}
 SKEW_MAX = 120.0
 
 
-def level_database(level, given):
+def level_database(level, given, build):
     """The given database, else the final one unless the placed one is newer."""
     if given:
         return Path(given)
-    final = ROOT / "build" / level / "6_final.odb"
-    placed = ROOT / "build" / level / "3_4_detail_place.odb"
+    final = build / level / "6_final.odb"
+    placed = build / level / "3_4_detail_place.odb"
     if final.exists() and (not placed.exists() or final.stat().st_mtime >= placed.stat().st_mtime):
         return final
     if placed.exists():
@@ -35,7 +35,7 @@ def level_database(level, given):
     raise FileNotFoundError(f"no placed or final database of {level}")
 
 
-def prepare_level(timer, level, database, work, corners):
+def prepare_level(timer, level, database, work, corners, build):
     """Write the level's netlist and its parasitics, estimated or extracted."""
     work.mkdir(parents=True, exist_ok=True)
     routed = database.name.startswith("6_final")
@@ -59,7 +59,7 @@ def prepare_level(timer, level, database, work, corners):
               f" parasitics of {level} from {database}", flush=True)
         environment = dict(os.environ, PLATFORM_DIR=str(PLATFORM_DIR), CHECK_WORK=str(work),
                            CHECK_LEVEL=level, LEVEL_DB=str(database), PARASITICS="none" if method == "signoff" else method,
-                           TILE_VIEW=str(ROOT / "build" / "qpa_tile" / "qpa_tile_slow.lib")
+                           TILE_VIEW=str(build / "qpa_tile" / "qpa_tile_slow.lib")
                            if level == "qpa_array" else "")
         log = work / "prepare.log"
         with open(log, "w") as handle:
@@ -167,10 +167,13 @@ def main():
     parser.add_argument("--top-db", help="default: the top's final database, or its placed one if newer")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"], choices=sorted(CORNER_NAMES))
     parser.add_argument("--modes", nargs="+", default=["func", "shift"], choices=["func", "shift"])
+    parser.add_argument("--build", default=str(ROOT / "build"),
+                        help="folder that holds the levels qpa_tile and qpa_array, such as a release folder")
     parser.add_argument("--work", help="build folder, default build/checks/timing")
     args = parser.parse_args()
 
     started = time.time()
+    build = Path(args.build).absolute()
     work = Path(args.work).resolve() if args.work else ROOT / "build" / "checks" / "timing"
     passed = failed = 0
 
@@ -187,10 +190,10 @@ def main():
         # Prepare each level
         levels = {}
         for level in LEVELS:
-            database = level_database(level, args.tile_db if level == "qpa_tile" else args.top_db)
+            database = level_database(level, args.tile_db if level == "qpa_tile" else args.top_db, build)
             if not database.exists():
                 raise FileNotFoundError(f"no database {database}")
-            levels[level] = prepare_level(args.timer, level, database, work / level, args.corners)
+            levels[level] = prepare_level(args.timer, level, database, work / level, args.corners, build)
             state = "routed" if levels[level]["routed"] else "placed"
             wires = {"estimate": "wires estimated from the placement",
                      "extract": "wires extracted from the routing",

@@ -1,0 +1,172 @@
+#!/usr/bin/env python3
+# Abstracts against release 1.0
+
+import argparse
+import hashlib
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import lef_view
+
+ROOT = Path(__file__).resolve().parent.parent.parent
+LEVELS = ("qpa_tile", "qpa_array")
+DIGITS = 4
+
+
+def sha256(path):
+    return hashlib.sha256(Path(path).read_bytes()).hexdigest()
+
+
+def recorded_digests(record, level):
+    """Checksums that the record gives for the level's LEF, by the name it lists."""
+    digests = {}
+    for line in Path(record).read_text().splitlines():
+        fields = line.split()
+        if len(fields) >= 2 and not line.startswith("#") and fields[1].endswith(f"/{level}/{level}.lef"):
+            digests[fields[1]] = fields[0]
+    return digests
+
+
+def find_reference(record, level, build, new_lef):
+    """The first copy of the release's LEF whose checksum matches the record."""
+    digests = recorded_digests(record, level)
+    if not digests:
+        raise ValueError(f"{record} lists no LEF of {level}")
+    # Look in release 1.0's folder, then the build folders, then other releases
+    folders = [build / "release-1.0", build] + sorted(set(build.glob("release-*")) - {build / "release-1.0"})
+    candidates = []
+    for folder in folders:
+        for name in digests:
+            if name.startswith("build/"):
+                candidates.append(folder / name.split("/", 1)[1])
+            elif folder != build:
+                candidates.append(folder / name)
+    candidates.append(new_lef)
+    wanted = set(digests.values())
+    for path in candidates:
+        if path.is_file() and sha256(path) in wanted:
+            return path
+    shown = ", ".join(sorted(digest[:12] for digest in wanted))
+    raise FileNotFoundError(f"no copy of the LEF of {level} with checksum {shown} under {build}"
+                            f" (make handoff RELEASE=1.0 writes one)")
+
+
+def outline(path, name):
+    """Class, foreign origin, origin and size of one macro, as written."""
+    figures = {"CLASS": "", "FOREIGN": "", "ORIGIN": "0 0", "SIZE": ""}
+    inside = False
+    for line in Path(path).read_text().splitlines():
+        words = line.replace(";", " ").split()
+        if words[:2] == ["MACRO", name]:
+            inside = True
+        elif not inside or not words:
+            continue
+        elif words[0] in ("PIN", "OBS") or words[:2] == ["END", name]:
+            break
+        elif words[0] in figures:
+            figures[words[0]] = " ".join(words[1:])
+    if not figures["SIZE"]:
+        raise ValueError(f"no macro {name} with a SIZE in {path}")
+    return figures
+
+
+def pin_shapes(pin):
+    return sorted((rect[0], *(round(value, DIGITS) for value in rect[1:])) for rect in pin.rects)
+
+
+def shape_text(shape):
+    layer, x0, y0, x1, y1 = shape
+    return f"{layer} ({x0:g}, {y0:g}) to ({x1:g}, {y1:g})"
+
+
+def compare_pins(new, old):
+    """Differences of names, directions, uses and shapes, and the number of shapes compared."""
+    problems = []
+    for name in sorted(set(old) - set(new)):
+        problems.append(f"{name} is missing")
+    for name in sorted(set(new) - set(old)):
+        problems.append(f"{name} is new")
+    shapes = 0
+    for name in sorted(set(new) & set(old)):
+        before, after = old[name], new[name]
+        if before.direction != after.direction:
+            problems.append(f"{name} is {after.direction or 'without direction'} where release 1.0 has"
+                            f" {before.direction}")
+        if before.use != after.use:
+            problems.append(f"{name} is USE {after.use} where release 1.0 has {before.use}")
+        old_shapes, new_shapes = pin_shapes(before), pin_shapes(after)
+        shapes += len(new_shapes)
+        if len(old_shapes) != len(new_shapes):
+            problems.append(f"{name} has {len(new_shapes)} shapes, release 1.0 has {len(old_shapes)}")
+        elif old_shapes != new_shapes:
+            moved = sorted(set(new_shapes) - set(old_shapes))
+            was = sorted(set(old_shapes) - set(new_shapes))
+            problems.append(f"{name} has {shape_text(moved[0])} where release 1.0 has {shape_text(was[0])}")
+    return problems, shapes
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("handoff", help="folder with LEVEL/LEVEL.lef of each level")
+    parser.add_argument("--record", default=str(ROOT / "runs" / "12-release-1.0.sha256"),
+                        help="checksums of release 1.0, which name its LEF files")
+    parser.add_argument("--build", default=str(ROOT / "build"), help="folder searched for a copy of those files")
+    parser.add_argument("--levels", nargs="+", default=list(LEVELS), choices=LEVELS)
+    parser.add_argument("--report", help="file that lists every difference")
+    args = parser.parse_args()
+
+    handoff = Path(args.handoff)
+    build = Path(args.build)
+    print(f"Comparing the abstracts in {handoff} with those of {Path(args.record).name}", flush=True)
+    passed = failed = 0
+    lines = []
+
+    def result(ok, label, message, problems=()):
+        nonlocal passed, failed
+        shown = "; ".join(problems[:4]) + (f"; and {len(problems) - 4} more" if len(problems) > 4 else "")
+        text = f"{'PASS' if ok else 'FAIL'} {label}: {shown or message}"
+        print(text, flush=True)
+        lines.append(text)
+        if len(problems) > 4:
+            lines.extend(f"  {problem}" for problem in problems)
+        passed += ok
+        failed += not ok
+
+    for level in args.levels:
+        new_lef = handoff / level / f"{level}.lef"
+        try:
+            reference = find_reference(args.record, level, build, new_lef)
+            print(f"{level}: {new_lef} against {reference} ({sha256(reference)[:12]})", flush=True)
+            same_bytes = sha256(new_lef) == sha256(reference)
+
+            # Compare the outline
+            new_outline, old_outline = outline(new_lef, level), outline(reference, level)
+            problems = [f"{key} {new_outline[key] or 'none'} where release 1.0 has {old_outline[key] or 'none'}"
+                        for key in old_outline if new_outline[key] != old_outline[key]]
+            size = new_outline["SIZE"].replace(" BY ", " x ")
+            result(not problems, f"outline of {level}", f"{size} um, origin {new_outline['ORIGIN']},"
+                   f" class {new_outline['CLASS']}, as in release 1.0", problems)
+
+            # Compare every pin with its shapes
+            new_macro = lef_view.read_lef(new_lef).get(level)
+            old_macro = lef_view.read_lef(reference).get(level)
+            if new_macro is None or old_macro is None:
+                raise ValueError(f"no macro {level} in {new_lef if new_macro is None else reference}")
+            problems, shapes = compare_pins(new_macro.pins, old_macro.pins)
+            result(not problems, f"pins of {level}",
+                   f"{len(new_macro.pins)} pins and {shapes} shapes with the names, directions, layers and"
+                   f" places of release 1.0{', file equal byte for byte' if same_bytes else ''}", problems)
+        except Exception as error:
+            result(False, f"abstract of {level}", f"could not compare: {error}")
+
+    if args.report:
+        Path(args.report).parent.mkdir(parents=True, exist_ok=True)
+        Path(args.report).write_text("\n".join(lines) + "\n")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed or not passed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
