@@ -20,6 +20,7 @@ CELL_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_2010
                "asap7sc7p5t_SIMPLE_RVT_TT_201020.v"]
 TILE_NETLIST = ROOT / "build" / "qpa_tile" / "6_final.v"
 ECO = ROOT / "build" / "qpa_array_eco"
+LP_SOURCE = ROOT / "build" / "qpa_lp" / "src"
 PLUSARGS = ["+test=workload", "+period_ns=0.833"]
 PERIOD_NS = 0.833
 CLOCK = "core_clk"
@@ -30,12 +31,17 @@ TILE_COPIES = [f"dut.{row}_row[{index}].u_{row}_tile" for row in ("north", "sout
 SRAM_MODELS = ["rtl/macros/fakeram_256x128.v", "rtl/macros/fakeram_256x64.v"]
 
 # The patched bench of release 1.1 names its cases from the repository root
-# (build/qpa_array_eco/src/tests/cases/...), so both levels run from there.
+# (build/qpa_array_eco/src/tests/cases/...), so both 1.1 levels run from there.
+# The low-power base's bench carries the same patch, so its runs start in a
+# folder of their own in which that path leads to the base's own cases.
 LEVELS = {
     "qpa_tile": {
         "module": "qpa_tile",
         "netlist": TILE_NETLIST,
+        "tile_netlist": TILE_NETLIST,
         "bench": ROOT / "tb" / "qpa_array_tb.sv",
+        "design": ROOT / "designs" / "qpa_tile.json",
+        "sram_models": [ROOT / name for name in SRAM_MODELS],
         "dump": "dump_tile.sv",
         "top": "power_dump_tile",
         "instance": "dut.north_row[0].u_north_tile",
@@ -44,7 +50,34 @@ LEVELS = {
     "qpa_array_eco": {
         "module": "qpa_array",
         "netlist": ECO / "6_final.v",
+        "tile_netlist": TILE_NETLIST,
         "bench": ECO / "src" / "tb" / "qpa_array_tb.sv",
+        "sram_models": [ROOT / name for name in SRAM_MODELS],
+        "dump": "dump_array.sv",
+        "top": "power_dump_array",
+        "instance": "dut",
+        "copies": [],
+    },
+    "qpa_tile_lp": {
+        "module": "qpa_tile",
+        "netlist": ROOT / "build" / "qpa_tile_lp" / "6_final.v",
+        "tile_netlist": ROOT / "build" / "qpa_tile_lp" / "6_final.v",
+        "bench": LP_SOURCE / "tb" / "qpa_array_tb.sv",
+        "design": ROOT / "designs" / "qpa_tile_lp.json",
+        "sram_models": [LP_SOURCE / name for name in SRAM_MODELS],
+        "cases": LP_SOURCE / "tests" / "cases",
+        "dump": "dump_tile.sv",
+        "top": "power_dump_tile",
+        "instance": "dut.north_row[0].u_north_tile",
+        "copies": TILE_COPIES,
+    },
+    "qpa_array_lp": {
+        "module": "qpa_array",
+        "netlist": ROOT / "build" / "qpa_array_lp" / "6_final.v",
+        "tile_netlist": ROOT / "build" / "qpa_tile_lp" / "6_final.v",
+        "bench": LP_SOURCE / "tb" / "qpa_array_tb.sv",
+        "sram_models": [LP_SOURCE / name for name in SRAM_MODELS],
+        "cases": LP_SOURCE / "tests" / "cases",
         "dump": "dump_array.sv",
         "top": "power_dump_array",
         "instance": "dut",
@@ -152,18 +185,24 @@ def file_list(level, settings, args, work, vcd):
     tile_copy = work / "qpa_tile_sim.v"
     simulation_netlist(args.tile_netlist, tile_copy)
     files = cells + [tile_copy]
-    if level == "qpa_tile":
-        design = json.loads((ROOT / "designs" / "qpa_tile.json").read_text())
-        top_rtl = [ROOT / name for name in design["bench"]["files"] if not name.startswith("tb/")]
+    if "design" in settings:
+        design = settings["design"]
+        description = json.loads(design.read_text())
+
+        # Add the shared modules of the design's own list, such as the clock gate
+        # wrapper, which the top's RTL of release 1.2 uses as well
+        top_rtl = [ROOT / name for name in description["bench"]["files"] if Path(name).parent.name != "tb"]
+        top_rtl += [ROOT / name for name in description["files"]
+                    if Path(name).parent.name == "common" and ROOT / name not in top_rtl]
         tile_rtl = [name for name in top_rtl if name.parent.name == "tile"]
         if tile_rtl:
-            raise RuntimeError(f"the bench files of designs/qpa_tile.json include tile RTL: {tile_rtl[0]}")
+            raise RuntimeError(f"the bench files of {relative(design)} include tile RTL: {tile_rtl[0]}")
         files += top_rtl
     else:
         top_copy = work / "qpa_array_sim.v"
         simulation_netlist(args.netlist, top_copy)
         files.append(top_copy)
-    files += [ROOT / name for name in SRAM_MODELS]
+    files += settings["sram_models"]
     files += [args.bench, POWER / "dump_traffic.sv", POWER / settings["dump"]]
     for path in files:
         if not Path(path).is_file():
@@ -171,6 +210,30 @@ def file_list(level, settings, args, work, vcd):
     listing = work / "files.f"
     listing.write_text("\n".join([str(f) for f in files] + PLUSARGS + [f"+power_vcd={vcd}"]) + "\n")
     return listing
+
+
+def bench_cases(bench):
+    """Case folder that the bench names, relative to where it runs."""
+    match = re.search(r'case_folder\s*=\s*\$sformatf\("([^"%]+)/%s', Path(bench).read_text())
+    if not match:
+        raise RuntimeError(f"no case folder in {bench}")
+    return Path(match[1])
+
+
+def case_run_folder(bench, cases, work):
+    """A run folder in which the bench's case path leads to the level's own cases."""
+    named = bench_cases(bench)
+    if not Path(cases).is_dir():
+        raise FileNotFoundError(f"no case folder {cases}")
+    if (ROOT / named).resolve() == Path(cases).resolve():
+        return ROOT
+    run_dir = Path(work) / "run"
+    link = run_dir / named
+    if link.is_symlink():
+        link.unlink()
+    link.parent.mkdir(parents=True, exist_ok=True)
+    link.symlink_to(Path(cases).resolve(), target_is_directory=True)
+    return run_dir
 
 
 def simulate(command, run_dir, log):
@@ -335,7 +398,7 @@ def main():
                         help="simulator command with {top} and {files} in it")
     parser.add_argument("--out", help="output folder, default build/power/activity/LEVEL")
     parser.add_argument("--netlist", help="netlist of the level, default its 6_final.v")
-    parser.add_argument("--tile-netlist", help="netlist of the tile, default build/qpa_tile/6_final.v")
+    parser.add_argument("--tile-netlist", help="netlist of the tile, default that of the level's tile")
     parser.add_argument("--bench", help="bench source, default the level's bench")
     parser.add_argument("--run-dir", help="working folder of the simulation, default the repository root")
     parser.add_argument("--keep-vcd", action="store_true", help="keep the VCD file after conversion")
@@ -346,9 +409,9 @@ def main():
     out = absolute(args.out) if args.out else ROOT / "build" / "power" / "activity" / args.level
     work = out / "sim"
     args.netlist = absolute(args.netlist or settings["netlist"])
-    args.tile_netlist = absolute(args.tile_netlist or TILE_NETLIST)
+    args.tile_netlist = absolute(args.tile_netlist or settings["tile_netlist"])
     args.bench = absolute(args.bench or settings["bench"])
-    run_dir = absolute(args.run_dir) if args.run_dir else ROOT
+    run_dir = absolute(args.run_dir) if args.run_dir else None
 
     try:
         if not args.simulator:
@@ -359,9 +422,11 @@ def main():
         for path in (args.netlist, args.tile_netlist, args.bench):
             if not path.is_file():
                 raise FileNotFoundError(f"no file {path}")
+        work.mkdir(parents=True, exist_ok=True)
+        if run_dir is None:
+            run_dir = case_run_folder(args.bench, settings["cases"], work) if "cases" in settings else ROOT
         if not run_dir.is_dir():
             raise FileNotFoundError(f"no folder {run_dir}")
-        work.mkdir(parents=True, exist_ok=True)
 
         # Read the level's nets
         note(f"Reading the nets of {settings['module']} from {relative(args.netlist)}")
@@ -388,6 +453,9 @@ def main():
         if code != 0:
             raise RuntimeError(f"the simulator exited with {code}, see {log}")
         bench = read_log(log, run_dir)
+        cases = (run_dir / bench["case"]).resolve()
+        if "cases" in settings and not cases.is_relative_to(settings["cases"].resolve()):
+            raise RuntimeError(f"the bench read {bench['case']}, which is not under {relative(settings['cases'])}")
         if not vcd.is_file():
             raise RuntimeError(f"the simulation wrote no {vcd}")
         vcd_bytes = vcd.stat().st_size

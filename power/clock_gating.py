@@ -11,6 +11,8 @@ import time
 from collections import defaultdict
 from pathlib import Path
 
+from activity import case_run_folder
+
 ROOT = Path(__file__).resolve().parent.parent
 BENCH_ROOT = "qpa_array_tb"
 LEVELS = {
@@ -18,11 +20,27 @@ LEVELS = {
         "design": "designs/qpa_tile.json",
         "registers": "build/qpa_tile/1_synth.registers.tsv",
         "scope": "dut.north_row[0].u_north_tile",
+        "macros": "rtl/macros",
     },
     "qpa_array_eco": {
         "design": "designs/qpa_array_eco.json",
         "registers": "build/qpa_array_eco/1_synth.registers.tsv",
         "scope": "dut",
+        "macros": "rtl/macros",
+    },
+    "qpa_tile_lp": {
+        "design": "designs/qpa_tile_lp.json",
+        "registers": "build/qpa_tile_lp/1_synth.registers.tsv",
+        "scope": "dut.north_row[0].u_north_tile",
+        "macros": "build/qpa_lp/src/rtl/macros",
+        "cases": "build/qpa_lp/src/tests/cases",
+    },
+    "qpa_array_lp": {
+        "design": "designs/qpa_array_lp.json",
+        "registers": "build/qpa_array_lp/1_synth.registers.tsv",
+        "scope": "dut",
+        "macros": "build/qpa_lp/src/rtl/macros",
+        "cases": "build/qpa_lp/src/tests/cases",
     },
 }
 CLOCK_PORTS = ("clk", "core_clk", "cfg_clk")
@@ -170,9 +188,9 @@ def main():
     # Simulate the workload at RTL
     design = json.loads((ROOT / level["design"]).read_text())
     bench = design["bench"]
-    files = design["files"] + bench["files"] if args.level == "qpa_array_eco" else \
+    files = design["files"] + bench["files"] if args.level.startswith("qpa_array") else \
         bench["files"][:-1] + design["files"] + bench["files"][-1:]
-    files += [str(p.relative_to(ROOT)) for p in sorted((ROOT / "rtl" / "macros").glob("*.v"))]
+    files += [str(p.relative_to(ROOT)) for p in sorted((ROOT / level["macros"]).glob("*.v"))]
     files = [str(CELL_MODELS / name) for name in CELL_FILES] + files
     for name in files:
         if not (ROOT / name).exists():
@@ -183,13 +201,24 @@ def main():
     file_list = out / "files.f"
     file_list.write_text("\n".join([str(ROOT / f) for f in files] + [str(dumper.resolve())] + WORKLOAD) + "\n")
     command = args.simulator.format(top=f"{BENCH_ROOT} --top power_gating_dump", files=file_list.resolve())
-    print(f"simulating the workload: {command}", flush=True)
+    run_dir = ROOT
+    if "cases" in level:
+        try:
+            run_dir = case_run_folder(ROOT / bench["files"][-1], ROOT / level["cases"], Path(os.path.abspath(out)))
+        except (OSError, RuntimeError) as error:
+            fail(str(error))
+    print(f"simulating the workload in {run_dir}: {command}", flush=True)
     log = out / "simulation.log"
     with open(log, "w") as handle:
-        run = subprocess.run(command, shell=True, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
+        run = subprocess.run(command, shell=True, cwd=run_dir, stdout=handle, stderr=subprocess.STDOUT)
     text = log.read_text()
     if run.returncode != 0 or "BENCH PASS" not in text:
         fail(f"workload run did not pass (exit {run.returncode}), see {log}")
+
+    # Stop on a run whose case files were not found, which passes with no traffic
+    case = re.search(r"^cycle 0: run workload from (\S+),", text, re.M)
+    if not case or not (run_dir / case[1]).is_dir() or "FIGURE workload_end_ns" not in text:
+        fail(f"the workload kernel did not run (case folder {case[1] if case else 'not printed'}), see {log}")
     if not vcd.exists():
         fail(f"no waveform written to {vcd}")
     print(f"simulated in {time.time() - started:.0f} s, reading {vcd.stat().st_size / 1e6:.0f} MB", flush=True)

@@ -36,6 +36,7 @@ TOP_UNITS = [
     ("ports", "ports"),
 ]
 OTHER_UNIT = ("other", "not attributed")
+TILE_OF = {"qpa_array_eco": "qpa_tile", "qpa_array_lp": "qpa_tile_lp"}
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP|PHY_EDGE|TAP_)")
 
 ATTRIBUTION_RULE = (
@@ -351,7 +352,7 @@ def attribute(design, kinds, unit_keys, level):
 
     # Decode of the tile
     decode = set()
-    if level == "qpa_tile":
+    if not level.startswith("qpa_array"):
         instruction = 0
         tile_id = 0
         for key, index in endpoint_id.items():
@@ -576,6 +577,7 @@ def clock_gate_table(design, kinds, units, rows, header):
         if gated is None or gated not in rows:
             fail(f"clock gate {name} has no gated clock net in the activity")
         registers = Counter()
+        srams = []
         front = [gated]
         seen = set()
         while front:
@@ -588,13 +590,93 @@ def clock_gate_table(design, kinds, units, rows, header):
                     continue
                 if kinds[instance] == "register":
                     registers[register_stem(instance)] += 1
+                elif kinds[instance] == "sram":
+                    srams.append(instance)
                 elif kinds[instance] == "clock_buffer":
                     front.extend(design.outputs(instance))
         enabled = rows[gated][0] / 2 / cycles
         duty = rows[enable][1] / window if enable in rows else None
         table.append(dict(gate=name, unit=units.get(name, "other"), enabled_share=enabled,
                           enable_duty=duty, registers=sum(registers.values()),
-                          register_groups=dict(sorted(registers.items()))))
+                          register_groups=dict(sorted(registers.items())), srams=sorted(srams)))
+    return table
+
+
+def gated_branches(design, kinds, workload, clock_only):
+    """Clock gates by what they stop, with the buffers, nets and clock pins behind them."""
+    branches = {}
+    for gate in sorted(name for name, kind in kinds.items() if kind == "clock_gate"):
+        buffers = []
+        registers = []
+        srams = []
+        front = list(design.outputs(gate))
+        seen = set()
+        while front:
+            net = front.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for instance, pin in design.loads.get(net, []):
+                if instance == "port":
+                    continue
+                kind = kinds[instance]
+                if kind == "clock_buffer":
+                    buffers.append(instance)
+                    front.extend(design.outputs(instance))
+                elif kind == "register":
+                    registers.append(instance)
+                elif kind == "sram":
+                    srams.append(instance)
+        key = "SRAM gates" if srams else "register gates"
+        entry = branches.setdefault(key, dict(gates=0, gate_mw=0.0, buffers=0, buffer_mw=0.0, nets_mw=0.0,
+                                              registers=0, register_pins_mw=0.0, srams=0, sram_pins_mw=0.0))
+        internal, switching, leakage = workload[gate]
+        entry["gates"] += 1
+        entry["gate_mw"] += (internal + leakage) * 1e3
+        entry["nets_mw"] += (switching + sum(workload[name][1] for name in buffers)) * 1e3
+        entry["buffers"] += len(buffers)
+        entry["buffer_mw"] += sum(workload[name][0] + workload[name][2] for name in buffers) * 1e3
+        entry["registers"] += len(registers)
+        entry["register_pins_mw"] += sum(clock_only[name][0] for name in registers) * 1e3
+        entry["srams"] += len(srams)
+        entry["sram_pins_mw"] += sum(clock_only[name][0] for name in srams) * 1e3
+    for entry in branches.values():
+        entry["total_mw"] = (entry["gate_mw"] + entry["buffer_mw"] + entry["nets_mw"] + entry["register_pins_mw"]
+                             + entry["sram_pins_mw"])
+    return branches
+
+
+def clock_gate_ahead(design, kinds, net):
+    """The clock gate at the head of a net's branch, through single-input tree cells."""
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        source = design.driver.get(net)
+        if source is None or source[0] == "port":
+            return None
+        kind = kinds.get(source[0])
+        if kind == "clock_gate":
+            return source[0]
+        inputs = design.inputs(source[0])
+        if kind != "clock_buffer" or len(inputs) != 1:
+            return None
+        net = inputs[0]
+    return None
+
+
+def sram_table(design, kinds, units, rows, header, workload, clock_only):
+    """Each SRAM's clocked share and power, its clock pin apart."""
+    table = []
+    for name in sorted(name for name, kind in kinds.items() if kind == "sram"):
+        clock = next((net for pin, direction, net, _ in design.pins[name] if pin == "clk"), None)
+        if clock is None or clock == "-" or clock not in rows:
+            fail(f"SRAM {name} has no clock net in the activity")
+        entry = row(name, workload[name])
+        entry.update(instance=name, master=design.cells[name]["master"], unit=units[name].split(":", 1)[-1],
+                     clock_net=clock, gate=clock_gate_ahead(design, kinds, clock),
+                     clocked_share=rows[clock][0] / 2 / header["cycles"],
+                     clock_pin_mw=clock_only[name][0] * 1e3)
+        table.append(entry)
     return table
 
 
@@ -712,7 +794,7 @@ POWER_COLUMNS = ["Group", "Internal (mW)", "Switching (mW)", "Leakage (mW)", "To
 
 def main():
     parser = argparse.ArgumentParser(description="Power breakdown of a routed level")
-    parser.add_argument("--level", required=True, choices=["qpa_tile", "qpa_array_eco"])
+    parser.add_argument("--level", required=True, choices=["qpa_tile", "qpa_tile_lp", "qpa_array_eco", "qpa_array_lp"])
     parser.add_argument("--raw", required=True, type=Path)
     parser.add_argument("--activity", required=True, type=Path)
     parser.add_argument("--idle-activity", type=Path)
@@ -729,7 +811,7 @@ def main():
     raw = args.raw
     if not (raw / "done").is_file():
         fail(f"{raw} is incomplete: the layout tool's run did not finish")
-    top_level = args.level != "qpa_tile"
+    top_level = args.level.startswith("qpa_array")
     corner_code = {"typical": "TT", "fast": "FF", "slow": "SS"}[args.corner]
 
     progress(f"reading {raw}")
@@ -801,6 +883,15 @@ def main():
             notes.append("The tiles' SS views carry no power, so each tile counts as the tile report's own "
                          "SS figure.")
 
+    # Read the locked limits for the goal and the SRAM estimate
+    limits = {}
+    if args.limits:
+        if not args.limits.is_file():
+            fail(f"missing limits file {args.limits}")
+        limits = tomllib.loads(args.limits.read_text())
+    goal_mw = next((goal["max"] for goal in limits.get("goal", [])
+                    if goal.get("figure") == "power_mw" and "max" in goal), None)
+
     sram_labels = {"u_program_memory": "program memory", "u_broadcast_memory": "broadcast memory",
                    "u_collector": "collector"}
     if top_level:
@@ -811,10 +902,10 @@ def main():
         tile = json.loads(args.tile_report.read_text())
         if tile.get("corner") != corner_code:
             fail(f"{args.tile_report} is at {tile.get('corner')}, this report is at {corner_code}")
+        if tile.get("level") != TILE_OF[args.level]:
+            fail(f"{args.tile_report} is for {tile.get('level')}, the tiles of {args.level} are {TILE_OF[args.level]}")
         tile_mw = tile["totals"]["total_mw"]
-        if not args.limits.is_file():
-            fail(f"missing limits file {args.limits}")
-        macro_mw = tomllib.loads(args.limits.read_text()).get("power", {}).get("macro_mw")
+        macro_mw = limits.get("power", {}).get("macro_mw")
         if not macro_mw:
             fail(f"{args.limits} has no [power] macro_mw")
         srams = by_kind["sram"]
@@ -830,6 +921,13 @@ def main():
             estimate += count * macro_mw[master]
         tile_view = sum_power(workload, tiles)
         groups.append(row("SRAM macros (Liberty)", sram_liberty, cells=len(srams)))
+        sram_clock = sum(clock_only[name][0] for name in srams)
+        gated_srams = sum(clock_gate_ahead(design, kinds, net) is not None for name in srams
+                          for pin, direction, net, _ in design.pins[name] if pin == "clk")
+        groups.append(row("SRAM clock pins (internal)", [sram_clock, 0.0, 0.0], parent="SRAM macros (Liberty)",
+                          cells=len(srams), note=f"{gated_srams} of {len(srams)} behind a clock gate"))
+        groups.append(row("SRAM other pins and leakage", [sram_liberty[0] - sram_clock, sram_liberty[1],
+                                                           sram_liberty[2]], parent="SRAM macros (Liberty)"))
         groups.append(dict(name="SRAM macros (specification's estimate, [power] macro_mw)", internal_mw=None,
                            switching_mw=None, leakage_mw=None, total_mw=estimate, cells=len(srams),
                            note=", ".join(f"{count} x {macro_mw[master]} mW {master}"
@@ -878,6 +976,9 @@ def main():
                                         "the specification's SRAM estimate has no leakage split.")
     difference = total_mw - args.signoff_mw
     report["totals"] = dict(total_mw=total_mw, signoff_mw=args.signoff_mw, signoff_corner="TT",
+                            **(dict(goal_mw=goal_mw, goal_difference_mw=total_mw - goal_mw,
+                                    goal_met=total_mw <= goal_mw if corner_code == "TT" else None)
+                               if goal_mw is not None else {}),
                             difference_mw=difference, difference_pct=100 * difference / args.signoff_mw,
                             within_1pct=abs(difference) <= 0.01 * args.signoff_mw,
                             internal_mw=sum(entry["internal_mw"] for entry in groups
@@ -887,6 +988,9 @@ def main():
                             leakage_mw=leakage_mw)
     progress(f"total {total_mw:.4f} mW at {corner_code} against the sign-off figure {args.signoff_mw} mW at TT: "
              f"{difference:+.4f} mW ({100 * difference / args.signoff_mw:+.2f}%)")
+    if goal_mw is not None and corner_code == "TT":
+        progress(f"goal {goal_mw} mW at TT ({args.limits}): {total_mw - goal_mw:+.4f} mW, "
+                 f"{'met' if total_mw <= goal_mw else 'missed'}")
 
     # Units
     units_table, members = unit_rows(kinds, units, workload, clock_only, unit_list, sram_labels)
@@ -929,6 +1033,9 @@ def main():
     # Activity
     progress("analysing the activity")
     report["clock_gates"] = clock_gate_table(design, kinds, units, rows, header)
+    report["gated_branches"] = gated_branches(design, kinds, workload, clock_only)
+    if top_level:
+        report["srams"] = sram_table(design, kinds, units, rows, header, workload, clock_only)
     report["toggle_rates"] = toggle_rates(design, units, rows, header)
     report["held_registers"] = held_registers(design, kinds, units, rows, header, clock_only)
 
@@ -998,6 +1105,13 @@ def print_summary(report, top_level):
     for entry in report["units"]:
         print(f"{entry['name']:<{width}}{figure(entry['total_mw']):>10}"
               f"{figure(entry.get('register_clock_pin_mw')):>11}")
+    for key, entry in sorted(report["gated_branches"].items()):
+        progress(f"{entry['gates']} {key}: gates {entry['gate_mw']:.4f}, {entry['buffers']} buffers behind "
+                 f"{entry['buffer_mw']:.4f}, gated nets {entry['nets_mw']:.4f}, clock pins of {entry['registers']} "
+                 f"registers {entry['register_pins_mw']:.4f} and {entry['srams']} SRAMs {entry['sram_pins_mw']:.4f} mW")
+    for entry in report.get("srams", []):
+        progress(f"SRAM {entry['instance']}: clocked {entry['clocked_share']:.2%} of cycles, clock pin "
+                 f"{entry['clock_pin_mw']:.4f} of {entry['total_mw']:.4f} mW, gate {entry['gate'] or 'none'}")
     if top_level:
         construction = report["construction"]
         progress(f"array {construction['total_mw']:.3f} mW = top cells {construction['top_standard_cells_mw']:.3f} "
@@ -1021,9 +1135,14 @@ def write_table(report, path, top_level):
     parts.append(f"Activity: {activity['file']} ({activity['instance']}, {activity['cycles']} cycles of "
                  f"{activity['period_ns']} ns in {activity['window_ns']:.3f} ns). Parasitics: {report['parasitics']}.")
     totals = report["totals"]
-    parts.append(f"Total {totals['total_mw']:.3f} mW at {report['corner']} against the sign-off figure "
+    parts.append(f"Total {totals['total_mw']:.3f} mW at {report['corner']} against release 1.1's sign-off figure "
                  f"{totals['signoff_mw']} mW at TT: {totals['difference_mw']:+.3f} mW "
                  f"({totals['difference_pct']:+.2f}%), {'within' if totals['within_1pct'] else 'outside'} 1%.")
+    if "goal_mw" in totals and totals["goal_met"] is not None:
+        parts.append(f"The goal of {report['level']} is {totals['goal_mw']} mW at TT: "
+                     f"{totals['goal_difference_mw']:+.3f} mW, {'met' if totals['goal_met'] else 'missed'}.")
+    elif "goal_mw" in totals:
+        parts.append(f"The goal of {report['level']} ({totals['goal_mw']} mW) applies at TT only.")
     parts.append("")
     group_lines = []
     for entry in report["groups"]:
@@ -1080,6 +1199,18 @@ def write_table(report, path, top_level):
         if "flat" in report:
             copy_lines = [[entry["instance"], f"{entry['total_mw']:.4f}"] for entry in report["flat"]["copies"]]
             parts.append(format_table("Tile copies on their own activity", ["Instance", "Total (mW)"], copy_lines))
+        sram_lines = [[entry["instance"], entry["master"], entry["gate"] or "none", f"{entry['clocked_share']:.4f}",
+                       f"{entry['clock_pin_mw']:.4f}", f"{entry['total_mw'] - entry['clock_pin_mw']:.4f}",
+                       f"{entry['total_mw']:.4f}"] for entry in report["srams"]]
+        sram_lines.append(["total", "", "", "", f"{sum(entry['clock_pin_mw'] for entry in report['srams']):.4f}",
+                           f"{sum(entry['total_mw'] - entry['clock_pin_mw'] for entry in report['srams']):.4f}",
+                           f"{sum(entry['total_mw'] for entry in report['srams']):.4f}"])
+        parts.append(format_table("SRAMs by their Liberty models",
+                                  ["Instance", "Master", "Clock gate", "Share of cycles clocked", "Clock pin (mW)",
+                                   "Other pins and leakage (mW)", "Total (mW)"], sram_lines))
+        parts.append("The share of cycles clocked is the toggles of the net on the SRAM's clk pin / 2 / cycles. "
+                     "The clock pin's power is the SRAM's internal power with every data net at rest. The model "
+                     "charges a fixed energy for every clock edge, selected or not.\n")
     elif "copies" in report:
         copy_lines = [[entry["instance"], f"{entry['total_mw']:.4f}"] for entry in report["copies"]]
         copy_lines.append(["sum of the 14", f"{sum(entry['total_mw'] for entry in report['copies']):.4f}"])
@@ -1087,14 +1218,27 @@ def write_table(report, path, top_level):
 
     gate_lines = [[entry["gate"], entry["unit"], f"{entry['enabled_share']:.4f}",
                    "" if entry["enable_duty"] is None else f"{entry['enable_duty']:.4f}", entry["registers"],
+                   len(entry["srams"]),
                    ", ".join(f"{stem} ({count})" for stem, count in list(entry["register_groups"].items())[:3])
                    + (" ..." if len(entry["register_groups"]) > 3 else "")]
                   for entry in report["clock_gates"]]
     if gate_lines:
         parts.append(format_table("Clock gates", ["Gate", "Unit", "Enabled share", "Enable duty", "Registers",
-                                                   "Register groups"], gate_lines))
+                                                   "SRAMs", "Register groups"], gate_lines))
         parts.append("The enabled share is the gated clock's toggles / 2 / cycles. The enable's duty is the share "
                      "of the window in which the enable net is high, a cross-check.\n")
+        branch_lines = [[key, entry["gates"], f"{entry['gate_mw']:.4f}", entry["buffers"], f"{entry['buffer_mw']:.4f}",
+                         f"{entry['nets_mw']:.4f}", entry["registers"], f"{entry['register_pins_mw']:.4f}",
+                         entry["srams"], f"{entry['sram_pins_mw']:.4f}", f"{entry['total_mw']:.4f}"]
+                        for key, entry in sorted(report["gated_branches"].items())]
+        parts.append(format_table("Gated clock branches",
+                                  ["Gates", "Count", "Gate cells (mW)", "Buffers behind", "Buffers (mW)",
+                                   "Gated nets (mW)", "Registers", "Register clock pins (mW)", "SRAMs",
+                                   "SRAM clock pins (mW)", "Total (mW)"], branch_lines))
+        parts.append("A gate that drives an SRAM's clock pin counts as an SRAM gate. The gate cells and buffers "
+                     "carry their internal and leakage power, the gated nets the switching of every net from a "
+                     "gate to its clock pins. These parts are already in the clock network rows above, and the "
+                     "SRAM clock pins in the SRAM rows.\n")
     else:
         parts.append("Clock gates\n-----------\n\nThis level has no clock gate.\n")
 
