@@ -611,16 +611,6 @@ open, so a closed gate never leaves a stale value where it is read.
      - the macro's enable (a result written, or a read for the stream
        output)
      - as a macro
-   * - ``u_program_memory.u_read_gate``
-     - ``read_data``
-     - 128
-     - a program read in the previous cycle (``read_taken``)
-     - by a word arriving in the sequencer's queue
-   * - ``u_broadcast_memory.u_read_gate``
-     - ``read_data``
-     - 512
-     - a broadcast read in the previous cycle (``read_taken``)
-     - by the issued step of a word with a broadcast operand
    * - ``u_collector.u_read_gate``
      - ``read_data``
      - 256
@@ -641,11 +631,6 @@ open, so a closed gate never leaves a stale value where it is read.
      - 768
      - a result returning from the collector (``data_valid``)
      - while the entry is full
-   * - ``u_stream_in.u_beat_gate``
-     - ``beat_data``, ``beat_last``
-     - 257
-     - ``s_axis_tvalid``
-     - for an offered or accepted beat
    * - ``u_stream_in.u_header_gate``
      - ``target``, ``address``, ``remaining``
      - 19
@@ -716,9 +701,16 @@ open, so a closed gate never leaves a stale value where it is read.
      - a result load, a valid result from the east, or a valid one leaving
      - in every cycle (see below)
 
-The top has 31 gates (8 at the SRAMs) in front of 3,696 register bits, and
+The top has 28 gates (8 at the SRAMs) in front of 2,799 register bits, and
 each tile has 2 more in front of 320. Groups under 16 bits stay on the free
 clock, because a gate costs about 1.4 uW and a branch of the clock tree.
+Three large groups stay on it too. The stream input's beat registers
+(257 bits) sample the ports in every cycle, and behind a gate they were
+clocked later than the input budget's reference, which took over 1,000 hold
+buffers at the port. The program and broadcast memories' read data
+registers (128 and 512 bits) load in 98.5% of the kernel's cycles, and
+behind gates they needed about 600 hold buffers after the SRAMs' early
+clock, for a saving of under 0.2 mW.
 
 The bundle, the launch and issue words and the result chain are seen at
 the tiles' ports in every cycle, so their gates also take the first cycle
@@ -753,8 +745,8 @@ registers, so its enable must settle earlier than the registers' data by
 the delay of that branch. Every enable is a function of registers except
 these:
 
-* ``s_axis_tvalid`` and ``cfg_phase``, which come from ports with 400 ps of
-  the period outside the array.
+* ``cfg_phase``, which comes from a port with 400 ps of the period outside
+  the array.
 * The tile's enables from ``bc_in_valid``, ``bc_in_reset`` and
   ``rc_in_valid``, which come from the neighbor's register across a channel
   with 60% of the period outside the tile.
@@ -762,12 +754,11 @@ these:
   word pop, the stream output's read and the loader's write), several
   gates deep.
 
-The SRAM clock must lead the registers that capture the read data by 30 to
-60 ps at FF, and the SRAM gate adds its delay to the SRAM's branch. The
-flow places each SRAM gate at the head of the SRAMs' early branch to keep
-that lead, and the read data registers now sit behind gates of their own,
-which delay their side by about as much. Both the SRAM enables and the
-lead must be checked in the first timing run of the new base.
+The SRAM clock must lead the registers by 30 to 60 ps at FF, so that the
+SRAM inputs need little hold padding, and the SRAM gate adds its delay to
+the SRAM's branch. The flow puts each SRAM gate in place of the buffer at
+the SRAM's clock pin on the SRAMs' early branch, and lengthens the branch
+ahead of the gates until the lead is within its bound at the SRAM pins.
 
 Scan and reset
 ~~~~~~~~~~~~~~

@@ -14,7 +14,7 @@ module qpa_gate_check #(
 );
 
   localparam int TILES = ELEMENTS / 2;
-  localparam int TOP_GATES = 31;
+  localparam int TOP_GATES = 28;
   localparam int GATES = TOP_GATES + 2 * ELEMENTS;
   localparam int SHOWN_FAILURES = 3;
 
@@ -53,14 +53,10 @@ module qpa_gate_check #(
   end
 
   // Events of the previous cycle
-  logic program_read_before;
-  logic bank_read_before;
   logic result_read_before;
   logic word_launched_before;
 
   always_ff @(posedge core_clk) begin
-    program_read_before <= program_read;
-    bank_read_before <= bank_read;
     result_read_before <= result_read;
     word_launched_before <= word_launched;
   end
@@ -111,102 +107,90 @@ module qpa_gate_check #(
   end
 
   // Read data gates
-  assign enables[8] = u_program_memory.u_read_gate.enable;
-  assign test_enables[8] = u_program_memory.u_read_gate.test_enable;
-  assign expected[8] = program_read_before;
-
-  assign enables[9] = u_broadcast_memory.u_read_gate.enable;
-  assign test_enables[9] = u_broadcast_memory.u_read_gate.test_enable;
-  assign expected[9] = bank_read_before;
-
-  assign enables[10] = u_collector.u_read_gate.enable;
-  assign test_enables[10] = u_collector.u_read_gate.test_enable;
-  assign expected[10] = result_read_before;
+  assign enables[8] = u_collector.u_read_gate.enable;
+  assign test_enables[8] = u_collector.u_read_gate.test_enable;
+  assign expected[8] = result_read_before;
 
   // Collector and stream output
-  assign enables[11] = u_collector.u_north_gate.enable;
-  assign test_enables[11] = u_collector.u_north_gate.test_enable;
-  assign expected[11] = u_collector.north_valid;
+  assign enables[9] = u_collector.u_north_gate.enable;
+  assign test_enables[9] = u_collector.u_north_gate.test_enable;
+  assign expected[9] = u_collector.north_valid;
 
-  assign enables[12] = u_collector.u_south_gate.enable;
-  assign test_enables[12] = u_collector.u_south_gate.test_enable;
-  assign expected[12] = u_collector.south_valid;
+  assign enables[10] = u_collector.u_south_gate.enable;
+  assign test_enables[10] = u_collector.u_south_gate.test_enable;
+  assign expected[10] = u_collector.south_valid;
 
-  assign enables[13] = u_collector.u_write_gate.enable;
-  assign test_enables[13] = u_collector.u_write_gate.test_enable;
-  assign expected[13] = result_received;
+  assign enables[11] = u_collector.u_write_gate.enable;
+  assign test_enables[11] = u_collector.u_write_gate.test_enable;
+  assign expected[11] = result_received;
 
-  assign enables[14] = u_stream_out.u_entry_gate.enable;
-  assign test_enables[14] = u_stream_out.u_entry_gate.test_enable;
-  assign expected[14] = result_returning;
+  assign enables[12] = u_stream_out.u_entry_gate.enable;
+  assign test_enables[12] = u_stream_out.u_entry_gate.test_enable;
+  assign expected[12] = result_returning;
 
   // Stream input
-  assign enables[15] = u_stream_in.u_beat_gate.enable;
-  assign test_enables[15] = u_stream_in.u_beat_gate.test_enable;
-  assign expected[15] = s_axis_tvalid;
+  assign enables[13] = u_stream_in.u_header_gate.enable;
+  assign test_enables[13] = u_stream_in.u_header_gate.test_enable;
+  assign expected[13] = header_beat | data_beat;
 
-  assign enables[16] = u_stream_in.u_header_gate.enable;
-  assign test_enables[16] = u_stream_in.u_header_gate.test_enable;
-  assign expected[16] = header_beat | data_beat;
-
-  assign enables[17] = u_stream_in.u_write_gate.enable;
-  assign test_enables[17] = u_stream_in.u_write_gate.test_enable;
-  assign expected[17] = data_beat;
+  assign enables[14] = u_stream_in.u_write_gate.enable;
+  assign test_enables[14] = u_stream_in.u_write_gate.test_enable;
+  assign expected[14] = data_beat;
 
   // Sequencer
-  assign enables[18] = u_sequencer.u_config_gate.enable;
-  assign test_enables[18] = u_sequencer.u_config_gate.test_enable;
-  assign expected[18] = core_reset | kernel_start;
+  assign enables[15] = u_sequencer.u_config_gate.enable;
+  assign test_enables[15] = u_sequencer.u_config_gate.test_enable;
+  assign expected[15] = core_reset | kernel_start;
 
-  assign enables[19] = u_sequencer.u_position_gate.enable;
-  assign test_enables[19] = u_sequencer.u_position_gate.test_enable;
-  assign expected[19] = kernel_start | program_read;
+  assign enables[16] = u_sequencer.u_position_gate.enable;
+  assign test_enables[16] = u_sequencer.u_position_gate.test_enable;
+  assign expected[16] = kernel_start | program_read;
 
-  assign enables[20] = u_sequencer.u_pass_gate.enable;
-  assign test_enables[20] = u_sequencer.u_pass_gate.test_enable;
-  assign expected[20] = program_read | program_read_kept;
+  assign enables[17] = u_sequencer.u_pass_gate.enable;
+  assign test_enables[17] = u_sequencer.u_pass_gate.test_enable;
+  assign expected[17] = program_read | program_read_kept;
 
-  assign enables[21] = u_sequencer.u_queue_gate.enable;
-  assign test_enables[21] = u_sequencer.u_queue_gate.test_enable;
-  assign expected[21] = u_sequencer.word_valid | word_issued;
+  assign enables[18] = u_sequencer.u_queue_gate.enable;
+  assign test_enables[18] = u_sequencer.u_queue_gate.test_enable;
+  assign expected[18] = u_sequencer.word_valid | word_issued;
 
-  assign enables[22] = u_sequencer.u_launch_gate.enable;
-  assign test_enables[22] = u_sequencer.u_launch_gate.test_enable;
-  assign expected[22] = core_reset | word_launched | word_launched_before;
+  assign enables[19] = u_sequencer.u_launch_gate.enable;
+  assign test_enables[19] = u_sequencer.u_launch_gate.test_enable;
+  assign expected[19] = core_reset | word_launched | word_launched_before;
 
-  assign enables[23] = u_sequencer.u_issue_gate.enable;
-  assign test_enables[23] = u_sequencer.u_issue_gate.test_enable;
-  assign expected[23] = core_reset | word_launched_before | u_sequencer.issue_valid;
+  assign enables[20] = u_sequencer.u_issue_gate.enable;
+  assign test_enables[20] = u_sequencer.u_issue_gate.test_enable;
+  assign expected[20] = core_reset | word_launched_before | u_sequencer.issue_valid;
 
   // Kernel counters
-  assign enables[24] = u_sequencer.u_kernel_cycles.u_gate.enable;
-  assign test_enables[24] = u_sequencer.u_kernel_cycles.u_gate.test_enable;
-  assign expected[24] = core_reset | kernel_start | busy;
+  assign enables[21] = u_sequencer.u_kernel_cycles.u_gate.enable;
+  assign test_enables[21] = u_sequencer.u_kernel_cycles.u_gate.test_enable;
+  assign expected[21] = core_reset | kernel_start | busy;
 
-  assign enables[25] = u_sequencer.u_words_issued.u_gate.enable;
-  assign test_enables[25] = u_sequencer.u_words_issued.u_gate.test_enable;
-  assign expected[25] = core_reset | kernel_start | word_issued;
+  assign enables[22] = u_sequencer.u_words_issued.u_gate.enable;
+  assign test_enables[22] = u_sequencer.u_words_issued.u_gate.test_enable;
+  assign expected[22] = core_reset | kernel_start | word_issued;
 
-  assign enables[26] = u_sequencer.u_held_cycles.u_gate.enable;
-  assign test_enables[26] = u_sequencer.u_held_cycles.u_gate.test_enable;
-  assign expected[26] = core_reset | kernel_start | (busy & ~word_launched);
+  assign enables[23] = u_sequencer.u_held_cycles.u_gate.enable;
+  assign test_enables[23] = u_sequencer.u_held_cycles.u_gate.test_enable;
+  assign expected[23] = core_reset | kernel_start | (busy & ~word_launched);
 
-  assign enables[27] = u_sequencer.u_results.u_gate.enable;
-  assign test_enables[27] = u_sequencer.u_results.u_gate.test_enable;
-  assign expected[27] = core_reset | kernel_start | (busy & result_received);
+  assign enables[24] = u_sequencer.u_results.u_gate.enable;
+  assign test_enables[24] = u_sequencer.u_results.u_gate.test_enable;
+  assign expected[24] = core_reset | kernel_start | (busy & result_received);
 
   // Status hold and bundle registers
-  assign enables[28] = u_status_hold.u_gate.enable;
-  assign test_enables[28] = u_status_hold.u_gate.test_enable;
-  assign expected[28] = ~cfg_phase;
+  assign enables[25] = u_status_hold.u_gate.enable;
+  assign test_enables[25] = u_status_hold.u_gate.test_enable;
+  assign expected[25] = ~cfg_phase;
 
-  assign enables[29] = u_north_bundle.u_gate.enable;
-  assign test_enables[29] = u_north_bundle.u_gate.test_enable;
-  assign expected[29] = core_reset | u_sequencer.issue_valid | u_north_bundle.out_valid;
+  assign enables[26] = u_north_bundle.u_gate.enable;
+  assign test_enables[26] = u_north_bundle.u_gate.test_enable;
+  assign expected[26] = core_reset | u_sequencer.issue_valid | u_north_bundle.out_valid;
 
-  assign enables[30] = u_south_bundle.u_gate.enable;
-  assign test_enables[30] = u_south_bundle.u_gate.test_enable;
-  assign expected[30] = core_reset | u_north_bundle.out_valid | u_south_bundle.out_valid;
+  assign enables[27] = u_south_bundle.u_gate.enable;
+  assign test_enables[27] = u_south_bundle.u_gate.test_enable;
+  assign expected[27] = core_reset | u_north_bundle.out_valid | u_south_bundle.out_valid;
 
   // Tile gates, two for each element, element 2k in the north row
   for (genvar tile = 0; tile < TILES; tile++) begin : tile_gates
@@ -243,29 +227,26 @@ module qpa_gate_check #(
     end
     names[6] = "u_collector.result_sram[0].u_sram.u_clock_gate";
     names[7] = "u_collector.result_sram[1].u_sram.u_clock_gate";
-    names[8] = "u_program_memory.u_read_gate";
-    names[9] = "u_broadcast_memory.u_read_gate";
-    names[10] = "u_collector.u_read_gate";
-    names[11] = "u_collector.u_north_gate";
-    names[12] = "u_collector.u_south_gate";
-    names[13] = "u_collector.u_write_gate";
-    names[14] = "u_stream_out.u_entry_gate";
-    names[15] = "u_stream_in.u_beat_gate";
-    names[16] = "u_stream_in.u_header_gate";
-    names[17] = "u_stream_in.u_write_gate";
-    names[18] = "u_sequencer.u_config_gate";
-    names[19] = "u_sequencer.u_position_gate";
-    names[20] = "u_sequencer.u_pass_gate";
-    names[21] = "u_sequencer.u_queue_gate";
-    names[22] = "u_sequencer.u_launch_gate";
-    names[23] = "u_sequencer.u_issue_gate";
-    names[24] = "u_sequencer.u_kernel_cycles.u_gate";
-    names[25] = "u_sequencer.u_words_issued.u_gate";
-    names[26] = "u_sequencer.u_held_cycles.u_gate";
-    names[27] = "u_sequencer.u_results.u_gate";
-    names[28] = "u_status_hold.u_gate";
-    names[29] = "u_north_bundle.u_gate";
-    names[30] = "u_south_bundle.u_gate";
+    names[8] = "u_collector.u_read_gate";
+    names[9] = "u_collector.u_north_gate";
+    names[10] = "u_collector.u_south_gate";
+    names[11] = "u_collector.u_write_gate";
+    names[12] = "u_stream_out.u_entry_gate";
+    names[13] = "u_stream_in.u_header_gate";
+    names[14] = "u_stream_in.u_write_gate";
+    names[15] = "u_sequencer.u_config_gate";
+    names[16] = "u_sequencer.u_position_gate";
+    names[17] = "u_sequencer.u_pass_gate";
+    names[18] = "u_sequencer.u_queue_gate";
+    names[19] = "u_sequencer.u_launch_gate";
+    names[20] = "u_sequencer.u_issue_gate";
+    names[21] = "u_sequencer.u_kernel_cycles.u_gate";
+    names[22] = "u_sequencer.u_words_issued.u_gate";
+    names[23] = "u_sequencer.u_held_cycles.u_gate";
+    names[24] = "u_sequencer.u_results.u_gate";
+    names[25] = "u_status_hold.u_gate";
+    names[26] = "u_north_bundle.u_gate";
+    names[27] = "u_south_bundle.u_gate";
     for (int tile = 0; tile < TILES; tile++) begin
       names[TOP_GATES + 4 * tile] = $sformatf("north_row[%0d].u_north_tile.u_broadcast.u_gate", tile);
       names[TOP_GATES + 4 * tile + 1] = $sformatf("north_row[%0d].u_north_tile.u_result.u_gate", tile);

@@ -19,7 +19,7 @@ CELL_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_2010
                "asap7sc7p5t_SEQ_RVT_TT_220101.v"]
 DESIGN = ROOT / "designs" / "qpa_array_lp.json"
 DESIGN_SOURCE = "build/qpa_lp/src"
-TOP_GATES = 31
+TOP_GATES = 28
 ELEMENTS = 14
 GATES = TOP_GATES + 2 * ELEMENTS
 SRAMS = 8
@@ -299,7 +299,7 @@ def main():
     parser.add_argument("--no-scan", action="store_true", help="leave out the scan shift run")
     broken = parser.add_mutually_exclusive_group()
     broken.add_argument("--hold-open", metavar="GATE",
-                        help="check a copy with this gate's enable tied to 1 (u_program_memory.u_read_gate)")
+                        help="check a copy with this gate's enable tied to 1 (u_collector.u_read_gate)")
     broken.add_argument("--clock-sram", metavar="SRAM",
                         help="check a copy with this SRAM clocked every cycle (u_collector.result_sram[1])")
     parser.add_argument("--work", help="build folder, default build/checks/gating")
