@@ -240,7 +240,8 @@ $(foreach level,$(TILE_LEVELS),$(eval $(call TILE_ABSTRACT,$(level))))
 
 # Clock tree, routing and the final database
 # The top times its tiles by their slow and fast views from here on.
-BACK_END_INPUTS = flow/settings/back_end.tcl $(call level_back_end_settings,$*) flow/stage_report.tcl flow/port_hold.tcl flow/hold_ends.tcl flow/early_branches.tcl tools/cts_options.tcl tools/hold_options.tcl \
+BACK_END_INPUTS = flow/settings/back_end.tcl $(call level_back_end_settings,$*) flow/settings/raise_exclusions.tcl \
+	flow/stage_report.tcl flow/port_hold.tcl flow/raise_threshold.tcl flow/downsize_flops.tcl flow/hold_ends.tcl flow/early_branches.tcl tools/cts_options.tcl tools/hold_options.tcl \
 	flow/vt_share.tcl $(if $(call is_array,$*),$(call tile_views,$*))
 BACK_END_ENV = $(LAYOUT_ENV) $(if $(call is_array,$*),TILE_LIB=build/$(TILE_OF_$*)/qpa_tile_slow.lib)
 
@@ -252,7 +253,7 @@ build/%/$(1).odb: build/%/stamps/$(1).hash
 	$$(BACK_END_ENV) STAGE_INPUT=build/$$*/$(3).odb STAGE_OUTPUT=build/$$*/$(1) \
 	  $$(LAYOUT) flow/$(2).tcl > build/$$*/logs/$(1).log 2>&1 \
 	  || { tail -30 build/$$*/logs/$(1).log; exit 1; }
-	@grep -h "^Cells\|^Cell area\|worst slack\|^tns\|violations:" build/$$*/logs/$(1).log || true
+	@grep -h "^Cells\|^Cell area\|worst slack\|^tns\|violations:\|^Raise: raised\|^Flops by drive" build/$$*/logs/$(1).log || true
 
 build/%/stamps/$(1).hash: FORCE build/%/$(3).odb
 	@$$(call STAMP,$$(LAYOUT_INPUTS) $$(BACK_END_INPUTS) flow/$(2).tcl build/$$*/$(3).odb,$$(LAYOUT_EXE))

@@ -101,6 +101,18 @@ if {$port_hold_margin > 0} {
 detailed_placement
 check_placement
 
+# Take flops down to their smallest drive where setup allows
+if {$downsize_flops} {
+  source flow/downsize_flops.tcl
+  detailed_placement
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_tool_options
+  if {$port_hold_margin > 0} {
+    pad_port_hold $port_hold_margin
+  }
+  detailed_placement
+  check_placement
+}
+
 # Report the tree and the repaired design
 estimate_parasitics -placement
 source flow/stage_report.tcl

@@ -8,6 +8,12 @@ foreach settings_file [level_settings _back_end] {
   source $settings_file
 }
 
+# Raise thresholds where timing allows
+# The swaps keep every footprint and pin, so the routes stay as they are.
+if {$raise_threshold} {
+  source flow/raise_threshold.tcl
+}
+
 # Fill the rows and join the fillers to the supplies
 # Plain fillers only, because decaps laid after routing can break spacing to wires.
 filler_placement $filler_cells

@@ -13,6 +13,7 @@ set clock_bottom_layer M4
 set hold_buffer_pattern {hold*}
 set port_hold_margin 0
 set max_hold_buffer_share 0.07
+set downsize_flops 0
 
 # Routing
 set bottom_routing_layer M2
@@ -22,3 +23,10 @@ set filler_cells {}
 foreach tag $threshold_tags {
   lappend filler_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
 }
+
+# Final database
+# The raise keeps setup at SS in the functional mode above the floor. The
+# flow's extraction reads setup about 2.4 ps under the sign-off command's, so
+# 5 ps here meets sign-off's +5 ps goal with that to spare.
+set raise_threshold 0
+set raise_setup_floor 5

@@ -11,3 +11,8 @@ set sram_clock_gate u_clock_gate.u_icg
 # those ends keep 8 ps more than the margin, and 3 ps for the routes.
 set port_hold_margin 16
 set port_hold_buffer BUFx2_ASAP7_75t_R
+
+set downsize_flops 1
+
+# Final database
+set raise_threshold 1

@@ -8,3 +8,9 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_sink_cluster_size 48
 set clock_sink_cluster_diameter 30
+
+# Repair after the tree
+set downsize_flops 1
+
+# Final database
+set raise_threshold 1
