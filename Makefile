@@ -89,10 +89,13 @@ test:
 # they run here and not in CI. The proofs run beside the rest, on
 # PROOF_JOBS cores.
 SIGNOFF_OPTIONS ?=
-.PHONY: signoff signoff-levels check-releases check-release-1.0 check-release-1.1 prove-mutants
+.PHONY: signoff signoff-levels check-releases check-release-1.0 check-release-1.1 prove-mutants prove-mutants-1.2
 signoff:
 	@mkdir -p build/logs
-	@$(MAKE) prove-mutants > build/logs/prove_mutants.log 2>&1 & proofs=$$!; \
+	$(MAKE) lp-sources
+	@{ $(MAKE) prove-mutants; first=$$?; \
+	  python3 tests/mutants/prove.py --release 1.2 -j $(PROOF_JOBS) && exit $$first; } \
+	  > build/logs/prove_mutants.log 2>&1 & proofs=$$!; \
 	$(MAKE) check-releases > build/logs/check_releases.log 2>&1 & releases=$$!; \
 	status=0; $(MAKE) signoff-levels || status=1; \
 	echo "Waiting for the rebuilt releases 1.0 and 1.1"; \
@@ -100,7 +103,7 @@ signoff:
 	grep "passed, .* failed" build/logs/check_releases.log; \
 	echo "Waiting for the mutant proofs"; \
 	wait $$proofs || { tail -20 build/logs/prove_mutants.log; status=1; }; \
-	tail -3 build/logs/prove_mutants.log; exit $$status
+	grep "passed, .* failed" build/logs/prove_mutants.log; exit $$status
 
 signoff-levels:
 	$(MAKE) final gds views LEVEL=qpa_tile_lp
@@ -127,9 +130,14 @@ check-release-1.1:
 	python3 tests/handoff/compare_release.py runs/15-release-1.1.sha256 --build build/release-1.1
 
 # Proofs that the mutants which survive the bench change no output
+# Release 1.2's proofs read the patched copy of the low-power base. Each
+# claim runs two solver processes.
 PROOF_JOBS ?= 4
 prove-mutants:
 	python3 tests/mutants/prove.py -j $(PROOF_JOBS)
+
+prove-mutants-1.2: lp-sources
+	python3 tests/mutants/prove.py --release 1.2 -j $(PROOF_JOBS)
 
 # Hand-off views of both levels
 include flow/handoff.mk
@@ -148,9 +156,11 @@ check-floorplan: build/$(LEVEL)/3_4_detail_place.odb
 
 # Content stamps
 # A stage is redone when the hash of its inputs changes, not their dates.
+# Each make call writes its own temporary file, so that two calls that walk
+# one stamp at once do not remove each other's.
 # $(call STAMP,files,command line)
-STAMP = mkdir -p $(@D) && { sha256sum $(1); echo '$(2)'; } > $@.new && \
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+STAMP = mkdir -p $(@D) && { sha256sum $(1); echo '$(2)'; } > $@.new.$$$$ && \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # Synthesis
 build/%/1_synth.v: build/%/stamps/1_synth.hash

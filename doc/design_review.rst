@@ -173,3 +173,68 @@ Second review
      - Results are rounded with the exponent unbounded and flushed only if the
        rounded magnitude is below 2\ :sup:`-16382`.
      - ``corners``, ``tests/model``, unit tests of the multiplier
+
+Clock gating of release 1.2
+---------------------------
+
+The clock gating plan of release 1.2 (`Clock gating` in
+:doc:`specification`) answers the power record of release 1.1
+(``runs/16-power-release-1.1.rst``). It was worked through the cases below
+before its RTL was written, and the first layouts of the new base added
+G5 and G6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A gate in front of an SRAM delays the SRAM's clock, which must lead
+       the registers by 30 to 60 ps at FF, and its enable must settle before
+       the early clock reaches the gate.
+     - high
+     - The SRAM's gate takes the place of the buffer at its clock pin on the
+       early branch, and the branch is lengthened ahead of the gates until
+       the lead at the SRAM pins is within bound.
+     - the tree stage's branch report, sign-off ``slack``
+   * - G2
+     - A closed gate stops its registers' clock in scan shift, so a chain
+       through them would not shift.
+     - high
+     - Every gate's test enable is ``scan_en``.
+     - ``make check-gating`` (scan run), ``make check-scan``
+   * - G3
+     - A register that resets synchronously behind a gate that is closed
+       in reset keeps its old value.
+     - high
+     - Every such gate's enable includes the core reset.
+     - ``tests/gating/run_gating_reset.py``
+   * - G4
+     - A gate stuck open changes no output, so the bench cannot see it and
+       its mutant survives.
+     - medium
+     - Each gate's enable is checked against its stated condition in every
+       cycle of the bench's runs, and each SRAM's clock against its enable.
+     - ``make check-gating``
+   * - G5
+     - The stream input's beat registers, which sample the ports in every
+       cycle, were clocked later behind their gate than the input budget's
+       reference: 1,071 hold buffers at ``s_axis_tdata`` and flat hold at FF
+       of -2.5 ps.
+     - high
+     - The beat registers stay on the free clock, and the input ports'
+       registers keep 8 ps more hold than the margin at the top.
+     - flat timing (``make check-timing``)
+   * - G6
+     - The program and broadcast read data registers, behind gates and
+       after the SRAMs' early clock, took about 600 hold buffers for a
+       saving under 0.2 mW, because they load in 98.5% of kernel cycles.
+     - medium
+     - Both stay on the free clock. The collector's read data, loaded in a
+       third of the cycles, keeps its gate.
+     - hold buffer share (``make check-targets``)
+

@@ -26,8 +26,11 @@ gives its reason in its commit message and in ``runs/``. Release 1.1 adds
 the revision number to the ``ID`` register (revision 1, where 1.0 reads
 revision 0). Release 1.2 is a new low-power base of both levels, built
 again from RTL. Its patches in ``lp/`` apply after those of ``eco/`` and
-add the clock gates of `Clock gating`_. They change no function at the
-array's ports, so ``ID`` still reads revision 1. This document describes
+add the clock gates of `Clock gating`_, because the power record of
+release 1.1 (``runs/16-power-release-1.1.rst``) found the SRAMs clocked on
+every edge (25.9 of their 27.1 mW at the clock pins) and 3,965 top
+registers on the free clock, most of them holding. The gates change no
+function at the array's ports, so ``ID`` still reads revision 1. This document describes
 release 1.1, and release 1.2 where it says so.
 
 Port lists, the register map and the packet formats are in

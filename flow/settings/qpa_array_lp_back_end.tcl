@@ -12,7 +12,10 @@ set sram_clock_gate u_clock_gate.u_icg
 set port_hold_margin 16
 set port_hold_buffer BUFx2_ASAP7_75t_R
 
-set downsize_flops 1
+# The flops keep the drive that the tree's repair gives them. Taken down to
+# x1 there, 364 of them sent the repair on global routes into resizing
+# 4,888 cells and adding 5,228 buffers, 490 um2 in all.
+set downsize_flops 0
 
 # Final database
 set raise_threshold 1

@@ -17,8 +17,7 @@ ROOT = Path(__file__).resolve().parent.parent.parent
 HERE = ROOT / "tests" / "mutants"
 CLOCK_GATE_MODEL = "tests/unit/models/ICGx1_ASAP7_75t_R.sv"
 
-MULTIPLIER = [
-    CLOCK_GATE_MODEL,
+MULTIPLIER_RTL = [
     "rtl/common/qpa_clock_gate.sv",
     "rtl/tile/qpa_mul_booth_encode.sv",
     "rtl/tile/qpa_mul_booth_row.sv",
@@ -27,6 +26,7 @@ MULTIPLIER = [
     "rtl/tile/qpa_mul_round.sv",
     "rtl/tile/qpa_multiplier.sv",
 ]
+MULTIPLIER = [CLOCK_GATE_MODEL] + MULTIPLIER_RTL
 TILE = [CLOCK_GATE_MODEL, "rtl/common/qpa_clock_gate.sv"] + [
     f"rtl/tile/{name}.sv" for name in (
         "qpa_add_lzc", "qpa_add_pipe", "qpa_broadcast_reg", "qpa_decode", "qpa_mul_booth_encode",
@@ -55,7 +55,21 @@ class Claim:
     multiclock: bool = True
     edits: list = field(default_factory=list)
     blackboxes: list = field(default_factory=list)
+    models: list = field(default_factory=list)
 
+
+@dataclass
+class Release:
+    source: str
+    output: str
+    claims: list
+    made_by: str = ""
+
+
+MULTIPLIER_MUTANT = "clock inverted at the CLK pin of the multiplier's rank 4 clock gate"
+MULTIPLIER_EDIT = Edit("rtl/tile/qpa_multiplier.sv", "qpa_multiplier",
+                       "      .clk         (clk),\n      .enable      (rank_enable[rank]),",
+                       "      .clk         (rank == 4 ? !clk : clk),\n      .enable      (rank_enable[rank]),")
 
 CLAIMS = [
     Claim(
@@ -70,14 +84,12 @@ CLAIMS = [
     ),
     Claim(
         name="multiplier_gate",
-        mutant="clock inverted at the CLK pin of the multiplier's rank 4 clock gate",
+        mutant=MULTIPLIER_MUTANT,
         top="multiplier_gate_proof",
         rtl=MULTIPLIER,
         proof="multiplier_gate.sv",
         depth=2,
-        edits=[Edit("rtl/tile/qpa_multiplier.sv", "qpa_multiplier",
-                    "      .clk         (clk),\n      .enable      (rank_enable[rank]),",
-                    "      .clk         (rank == 4 ? !clk : clk),\n      .enable      (rank_enable[rank]),")],
+        edits=[MULTIPLIER_EDIT],
     ),
     Claim(
         name="south_reset_top",
@@ -102,6 +114,38 @@ CLAIMS = [
     ),
 ]
 
+# The low-power base reads the cell model from the repository and the RTL
+# from its patched copy. Its array draws no mutant of the south bundle
+# register's reset, so the two south_reset claims have no 1.2 form.
+CLAIMS_LP = [
+    Claim(
+        name="collector_fill",
+        mutant="bit 8 of 'fill_written + 9'd1' stuck at 0 in the clock-gated collector",
+        top="collector_fill_lp_proof",
+        rtl=["rtl/common/qpa_clock_gate.sv", "rtl/top/qpa_collector.sv", "rtl/common/qpa_sram_256x128.sv",
+             "rtl/macros/fakeram_256x128.v"],
+        proof="collector_fill_lp.sv",
+        depth=8,
+        models=[CLOCK_GATE_MODEL],
+    ),
+    Claim(
+        name="multiplier_gate",
+        mutant=MULTIPLIER_MUTANT,
+        top="multiplier_gate_proof",
+        rtl=MULTIPLIER_RTL,
+        proof="multiplier_gate.sv",
+        depth=2,
+        edits=[MULTIPLIER_EDIT],
+        models=[CLOCK_GATE_MODEL],
+    ),
+]
+
+RELEASES = {
+    "1.0": Release(source=".", output="build/mutants", claims=CLAIMS),
+    "1.2": Release(source="build/qpa_lp/src", output="build/mutants_lp", claims=CLAIMS_LP,
+                   made_by="make lp-sources"),
+}
+
 
 def mutant_copy(edit, source, folder):
     """Write the mutant module beside the design's, under its own name; returns the file name."""
@@ -117,18 +161,19 @@ def mutant_copy(edit, source, folder):
     return name
 
 
-def write_job(claim, work, replace, budget):
+def write_job(claim, work, source, replace, budget):
     """Copy the inputs into the work folder and write the sby file; returns its path."""
     sources = work / "inputs"
     sources.mkdir(parents=True)
     files = []
-    for rtl in claim.rtl:
-        path = replace.get(rtl, ROOT / rtl)
+    inputs = [(model, ROOT / model) for model in claim.models] + [(rtl, source / rtl) for rtl in claim.rtl]
+    for name, default in inputs:
+        path = replace.get(name, default)
         if not path.is_file():
             raise RuntimeError(f"missing {path}")
         files.append(path)
     for edit in claim.edits:
-        name = mutant_copy(edit, replace.get(edit.rtl, ROOT / edit.rtl), sources)
+        name = mutant_copy(edit, replace.get(edit.rtl, source / edit.rtl), sources)
         files.append(sources / name)
     files.append(HERE / claim.proof)
 
@@ -166,13 +211,13 @@ def write_job(claim, work, replace, budget):
     return job
 
 
-def prove(claim, output, replace, budget):
+def prove(claim, output, source, replace, budget):
     work = output / claim.name
     if work.exists():
         shutil.rmtree(work)
     work.mkdir(parents=True)
     try:
-        job = write_job(claim, work, replace, budget)
+        job = write_job(claim, work, source, replace, budget)
     except RuntimeError as error:
         return False, f"not run: {error}", 0.0
     started = time.time()
@@ -204,19 +249,28 @@ def prove(claim, output, replace, budget):
 
 def main():
     parser = argparse.ArgumentParser(description="Prove that the listed mutants change no output of the design.")
-    parser.add_argument("claims", nargs="*", help="claims to prove (default: all)")
+    parser.add_argument("claims", nargs="*", help="claims to prove (default: all of the release)")
+    parser.add_argument("--release", choices=sorted(RELEASES), default="1.0",
+                        help="release whose claims are proved; 1.0 also covers 1.1 (default: 1.0)")
+    parser.add_argument("--source", help="folder that holds the release's rtl/ (default: the release's own)")
     parser.add_argument("--replace", action="append", default=[], metavar="RTL=COPY",
                         help="prove against a copy in place of one RTL file")
-    parser.add_argument("--output", default="build/mutants", help="work folder")
-    parser.add_argument("-j", "--jobs", type=int, default=1, help="claims proved side by side, one thread each")
+    parser.add_argument("--output", help="work folder (default: build/mutants, or build/mutants_lp for 1.2)")
+    parser.add_argument("-j", "--jobs", type=int, default=1, help="claims proved side by side, two solver processes each")
     parser.add_argument("--budget", type=int, default=3600, help="seconds allowed for each claim")
     args = parser.parse_args()
 
-    names = [claim.name for claim in CLAIMS]
+    release = RELEASES[args.release]
+    names = [claim.name for claim in release.claims]
     unknown = [name for name in args.claims if name not in names]
     if unknown:
-        sys.exit(f"Unknown claims {' '.join(unknown)}; the claims are {' '.join(names)}")
-    selected = [claim for claim in CLAIMS if not args.claims or claim.name in args.claims]
+        sys.exit(f"Unknown claims {' '.join(unknown)}; the claims of {args.release} are {' '.join(names)}")
+    selected = [claim for claim in release.claims if not args.claims or claim.name in args.claims]
+
+    source = (ROOT / (args.source or release.source)).resolve()
+    if not (source / "rtl").is_dir():
+        made_by = f" ({release.made_by} writes it)" if release.made_by and not args.source else ""
+        sys.exit(f"No rtl/ in {source}{made_by}")
 
     replace = {}
     for pair in args.replace:
@@ -224,19 +278,20 @@ def main():
         if not copy or not Path(copy).is_file():
             sys.exit(f"--replace needs RTL=COPY with an existing copy, got {pair}")
         replace[rtl] = Path(copy).resolve()
-    unused = set(replace) - {rtl for claim in selected for rtl in claim.rtl}
+    unused = set(replace) - {name for claim in selected for name in claim.rtl + claim.models}
     if unused:
         sys.exit(f"No selected claim reads {' '.join(sorted(unused))}")
 
-    output = (ROOT / args.output).resolve()
+    output = (ROOT / (args.output or release.output)).resolve()
     output.mkdir(parents=True, exist_ok=True)
+    print(f"release {args.release}: RTL from {source}, work in {output}", flush=True)
     for claim in selected:
         print(f"proving {claim.name}: {claim.mutant}", flush=True)
 
     passed = 0
     failed = 0
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-        results = pool.map(lambda claim: (claim, *prove(claim, output, replace, args.budget)), selected)
+        results = pool.map(lambda claim: (claim, *prove(claim, output, source, replace, args.budget)), selected)
         for claim, proved, message, seconds in results:
             print(f"{'PASS' if proved else 'FAIL'} {claim.name}: {message} ({seconds:.0f} s)", flush=True)
             passed += proved
