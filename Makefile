@@ -105,16 +105,27 @@ signoff:
 	wait $$proofs || { tail -20 build/logs/prove_mutants.log; status=1; }; \
 	grep "passed, .* failed" build/logs/prove_mutants.log; exit $$status
 
+# The tile is signed off while the array is built and both are proved. The
+# array's sign-off, which needs the tile's verdict, follows, and the checks
+# and views, which read both runs' parasitics and verdicts, come last.
+SIGNOFF_TILE_JOBS ?= 6
+SIGNOFF_ARRAY_JOBS ?= 10
 signoff-levels:
 	$(MAKE) final gds views LEVEL=qpa_tile_lp
-	signoff run $(SIGNOFF_OPTIONS) signoff/qpa_tile_lp.toml
-	$(MAKE) final gds LEVEL=qpa_array_lp
-	signoff run $(SIGNOFF_OPTIONS) signoff/qpa_array_lp.toml
-	$(MAKE) equivalence LEVEL=qpa_tile_lp
-	$(MAKE) equivalence LEVEL=qpa_array_lp
-	$(MAKE) checks RELEASE=1.2
-	$(MAKE) handoff RELEASE=1.2
-	$(MAKE) handoff-damage RELEASE=1.2
+	@signoff run $(SIGNOFF_OPTIONS) -j $(SIGNOFF_TILE_JOBS) signoff/qpa_tile_lp.toml \
+	  > build/logs/signoff_qpa_tile_lp.log 2>&1 & tile=$$!; \
+	status=0; \
+	$(MAKE) final gds LEVEL=qpa_array_lp || status=1; \
+	$(MAKE) equivalence LEVEL=qpa_tile_lp || status=1; \
+	$(MAKE) equivalence LEVEL=qpa_array_lp || status=1; \
+	echo "Waiting for the sign-off of qpa_tile_lp"; \
+	wait $$tile || status=1; \
+	grep "^SIGNOFF" build/logs/signoff_qpa_tile_lp.log; \
+	signoff run $(SIGNOFF_OPTIONS) -j $(SIGNOFF_ARRAY_JOBS) signoff/qpa_array_lp.toml || status=1; \
+	$(MAKE) checks RELEASE=1.2 || status=1; \
+	$(MAKE) handoff RELEASE=1.2 || status=1; \
+	$(MAKE) handoff-damage RELEASE=1.2 || status=1; \
+	exit $$status
 
 check-releases:
 	$(MAKE) check-release-1.0

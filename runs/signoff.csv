@@ -52,3 +52,20 @@ qpa_tile,setup_slack_ns,0.014289
 qpa_tile,synth_cells,18349
 qpa_tile,timed_endpoints,19097
 qpa_tile,wire_length_um,121464
+qpa_tile_lp,bench_add_sustained_pct,98.51
+qpa_tile_lp,bench_cycles,4158
+qpa_tile_lp,bench_mul_sustained_pct,98.51
+qpa_tile_lp,bench_workload_end_ns,4354.62
+qpa_tile_lp,bench_workload_start_ns,879.241
+qpa_tile_lp,cell_area_um2,3226.07
+qpa_tile_lp,core_area_um2,4614.34
+qpa_tile_lp,die_area_um2,4771.16
+qpa_tile_lp,excepted_endpoints,0
+qpa_tile_lp,exceptions,3
+qpa_tile_lp,hold_slack_ns,0.008476
+qpa_tile_lp,period_ns,0.833
+qpa_tile_lp,power_mw,10.1994
+qpa_tile_lp,setup_slack_ns,0.008683
+qpa_tile_lp,synth_cells,18313
+qpa_tile_lp,timed_endpoints,19103
+qpa_tile_lp,wire_length_um,121757

@@ -4,18 +4,19 @@ ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 # RTL from SOURCE (a patched copy such as build/qpa_lp/src), else rtl/
 SOURCE_ROOT=$(cd "$ROOT" && cd "${SOURCE:-.}" && pwd)
 CELLS=$FLOW_HOME/platforms/asap7/verilog/stdcell
+# ID revision that the benches expect: 1 from release 1.1 on (REVISION=1)
+REVISION=${REVISION:-0}
 PASSED=0
 FAILED=0
 
 run() {
   BENCH=$1
   SIZE=$2
-  PARAMETERS=${3:-}
   BUILD=$ROOT/build/unit/${BENCH}_$SIZE${UNIT_TAG:+_$UNIT_TAG}
   mkdir -p "$BUILD"
   echo "Building $BENCH with $SIZE elements from $SOURCE_ROOT/rtl"
   if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-      --timescale 1ps/1ps --top-module "$BENCH" -GELEMENTS="$SIZE" $PARAMETERS -Mdir "$BUILD" \
+      --timescale 1ps/1ps --top-module "$BENCH" -GELEMENTS="$SIZE" -GREVISION="$REVISION" -Mdir "$BUILD" \
       -I"$ROOT"/tests/unit "$ROOT"/tests/unit/"$BENCH".sv \
       "$SOURCE_ROOT"/rtl/top/*.sv "$SOURCE_ROOT"/rtl/common/*.sv "$SOURCE_ROOT"/rtl/tile/*.sv \
       "$SOURCE_ROOT"/rtl/macros/*.v \
@@ -41,8 +42,7 @@ run() {
 run top_array 12
 run top_array 6
 run top_array 14
-# The ID register's revision is 1 from release 1.1 on (REVISION=1)
-run top_reset 12 -GREVISION="${REVISION:-0}"
+run top_reset 12
 
 echo "$PASSED passed, $FAILED failed"
 [ "$FAILED" -eq 0 ]

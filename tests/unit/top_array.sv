@@ -3,7 +3,8 @@
 `timescale 1ps / 1ps
 
 module top_array #(
-  parameter int ELEMENTS = 12
+  parameter int ELEMENTS = 12,
+  parameter int REVISION = 0
 );
 
   localparam int PASSES = 10;
@@ -135,7 +136,7 @@ module top_array #(
     repeat (20) @(posedge core_clk);
 
     register_read(12'h000, value);
-    check("identity", value == (32'h5150_0000 | ELEMENTS));
+    check("identity", value == (32'h5150_0000 | (REVISION << 8) | ELEMENTS));
     register_read(12'h008, value);
     check("status after reset", value == 32'h0);
 
