@@ -110,10 +110,13 @@ $driver setLocation {*}[lmap coordinate $center {ord::microns_to_dbu $coordinate
 $driver setPlacementStatus PLACED
 
 # Put a buffer at each SRAM clock pin, or move the SRAM's own clock gate there
+# The SRAM's clock pin takes 25 fF, on which the wrapper's ICGx1 gave 0.41 ns
+# of slew at SS, so the gate takes the drive of the buffer it replaces.
 foreach name $srams {
   lassign [pin_center [[$block findInst $name] findITerm $sram_clock_pin]] x y
   if {$sram_clock_gate ne ""} {
     set gate [$block findInst [sram_gate_name $name]]
+    $gate swapMaster [[ord::get_db] findMaster $sram_clock_gate_cell]
     $gate setLocation [expr {$x - [[$gate getMaster] getWidth]}] $y
     $gate setPlacementStatus PLACED
     continue

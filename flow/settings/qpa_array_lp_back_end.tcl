@@ -4,6 +4,7 @@
 # Each SRAM has a clock gate of its own in its wrapper, which takes the
 # place of the buffer at the SRAM's clock pin on the early branch.
 set sram_clock_gate u_clock_gate.u_icg
+set sram_clock_gate_cell ICGx4_ASAP7_75t_SL
 
 # Repair after the tree
 # With the top's registers gated, flat timing read hold at the input ports'
