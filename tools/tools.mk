@@ -29,23 +29,6 @@ SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
 SYNTH_EFFORT ?= medium
 SYNTH_LATE_DERATE ?= 1.10
 
-# Synthesize one level into build/LEVEL/1_synth.v
-# $(call SYNTHESIZE,LEVEL,RTL files,SDC files,macro Liberty files,black boxes)
-SYNTHESIZE = mkdir -p build/$(1)/logs build/$(1)/reports && \
-	SYNTH_RTL_FILES='$(2)' \
-	SYNTH_SDC='$(3)' \
-	SYNTH_MACRO_LIBS='$(4)' \
-	SYNTH_BLACKBOXES='$(5)' \
-	SYNTH_LIBS='$(SYNTH_LIBS)' \
-	SYNTH_LEFS='$(SYNTH_LEFS)' \
-	SYNTH_WIRE_RC='$(SYNTH_WIRE_RC)' \
-	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
-	SYNTH_EFFORT='$(SYNTH_EFFORT)' \
-	SYNTH_LATE_DERATE='$(SYNTH_LATE_DERATE)' \
-	SYNTH_THREADS='$(SYNTH_THREADS)' \
-	SYNTH_STAGES_DIR='build/$(1)/synth_stages' \
-	gatesyn tools/synth.tcl $(1) build/$(1) > build/$(1)/logs/1_synth.log 2>&1
-
 # Layout: the router's Tcl shell, as OPENROAD_EXE for the stock flow or with a script behind it
 LAYOUT_EXE ?= laypnr
 LAYOUT = $(LAYOUT_EXE) -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
