@@ -11,6 +11,26 @@ packet formats and the register map are in :doc:`interface`.
 
 Each figure below names the run record (under ``runs/``) that gives it.
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 is a low-power base of both levels, built again from RTL. Its
+function, the ``ID`` register (0x5150_010E) included, is that of release
+1.1, and it is a drop-in for the chip.
+
+* The array's outline, its pins and their layers, order and shapes, and
+  the supply pins are those of release 1.0. The 1.2 array's LEF equals
+  1.0's byte for byte, as does the tile's (``runs/17-release-1.2.rst``).
+* Each SRAM is clocked only in the cycles in which it is selected, through
+  a clock gate beside its clock pin, and 20 clock gates at the top and 2
+  in each tile stop registers that hold. In scan shift every gate passes
+  every edge, so the chains shift as before.
+* Take every view of both levels anew. The netlists, SPEF, Liberty views
+  and the port budgets in the SDC files describe new layouts.
+* The tile's bundle and result chain ports show an undefined value while
+  their valid bit is 0 (:doc:`interface`). Nothing at the array's ports
+  changes.
+
 Changes in release 1.1
 ----------------------
 
@@ -617,13 +637,14 @@ The SRAM contents are not scanned.
 Hand-off views
 --------------
 
-``make handoff`` brings the back end of both levels and the array's ECO up
-to date, writes the views of release 1.1 into
-``build/release-1.1/handoff.new``, reads every one back, and only when all
+``make handoff`` brings the back end of both levels of release 1.2 up to
+date, writes their views into ``build/release-1.2/handoff.new``, reads
+every one back, compares both LEFs with release 1.0's, and only when all
 of them pass writes the manifest and replaces
-``build/release-1.1/handoff``. A failing view leaves the previous hand-off
-in place. ``make handoff RELEASE=1.0`` writes the views of release 1.0
-into ``build/release-1.0/handoff`` in the same way. Give
+``build/release-1.2/handoff``. A failing view leaves the previous hand-off
+in place. ``make handoff RELEASE=1.1`` and ``RELEASE=1.0`` write the views
+of those releases into ``build/release-1.1/handoff`` and
+``build/release-1.0/handoff`` in the same way. Give
 ``HANDOFF_BUILD=FOLDER`` to take the views from another build folder as it
 is. The array's netlist
 contains 14 instances of ``qpa_tile``, so the tile's views are handed over

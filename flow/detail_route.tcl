@@ -28,6 +28,13 @@ if {$post_route_hold} {
   set_global_routing_layer_adjustment $bottom_routing_layer-$max_routing_layer $layer_adjustment
   global_route -start_incremental
   repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_tool_options
+
+  # Pad the input ports' registers again, because the repairs since the tree
+  # take back part of the padding that the tree stage gave them
+  if {$port_hold_margin > 0} {
+    source flow/port_hold.tcl
+    pad_port_hold $port_hold_margin -global_routing hold_port_routed
+  }
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $build_dir/reports/route_drc.rpt \

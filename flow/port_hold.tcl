@@ -1,8 +1,10 @@
 # Hold padding at the input ports' registers
 
 # Pad each end that an input port reaches until its hold slack is at least
-# the margin at every corner, one delay buffer in front of the end per round
-proc pad_port_hold {margin} {
+# the margin at every corner, one delay buffer in front of the end per round.
+# The wires of the new nets are estimated from the placement, or from the
+# global routes after routing.
+proc pad_port_hold {margin {wires -placement} {prefix hold_port}} {
   global port_hold_buffer
   set added 0
   for {set round 1} {$round <= 6} {incr round} {
@@ -23,9 +25,9 @@ proc pad_port_hold {margin} {
     foreach end [dict keys $ends] {
       incr added
       insert_buffer -buffer_cell $port_hold_buffer -load_pins [get_pins $end] \
-        -buffer_name hold_port$added -net_name hold_port$added
+        -buffer_name $prefix$added -net_name $prefix$added
     }
-    estimate_parasitics -placement
+    estimate_parasitics $wires
     puts [format "Port hold round %d: %d ends under %.1f ps padded" $round [dict size $ends] $margin]
   }
   puts "Port hold buffers added: $added"

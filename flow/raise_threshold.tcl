@@ -121,16 +121,42 @@ foreach scene $raise_hold_scenes {
   dict set hold_limits $scene [expr {min($slack - 0.01, $hold_margin)}]
   raise_progress [format "start %s hold %.2f ps, limit %.2f ps" $scene $slack [dict get $hold_limits $scene]]
 }
+
+# Keep more setup on the paths to the outputs, where flat timing counts the
+# budgets from the mean clock of every register of the array
+proc port_setup_slack {scene} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay max -scene $scene -to [all_outputs] \
+    -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+set port_setup_limits [dict create]
+if {$raise_port_setup_floor > 0} {
+  foreach scene $raise_setup_scenes {
+    set slack [port_setup_slack $scene]
+    dict set port_setup_limits $scene [expr {min($slack - 0.01, $raise_port_setup_floor)}]
+    raise_progress [format "start %s setup to the outputs %.2f ps, limit %.2f ps" $scene $slack \
+      [dict get $port_setup_limits $scene]]
+  }
+}
 set start_violators [raise_limit_violators]
 raise_progress "start with [llength $start_violators] limit violators"
 
 # Judge the design; an empty answer accepts it
 proc raise_rule_breaks {} {
-  global setup_limits hold_limits start_violators
+  global setup_limits hold_limits start_violators port_setup_limits
   dict for {scene limit} $setup_limits {
     set slack [worst_slack -max -scene $scene]
     if {$slack < $limit} {
       return [format "%s setup %.2f ps" $scene $slack]
+    }
+  }
+  dict for {scene limit} $port_setup_limits {
+    set slack [port_setup_slack $scene]
+    if {$slack < $limit} {
+      return [format "%s setup to the outputs %.2f ps" $scene $slack]
     }
   }
   dict for {scene limit} $hold_limits {

@@ -30,3 +30,4 @@ foreach tag $threshold_tags {
 # 5 ps here meets sign-off's +5 ps goal with that to spare.
 set raise_threshold 0
 set raise_setup_floor 5
+set raise_port_setup_floor 0
