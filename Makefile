@@ -161,7 +161,8 @@ include flow/lp.mk
 
 # Check the placed level against the floorplan and scan targets
 check-floorplan: build/$(LEVEL)/3_4_detail_place.odb
-	python3 flow/check_floorplan.py $(TOP_$(LEVEL)) --def build/$(LEVEL)/3_4_detail_place.def \
+	python3 flow/check_floorplan.py $(TOP_$(LEVEL)) --build-level $(LEVEL) --pending signoff/pending \
+	  --def build/$(LEVEL)/3_4_detail_place.def \
 	  --settings flow/settings/common.tcl $(call level_settings,$(LEVEL)) \
 	  $(if $(call is_array,$(LEVEL)),--tile-lef $(call tile_lef,$(LEVEL)))
 

@@ -546,12 +546,21 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--tile-lef")
+    parser.add_argument("--pending", help="open items: a failure listed there as BUILD_LEVEL.floorplan.CHECK "
+                        "is reported and not counted")
+    parser.add_argument("--build-level", help="build folder of the level, such as qpa_tile_lp (default: LEVEL)")
     parser.add_argument("--platform-dir", default=os.environ.get(
         "PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")))
     args = parser.parse_args()
 
     print(f"Checking the floorplan of {args.level} in {args.def_file}")
-    passed = failed = 0
+    passed = failed = listed = 0
+    pending = set()
+    if args.pending:
+        for line in open(args.pending):
+            if line.strip() and not line.startswith("#"):
+                pending.add(line.split()[0])
+    build_level = args.build_level or args.level
     try:
         layout = Layout(args.level, args.def_file, read_masters(args.platform_dir, args.tile_lef),
                         read_settings(*args.settings))
@@ -566,10 +575,15 @@ def main():
         except Exception as error:
             ok, message = False, f"could not run: {error!r}"
             traceback.print_exc(file=sys.stdout)
+        key = f"{build_level}.floorplan.{name.replace(' ', '_')}"
+        if not ok and key in pending:
+            print(f"FAIL {name}: {message} (listed as pending under {key})")
+            listed += 1
+            continue
         print(f"{'PASS' if ok else 'FAIL'} {name}: {message}")
         passed += ok
         failed += not ok
-    print(f"{passed} passed, {failed} failed")
+    print(f"{passed} passed, {failed} failed" + (f", {listed} failed and listed as pending" if listed else ""))
     return 0 if failed == 0 else 1
 
 
