@@ -35,6 +35,24 @@ qpa_array_eco,setup_slack_ns,0.046891
 qpa_array_eco,synth_cells,10046
 qpa_array_eco,timed_endpoints,31146
 qpa_array_eco,wire_length_um,244719
+qpa_array_lp,bench_add_sustained_pct,98.51
+qpa_array_lp,bench_cycles,4158
+qpa_array_lp,bench_mul_sustained_pct,98.51
+qpa_array_lp,bench_workload_end_ns,4354.62
+qpa_array_lp,bench_workload_start_ns,879.241
+qpa_array_lp,cell_area_um2,2395.61
+qpa_array_lp,core_area_um2,92581.4
+qpa_array_lp,die_area_um2,93294.3
+qpa_array_lp,excepted_endpoints,16
+qpa_array_lp,exceptions,5
+qpa_array_lp,hold_slack_ns,0.005339
+qpa_array_lp,max_delays_ns,0.833
+qpa_array_lp,period_ns,0.833
+qpa_array_lp,power_mw,197.145
+qpa_array_lp,setup_slack_ns,0.008462
+qpa_array_lp,synth_cells,9852
+qpa_array_lp,timed_endpoints,31234
+qpa_array_lp,wire_length_um,253005
 qpa_tile,bench_add_sustained_pct,98.51
 qpa_tile,bench_cycles,4158
 qpa_tile,bench_mul_sustained_pct,98.51
