@@ -496,7 +496,11 @@ comes on top of that.
      - 0.52% (3.6 mV)
      - 1.0%
      - ``runs/12-release-1.0.rst``
-   * - Power of one array on the sign-off workload, at TT
+   * - Power of one array on the sign-off workload, at TT, release 1.2
+     - 197.2 mW
+     - 205.0 mW
+     - ``runs/17-release-1.2.rst``
+   * - Power of one array on the sign-off workload, at TT, release 1.1
      - 227.7 mW
      -
      - ``runs/15-release-1.1.rst``
@@ -509,10 +513,53 @@ Power budget
 
 Budget your supply for the figures below. The workload is the sign-off
 testbench's sustained run (5,530 cycles of ``core_clk`` at 1.2 GHz, with
-every tile adding and multiplying), and release 1.1 was analysed on its
+every tile adding and multiplying), and each release was analysed on its
 routed databases with their own parasitics. Eight arrays are eight times
 one, because each array has its own clock and the figures include no chip
 wiring.
+
+.. list-table:: Power of release 1.2
+   :header-rows: 1
+   :widths: 34 13 13 14 26
+
+   * - Case
+     - One array
+     - Eight arrays
+     - Kind
+     - Run
+   * - Workload at TT (0.7 V, 25 C), sign-off figure
+     - 197.2 mW
+     - 1,577 mW
+     - measured
+     - ``runs/17-release-1.2.rst``
+   * - Workload at TT, breakdown of the routed databases
+     - 198.8 mW
+     - 1,590 mW
+     - measured
+     - ``runs/17-release-1.2.rst``
+   * - Idle at TT: clock running, resets released, no kernel
+     - 44.7 mW
+     - 358 mW
+     - estimate
+     - ``runs/17-release-1.2.rst``
+   * - Leakage at FF (0.77 V, 0 C)
+     - 1.20 mW
+     - 9.6 mW
+     - measured, SRAMs at TT
+     - ``runs/17-release-1.2.rst``
+   * - Leakage at SS (0.63 V, 100 C)
+     - 3.07 mW
+     - 24.5 mW
+     - measured, SRAMs at TT
+     - ``runs/17-release-1.2.rst``
+
+In release 1.2 each SRAM is clocked only in the cycles in which it is
+selected, so by the SRAM models the eight SRAMs take 8.8 mW on the
+workload where they took 27.1 mW. The models charge a deselected clock
+edge as much as a selected one, so what your memories save depends on
+their own energy for a deselected edge. Without the 36.0 mW of the IR
+estimate, one array of release 1.2 takes 161.2 mW on the workload and
+8.7 mW idle.
 
 .. list-table:: Power of release 1.1
    :header-rows: 1

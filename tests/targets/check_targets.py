@@ -22,8 +22,9 @@ CHANNEL_MAX = 10.0
 ALIGNMENT_TOLERANCE = 0.001
 PINS_PER_EDGE = 331
 
-# Hold repair names each buffer that it inserts hold<N>
-HOLD_NAME = re.compile(r"^hold\d+$")
+# Hold repair names each buffer that it inserts hold<N>, and the flow's
+# padding at the input ports' registers hold_port<N> and hold_port_routed<N>
+HOLD_NAME = re.compile(r"^hold(_port(_routed)?)?\d+$")
 DELAY_MASTER = re.compile(r"^(BUF|HB)")
 FLAVOR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
