@@ -114,7 +114,18 @@ the limits allow through the divider.
 The SRAM inputs need about 50 ps of hold at every corner. The SRAM clock
 pins are placed on an early branch, about 60 ps ahead at FF, so that the
 976 SRAM inputs do not each need several hold buffers. Their setup keeps
-over 300 ps of slack, and their read paths gain the same time.
+over 300 ps of slack, and their read paths gain the same time. In release
+1.2 each SRAM's own clock gate (an ICGx4) stands at its clock pin in place
+of the buffer there, and the branch ahead of the gates is lengthened until
+the lead at the SRAM pins is within bound (39.8 ps at FF and 54.6 ps at SS
+in ``runs/17-release-1.2.rst``).
+
+In release 1.2 most top registers sit behind clock gates, and the tree
+builder balances the gated branches against the free ones only coarsely,
+so the top's own mean clock lands later than the array's. The port budgets
+count from the top's mean in the top's own timing and from the array's in
+flat timing, so the top pads its input port registers to 16 ps of hold
+and keeps 20 ps of setup on the paths to its outputs.
 
 Adjacent tiles sit on separate branches of the trunk. A feedthrough bit
 must meet setup at SS and hold at FF between them, so the skew between

@@ -1,11 +1,12 @@
 ECOs
 ====
 
-Release 1.0 of ``qpa_array`` is routed and signed off, and every later
-release changes it by an ECO on that routed database rather than by a new
+Release 1.0 of ``qpa_array`` is routed and signed off, and release 1.1
+changes it by an ECO on that routed database rather than by a new
 implementation. The sources in the checkout stay those of release 1.0, so
 that ``make`` still rebuilds the 1.0 databases of both levels. Each change
-after 1.0 is a patch in this folder.
+of an ECO is a patch in this folder. Release 1.2 is a new base rather than
+an ECO, and its patches, which apply after these, are in ``lp/``.
 
 .. list-table::
    :header-rows: 1
