@@ -27,6 +27,11 @@ STEP_ENVIRONMENT = {name: value for name, value in os.environ.items()
                     if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES")}
 STEP_ENVIRONMENT.setdefault("PYTHONDONTWRITEBYTECODE", "1")
 
+# Function checks of releases 1.0 and 1.1
+# Their RTL and bench are frozen, so their mutants and coverage are those of
+# their release records (runs/12, runs/15), and CI runs their bench alone.
+FROZEN_CHECKS = "lock,design,bench"
+
 # Cores of the steps that the Makefile does not pin
 FUNCTION_CORES = {"qpa_tile": 4, "qpa_array": 4, "qpa_array_eco": 3, "qpa_tile_lp": 4, "qpa_array_lp": 4}
 EARLY_CORES = 3
@@ -88,9 +93,9 @@ def router_gate(level, stage="6_final"):
 # Steps that run make on layout targets take the lock "layout", because two
 # make calls that walk the same content stamps at once can clobber them.
 
-def function_step(name, cores, after=()):
+def function_step(name, cores, after=(), checks="lock,design,bench,mutants,coverage"):
     return Step(f"{name}.function", f"sign-off function checks of {name}", "function",
-                ["signoff", "run", f"signoff/{name}.toml", "--only", "lock,design,bench,mutants,coverage",
+                ["signoff", "run", f"signoff/{name}.toml", "--only", checks,
                  "-j", str(cores), "--out", f"build/tests/signoff/{name}.function"],
                 threads=cores, after=tuple(after))
 
@@ -151,13 +156,14 @@ def plan():
         Step("qpa_array_eco.sources", "patched sources of the ECO", "flow", ["make", "eco-sources"]),
         Step("qpa_lp.sources", "patched sources of the low-power base", "flow", ["make", "lp-sources"],
              after=("qpa_array_eco.sources",)),
-        function_step("qpa_array_lp", FUNCTION_CORES["qpa_array_lp"], after=["qpa_lp.sources"]),
         place_step("qpa_tile_lp", 8, after=["qpa_lp.sources"]),
         final_step("qpa_tile_lp", 8, targets=("final", "views")),
         place_step("qpa_array_lp", 8, after=["qpa_tile_lp.final"]),
         final_step("qpa_array_lp", 7),
-        function_step("qpa_array", FUNCTION_CORES["qpa_array"]),
-        function_step("qpa_array_eco", FUNCTION_CORES["qpa_array_eco"], after=["qpa_array_eco.sources"]),
+        function_step("qpa_array_lp", FUNCTION_CORES["qpa_array_lp"], after=["qpa_lp.sources"]),
+        function_step("qpa_array", FUNCTION_CORES["qpa_array"], checks=FROZEN_CHECKS),
+        function_step("qpa_array_eco", FUNCTION_CORES["qpa_array_eco"], after=["qpa_array_eco.sources"],
+                      checks=FROZEN_CHECKS),
         place_step("qpa_tile", 8),
         final_step("qpa_tile", 8, targets=("final", "views")),
         place_step("qpa_array", 8, after=["qpa_tile.final"]),
@@ -195,7 +201,7 @@ def plan():
              threads=CHECK_CORES, after=lp_finals, lock="layout_lp"),
         Step("checks.scan", "scan shift", "checks", ["make", "check-scan"], threads=CHECK_CORES, after=lp_finals),
         Step("checks.targets", "targets and pin alignment", "checks", ["make", "check-targets"], after=lp_finals),
-        function_step("qpa_tile", FUNCTION_CORES["qpa_tile"]),
+        function_step("qpa_tile", FUNCTION_CORES["qpa_tile"], checks=FROZEN_CHECKS),
         function_step("qpa_tile_lp", FUNCTION_CORES["qpa_tile_lp"], after=["qpa_lp.sources"]),
     ]
 
