@@ -207,6 +207,27 @@ taps excluded.
      - 0
      - 3,226 / 2,394
 
+   * - `17-release-1.2`_
+     - tile, top (1.2), layouts while closing
+     - d5edd3b to 8ba01aa
+     - detailed routing and final stage, flat timing
+     - +5.1 to +75.6 (top, flow)
+     - 0
+     - +0.7 to +5.8 (top, flow)
+     - 0
+     - 0
+     - 2,346 to 2,828 (top)
+   * - `17-release-1.2`_
+     - tile, top (1.2), clean checkout
+     - 88496e5
+     - sign-off with release bars, PASS
+     - +8.7 / +8.5
+     - 0
+     - +8.5 / +5.3
+     - 0
+     - 0
+     - 3,226 / 2,396
+
 Records of other runs, whose figures do not fit the table:
 
 * `13-ci-time`_, the CI run on commit dcc689a (68 minutes for 33 steps,
@@ -229,3 +250,4 @@ Records of other runs, whose figures do not fit the table:
 .. _14-eco-id-revision: 14-eco-id-revision.rst
 .. _15-release-1.1: 15-release-1.1.rst
 .. _16-power-release-1.1: 16-power-release-1.1.rst
+.. _17-release-1.2: 17-release-1.2.rst
