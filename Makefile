@@ -21,23 +21,35 @@ SDC_qpa_array := constraints/qpa_array.sdc
 # Levels and their top modules
 # qpa_tile and qpa_array build releases 1.0 and 1.1. qpa_tile_lp and
 # qpa_array_lp build the low-power base of release 1.2 from the patched
-# sources of flow/lp.mk, with the same modules at the top.
-TILE_LEVELS := qpa_tile qpa_tile_lp
-ARRAY_LEVELS := qpa_array qpa_array_lp
+# sources of flow/lp.mk, and qpa_tile_13 and qpa_array_13 the production
+# base of release 1.3 from those of flow/prod.mk, with the same modules at
+# the top. A level of a later base reads the settings of the level that it
+# builds on (BASE_) first.
+TILE_LEVELS := qpa_tile qpa_tile_lp qpa_tile_13
+ARRAY_LEVELS := qpa_array qpa_array_lp qpa_array_13
 TOP_qpa_tile := qpa_tile
 TOP_qpa_tile_lp := qpa_tile
+TOP_qpa_tile_13 := qpa_tile
 TOP_qpa_array := qpa_array
 TOP_qpa_array_lp := qpa_array
+TOP_qpa_array_13 := qpa_array
+BASE_qpa_tile_13 := qpa_tile_lp
+BASE_qpa_array_13 := qpa_array_lp
 TILE_OF_qpa_tile := qpa_tile
 TILE_OF_qpa_tile_lp := qpa_tile_lp
+TILE_OF_qpa_tile_13 := qpa_tile_13
 TILE_OF_qpa_array := qpa_tile
 TILE_OF_qpa_array_lp := qpa_tile_lp
+TILE_OF_qpa_array_13 := qpa_tile_13
 SDC_qpa_tile_lp := $(SDC_qpa_tile)
 SDC_qpa_array_lp := $(SDC_qpa_array)
+SDC_qpa_tile_13 := $(SDC_qpa_tile)
+SDC_qpa_array_13 := $(SDC_qpa_array)
 is_array = $(filter $(ARRAY_LEVELS),$(1))
 ARRAY_OF_qpa_array := qpa_array
 ARRAY_OF_qpa_array_eco := qpa_array
 ARRAY_OF_qpa_array_lp := qpa_array_lp
+ARRAY_OF_qpa_array_13 := qpa_array_13
 tile_lef = build/$(TILE_OF_$(1))/qpa_tile.lef
 tile_views = $(foreach corner,$(VIEW_CORNERS),build/$(TILE_OF_$(1))/qpa_tile_$(corner).lib)
 
@@ -51,14 +63,18 @@ VIEW_CORNERS := slow typical fast
 TILE_VIEWS := $(foreach corner,$(VIEW_CORNERS),build/qpa_tile/qpa_tile_$(corner).lib)
 MACRO_LIBS_qpa_array := $(SRAM_LIBS) $(TILE_LIB)
 MACRO_LIBS_qpa_array_lp := $(MACRO_LIBS_qpa_array)
+MACRO_LIBS_qpa_array_13 := $(MACRO_LIBS_qpa_array)
 BLACKBOXES_qpa_array := qpa_tile
 BLACKBOXES_qpa_array_lp := qpa_tile
+BLACKBOXES_qpa_array_13 := qpa_tile
 
 # Threads of each level, so that both fit in 15 cores side by side
 build/qpa_tile/%: LAYOUT_THREADS := 8
 build/qpa_array/%: LAYOUT_THREADS := 7
 build/qpa_tile_lp/%: LAYOUT_THREADS := 8
 build/qpa_array_lp/%: LAYOUT_THREADS := 7
+build/qpa_tile_13/%: LAYOUT_THREADS := 8
+build/qpa_array_13/%: LAYOUT_THREADS := 7
 
 # Level targets
 all:
@@ -158,6 +174,7 @@ include tools/eco.mk
 include flow/eco.mk
 include flow/power.mk
 include flow/lp.mk
+include flow/prod.mk
 
 # Check the placed level against the floorplan and scan targets
 check-floorplan: build/$(LEVEL)/3_4_detail_place.odb
@@ -183,10 +200,12 @@ build/%/stamps/1_synth.hash: FORCE
 	@$(call STAMP,$(RTL_$*) $(SDC_$*) $(MACRO_LIBS_$*) tools/synth.tcl tools/tools.mk)
 
 # Layout stages
-# A level of the low-power base reads its release 1.0 level's settings first.
-level_settings = $(if $(filter $(TOP_$(1)),$(1)),,flow/settings/$(TOP_$(1)).tcl) flow/settings/$(1).tcl
-level_back_end_settings = $(if $(filter $(TOP_$(1)),$(1)),,flow/settings/$(TOP_$(1))_back_end.tcl) \
-	flow/settings/$(1)_back_end.tcl
+# A level reads the settings of its base first, and a level of the
+# low-power base those of its release 1.0 level.
+level_settings = $(if $(BASE_$(1)),$(call level_settings,$(BASE_$(1))),\
+	$(if $(filter $(TOP_$(1)),$(1)),,flow/settings/$(TOP_$(1)).tcl)) flow/settings/$(1).tcl
+level_back_end_settings = $(if $(BASE_$(1)),$(call level_back_end_settings,$(BASE_$(1))),\
+	$(if $(filter $(TOP_$(1)),$(1)),,flow/settings/$(TOP_$(1))_back_end.tcl)) flow/settings/$(1)_back_end.tcl
 LAYOUT_INPUTS = flow/open.tcl flow/settings/common.tcl $(call level_settings,$*) $(SDC_$*) \
 	$(if $(call is_array,$*),$(call tile_lef,$*))
 LAYOUT_ENV = LEVEL=$* TOP=$(TOP_$*) BUILD_DIR=build/$* PLATFORM_DIR=$(PLATFORM_DIR) \

@@ -2,18 +2,25 @@
 
 source flow/settings/common.tcl
 # Settings files of the level, with a suffix such as _back_end
-# A level of the low-power base reads its release 1.0 level's settings first.
+# A level of a later base reads the settings of the level that it builds on
+# first, and any other level those of its top module's release 1.0 level.
 set top_name $::env(LEVEL)
 if {[info exists ::env(TOP)] && $::env(TOP) ne ""} {
   set top_name $::env(TOP)
 }
+set level_bases {qpa_tile_13 qpa_tile_lp qpa_array_13 qpa_array_lp}
 proc level_settings {{suffix ""}} {
-  global top_name
-  set files {}
-  if {$::env(LEVEL) ne $top_name} {
-    lappend files flow/settings/$top_name$suffix.tcl
+  global top_name level_bases
+  set level $::env(LEVEL)
+  set files [list flow/settings/$level$suffix.tcl]
+  while {[dict exists $level_bases $level]} {
+    set level [dict get $level_bases $level]
+    set files [linsert $files 0 flow/settings/$level$suffix.tcl]
   }
-  lappend files flow/settings/$::env(LEVEL)$suffix.tcl
+  if {$level ne $top_name} {
+    set files [linsert $files 0 flow/settings/$top_name$suffix.tcl]
+  }
+  return $files
 }
 foreach settings_file [level_settings] {
   source $settings_file

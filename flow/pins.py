@@ -44,7 +44,13 @@ def tile_pairs(pins):
     for chain in range(4):
         scan.append((f"scan_in_e[{chain}]", f"scan_out_e[{chain}]"))
         scan.append((f"scan_out_w[{chain}]", f"scan_in_w[{chain}]"))
-    return pairs, scan
+
+    # Chains beyond the first four in each direction
+    added = []
+    for chain in range(4, len(bits(pins, "scan_in_e"))):
+        added.append((f"scan_in_e[{chain}]", f"scan_out_e[{chain}]"))
+        added.append((f"scan_out_w[{chain}]", f"scan_in_w[{chain}]"))
+    return pairs, scan, added
 
 
 def track_y(index, offset, pitch):
@@ -53,7 +59,7 @@ def track_y(index, offset, pitch):
 
 def tile_placement(design, settings):
     x0, y0, x1, y1 = design.die
-    pairs, scan = tile_pairs(design.pins)
+    pairs, scan, added = tile_pairs(design.pins)
     count = len(pairs) + len(scan)
 
     # Spread the slots evenly over the edge on whole tracks
@@ -78,6 +84,26 @@ def tile_placement(design, settings):
     spacing = round((slots[1] - slots[0]) / settings["pin_track_pitch"])
     print(f"{count} pin pairs on {settings['pin_layer']}, {spacing} tracks apart,"
           f" from y {slots[0]:.3f} to {slots[-1]:.3f} um")
+
+    # Added scan pairs on the free middle tracks between existing pins
+    # Every pin of the first four chains keeps its track, and the added pairs
+    # go in twos, one each way, in gaps spread evenly over the edge.
+    if added:
+        if spacing % 2:
+            raise SystemExit(f"pins {spacing} tracks apart leave no middle track")
+        groups = len(added) // 2
+        pitch = settings["pin_track_pitch"]
+        for group in range(groups):
+            gap = round((group + 1) * count / (groups + 1))
+            for side in range(2):
+                west, east = added[2 * group + side]
+                y = round((slots[gap + side - 1] + slots[gap + side]) / 2, 3)
+                if abs((y - settings["pin_track_offset"]) / pitch - round((y - settings["pin_track_offset"]) / pitch)) > 1e-6:
+                    raise SystemExit(f"{west} at y {y:.3f} is off the tracks")
+                placements.append((west, settings["pin_layer"], x0 + PIN_DEPTH / 2, y))
+                placements.append((east, settings["pin_layer"], x1 - PIN_DEPTH / 2, y))
+                print(f"  {west} and {east} at y {y:.3f} um")
+        print(f"{len(added)} added scan pairs on the middle tracks")
 
     # South edge pins in the middle, on vertical tracks
     south = ["core_clk", "scan_en", "scan_mode"] + bits(design.pins, "tile_id")

@@ -1,0 +1,1 @@
+# Element array top level, production base

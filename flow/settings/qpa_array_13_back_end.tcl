@@ -1,0 +1,1 @@
+# Element array back end, production base

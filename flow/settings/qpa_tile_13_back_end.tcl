@@ -1,0 +1,1 @@
+# Element tile back end, production base
