@@ -22,6 +22,8 @@ SLVT_MAX = 0.25
 TOP_SIGNAL_LAYER = {"qpa_tile": "M6", "qpa_array": "M7"}
 TOP_POWER_LAYERS = {"qpa_tile": {"M6"}, "qpa_array": {"M8", "M9"}}
 SCAN_CHAINS = {"qpa_tile": 8, "qpa_array": 4}
+SCAN_CHAINS_13 = {"qpa_tile_13": 12, "qpa_array_13": 12}
+EDGE_TILE_PINS = 323
 EDGE_TOLERANCE = 0.001
 
 WEST_PORTS = ("bc_in_", "rc_out_", "scan_in_e", "scan_out_w")
@@ -293,8 +295,9 @@ def check_tile_pins(layout):
             problems.append(f"{name} on {pin['layer']}")
         if horizontal and abs((y - offset) / pitch - round((y - offset) / pitch)) > 0.01:
             problems.append(f"{name} off track at y {y:.3f}")
-    if sides["west"] != 331 or sides["east"] != 331:
-        problems.append(f"{sides['west']} west and {sides['east']} east pins, wanted 331 each")
+    wanted = tile_edge_pins(layout)
+    if sides["west"] != wanted or sides["east"] != wanted:
+        problems.append(f"{sides['west']} west and {sides['east']} east pins, wanted {wanted} each")
     return not problems, "; ".join(problems[:5]) or (
         f"{sides['west']} west, {sides['east']} east and {sides['south']} south pins on tracks")
 
@@ -316,7 +319,9 @@ def check_tile_partners(layout):
             if abs(west_y - east_y) > EDGE_TOLERANCE or pin["layer"] != pins[partner]["layer"]:
                 problems.append(f"{name} at {west_y:.3f}, {partner} at {east_y:.3f}")
             pairs += 1
-    return not problems and pairs == 331, "; ".join(problems[:5]) or f"{pairs} pairs at equal y"
+    wanted = tile_edge_pins(layout)
+    return not problems and pairs == wanted, "; ".join(problems[:5]) or (
+        f"{pairs} pairs at equal y" + (f", wanted {wanted}" if pairs != wanted else ""))
 
 
 def check_array_pins(layout):
@@ -438,24 +443,79 @@ class Netlist:
         return None
 
 
+def wanted_chains(layout):
+    return SCAN_CHAINS_13.get(getattr(layout, "build_level", None), SCAN_CHAINS[layout.level])
+
+
+def tile_edge_pins(layout):
+    """Pins on each side edge of the tile: the neighbor buses and one scan pin of each chain."""
+    return EDGE_TILE_PINS + wanted_chains(layout)
+
+
 def chain_ports(layout):
     ports = []
     for in_base, out_base, first, last in layout.settings["scan_port_pairs"]:
         for index in range(int(first), int(last) + 1):
             ports.append((f"{in_base}[{index}]", f"{out_base}[{index}]"))
+    for entry in tile_entries(layout):
+        ports.append((entry["in"], entry["out"]))
     return ports
+
+
+def tile_entries(layout):
+    """Array chains that run from a port through the top's share into a row of tiles and back."""
+    entries = []
+    for in_base, first, last, instance, pin_base, pin_first in layout.settings.get("scan_tile_entries", []):
+        instance = instance[0] if isinstance(instance, list) else instance
+        out_base = "scan_out" + in_base[len("scan_in"):]
+        for index in range(int(first), int(last) + 1):
+            entries.append({"in": f"{in_base}[{index}]", "out": f"{out_base}[{index}]",
+                            "tile": instance.replace("\\", ""),
+                            "chain": index - int(first) + int(pin_first)})
+    return entries
+
+
+def tile_rows(layout):
+    """Tiles of each row from west to east, by the row's west-most tile."""
+    tiles = [n for n in layout.macros() if layout.master(n).name == "qpa_tile"]
+    middle = (layout.die[1] + layout.die[3]) / 2
+    rows = {}
+    for above in (True, False):
+        row = sorted((n for n in tiles if (layout.boxes[n][1] > middle) == above), key=lambda n: layout.boxes[n][0])
+        if row:
+            rows[row[0].replace("\\", "")] = row
+    return rows
+
+
+def tile_passes_wanted(layout, entry):
+    """Tile chains that an array chain passes, traced back from its scan output."""
+    row = tile_rows(layout).get(entry["tile"])
+    if row is None:
+        return None
+    chain = entry["chain"]
+    return ([(tile, f"scan_out_w[{chain}]") for tile in row]
+            + [(tile, f"scan_out_e[{chain}]") for tile in reversed(row)])
+
+
+def tile_input(pin):
+    """The tile's scan input of the chain that drives a scan output."""
+    side, index = re.fullmatch(r"scan_out_([ew])(\[\d+\])", pin).groups()
+    return f"scan_in_{side}{index}"
 
 
 def check_scan(layout):
     netlist = Netlist(layout)
     ports = chain_ports(layout)
     problems = []
-    if len(ports) != SCAN_CHAINS[layout.level]:
-        problems.append(f"{len(ports)} chains in the settings, wanted {SCAN_CHAINS[layout.level]}")
+    if len(ports) != wanted_chains(layout):
+        problems.append(f"{len(ports)} chains in the settings, wanted {wanted_chains(layout)}")
+    entries = {entry["out"]: entry for entry in tile_entries(layout)}
+    passed_tiles = set()
     synchronizer = re.compile(layout.settings["synchronizer_pattern"]) if layout.settings.get(
         "synchronizer_pattern") else None
     chained = set()
     lengths = []
+    tile_counts = []
     for scan_in, scan_out in ports:
         if scan_in not in layout.design.pins or scan_out not in layout.design.pins:
             problems.append(f"no port {scan_in} or {scan_out}")
@@ -463,8 +523,20 @@ def check_scan(layout):
         source = netlist.source(layout.design.pins[scan_out]["net"])
         length = 0
         last = source[0] if source else None
+        passes = []
         while source is not None and source[0] != "PIN":
             flop = source[0]
+
+            # Step back through a tile chain to the tile's scan input
+            if layout.master(flop).name == "qpa_tile" and source[1].startswith("scan_out_"):
+                if source in passed_tiles:
+                    problems.append(f"{flop}/{source[1]} is in two chains")
+                    break
+                passed_tiles.add(source)
+                passes.append(source)
+                net = netlist.net_of.get((flop, tile_input(source[1])))
+                source = netlist.source(net) if net else None
+                continue
             if flop in chained:
                 problems.append(f"{flop} is in two chains")
                 break
@@ -474,6 +546,20 @@ def check_scan(layout):
             source = netlist.source(net) if net else None
         if source is None or source[1] != scan_in:
             problems.append(f"{scan_out} does not trace back to {scan_in}")
+        if scan_out in entries:
+            wanted = tile_passes_wanted(layout, entries[scan_out])
+            if wanted is None:
+                problems.append(f"{entries[scan_out]['tile']} is not the west-most tile of a row")
+            elif passes != wanted:
+                index = next((i for i, (a, b) in enumerate(zip(passes, wanted)) if a != b),
+                             min(len(passes), len(wanted)))
+                found = "/".join(passes[index]) if index < len(passes) else "the top region"
+                expected = "/".join(wanted[index]) if index < len(wanted) else "the top region"
+                problems.append(f"{scan_out} passes {len(passes)} tile chains, step {index + 1} back is"
+                                f" {found}, wanted {expected}")
+            tile_counts.append(len(passes))
+        elif passes:
+            problems.append(f"{scan_out} passes {len(passes)} tile chains, wanted none")
         if synchronizer and last and synchronizer.search(last.replace("\\", "")):
             problems.append(f"{scan_out} ends on the synchronizer stage {last}")
         lengths.append(length)
@@ -498,6 +584,10 @@ def check_scan(layout):
         if caught:
             problems.append(f"{len(caught)} synchronizer stages in chains, such as {caught[0]}")
     summary = f"{len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops"
+    if tile_counts:
+        passes = f"{min(tile_counts)}" if min(tile_counts) == max(tile_counts) else \
+            f"{min(tile_counts)} to {max(tile_counts)}"
+        summary += f" of the top region at their heads, then {passes} tile chains east through a row and back"
     return not problems, "; ".join(problems[:5]) or summary
 
 
@@ -564,6 +654,7 @@ def main():
     try:
         layout = Layout(args.level, args.def_file, read_masters(args.platform_dir, args.tile_lef),
                         read_settings(*args.settings))
+        layout.build_level = build_level
     except Exception as error:
         print(f"FAIL read: {error}")
         print("0 passed, 1 failed")
