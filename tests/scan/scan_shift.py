@@ -23,10 +23,16 @@ SRAM_MODELS = sorted((ROOT / "rtl" / "macros").glob("*.v"))
 SHIFT_HALF_PERIOD_NS = 2.5
 CHAINS = {"tile": 8, "top": 4, "array": 12}
 
+# Release 1.3: twelve tile chains, and a share of the top's flops at the head of every array chain
+CHAINS_13 = {"tile": 12, "top": 12, "array": 12}
+TILE_PASSES_13 = 14
+
 # Cells that the chain passes through unchanged or inverted
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
 SCAN_FLOP = re.compile(r"^SDFH")
+CLOCK_GATE = re.compile(r"^ICG")
+TILE_INSTANCE = re.compile(r"\\?(north|south)_row\[(\d+)\]\.u_\w+_tile")
 
 
 class Module:
@@ -157,6 +163,7 @@ class Graph:
         self.loads = {}
         self.masters = {}
         self.outputs = {}
+        self.inputs = {}
         for name, direction in module.ports.items():
             if direction == "output":
                 for bit in expand(name, module.widths):
@@ -169,6 +176,7 @@ class Graph:
                     self.masters[f"{name}.{index}"] = "assign"
                     self.outputs[(f"{name}.{index}", "Y")] = target
                     self.loads.setdefault(source, []).append((f"{name}.{index}", "A"))
+                    self.inputs[(f"{name}.{index}", "A")] = source
                 continue
             self.masters[name] = master
             for pin, connection in pins.items():
@@ -189,6 +197,7 @@ class Graph:
                         self.outputs[(name, pin_bit)] = bit
                     else:
                         self.loads.setdefault(bit, []).append((name, pin_bit))
+                        self.inputs[(name, pin_bit)] = bit
 
     def follow(self, bit, segments):
         """Where a net leads through buffers and inverters: ((instance, pin), inversions)."""
@@ -315,6 +324,39 @@ def simulation_netlist(source, output, keep_modules):
     output.write_text(text)
 
 
+def pass_through(module, output):
+    """A tile whose scan outputs follow its scan inputs, so the top's share alone sets each chain."""
+    lines = [f"module {module.name} ("]
+    lines.append(",\n".join(f"  {name}" for name in module.ports))
+    lines.append(");")
+    for name, direction in module.ports.items():
+        width = module.widths.get(name)
+        bus = f" [{width[0]}:{width[1]}]" if width else ""
+        lines.append(f"  {direction}{bus} {name};")
+    lines += ["  assign scan_out_e = scan_in_e;", "  assign scan_out_w = scan_in_w;", "endmodule"]
+    output.write_text("\n".join(lines) + "\n")
+
+
+def gated_flops(graph):
+    """Scan flops clocked through a clock gate, and the number of such gates."""
+    drivers = {net: instance for (instance, pin), net in graph.outputs.items()}
+    flops, gates = 0, set()
+    for (instance, pin), net in graph.inputs.items():
+        if pin != "CLK" or not SCAN_FLOP.match(graph.masters[instance]):
+            continue
+        for _ in range(64):
+            driver = drivers.get(net)
+            master = graph.masters.get(driver, "")
+            if CLOCK_GATE.match(master):
+                flops += 1
+                gates.add(driver)
+                break
+            if not (master == "assign" or BUFFER.match(master) or INVERTER.match(master)):
+                break
+            net = graph.inputs.get((driver, "A"))
+    return flops, len(gates)
+
+
 def black_box(module, output):
     """An empty module with the ports of a level, so its outputs float."""
     lines = [f"module {module.name} ("]
@@ -419,17 +461,53 @@ def measure(index, column, expected):
 
 
 def compare_record(record_path, chains):
-    """Lengths in the stitching record against the traced chains."""
+    """Lengths in the stitching record against the flops of each traced chain at its own level."""
     problems = []
     recorded = {}
     for line in Path(record_path).read_text().splitlines():
         words = line.split()
         if words and words[0] == "chain":
             recorded[words[1]] = int(words[3])
-    for start, (_, length, _, _) in chains.items():
+    for start, (_, _, _, path) in chains.items():
+        length = sum("/" not in step for step in path)
         if start in recorded and recorded[start] != length:
             problems.append(f"{start}: {length} flops in the netlist, {recorded[start]} in {record_path}")
     return problems
+
+
+def tile_pass_problems(chains, tile_width):
+    """Each array chain must run east through chain k of every tile of its row and back west through chain k."""
+    problems = []
+    for start, (_, _, _, path) in chains.items():
+        index = int(re.search(r"\[(\d+)\]", start)[1])
+        row = "north" if index < tile_width else "south"
+        tiles = TILE_PASSES_13 // 2
+        chain = index % tile_width
+        wanted = ([(row, tile, f"scan_in_e[{chain}]") for tile in range(tiles)]
+                  + [(row, tile, f"scan_in_w[{chain}]") for tile in reversed(range(tiles))])
+        found = []
+        for step in path:
+            if "/" in step:
+                instance, pin = step.rsplit("/", 1)
+                match = TILE_INSTANCE.fullmatch(instance.strip())
+                found.append((match[1], int(match[2]), pin) if match else (instance, -1, pin))
+        if found != wanted:
+            first = next((i for i, (a, b) in enumerate(zip(found, wanted)) if a != b), min(len(found), len(wanted)))
+            seen = "{}_row[{}] {}".format(*found[first]) if first < len(found) else "the scan output"
+            expected = "{}_row[{}] {}".format(*wanted[first]) if first < len(wanted) else "the scan output"
+            problems.append(f"{start} passes {len(found)} tile chains, pass {first + 1} is {seen}, wanted {expected}")
+        head = next((i for i, step in enumerate(path) if "/" in step), len(path))
+        if any("/" not in step for step in path[head:]):
+            problems.append(f"{start} has flops of the top after its first tile chain")
+    return problems
+
+
+def release_of(build, given):
+    """The release that the checks read, from --release or the release folder's name."""
+    if given:
+        return given
+    match = re.fullmatch(r"release-(\d+\.\d+)", build.name)
+    return match[1] if match else "1.2"
 
 
 def main():
@@ -446,10 +524,14 @@ def main():
                         help="folder that holds the levels qpa_tile and qpa_array, such as a release folder")
     parser.add_argument("--top-record", help="stitching record of the top, default BUILD/qpa_array/scan_chains.txt")
     parser.add_argument("--work", help="build folder, default build/checks/scan/CASE")
+    parser.add_argument("--release", help="release whose chain plan applies, default from a release folder's name"
+                        " or 1.2")
     args = parser.parse_args()
 
     started = time.time()
     build = Path(args.build).absolute()
+    release = release_of(build, args.release)
+    plan = CHAINS_13 if release == "1.3" else CHAINS
     top_record = Path(args.top_record) if args.top_record else build / "qpa_array" / "scan_chains.txt"
     work = Path(args.work).resolve() if args.work else ROOT / "build" / "checks" / "scan" / args.case
     work.mkdir(parents=True, exist_ok=True)
@@ -483,11 +565,14 @@ def main():
             raise ValueError(f"no module qpa_tile in {tile_source}")
         tile = tile_modules["qpa_tile"]
         tile_graph = Graph(tile, directions, {})
-        tile_starts = [f"scan_in_{side}[{i}]" for side in ("e", "w") for i in range(4)]
+        tile_width = tile.widths.get("scan_in_e", (0, 0))[0] + 1
+        tile_starts = [f"scan_in_{side}[{i}]" for side in ("e", "w") for i in range(tile_width)]
         tile_chains = trace_chains(tile_graph, tile_starts, {})
         for start, (end, length, parity, _) in tile_chains.items():
             print(f"  tile chain {start} to {end}: {length} flops, {'inverted' if parity else 'true'}")
         problems = compare_record(build / "qpa_tile" / "scan_chains.txt", tile_chains)
+        gated, gates = gated_flops(tile_graph)
+        print(f"  tile: {gated} scan flops clocked through {gates} clock gates", flush=True)
 
         # Trace the top's chains through the tiles
         if args.case == "tile":
@@ -502,18 +587,28 @@ def main():
             for start, (end, length, parity, _) in tile_chains.items():
                 segments["qpa_tile"][start] = (end, length, parity)
             top_graph = Graph(top, directions, {"qpa_tile": tile})
-            first = 8 if args.case == "top" else 0
+            first = 8 if args.case == "top" and release != "1.3" else 0
             starts = [f"scan_in[{i}]" for i in range(first, 12)]
+
+            # The top case of 1.3 takes the tiles as wires from scan input to scan output
+            if args.case == "top" and release == "1.3":
+                for start, (end, _, _) in segments["qpa_tile"].items():
+                    segments["qpa_tile"][start] = (end, 0, 0)
             chains = trace_chains(top_graph, starts, segments)
             for start, (end, length, parity, path) in chains.items():
                 tiles = sum("/" in step for step in path)
-                print(f"  chain {start} to {end}: {length} flops through {tiles} tile segments,"
-                      f" {'inverted' if parity else 'true'}")
-            problems += compare_record(top_record,
-                                       {k: v for k, v in chains.items()
-                                        if not any("/" in s for s in v[3])})
-        if len(chains) != CHAINS[args.case]:
-            problems.append(f"{len(chains)} chains traced, wanted {CHAINS[args.case]}")
+                print(f"  chain {start} to {end}: {length} flops ({len(path) - tiles} in the top) through"
+                      f" {tiles} tile segments, {'inverted' if parity else 'true'}")
+            problems += compare_record(top_record, chains)
+            if release == "1.3":
+                problems += tile_pass_problems(chains, tile_width)
+            gated, gates = gated_flops(top_graph)
+            print(f"  top: {gated} scan flops clocked through {gates} clock gates", flush=True)
+        crossed = [f"{start} ends at {end}" for start, (end, _, _, _) in chains.items()
+                   if end != start.replace("scan_in", "scan_out", 1)]
+        problems += crossed
+        if len(chains) != plan[args.case]:
+            problems.append(f"{len(chains)} chains traced, wanted {plan[args.case]} for release {release}")
         result(not problems, "chain trace", "; ".join(problems[:4]) or
                f"{len(chains)} chains of {min(c[1] for c in chains.values())} to "
                f"{max(c[1] for c in chains.values())} flops, lengths as stitched")
@@ -521,7 +616,9 @@ def main():
         # Build the simulation
         files = [PLATFORM_DIR / "verilog" / "stdcell" / name for name in CELL_MODELS]
         tile_copy = work / "qpa_tile_sim.v"
-        if args.case == "top":
+        if args.case == "top" and release == "1.3":
+            pass_through(tile, tile_copy)
+        elif args.case == "top":
             black_box(tile, tile_copy)
         else:
             simulation_netlist(tile_source, tile_copy, {"qpa_tile"})
