@@ -7,7 +7,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent.parent
 sys.path.insert(0, str(ROOT / "tests" / "targets"))
 
-from check_targets import neighbor_pairs
+from check_targets import neighbor_pairs, scan_chains_each_way
 from session import run_timer
 
 EDGE_TOLERANCE = 0.001
@@ -21,7 +21,8 @@ TILE_EDGE_LAYER = "M4"
 TILE_SOUTH_LAYER = "M5"
 TILE_SUPPLY_LAYERS = {"M6"}
 TILE_ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6"]
-TILE_PINS_PER_EDGE = 331
+# Neighbor bus pins on each side edge, besides one scan pin of each chain
+TILE_EDGE_BUS_PINS = 323
 TILE_SOUTH_PINS = 7
 
 # Pin plan of the array
@@ -167,13 +168,15 @@ def check_tile(macro):
         if pin.layers != {layer}:
             problems.append(f"{pin.name} is on {', '.join(sorted(pin.layers))}, not {layer}")
         counts[side] += 1
-    wanted = {"west": TILE_PINS_PER_EDGE, "east": TILE_PINS_PER_EDGE, "south": TILE_SOUTH_PINS}
+    scan_chains = scan_chains_each_way(macro.pins)
+    edge = TILE_EDGE_BUS_PINS + 2 * scan_chains
+    wanted = {"west": edge, "east": edge, "south": TILE_SOUTH_PINS}
     for side, count in counts.items():
         if count != wanted[side]:
             problems.append(f"{count} pins on the {side} edge, planned {wanted[side]}")
 
     # Each east pin at the height of its west partner
-    for _, driver_pin, _, receiver_pin in neighbor_pairs("west", "east"):
+    for _, driver_pin, _, receiver_pin in neighbor_pairs("west", "east", scan_chains):
         pins = [macro.pins.get(driver_pin), macro.pins.get(receiver_pin)]
         if None in pins or not all(pin.rects for pin in pins):
             problems.append(f"{driver_pin} or {receiver_pin} is missing")

@@ -6,14 +6,14 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent.parent
 sys.path.insert(0, str(ROOT / "tests" / "targets"))
 
-from check_targets import ALIGNMENT_TOLERANCE, neighbor_pairs, pin_position, read_masters
+from check_targets import ALIGNMENT_TOLERANCE, neighbor_pairs, pin_position, read_masters, scan_chains_each_way
 from def_file import read_def
 
 
-def west_pins():
+def west_pins(scan_chains):
     """The tile's west-edge pins, which face the top region in the first column."""
     return [receiver_pin if receiver == "east" else driver_pin
-            for driver, driver_pin, receiver, receiver_pin in neighbor_pairs("west", "east")]
+            for driver, driver_pin, receiver, receiver_pin in neighbor_pairs("west", "east", scan_chains)]
 
 
 def rows_of(design):
@@ -41,6 +41,7 @@ def alignment(def_path, tile_lef, report_path):
     masters = read_masters(tile_lef)
     design = read_def(def_path)
     tile = masters["qpa_tile"]
+    scan_chains = scan_chains_each_way(tile.pins)
     net_of = {}
     for net, connections in design.nets.items():
         for connection in connections:
@@ -56,7 +57,7 @@ def alignment(def_path, tile_lef, report_path):
     for row, names in rows_of(design).items():
         # Nets between neighboring tiles, each one straight wire
         for west, east in zip(names, names[1:]):
-            for driver, driver_pin, receiver, receiver_pin in neighbor_pairs(west, east):
+            for driver, driver_pin, receiver, receiver_pin in neighbor_pairs(west, east, scan_chains):
                 net = net_of.get((driver, driver_pin))
                 if net is None or net_of.get((receiver, receiver_pin)) != net or len(design.nets[net]) != 2:
                     problems.append(f"{driver}/{driver_pin} and {receiver}/{receiver_pin} are not one two-pin net")
@@ -71,7 +72,7 @@ def alignment(def_path, tile_lef, report_path):
 
         # Nets between the top region and the first tile, to the nearest pin in the top
         first = names[0]
-        for pin in west_pins():
+        for pin in west_pins(scan_chains):
             net = net_of.get((first, pin))
             others = [connection for connection in design.nets.get(net, []) if connection[0] != first]
             cells = [connection for connection in others if connection[0] in design.components]
@@ -86,7 +87,7 @@ def alignment(def_path, tile_lef, report_path):
             facing.append(line(net, f"{nearest[0]}/{nearest[1]}", top_place, f"{first}/{pin}", tile_place,
                                f"nearest of {len(cells)}" if len(cells) > 1 else "only"))
 
-    wanted = len(neighbor_pairs("west", "east"))
+    wanted = len(neighbor_pairs("west", "east", scan_chains))
     tiles = sum(len(names) for names in rows_of(design).values())
     if len(between) != wanted * (tiles - 2):
         problems.append(f"{len(between)} nets between tiles, wanted {wanted * (tiles - 2)}")

@@ -20,7 +20,9 @@ HOLD_BUFFER_MAX = 0.07
 SLVT_MAX = 0.25
 CHANNEL_MAX = 10.0
 ALIGNMENT_TOLERANCE = 0.001
-PINS_PER_EDGE = 331
+
+# Tile scan chains each way: four up to release 1.2, six from release 1.3
+SCAN_CHAINS_EACH_WAY = (4, 6)
 
 # Hold repair names each buffer that it inserts hold<N>, and the flow's
 # padding at the input ports' registers hold_port<N> and hold_port_routed<N>
@@ -118,15 +120,23 @@ def pin_position(component, master, pin):
     return layer, component["x"] + x, component["y"] + y
 
 
-def neighbor_pairs(west, east):
+def scan_chains_each_way(pin_names):
+    """Tile scan chains in each direction, from the tile's scan_in_e pins."""
+    count = sum(1 for name in pin_names if re.fullmatch(r"scan_in_e\[\d+\]", name))
+    if count not in SCAN_CHAINS_EACH_WAY:
+        raise ValueError(f"the tile has {count} scan_in_e pins, planned {' or '.join(map(str, SCAN_CHAINS_EACH_WAY))}")
+    return count
+
+
+def neighbor_pairs(west, east, scan_chains=4):
     """(driving tile, pin, receiving tile, pin) of every net across one channel."""
     pairs = [(west, "bc_out_valid", east, "bc_in_valid"), (west, "bc_out_reset", east, "bc_in_reset")]
     pairs += [(west, f"bc_out_word[{i}]", east, f"bc_in_word[{i}]") for i in range(64)]
     pairs += [(west, f"bc_out_data[{i}]", east, f"bc_in_data[{i}]") for i in range(128)]
     pairs.append((east, "rc_out_valid", west, "rc_in_valid"))
     pairs += [(east, f"rc_out_data[{i}]", west, f"rc_in_data[{i}]") for i in range(128)]
-    pairs += [(west, f"scan_out_e[{i}]", east, f"scan_in_e[{i}]") for i in range(4)]
-    pairs += [(east, f"scan_out_w[{i}]", west, f"scan_in_w[{i}]") for i in range(4)]
+    pairs += [(west, f"scan_out_e[{i}]", east, f"scan_in_e[{i}]") for i in range(scan_chains)]
+    pairs += [(east, f"scan_out_w[{i}]", west, f"scan_in_w[{i}]") for i in range(scan_chains)]
     return pairs
 
 
@@ -135,6 +145,7 @@ def check_alignment(design, masters, report_path):
     if not tiles:
         raise ValueError("no tiles placed in the top")
     master = masters["qpa_tile"]
+    scan_chains = scan_chains_each_way(master.pins)
     middle = (design.die[1] + design.die[3]) / 2
     rows = {"north": [], "south": []}
     for name in tiles:
@@ -157,7 +168,7 @@ def check_alignment(design, masters, report_path):
             widest = max(widest, channel)
             if channel > CHANNEL_MAX:
                 problems.append(f"{west} to {east}: channel {channel:.3f} um")
-            for driver, driver_pin, receiver, receiver_pin in neighbor_pairs(west, east):
+            for driver, driver_pin, receiver, receiver_pin in neighbor_pairs(west, east, scan_chains):
                 net = net_of.get((driver, driver_pin))
                 if net is None or net_of.get((receiver, receiver_pin)) != net:
                     problems.append(f"{driver}/{driver_pin} and {receiver}/{receiver_pin} are not on one net")
@@ -174,7 +185,7 @@ def check_alignment(design, masters, report_path):
                              f"   {abs(xb - xa):6.3f} {'straight' if straight else 'OFFSET'}")
                 checked += 1
 
-    wanted = PINS_PER_EDGE * sum(max(0, len(n) - 1) for n in rows.values())
+    wanted = len(neighbor_pairs("west", "east", scan_chains)) * sum(max(0, len(n) - 1) for n in rows.values())
     if checked != wanted:
         problems.append(f"{checked} nets checked, wanted {wanted}")
     report_path.parent.mkdir(parents=True, exist_ok=True)
