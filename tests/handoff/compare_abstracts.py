@@ -13,6 +13,12 @@ import lef_view
 ROOT = Path(__file__).resolve().parent.parent.parent
 LEVELS = ("qpa_tile", "qpa_array")
 DIGITS = 4
+PIN_LIST = ROOT / "tests" / "cases" / "abstracts" / "qpa_tile_1.0_pins.txt"
+
+# Release 1.3 adds the tile's scan chains 4 and 5 each way, and keeps the array's abstract byte for byte
+ADDED_PINS = {"1.3": {"qpa_tile": [f"{bus}[{index}]" for bus in ("scan_in_e", "scan_out_e", "scan_in_w", "scan_out_w")
+                                   for index in (4, 5)]}}
+SAME_BYTES = {"1.3": {"qpa_array"}}
 
 
 def sha256(path):
@@ -81,12 +87,12 @@ def shape_text(shape):
     return f"{layer} ({x0:g}, {y0:g}) to ({x1:g}, {y1:g})"
 
 
-def compare_pins(new, old):
+def compare_pins(new, old, added=()):
     """Differences of names, directions, uses and shapes, and the number of shapes compared."""
     problems = []
     for name in sorted(set(old) - set(new)):
         problems.append(f"{name} is missing")
-    for name in sorted(set(new) - set(old)):
+    for name in sorted(set(new) - set(old) - set(added)):
         problems.append(f"{name} is new")
     shapes = 0
     for name in sorted(set(new) & set(old)):
@@ -107,6 +113,50 @@ def compare_pins(new, old):
     return problems, shapes
 
 
+def read_pin_list(path, level):
+    """Outline and pins of a level from a pin list that make_pin_list.py wrote."""
+    figures = {}
+    macro = lef_view.Macro(level)
+    pin = None
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "OUTLINE" and len(words) >= 2:
+            figures[words[1]] = " ".join(words[2:])
+        elif words[0] == "PIN" and len(words) == 4:
+            pin = lef_view.Pin(words[1])
+            pin.direction = "" if words[2] == "-" else words[2]
+            pin.use = words[3]
+            macro.pins[pin.name] = pin
+        elif words[0] == "RECT" and len(words) == 6 and pin is not None:
+            pin.rects.append((words[1], *map(float, words[2:])))
+        else:
+            raise ValueError(f"{path}:{number}: unparsed line: {line.strip()[:60]}")
+    if set(figures) != {"CLASS", "FOREIGN", "ORIGIN", "SIZE"} or not macro.pins:
+        raise ValueError(f"{path} holds no complete outline and pin list")
+    return figures, macro
+
+
+def overlaps(first, second):
+    return (first[0] == second[0] and first[1] < second[3] and second[1] < first[3]
+            and first[2] < second[4] and second[2] < first[4])
+
+
+def added_pin_problems(new, old, added):
+    """Added pins that are missing, or whose shapes touch a pin of release 1.0 on the same layer."""
+    problems = []
+    for name in added:
+        if name not in new:
+            problems.append(f"{name} is missing from the added pins")
+            continue
+        for rect in new[name].rects:
+            hit = next((other for other in old.values() for shape in other.rects if overlaps(rect, shape)), None)
+            if hit is not None:
+                problems.append(f"{name} at {shape_text(rect)} overlaps {hit.name}")
+    return problems
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("handoff", help="folder with LEVEL/LEVEL.lef of each level")
@@ -115,7 +165,12 @@ def main():
     parser.add_argument("--build", default=str(ROOT / "build"), help="folder searched for a copy of those files")
     parser.add_argument("--levels", nargs="+", default=list(LEVELS), choices=LEVELS)
     parser.add_argument("--report", help="file that lists every difference")
+    parser.add_argument("--release", help="release of the views; 1.3 compares the tile with --pin-list and may add"
+                        " its new scan pins")
+    parser.add_argument("--pin-list", default=str(PIN_LIST), help="outline and pins of release 1.0's tile")
     args = parser.parse_args()
+    added_pins = ADDED_PINS.get(args.release, {})
+    same_bytes_wanted = SAME_BYTES.get(args.release, set())
 
     handoff = Path(args.handoff)
     build = Path(args.build)
@@ -136,6 +191,12 @@ def main():
 
     for level in args.levels:
         new_lef = handoff / level / f"{level}.lef"
+        if level in added_pins:
+            try:
+                compare_with_list(new_lef, level, Path(args.pin_list), added_pins[level], result)
+            except Exception as error:
+                result(False, f"abstract of {level}", f"could not compare: {error}")
+            continue
         try:
             reference = find_reference(args.record, level, build, new_lef)
             print(f"{level}: {new_lef} against {reference} ({sha256(reference)[:12]})", flush=True)
@@ -158,6 +219,9 @@ def main():
             result(not problems, f"pins of {level}",
                    f"{len(new_macro.pins)} pins and {shapes} shapes with the names, directions, layers and"
                    f" places of release 1.0{', file equal byte for byte' if same_bytes else ''}", problems)
+            if level in same_bytes_wanted:
+                result(same_bytes, f"bytes of {level}", f"{new_lef.name} equal byte for byte to release 1.0's"
+                       if same_bytes else f"{new_lef.name} differs from release 1.0's {reference}")
         except Exception as error:
             result(False, f"abstract of {level}", f"could not compare: {error}")
 
@@ -166,6 +230,36 @@ def main():
         Path(args.report).write_text("\n".join(lines) + "\n")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed or not passed else 0
+
+
+def compare_with_list(new_lef, level, pin_list, added, result):
+    """The outline and every pin of release 1.0 from its pin list, and exactly the added pins besides."""
+    print(f"{level}: {new_lef} against {pin_list.name}, with {len(added)} added pins allowed", flush=True)
+    old_outline, old_macro = read_pin_list(pin_list, level)
+
+    # Compare the outline
+    new_outline = outline(new_lef, level)
+    problems = [f"{key} {new_outline[key] or 'none'} where release 1.0 has {old_outline[key] or 'none'}"
+                for key in old_outline if new_outline[key] != old_outline[key]]
+    size = new_outline["SIZE"].replace(" BY ", " x ")
+    result(not problems, f"outline of {level}", f"{size} um, origin {new_outline['ORIGIN']},"
+           f" class {new_outline['CLASS']}, as in release 1.0", problems)
+
+    # Compare every pin of release 1.0
+    new_macro = lef_view.read_lef(new_lef).get(level)
+    if new_macro is None:
+        raise ValueError(f"no macro {level} in {new_lef}")
+    problems, shapes = compare_pins(new_macro.pins, old_macro.pins, added)
+    kept = len(set(new_macro.pins) & set(old_macro.pins))
+    result(not problems, f"pins of {level}", f"{kept} pins of release 1.0 and their {shapes} shapes with the"
+           f" names, directions, layers and places of release 1.0, no other pin but the added ones", problems)
+
+    # Name the added pins and where they are
+    problems = added_pin_problems(new_macro.pins, old_macro.pins, added)
+    places = "; ".join(f"{name} {shape_text(pin_shapes(new_macro.pins[name])[0])}"
+                       for name in added if name in new_macro.pins and new_macro.pins[name].rects)
+    result(not problems, f"added pins of {level}", f"{len(added)} scan pins clear of every pin of release 1.0:"
+           f" {places}", problems)
 
 
 if __name__ == "__main__":
