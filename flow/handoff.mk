@@ -12,9 +12,11 @@ RELEASE_TILE_1.2 := qpa_tile_lp
 RELEASE_ARRAY_1.0 := qpa_array
 RELEASE_ARRAY_1.1 := qpa_array_eco
 RELEASE_ARRAY_1.2 := qpa_array_lp
+RELEASE_TILE_1.3 := qpa_tile_13
+RELEASE_ARRAY_1.3 := qpa_array_13
 RELEASE_BUILD := build/release-$(RELEASE)
 ifeq ($(RELEASE_ARRAY_$(RELEASE)),)
-$(error no release $(RELEASE); the releases are 1.0, 1.1 and 1.2)
+$(error no release $(RELEASE); the releases are 1.0, 1.1, 1.2 and 1.3)
 endif
 
 # Level whose settings each module's views are made with
@@ -38,6 +40,11 @@ HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_NEW)/$(
 # The pins and outline of both levels are frozen at release 1.0
 FROZEN_RECORD := runs/12-release-1.0.sha256
 
+# From release 1.3 the hand-off also defines the array's scan chains,
+# traced from the netlists that it hands over
+SCAN_DEFINITION_RELEASES := 1.3
+SCAN_DEFINITION := $(HANDOFF_NEW)/qpa_array/qpa_array_scan_chains
+
 .PHONY: handoff handoff-views handoff-check handoff-damage release-folder
 
 handoff:
@@ -53,7 +60,12 @@ endif
 	$(MAKE) handoff-views HANDOFF_BUILD=$(abspath $(HANDOFF_BUILD))
 	$(MAKE) handoff-check HANDOFF_BUILD=$(abspath $(HANDOFF_BUILD))
 	python3 tests/handoff/compare_abstracts.py $(HANDOFF_NEW) --record $(FROZEN_RECORD) \
-	  --report $(HANDOFF_LOGS)/abstracts.txt
+	  --report $(HANDOFF_LOGS)/abstracts.txt --release $(RELEASE)
+ifneq ($(filter $(RELEASE),$(SCAN_DEFINITION_RELEASES)),)
+	python3 tests/scan/chain_table.py --build $(HANDOFF_BUILD) --release $(RELEASE) \
+	  --tile-netlist $(HANDOFF_NEW)/qpa_tile/qpa_tile.v --netlist $(HANDOFF_NEW)/qpa_array/qpa_array.v \
+	  --table $(SCAN_DEFINITION).txt --definition $(SCAN_DEFINITION).csv --longest-over-mean 5
+endif
 	python3 flow/handoff_manifest.py $(HANDOFF_NEW) --build $(HANDOFF_BUILD) --release $(RELEASE)
 	rm -rf $(HANDOFF) && mv $(HANDOFF_NEW) $(HANDOFF)
 	@echo "Hand-off views of release $(RELEASE) are in $(HANDOFF)"
