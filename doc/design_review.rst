@@ -238,3 +238,51 @@ G5 and G6.
        third of the cycles, keeps its gate.
      - hold buffer share (``make check-targets``)
 
+Scan chains of release 1.3
+--------------------------
+
+The scan plan of release 1.3 (`Scan chains` in :doc:`floorplan`) answers
+the chain lengths of release 1.2. The cases below were worked through on
+the first layouts of the production base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Each 1.2 tile chain passed a lane of seven tiles (3,216 flops) and the
+       top's 3,961 flops formed four chains of their own, so the longest
+       chain held 6,433 flops against a mean of 4,616.4 (+39.4%). Spreading
+       the top's flops alone cannot balance such chains.
+     - medium
+     - Twelve tile chains of 306 or 307 flops, and a share of 330 or 331 top
+       flops at the head of every array chain.
+     - chain table of ``make handoff RELEASE=1.3``, which fails above 5%
+   * - S2
+     - A chain crosses the tile boundary where the top's share hands over
+       to the west-most tile. The last top flop and the first tile flop hang
+       on different branches of the trunk, so the shift path can miss hold
+       at FF. A share stitched onto the wrong tile pin still shifts with
+       the right length.
+     - high
+     - The stitch stops when a scan input does not reach the tile pin that
+       its entry names. The checks trace chain *k* into tile chain
+       *k* mod 6 of the west-most tile, and flat timing times the paths
+       from the top into the tiles in the shift mode at SS and FF.
+     - ``make check-floorplan``, ``make check-scan``, ``make check-timing``
+   * - S3
+     - At the east end the last tile's ``scan_out_e[j]`` drives its own
+       ``scan_in_w[j]``. A turn crossed onto another chain still shifts,
+       because the walking one reaches the other chain's output after the
+       right number of cycles. The shift simulation alone passed a top
+       netlist with the turns of chains 2 and 3 swapped.
+     - medium
+     - Every chain must end at its own ``scan_out[k]`` and come back west
+       through the same tile chain that it took east, in the trace of the
+       netlist and in the floorplan check.
+     - ``make check-scan`` (top and array cases), ``make check-floorplan``

@@ -97,6 +97,67 @@ scan turn-arounds and the ties on the last tiles' result inputs.
 Every port of the array is on the west edge, with ``core_clk`` level with
 the middle channel.
 
+Scan chains
+-----------
+
+From release 1.3 each tile's 3,674 scan flops form twelve chains of 306 or
+307 flops. Six run east, from ``scan_in_e[5:0]`` on the west edge to
+``scan_out_e[5:0]`` on the east edge, and six run west, from
+``scan_in_w[5:0]`` to ``scan_out_w[5:0]``. Array chain *k* (0 to 5 in the
+north row, 6 to 11 in the south row) uses tile chain *j* = *k* mod 6:
+
+#. It enters at ``scan_in[k]`` on the west edge and passes its share of the
+   top region's flops.
+#. A buffer beside the last flop of the share drives ``scan_in_e[j]`` of
+   the west-most tile of the row.
+#. It runs east through east chain *j* of all seven tiles.
+#. It turns at the east end, where the last tile's ``scan_out_e[j]``
+   drives its own ``scan_in_w[j]`` across the strip at the east end.
+#. It runs back west through west chain *j* of every tile and leaves the
+   first tile's ``scan_out_w[j]`` for ``scan_out[k]``.
+
+The stitch orders the top region's 3,961 flops by their placement into
+twelve bands of equal count, one for each chain, and each band runs from
+the west edge towards the tile pin that it feeds (``scan_tile_entries`` in
+``flow/settings/qpa_array_13.tcl``). It writes each chain's order into
+``scan_chains.txt`` of the level's build folder. Every array chain then holds
+the same number of tile flops to within seven, so the top's share sets the
+balance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Release 1.2
+     - Release 1.3
+     - Derivation
+   * - Tile chains
+     - 8, of 459 or 460 flops
+     - 12, of 306 or 307 flops
+     - 3,674 tile flops over the chains
+   * - Top flops in each array chain
+     - none in chains 0 to 7, 990 or 991 in chains 8 to 11
+     - 330 or 331 at the head of every chain
+     - 3,961 top flops over the chains that take them
+   * - Array chains
+     - 6,426 or 6,433 (chains 0 to 7), 990 or 991 (8 to 11)
+     - 4,614 to 4,621
+     - top share plus 14 tile chains
+   * - Longest chain over the mean
+     - +39.4%
+     - +0.1%
+     - mean 4,616.4 (55,397 flops in 12 chains), aim 5%
+   * - Shift cycles of one pattern
+     - 6,434
+     - 4,622
+     - longest chain plus one capture cycle
+
+The pins of tile chains 4 and 5 sit on the free M4 track midway between
+two pins of release 1.0, 0.144 um from each, so every 1.0 pin keeps its
+place and the tile has 335 edge pins a side. The east chains take
+y = 32.640 and 64.608 um and the west chains y = 32.928 and 64.896 um, with
+each west pin level with its east partner. The array's ports do not change.
+
 Clocking
 --------
 

@@ -11,6 +11,29 @@ packet formats and the register map are in :doc:`interface`.
 
 Each figure below names the run record (under ``runs/``) that gives it.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 is a production base of both levels. Its scan chains are cut
+anew so that all twelve are of nearly equal length.
+
+* The array's pins, their layers and shapes, and its outline are those of
+  release 1.0, and its LEF equals 1.0's byte for byte. Nothing at the
+  array's ports changes.
+* Each tile has twelve scan chains in place of eight, and every array
+  chain starts with a share of the top region's flops and then passes
+  two tile chains of each tile in its row. The twelve array chains hold
+  4,614 to 4,621 flops, where those of release 1.2 held 990 to 6,433.
+* One pattern takes 4,622 shift cycles in place of 6,434 (the longest
+  chain and one capture cycle), about 28% fewer.
+* The hand-off adds the chain definition
+  ``qpa_array/qpa_array_scan_chains.csv``, with every scan flop of every
+  chain in shift order, and its summary ``qpa_array_scan_chains.txt``
+  (`Test`_).
+* The tile's abstract adds the eight pins of its chains 4 and 5 on free
+  tracks between its release 1.0 pins, which all keep their places. You
+  need it only to read the array's netlist.
+
 Changes in release 1.2
 ----------------------
 
@@ -669,6 +692,13 @@ clock.
      - 990
      - ``runs/12-release-1.0.rst``
 
+The table above gives the chains up to release 1.2. In release 1.3 chain
+*n* (0 to 5 in the north row, 6 to 11 in the south row) first passes 330
+or 331 flops of the top region, then runs east through east-bound chain
+*n* mod 6 of each tile of its row and back west through west-bound chain
+*n* mod 6, with 306 or 307 flops in each tile chain. Each chain then holds
+4,614 to 4,621 flops (``doc/floorplan.rst``).
+
 Chain *n* enters at ``scan_in[n]`` and leaves at ``scan_out[n]``. Every
 scan flop drives the next from its inverted output, so a chain of odd
 length inverts its data. The stitching records (``scan_chains.txt`` of
@@ -680,6 +710,39 @@ routed netlists in the shift mode (``runs/08-project-checks.rst``).
 Five registers are on no chain: the divider register, because it makes
 ``cfg_clk``, and the two asynchronous stages of each reset synchronizer.
 The SRAM contents are not scanned.
+
+From release 1.3 the hand-off defines every chain in
+``qpa_array/qpa_array_scan_chains.csv``, traced from the netlist that it
+hands over. Each row gives one scan flop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Column
+     - Contents
+   * - ``chain``, ``scan_in``, ``scan_out``, ``length``
+     - The chain's number, ports and number of flops
+   * - ``position``
+     - 1 for the flop next to ``scan_in``, ``length`` for the one next to
+       ``scan_out``
+   * - ``flop``
+     - Instance name in the array's netlist, with a tile's flops under the
+       tile instance (``north_row[3].u_north_tile/...``)
+   * - ``segment``
+     - ``top``, or the tile instance and the tile's scan input that the
+       flop's tile chain starts from
+   * - ``inverted_from_scan_in``
+     - 1 when the flop holds the inverse of the bit that entered at
+       ``scan_in``
+   * - ``inverted_to_scan_out``
+     - 1 when the flop's value leaves ``scan_out`` inverted
+
+A pattern of release 1.3 takes 4,621 shift cycles and one capture cycle.
+The unload of each pattern overlaps the load of the next, so a test of *N*
+patterns takes 4,622 *N* + 4,621 cycles at the 200 MHz shift clock.
+``qpa_array_scan_chains.txt`` lists each chain's ports, length, polarity
+and the tile chains that it passes.
 
 Hand-off views
 --------------
@@ -730,6 +793,9 @@ too. The SRAM views are the kit's own (``fakeram_256x128`` and
      - Read-back output, the array's port arc tables at each corner, the
        pin alignment of every neighbor net and the figures that pass an
        SRAM
+   * - ``qpa_array_scan_chains.csv``, ``qpa_array_scan_chains.txt``
+     - From release 1.3, every scan flop of every array chain in shift
+       order, and a summary of the chains (`Test`_)
    * - ``manifest.json``, ``SHA256SUMS``
      - Checksum of every file, the commit, and each level's sign-off run
 
