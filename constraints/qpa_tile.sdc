@@ -99,6 +99,12 @@ set_input_delay {*}$core_edge -min 0 [get_ports tile_id*]
 # shift-to-capture and capture-to-shift transitions into every flop and clock
 # gate. The layout mode times it at the functional period, which is stricter.
 if {$mode ne "func"} {
-  set_input_delay {*}$core_edge -max $outside [get_ports scan_en]
+  set scan_enable_outside $outside
+  # A level that sets layout_scan_enable_share gives scan_en that share of the
+  # period outside in the layout mode instead
+  if {$mode eq "flow" && [info exists ::layout_scan_enable_share]} {
+    set scan_enable_outside [expr {$::layout_scan_enable_share * $period}]
+  }
+  set_input_delay {*}$core_edge -max $scan_enable_outside [get_ports scan_en]
   set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
 }
