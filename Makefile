@@ -183,6 +183,29 @@ check-floorplan: build/$(LEVEL)/3_4_detail_place.odb
 	  --settings flow/settings/common.tcl $(call level_settings,$(LEVEL)) \
 	  $(if $(call is_array,$(LEVEL)),--tile-lef $(call tile_lef,$(LEVEL)))
 
+# Placement repair by net
+# The repair and detailed placement run again on a copy of the level's
+# scan-stitched placement, and every cell that they add or take out is
+# logged with its net, cause and unit. SPARE_GROUPS puts that many stand-in
+# spare groups on the copy first. repair-table sets the levels side by side.
+SPARE_GROUPS ?= 0
+REPAIR_LEVELS ?= qpa_tile qpa_tile_lp qpa_tile_13
+repair_report_dir = build/$(1)/repair_report$(if $(filter-out 0,$(SPARE_GROUPS)),_spares)
+.PHONY: repair-report repair-table
+repair-report: build/$(LEVEL)/3_2_scan_stitch.odb
+	@mkdir -p $(call repair_report_dir,$(LEVEL))
+	cp build/$(LEVEL)/3_2_scan_stitch.odb $(call repair_report_dir,$(LEVEL))/
+	LEVEL=$(LEVEL) TOP=$(TOP_$(LEVEL)) BUILD_DIR=build/$(LEVEL) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  NETLIST=build/$(LEVEL)/1_synth.v SDC_FILE=$(SDC_$(LEVEL)) TILE_LEF=$(call tile_lef,$(LEVEL)) TILE_LIB=$(TILE_LIB) \
+	  STAGE_INPUT=$(call repair_report_dir,$(LEVEL))/3_2_scan_stitch.odb REPORT_DIR=$(call repair_report_dir,$(LEVEL)) \
+	  SPARE_GROUPS=$(SPARE_GROUPS) $(LAYOUT) flow/repair_report.tcl > $(call repair_report_dir,$(LEVEL))/repair.log 2>&1 \
+	  || { tail -30 $(call repair_report_dir,$(LEVEL))/repair.log; exit 1; }
+	python3 flow/repair_summary.py $(LEVEL)=$(call repair_report_dir,$(LEVEL))
+
+repair-table:
+	python3 flow/repair_summary.py $(foreach level,$(REPAIR_LEVELS),$(level)=$(call repair_report_dir,$(level))) \
+	  --output build/repair_report$(if $(filter-out 0,$(SPARE_GROUPS)),_spares).rst
+
 # Content stamps
 # A stage is redone when the hash of its inputs changes, not their dates.
 # Each make call writes its own temporary file, so that two calls that walk
