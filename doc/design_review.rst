@@ -237,6 +237,18 @@ G5 and G6.
      - Both stay on the free clock. The collector's read data, loaded in a
        third of the cycles, keeps its gate.
      - hold buffer share (``make check-targets``)
+   * - G7
+     - The tile's layout mode timed ``scan_en`` at 1.2 GHz with the shift
+       mode's 60% outside, and the placement repair times the gates' test
+       enables against the gates' early clock. With the broadcast and
+       result chain gates on that tree, the repair of release 1.2 put 763
+       of its 877 repeaters on the ``scan_en`` tree, and the tile placed
+       at 68.4% of its core.
+     - medium
+     - From release 1.3 the tile's layout mode gives ``scan_en`` 40% of the
+       period outside, and the repair starts from the placed netlist
+       without the global placement's buffers.
+     - ``make repair-report``, ``make check-floorplan``
 
 Scan chains of release 1.3
 --------------------------
