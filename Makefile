@@ -262,7 +262,7 @@ $(eval $(call LAYOUT_STAGE,2_3_taps,taps,2_2_pins))
 $(eval $(call LAYOUT_STAGE,2_4_power,power,2_3_taps))
 $(eval $(call LAYOUT_STAGE,2_5_scan_swap,scan_swap,2_4_power))
 $(eval $(call LAYOUT_STAGE,3_1_global_place,global_place,2_5_scan_swap))
-$(eval $(call LAYOUT_STAGE,3_2_scan_stitch,scan_stitch,3_1_global_place,flow/scan_order.py))
+$(eval $(call LAYOUT_STAGE,3_2_scan_stitch,scan_stitch,3_1_global_place,flow/scan_order.py flow/spares.tcl))
 $(eval $(call LAYOUT_STAGE,3_3_repair,repair,3_2_scan_stitch,flow/vt_share.tcl flow/port_buffers.tcl))
 $(eval $(call LAYOUT_STAGE,3_4_detail_place,detail_place,3_3_repair,flow/vt_share.tcl))
 

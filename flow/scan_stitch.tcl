@@ -156,6 +156,11 @@ while {[llength $dead]} {
   odb::dbInst_destroy $inst
 }
 
+# Add the spare cells where the level asks for them
+if {[info exists spare_group]} {
+  source flow/spares.tcl
+}
+
 # Connect the new buffers' supplies
 global_connect
 
