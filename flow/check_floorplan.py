@@ -575,7 +575,11 @@ def check_scan(layout):
             problems.append(f"{scan_in} on the {in_edge} edge and {scan_out} on the {out_edge} edge")
 
     # Every scan flop in a chain, and no synchronizer stage in any
-    flops = {n for n in layout.cells() if layout.master(n).name.startswith("SDFH")}
+    # Spare flops are left out: they stay off the chains until a fix that
+    # takes one stitches it.
+    spare_prefix = layout.settings.get("spare_prefix")
+    flops = {n for n in layout.cells() if layout.master(n).name.startswith("SDFH")
+             and not (spare_prefix and n.startswith(spare_prefix))}
     loose = flops - chained
     if loose:
         problems.append(f"{len(loose)} scan flops in no chain, such as {sorted(loose)[0]}")

@@ -147,6 +147,12 @@ set left_out [dict create clock 0 dont_touch 0]
 foreach cell [all_registers -cells -edge_triggered] {
   set name [get_full_name $cell]
   set master [get_property $cell ref_name]
+
+  # Keep the spare flops as the plan lists them
+  if {[info exists spare_prefix] && [string match $spare_prefix* $name]} {
+    dict incr left_out spare
+    continue
+  }
   set smallest [smallest_drive $master]
   if {$smallest eq $master} {
     continue

@@ -109,7 +109,11 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   incr flops
   set clocks [get_property $pin clocks]
   if {![llength $clocks]} {
-    incr unclocked
+    # A spare flop holds no state of the design, and a fix that takes one
+    # gives it the clock that it needs, so it is not counted as unclocked
+    if {![regexp {(^|/)spare_} [get_full_name [get_cells -of_objects $pin]]]} {
+      incr unclocked
+    }
     continue
   }
   if {!$::clock_tree_built} {
