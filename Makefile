@@ -206,6 +206,29 @@ repair-table:
 	python3 flow/repair_summary.py $(foreach level,$(REPAIR_LEVELS),$(level)=$(call repair_report_dir,$(level))) \
 	  --output build/repair_report$(if $(filter-out 0,$(SPARE_GROUPS)),_spares).rst
 
+# Spare cells against the plan that the spare stage wrote
+# The check reads the routed DEF unless SPARE_DEF names another, and the
+# fault run shows it failing on damaged copies of that DEF.
+SPARE_DEF ?= build/$(LEVEL)/6_final.def
+SPARE_CHECK_ARGS = --def $(SPARE_DEF) --plan build/$(LEVEL)/spares.txt --chains build/$(LEVEL)/scan_chains.txt \
+	--settings flow/settings/common.tcl $(call level_settings,$(LEVEL))
+.PHONY: check-spares check-spares-faults
+check-spares:
+	python3 tests/spares/check_spares.py $(SPARE_CHECK_ARGS) --list
+
+check-spares-faults:
+	python3 tests/spares/run_faults.py $(SPARE_CHECK_ARGS) --work build/tests/spares/$(LEVEL)
+
+# Picture of the spare grid, drawn from the same DEF into doc/images
+.PHONY: spares-image
+spares-image:
+	@mkdir -p build/$(LEVEL)/logs
+	LEVEL=$(LEVEL) TOP=$(TOP_$(LEVEL)) PLATFORM_DIR=$(PLATFORM_DIR) TILE_LEF=$(call tile_lef,$(LEVEL)) \
+	  LEVEL_SETTINGS='$(call level_settings,$(LEVEL))' IMAGE_DEF=$(SPARE_DEF) IMAGE_FILE=doc/images/$(LEVEL)_spares.png \
+	  QT_QPA_PLATFORM=offscreen openroad -gui flow/spares_image.tcl > build/$(LEVEL)/logs/spares_image.log 2>&1 \
+	  || { tail -20 build/$(LEVEL)/logs/spares_image.log; exit 1; }
+	@grep "^Highlighted" build/$(LEVEL)/logs/spares_image.log
+
 # Content stamps
 # A stage is redone when the hash of its inputs changes, not their dates.
 # Each make call writes its own temporary file, so that two calls that walk
