@@ -432,6 +432,11 @@ check-gating: lp-sources
 	$(CHECK_ENV) python3 tests/gating/run_gate_check.py || status=1; \
 	exit $$status
 
+# Testbench of release 1.3 on a missing case file, an unreadable one and a run with no transfer
+.PHONY: check-bench
+check-bench: prod-sources
+	$(CHECK_ENV) python3 tests/bench/run_bench_inputs.py
+
 check-scan check-targets check-timing: | $(RELEASE_LINKS)
 
 check-scan:

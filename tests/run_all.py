@@ -221,6 +221,8 @@ def plan():
                       after=("qpa_lp.sources",)))
     steps.append(Step("checks.reset", "four-state reset", "checks", ["make", "check-reset"],
                       threads=CHECK_CORES, after=("qpa_lp.sources",)))
+    steps.append(Step("checks.bench", "testbench on bad case files and a run with no transfer", "checks",
+                      ["make", "check-bench"], threads=CHECK_CORES))
 
     # Model and generated cases
     steps += [
