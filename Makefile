@@ -176,6 +176,22 @@ include flow/power.mk
 include flow/lp.mk
 include flow/prod.mk
 
+# Clock arrival of a routed level by kind of branch, at the slow and fast corners
+.PHONY: clock-report
+# It reads the database as it stands, so that a released level is not rebuilt.
+clock-report:
+	@test -f build/$(LEVEL)/6_final.odb || { echo "no routed database of $(LEVEL)"; exit 1; }
+	@mkdir -p build/$(LEVEL)/reports
+	@for corner in slow fast; do \
+	  LEVEL=$(LEVEL) TOP=$(TOP_$(LEVEL)) BUILD_DIR=build/$(LEVEL) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC_$(LEVEL)) \
+	    TILE_LEF=$(call tile_lef,$(LEVEL)) TILE_LIB=$(if $(call is_array,$(LEVEL)),build/$(TILE_OF_$(LEVEL))/qpa_tile_slow.lib) \
+	    STAGE_INPUT=build/$(LEVEL)/6_final.odb SPEF_FILE=build/$(LEVEL)/6_final.spef CLOCK_CORNER=$$corner \
+	    $(LAYOUT) flow/clock_branches.tcl > build/$(LEVEL)/logs/clock_branches_$$corner.log 2>&1 \
+	    || { tail -20 build/$(LEVEL)/logs/clock_branches_$$corner.log; exit 1; }; \
+	  sed -n '/^Clock arrival/,$$p' build/$(LEVEL)/logs/clock_branches_$$corner.log \
+	    | tee build/$(LEVEL)/reports/clock_branches_$$corner.txt; \
+	done
+
 # Check the placed level against the floorplan and scan targets
 check-floorplan: build/$(LEVEL)/3_4_detail_place.odb
 	python3 flow/check_floorplan.py $(TOP_$(LEVEL)) --build-level $(LEVEL) --pending signoff/pending \

@@ -15,8 +15,10 @@ if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
 set block [ord::get_db_block]
 
 # Kind of branch that drives a clock net
-# A net is gated where an ICG lies between it and the clock port, and the
-# SRAM kind is the SRAMs' own early branch with their gates.
+# A net is gated where an ICG lies between it and the clock port, divided
+# behind the cfg_clk divider's clock mux, and input behind the early branch
+# of the input ports' registers. SRAM pins and tile pins are kinds of their
+# own.
 set net_kinds [dict create]
 proc net_kind {net} {
   global net_kinds
@@ -31,13 +33,16 @@ proc net_kind {net} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
+    if {[$inst getName] eq "input_clock_driver"} {
+      set kind input
+      break
+    } elseif {[string match ICG* $master]} {
       set kind gated
       set input [$inst findITerm CLK]
     } elseif {[string match BUF* $master] || [string match INV* $master]} {
       set input [$inst findITerm A]
     } else {
-      set kind other
+      set kind divided
       break
     }
     set upstream [$input getNet]
