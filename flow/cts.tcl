@@ -61,13 +61,6 @@ if {$top_level} {
   }
 }
 
-# Take the input ports' registers off the net
-# They are hung on an early branch of their own after the tree.
-if {$top_level && [info exists input_branch_ports]} {
-  source flow/input_branches.tcl
-  detach_input_registers
-}
-
 # Build the tree
 source tools/cts_options.tcl
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
@@ -88,11 +81,6 @@ if {$top_level} {
 # Bring the tiles' clock pins level with the top's registers
 if {$top_level && [info exists tile_clock_insertion]} {
   source flow/tile_branches.tcl
-}
-
-# Hang the input ports' registers on their early branch
-if {$top_level && [info exists input_branch_ports]} {
-  hang_input_registers
 }
 
 # Count port budgets from the tree's mean arrival

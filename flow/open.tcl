@@ -83,3 +83,8 @@ if {$top_level} {
   set_layer_rc -layer M9 -resistance $m9_resistance
 }
 set_dont_use $dont_use_cells
+
+# Free the kit's hold delay cells where the level asks for them
+if {[info exists hold_delay_cells]} {
+  unset_dont_use $hold_delay_cells
+}
