@@ -432,20 +432,25 @@ CHECK_OPTIONS = --build $(CHECK_BUILD)
 # file of both levels is taken from the copy.
 CHECK_SOURCE_1.1 = $(ECO_SOURCE)
 CHECK_SOURCE_1.2 = $(LP_SOURCE)
+CHECK_SOURCE_1.3 = $(PROD_SOURCE)
+CHECK_SOURCES_1.1 = eco-sources
+CHECK_SOURCES_1.2 = lp-sources
+CHECK_SOURCES_1.3 = prod-sources
 CHECK_RTL = $(if $(CHECK_SOURCE_$(RELEASE)),\
 	$(foreach file,$(sort $(RTL_qpa_tile) $(RTL_qpa_array)),--replace $(file)=$(CHECK_SOURCE_$(RELEASE))/$(file)))
 
 # The ECO keeps the scan chains of the database that it started from
 CHECK_SCAN_RECORD = build/$(ARRAY_OF_$(RELEASE_ARRAY_$(RELEASE)))/scan_chains.txt
 
-checks: check-reset check-scan check-targets check-timing $(if $(filter 1.2,$(RELEASE)),check-gating)
+checks: check-reset check-scan check-targets check-timing $(if $(filter 1.2 1.3,$(RELEASE)),check-gating) \
+	$(if $(filter 1.3,$(RELEASE)),check-bench)
 
-# Clock gate enables, SRAM clocks and a reset with the gates closed, on the RTL of release 1.2
+# Clock gate enables, SRAM clocks and a reset with the gates closed, on the RTL of release 1.2 or 1.3
 .PHONY: check-gating
-check-gating: lp-sources
+check-gating: $(CHECK_SOURCES_$(RELEASE))
 	@status=0; \
-	$(CHECK_ENV) python3 tests/gating/run_gating_reset.py || status=1; \
-	$(CHECK_ENV) python3 tests/gating/run_gate_check.py || status=1; \
+	$(CHECK_ENV) python3 tests/gating/run_gating_reset.py --release $(RELEASE) || status=1; \
+	$(CHECK_ENV) python3 tests/gating/run_gate_check.py --release $(RELEASE) || status=1; \
 	exit $$status
 
 # Testbench of release 1.3 on a missing case file, an unreadable one and a run with no transfer
@@ -463,7 +468,7 @@ check-scan:
 	    --top-record $(CHECK_SCAN_RECORD) || status=1; \
 	done; exit $$status
 
-check-reset:
+check-reset: $(CHECK_SOURCES_$(RELEASE))
 	$(CHECK_ENV) python3 tests/reset/run_reset.py $(CHECK_RTL)
 
 check-targets:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Clock gate and SRAM clock checks of release 1.2
+# Clock gate and SRAM clock checks of releases 1.2 and 1.3
 
 import argparse
 import json
@@ -17,8 +17,12 @@ PLATFORM_DIR = Path(os.environ.get("PLATFORM_DIR") or
                     Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7")
 CELL_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
                "asap7sc7p5t_SEQ_RVT_TT_220101.v"]
-DESIGN = ROOT / "designs" / "qpa_array_lp.json"
-DESIGN_SOURCE = "build/qpa_lp/src"
+
+# Design, patched sources and work folder of each release
+RELEASES = {
+    "1.2": ("designs/qpa_array_lp.json", "build/qpa_lp/src", "lp-sources", "gating"),
+    "1.3": ("designs/qpa_array_13.json", "build/qpa_13/src", "prod-sources", "gating_13"),
+}
 TOP_GATES = 28
 ELEMENTS = 14
 GATES = TOP_GATES + 2 * ELEMENTS
@@ -142,14 +146,15 @@ def clock_sram(rtl, sram):
 
 # Simulation
 
-def design_files(source):
-    """RTL of the 1.2 design from a source root, with the macro and cell models."""
-    design = json.loads(DESIGN.read_text())
+def design_files(release, source):
+    """RTL of the release's design from a source root, with the macro and cell models."""
+    design_path, design_source, _, _ = RELEASES[release]
+    design = json.loads((ROOT / design_path).read_text())
     files = []
     for name in design["files"]:
-        if not name.startswith(DESIGN_SOURCE + "/"):
-            raise RuntimeError(f"{name} in {DESIGN.name} is not under {DESIGN_SOURCE}")
-        files.append(source / name[len(DESIGN_SOURCE) + 1:])
+        if not name.startswith(design_source + "/"):
+            raise RuntimeError(f"{name} in {design_path} is not under {design_source}")
+        files.append(source / name[len(design_source) + 1:])
     files += sorted((source / "rtl" / "macros").glob("*.v"))
     files += [PLATFORM_DIR / "verilog" / "stdcell" / name for name in CELL_MODELS]
     return design, files
@@ -292,8 +297,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--simulator", default=os.environ.get("BENCH_SIMULATOR"),
                         help="simulator command with {top} and {files} in it")
-    parser.add_argument("--source", default=DESIGN_SOURCE,
-                        help=f"source root that holds rtl/, default {DESIGN_SOURCE}")
+    parser.add_argument("--release", choices=RELEASES, default="1.2", help="release whose design runs, default 1.2")
+    parser.add_argument("--source", help="source root that holds rtl/, default the release's patched copy")
     parser.add_argument("--runs", nargs="+", metavar="RUN",
                         help="bench runs by name (workload, random_1), default every run of the design")
     parser.add_argument("--no-scan", action="store_true", help="leave out the scan shift run")
@@ -302,19 +307,20 @@ def main():
                         help="check a copy with this gate's enable tied to 1 (u_collector.u_read_gate)")
     broken.add_argument("--clock-sram", metavar="SRAM",
                         help="check a copy with this SRAM clocked every cycle (u_collector.result_sram[1])")
-    parser.add_argument("--work", help="build folder, default build/checks/gating")
+    parser.add_argument("--work", help="build folder, default build/checks/gating, or gating_13 for 1.3")
     args = parser.parse_args()
 
     started = time.time()
-    work = Path(args.work).resolve() if args.work else ROOT / "build" / "checks" / "gating"
+    _, default_source, sources_target, work_name = RELEASES[args.release]
+    work = Path(args.work).resolve() if args.work else ROOT / "build" / "checks" / work_name
     tally = Tally()
 
     try:
         if not args.simulator:
             raise RuntimeError("no simulator command (set BENCH_SIMULATOR or --simulator)")
-        source = (ROOT / args.source).resolve()
+        source = (ROOT / (args.source or default_source)).resolve()
         if not (source / "rtl").is_dir():
-            raise FileNotFoundError(f"no RTL under {source} (make lp-sources writes it)")
+            raise FileNotFoundError(f"no RTL under {source} (make {sources_target} writes it)")
 
         # Make the broken copy
         if args.hold_open or args.clock_sram:
@@ -329,7 +335,8 @@ def main():
             source = copy
 
         # Choose the runs
-        design, files = design_files(source)
+        print(f"Checking release {args.release} from {source}", flush=True)
+        design, files = design_files(args.release, source)
         bench = design["bench"]
         runs = {run_name(plusargs): plusargs for plusargs in bench["plusargs"]}
         chosen = args.runs or list(runs)
@@ -338,7 +345,7 @@ def main():
             raise RuntimeError(f"no run {unknown[0]}; the runs are {', '.join(runs)}")
         for folder in bench["data"]:
             if not (ROOT / folder).is_dir():
-                raise FileNotFoundError(f"no case folder {folder} (make lp-sources writes it)")
+                raise FileNotFoundError(f"no case folder {folder} (make {sources_target} writes it)")
         bench_files = files + [ROOT / name for name in bench["files"]] + [HERE / "gate_check.sv"]
         totals = {}
         workload = None

@@ -15,19 +15,26 @@ PLATFORM_DIR = Path(os.environ.get("PLATFORM_DIR") or
 CELL_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
                "asap7sc7p5t_SEQ_RVT_TT_220101.v"]
 
+# Patched sources and work folder of each release
+RELEASES = {
+    "1.2": ("build/qpa_lp/src", "gating_reset"),
+    "1.3": ("build/qpa_13/src", "gating_reset_13"),
+}
+
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--simulator", default=os.environ.get("BENCH_SIMULATOR"),
                         help="simulator command with {top} and {files} in it")
-    parser.add_argument("--source", default="build/qpa_lp/src",
-                        help="source root that holds rtl/, default build/qpa_lp/src")
-    parser.add_argument("--work", help="build folder, default build/checks/gating_reset")
+    parser.add_argument("--release", choices=RELEASES, default="1.2", help="release whose RTL runs, default 1.2")
+    parser.add_argument("--source", help="source root that holds rtl/, default the release's patched copy")
+    parser.add_argument("--work", help="build folder, default build/checks/gating_reset, or gating_reset_13 for 1.3")
     args = parser.parse_args()
 
     started = time.time()
-    source = (ROOT / args.source).resolve()
-    work = Path(args.work).resolve() if args.work else ROOT / "build" / "checks" / "gating_reset"
+    default_source, work_name = RELEASES[args.release]
+    source = (ROOT / (args.source or default_source)).resolve()
+    work = Path(args.work).resolve() if args.work else ROOT / "build" / "checks" / work_name
     work.mkdir(parents=True, exist_ok=True)
 
     try:

@@ -9,11 +9,19 @@ source=$(cd "$root" && cd "${SOURCE:-.}" && pwd)
 build=$root/build/unit/tile${UNIT_TAG:+_$UNIT_TAG}
 seed=${SEED:-1}
 
+# Take the scan port width from the tile's source, 4 chains each way in 1.0 and 6 from 1.3
+high=$(sed -n 's/^ *input  *logic *\[\([0-9]*\):0\] *scan_in_e,.*/\1/p' "$source/rtl/tile/qpa_tile.sv")
+if [ -z "$high" ]; then
+  echo "no scan_in_e port in $source/rtl/tile/qpa_tile.sv" >&2
+  exit 1
+fi
+chains=$((high + 1))
+
 # Build the testbench
-echo "building from $source/rtl the tile testbench in $build"
+echo "building from $source/rtl the tile testbench in $build, with $chains scan chains each way"
 mkdir -p "$build"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-UNUSEDSIGNAL \
-  --top-module tile_tb -Mdir "$build" \
+  --top-module tile_tb -GSCAN_CHAINS="$chains" -Mdir "$build" \
   "$root/tests/unit/models/ICGx1_ASAP7_75t_R.sv" \
   "$source"/rtl/common/qpa_clock_gate.sv \
   "$source"/rtl/tile/*.sv \

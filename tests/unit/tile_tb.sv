@@ -1,6 +1,8 @@
 // Element tile testbench
 
-module tile_tb;
+module tile_tb #(
+  parameter int SCAN_CHAINS = 4
+);
 
   localparam logic [3:0] TILE_ID    = 4'd5;
   localparam int         RUNS       = 4;
@@ -40,8 +42,8 @@ module tile_tb;
   logic [127:0] rc_in_data = '0;
   logic         rc_out_valid;
   logic [127:0] rc_out_data;
-  logic [3:0]   scan_out_w;
-  logic [3:0]   scan_out_e;
+  logic [SCAN_CHAINS-1:0] scan_out_w;
+  logic [SCAN_CHAINS-1:0] scan_out_e;
 
   qpa_tile u_dut (
     .bc_in_valid  (bc_in_valid),
@@ -56,10 +58,10 @@ module tile_tb;
     .rc_in_data   (rc_in_data),
     .rc_out_valid (rc_out_valid),
     .rc_out_data  (rc_out_data),
-    .scan_in_e    (4'hf),
+    .scan_in_e    ({SCAN_CHAINS{1'b1}}),
     .scan_out_w   (scan_out_w),
     .scan_out_e   (scan_out_e),
-    .scan_in_w    (4'hf),
+    .scan_in_w    ({SCAN_CHAINS{1'b1}}),
     .core_clk     (core_clk),
     .scan_en      (scan_en),
     .scan_mode    (scan_mode),
