@@ -96,58 +96,68 @@ views: build/$(LEVEL)/qpa_tile.lef $(foreach corner,$(VIEW_CORNERS),build/$(LEVE
 test:
 	python3 tests/run_all.py
 
-# Sign-off of release 1.2 from a clean checkout, then the project's own checks
-# Both levels of the low-power base are built, signed off, proved equal to
-# their RTL and checked, and their views written. Releases 1.0 and 1.1 are
-# rebuilt beside them and compared with the checksums of their hand-offs.
-# SIGNOFF_OPTIONS=--release applies the release bars. The mutant proofs and
-# the damaged-view check depend only on the RTL and the hand-off scripts, so
-# they run here and not in CI. The proofs run beside the rest, on
-# PROOF_JOBS cores.
+# Sign-off of release 1.3 from a clean checkout, then the project's own checks
+# Both levels of the production base are built, signed off, proved equal to
+# their RTL and checked, and their views written. Releases 1.0, 1.1 and 1.2
+# are rebuilt beside them and compared with the checksums of their
+# hand-offs. SIGNOFF_OPTIONS=--release applies the release bars. The mutant
+# proofs and the damaged-view check depend only on the RTL and the hand-off
+# scripts, so they run here and not in CI.
+#
+# The run keeps to 15 cores. The proofs take two cores throughout (four while
+# the 1.3 claims run beside the tile's layout). The rebuilt releases start
+# once the 1.3 array is built, beside the tile's sign-off on
+# SIGNOFF_TILE_JOBS cores, and the array's sign-off waits for them, because
+# its 10 cores and their 8 do not fit together.
 SIGNOFF_OPTIONS ?=
-.PHONY: signoff signoff-levels check-releases check-release-1.0 check-release-1.1 prove-mutants prove-mutants-1.2
+.PHONY: signoff signoff-levels check-releases check-release-1.0 check-release-1.1 check-release-1.2
+.PHONY: prove-mutants prove-mutants-1.2 prove-mutants-1.3
 signoff:
 	@mkdir -p build/logs
-	$(MAKE) lp-sources
-	@{ $(MAKE) prove-mutants; first=$$?; \
-	  python3 tests/mutants/prove.py --release 1.2 -j $(PROOF_JOBS) && exit $$first; } \
-	  > build/logs/prove_mutants.log 2>&1 & proofs=$$!; \
-	$(MAKE) check-releases > build/logs/check_releases.log 2>&1 & releases=$$!; \
+	$(MAKE) lp-sources prod-sources
+	@python3 tests/mutants/prove.py --release 1.3 > build/logs/prove_mutants_1.3.log 2>&1 & current=$$!; \
+	{ python3 tests/mutants/prove.py; first=$$?; \
+	  python3 tests/mutants/prove.py --release 1.2 && exit $$first; } \
+	  > build/logs/prove_mutants.log 2>&1 & frozen=$$!; \
 	status=0; $(MAKE) signoff-levels || status=1; \
-	echo "Waiting for the rebuilt releases 1.0 and 1.1"; \
-	wait $$releases || { tail -20 build/logs/check_releases.log; status=1; }; \
-	grep "passed, .* failed" build/logs/check_releases.log; \
 	echo "Waiting for the mutant proofs"; \
-	wait $$proofs || { tail -20 build/logs/prove_mutants.log; status=1; }; \
-	grep "passed, .* failed" build/logs/prove_mutants.log; exit $$status
+	wait $$current || { tail -20 build/logs/prove_mutants_1.3.log; status=1; }; \
+	wait $$frozen || { tail -20 build/logs/prove_mutants.log; status=1; }; \
+	grep "passed, .* failed" build/logs/prove_mutants.log build/logs/prove_mutants_1.3.log; exit $$status
 
-# The tile is signed off while the array is built and both are proved. The
-# array's sign-off, which needs the tile's verdict, follows, and the checks
-# and views, which read both runs' parasitics and verdicts, come last.
-SIGNOFF_TILE_JOBS ?= 6
+# The tile is signed off while the array is built and both are proved, and
+# then while the earlier releases are rebuilt. The array's sign-off, which
+# needs the tile's verdict, follows, and the checks and views, which read
+# both runs' parasitics and verdicts, come last.
+SIGNOFF_TILE_JOBS ?= 5
 SIGNOFF_ARRAY_JOBS ?= 10
 signoff-levels:
-	$(MAKE) final gds views LEVEL=qpa_tile_lp
-	@signoff run $(SIGNOFF_OPTIONS) -j $(SIGNOFF_TILE_JOBS) signoff/qpa_tile_lp.toml \
-	  > build/logs/signoff_qpa_tile_lp.log 2>&1 & tile=$$!; \
+	$(MAKE) final gds views LEVEL=qpa_tile_13
+	@signoff run $(SIGNOFF_OPTIONS) -j $(SIGNOFF_TILE_JOBS) signoff/qpa_tile_13.toml \
+	  > build/logs/signoff_qpa_tile_13.log 2>&1 & tile=$$!; \
 	status=0; \
-	$(MAKE) final gds LEVEL=qpa_array_lp || status=1; \
-	$(MAKE) equivalence LEVEL=qpa_tile_lp || status=1; \
-	$(MAKE) equivalence LEVEL=qpa_array_lp || status=1; \
-	echo "Waiting for the sign-off of qpa_tile_lp"; \
+	$(MAKE) final gds LEVEL=qpa_array_13 || status=1; \
+	$(MAKE) equivalence LEVEL=qpa_tile_13 || status=1; \
+	$(MAKE) equivalence LEVEL=qpa_array_13 || status=1; \
+	$(MAKE) check-releases > build/logs/check_releases.log 2>&1 & releases=$$!; \
+	echo "Waiting for the sign-off of qpa_tile_13"; \
 	wait $$tile || status=1; \
-	grep "^SIGNOFF" build/logs/signoff_qpa_tile_lp.log; \
-	signoff run $(SIGNOFF_OPTIONS) -j $(SIGNOFF_ARRAY_JOBS) signoff/qpa_array_lp.toml || status=1; \
-	$(MAKE) checks RELEASE=1.2 || status=1; \
-	$(MAKE) handoff RELEASE=1.2 || status=1; \
-	$(MAKE) handoff-damage RELEASE=1.2 || status=1; \
+	grep "^SIGNOFF" build/logs/signoff_qpa_tile_13.log; \
+	echo "Waiting for the rebuilt releases 1.0, 1.1 and 1.2"; \
+	wait $$releases || { tail -20 build/logs/check_releases.log; status=1; }; \
+	grep "passed, .* failed" build/logs/check_releases.log; \
+	signoff run $(SIGNOFF_OPTIONS) -j $(SIGNOFF_ARRAY_JOBS) signoff/qpa_array_13.toml || status=1; \
+	$(MAKE) checks RELEASE=1.3 || status=1; \
+	$(MAKE) handoff RELEASE=1.3 || status=1; \
+	$(MAKE) handoff-damage RELEASE=1.3 || status=1; \
 	exit $$status
 
 check-releases:
 	$(MAKE) check-release-1.0
 	$(MAKE) check-release-1.1
+	$(MAKE) check-release-1.2
 
-# Rebuilt releases 1.0 and 1.1 against the checksums of their hand-offs
+# Rebuilt releases 1.0, 1.1 and 1.2 against the checksums of their hand-offs
 check-release-1.0:
 	$(MAKE) handoff RELEASE=1.0
 	python3 tests/handoff/compare_release.py runs/12-release-1.0.sha256 --build build/release-1.0
@@ -156,15 +166,22 @@ check-release-1.1:
 	$(MAKE) handoff RELEASE=1.1
 	python3 tests/handoff/compare_release.py runs/15-release-1.1.sha256 --build build/release-1.1
 
+check-release-1.2:
+	$(MAKE) handoff RELEASE=1.2
+	python3 tests/handoff/compare_release.py runs/17-release-1.2.sha256 --build build/release-1.2
+
 # Proofs that the mutants which survive the bench change no output
-# Release 1.2's proofs read the patched copy of the low-power base. Each
-# claim runs two solver processes.
+# The proofs of releases 1.2 and 1.3 read their patched copies. Each claim
+# runs two solver processes.
 PROOF_JOBS ?= 4
 prove-mutants:
 	python3 tests/mutants/prove.py -j $(PROOF_JOBS)
 
 prove-mutants-1.2: lp-sources
 	python3 tests/mutants/prove.py --release 1.2 -j $(PROOF_JOBS)
+
+prove-mutants-1.3: prod-sources
+	python3 tests/mutants/prove.py --release 1.3 -j $(PROOF_JOBS)
 
 # Hand-off views of both levels
 include flow/handoff.mk

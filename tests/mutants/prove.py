@@ -114,9 +114,11 @@ CLAIMS = [
     ),
 ]
 
-# The low-power base reads the cell model from the repository and the RTL
-# from its patched copy. Its array draws no mutant of the south bundle
-# register's reset, so the two south_reset claims have no 1.2 form.
+# The low-power and production bases read the cell model from the repository
+# and the RTL from their patched copies. Their arrays draw no mutant of the
+# south bundle register's reset, so the two south_reset claims have no 1.2
+# form. Release 1.3 keeps the survivors of 1.2, whose files it leaves as
+# they are.
 CLAIMS_LP = [
     Claim(
         name="collector_fill",
@@ -144,6 +146,8 @@ RELEASES = {
     "1.0": Release(source=".", output="build/mutants", claims=CLAIMS),
     "1.2": Release(source="build/qpa_lp/src", output="build/mutants_lp", claims=CLAIMS_LP,
                    made_by="make lp-sources"),
+    "1.3": Release(source="build/qpa_13/src", output="build/mutants_13", claims=CLAIMS_LP,
+                   made_by="make prod-sources"),
 }
 
 
@@ -255,7 +259,8 @@ def main():
     parser.add_argument("--source", help="folder that holds the release's rtl/ (default: the release's own)")
     parser.add_argument("--replace", action="append", default=[], metavar="RTL=COPY",
                         help="prove against a copy in place of one RTL file")
-    parser.add_argument("--output", help="work folder (default: build/mutants, or build/mutants_lp for 1.2)")
+    parser.add_argument("--output", help="work folder (default: build/mutants, build/mutants_lp for 1.2, "
+                                         "build/mutants_13 for 1.3)")
     parser.add_argument("-j", "--jobs", type=int, default=1, help="claims proved side by side, two solver processes each")
     parser.add_argument("--budget", type=int, default=3600, help="seconds allowed for each claim")
     args = parser.parse_args()
