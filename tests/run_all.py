@@ -15,8 +15,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 LOGS = ROOT / "build" / "tests" / "logs"
 TIMES = ROOT / "build" / "tests" / "times.csv"
-LEVELS = ("qpa_tile", "qpa_array")
-LOW_POWER_LEVELS = ("qpa_tile_lp", "qpa_array_lp")
+LEVELS = ("qpa_tile_13", "qpa_array_13")
 CORES = 15
 LOG_TAIL = 25
 
@@ -27,13 +26,19 @@ STEP_ENVIRONMENT = {name: value for name, value in os.environ.items()
                     if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES")}
 STEP_ENVIRONMENT.setdefault("PYTHONDONTWRITEBYTECODE", "1")
 
-# Function checks of releases 1.0 and 1.1
+# Function checks of releases 1.0, 1.1 and 1.2
 # Their RTL and bench are frozen, so their mutants and coverage are those of
-# their release records (runs/12, runs/15), and CI runs their bench alone.
+# their release records (runs/12, runs/15, runs/17), and CI runs their bench
+# alone. Each tile's bench is its array's bench on the same files, with a
+# subset of its runs, so only the array's runs.
 FROZEN_CHECKS = "lock,design,bench"
+FROZEN_BENCHES = {"qpa_array": (), "qpa_array_eco": ("qpa_array_eco.sources",), "qpa_array_lp": ("qpa_lp.sources",)}
+
+# Spare cell check of each 1.3 level, switched on once make check-spares exists
+SPARE_CHECKS = False
 
 # Cores of the steps that the Makefile does not pin
-FUNCTION_CORES = {"qpa_tile": 4, "qpa_array": 4, "qpa_array_eco": 3, "qpa_tile_lp": 4, "qpa_array_lp": 4}
+FUNCTION_CORES = {"qpa_tile_13": 3, "qpa_array_13": 4, "qpa_array": 4, "qpa_array_eco": 4, "qpa_array_lp": 4}
 EARLY_CORES = 3
 PROOF_CORES = 4
 CHECK_CORES = 4
@@ -125,8 +130,8 @@ def equivalence_step(level, after, key=None, variables=()):
 
 
 def layout_lock(level):
-    """The low-power base's levels have build folders and stamps of their own."""
-    return "layout_lp" if level in LOW_POWER_LEVELS else "layout"
+    """The production base's levels have build folders and stamps of their own."""
+    return "layout_13" if level in LEVELS else "layout"
 
 
 def place_step(level, threads, after=()):
@@ -149,31 +154,27 @@ def plan():
     """Every CI step, in the order in which ready steps are started."""
     python = sys.executable
 
-    # Longest chains first
+    # Longest chain first
     # The layout threads are those that the Makefile pins (tile 8, array 7,
-    # tile views 4), and the array's place step counts 8 for synthesis.
+    # tile views 4), and the array's place step counts 8 for synthesis. Every
+    # other step waits at least for the 1.3 sources, so that the tile's
+    # layout and the 1.3 function checks take their cores first.
+    start = ("qpa_13.sources",)
     steps = [
-        Step("qpa_array_eco.sources", "patched sources of the ECO", "flow", ["make", "eco-sources"]),
+        Step("qpa_13.sources", "patched sources of the production base", "flow", ["make", "prod-sources"]),
+        place_step("qpa_tile_13", 8, after=start),
+        final_step("qpa_tile_13", 8, targets=("final", "views")),
+        place_step("qpa_array_13", 8, after=["qpa_tile_13.final"]),
+        final_step("qpa_array_13", 7),
+        function_step("qpa_array_13", FUNCTION_CORES["qpa_array_13"], after=start),
+        function_step("qpa_tile_13", FUNCTION_CORES["qpa_tile_13"], after=start),
+        Step("qpa_array_eco.sources", "patched sources of the ECO", "flow", ["make", "eco-sources"], after=start),
         Step("qpa_lp.sources", "patched sources of the low-power base", "flow", ["make", "lp-sources"],
              after=("qpa_array_eco.sources",)),
-        place_step("qpa_tile_lp", 8, after=["qpa_lp.sources"]),
-        final_step("qpa_tile_lp", 8, targets=("final", "views")),
-        place_step("qpa_array_lp", 8, after=["qpa_tile_lp.final"]),
-        final_step("qpa_array_lp", 7),
-        function_step("qpa_array_lp", FUNCTION_CORES["qpa_array_lp"], after=["qpa_lp.sources"]),
-        function_step("qpa_array", FUNCTION_CORES["qpa_array"], checks=FROZEN_CHECKS),
-        function_step("qpa_array_eco", FUNCTION_CORES["qpa_array_eco"], after=["qpa_array_eco.sources"],
-                      checks=FROZEN_CHECKS),
-        place_step("qpa_tile", 8),
-        final_step("qpa_tile", 8, targets=("final", "views")),
-        place_step("qpa_array", 8, after=["qpa_tile.final"]),
-        final_step("qpa_array", 7),
-        Step("qpa_array_eco.final", "ECO of qpa_array on its routed database", "flow", ["make", "eco"],
-             threads=8, after=("qpa_array.final", "qpa_array_eco.sources"), lock="layout"),
     ]
 
     # Gates, proofs and early sign-off of each level
-    for level in LEVELS + LOW_POWER_LEVELS:
+    for level in LEVELS:
         steps += [
             slack_step(level, "3_4_detail_place", [f"{level}.place"]),
             slack_step(level, "6_final", [f"{level}.final"]),
@@ -183,54 +184,64 @@ def plan():
             early_step(level, f"build/{level}/3_4_detail_place.def", [f"{level}.place"]),
         ]
 
-    # Gates, proof and early sign-off of the ECO
-    # The early run judges the constraints and taps on the edited layout.
+    # Checks on the final databases of release 1.3
+    finals = tuple(f"{level}.final" for level in LEVELS)
+    release = "RELEASE=1.3"
     steps += [
-        slack_step("qpa_array_eco", "6_final", ["qpa_array_eco.final"]),
-        router_step("qpa_array_eco", "6_final", ["qpa_array_eco.final"]),
-        Step("qpa_array_eco.equivalence", "equivalence of qpa_array_eco", "flow",
-             ["make", "eco-equivalence", f"PROOF_THREADS={PROOF_CORES}"], threads=PROOF_CORES,
-             after=("qpa_array_eco.final",)),
-        early_step("qpa_array_eco", "build/qpa_array_eco/6_final.def", ["qpa_array_eco.final"]),
+        Step("checks.handoff", "hand-off views of release 1.3, read back", "checks", ["make", "handoff", release],
+             threads=CHECK_CORES, after=finals, lock="layout_13"),
+        Step("checks.scan", "scan shift", "checks", ["make", "check-scan", release], threads=CHECK_CORES,
+             after=finals),
+        Step("checks.targets", "targets and pin alignment", "checks", ["make", "check-targets", release],
+             after=finals),
     ]
+    if SPARE_CHECKS:
+        steps += [Step(f"{level}.spares", f"spare cells of {level}", "checks", ["make", "check-spares", f"LEVEL={level}"],
+                       after=(f"{level}.final",), lock="layout_13") for level in LEVELS]
 
-    # Checks on the final databases of release 1.2
-    lp_finals = ("qpa_tile_lp.final", "qpa_array_lp.final")
-    steps += [
-        Step("checks.handoff", "hand-off views of release 1.2, read back", "checks", ["make", "handoff"],
-             threads=CHECK_CORES, after=lp_finals, lock="layout_lp"),
-        Step("checks.scan", "scan shift", "checks", ["make", "check-scan"], threads=CHECK_CORES, after=lp_finals),
-        Step("checks.targets", "targets and pin alignment", "checks", ["make", "check-targets"], after=lp_finals),
-        function_step("qpa_tile", FUNCTION_CORES["qpa_tile"], checks=FROZEN_CHECKS),
-        function_step("qpa_tile_lp", FUNCTION_CORES["qpa_tile_lp"], after=["qpa_lp.sources"]),
+    # Benches of the frozen releases
+    for level, after in FROZEN_BENCHES.items():
+        steps.append(function_step(level, FUNCTION_CORES[level], after=after or start, checks=FROZEN_CHECKS))
+
+    # Unit benches and the RTL checks, on the RTL alone
+    # The top-level benches take longest, so they start first. Each bench
+    # runs on rtl/ (release 1.0) and on the copies of releases 1.2 and 1.3.
+    copies = [
+        ("", "", ()),
+        ("_lp", " on the low-power base", ("env", "SOURCE=build/qpa_lp/src", "UNIT_TAG=lp", "REVISION=1")),
+        ("_13", " on the production base", ("env", "SOURCE=build/qpa_13/src", "UNIT_TAG=13", "REVISION=2")),
     ]
-
-    # Unit benches and the reset check, on the RTL alone
-    # The top-level benches take longest, so they start first.
+    sources = {"": start, "_lp": ("qpa_lp.sources",), "_13": start}
     scripts = sorted((ROOT / "tests" / "unit").glob("run_*.sh"))
     scripts.sort(key=lambda script: script.name != "run_top_units.sh")
     for script in scripts:
         bench = script.stem[4:]
-        steps.append(Step(f"unit.{bench}", f"unit bench {bench}", "unit",
-                          ["bash", str(script.relative_to(ROOT))], threads=UNIT_CORES))
-        steps.append(Step(f"unit.{bench}_lp", f"unit bench {bench} on the low-power base", "unit",
-                          ["env", "SOURCE=build/qpa_lp/src", "UNIT_TAG=lp", "REVISION=1",
-                           "bash", str(script.relative_to(ROOT))], threads=UNIT_CORES, after=("qpa_lp.sources",)))
-    steps.append(Step("checks.gating", "clock gate enables and SRAM clocks of the low-power base", "checks",
-                      ["make", "check-gating", f"CHECK_THREADS={CHECK_CORES}"], threads=CHECK_CORES,
-                      after=("qpa_lp.sources",)))
-    steps.append(Step("checks.reset", "four-state reset", "checks", ["make", "check-reset"],
-                      threads=CHECK_CORES, after=("qpa_lp.sources",)))
-    steps.append(Step("checks.bench", "testbench on bad case files and a run with no transfer", "checks",
-                      ["make", "check-bench"], threads=CHECK_CORES))
+        for suffix, description, environment in reversed(copies):
+            steps.append(Step(f"unit.{bench}{suffix}", f"unit bench {bench}{description}", "unit",
+                              [*environment, "bash", str(script.relative_to(ROOT))], threads=UNIT_CORES,
+                              after=sources[suffix]))
+    steps += [
+        Step("checks.gating", "clock gate enables and SRAM clocks of the production base", "checks",
+             ["make", "check-gating", release], threads=CHECK_CORES, after=("qpa_13.sources",)),
+        Step("checks.gating_lp", "clock gate enables and SRAM clocks of the low-power base", "checks",
+             ["make", "check-gating", "RELEASE=1.2"], threads=CHECK_CORES, after=("qpa_lp.sources",)),
+        Step("checks.reset", "four-state reset", "checks", ["make", "check-reset", release],
+             threads=CHECK_CORES, after=("qpa_13.sources",)),
+        Step("checks.bench", "testbench on bad case files and a run with no transfer", "checks",
+             ["make", "check-bench"], threads=CHECK_CORES, after=("qpa_13.sources",)),
+    ]
 
     # Model and generated cases
     steps += [
-        Step("model.tests", "model tests", "model", [python, "tests/model/run_tests.py"]),
-        Step("model.seeds", "seed table is current", "model", [python, "model/seed_table.py", "--check"]),
+        Step("model.tests", "model tests", "model", [python, "tests/model/run_tests.py"], after=start),
+        Step("model.seeds", "seed table is current", "model", [python, "model/seed_table.py", "--check"], after=start),
         Step("model.vectors", "arithmetic vectors are current", "model",
-             [python, "model/make_arith_cases.py", "--check"]),
-        Step("model.cases", "bench cases are current", "model", [python, "tb/make_cases.py", "--check"]),
+             [python, "model/make_arith_cases.py", "--check"], after=start),
+        Step("model.cases", "bench cases are current", "model", [python, "tb/make_cases.py", "--check"], after=start),
+        Step("model.tests_lp", "model tests of the low-power base", "model",
+             [python, "build/qpa_lp/src/tests/model/run_tests.py"], after=("qpa_lp.sources",)),
+        Step("model.tests_13", "model tests of the production base", "model",
+             [python, "build/qpa_13/src/tests/model/run_tests.py"], after=start),
     ]
     return steps
 
