@@ -100,6 +100,7 @@ def main():
         design = read_def(args.def_file)
         uses = net_uses(args.def_file)
         chained = read_chain_members(args.chains)
+        exempt = [tuple(map(float, box)) for box in settings.get("spare_reach_exempt") or []]
         masters = {}
         for path in sorted(glob.glob(str(PLATFORM_DIR / "lef" / "asap7sc7p5t_28_*_1x_220121a.lef"))):
             read_lef(path, masters)
@@ -231,6 +232,7 @@ def main():
     worst = (0.0, None, None)
     beyond = []
     cells = 0
+    exempted = 0
     for name, component in design.components.items():
         master = masters.get(component["master"])
         if master is None or name.startswith(prefix) or component["x"] is None:
@@ -240,6 +242,9 @@ def main():
         cells += 1
         x = component["x"] + master.size[0] / 2
         y = component["y"] + master.size[1] / 2
+        if any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in exempt):
+            exempted += 1
+            continue
         nearest = (float("inf"), None)
         for group, x0, y0, x1, y1 in boxes:
             reach = max(abs(x - x0), abs(x - x1)) + max(abs(y - y0), abs(y - y1))
@@ -251,10 +256,12 @@ def main():
             beyond.append(f"{name} at ({x:.2f}, {y:.2f}): {nearest[0]:.2f} um to {nearest[1]}")
     result(cells > 0 and not beyond, "reach",
            f"{cells - len(beyond)} of {cells} cells with a whole group within {distance:g} um, "
-           f"worst {worst[0]:.2f} um at {worst[1]} to {worst[2]}", beyond)
+           f"worst {worst[0]:.2f} um at {worst[1]} to {worst[2]}"
+           + (f", {exempted} cells in the settings' exempt boxes left out" if exempt else ""), beyond)
 
-    share = 100 * len(plan) / (cells + len(plan)) if cells else 0.0
-    print(f"{len(plan)} spare cells of {cells + len(plan)} standard cells ({share:.2f}%)")
+    total = cells + exempted + len(plan)
+    share = 100 * len(plan) / total if total else 0.0
+    print(f"{len(plan)} spare cells of {total} standard cells ({share:.2f}%)")
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
 
