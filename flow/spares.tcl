@@ -9,17 +9,19 @@ set row_pitch [ord::microns_to_dbu $row_height]
 set bin_size [ord::microns_to_dbu 2.0]
 
 # Record a keep-out box in the bins it touches
-proc add_keepout {x0 y0 x1 y1} {
-  global keepout_bins bin_size
+proc add_keepout {x0 y0 x1 y1 {bins keepout_bins}} {
+  global bin_size
+  upvar #0 $bins keepouts
   for {set bx [expr {$x0 / $bin_size}]} {$bx <= $x1 / $bin_size} {incr bx} {
     for {set by [expr {$y0 / $bin_size}]} {$by <= $y1 / $bin_size} {incr by} {
-      dict lappend keepout_bins "$bx $by" [list $x0 $y0 $x1 $y1]
+      dict lappend keepouts "$bx $by" [list $x0 $y0 $x1 $y1]
     }
   }
 }
 
-proc box_is_free {x0 y0 x1 y1} {
-  global keepout_bins bin_size
+proc box_is_free {x0 y0 x1 y1 {bins keepout_bins}} {
+  global bin_size
+  upvar #0 $bins keepout_bins
   for {set bx [expr {$x0 / $bin_size}]} {$bx <= $x1 / $bin_size} {incr bx} {
     for {set by [expr {$y0 / $bin_size}]} {$by <= $y1 / $bin_size} {incr by} {
       if {![dict exists $keepout_bins "$bx $by"]} {
@@ -37,9 +39,15 @@ proc box_is_free {x0 y0 x1 y1} {
 }
 
 # Keep out of fixed cells, macros with their halos, and pin approaches
+# The occupied bins hold the fixed cells and macros alone, for the sites
+# that other cells can take.
 set keepout_bins [dict create]
+set occupied_bins [dict create]
 set pin_clearance [ord::microns_to_dbu $spare_pin_clearance]
 set macro_clearance [ord::microns_to_dbu $spare_macro_clearance]
+if {![info exists spare_block_pin_clearances]} {
+  set spare_block_pin_clearances {}
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
     continue
@@ -52,17 +60,24 @@ foreach inst [$block getInsts] {
     if {$halo ne "NULL"} {
       set margin [expr {$margin + max([$halo xMin], [$halo yMin], [$halo xMax], [$halo yMax])}]
     }
+    set clearance $pin_clearance
+    foreach {pattern microns} $spare_block_pin_clearances {
+      if {[string match $pattern [[$inst getMaster] getName]]} {
+        set clearance [ord::microns_to_dbu $microns]
+      }
+    }
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
         continue
       }
       set pin [$iterm getBBox]
-      add_keepout [expr {[$pin xMin] - $pin_clearance}] [expr {[$pin yMin] - $pin_clearance}] \
-        [expr {[$pin xMax] + $pin_clearance}] [expr {[$pin yMax] + $pin_clearance}]
+      add_keepout [expr {[$pin xMin] - $clearance}] [expr {[$pin yMin] - $clearance}] \
+        [expr {[$pin xMax] + $clearance}] [expr {[$pin yMax] + $clearance}]
     }
   }
   add_keepout [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
     [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+  add_keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax] occupied_bins
 }
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -178,6 +193,153 @@ foreach region $spare_regions {
       }
     }
   }
+}
+
+# Cover what the grid leaves out
+# Sample the free sites of each cover box every 2 um along every eighth
+# row, and add the group that reaches the most samples still out of reach
+# until every sample is within the distance. A sample lies up to a site
+# from a cell, so the reach is counted short by a margin.
+if {[info exists spare_cover]} {
+  set reach [ord::microns_to_dbu [expr {$spare_distance - $spare_cover_margin}]]
+  set sample_step [ord::microns_to_dbu 2.0]
+  set sample_bin [ord::microns_to_dbu 4.0]
+  proc group_reach {x y px py} {
+    global group_width group_height
+    expr {max(abs($px - $x), abs($px - $x - $group_width)) + max(abs($py - $y), abs($py - $y - $group_height))}
+  }
+  # Leave out the boxes that the settings hold to a distance of their own
+  if {![info exists spare_reach_boxes]} {
+    set spare_reach_boxes {}
+  }
+  proc within_cover {x y} {
+    global spare_cover spare_reach_boxes
+    foreach box $spare_reach_boxes {
+      lassign [lmap value [lrange $box 0 3] {ord::microns_to_dbu $value}] x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        return 0
+      }
+    }
+    foreach box $spare_cover {
+      lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        return 1
+      }
+    }
+    return 0
+  }
+
+  # Take the samples, and mark those that the grid's groups reach
+  set samples {}
+  set sample_bins [dict create]
+  set row_index 0
+  foreach row_y [lsort -integer [dict keys $rows_by_y]] {
+    if {[incr row_index] % 8} {
+      continue
+    }
+    foreach row [dict get $rows_by_y $row_y] {
+      lassign $row x0 x1
+      for {set px [expr {$x0 + $sample_step / 2}]} {$px < $x1} {incr px $sample_step} {
+        set py [expr {$row_y + $row_pitch / 2}]
+        if {![within_cover $px $py] || ![box_is_free $px $py [expr {$px + 1}] [expr {$py + 1}] occupied_bins]} {
+          continue
+        }
+        set covered 0
+        foreach corner $corners {
+          if {[group_reach [lindex $corner 0] [lindex $corner 1] $px $py] <= $reach} {
+            set covered 1
+            break
+          }
+        }
+        if {!$covered} {
+          dict lappend sample_bins "[expr {$px / $sample_bin}] [expr {$py / $sample_bin}]" [llength $samples]
+          lappend samples [list $px $py]
+        }
+      }
+    }
+  }
+  puts "Spare cells: [llength $samples] samples out of the grid's reach"
+
+  # Find the free corners and the samples that each reaches
+  set candidates {}
+  set reached_by [dict create]
+  set step_x [expr {40 * $site_width}]
+  set step_y [expr {8 * $row_pitch}]
+  set span [expr {$reach / $sample_bin + 1}]
+  foreach box $spare_cover {
+    lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
+    set start_x [expr {$x_base + (($x0 - $x_base) / $site_width) * $site_width}]
+    set start_y [expr {$y_base + (($y0 - $y_base) / $row_pitch) * $row_pitch}]
+    for {set y $start_y} {$y + $group_height <= $y1} {incr y $step_y} {
+      for {set x $start_x} {$x + $group_width <= $x1} {incr x $step_x} {
+        set orients [group_rows $x $y]
+        if {$orients eq {} || ![box_is_free $x $y [expr {$x + $group_width}] [expr {$y + $group_height}]]} {
+          continue
+        }
+        set reached {}
+        set bin_x [expr {($x + $group_width / 2) / $sample_bin}]
+        set bin_y [expr {($y + $group_height / 2) / $sample_bin}]
+        for {set bx [expr {$bin_x - $span}]} {$bx <= $bin_x + $span} {incr bx} {
+          for {set by [expr {$bin_y - $span}]} {$by <= $bin_y + $span} {incr by} {
+            if {![dict exists $sample_bins "$bx $by"]} {
+              continue
+            }
+            foreach index [dict get $sample_bins "$bx $by"] {
+              lassign [lindex $samples $index] px py
+              if {[group_reach $x $y $px $py] <= $reach} {
+                lappend reached $index
+              }
+            }
+          }
+        }
+        if {[llength $reached]} {
+          set candidate [llength $candidates]
+          lappend candidates [list $x $y $orients [llength $reached]]
+          foreach index $reached {
+            dict lappend reached_by $index $candidate
+          }
+        }
+      }
+    }
+  }
+
+  # Add groups, most samples first
+  set open [llength $samples]
+  set added 0
+  while {$open > 0} {
+    set best -1
+    set best_count 0
+    set candidate 0
+    foreach entry $candidates {
+      if {[lindex $entry 3] > $best_count} {
+        set best $candidate
+        set best_count [lindex $entry 3]
+      }
+      incr candidate
+    }
+    if {$best < 0} {
+      break
+    }
+    lassign [lindex $candidates $best] x y orients
+    lset candidates $best 3 0
+    if {![box_is_free $x $y [expr {$x + $group_width}] [expr {$y + $group_height}]]} {
+      continue
+    }
+    lappend corners [list $x $y $orients]
+    add_keepout $x $y [expr {$x + $group_width}] [expr {$y + $group_height}]
+    incr added
+    dict for {index reachers} $reached_by {
+      if {$best ni $reachers} {
+        continue
+      }
+      foreach other $reachers {
+        lset candidates $other 3 [expr {[lindex $candidates $other 3] - 1}]
+      }
+      dict unset reached_by $index
+      incr open -1
+    }
+  }
+  puts "Spare cells: $added groups added to the grid's, $open samples left out of reach"
 }
 
 # Make the groups
