@@ -100,7 +100,8 @@ def main():
         design = read_def(args.def_file)
         uses = net_uses(args.def_file)
         chained = read_chain_members(args.chains)
-        exempt = [tuple(map(float, box)) for box in settings.get("spare_reach_exempt") or []]
+        reach_boxes = [(*map(float, box[:4]), None if box[4] == "none" else float(box[4]))
+                       for box in settings.get("spare_reach_boxes") or []]
         masters = {}
         for path in sorted(glob.glob(str(PLATFORM_DIR / "lef" / "asap7sc7p5t_28_*_1x_220121a.lef"))):
             read_lef(path, masters)
@@ -233,6 +234,8 @@ def main():
     beyond = []
     cells = 0
     exempted = 0
+    farther = 0
+    worst_far = (0.0, None, None)
     for name, component in design.components.items():
         master = masters.get(component["master"])
         if master is None or name.startswith(prefix) or component["x"] is None:
@@ -242,22 +245,32 @@ def main():
         cells += 1
         x = component["x"] + master.size[0] / 2
         y = component["y"] + master.size[1] / 2
-        if any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in exempt):
+        limit = distance
+        for x0, y0, x1, y1, box_distance in reach_boxes:
+            if x0 <= x <= x1 and y0 <= y <= y1:
+                limit = box_distance
+                break
+        if limit is None:
             exempted += 1
             continue
+        farther += limit != distance
         nearest = (float("inf"), None)
         for group, x0, y0, x1, y1 in boxes:
             reach = max(abs(x - x0), abs(x - x1)) + max(abs(y - y0), abs(y - y1))
             if reach < nearest[0]:
                 nearest = (reach, group)
-        if nearest[0] > worst[0]:
+        if limit == distance and nearest[0] > worst[0]:
             worst = (nearest[0], name, nearest[1])
-        if nearest[0] > distance:
-            beyond.append(f"{name} at ({x:.2f}, {y:.2f}): {nearest[0]:.2f} um to {nearest[1]}")
+        if limit != distance and nearest[0] > worst_far[0]:
+            worst_far = (nearest[0], name, nearest[1])
+        if nearest[0] > limit:
+            beyond.append(f"{name} at ({x:.2f}, {y:.2f}): {nearest[0]:.2f} um to {nearest[1]}, limit {limit:g} um")
     result(cells > 0 and not beyond, "reach",
-           f"{cells - len(beyond)} of {cells} cells with a whole group within {distance:g} um, "
-           f"worst {worst[0]:.2f} um at {worst[1]} to {worst[2]}"
-           + (f", {exempted} cells in the settings' exempt boxes left out" if exempt else ""), beyond)
+           f"{cells - len(beyond)} of {cells} cells with a whole group within their distance, "
+           f"worst {worst[0]:.2f} um of {distance:g} at {worst[1]} to {worst[2]}"
+           + (f"; {farther} cells in the settings' boxes of a longer distance, worst {worst_far[0]:.2f} um at "
+              f"{worst_far[1]}" if farther else "")
+           + (f"; {exempted} cells in boxes left out" if exempted else ""), beyond)
 
     total = cells + exempted + len(plan)
     share = 100 * len(plan) / total if total else 0.0
