@@ -34,5 +34,6 @@ save_image -area $area -width $image_pixels \
   -display_option {{Nets/Signal} false} \
   -display_option {{Nets/Clock} false} \
   -display_option {{Misc/Scale bar} true} \
+  -display_option {{Misc/Instances/Names} false} \
   $::env(IMAGE_FILE)
 exit
