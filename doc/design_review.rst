@@ -298,3 +298,52 @@ the first layouts of the production base.
        through the same tile chain that it took east, in the trace of the
        netlist and in the floorplan check.
      - ``make check-scan`` (top and array cases), ``make check-floorplan``
+
+Spare cells of release 1.3
+--------------------------
+
+The spare plan of release 1.3 (`Spare cells` in :doc:`floorplan`) was
+worked through the cases below on the first placements of the production
+base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A group beside a tile's edge pins, a pin every 0.288 um on M4, takes
+       the sites of the port buffers and the pins' escapes on M2 and M3, so
+       that the router cannot reach some pins and the buffers land far from
+       their ports.
+     - high
+     - Groups keep 4.32 um from every pin of the level, and at the top from
+       the pins of the tiles and SRAMs too.
+     - the spare stage's keep-outs, router rule check, ``make check-spares``
+   * - S2
+     - Groups in the channel-side rows of the top stand in the way of the
+       clock trunk and the tiles' south-edge clock and test pins, and a
+       group in the 3.3 um strip east of the last tiles takes the sites of
+       the ties on their unused inputs.
+     - medium
+     - Channel groups stand in its middle rows and keep 4.32 um from the
+       tiles' pins. The strips beside pins along the SRAMs have no group,
+       and their cells are held to 40 um in place of 20. The east strip has
+       no group and is left out of the reach, each by a setting with its
+       reason.
+     - placement of ``qpa_array_13``, ``make check-spares``
+   * - S3
+     - A spare flop in a chain lengthens it and holds a constant, and one
+       that a fix takes is not shifted by scan. A dont_touch spare flop
+       stops the tree builder.
+     - medium
+     - Spares are made after the stitch, and the floorplan check's rule on
+       flops in no chain and the flat timing's count of unclocked flops skip
+       them. Spare flops are left free for the tree and kept out of the
+       flop downsizing. A fix that takes one stitches it or leaves it off
+       the chains.
+     - ``make check-spares`` (off the chains), ``make check-floorplan``

@@ -204,6 +204,124 @@ The 3% static drop is shared as 1.0% inside a tile and 2.0% from the
 array's pins to the tile pins, since the two drops add. For IR analysis each
 256x128 SRAM draws 5 mW and each 256x64 SRAM 3 mW.
 
+Spare cells
+-----------
+
+Release 1.3 carries groups of spare cells in both levels, so that a later
+fix can change logic with metal alone. The scan stitching stage makes them
+after the chains are built (``flow/spares.tcl``), where a level's settings
+ask for them under "Spare cells". Every spare is named
+``spare_gNN_K`` (group NN, cell K), is placed FIXED on the grid below, and
+has its inputs tied low through the TIELO of its own group and its outputs
+unconnected. The stage writes ``build/LEVEL/spares.txt``, which lists each
+spare with its master, position, orientation and the net of each input.
+
+.. list-table:: Cells of one group
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - ``TIELOx1``
+     - 1
+     - drives the group's tie net, ``spare_gNN_tie``
+   * - ``INVx2``
+     - 2
+     - inversions, or a select inverter for a mux
+   * - ``BUFx2``
+     - 1
+     - a repeater, or a hold delay on a path with setup to spare
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - gating and decode terms
+   * - ``AOI22x1``, ``OAI22x1``, ``AO22x1``
+     - 1 each
+     - and-or terms; ``AO22x1`` with an ``INVx2`` on the select is a 2:1 mux
+   * - ``XOR2x2``
+     - 1
+     - a compare or parity bit
+   * - ``SDFHx1``
+     - 1
+     - a register on ``core_clk``
+   * - ``ICGx1``
+     - 1, top only
+     - a clock gate, its clock pin tied low with its enables
+
+The kit has no 2:1 mux cell, so the AO22 with an inverter takes its place.
+The drives are those that repair itself uses for logic with a few loads,
+since the ``xp`` sizes are barred from repair (``dont_use_cells``). The
+release 1.1 fix took an INVx1, an OR4x1 and an AO32x1. The two inverters
+are x2, so that a fix can drive a net of about the spare distance, and the
+XOR2x2 is the smaller of the kit's two XOR2 cells. Every spare is RVT,
+which keeps their leakage at 0.03 uW a tile and leaves them out of the
+threshold raise, which only takes SLVT and LVT cells up.
+
+The spare distance D is 20 um: every standard cell of the tile core and of
+the top region has a whole group within 20 um (Manhattan, cell centre to
+the farthest member of the group). It follows from the release 1.1 fix,
+whose three cells made 11 connections of 0.9 to 53.2 um (median 17 um) and
+lay within a box of 24.7 x 32.4 um. A spare within D of the place that a
+new cell would take adds at most about one median connection to each of
+its nets.
+
+In the tile the groups stand on a grid of 16 um each way, which leaves
+room for the group's own size and for the nudge that takes a group off the
+tap column. The top region is cut up by the SRAMs, so a group stands every
+27 um along the middle channel, and the stage adds groups one at a time
+where they reach the most free sites still out of reach
+(``spare_cover``), until every site is within D less 1.5 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Tile
+     - Top level, placed
+   * - Groups
+     - 18, a grid of 3 x 6 at 16.0 um
+     - 61: 12 along the channel, 49 added for reach
+   * - Group
+     - 13 cells, 3.40 x 0.54 um in two rows
+     - 14 cells, 3.40 x 0.54 um in two rows
+   * - Spare cells and area
+     - 234 cells, 27.6 um2
+     - 854 cells, 109.4 um2
+   * - Share of the level
+     - 1.13% of 20,719 cells, 0.86% of 3,209 um2
+     - 7.1% of 12,059 cells, 4.9% of 2,196 um2
+   * - Worst reach
+     - 17.8 um
+     - 19.4 um, and 37.9 um in the pin-side strips
+   * - Power of the spares at TT
+     - 26.4 uW, all in the flops' clock pins; 0.03 uW leakage
+     - about 90 uW in the flops; 0.10 uW leakage
+
+The count follows from the reach rather than from the fixes expected. A
+fix of the size of release 1.1's takes three or four cells of one group,
+so the tile's 18 groups and the top's 61 allow for far more fixes than a
+metal-only round is likely to hold.
+
+Groups keep 4.32 um from every pin of the level and from the tiles' pins
+at the top, and 2.16 um from the SRAM pins, which leaves room for a group in
+the middle of a channel between two SRAMs whose pins face each other. The
+rows beside the tile's edge pins, with a pin every 0.288 um, hold the port
+buffers and the pins' escapes, and the rows of the middle channel beside
+the tiles' south pins carry the clock trunk and the test controls. No group
+fits in the strips of rows along the SRAMs beside the array's ports (1 um
+wide) and beside the first tiles' west pins (4 um wide), so their cells are
+held to 40 um, a group past the end of the SRAM. The strip east of the last
+tiles holds only the ties of their unused inputs and has no group.
+
+A spare gate adds its own delay and up to D of wire to a path: an RVT
+NAND2x1 takes 35 to 53 ps at SS for 3 to 6 fF, against 28 to 43 ps for
+LVT. The threshold raise leaves the worst paths of both levels at its 5 ps
+floor, so a spare can serve a path with about 50 ps of setup slack or more,
+such as the control and configuration logic, and not one of the paths near
+the floor. A spare flop is clocked by ``core_clk`` through the tree, with
+its scan enable, scan input and data tied low. It is on no scan chain, and
+a flop that a fix takes stays off the chains unless the fix stitches it.
+
 Budgets
 -------
 

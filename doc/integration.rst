@@ -451,6 +451,22 @@ header for the program or bank in use waits, with ``s_axis_tready`` at 0,
 until the kernel ends. A sink that holds ``m_axis_tready`` high takes
 results as fast as the array makes them.
 
+Using the spares
+----------------
+
+Release 1.3 carries spare cells in both levels for fixes in metal alone
+(`Spare cells` in :doc:`floorplan`). A fix script finds them by the prefix
+``spare_``: the cells of group NN are ``spare_gNN_0`` (its TIELO) onward,
+and ``build/LEVEL/spares.txt`` lists each with its master, position and the
+net of each input. To take a spare, disconnect the inputs that the fix
+needs from the group's tie net ``spare_gNN_tie``, connect them and the
+output to the fix's nets, and route only the changed nets, holding every
+other wire as the release 1.1 ECO does (``eco/README.rst``). The spare flop
+is already clocked by ``core_clk``. A spare clock gate needs its clock pin
+moved from the tie net to a clock leaf. Remove the lines of the spares that
+you take from the plan, because ``make check-spares`` fails on a spare that
+is connected.
+
 Power
 -----
 
