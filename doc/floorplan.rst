@@ -277,7 +277,7 @@ where they reach the most free sites still out of reach
 
    * - Quantity
      - Tile
-     - Top level, placed
+     - Top level
    * - Groups
      - 18, a grid of 3 x 6 at 16.0 um
      - 61: 12 along the channel, 49 added for reach
@@ -287,9 +287,12 @@ where they reach the most free sites still out of reach
    * - Spare cells and area
      - 234 cells, 27.6 um2
      - 854 cells, 109.4 um2
-   * - Share of the level
+   * - Share of the routed level
      - 1.13% of 20,719 cells, 0.86% of 3,209 um2
-     - 7.1% of 12,059 cells, 4.9% of 2,196 um2
+     - 5.7% of 14,878 cells, 4.4% of 2,503 um2
+   * - Utilization, placed and routed, with the spares (without)
+     - 68.4% (67.8%) and 70.1% (69.5%) of the core
+     - 61.2% (60.7%) and 62.5% (62.1%) of the top region
    * - Worst reach
      - 17.8 um
      - 19.4 um, and 37.9 um in the pin-side strips
