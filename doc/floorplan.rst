@@ -298,7 +298,7 @@ where they reach the most free sites still out of reach
      - 19.4 um, and 37.9 um in the pin-side strips
    * - Power of the spares at TT
      - 26.4 uW, all in the flops' clock pins; 0.03 uW leakage
-     - about 90 uW in the flops; 0.10 uW leakage
+     - 89.5 uW, all in the flops' clock pins; 0.10 uW leakage
 
 The count follows from the reach rather than from the fixes expected. A
 fix of the size of release 1.1's takes three or four cells of one group,
