@@ -35,5 +35,6 @@ save_image -area $area -width $image_pixels \
   -display_option {{Nets/Clock} false} \
   -display_option {{Misc/Scale bar} true} \
   -display_option {{Misc/Instances/Names} false} \
+  -display_option {{Instances/Physical/Fill cell} false} \
   $::env(IMAGE_FILE)
 exit
