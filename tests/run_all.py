@@ -34,9 +34,6 @@ STEP_ENVIRONMENT.setdefault("PYTHONDONTWRITEBYTECODE", "1")
 FROZEN_CHECKS = "lock,design,bench"
 FROZEN_BENCHES = {"qpa_array": (), "qpa_array_eco": ("qpa_array_eco.sources",), "qpa_array_lp": ("qpa_lp.sources",)}
 
-# Spare cell check of each 1.3 level, switched on once make check-spares exists
-SPARE_CHECKS = False
-
 # Cores of the steps that the Makefile does not pin
 FUNCTION_CORES = {"qpa_tile_13": 3, "qpa_array_13": 4, "qpa_array": 4, "qpa_array_eco": 4, "qpa_array_lp": 4}
 EARLY_CORES = 3
@@ -195,9 +192,13 @@ def plan():
         Step("checks.targets", "targets and pin alignment", "checks", ["make", "check-targets", release],
              after=finals),
     ]
-    if SPARE_CHECKS:
-        steps += [Step(f"{level}.spares", f"spare cells of {level}", "checks", ["make", "check-spares", f"LEVEL={level}"],
-                       after=(f"{level}.final",), lock="layout_13") for level in LEVELS]
+    for level in LEVELS:
+        steps += [
+            Step(f"{level}.spares", f"spare cells of {level}", "checks", ["make", "check-spares", f"LEVEL={level}"],
+                 after=(f"{level}.final",), lock="layout_13"),
+            Step(f"{level}.spare_faults", f"spare check on damaged copies of {level}", "checks",
+                 ["make", "check-spares-faults", f"LEVEL={level}"], after=(f"{level}.final",), lock="layout_13"),
+        ]
 
     # Benches of the frozen releases
     for level, after in FROZEN_BENCHES.items():
