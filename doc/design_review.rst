@@ -266,7 +266,7 @@ the first layouts of the production base.
      - Severity
      - Fix
      - Covered by
-   * - S1
+   * - C1
      - Each 1.2 tile chain passed a lane of seven tiles (3,216 flops) and the
        top's 3,961 flops formed four chains of their own, so the longest
        chain held 6,433 flops against a mean of 4,616.4 (+39.4%). Spreading
@@ -275,7 +275,7 @@ the first layouts of the production base.
      - Twelve tile chains of 306 or 307 flops, and a share of 330 or 331 top
        flops at the head of every array chain.
      - chain table of ``make handoff RELEASE=1.3``, which fails above 5%
-   * - S2
+   * - C2
      - A chain crosses the tile boundary where the top's share hands over
        to the west-most tile. The last top flop and the first tile flop hang
        on different branches of the trunk, so the shift path can miss hold
@@ -287,7 +287,7 @@ the first layouts of the production base.
        *k* mod 6 of the west-most tile, and flat timing times the paths
        from the top into the tiles in the shift mode at SS and FF.
      - ``make check-floorplan``, ``make check-scan``, ``make check-timing``
-   * - S3
+   * - C3
      - At the east end the last tile's ``scan_out_e[j]`` drives its own
        ``scan_in_w[j]``. A turn crossed onto another chain still shifts,
        because the walking one reaches the other chain's output after the
@@ -315,7 +315,7 @@ base.
      - Severity
      - Fix
      - Covered by
-   * - S1
+   * - P1
      - A group beside a tile's edge pins, a pin every 0.288 um on M4, takes
        the sites of the port buffers and the pins' escapes on M2 and M3, so
        that the router cannot reach some pins and the buffers land far from
@@ -324,7 +324,7 @@ base.
      - Groups keep 4.32 um from every pin of the level, and at the top from
        the pins of the tiles and SRAMs too.
      - the spare stage's keep-outs, router rule check, ``make check-spares``
-   * - S2
+   * - P2
      - Groups in the channel-side rows of the top stand in the way of the
        clock trunk and the tiles' south-edge clock and test pins, and a
        group in the 3.3 um strip east of the last tiles takes the sites of
@@ -336,7 +336,7 @@ base.
        no group and is left out of the reach, each by a setting with its
        reason.
      - placement of ``qpa_array_13``, ``make check-spares``
-   * - S3
+   * - P3
      - A spare flop in a chain lengthens it and holds a constant, and one
        that a fix takes is not shifted by scan. A dont_touch spare flop
        stops the tree builder.
