@@ -98,9 +98,12 @@ Every port of ``qpa_array`` is on the west edge.
    * - ``scan_in[11:0]``, ``scan_out[11:0]``
      - in, out
      - ``core_clk``
-     - Scan chains. Chains 0 to 3 run through the north row of tiles and
-       back, 4 to 7 through the south row, and 8 to 11 through the top
-       region. In the RTL, chains 8 to 11 end on outputs tied to 0.
+     - Scan chains. Each chain starts with a share of the top region's
+       flops, stitched in the layout. Chains 0 to 5 then run through the
+       north row of tiles and back, and 6 to 11 through the south row. Up
+       to release 1.2 chains 0 to 3 ran through the north row, 4 to 7
+       through the south row and 8 to 11 through the top region alone,
+       and in the RTL chains 8 to 11 ended on outputs tied to 0.
 
 The stream ports follow AXI4-Stream and the control port AXI4-Lite. A
 source that has asserted a valid keeps it and its data until ready is 1 in
@@ -184,10 +187,11 @@ read 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5150_01\ *NN*
+     - 0x5150_02\ *NN*
      - bits 7:0 the element count *N*, bits 15:8 the revision, bits 31:16
-       0x5150. The revision is 0x01 from release 1.1 and 0x00 in release
-       1.0, so ``ID`` reads 0x5150_010E with 14 elements.
+       0x5150. The revision is 0x02 in release 1.3, so ``ID`` reads
+       0x5150_020E with 14 elements. Releases 1.1 and 1.2 read revision
+       0x01 and release 1.0 reads 0x00.
    * - 0x004
      - ``COMMAND``
      - WO
@@ -332,14 +336,16 @@ partner.
      - out
      - west
      - The result chain register
-   * - ``scan_in_e[3:0]``, ``scan_out_w[3:0]``
+   * - ``scan_in_e[5:0]``, ``scan_out_w[5:0]``
      - in, out
      - west
-     - Chains 0 to 3 enter here and run east; chains 4 to 7 leave here
-   * - ``scan_out_e[3:0]``, ``scan_in_w[3:0]``
+     - East chain *j* enters at ``scan_in_e[j]``, and west chain *j*
+       leaves at ``scan_out_w[j]``
+   * - ``scan_out_e[5:0]``, ``scan_in_w[5:0]``
      - out, in
      - east
-     - Chains 0 to 3 leave here; chains 4 to 7 enter here and run west
+     - East chain *j* leaves at ``scan_out_e[j]``, and west chain *j*
+       enters at ``scan_in_w[j]``
    * - ``core_clk``
      - in
      - south
@@ -353,11 +359,19 @@ partner.
      - south
      - Element number, tied at the top
 
-Each of the west and east edges has 331 signal pins: 194 for the bundle,
-129 for the result chain and 8 for scan. In the RTL the tile's scan outputs
+The tile has twelve scan chains of 306 or 307 flops, six running east and
+six running west (:doc:`floorplan`). Each of the west and east edges has
+335 signal pins: 194 for the bundle, 129 for the result chain and 12 for
+scan. The pins of chains 4 and 5 sit between pins of release 1.0, and
+every release 1.0 pin keeps its place. In the RTL the tile's scan outputs
 are tied to 0, and the chains are stitched in the layout.
 
-In release 1.2 the broadcast register and the result chain register are
+Up to release 1.2 the scan buses are four bits wide, with eight chains of
+459 or 460 flops and 331 signal pins on each edge. Chains 0 to 3 enter at
+``scan_in_e`` and run east, and chains 4 to 7 enter at ``scan_in_w`` and
+run west.
+
+From release 1.2 the broadcast register and the result chain register are
 clocked through gates (see the specification's clock gating section), and
 some tile port values are undefined:
 

@@ -30,8 +30,15 @@ add the clock gates of `Clock gating`_, because the power record of
 release 1.1 (``runs/16-power-release-1.1.rst``) found the SRAMs clocked on
 every edge (25.9 of their 27.1 mW at the clock pins) and 3,965 top
 registers on the free clock, most of them holding. The gates change no
-function at the array's ports, so ``ID`` still reads revision 1. This document describes
-release 1.1, and release 1.2 where it says so.
+function at the array's ports, so ``ID`` still reads revision 1.
+
+Release 1.3 is a production base of both levels, built again from RTL with
+the patches of ``prod/`` applied after those of ``lp/``. It cuts the scan
+chains anew, twelve in each tile, and adds `Spare cells`_ to the layout.
+Its function is that of release 1.2, except that ``ID`` reads revision 2,
+so that a tester or driver can tell the chains of release 1.3 from those of
+release 1.2. This document describes release 1.3, and says where an
+earlier release differs.
 
 Port lists, the register map and the packet formats are in
 :doc:`interface`. This document states the behaviour that you verify
@@ -511,7 +518,8 @@ The timing modes cover the transitions as follows.
        ``scan_en`` is that of the scan inputs: 40% of the period outside
        the array, 60% outside a tile.
    * - Layout only
-     - Free, no outside share
+     - Free. No outside share at the array, and 40% of the period outside
+       a tile (60% up to release 1.2).
      - The ``scan_en`` tree at 1.2 GHz, which is stricter than the shift
        mode, so that hold repair also sees the shift paths.
 
@@ -572,13 +580,13 @@ released, and is then accepted normally.
 Clock gating
 ------------
 
-Release 1.2 clocks the SRAMs and the registers that mostly hold through
-clock gates. Every gate is the wrapper ``qpa_clock_gate``, one ICGx1 cell,
-whose test enable is the array's ``scan_en``. A register behind a gate keeps
-its name, width and next-state logic. Where the gate's enable is the only
-condition under which the register loads, the hold multiplexer in front of
-it is removed. Releases 1.0 and 1.1 have the tile's add pipeline,
-multiplier, seed and register file gates only.
+From release 1.2 the SRAMs and the registers that mostly hold are clocked
+through clock gates. Every gate is the wrapper ``qpa_clock_gate``, one
+ICGx1 cell, whose test enable is the array's ``scan_en``. A register behind
+a gate keeps its name, width and next-state logic. Where the gate's enable
+is the only condition under which the register loads, the hold multiplexer
+in front of it is removed. Releases 1.0 and 1.1 have the tile's add
+pipeline, multiplier, seed and register file gates only.
 
 Gates
 ~~~~~
@@ -721,7 +729,7 @@ behind each valid one. In normal operation a held bundle then still carries
 the zero word of release 1.1, and a result chain carries zeros between
 results. After a reset shorter than the row, or at power-up, they can keep
 a stale value while their valid bit is 0. :doc:`interface` states which
-tile port values are undefined in release 1.2.
+tile port values are undefined from release 1.2.
 
 SRAMs
 ~~~~~
@@ -767,8 +775,8 @@ Scan and reset
 ~~~~~~~~~~~~~~
 
 In shift (``scan_en`` at 1) every gate passes every edge, the SRAM gates
-included, so a chain shifts as in release 1.1. In capture the gates follow
-their enables, which are functions of scan flops.
+included, so the chains shift as they would without the gates. In capture
+the gates follow their enables, which are functions of scan flops.
 
 Every register that resets synchronously behind a gate
 (``program_select``, ``bank_select`` and the four counters) has the core
@@ -778,3 +786,15 @@ it lasts. The shortest reset of the domain lasts two cycles, which clears
 every such register. The tile's broadcast gate opens for a reset bundle.
 ``tests/gating/run_gating_reset.py`` closes every gate after a kernel,
 applies the core reset and checks that these registers clear.
+
+Spare cells
+-----------
+
+The layouts of release 1.3 contain spare cells (instances ``spare_*``) for
+a metal-only fix. They are small groups of logic cells and one scan flop,
+fixed in place on a grid. They carry no function. Every input is tied low
+through the group's own tie cell, except the flop's clock, which is on
+``core_clk``. Every output other than the tie cell's is unconnected, and
+no spare flop is on a scan chain, so the spares change no result, no chain
+and no port. The grid and the cells of a group are given in
+:doc:`floorplan`.
