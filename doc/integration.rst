@@ -9,27 +9,36 @@ input, a 256-bit AXI4-Stream output and an AXI4-Lite control port. These
 notes give what you need to place eight arrays on the chip's NoC. The
 packet formats and the register map are in :doc:`interface`.
 
-Each figure below names the run record (under ``runs/``) that gives it.
+Each figure below names the run record (under ``runs/``) or the document
+that gives it.
 
 Changes in release 1.3
 ----------------------
 
-Release 1.3 is a production base of both levels. Its scan chains are cut
-anew so that all twelve are of nearly equal length.
+Release 1.3 is a production base of both levels, built again from RTL on
+the sources of release 1.2. Its scan chains are cut anew so that the
+twelve array chains are of nearly equal length. Apart from the ``ID``
+revision, its function is that of release 1.2.
 
-* The array's pins, their layers and shapes, and its outline are those of
-  release 1.0, and its LEF equals 1.0's byte for byte. Nothing at the
+* The array's outline, its pins and their layers, order and shapes, and
+  the supply pins are those of release 1.0. The hand-off of release 1.3
+  fails unless the array's LEF equals 1.0's byte for byte. Nothing at the
   array's ports changes.
-* Each tile has twelve scan chains in place of eight, and every array
-  chain starts with a share of the top region's flops and then passes
-  two tile chains of each tile in its row. The twelve array chains hold
-  4,614 to 4,621 flops, where those of release 1.2 held 990 to 6,433.
-* One pattern takes 4,622 shift cycles in place of 6,434 (the longest
-  chain and one capture cycle), about 28% fewer.
+* ``ID`` reads revision 2 (0x5150_020E), where releases 1.1 and 1.2 read
+  0x5150_010E. Your tester or driver can read it to tell which chain
+  definition applies to the array in hand.
+* Every array chain now starts with a share of the top region's flops and
+  then passes two tile chains of each tile in its row, one running east
+  and one running west. The twelve chains hold 4,614 to 4,621 flops,
+  where those of release 1.2 held 990 to 6,433 (``doc/floorplan.rst``).
+  One pattern therefore takes 4,622 shift cycles in place of 6,434, about
+  28% fewer. Patterns made for release 1.2 do not fit these chains.
 * The hand-off adds the chain definition
   ``qpa_array/qpa_array_scan_chains.csv``, with every scan flop of every
-  chain in shift order, and its summary ``qpa_array_scan_chains.txt``
-  (`Test`_).
+  chain in shift order, and its summary ``qpa_array_scan_chains.txt``.
+  Generate the array's patterns from it (`Test`_).
+* Take every view of both levels anew. The netlists, SPEF, Liberty views
+  and the port budgets in the SDC files describe new layouts.
 * The tile's abstract adds the eight pins of its chains 4 and 5 on free
   tracks between its release 1.0 pins, which all keep their places. You
   need it only to read the array's netlist.
@@ -685,7 +694,29 @@ tiles take ``scan_mode`` but make no use of it. While ``scan_en`` is 1
 every scan flop takes its scan input and every clock gate passes the
 clock.
 
-.. list-table:: Scan chains
+Chain *n* enters at ``scan_in[n]`` and leaves at ``scan_out[n]``.
+
+.. list-table:: Scan chains of release 1.3
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - Chains
+     - Path
+     - Flops
+     - Source
+   * - 0 to 5
+     - Chain *n* passes 330 or 331 flops of the top region, runs east
+       through east chain *n* mod 6 of each tile of the north row, turns
+       at the east end and runs back west through west chain *n* mod 6 of
+       each tile
+     - 4,614 to 4,621 (the top's share and 14 tile chains of 306 or 307)
+     - ``doc/floorplan.rst``
+   * - 6 to 11
+     - The same through the south row
+     - 4,614 to 4,621
+     - ``doc/floorplan.rst``
+
+.. list-table:: Scan chains up to release 1.2
    :header-rows: 1
    :widths: 14 46 20 20
 
@@ -705,27 +736,24 @@ clock.
      - ``runs/12-release-1.0.rst``
    * - 8 to 11
      - Through the top region
-     - 990
-     - ``runs/12-release-1.0.rst``
+     - 990 (990 or 991 in release 1.2)
+     - ``runs/12-release-1.0.rst``, ``runs/17-release-1.2.rst``
 
-The table above gives the chains up to release 1.2. In release 1.3 chain
-*n* (0 to 5 in the north row, 6 to 11 in the south row) first passes 330
-or 331 flops of the top region, then runs east through east-bound chain
-*n* mod 6 of each tile of its row and back west through west-bound chain
-*n* mod 6, with 306 or 307 flops in each tile chain. Each chain then holds
-4,614 to 4,621 flops (``doc/floorplan.rst``).
-
-Chain *n* enters at ``scan_in[n]`` and leaves at ``scan_out[n]``. Every
-scan flop drives the next from its inverted output, so a chain of odd
-length inverts its data. The stitching records (``scan_chains.txt`` of
+Every scan flop drives the next from its inverted output, so a chain of
+odd length inverts its data. The stitching records (``scan_chains.txt`` of
 each level's build) give the exact length of each chain, and
 ``tests/scan/scan_shift.py`` traces and prints them from the netlists. A
 walking one and a walking zero were shifted through every chain of the
-routed netlists in the shift mode (``runs/08-project-checks.rst``).
+routed release 1.0 netlists in the shift mode
+(``runs/08-project-checks.rst``). ``make check-scan RELEASE=1.3`` does the
+same for the twelve tile chains and the twelve array chains of release
+1.3.
 
 Five registers are on no chain: the divider register, because it makes
 ``cfg_clk``, and the two asynchronous stages of each reset synchronizer.
-The SRAM contents are not scanned.
+From release 1.3 the spare flops (``spare_*``) are on no chain either.
+They carry no function, as the specification's spare cells section
+states. The SRAM contents are not scanned.
 
 From release 1.3 the hand-off defines every chain in
 ``qpa_array/qpa_array_scan_chains.csv``, traced from the netlist that it
@@ -754,9 +782,10 @@ hands over. Each row gives one scan flop:
    * - ``inverted_to_scan_out``
      - 1 when the flop's value leaves ``scan_out`` inverted
 
-A pattern of release 1.3 takes 4,621 shift cycles and one capture cycle.
-The unload of each pattern overlaps the load of the next, so a test of *N*
-patterns takes 4,622 *N* + 4,621 cycles at the 200 MHz shift clock.
+A pattern of release 1.3 takes 4,621 shift cycles and one capture cycle,
+where one of release 1.2 took 6,433 and one. The unload of each pattern
+overlaps the load of the next, so a test of *N* patterns takes
+4,622 *N* + 4,621 cycles at the 200 MHz shift clock.
 ``qpa_array_scan_chains.txt`` lists each chain's ports, length, polarity
 and the tile chains that it passes.
 
@@ -770,7 +799,9 @@ of them pass writes the manifest and replaces
 ``build/release-1.2/handoff``. A failing view leaves the previous hand-off
 in place. ``make handoff RELEASE=1.1`` and ``RELEASE=1.0`` write the views
 of those releases into ``build/release-1.1/handoff`` and
-``build/release-1.0/handoff`` in the same way. Give
+``build/release-1.0/handoff`` in the same way, and
+``make handoff RELEASE=1.3`` writes release 1.3's, with the chain
+definition, into ``build/release-1.3/handoff``. Give
 ``HANDOFF_BUILD=FOLDER`` to take the views from another build folder as it
 is. The array's netlist
 contains 14 instances of ``qpa_tile``, so the tile's views are handed over
