@@ -463,11 +463,11 @@ def chain_ports(layout):
 
 
 def tile_entries(layout):
-    """Array chains that run from a port through the top's share into a row of tiles and back."""
+    """Array chains that run from a port through a row of tiles and back, and through the top's share."""
     entries = []
-    for in_base, first, last, instance, pin_base, pin_first in layout.settings.get("scan_tile_entries", []):
+    for out_base, first, last, instance, pin_base, pin_first in layout.settings.get("scan_tile_exits", []):
         instance = instance[0] if isinstance(instance, list) else instance
-        out_base = "scan_out" + in_base[len("scan_in"):]
+        in_base = "scan_in" + out_base[len("scan_out"):]
         for index in range(int(first), int(last) + 1):
             entries.append({"in": f"{in_base}[{index}]", "out": f"{out_base}[{index}]",
                             "tile": instance.replace("\\", ""),

@@ -33,22 +33,23 @@ foreach pair $scan_port_pairs {
   }
 }
 
-# List the chains that run on into a tile after the top region's flops
-# Each entry names the chain ports, the tile and the tile's scan inputs that
-# the ports reach in the netlist. The top region's share goes in between.
-if {[info exists scan_tile_entries]} {
-  foreach entry $scan_tile_entries {
-    lassign $entry in_base first last instance pin_base pin_first
+# List the chains that come back out of a tile before the top region's flops
+# Each entry names the chain ports, the tile and the tile's scan outputs that
+# drive the scan outputs in the netlist. The top region's share goes in
+# between, so that every tile input keeps the net that the RTL gives it.
+if {[info exists scan_tile_exits]} {
+  foreach exit $scan_tile_exits {
+    lassign $exit out_base first last instance pin_base pin_first
     set tile [$block findInst $instance]
     for {set i $first} {$i <= $last} {incr i} {
-      set scan_in [$block findBTerm "$in_base\[$i\]"]
+      set scan_out [$block findBTerm "$out_base\[$i\]"]
       set pin_name "$pin_base\[[expr {$i - $first + $pin_first}]\]"
-      set entry_pin [$tile findITerm $pin_name]
-      if {[$entry_pin getNet] ne [$scan_in getNet]} {
-        error "[$scan_in getName] does not reach $instance/$pin_name"
+      set exit_pin [$tile findITerm $pin_name]
+      if {[$exit_pin getNet] ne [$scan_out getNet]} {
+        error "$instance/$pin_name does not drive [$scan_out getName]"
       }
-      puts $stream "[$scan_in getName] [box_center [$scan_in getBBox]]\
-        $instance/$pin_name [box_center [$entry_pin getBBox]]"
+      puts $stream "$instance/$pin_name [box_center [$exit_pin getBBox]]\
+        [$scan_out getName] [box_center [$scan_out getBBox]]"
     }
   }
 }
@@ -77,31 +78,23 @@ set dead {}
 set index 0
 foreach chain $chains {
   lassign $chain in_port out_port members
-  set previous [[$block findBTerm $in_port] getNet]
+  # Start a chain that comes out of a tile on a net of its own
+  if {[string first / $in_port] >= 0} {
+    set slash [string last / $in_port]
+    set exit_pin [[$block findInst [string range $in_port 0 [expr {$slash - 1}]]] \
+      findITerm [string range $in_port [expr {$slash + 1}] end]]
+    $exit_pin disconnect
+    set previous [odb::dbNet_create $block scan_exit_$index]
+    $exit_pin connect $previous
+  } else {
+    set previous [[$block findBTerm $in_port] getNet]
+  }
   foreach name $members {
     set inst [$block findInst $name]
     set scan_input [$inst findITerm SI]
     $scan_input disconnect
     $scan_input connect $previous
     set previous [[$inst findITerm QN] getNet]
-  }
-
-  # Hand a chain that runs on into a tile over to the tile's scan input
-  if {[string first / $out_port] >= 0} {
-    set slash [string last / $out_port]
-    set entry_pin [[$block findInst [string range $out_port 0 [expr {$slash - 1}]]] \
-      findITerm [string range $out_port [expr {$slash + 1}] end]]
-    $entry_pin disconnect
-    set entry_net [odb::dbNet_create $block scan_entry_$index]
-    $entry_pin connect $entry_net
-    set buffer [odb::dbInst_create $block $buffer_master scan_entry_buffer_$index]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $entry_net
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
-    puts "Stitched $in_port to $out_port through [llength $members] flops"
-    incr index
-    continue
   }
 
   # Free the output port from the constant that the netlist drives it with

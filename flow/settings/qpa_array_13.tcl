@@ -1,11 +1,14 @@
 # Element array top level, production base
 
 # Scan
-# Each array chain takes a twelfth of the top region's flops, about 330,
-# then runs east through a tile chain of each tile in its row and back west
-# through another, so the twelve chains are within a few flops of each other.
+# Each array chain runs east through a tile chain of each tile in its row,
+# back west through another, and then through a twelfth of the top region's
+# flops, about 330, so the twelve chains are within a few flops of each
+# other. The share follows the tiles rather than leading into them, because
+# a tile's scan inputs must keep the nets of the RTL for the equivalence of
+# the layout with the synthesized netlist, which compares macro inputs.
 set scan_port_pairs {}
-set scan_tile_entries {{scan_in 0 5 {north_row\[0\].u_north_tile} scan_in_e 0} {scan_in 6 11 {south_row\[0\].u_south_tile} scan_in_e 0}}
+set scan_tile_exits {{scan_out 0 5 {north_row\[0\].u_north_tile} scan_out_w 0} {scan_out 6 11 {south_row\[0\].u_south_tile} scan_out_w 0}}
 
 # Spare cells
 # The tile's mix and a clock gate in each group. A group stands every 27 um

@@ -23,7 +23,7 @@ SRAM_MODELS = sorted((ROOT / "rtl" / "macros").glob("*.v"))
 SHIFT_HALF_PERIOD_NS = 2.5
 CHAINS = {"tile": 8, "top": 4, "array": 12}
 
-# Release 1.3: twelve tile chains, and a share of the top's flops at the head of every array chain
+# Release 1.3: twelve tile chains, and a share of the top's flops at the tail of every array chain
 CHAINS_13 = {"tile": 12, "top": 12, "array": 12}
 TILE_PASSES_13 = 14
 
@@ -496,9 +496,9 @@ def tile_pass_problems(chains, tile_width):
             seen = "{}_row[{}] {}".format(*found[first]) if first < len(found) else "the scan output"
             expected = "{}_row[{}] {}".format(*wanted[first]) if first < len(wanted) else "the scan output"
             problems.append(f"{start} passes {len(found)} tile chains, pass {first + 1} is {seen}, wanted {expected}")
-        head = next((i for i, step in enumerate(path) if "/" in step), len(path))
-        if any("/" not in step for step in path[head:]):
-            problems.append(f"{start} has flops of the top after its first tile chain")
+        tail = max((i for i, step in enumerate(path) if "/" in step), default=-1)
+        if any("/" not in step for step in path[:tail]):
+            problems.append(f"{start} has flops of the top ahead of its last tile chain")
     return problems
 
 
