@@ -273,19 +273,21 @@ the first layouts of the production base.
        the top's flops alone cannot balance such chains.
      - medium
      - Twelve tile chains of 306 or 307 flops, and a share of 330 or 331 top
-       flops at the head of every array chain.
+       flops at the tail of every array chain.
      - chain table of ``make handoff RELEASE=1.3``, which fails above 5%
    * - C2
-     - A chain crosses the tile boundary where the top's share hands over
-       to the west-most tile. The last top flop and the first tile flop hang
-       on different branches of the trunk, so the shift path can miss hold
-       at FF. A share stitched onto the wrong tile pin still shifts with
-       the right length.
+     - A chain crosses the tile boundary where the west-most tile hands
+       over to the top's share. The last tile flop and the first top flop
+       hang on different branches of the trunk, so the shift path can miss
+       hold at FF. A share stitched onto the wrong tile pin still shifts
+       with the right length, and a share stitched ahead of the tiles
+       changes the tiles' inputs, which the sign-off equivalence compares.
      - high
-     - The stitch stops when a scan input does not reach the tile pin that
-       its entry names. The checks trace chain *k* into tile chain
-       *k* mod 6 of the west-most tile, and flat timing times the paths
-       from the top into the tiles in the shift mode at SS and FF.
+     - The share follows the tiles. The stitch stops when a tile pin that
+       its exit names does not drive the scan output. The checks trace
+       chain *k* through tile chain *k* mod 6 of the row, and flat timing
+       times the paths from the tiles into the top in the shift mode at SS
+       and FF.
      - ``make check-floorplan``, ``make check-scan``, ``make check-timing``
    * - C3
      - At the east end the last tile's ``scan_out_e[j]`` drives its own

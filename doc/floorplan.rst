@@ -106,19 +106,24 @@ From release 1.3 each tile's 3,674 scan flops form twelve chains of 306 or
 ``scan_in_w[5:0]`` to ``scan_out_w[5:0]``. Array chain *k* (0 to 5 in the
 north row, 6 to 11 in the south row) uses tile chain *j* = *k* mod 6:
 
-#. It enters at ``scan_in[k]`` on the west edge and passes its share of the
-   top region's flops.
-#. A buffer beside the last flop of the share drives ``scan_in_e[j]`` of
-   the west-most tile of the row.
+#. It enters at ``scan_in[k]`` on the west edge, which drives
+   ``scan_in_e[j]`` of the west-most tile of the row, as in the RTL.
 #. It runs east through east chain *j* of all seven tiles.
 #. It turns at the east end, where the last tile's ``scan_out_e[j]``
    drives its own ``scan_in_w[j]`` across the strip at the east end.
 #. It runs back west through west chain *j* of every tile and leaves the
-   first tile's ``scan_out_w[j]`` for ``scan_out[k]``.
+   west-most tile's ``scan_out_w[j]``.
+#. It passes its share of the top region's flops, and a buffer beside the
+   last flop of the share drives ``scan_out[k]``.
+
+The share follows the tiles rather than leading into them, so that every
+tile input keeps the net that the RTL gives it. The sign-off equivalence
+compares the macros' inputs with the synthesized netlist, and with the
+share ahead of the tiles 12 of the tiles' 5,772 inputs differed.
 
 The stitch orders the top region's 3,961 flops by their placement into
 twelve bands of equal count, one for each chain, and each band runs from
-the west edge towards the tile pin that it feeds (``scan_tile_entries`` in
+the tile pin that feeds it towards the west edge (``scan_tile_exits`` in
 ``flow/settings/qpa_array_13.tcl``). It writes each chain's order into
 ``scan_chains.txt`` of the level's build folder. Every array chain then holds
 the same number of tile flops to within seven, so the top's share sets the
@@ -137,7 +142,7 @@ balance.
      - 3,674 tile flops over the chains
    * - Top flops in each array chain
      - none in chains 0 to 7, 990 or 991 in chains 8 to 11
-     - 330 or 331 at the head of every chain
+     - 330 or 331 at the tail of every chain
      - 3,961 top flops over the chains that take them
    * - Array chains
      - 6,426 or 6,433 (chains 0 to 7), 990 or 991 (8 to 11)

@@ -27,9 +27,9 @@ revision, its function is that of release 1.2.
 * ``ID`` reads revision 2 (0x5150_020E), where releases 1.1 and 1.2 read
   0x5150_010E. Your tester or driver can read it to tell which chain
   definition applies to the array in hand.
-* Every array chain now starts with a share of the top region's flops and
-  then passes two tile chains of each tile in its row, one running east
-  and one running west. The twelve chains hold 4,614 to 4,621 flops,
+* Every array chain now passes two tile chains of each tile in its row,
+  one running east and one running west, and then a share of the top
+  region's flops. The twelve chains hold 4,614 to 4,621 flops,
   where those of release 1.2 held 990 to 6,433 (``doc/floorplan.rst``).
   One pattern therefore takes 4,622 shift cycles in place of 6,434, about
   28% fewer. Patterns made for release 1.2 do not fit these chains.
@@ -705,10 +705,10 @@ Chain *n* enters at ``scan_in[n]`` and leaves at ``scan_out[n]``.
      - Flops
      - Source
    * - 0 to 5
-     - Chain *n* passes 330 or 331 flops of the top region, runs east
-       through east chain *n* mod 6 of each tile of the north row, turns
-       at the east end and runs back west through west chain *n* mod 6 of
-       each tile
+     - Chain *n* runs east through east chain *n* mod 6 of each tile of
+       the north row, turns at the east end, runs back west through west
+       chain *n* mod 6 of each tile and then passes 330 or 331 flops of
+       the top region
      - 4,614 to 4,621 (the top's share and 14 tile chains of 306 or 307)
      - ``doc/floorplan.rst``
    * - 6 to 11

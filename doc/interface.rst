@@ -98,9 +98,9 @@ Every port of ``qpa_array`` is on the west edge.
    * - ``scan_in[11:0]``, ``scan_out[11:0]``
      - in, out
      - ``core_clk``
-     - Scan chains. Each chain starts with a share of the top region's
-       flops, stitched in the layout. Chains 0 to 5 then run through the
-       north row of tiles and back, and 6 to 11 through the south row. Up
+     - Scan chains. Chains 0 to 5 run through the north row of tiles and
+       back, and 6 to 11 through the south row, and each chain then passes
+       a share of the top region's flops, stitched in the layout. Up
        to release 1.2 chains 0 to 3 ran through the north row, 4 to 7
        through the south row and 8 to 11 through the top region alone,
        and in the RTL chains 8 to 11 ended on outputs tied to 0.
