@@ -119,17 +119,23 @@ signoff:
 	{ python3 tests/mutants/prove.py; first=$$?; \
 	  python3 tests/mutants/prove.py --release 1.2 && exit $$first; } \
 	  > build/logs/prove_mutants.log 2>&1 & frozen=$$!; \
+	$(MAKE) check-releases > build/logs/check_releases.log 2>&1 & releases=$$!; \
 	status=0; $(MAKE) signoff-levels || status=1; \
+	echo "Waiting for the rebuilt releases 1.0, 1.1 and 1.2"; \
+	wait $$releases || { tail -20 build/logs/check_releases.log; status=1; }; \
+	grep "passed, .* failed" build/logs/check_releases.log; \
 	echo "Waiting for the mutant proofs"; \
 	wait $$current || { tail -20 build/logs/prove_mutants_1.3.log; status=1; }; \
 	wait $$frozen || { tail -20 build/logs/prove_mutants.log; status=1; }; \
 	grep "passed, .* failed" build/logs/prove_mutants.log build/logs/prove_mutants_1.3.log; exit $$status
 
-# The tile is signed off while the array is built and both are proved, and
-# then while the earlier releases are rebuilt. The array's sign-off, which
-# needs the tile's verdict, follows, and the checks and views, which read
-# both runs' parasitics and verdicts, come last.
-SIGNOFF_TILE_JOBS ?= 5
+# The tile is signed off while the array is built and both are proved. The
+# array's sign-off, which needs the tile's verdict, follows, and the checks
+# and views, which read both runs' parasitics and verdicts, come last. The
+# earlier releases are rebuilt beside all of it, as in the release run of
+# 1.2, which keeps the run near an hour at the price of more threads than
+# cores while both tiles are placed and routed.
+SIGNOFF_TILE_JOBS ?= 6
 SIGNOFF_ARRAY_JOBS ?= 10
 signoff-levels:
 	$(MAKE) final gds views LEVEL=qpa_tile_13
@@ -139,13 +145,9 @@ signoff-levels:
 	$(MAKE) final gds LEVEL=qpa_array_13 || status=1; \
 	$(MAKE) equivalence LEVEL=qpa_tile_13 || status=1; \
 	$(MAKE) equivalence LEVEL=qpa_array_13 || status=1; \
-	$(MAKE) check-releases > build/logs/check_releases.log 2>&1 & releases=$$!; \
 	echo "Waiting for the sign-off of qpa_tile_13"; \
 	wait $$tile || status=1; \
 	grep "^SIGNOFF" build/logs/signoff_qpa_tile_13.log; \
-	echo "Waiting for the rebuilt releases 1.0, 1.1 and 1.2"; \
-	wait $$releases || { tail -20 build/logs/check_releases.log; status=1; }; \
-	grep "passed, .* failed" build/logs/check_releases.log; \
 	signoff run $(SIGNOFF_OPTIONS) -j $(SIGNOFF_ARRAY_JOBS) signoff/qpa_array_13.toml || status=1; \
 	$(MAKE) checks RELEASE=1.3 || status=1; \
 	$(MAKE) handoff RELEASE=1.3 || status=1; \
