@@ -41,9 +41,19 @@ HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_NEW)/$(
 FROZEN_RECORD := runs/12-release-1.0.sha256
 
 # From release 1.3 the hand-off also defines the array's scan chains,
-# traced from the netlists that it hands over
+# traced from the netlists that it hands over, and lists each level's spare
+# cells as its routed DEF places them, after checking them against their plan
 SCAN_DEFINITION_RELEASES := 1.3
 SCAN_DEFINITION := $(HANDOFF_NEW)/qpa_array/qpa_array_scan_chains
+SPARE_LIST_RELEASES := 1.3
+HANDOFF_LEVEL_qpa_tile := $(RELEASE_TILE_$(RELEASE))
+HANDOFF_LEVEL_qpa_array := $(RELEASE_ARRAY_$(RELEASE))
+
+# $(call SPARE_LIST,module)
+SPARE_LIST = python3 tests/spares/check_spares.py --def $(HANDOFF_BUILD)/$(1)/6_final.def \
+	--plan $(HANDOFF_BUILD)/$(1)/spares.txt --chains $(HANDOFF_BUILD)/$(1)/scan_chains.txt \
+	--settings flow/settings/common.tcl $(call level_settings,$(HANDOFF_LEVEL_$(1))) \
+	--table $(HANDOFF_NEW)/$(1)/$(1)_spares.csv
 
 .PHONY: handoff handoff-views handoff-check handoff-damage release-folder
 
@@ -65,6 +75,10 @@ ifneq ($(filter $(RELEASE),$(SCAN_DEFINITION_RELEASES)),)
 	python3 tests/scan/chain_table.py --build $(HANDOFF_BUILD) --release $(RELEASE) \
 	  --tile-netlist $(HANDOFF_NEW)/qpa_tile/qpa_tile.v --netlist $(HANDOFF_NEW)/qpa_array/qpa_array.v \
 	  --table $(SCAN_DEFINITION).txt --definition $(SCAN_DEFINITION).csv --longest-over-mean 5
+endif
+ifneq ($(filter $(RELEASE),$(SPARE_LIST_RELEASES)),)
+	$(call SPARE_LIST,qpa_tile)
+	$(call SPARE_LIST,qpa_array)
 endif
 	python3 flow/handoff_manifest.py $(HANDOFF_NEW) --build $(HANDOFF_BUILD) --release $(RELEASE)
 	rm -rf $(HANDOFF) && mv $(HANDOFF_NEW) $(HANDOFF)

@@ -2,6 +2,7 @@
 # Spare cell check
 
 import argparse
+import csv
 import glob
 import os
 import re
@@ -78,6 +79,7 @@ def main():
     parser.add_argument("--chains", required=True, help="scan chain order, build/LEVEL/scan_chains.txt")
     parser.add_argument("--settings", nargs="+", required=True, help="flow settings of the level, base first")
     parser.add_argument("--list", action="store_true", help="print every spare with its type, place and ties")
+    parser.add_argument("--table", help="CSV of every spare as the routed DEF places it, for the hand-off")
     args = parser.parse_args()
 
     passed = failed = 0
@@ -127,6 +129,20 @@ def main():
             print(f"  {name:18s} {spare['master']:22s} ({spare['x']:8.3f}, {spare['y']:8.3f}) "
                   f"{spare['orient']:2s} {ties}")
     print(f"{len(plan)} spare cells in {len(groups)} groups in the plan", flush=True)
+
+    # Write the hand-off's spare list from the routed DEF
+    if args.table:
+        with open(args.table, "w", newline="") as handle:
+            writer = csv.writer(handle)
+            writer.writerow(["instance", "master", "x_um", "y_um", "orientation", "group", "inputs"])
+            for name, spare in plan.items():
+                placed = design.components.get(name)
+                if placed is None or placed["x"] is None:
+                    continue
+                ties = " ".join(f"{pin}={net}" for pin, net in sorted(spare["ties"].items()))
+                writer.writerow([name, placed["master"], f"{placed['x']:.3f}", f"{placed['y']:.3f}",
+                                 placed["orient"], group_of(name), ties])
+        print(f"Wrote {args.table}", flush=True)
 
     # Every planned spare present, and no cell of the prefix unplanned
     missing = [n for n in plan if n not in design.components]
