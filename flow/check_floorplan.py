@@ -591,7 +591,7 @@ def check_scan(layout):
     if tile_counts:
         passes = f"{min(tile_counts)}" if min(tile_counts) == max(tile_counts) else \
             f"{min(tile_counts)} to {max(tile_counts)}"
-        summary += f" of the top region at their heads, then {passes} tile chains east through a row and back"
+        summary += f" of the top region at their tails, after {passes} tile chains east through a row and back"
     return not problems, "; ".join(problems[:5]) or summary
 
 
