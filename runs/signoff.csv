@@ -70,6 +70,23 @@ qpa_tile,setup_slack_ns,0.014289
 qpa_tile,synth_cells,18349
 qpa_tile,timed_endpoints,19097
 qpa_tile,wire_length_um,121464
+qpa_tile_13,bench_add_sustained_pct,98.51
+qpa_tile_13,bench_cycles,4158
+qpa_tile_13,bench_mul_sustained_pct,98.51
+qpa_tile_13,bench_workload_end_ns,4354.62
+qpa_tile_13,bench_workload_start_ns,879.241
+qpa_tile_13,cell_area_um2,3187.36
+qpa_tile_13,core_area_um2,4614.34
+qpa_tile_13,die_area_um2,4771.16
+qpa_tile_13,excepted_endpoints,0
+qpa_tile_13,exceptions,3
+qpa_tile_13,hold_slack_ns,0.007991
+qpa_tile_13,period_ns,0.833
+qpa_tile_13,power_mw,10.1626
+qpa_tile_13,setup_slack_ns,0.008218
+qpa_tile_13,synth_cells,18318
+qpa_tile_13,timed_endpoints,19111
+qpa_tile_13,wire_length_um,117660
 qpa_tile_lp,bench_add_sustained_pct,98.51
 qpa_tile_lp,bench_cycles,4158
 qpa_tile_lp,bench_mul_sustained_pct,98.51
