@@ -8,13 +8,16 @@ POWER_NAME = workload$(if $(filter fast,$(CORNER)),_ff)$(if $(filter slow,$(CORN
 
 # Levels and the tile inside each
 # qpa_tile and qpa_array_eco are release 1.1, qpa_tile_lp and qpa_array_lp
-# the low-power base of release 1.2.
-POWER_TILE_LEVELS := qpa_tile qpa_tile_lp
-POWER_ARRAY_LEVELS := qpa_array_eco qpa_array_lp
+# the low-power base of release 1.2, and qpa_tile_13 and qpa_array_13 the
+# production base of release 1.3.
+POWER_TILE_LEVELS := qpa_tile qpa_tile_lp qpa_tile_13
+POWER_ARRAY_LEVELS := qpa_array_eco qpa_array_lp qpa_array_13
 POWER_TILE_OF_qpa_tile := qpa_tile
 POWER_TILE_OF_qpa_tile_lp := qpa_tile_lp
+POWER_TILE_OF_qpa_tile_13 := qpa_tile_13
 POWER_TILE_OF_qpa_array_eco := qpa_tile
 POWER_TILE_OF_qpa_array_lp := qpa_tile_lp
+POWER_TILE_OF_qpa_array_13 := qpa_tile_13
 power_is_array = $(filter $(POWER_ARRAY_LEVELS),$(1))
 
 # Routed inputs of each level
@@ -22,6 +25,8 @@ POWER_BUILD_qpa_tile := build/qpa_tile
 POWER_BUILD_qpa_tile_lp := build/qpa_tile_lp
 POWER_BUILD_qpa_array_eco := build/qpa_array_eco
 POWER_BUILD_qpa_array_lp := build/qpa_array_lp
+POWER_BUILD_qpa_tile_13 := build/qpa_tile_13
+POWER_BUILD_qpa_array_13 := build/qpa_array_13
 
 # A layout experiment of a tile level
 # POWER_BUILD=folder reads 6_final.odb, 6_final.v and 6_final.spef from that
@@ -45,28 +50,38 @@ POWER_REPORT_DIR ?= build/power/report
 POWER_STAMPS := $(POWER_REPORT_DIR)/stamps
 POWER_ACTIVITY_STAMPS := $(POWER_ACTIVITY_DIR)/stamps
 
-# Sign-off figures of release 1.1 at TT
-# The low-power base is compared with them too, and with its own goal from
-# the locked limits.
+# Sign-off figures at TT that each level is compared with
+# Releases 1.1 and 1.2 are compared with release 1.1's figures and the
+# production base with release 1.2's. The goals come from the locked limits.
 POWER_SIGNOFF_MW_qpa_tile := 10.77
 POWER_SIGNOFF_MW_qpa_tile_lp := 10.77
+POWER_SIGNOFF_MW_qpa_tile_13 := 10.199
 POWER_SIGNOFF_MW_qpa_array_eco := 227.7
 POWER_SIGNOFF_MW_qpa_array_lp := 227.7
+POWER_SIGNOFF_MW_qpa_array_13 := 197.15
+POWER_SIGNOFF_RELEASE_qpa_tile_13 := 1.2
+POWER_SIGNOFF_RELEASE_qpa_array_13 := 1.2
 POWER_LIMITS_qpa_tile :=
 POWER_LIMITS_qpa_tile_lp := signoff/qpa_tile_lp.limits.toml
+POWER_LIMITS_qpa_tile_13 := signoff/qpa_tile_13.limits.toml
 POWER_LIMITS_qpa_array_eco := signoff/qpa_array_eco.limits.toml
 POWER_LIMITS_qpa_array_lp := signoff/qpa_array_lp.limits.toml
+POWER_LIMITS_qpa_array_13 := signoff/qpa_array_13.limits.toml
 
 POWER_SDC_qpa_tile := $(SDC_qpa_tile)
 POWER_SDC_qpa_tile_lp := $(SDC_qpa_tile)
 POWER_SDC_qpa_array_eco := $(SDC_qpa_array)
 POWER_SDC_qpa_array_lp := $(SDC_qpa_array)
+POWER_SDC_qpa_tile_13 := $(SDC_qpa_tile)
+POWER_SDC_qpa_array_13 := $(SDC_qpa_array)
 
 # Parasitics of the routed level, replaceable to compare with another extraction
 POWER_SPEF_qpa_tile ?= $(POWER_BUILD_qpa_tile)/6_final.spef
 POWER_SPEF_qpa_tile_lp ?= $(POWER_BUILD_qpa_tile_lp)/6_final.spef
 POWER_SPEF_qpa_array_eco ?= $(POWER_BUILD_qpa_array_eco)/6_final.spef
 POWER_SPEF_qpa_array_lp ?= $(POWER_BUILD_qpa_array_lp)/6_final.spef
+POWER_SPEF_qpa_tile_13 ?= $(POWER_BUILD_qpa_tile_13)/6_final.spef
+POWER_SPEF_qpa_array_13 ?= $(POWER_BUILD_qpa_array_13)/6_final.spef
 power_tile_view = build/$(POWER_TILE_OF_$(1))/qpa_tile_$(2).lib
 
 # Targets that build each routed input
@@ -74,6 +89,8 @@ POWER_MAKES_qpa_tile := make final views LEVEL=qpa_tile
 POWER_MAKES_qpa_tile_lp := make lp-sources and make final views LEVEL=qpa_tile_lp
 POWER_MAKES_qpa_array_eco := make eco
 POWER_MAKES_qpa_array_lp := make lp-sources and make final gds LEVEL=qpa_array_lp
+POWER_MAKES_qpa_tile_13 := make prod-sources and make final views LEVEL=qpa_tile_13
+POWER_MAKES_qpa_array_13 := make prod-sources and make final gds LEVEL=qpa_array_13
 ifdef POWER_BUILD
 POWER_MAKES_$(LEVEL) := the layout run in $(POWER_BUILD_$(LEVEL))
 endif
@@ -101,6 +118,10 @@ POWER_ACTIVITY_INPUTS_qpa_array_eco = $(POWER_BUILD_qpa_array_eco)/6_final.v $(P
 	$(ECO_SOURCE)/tb/qpa_array_tb.sv
 POWER_ACTIVITY_INPUTS_qpa_array_lp = $(POWER_BUILD_qpa_array_lp)/6_final.v $(POWER_BUILD_qpa_tile_lp)/6_final.v \
 	$(LP_SOURCE)/tb/qpa_array_tb.sv
+POWER_ACTIVITY_INPUTS_qpa_tile_13 = $(POWER_BUILD_qpa_tile_13)/6_final.v $(PROD_SOURCE)/tb/qpa_array_tb.sv \
+	$(filter-out %/qpa_tile.sv,$(RTL_qpa_array_13))
+POWER_ACTIVITY_INPUTS_qpa_array_13 = $(POWER_BUILD_qpa_array_13)/6_final.v $(POWER_BUILD_qpa_tile_13)/6_final.v \
+	$(PROD_SOURCE)/tb/qpa_array_tb.sv
 
 define POWER_ACTIVITY
 $(POWER_ACTIVITY_DIR)/$(1)/workload.tsv: $(POWER_ACTIVITY_STAMPS)/activity_$(1).hash
@@ -145,10 +166,11 @@ $(foreach level,$(POWER_TILE_LEVELS) $(POWER_ARRAY_LEVELS),\
 	$(eval $(call POWER_ANALYSIS,$(level),slow,workload_ss)))
 
 # Decode synthesized alone, for the size of qpa_decode
-# The path of the patched copy is written out, because flow/lp.mk is read
-# after this file.
+# The paths of the patched copies are written out, because flow/lp.mk and
+# flow/prod.mk are read after this file.
 POWER_DECODE_qpa_tile := rtl/tile/qpa_decode.sv
 POWER_DECODE_qpa_tile_lp := build/qpa_lp/src/rtl/tile/qpa_decode.sv
+POWER_DECODE_qpa_tile_13 := build/qpa_13/src/rtl/tile/qpa_decode.sv
 
 define POWER_DECODE
 $(POWER_REPORT_DIR)/$(1)/decode/1_synth.v: $(POWER_DECODE_$(1)) tools/synth.tcl
@@ -160,6 +182,14 @@ endef
 
 $(foreach level,$(POWER_TILE_LEVELS),$(eval $(call POWER_DECODE,$(level))))
 
+# Release reports that the production base is set beside
+# The earlier report is read as it stands and is no prerequisite, so that a
+# change to the scripts does not run release 1.2 again.
+POWER_BESIDE_DIR := build/power/report
+POWER_BESIDE_qpa_tile_13 := qpa_tile_lp
+POWER_BESIDE_qpa_array_13 := qpa_array_lp
+power_beside = $(if $(POWER_BESIDE_$(1)),$(POWER_BESIDE_DIR)/$(POWER_BESIDE_$(1))/$(2).json)
+
 # Breakdown
 # $(call POWER_BREAKDOWN,level,corner,name)
 define POWER_BREAKDOWN
@@ -167,10 +197,14 @@ $(POWER_REPORT_DIR)/$(1)/$(3).json: $(POWER_REPORT_DIR)/$(1)/$(3).raw/done power
 		$(if $(call power_is_array,$(1)),$(POWER_REPORT_DIR)/$(POWER_TILE_OF_$(1))/$(3).json,\
 		$(POWER_REPORT_DIR)/$(1)/decode/1_synth.v)
 	@echo "Breaking down the power of $(1) at $(2)"
+	@$(if $(POWER_BESIDE_$(1)),test -f $(call power_beside,$(1),$(3)) || { echo "power report: missing \
+	  $(call power_beside,$(1),$(3)) (from make power-report LEVEL=$(POWER_BESIDE_$(1)) CORNER=$(2))"; exit 1; },:)
 	@python3 power/report.py --level $(1) --corner $(2) --raw $(POWER_REPORT_DIR)/$(1)/$(3).raw \
 	  --activity $(POWER_ACTIVITY_DIR)/$(1)/workload.tsv \
 	  --idle-activity $(POWER_ACTIVITY_DIR)/$(1)/idle.tsv \
 	  --signoff-mw $(POWER_SIGNOFF_MW_$(1)) --parasitics $(POWER_SPEF_$(1)) \
+	  $(if $(POWER_SIGNOFF_RELEASE_$(1)),--signoff-release $(POWER_SIGNOFF_RELEASE_$(1))) \
+	  $(if $(POWER_BESIDE_$(1)),--beside $(call power_beside,$(1),$(3))) \
 	  $(if $(POWER_LIMITS_$(1)),--limits $(POWER_LIMITS_$(1))) \
 	  $(if $(call power_is_array,$(1)),--tile-report $(POWER_REPORT_DIR)/$(POWER_TILE_OF_$(1))/$(3).json,\
 	  --decode-synthesis $(POWER_REPORT_DIR)/$(1)/decode/1_synth.v) \
@@ -191,14 +225,20 @@ POWER_LEVEL_MW_qpa_tile := 10.77
 POWER_LEVEL_MW_qpa_tile_lp := 10.77
 POWER_LEVEL_MW_qpa_array_eco := 13.81
 POWER_LEVEL_MW_qpa_array_lp := 13.81
+POWER_LEVEL_MW_qpa_tile_13 := 10.77
+POWER_LEVEL_MW_qpa_array_13 := 13.81
 POWER_COPIES_qpa_tile := 14
 POWER_COPIES_qpa_tile_lp := 14
 POWER_COPIES_qpa_array_eco := 1
 POWER_COPIES_qpa_array_lp := 1
+POWER_COPIES_qpa_tile_13 := 14
+POWER_COPIES_qpa_array_13 := 1
 POWER_SETTINGS_qpa_tile := qpa_tile
 POWER_SETTINGS_qpa_tile_lp := qpa_tile
 POWER_SETTINGS_qpa_array_eco := qpa_array
 POWER_SETTINGS_qpa_array_lp := qpa_array
+POWER_SETTINGS_qpa_tile_13 := qpa_tile
+POWER_SETTINGS_qpa_array_13 := qpa_array
 POWER_RTL_SIMULATOR = $(SIMULATE) --top {top} -f {files}
 
 .PHONY: power-gating

@@ -21,6 +21,7 @@ CELL_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_2010
 TILE_NETLIST = ROOT / "build" / "qpa_tile" / "6_final.v"
 ECO = ROOT / "build" / "qpa_array_eco"
 LP_SOURCE = ROOT / "build" / "qpa_lp" / "src"
+PROD_SOURCE = ROOT / "build" / "qpa_13" / "src"
 PLUSARGS = ["+test=workload", "+period_ns=0.833"]
 PERIOD_NS = 0.833
 CLOCK = "core_clk"
@@ -33,7 +34,8 @@ SRAM_MODELS = ["rtl/macros/fakeram_256x128.v", "rtl/macros/fakeram_256x64.v"]
 # The patched bench of release 1.1 names its cases from the repository root
 # (build/qpa_array_eco/src/tests/cases/...), so both 1.1 levels run from there.
 # The low-power base's bench carries the same patch, so its runs start in a
-# folder of their own in which that path leads to the base's own cases.
+# folder of their own in which that path leads to the base's own cases. The
+# production base's bench names its own copy's cases and runs from the root.
 LEVELS = {
     "qpa_tile": {
         "module": "qpa_tile",
@@ -78,6 +80,31 @@ LEVELS = {
         "bench": LP_SOURCE / "tb" / "qpa_array_tb.sv",
         "sram_models": [LP_SOURCE / name for name in SRAM_MODELS],
         "cases": LP_SOURCE / "tests" / "cases",
+        "dump": "dump_array.sv",
+        "top": "power_dump_array",
+        "instance": "dut",
+        "copies": [],
+    },
+    "qpa_tile_13": {
+        "module": "qpa_tile",
+        "netlist": ROOT / "build" / "qpa_tile_13" / "6_final.v",
+        "tile_netlist": ROOT / "build" / "qpa_tile_13" / "6_final.v",
+        "bench": PROD_SOURCE / "tb" / "qpa_array_tb.sv",
+        "design": ROOT / "designs" / "qpa_tile_13.json",
+        "sram_models": [PROD_SOURCE / name for name in SRAM_MODELS],
+        "cases": PROD_SOURCE / "tests" / "cases",
+        "dump": "dump_tile.sv",
+        "top": "power_dump_tile",
+        "instance": "dut.north_row[0].u_north_tile",
+        "copies": TILE_COPIES,
+    },
+    "qpa_array_13": {
+        "module": "qpa_array",
+        "netlist": ROOT / "build" / "qpa_array_13" / "6_final.v",
+        "tile_netlist": ROOT / "build" / "qpa_tile_13" / "6_final.v",
+        "bench": PROD_SOURCE / "tb" / "qpa_array_tb.sv",
+        "sram_models": [PROD_SOURCE / name for name in SRAM_MODELS],
+        "cases": PROD_SOURCE / "tests" / "cases",
         "dump": "dump_array.sv",
         "top": "power_dump_array",
         "instance": "dut",

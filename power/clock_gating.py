@@ -42,6 +42,20 @@ LEVELS = {
         "macros": "build/qpa_lp/src/rtl/macros",
         "cases": "build/qpa_lp/src/tests/cases",
     },
+    "qpa_tile_13": {
+        "design": "designs/qpa_tile_13.json",
+        "registers": "build/qpa_tile_13/1_synth.registers.tsv",
+        "scope": "dut.north_row[0].u_north_tile",
+        "macros": "build/qpa_13/src/rtl/macros",
+        "cases": "build/qpa_13/src/tests/cases",
+    },
+    "qpa_array_13": {
+        "design": "designs/qpa_array_13.json",
+        "registers": "build/qpa_array_13/1_synth.registers.tsv",
+        "scope": "dut",
+        "macros": "build/qpa_13/src/rtl/macros",
+        "cases": "build/qpa_13/src/tests/cases",
+    },
 }
 CLOCK_PORTS = ("clk", "core_clk", "cfg_clk")
 CELL_MODELS = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "verilog" / "stdcell"

@@ -36,8 +36,11 @@ TOP_UNITS = [
     ("ports", "ports"),
 ]
 OTHER_UNIT = ("other", "not attributed")
-TILE_OF = {"qpa_array_eco": "qpa_tile", "qpa_array_lp": "qpa_tile_lp"}
+SPARE_UNIT = ("spares", "spare cells")
+TILE_OF = {"qpa_array_eco": "qpa_tile", "qpa_array_lp": "qpa_tile_lp", "qpa_array_13": "qpa_tile_13"}
+LEVELS = ["qpa_tile", "qpa_tile_lp", "qpa_tile_13", "qpa_array_eco", "qpa_array_lp", "qpa_array_13"]
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP|PHY_EDGE|TAP_)")
+SPARE = re.compile(r"^spare_")
 
 ATTRIBUTION_RULE = (
     "Registers, clock gates and named cells belong to the unit that their hierarchical name "
@@ -57,6 +60,12 @@ CLOCK_SPLIT_METHOD = (
     "clock buffers, inverters and gates, so those rows keep only their internal and leakage power. "
     "The net from the clock port has no driving cell and is counted nowhere, as in the sign-off "
     "figure.")
+SPARE_RULE = (
+    "Spare cells (spare_*) form a group and a unit of their own, so they are not in the register, "
+    "logic or clock rows. Their clock pins are split off as a register's are. A clock net that reaches "
+    "a spare flop gives the spares the share of its switching that their pin capacitance takes of "
+    "the net's. A tree cell that drives nothing but spares goes to them whole. The wire to a spare on "
+    "a shared net and the internal power of the tree cell that drives it stay in the clock rows.")
 DECODE_RULE = (
     "qpa_decode has no register, and its outputs are mostly slices of the broadcast word, so it "
     "has no cell of its own once the netlist is flat. It is sized as the combinational cells "
@@ -221,6 +230,8 @@ def classify(design, name):
         return "tile"
     if cell["macro"]:
         fail(f"macro {name} of unknown master {master}")
+    if SPARE.match(name):
+        return "spare"
     if cell["clock_gate"]:
         return "clock_gate"
     if cell["sequential"]:
@@ -268,6 +279,8 @@ def attribute(design, kinds, unit_keys, level):
             continue
         if kind == "tile":
             units[name] = "tiles"
+        elif kind in ("spare", "spare_tree"):
+            units[name] = "spares"
         elif kind == "sram":
             units[name] = "sram:" + (name_unit(name, unit_keys) or "other")
         elif kind == "port_buffer":
@@ -294,7 +307,8 @@ def attribute(design, kinds, unit_keys, level):
         return units.get(instance)
 
     free = [name for name, kind in kinds.items()
-            if kind not in ("physical", "register", "clock_gate", "sram", "tile", "clock_buffer")]
+            if kind not in ("physical", "register", "clock_gate", "sram", "tile", "clock_buffer", "spare",
+                            "spare_tree")]
     free_set = set(free)
 
     # Order the free cells from inputs to outputs
@@ -435,25 +449,90 @@ def row(name, values, parent=None, note=None, cells=None):
     return entry
 
 
-def group_rows(design, kinds, power, clock_only):
+def spare_clock_loads(raw, design, kinds):
+    """Tree cells that serve only spares, and the share of each clock driver's switching that spares load."""
+    spares = {name for name, kind in kinds.items() if kind == "spare"}
+    path = raw / "spare_clock_loads.tsv"
+    if not path.is_file():
+        fail(f"{len(spares)} spare cells but no {path}: the analysis predates the spare cells")
+    loads = defaultdict(dict)
+    totals = {}
+    for net, pin, pin_cap, net_cap in read_table(path, ["net", "pin", "pin_capacitance", "net_capacitance"]):
+        instance = pin.rpartition("/")[0]
+        try:
+            loads[net][instance] = loads[net].get(instance, 0.0) + float(pin_cap)
+            totals[net] = float(net_cap)
+        except ValueError:
+            fail(f"{path}: unreadable capacitance of {pin}")
+    for name in spares:
+        for net in design.inputs(name):
+            if net in design.clock_nets and name not in loads.get(net, {}):
+                fail(f"{path} has no load {name} on clock net {net}")
+
+    # Climb from the spares through tree cells whose every load is a spare
+    serving = set(spares)
+    changed = True
+    while changed:
+        changed = False
+        for net in loads:
+            source = design.driver.get(net)
+            if source is None or source[0] == "port" or source[0] in serving:
+                continue
+            if kinds[source[0]] != "clock_buffer":
+                continue
+            sinks = [load[0] for output in design.outputs(source[0]) for load in design.loads.get(output, [])]
+            if sinks and all(sink in serving for sink in sinks):
+                serving.add(source[0])
+                changed = True
+    tree = serving - spares
+
+    fractions = {}
+    for net, capacitances in loads.items():
+        source = design.driver.get(net)
+        if source is None or source[0] == "port" or source[0] in serving:
+            continue
+        share = sum(value for instance, value in capacitances.items() if instance in serving)
+        if share:
+            if totals[net] <= 0.0:
+                fail(f"{path}: clock net {net} has no capacitance")
+            fractions[source[0]] = fractions.get(source[0], 0.0) + share / totals[net]
+    return tree, fractions
+
+
+def spare_load_by_kind(kinds, power, fractions):
+    """Switching that the spares load onto clock nets, by the kind of cell that drives them."""
+    load = defaultdict(float)
+    for driver, fraction in fractions.items():
+        load[kinds[driver]] += fraction * power[driver][1]
+    stray = set(load) - {"clock_buffer", "clock_gate", "register"}
+    if stray:
+        fail(f"spare clock pins on nets driven by {sorted(stray)} cells")
+    return load
+
+
+def group_rows(design, kinds, power, clock_only, spare_fractions=None):
     """Groups of one analysis; clock_only splits the registers' internal power."""
     by_kind = defaultdict(list)
     for name, kind in kinds.items():
         by_kind[kind].append(name)
+    spare_load = spare_load_by_kind(kinds, power, spare_fractions or {})
     rows = []
     registers = by_kind["register"]
     clock_pin = [0.0, 0.0, 0.0]
     for name in registers:
         clock_pin[0] += clock_only[name][0]
     register_total = sum_power(power, registers)
-    register_rest = [register_total[0] - clock_pin[0], register_total[1], register_total[2]]
+    register_rest = [register_total[0] - clock_pin[0], register_total[1] - spare_load["register"],
+                     register_total[2]]
     clock_buffers = sum_power(power, by_kind["clock_buffer"])
     clock_gates = sum_power(power, by_kind["clock_gate"])
+    tree_load = spare_load["clock_buffer"] + spare_load["clock_gate"]
     clock_total = [clock_buffers[i] + clock_gates[i] + clock_pin[i] for i in range(3)]
+    clock_total[1] -= tree_load
     rows.append(row("clock network", clock_total))
 
     # Take the clock nets' switching off their drivers, the tree cells and the gates
-    clock_nets = [0.0, clock_buffers[1] + clock_gates[1], 0.0]
+    clock_nets = [0.0, clock_buffers[1] + clock_gates[1] - tree_load, 0.0]
     rows.append(row("clock buffers and inverters", [clock_buffers[0], 0.0, clock_buffers[2]],
                     parent="clock network", cells=len(by_kind["clock_buffer"])))
     rows.append(row("clock nets (switching)", clock_nets, parent="clock network",
@@ -476,6 +555,27 @@ def group_rows(design, kinds, power, clock_only):
         if by_kind[kind]:
             rows.append(row(label, values, parent="combinational logic", cells=len(by_kind[kind])))
     rows.append(row("hold buffers (hold*)", sum_power(power, by_kind["hold"]), cells=len(by_kind["hold"])))
+
+    # Spare cells with their clock pins, their share of the clock nets and the tree cells of their own
+    spares = by_kind["spare"]
+    if spares:
+        tree = by_kind["spare_tree"]
+        flops = [name for name in spares if design.cells[name]["sequential"]]
+        pins = [sum(clock_only[name][0] for name in flops), 0.0, 0.0]
+        own = sum_power(power, spares)
+        tree_power = sum_power(power, tree)
+        load = sum(spare_load.values())
+        rows.append(row("spare cells (spare_*)", [own[0] + tree_power[0], own[1] + tree_power[1] + load,
+                                                  own[2] + tree_power[2]], cells=len(spares) + len(tree)))
+        rows.append(row("spare flop clock pins (internal)", pins, parent="spare cells (spare_*)", cells=len(flops)))
+        rows.append(row("clock net load of the spares (switching)", [0.0, load, 0.0], parent="spare cells (spare_*)",
+                        note=f"pin capacitance share of {len(spare_fractions or {})} clock nets"))
+        if tree:
+            rows.append(row("tree cells that drive only spares", tree_power, parent="spare cells (spare_*)",
+                            cells=len(tree)))
+        rows.append(row("spare cells apart from their clock pins", [own[0] - pins[0], own[1], own[2]],
+                        parent="spare cells (spare_*)", cells=len(spares),
+                        note="leakage, and internal power with tied inputs"))
     physical = sum_power(power, by_kind["physical"])
     if any(physical):
         rows.append(row("fill, tap and edge cells", physical, cells=len(by_kind["physical"])))
@@ -592,7 +692,7 @@ def clock_gate_table(design, kinds, units, rows, header):
                     registers[register_stem(instance)] += 1
                 elif kinds[instance] == "sram":
                     srams.append(instance)
-                elif kinds[instance] == "clock_buffer":
+                elif kinds[instance] in ("clock_buffer", "spare_tree"):
                     front.extend(design.outputs(instance))
         enabled = rows[gated][0] / 2 / cycles
         duty = rows[enable][1] / window if enable in rows else None
@@ -622,6 +722,8 @@ def gated_branches(design, kinds, workload, clock_only):
                 kind = kinds[instance]
                 if kind == "clock_buffer":
                     buffers.append(instance)
+                    front.extend(design.outputs(instance))
+                elif kind == "spare_tree":
                     front.extend(design.outputs(instance))
                 elif kind == "register":
                     registers.append(instance)
@@ -701,23 +803,33 @@ def toggle_rates(design, units, rows, header):
     return dict(rates)
 
 
-def unit_rows(kinds, units, power, clock_only, unit_list, sram_labels):
+def unit_rows(kinds, units, power, clock_only, unit_list, sram_labels, spare_flops=(), spare_fractions=None):
     members = defaultdict(list)
     for name, kind in kinds.items():
         if kind == "physical":
             members["physical"].append(name)
         else:
             members[units[name]].append(name)
+
+    # Move the spares' share of the clock nets from the units of the drivers
+    moved = defaultdict(float)
+    for driver, fraction in (spare_fractions or {}).items():
+        share = fraction * power[driver][1]
+        moved[units[driver]] -= share
+        moved["spares"] += share
+
     table = []
-    for key, label in unit_list + [OTHER_UNIT]:
+    spare_unit = [SPARE_UNIT] if members.get("spares") else []
+    for key, label in unit_list + spare_unit + [OTHER_UNIT]:
         names = members.get(key, [])
         if not names and key == "other":
             continue
         values = sum_power(power, names)
+        values[1] += moved.get(key, 0.0)
         entry = row(label, values, cells=len(names))
         entry["unit"] = key
         entry["register_clock_pin_mw"] = sum(clock_only[name][0] for name in names
-                                             if kinds[name] == "register") * 1e3
+                                             if kinds[name] == "register" or name in spare_flops) * 1e3
         table.append(entry)
     for key in sorted(members):
         if key.startswith("sram:"):
@@ -731,7 +843,11 @@ def unit_rows(kinds, units, power, clock_only, unit_list, sram_labels):
             entry = row("fill, tap and edge cells", values, cells=len(members["physical"]))
             entry["unit"] = "physical"
             table.append(entry)
-    known = {key for key, _ in unit_list} | {"other", "physical", "tiles"} | {k for k in members if k.startswith("sram:")}
+    known = {key for key, _ in unit_list} | {"other", "physical", "tiles", "spares"} | \
+        {k for k in members if k.startswith("sram:")}
+    stray_moves = {key for key, value in moved.items() if value and key not in {k for k, _ in unit_list + spare_unit}}
+    if stray_moves:
+        fail(f"spare clock load moved from units outside the table: {sorted(stray_moves)}")
     stray = set(members) - known
     if stray:
         fail(f"cells in units outside the table: {sorted(stray)}")
@@ -794,12 +910,14 @@ POWER_COLUMNS = ["Group", "Internal (mW)", "Switching (mW)", "Leakage (mW)", "To
 
 def main():
     parser = argparse.ArgumentParser(description="Power breakdown of a routed level")
-    parser.add_argument("--level", required=True, choices=["qpa_tile", "qpa_tile_lp", "qpa_array_eco", "qpa_array_lp"])
+    parser.add_argument("--level", required=True, choices=LEVELS)
     parser.add_argument("--raw", required=True, type=Path)
     parser.add_argument("--activity", required=True, type=Path)
     parser.add_argument("--idle-activity", type=Path)
     parser.add_argument("--corner", default="typical", choices=["typical", "fast", "slow"])
     parser.add_argument("--signoff-mw", type=float, required=True)
+    parser.add_argument("--signoff-release", default="1.1", help="release of the sign-off figure")
+    parser.add_argument("--beside", type=Path, help="report of the earlier release at the same corner")
     parser.add_argument("--tile-report", type=Path)
     parser.add_argument("--limits", type=Path)
     parser.add_argument("--parasitics", required=True, type=Path)
@@ -848,13 +966,19 @@ def main():
              f"against 0.5 C V^2 f = {expected * 1e6:.4f} uW")
 
     kinds = {name: classify(design, name) for name in design.cells}
+    spare_tree, spare_fractions = set(), {}
+    if any(kind == "spare" for kind in kinds.values()):
+        spare_tree, spare_fractions = spare_clock_loads(raw, design, kinds)
+        for name in spare_tree:
+            kinds[name] = "spare_tree"
+    spare_flops = {name for name, kind in kinds.items() if kind == "spare" and design.cells[name]["sequential"]}
     unit_list = TOP_UNITS if top_level else TILE_UNITS
     unit_keys = {key for key, _ in unit_list}
     progress("attributing cells to units")
     units, decode, reasons, decode_fanout = attribute(design, kinds, unit_keys, args.level)
 
     # Groups
-    groups, by_kind = group_rows(design, kinds, workload, clock_only)
+    groups, by_kind = group_rows(design, kinds, workload, clock_only, spare_fractions)
     standard_mw = standard_total(groups)
     standard_rows = len(groups)
     report = dict(level=args.level, corner=corner_code,
@@ -976,6 +1100,7 @@ def main():
                                         "the specification's SRAM estimate has no leakage split.")
     difference = total_mw - args.signoff_mw
     report["totals"] = dict(total_mw=total_mw, signoff_mw=args.signoff_mw, signoff_corner="TT",
+                            signoff_release=args.signoff_release,
                             **(dict(goal_mw=goal_mw, goal_difference_mw=total_mw - goal_mw,
                                     goal_met=total_mw <= goal_mw if corner_code == "TT" else None)
                                if goal_mw is not None else {}),
@@ -986,14 +1111,16 @@ def main():
                             switching_mw=sum(entry["switching_mw"] for entry in groups
                                              if "parent" not in entry and entry.get("switching_mw") is not None),
                             leakage_mw=leakage_mw)
-    progress(f"total {total_mw:.4f} mW at {corner_code} against the sign-off figure {args.signoff_mw} mW at TT: "
+    progress(f"total {total_mw:.4f} mW at {corner_code} against release {args.signoff_release}'s sign-off figure "
+             f"{args.signoff_mw} mW at TT: "
              f"{difference:+.4f} mW ({100 * difference / args.signoff_mw:+.2f}%)")
     if goal_mw is not None and corner_code == "TT":
         progress(f"goal {goal_mw} mW at TT ({args.limits}): {total_mw - goal_mw:+.4f} mW, "
                  f"{'met' if total_mw <= goal_mw else 'missed'}")
 
     # Units
-    units_table, members = unit_rows(kinds, units, workload, clock_only, unit_list, sram_labels)
+    units_table, members = unit_rows(kinds, units, workload, clock_only, unit_list, sram_labels, spare_flops,
+                                     spare_fractions)
     if top_level:
         for key in sorted(k for k in members if k.startswith("sram:")):
             masters = Counter(design.cells[name]["master"] for name in members[key])
@@ -1015,6 +1142,20 @@ def main():
         fail(f"the units add up to {unit_sum:.6f} mW, the groups to {total_mw:.6f} mW")
     report["units"] = units_table
     report["attribution"] = dict(reasons=dict(reasons))
+
+    # Spares
+    tile_spares = tile.get("spares") if top_level else None
+    if by_kind.get("spare") or tile_spares:
+        report["spares"] = spare_summary(groups, total_mw, spare_flops, spare_tree, spare_fractions, tile_spares)
+
+    # Earlier release at the same corner
+    if args.beside:
+        if not args.beside.is_file():
+            fail(f"missing report {args.beside}")
+        other = json.loads(args.beside.read_text())
+        if other.get("corner") != corner_code:
+            fail(f"{args.beside} is at {other.get('corner')}, this report is at {corner_code}")
+        report["beside"] = beside(report, other, args.beside)
 
     # Decode
     if not top_level:
@@ -1060,7 +1201,7 @@ def main():
     for key, file, label in idle_sources:
         power = read_power(raw / file)
         split = clock_only if key != "measured" else {name: (0.0, 0.0, 0.0) for name in power}
-        entries, _ = group_rows(design, kinds, power, split)
+        entries, _ = group_rows(design, kinds, power, split, spare_fractions)
         own = standard_total(entries)
         figure = dict(label=label, groups=entries, standard_cells_mw=own)
         if top_level:
@@ -1088,6 +1229,46 @@ def main():
     progress(f"wrote {args.json} and {args.table}")
 
 
+def spare_summary(groups, total_mw, flops, tree, fractions, tile_spares):
+    """The spares' figures and their share of the level, and of the array with the tiles' spares."""
+    name = "spare cells (spare_*)"
+    group = next((entry for entry in groups if entry["name"] == name), None)
+    parts = {entry["name"]: entry["total_mw"] for entry in groups if entry.get("parent") == name}
+    own = group["total_mw"] if group else 0.0
+    summary = dict(cells=group["cells"] - len(tree) if group else 0, flops=len(flops), tree_cells=len(tree),
+                   clock_nets=len(fractions), total_mw=own,
+                   clock_pins_mw=parts.get("spare flop clock pins (internal)", 0.0),
+                   clock_load_mw=parts.get("clock net load of the spares (switching)", 0.0),
+                   tree_mw=parts.get("tree cells that drive only spares", 0.0),
+                   cells_mw=parts.get("spare cells apart from their clock pins", 0.0),
+                   leakage_mw=group["leakage_mw"] if group else 0.0,
+                   share_pct=100 * own / total_mw, rule=SPARE_RULE)
+    if tile_spares is not None:
+        summary.update(tile_mw=tile_spares["total_mw"], tiles_mw=14 * tile_spares["total_mw"],
+                       tile_leakage_mw=tile_spares["leakage_mw"], array_mw=own + 14 * tile_spares["total_mw"],
+                       array_share_pct=100 * (own + 14 * tile_spares["total_mw"]) / total_mw)
+    return summary
+
+
+def beside(report, other, path):
+    """Groups and units of this report beside those of an earlier one, matched by name and unit."""
+    def pair(these, those, key):
+        earlier = {entry[key]: entry for entry in those if key in entry}
+        lines = []
+        for entry in these:
+            match = earlier.pop(entry.get(key), None)
+            lines.append(dict(name=entry["name"], parent=entry.get("parent"), total_mw=entry["total_mw"],
+                              earlier_mw=match["total_mw"] if match else None))
+        for entry in earlier.values():
+            lines.append(dict(name=entry["name"], parent=entry.get("parent"), total_mw=None,
+                              earlier_mw=entry["total_mw"]))
+        return lines
+
+    return dict(level=other["level"], file=str(path), earlier_total_mw=other["totals"]["total_mw"],
+                groups=pair(report["groups"], other["groups"], "name"),
+                units=pair(report["units"], other["units"], "unit"))
+
+
 def print_summary(report, top_level):
     def figure(value, digits=4):
         return "" if value is None else f"{value:.{digits}f}"
@@ -1112,6 +1293,14 @@ def print_summary(report, top_level):
     for entry in report.get("srams", []):
         progress(f"SRAM {entry['instance']}: clocked {entry['clocked_share']:.2%} of cycles, clock pin "
                  f"{entry['clock_pin_mw']:.4f} of {entry['total_mw']:.4f} mW, gate {entry['gate'] or 'none'}")
+    if "spares" in report:
+        spares = report["spares"]
+        progress(f"spares {spares['total_mw']:.4f} mW, {spares['share_pct']:.2f}% of the level ({spares['cells']} cells, "
+                 f"clock pins {spares['clock_pins_mw']:.4f}, clock net load {spares['clock_load_mw']:.4f}, "
+                 f"leakage {spares['leakage_mw']:.5f} mW)")
+        if "array_mw" in spares:
+            progress(f"spares of the array {spares['array_mw']:.4f} mW = top {spares['total_mw']:.4f} + 14 x tile "
+                     f"{spares['tile_mw']:.4f}, {spares['array_share_pct']:.2f}% of the array")
     if top_level:
         construction = report["construction"]
         progress(f"array {construction['total_mw']:.3f} mW = top cells {construction['top_standard_cells_mw']:.3f} "
@@ -1135,7 +1324,8 @@ def write_table(report, path, top_level):
     parts.append(f"Activity: {activity['file']} ({activity['instance']}, {activity['cycles']} cycles of "
                  f"{activity['period_ns']} ns in {activity['window_ns']:.3f} ns). Parasitics: {report['parasitics']}.")
     totals = report["totals"]
-    parts.append(f"Total {totals['total_mw']:.3f} mW at {report['corner']} against release 1.1's sign-off figure "
+    parts.append(f"Total {totals['total_mw']:.3f} mW at {report['corner']} against release "
+                 f"{totals.get('signoff_release', '1.1')}'s sign-off figure "
                  f"{totals['signoff_mw']} mW at TT: {totals['difference_mw']:+.3f} mW "
                  f"({totals['difference_pct']:+.2f}%), {'within' if totals['within_1pct'] else 'outside'} 1%.")
     if "goal_mw" in totals and totals["goal_met"] is not None:
@@ -1157,6 +1347,18 @@ def write_table(report, path, top_level):
     group_lines.append(["leakage total", "", "", f"{report['leakage_total_mw']:.5f}", "", "", ""])
     parts.append(format_table("Groups", POWER_COLUMNS, group_lines))
     parts.append(report["method"]["clock_pin_split"] + "\n")
+    if "spares" in report:
+        spares = report["spares"]
+        text = (f"Spare cells: {spares['cells']} cells with {spares['flops']} flops take {spares['total_mw']:.4f} mW, "
+                f"{spares['share_pct']:.2f}% of the level: {spares['clock_pins_mw']:.4f} mW in the flops' clock pins, "
+                f"{spares['clock_load_mw']:.4f} mW of switching on {spares['clock_nets']} clock nets that they "
+                f"share, {spares['tree_mw']:.4f} mW in {spares['tree_cells']} tree cells that drive only spares "
+                f"and {spares['cells_mw']:.5f} mW in the cells apart from their clock pins. Leakage is "
+                f"{spares['leakage_mw']:.5f} mW of the total.")
+        if "array_mw" in spares:
+            text += (f" With each tile's spares at {spares['tile_mw']:.4f} mW, the spares of the array take "
+                     f"{spares['array_mw']:.4f} mW, {spares['array_share_pct']:.2f}% of the array figure.")
+        parts.append(text + " " + spares["rule"] + "\n")
 
     unit_lines = []
     for entry in report["units"]:
@@ -1171,6 +1373,28 @@ def write_table(report, path, top_level):
                                         "Cells", "Register clock pins (mW)", "Note"], unit_lines))
     parts.append(report["method"]["attribution"] + " Cells by reason: " +
                  ", ".join(f"{key} {value}" for key, value in sorted(report["attribution"]["reasons"].items())) + ".\n")
+
+    if "beside" in report:
+        earlier = report["beside"]
+
+        def compare_lines(entries):
+            lines = []
+            for entry in entries:
+                now, then = entry["total_mw"], entry["earlier_mw"]
+                lines.append([("  " if entry["parent"] else "") + entry["name"],
+                              "" if then is None else f"{then:.4f}", "" if now is None else f"{now:.4f}",
+                              "" if now is None or then is None else f"{now - then:+.4f}"])
+            return lines
+
+        columns = [f"{earlier['level']} (mW)", f"{report['level']} (mW)", "Change (mW)"]
+        group_lines = compare_lines(earlier["groups"])
+        group_lines.append(["total", f"{earlier['earlier_total_mw']:.4f}", f"{totals['total_mw']:.4f}",
+                            f"{totals['total_mw'] - earlier['earlier_total_mw']:+.4f}"])
+        parts.append(format_table(f"Groups beside {earlier['level']}", ["Group"] + columns, group_lines))
+        parts.append(format_table(f"Units beside {earlier['level']}", ["Unit"] + columns,
+                                  compare_lines(earlier["units"])))
+        parts.append(f"The rows are matched by name from {earlier['file']}, as it stands. A blank is a row that "
+                     f"one of the two levels does not have.\n")
 
     if "decode" in report:
         decode = report["decode"]

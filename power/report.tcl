@@ -20,6 +20,14 @@ proc progress {text} {
   flush stdout
 }
 
+# Net of a cell pin, empty for an open pin
+# The layout tool gives an open pin's net as NULL, which the spare cells'
+# outputs are.
+proc pin_net {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  return [expr {$net eq "NULL" ? "" : $net}]
+}
+
 # Check the activity before the long reads
 set activity_file [require_file $::env(POWER_ACTIVITY)]
 set idle_file ""
@@ -84,7 +92,7 @@ set clock_nets [dict create]
 foreach cell $cells {
   set instance [get_full_name $cell]
   foreach pin [get_pins -of_objects $cell] {
-    set net [get_nets -quiet -of_objects $pin]
+    set net [pin_net $pin]
     set net_name [expr {$net eq "" ? "-" : [get_full_name $net]}]
     set clock [expr {[llength [get_property $pin clocks]] > 0}]
     if {$clock && $net ne ""} {
@@ -105,6 +113,74 @@ foreach port [get_ports *] {
 }
 close $stream
 progress "wrote the connections, [dict size $clock_nets] clock nets"
+
+# Capacitance on the clock paths of the spare cells
+# The spares' share of a clock net's switching is their pin capacitance over
+# the net's, so every net from a spare's clock pin back through the tree
+# cells is written with the largest capacitance of each load pin and of the
+# whole net, the values that the power analysis uses.
+set spare_cells [get_cells -quiet spare_*]
+if {[llength $spare_cells] > 0} {
+  set front {}
+  foreach cell $spare_cells {
+    foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+      set net [pin_net $pin]
+      if {$net ne "" && [dict exists $clock_nets [get_full_name $net]]} {
+        lappend front $net
+      }
+    }
+  }
+  set stream [open $out_dir/spare_clock_loads.tsv w]
+  puts $stream "net\tpin\tpin_capacitance\tnet_capacitance"
+  set seen [dict create]
+  while {[llength $front] > 0} {
+    set net [lindex $front end]
+    set front [lrange $front 0 end-1]
+    set name [get_full_name $net]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+
+    # Read the net's capacitances from its report
+    report_net -digits 6 $name > $out_dir/spare_net.txt
+    set report [open $out_dir/spare_net.txt r]
+    set net_report [read $report]
+    close $report
+    if {![regexp {Total capacitance:\s*[0-9.]+-([0-9.]+)} $net_report -> total]
+        && ![regexp {Total capacitance:\s*([0-9.]+)} $net_report -> total]} {
+      error "power report: no total capacitance in the report of $name"
+    }
+    set loads 0
+    foreach line [split $net_report "\n"] {
+      if {[regexp {^\s*(\S+)\s+input\s+\(\S+\)\s+[0-9.]+-([0-9.]+)} $line -> pin cap]
+          || [regexp {^\s*(\S+)\s+input\s+\(\S+\)\s+([0-9.]+)\s} $line -> pin cap]} {
+        puts $stream "$name\t$pin\t$cap\t$total"
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      error "power report: no load pins in the report of $name"
+    }
+
+    # Climb through the tree cells that drive the net
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      set cell [get_cells -of_objects $driver]
+      if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+        continue
+      }
+      foreach input [get_pins -of_objects $cell -filter "direction==input"] {
+        set next [pin_net $input]
+        if {$next ne "" && [dict exists $clock_nets [get_full_name $next]]} {
+          lappend front $next
+        }
+      }
+    }
+  }
+  close $stream
+  file delete $out_dir/spare_net.txt
+  progress "wrote the clock loads of [llength $spare_cells] spare cells on [dict size $seen] clock nets"
+}
 
 # Dump each instance's power of one analysis
 proc dump_power {cells path} {
@@ -147,7 +223,7 @@ set probe_net ""
 foreach cell $cells {
   if {[get_property $cell is_buffer] && ![get_property $cell is_sequential]} {
     set driver [get_pins -of_objects $cell -filter "direction==output"]
-    set net [get_nets -quiet -of_objects $driver]
+    set net [pin_net $driver]
     if {$net ne "" && ![dict exists $clock_nets [get_full_name $net]]
         && [llength [get_ports -quiet -of_objects $net]] == 0} {
       set probe_net $net
@@ -221,7 +297,7 @@ set front {}
 foreach cell $cells {
   if {[get_property $cell is_clock_gate]} {
     foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
-      set net [get_nets -quiet -of_objects $pin]
+      set net [pin_net $pin]
       if {$net ne ""} {
         lappend front $net
       }
@@ -242,7 +318,7 @@ while {[llength $front] > 0} {
     set cell [get_cells -of_objects $pin]
     if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
       foreach output [get_pins -of_objects $cell -filter "direction==output"] {
-        set next [get_nets -quiet -of_objects $output]
+        set next [pin_net $output]
         if {$next ne "" && [dict exists $clock_nets [get_full_name $next]]} {
           lappend front $next
         }
