@@ -1146,7 +1146,8 @@ def main():
     # Spares
     tile_spares = tile.get("spares") if top_level else None
     if by_kind.get("spare") or tile_spares:
-        report["spares"] = spare_summary(groups, total_mw, spare_flops, spare_tree, spare_fractions, tile_spares)
+        report["spares"] = spare_summary(groups, total_mw, standard_mw, spare_flops, spare_tree, spare_fractions,
+                                         tile_spares)
 
     # Earlier release at the same corner
     if args.beside:
@@ -1229,7 +1230,7 @@ def main():
     progress(f"wrote {args.json} and {args.table}")
 
 
-def spare_summary(groups, total_mw, flops, tree, fractions, tile_spares):
+def spare_summary(groups, total_mw, standard_mw, flops, tree, fractions, tile_spares):
     """The spares' figures and their share of the level, and of the array with the tiles' spares."""
     name = "spare cells (spare_*)"
     group = next((entry for entry in groups if entry["name"] == name), None)
@@ -1242,7 +1243,7 @@ def spare_summary(groups, total_mw, flops, tree, fractions, tile_spares):
                    tree_mw=parts.get("tree cells that drive only spares", 0.0),
                    cells_mw=parts.get("spare cells apart from their clock pins", 0.0),
                    leakage_mw=group["leakage_mw"] if group else 0.0,
-                   share_pct=100 * own / total_mw, rule=SPARE_RULE)
+                   share_pct=100 * own / total_mw, standard_share_pct=100 * own / standard_mw, rule=SPARE_RULE)
     if tile_spares is not None:
         summary.update(tile_mw=tile_spares["total_mw"], tiles_mw=14 * tile_spares["total_mw"],
                        tile_leakage_mw=tile_spares["leakage_mw"], array_mw=own + 14 * tile_spares["total_mw"],
@@ -1356,7 +1357,8 @@ def write_table(report, path, top_level):
                 f"and {spares['cells_mw']:.5f} mW in the cells apart from their clock pins. Leakage is "
                 f"{spares['leakage_mw']:.5f} mW of the total.")
         if "array_mw" in spares:
-            text += (f" With each tile's spares at {spares['tile_mw']:.4f} mW, the spares of the array take "
+            text += (f" The top's spares are {spares['standard_share_pct']:.2f}% of the top's standard cells."
+                     f" With each tile's spares at {spares['tile_mw']:.4f} mW, the spares of the array take "
                      f"{spares['array_mw']:.4f} mW, {spares['array_share_pct']:.2f}% of the array figure.")
         parts.append(text + " " + spares["rule"] + "\n")
 
