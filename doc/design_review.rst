@@ -349,3 +349,69 @@ base.
        flop downsizing. A fix that takes one stitches it or leaves it off
        the chains.
      - ``make check-spares`` (off the chains), ``make check-floorplan``
+
+Clock tree of release 1.3
+-------------------------
+
+The tree plan of release 1.3 (`Clocking` in :doc:`floorplan`) was worked
+through the cases below on the routed 1.2 top and on the first trees of the
+production base. The figures come from ``make clock-report``, flat timing
+and the flow's stage reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Flat timing counts the port budgets from the array's mean clock, in
+       which the tiles' 51,688 registers weigh most. In 1.2 the top's
+       registers landed 9.4 ps after the tiles' at FF and 7.5 ps after at
+       SS, so flat timing read the input ports' hold and the outputs'
+       setup short of the top's own figures, which 456 padding buffers and
+       a 20 ps output floor covered.
+     - high
+     - The tile clock pins are checked against the top's mean less the
+       tile's own insertion after the tree, and stages are added to a pin
+       more than half a stage short. The routed 1.3 top lands 0.3 ps after
+       the tiles at FF and 3.3 ps before them at SS, with neither padding
+       nor floor.
+     - flat timing (``make check-timing``), ``make clock-report``
+   * - T2
+     - A stream input bit goes from its port straight to its beat register
+       with 0 ps of input delay at the minimum. With the 5% derates on
+       about 215 ps of insertion at FF, each bit needs some 30 ps more than
+       its wire even with its register at the mean, and buffer chains gave
+       that at five buffers a bit (1,251 of the 1.2 top's 1,961 hold
+       buffers).
+     - medium
+     - The top's hold repair takes the kit's hold delay cells. The 1.3 top
+       holds 757 hold buffers, 2.45% of its cell area. An early branch for
+       the beat registers moved the chains onto the write registers behind
+       them and was taken out.
+     - hold buffer share (``make check-targets``)
+   * - T3
+     - The flat skew runs from the SRAM clock pins, which lead the top's
+       registers on their early branch, to the latest register of the
+       array, so a late gated branch or a late tile widens it even where
+       the top alone is balanced.
+     - medium
+     - The SRAM lead stays in its range of 30 to 60 ps at FF (44 ps in
+       1.3), and the tiles are held to the top's mean. The flat skew at SS
+       is 93.2 ps in 1.3 against 98.9 ps in 1.2.
+     - flat timing (``make check-timing``)
+   * - T4
+     - The RTL's clock gates are RVT and the tree's buffers SLVT, so a
+       gated branch that the builder balances at one corner comes late at
+       the other: the 1.3 top's gated registers land 9.5 ps after its free
+       ones at SS and 1.3 ps after at FF.
+     - low
+     - None. Gates swapped to SLVT before the tree came earlier at SS, the
+       builder rebalanced around them, and flat timing then missed output
+       setup by 7.7 ps and input hold by 3.1 ps. The gates stay RVT, and
+       flat timing holds the result.
+     - flat timing (``make check-timing``), ``make clock-report``

@@ -186,12 +186,73 @@ of the buffer there, and the branch ahead of the gates is lengthened until
 the lead at the SRAM pins is within bound (39.8 ps at FF and 54.6 ps at SS
 in ``runs/17-release-1.2.rst``).
 
-In release 1.2 most top registers sit behind clock gates, and the tree
-builder balances the gated branches against the free ones only coarsely,
-so the top's own mean clock lands later than the array's. The port budgets
-count from the top's mean in the top's own timing and from the array's in
-flat timing, so the top pads its input port registers to 16 ps of hold
-and keeps 20 ps of setup on the paths to its outputs.
+The port budgets count from the top's own mean clock arrival in the top's
+timing and from the array's in flat timing, so the top's registers must
+land with the tiles' registers. In release 1.2 they landed 9.4 ps later at
+FF and 7.5 ps later at SS, so the top padded its input port registers to
+16 ps of hold (456 buffers) and kept 20 ps of setup on the paths to its
+outputs. The routed 1.2 top shows the gated branches level with the free
+ones on average (377.0 against 374.0 ps at SS, late), so the offset lay
+between the top's registers and the tiles' clock pins, which the tree
+builder balances on the tiles' timing views.
+
+From release 1.3 the tree is checked and set in three places:
+
+* The tile clock pins. After the tree and the early branches, each tile's
+  clock pin must reach the top's mean arrival less the tile's own mean
+  insertion (154 ps at SS). A pin that is short by more than half a stage
+  gets BUFx2 stages of about 28 ps at SS in the middle channel. On one
+  1.3 tree the builder left the two tiles of the second column 30 ps early.
+  On the released tree every pin was within half a stage, and none was
+  added.
+* The gates. The 20 top gates stay RVT, as the RTL has them. Swapping them
+  to the buffers' SLVT moved the gated branches earlier at SS, the builder
+  rebalanced around them, and flat timing then missed output setup by
+  7.7 ps and input hold by 3.1 ps.
+* Hold at the input ports. Each stream input bit goes straight to its beat
+  register, and with the 5% derates on about 215 ps of insertion at FF the
+  bit needs some 30 ps more than its wire even with its register at the
+  mean. Buffer chains gave that at five buffers a bit, 1,251 of the 1.2
+  top's 1,961 hold buffers. From 1.3 the top's hold repair takes the kit's
+  hold delay cells (``HB1xp67`` to ``HB4xp67``), which give more delay for
+  their area. An early branch for the beat registers was tried and moved
+  the chains onto the write registers behind them.
+
+On the routed 1.3 levels the top's registers land 0.3 ps after the tiles'
+at FF and 3.3 ps before them at SS, without port padding or an output
+setup floor. ``make clock-report`` gives the arrival by kind of branch:
+
+.. list-table:: Clock arrival by kind of branch, routed top (ps)
+   :header-rows: 1
+
+   * - Kind
+     - 1.2 at SS, late
+     - 1.3 at SS, late
+     - 1.2 at FF, early
+     - 1.3 at FF, early
+   * - Free registers
+     - 374.0
+     - 345.1
+     - 216.6
+     - 196.2
+   * - Gated registers
+     - 377.0
+     - 354.6
+     - 213.9
+     - 195.6
+   * - SRAM clock pins (early branch)
+     - 298.5
+     - 279.6
+     - 162.2
+     - 151.6
+   * - Tile clock pins
+     - 209.0
+     - 197.1
+     - 123.7
+     - 115.4
+
+The SRAMs lead the top's registers by 44 ps at FF in 1.3 (1.2: 53 ps),
+inside their range of 30 to 60 ps.
 
 Adjacent tiles sit on separate branches of the trunk. A feedthrough bit
 must meet setup at SS and hold at FF between them, so the skew between
