@@ -17,6 +17,24 @@ qpa_array,setup_slack_ns,0.048594
 qpa_array,synth_cells,10188
 qpa_array,timed_endpoints,31146
 qpa_array,wire_length_um,245445
+qpa_array_13,bench_add_sustained_pct,98.51
+qpa_array_13,bench_cycles,4158
+qpa_array_13,bench_mul_sustained_pct,98.51
+qpa_array_13,bench_workload_end_ns,4354.62
+qpa_array_13,bench_workload_start_ns,879.241
+qpa_array_13,cell_area_um2,2384.98
+qpa_array_13,core_area_um2,92581.4
+qpa_array_13,die_area_um2,93294.3
+qpa_array_13,excepted_endpoints,16
+qpa_array_13,exceptions,5
+qpa_array_13,hold_slack_ns,0.003851
+qpa_array_13,max_delays_ns,0.833
+qpa_array_13,period_ns,0.833
+qpa_array_13,power_mw,196.298
+qpa_array_13,setup_slack_ns,0.009545
+qpa_array_13,synth_cells,9738
+qpa_array_13,timed_endpoints,31346
+qpa_array_13,wire_length_um,244480
 qpa_array_eco,bench_add_sustained_pct,98.51
 qpa_array_eco,bench_cycles,4158
 qpa_array_eco,bench_mul_sustained_pct,98.51
