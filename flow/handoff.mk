@@ -1,11 +1,12 @@
 # Hand-off views of both levels
 
 # RELEASE picks the levels' databases: the routed tile and array for 1.0,
-# the same tile and the array's ECO for 1.1, and the low-power base for 1.2.
+# the same tile and the array's ECO for 1.1, the low-power base for 1.2 and
+# the production base for 1.3, the default.
 # The folder build/release-RELEASE links each level's build folder and
 # sign-off run under the module's name, so that the views, the read-back
 # and the manifest take them from there.
-RELEASE ?= 1.2
+RELEASE ?= 1.3
 RELEASE_TILE_1.0 := qpa_tile
 RELEASE_TILE_1.1 := qpa_tile
 RELEASE_TILE_1.2 := qpa_tile_lp
