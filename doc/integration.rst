@@ -231,6 +231,21 @@ of their mean at every corner (``runs/12-release-1.0.rst``).
      - FF
      - Limit
      - Run
+   * - ``core_clk`` insertion, flat across the 14 tiles, release 1.3
+     - 345.7 ps
+     - 221.5 ps
+     - 650 ps
+     - ``runs/18-release-1.3.rst``
+   * - ``core_clk`` skew, flat, release 1.3
+     - 93.2 ps
+     - 69.7 ps
+     - 120 ps
+     - ``runs/18-release-1.3.rst``
+   * - ``cfg_clk`` insertion and skew, flat, release 1.3
+     - 331.4 and 7.0 ps
+     - 184.2 and 6.3 ps
+     - 765 and 120 ps
+     - ``runs/18-release-1.3.rst``
    * - ``core_clk`` insertion, flat across the 14 tiles
      - 358.8 ps
      - 236.9 ps
@@ -536,6 +551,18 @@ comes on top of that.
      - Measured
      - Limit
      - Run
+   * - Drop from the array's pins to the tile pins, release 1.3
+     - 1.57% (11.0 mV)
+     - 2.0%
+     - ``runs/18-release-1.3.rst``
+   * - Drop inside a tile, release 1.3
+     - 0.45% (3.1 mV)
+     - 1.0%
+     - ``runs/18-release-1.3.rst``
+   * - Power of one array on the sign-off workload, at TT, release 1.3
+     - 196.3 mW
+     - 205.0 mW
+     - ``runs/18-release-1.3.rst``
    * - Drop from the array's pins to the tile pins
      - 1.93% (13.5 mV)
      - 2.0%
@@ -565,6 +592,44 @@ every tile adding and multiplying), and each release was analysed on its
 routed databases with their own parasitics. Eight arrays are eight times
 one, because each array has its own clock and the figures include no chip
 wiring.
+
+.. list-table:: Power of release 1.3
+   :header-rows: 1
+   :widths: 34 13 13 14 26
+
+   * - Case
+     - One array
+     - Eight arrays
+     - Kind
+     - Run
+   * - Workload at TT (0.7 V, 25 C), sign-off figure
+     - 196.3 mW
+     - 1,570 mW
+     - measured
+     - ``runs/18-release-1.3.rst``
+   * - Workload at TT, breakdown of the routed databases
+     - 197.9 mW
+     - 1,584 mW
+     - measured
+     - ``runs/18-release-1.3.rst``
+   * - Idle at TT: clock running, resets released, no kernel
+     - 45.9 mW
+     - 367 mW
+     - estimate
+     - ``runs/18-release-1.3.rst``
+   * - Leakage at FF (0.77 V, 0 C)
+     - 1.19 mW
+     - 9.5 mW
+     - measured, SRAMs at TT
+     - ``runs/18-release-1.3.rst``
+   * - Leakage at SS (0.63 V, 100 C)
+     - 2.93 mW
+     - 23.5 mW
+     - measured, SRAMs at TT
+     - ``runs/18-release-1.3.rst``
+
+The spare cells of release 1.3 take 1.44 mW of one array, on the workload
+and idle alike, because the spare flops' clock is never gated.
 
 .. list-table:: Power of release 1.2
    :header-rows: 1
