@@ -172,6 +172,12 @@ check-release-1.2:
 	$(MAKE) handoff RELEASE=1.2
 	python3 tests/handoff/compare_release.py runs/17-release-1.2.sha256 --build build/release-1.2
 
+# Rebuilt release 1.3 against the checksums of its release run
+.PHONY: check-release-1.3
+check-release-1.3:
+	$(MAKE) handoff RELEASE=1.3
+	python3 tests/handoff/compare_release.py runs/18-release-1.3.sha256 --build build/release-1.3
+
 # Proofs that the mutants which survive the bench change no output
 # The proofs of releases 1.2 and 1.3 read their patched copies. Each claim
 # runs two solver processes.
