@@ -320,7 +320,7 @@ since the ``xp`` sizes are barred from repair (``dont_use_cells``). The
 release 1.1 fix took an INVx1, an OR4x1 and an AO32x1. The two inverters
 are x2, so that a fix can drive a net of about the spare distance, and the
 XOR2x2 is the smaller of the kit's two XOR2 cells. Every spare is RVT,
-which keeps their leakage at 0.03 uW a tile and leaves them out of the
+which keeps their leakage at 0.13 uW a tile and leaves them out of the
 threshold raise, which only takes SLVT and LVT cells up.
 
 The spare distance D is 20 um: every standard cell of the tile core and of
@@ -354,17 +354,23 @@ where they reach the most free sites still out of reach
      - 234 cells, 27.6 um2
      - 854 cells, 109.4 um2
    * - Share of the routed level
-     - 1.13% of 20,719 cells, 0.86% of 3,209 um2
-     - 5.7% of 14,878 cells, 4.4% of 2,503 um2
-   * - Utilization, placed and routed, with the spares (without)
-     - 68.4% (67.8%) and 70.1% (69.5%) of the core
-     - 61.2% (60.7%) and 62.5% (62.1%) of the top region
+     - 1.15% of 20,337 standard cells, 0.86% of 3,187 um2 of cells
+     - 6.36% of 13,432 standard cells, 4.6% of 2,385 um2 of cells
+   * - Placed utilization with the spares (without)
+     - 67.5% (66.9%) of the core
+     - 61.1% (60.6%) of the top region
    * - Worst reach
      - 17.8 um
-     - 19.4 um, and 37.9 um in the pin-side strips
-   * - Power of the spares at TT
-     - 26.4 uW, all in the flops' clock pins; 0.03 uW leakage
-     - 89.5 uW, all in the flops' clock pins; 0.10 uW leakage
+     - 19.4 um, and 38.0 um in the pin-side strips
+   * - Power of the spares at TT on the workload
+     - 83 uW: 26 uW in the flops' clock pins, 54 uW in the tree cells
+       that drive only spares; 0.13 uW leakage
+     - 279 uW: 89 uW in the clock pins, 177 uW in the tree cells that
+       drive only spares; 0.53 uW leakage
+
+The figures are those of the released layouts (``runs/18-release-1.3.rst``).
+The routed tile fills 69.1% of its core with cells, 68.5% without the
+spares.
 
 The count follows from the reach rather than from the fixes expected. A
 fix of the size of release 1.1's takes three or four cells of one group,
