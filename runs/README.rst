@@ -227,6 +227,36 @@ taps excluded.
      - 0
      - 0
      - 3,226 / 2,396
+   * - `18-release-1.3`_
+     - top (1.3), seven clock trees while closing
+     - 2619e8d to 439d8b1
+     - final stage, flat timing
+     - +5.06 to +5.76 (top, flow)
+     - 0
+     - +1.46 to +5.33 (top, flow)
+     - 0
+     - 0
+     - 2,309 to 2,539 (top)
+   * - `18-release-1.3`_
+     - tile, top (1.3), sign-off runs with --record
+     - f4eef1a, 582c251
+     - sign-off, PASS
+     - +8.2 / +9.5
+     - 0
+     - +8.0 / +3.9
+     - 0
+     - 0
+     - 3,187 / 2,385
+   * - `18-release-1.3`_
+     - tile, top (1.3), clean clone
+     - 439d8b1
+     - sign-off with release bars, PASS
+     - +8.2 / +9.5
+     - 0
+     - +8.0 / +3.9
+     - 0
+     - 0
+     - 3,187 / 2,385
 
 Records of other runs, whose figures do not fit the table:
 
@@ -251,3 +281,4 @@ Records of other runs, whose figures do not fit the table:
 .. _15-release-1.1: 15-release-1.1.rst
 .. _16-power-release-1.1: 16-power-release-1.1.rst
 .. _17-release-1.2: 17-release-1.2.rst
+.. _18-release-1.3: 18-release-1.3.rst
