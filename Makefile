@@ -200,6 +200,7 @@ include flow/eco.mk
 include flow/power.mk
 include flow/lp.mk
 include flow/prod.mk
+include flow/eco_14.mk
 
 # Clock arrival of a routed level by kind of branch, at the slow and fast corners
 .PHONY: clock-report
