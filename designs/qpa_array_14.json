@@ -73,7 +73,7 @@
       "+test=core_reset",
       "+test=cfg_reset +phase=1",
       "+test=start",
-      "+test=counters +phase=1",
+      "+test=counters +phase=1 +then=responses",
       "+test=spacing",
       "+test=random +seed=1",
       "+test=random +seed=2 +phase=1"

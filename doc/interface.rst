@@ -171,9 +171,27 @@ Control registers
 -----------------
 
 Addresses are byte addresses. ``s_axil_wstrb`` is ignored: every write
-writes the whole register. Every response is OKAY (``2'b00``). A read of an
-unlisted address returns 0, and a write to one is ignored. Bits not listed
-read 0.
+writes the whole register. Bits not listed read 0. The response of an
+access depends on its address alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 38
+
+   * - Address
+     - Response
+     - Read data and write
+   * - One of the eleven addresses of the table below
+     - OKAY (``2'b00``)
+     - As the table gives. A write to a read-only register is ignored, and
+       ``COMMAND`` reads 0.
+   * - 0x01C, an address with bits 1:0 other than 0, and 0x030 to 0xFFF
+     - SLVERR (``2'b10``)
+     - A read returns 0. A write changes nothing.
+
+Up to release 1.3 every response is OKAY, and an unlisted address returns 0
+and ignores a write as above. When the response codes change is given in
+the specification's section on the control registers.
 
 .. list-table::
    :header-rows: 1
@@ -187,11 +205,11 @@ read 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5150_02\ *NN*
+     - 0x5150_03\ *NN*
      - bits 7:0 the element count *N*, bits 15:8 the revision, bits 31:16
-       0x5150. The revision is 0x02 in release 1.3, so ``ID`` reads
-       0x5150_020E with 14 elements. Releases 1.1 and 1.2 read revision
-       0x01 and release 1.0 reads 0x00.
+       0x5150. The revision is 0x03 in release 1.4, so ``ID`` reads
+       0x5150_030E with 14 elements. Release 1.3 reads revision 0x02,
+       releases 1.1 and 1.2 read 0x01 and release 1.0 reads 0x00.
    * - 0x004
      - ``COMMAND``
      - WO
@@ -304,6 +322,9 @@ Requests that meet
    * - Control reset during a transfer
      - The transfer is abandoned; a command whose write had been accepted
        before the reset still acts.
+   * - Control reset while an SLVERR response waits
+     - The response is abandoned. After the reset no response is pending,
+       and both response codes read OKAY.
 
 Tile ports
 ----------

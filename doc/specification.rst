@@ -37,8 +37,13 @@ the patches of ``prod/`` applied after those of ``lp/``. It cuts the scan
 chains anew, twelve in each tile, and adds `Spare cells`_ to the layout.
 Its function is that of release 1.2, except that ``ID`` reads revision 2,
 so that a tester or driver can tell the chains of release 1.3 from those of
-release 1.2. This document describes release 1.3, and says where an
-earlier release differs.
+release 1.2.
+
+Release 1.4 changes the routed 1.3 array in metal alone, with cells taken
+from its spares, and keeps the 1.3 tile. Its patches in ``eco/1.4/`` apply
+after those of ``prod/``. The control port answers SLVERR to an access
+whose address selects no register, and ``ID`` reads revision 3. This
+document describes release 1.4, and says where an earlier release differs.
 
 Port lists, the register map and the packet formats are in
 :doc:`interface`. This document states the behaviour that you verify
@@ -458,6 +463,19 @@ The control registers are reached over AXI4-Lite on ``cfg_clk``. Counters
 and sticky status bits are ``core_clk`` registers, which the read
 multiplexer samples directly. A command write becomes one strobe of one
 ``core_clk`` cycle on the core side, so every command acts exactly once.
+
+The response of each access is decoded from all 12 bits of its address. An
+address of the register table in :doc:`interface` is answered OKAY, also
+for a write to a read-only register, which is ignored, and for a read of
+``COMMAND``, which returns 0. Every other address is answered SLVERR
+(``2'b10``). A read of such an address returns 0, and a write to it
+changes no register and sends no command. The response code is set in the
+cycle in which its valid rises, is held while the response waits for its
+ready, and returns to OKAY in the cycle in which the valid falls.
+``s_axil_bresp`` and ``s_axil_rresp`` therefore read OKAY whenever no
+response is valid, and during a control reset. A control reset abandons a
+waiting SLVERR response like any other. Up to release 1.3 every response
+is OKAY, with the same read data and the same effect of a write.
 
 Clocks
 ------
