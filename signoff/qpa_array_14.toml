@@ -15,3 +15,33 @@ lib = { slow = "build/qpa_tile_13/qpa_tile_slow.lib", typical = "build/qpa_tile_
 synth = "build/qpa_array_14/1_synth.v"
 def = "build/qpa_array_14/6_final.def"
 gds = "build/qpa_array_14/6_final.gds"
+
+# Release 1.3 routed array, which the change edits in metal and vias alone
+[frozen]
+start = "build/qpa_array_13/6_final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "the fix is made from spare cells after the base layers have gone to masks, and its new wires are routed on M1 to M5 with V1 to V4, so that V5 and every layer above it keep their 1.3 masks"
+
+# Size of the change, counted from the patch plan before the layout run
+# (build/qpa_array_14/eco_plan.json): no cell is added, removed, resized or
+# moved, and the nets whose pins change are the 119 of the plan
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 119

@@ -1,0 +1,942 @@
+#!/usr/bin/env python3
+# Metal-only patch plan from spare cells
+
+import argparse
+import json
+import math
+import re
+import subprocess
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import eco_patch  # noqa: E402
+
+MASK = eco_patch.MASK
+CONSTANTS = ("1'b0", "1'b1")
+
+
+# Layout facts of the start
+
+def read_places(def_path):
+    """Instance places in um, and the database units."""
+    text = Path(def_path).read_text()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)[1])
+    places = {}
+    for match in re.finditer(r"^\s*- (\S+) (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", text, re.M):
+        name = match[1]
+        places[name] = (int(match[3]) / units, int(match[4]) / units, match[2])
+    return places
+
+
+def read_spare_plan(path):
+    """Spare instances with master, place and group."""
+    spares = {}
+    for line in Path(path).read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        group = re.match(r"(.*_g\d+)_\d+$", fields[0])
+        spares[fields[0]] = {"master": fields[1], "x": float(fields[2]), "y": float(fields[3]),
+                             "group": group[1] if group else fields[0], "line": line}
+    return spares
+
+
+def read_chains(path):
+    """Chains as (header fields, flops in shift order)."""
+    chains = []
+    for line in Path(path).read_text().splitlines():
+        if line.startswith("chain "):
+            chains.append({"header": line.split()[1:], "flops": []})
+        elif line.strip():
+            chains[-1]["flops"].append(line.strip())
+    return chains
+
+
+def db_name(name):
+    """Instance names are kept as the database writes them, with escaped brackets."""
+    return name
+
+
+def plain_name(name):
+    return name
+
+
+# Remapped logic
+
+def read_mapped(path):
+    """Cells of the remapped netlist: (master, name, {pin: net})."""
+    netlist = eco_patch.read_netlist(path)
+    cells = []
+    for master, name, pins in netlist["instances"]:
+        cells.append((master, name, {pin: bits[0] for pin, bits in pins.items()}))
+    return netlist, cells
+
+
+def verilog_expression(function, inputs):
+    """Verilog text of a Liberty function over the given input names."""
+    text = function
+    tokens = re.findall(r"[A-Za-z_][\w\[\]]*|[01]|[!'*&|+^()]|\s+", text)
+    out = []
+    for token in tokens:
+        if token.isspace():
+            out.append(" ")
+        elif token in ("*", "&"):
+            out.append(" & ")
+        elif token in ("+", "|"):
+            out.append(" | ")
+        elif token == "^":
+            out.append(" ^ ")
+        elif token == "!":
+            out.append("~")
+        elif token == "'":
+            raise ValueError(f"postfix complement in {function} is not written")
+        elif token in ("(", ")"):
+            out.append(token)
+        elif token in ("0", "1"):
+            out.append(f"1'b{token}")
+        else:
+            out.append(inputs[token])
+    return "".join(out)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Plan a metal-only change from a routed netlist, "
+                                                 "its spare cells and a patched netlist")
+    parser.add_argument("--routed", required=True)
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the start")
+    parser.add_argument("--patched", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--spares", required=True, help="spare plan of the start")
+    parser.add_argument("--chains", required=True, help="scan chain record of the start")
+    parser.add_argument("--inserted", nargs="*", default=[])
+    parser.add_argument("--work", required=True, help="folder for the plan's files")
+    parser.add_argument("--remap", help="command that remaps a cone onto the spare masters, with {cone}, "
+                                        "{masters} and {output}; without it the cones are written and the plan stops")
+    parser.add_argument("--spare-masters", nargs="+", default=[], help="spare masters that logic may use")
+    parser.add_argument("--buffer-master", default="BUFx2_ASAP7_75t_R", help="spare master that drives long nets")
+    parser.add_argument("--buffer-reach", type=float, default=15.0,
+                        help="um of a new net's reach beyond which it gets a spare buffer")
+    parser.add_argument("--group-reach", type=float, default=15.0,
+                        help="um within which loads stay on the driver itself")
+    parser.add_argument("--near", default="u_control_regs.",
+                        help="instance prefix whose cells the spares are taken near")
+    parser.add_argument("--seed", type=int, default=1)
+    arguments = parser.parse_args()
+    work = Path(arguments.work)
+    work.mkdir(parents=True, exist_ok=True)
+
+    print("reading Liberty", flush=True)
+    cells = eco_patch.read_liberty(arguments.liberty)
+    print(f"  {len(cells)} cells")
+    spares = read_spare_plan(arguments.spares)
+    print(f"  {len(spares)} spare cells in the plan")
+    variables = eco_patch.make_variables(arguments.seed)
+
+    print(f"reading {arguments.patched}", flush=True)
+    patched = eco_patch.Design(eco_patch.read_netlist(arguments.patched), cells, variables, {})
+    print(f"reading {arguments.routed}", flush=True)
+    routed_netlist = eco_patch.read_netlist(arguments.routed)
+    routed = eco_patch.Design(routed_netlist, cells, variables, {})
+
+    # Find the registers that the routed netlist lacks
+    new_registers = sorted({key[1] for key in patched.endpoints
+                            if key[0] == "register" and key not in routed.endpoints})
+    other_new = [key for key in patched.endpoints if key not in routed.endpoints
+                 and key[0] != "register" and not eco_patch.inserted(key, arguments.inserted)]
+    if other_new:
+        print(f"the patched netlist has endpoints that are no registers and that the routed one lacks: "
+              f"{other_new[:3]}")
+        return 1
+    print(f"{len(new_registers)} new registers: {' '.join(new_registers)}")
+
+    # Compare the endpoints that both have
+    changed = []
+    for key, bit in sorted(patched.endpoints.items(), key=lambda item: str(item[0])):
+        if key not in routed.endpoints or eco_patch.inserted(key, arguments.inserted):
+            continue
+        if routed.value(routed.endpoints[key]) != patched.value(bit):
+            changed.append(key)
+    print(f"{len(changed)} endpoints changed")
+    for key in changed:
+        print(f"  {key}")
+
+    # Stand the new registers' outputs in for routed nets
+    register_outputs = {}
+    placeholders = {}
+    for name in new_registers:
+        master, pins = patched.instance[name]
+        for pin, bits in pins.items():
+            if cells[master]["pins"][pin] == "output":
+                placeholder = f"new_register_{len(register_outputs)}_{pin}"
+                register_outputs[placeholder] = (name, pin, master)
+                placeholders[patched.values[bits[0]]] = placeholder
+
+    # Build each changed cone from the routed nets, in two ways
+    # A cone may start from any routed net that carries one of its values, which
+    # reuses the old decode, or only from register, port and macro outputs,
+    # which lets the remapping choose its own decode. Each cone keeps the way
+    # whose remapped netlist has fewer cells.
+    targets = changed + [("register", name, "D") for name in new_registers]
+    old_cones = set()
+    for key in changed:
+        old_cones |= routed.cone(routed.endpoints[key])
+    choices = []
+    for index, key in enumerate(targets):
+        best = None
+        for leaves_kind in ("registers", "any"):
+            by_value = value_index(routed, old_cones, leaves_kind)
+            for word, placeholder in placeholders.items():
+                by_value[word] = (-100, placeholder)
+            cone = take_cone(patched, cells, by_value, [key])
+            stem = work / f"eco_cone_{index}_{leaves_kind}"
+            if not cone["logic"]:
+                count = 0
+            else:
+                write_cone(cells, cone, stem.with_suffix(".v"))
+                if not arguments.remap:
+                    print(f"  cone {index} from {leaves_kind} nets: {len(cone['logic'])} gates over "
+                          f"{len(cone['leaves'])} nets (not remapped)")
+                    continue
+                count = remap(arguments.remap, arguments.spare_masters, stem)
+            print(f"  cone {index} {key} from {leaves_kind} nets: {len(cone['logic'])} gates over "
+                  f"{len(cone['leaves'])} nets, {count} spare gates")
+            if best is None or count < best[0]:
+                best = (count, leaves_kind, cone, stem)
+        if best is not None:
+            choices.append((key, best))
+    if not arguments.remap:
+        return 0
+
+    # Join the chosen cones under names of their own
+    cone_ports = {"leaves": {}, "outputs": {}}
+    mapped = []
+    for index, (key, (count, leaves_kind, cone, stem)) in enumerate(choices):
+        prefix = f"c{index}_"
+        (net, ) = cone["outputs"].keys()
+        if not cone["logic"]:
+            cone_ports["outputs"][prefix + "o0"] = [net, list(key)]
+            cone_ports["leaves"][prefix + "o0"] = net
+            continue
+        for port, leaf in cone["ports"]["leaves"].items():
+            cone_ports["leaves"][prefix + port] = leaf
+        for port, (net, target) in cone["ports"]["outputs"].items():
+            cone_ports["outputs"][prefix + port] = [net, target]
+        _, cells_of_cone = read_mapped(stem.with_suffix(".mapped.v"))
+        for master, name, pins in cells_of_cone:
+            mapped.append((master, prefix + name, {pin: prefix + net for pin, net in pins.items()}))
+        print(f"cone {index} {key}: {count} spare gates, from {leaves_kind} nets")
+    (work / "eco_cone.json").write_text(json.dumps(cone_ports, indent=1) + "\n")
+
+    return plan(arguments, cells, routed, routed_netlist, patched, spares, cone_ports, mapped, register_outputs,
+                new_registers, work)
+
+
+def value_index(routed, old_cones, leaves_kind):
+    """Routed nets by value, the best net to tap for each."""
+    by_value = {}
+    for bit, word in routed.values.items():
+        if bit in CONSTANTS:
+            continue
+        if routed.kind.get(bit) == "port" and bit not in routed.loads:
+            continue
+        score = eco_patch.net_rank(routed, bit)
+        if score is None or bit.startswith("spare_"):
+            continue
+        if leaves_kind == "registers" and routed.kind.get(bit) not in ("register", "port", "macro"):
+            continue
+        # Leave out gate outputs that already drive many loads, whose slew has
+        # no room for a further branch
+        driver = routed.drivers.get(bit)
+        if driver and routed.kind.get(bit) == "gate" and len(routed.loads.get(bit, [])) > 3:
+            continue
+        if bit in old_cones:
+            score -= 10
+        best = by_value.get(word)
+        if best is None or score < best[0]:
+            by_value[word] = (score, bit)
+    return by_value
+
+
+def take_cone(patched, cells, by_value, keys):
+    """Gates of the patched netlist between the endpoints and nets of the routed one."""
+    leaves = set()
+    logic = []
+    taken = {}
+
+    def rebuild(bit):
+        if bit in taken:
+            return taken[bit]
+        word = patched.value(bit)
+        if word in by_value:
+            taken[bit] = by_value[word][1]
+            leaves.add(taken[bit])
+            return taken[bit]
+        driver = patched.drivers.get(bit)
+        if driver is None or driver[0] in patched.sequential:
+            raise ValueError(f"no routed net carries {bit}, and it is no gate output")
+        name, pin, _ = driver
+        master, pins = patched.instance[name]
+        connections = {}
+        for other_pin, bits in pins.items():
+            if cells[master]["pins"][other_pin] == "input":
+                connections[other_pin] = rebuild(bits[0])
+        net = f"eco_n{len(logic)}"
+        logic.append({"master": master, "inputs": connections, "output": pin, "net": net})
+        taken[bit] = net
+        return net
+
+    outputs = {}
+    for key in keys:
+        outputs[rebuild(patched.endpoints[key])] = key
+    return {"leaves": leaves, "logic": logic, "outputs": outputs}
+
+
+def write_cone(cells, cone, path):
+    """The cone as a module whose inputs are the routed nets that it starts from."""
+    leaves = sorted(cone["leaves"])
+    outputs = sorted(cone["outputs"])
+    local = {name: f"p{index}" for index, name in enumerate(leaves)}
+    with open(path, "w") as out:
+        out.write("// Generated by flow/eco_spares.py from the patched netlist: the gates of one changed cone\n")
+        out.write(f"module eco_cone ({', '.join([local[name] for name in leaves] + [f'o{index}' for index in range(len(outputs))])});\n")
+        for name in leaves:
+            out.write(f"  input {local[name]};\n")
+        for index in range(len(outputs)):
+            out.write(f"  output o{index};\n")
+        for gate in cone["logic"]:
+            out.write(f"  wire {gate['net']};\n")
+        for gate in cone["logic"]:
+            function = cells[gate["master"]]["functions"][gate["output"]]
+            names = {pin: local.get(net, net) for pin, net in gate["inputs"].items()}
+            out.write(f"  assign {gate['net']} = {verilog_expression(function, names)};\n")
+        for index, net in enumerate(outputs):
+            out.write(f"  assign o{index} = {local.get(net, net)};\n")
+        out.write("endmodule\n")
+    cone["ports"] = {"leaves": {local[name]: name for name in leaves},
+                     "outputs": {f"o{index}": [net, list(cone["outputs"][net])] for index, net in enumerate(outputs)}}
+
+
+def remap(command, masters, stem):
+    """Run the remapping command on a cone and count the cells that it gives."""
+    output = stem.with_suffix(".mapped.v")
+    line = command.format(cone=stem.with_suffix(".v"), masters=" ".join(masters), output=output)
+    with open(stem.with_suffix(".log"), "w") as log:
+        result = subprocess.run(line, shell=True, stdout=log, stderr=subprocess.STDOUT)
+    if result.returncode != 0 or not output.exists():
+        raise RuntimeError(f"remapping {stem} failed; see {stem.with_suffix('.log')}")
+    _, mapped = read_mapped(output)
+    return len(mapped)
+
+
+def plan(arguments, cells, routed, routed_netlist, patched, spares, cone_ports, mapped, register_outputs,
+         new_registers, work):
+    places = read_places(arguments.def_file)
+    near = [places[name] for name in places if name.startswith(arguments.near)]
+    if not near:
+        print(f"no placed instance begins with {arguments.near}")
+        return 1
+    center = (sum(x for x, y, m in near) / len(near), sum(y for x, y, m in near) / len(near))
+    print(f"the spares are taken near {arguments.near}* at ({center[0]:.1f}, {center[1]:.1f}) um")
+
+    spare_masters = {spare["master"] for spare in spares.values()}
+    for master, name, pins in mapped:
+        if master not in spare_masters:
+            print(f"the remapped cone uses {master}, which no spare group holds")
+            return 1
+    print(f"the remapped change has {len(mapped)} gates: "
+          + ", ".join(f"{count} {master}" for master, count in
+                      sorted(count_masters(master for master, _, _ in mapped).items())))
+
+    # Name the nets of the remapped cone in routed terms
+    net_of = dict(cone_ports["leaves"])
+    for port, (net, key) in cone_ports["outputs"].items():
+        if net in cone_ports["leaves"].values():
+            continue
+        net_of[port] = None
+    new_nets = []
+
+    def routed_net(name):
+        if name in net_of and net_of[name] is not None:
+            return net_of[name]
+        net_of[name] = f"eco_14_n{len(new_nets)}"
+        new_nets.append(net_of[name])
+        return net_of[name]
+
+    # Place the needed masters on the nearest free spares
+    # The cells are taken from the register outputs towards the leaves, each at
+    # the middle of the routed pins that it joins, so that cells of one path
+    # stay in one spare group where they can.
+    free = defaultdict(list)
+    for name, spare in spares.items():
+        free[spare["master"]].append(name)
+
+    def location(net):
+        """Middle of the placed pins of a routed net, or None."""
+        points = []
+        driver = routed.drivers.get(net)
+        if driver and driver[0] in places:
+            points.append(places[driver[0]][:2])
+        for load in routed.loads.get(net, [])[:8]:
+            if load[0] in places:
+                points.append(places[load[0]][:2])
+        if not points:
+            return None
+        return (sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points))
+
+    def take(master, target):
+        choices = free[master]
+        if not choices:
+            raise ValueError(f"no free spare {master} is left")
+        best = min(choices, key=lambda name: math.hypot(spares[name]["x"] - target[0], spares[name]["y"] - target[1]))
+        choices.remove(best)
+        return best
+
+    assignments = []
+
+    # New registers on spare flops, nearest the registers of their cone
+    flop_master = [master for master in spare_masters if cells[master]["ff"]]
+    if len(flop_master) != 1:
+        print(f"the spare groups hold {len(flop_master)} kinds of flop, not one")
+        return 1
+    flop_master = flop_master[0]
+    register_spare = {}
+    for name in new_registers:
+        related = [place for inst, place in places.items()
+                   if inst.startswith(arguments.near) and inst.split("$")[0].endswith(("valid", "held"))]
+        target = center if not related else (sum(p[0] for p in related) / len(related),
+                                             sum(p[1] for p in related) / len(related))
+        register_spare[name] = take(flop_master, target)
+    for placeholder, (name, pin, master) in register_outputs.items():
+        spare_pin = output_pin(cells, flop_master)
+        if pin != spare_pin and cells[master]["functions"].get(pin) != cells[flop_master]["functions"].get(spare_pin):
+            print(f"{name} drives from {pin}, which the spare flop {flop_master} lacks")
+            return 1
+        net_of_placeholder = f"eco_14_{plain_name(name).split('.')[-1].split('$')[0]}_{spare_pin.lower()}"
+        for port, leaf in cone_ports["leaves"].items():
+            if leaf == placeholder:
+                net_of[port] = net_of_placeholder
+        register_outputs[placeholder] = (name, spare_pin, net_of_placeholder)
+
+    # Gates, from the endpoints towards the leaves
+    # Each gate goes to the free spare nearest the middle of what it joins:
+    # routed pins, the taken flops, the endpoints and the gates placed before it.
+    spots = defaultdict(list)
+    for port, leaf in cone_ports["leaves"].items():
+        known = net_of.get(port)
+        if known is None:
+            continue
+        if known.startswith("eco_14_"):
+            for name, spare in register_spare.items():
+                if register_outputs_for(register_outputs, name) == known:
+                    spots[port].append((spares[spare]["x"], spares[spare]["y"]))
+        else:
+            spot = location(known)
+            if spot:
+                spots[port].append(spot)
+    for port, (net, key) in cone_ports["outputs"].items():
+        key = tuple(key)
+        if key[0] == "register" and key[1] in register_spare:
+            spare = spares[register_spare[key[1]]]
+            spots[port].append((spare["x"], spare["y"]))
+        elif key[0] in ("register", "pin") and key[1] in places:
+            spots[port].append(places[key[1]][:2])
+        elif key[0] == "port":
+            driver = routed.drivers.get(key[1])
+            if driver and driver[0] in places:
+                spots[port].append(places[driver[0]][:2])
+    gate_spare = {}
+    pending = list(reversed(mapped))
+    while pending:
+        # Take next the gate that joins the most placed points
+        pending.sort(key=lambda cell: -sum(len(spots[net]) for net in cell[2].values()))
+        master, name, pins = pending.pop(0)
+        points = [point for net in pins.values() for point in spots[net]]
+        target = center if not points else (sum(x for x, y in points) / len(points),
+                                            sum(y for x, y in points) / len(points))
+        gate_spare[name] = take(master, target)
+        spare = spares[gate_spare[name]]
+        for net in pins.values():
+            spots[net].append((spare["x"], spare["y"]))
+
+    # Improve the choice by moves and swaps among spares of one master
+    # The cost is the half perimeter of each new net and, for a routed net, the
+    # distance from each new pin to the nearest old pin, squared so that one
+    # long net costs more than several short ones.
+    gate_spare = improve(mapped, gate_spare, spares, free, cone_ports, net_of, spots, routed, places,
+                         register_spare)
+
+    # Connections of every taken spare
+    for master, name, pins in mapped:
+        spare = gate_spare[name]
+        connections = {}
+        for pin, net in pins.items():
+            connections[pin] = routed_net(net)
+        assignments.append({"spare": spare, "master": master, "pins": connections, "cone_cell": name})
+
+    # Endpoints: register inputs, macro pins and output ports
+    reconnections = []
+    for port, (net, key) in cone_ports["outputs"].items():
+        target = net_of[port] if port in cone_ports["leaves"] else routed_net(port)
+        key = tuple(key)
+        if key[0] == "register" and key[1] in register_spare:
+            reconnections.append({"instance": register_spare[key[1]], "pin": "D", "old": None, "new": target})
+            continue
+        if key[0] == "register":
+            old = routed.endpoints[key]
+            reconnections.append({"instance": key[1], "pin": key[2], "old": old, "new": target})
+        elif key[0] == "pin":
+            old = routed.endpoints[key]
+            reconnections.append({"instance": key[1], "pin": key[2], "old": old, "new": target})
+        else:
+            # An output port is driven through its port buffer: rewire the buffer's input
+            port_net = key[1]
+            driver = routed.drivers.get(port_net)
+            if driver is None:
+                print(f"output port {port_net} has no driver in the routed netlist")
+                return 1
+            buffer, buffer_pin, _ = driver
+            buffer_master = routed.instance[buffer][0]
+            function = cells[buffer_master]["functions"][buffer_pin]
+            inputs = [pin for pin, direction in cells[buffer_master]["pins"].items() if direction == "input"]
+            if len(inputs) != 1 or function.strip() != inputs[0]:
+                print(f"output port {port_net} is driven by {buffer_master}, which is no buffer")
+                return 1
+            old = routed.instance[buffer][1][inputs[0]][0]
+            reconnections.append({"instance": buffer, "pin": inputs[0], "old": old, "new": target})
+
+    # Buffer the long new nets with spare buffers beside their drivers
+    # A spare gate of the smallest size drives a new net, so a net that runs
+    # further than the reach set here gets a spare buffer, which takes over the
+    # loads beyond the driver's own group.
+    buffer_master = arguments.buffer_master
+    for net in list(new_nets):
+        drivers = [item for item in assignments
+                   if any(connection == net and cells[item["master"]]["pins"][pin] == "output"
+                          for pin, connection in item["pins"].items())]
+        if len(drivers) != 1:
+            continue
+        driver = drivers[0]
+        origin = (spares[driver["spare"]]["x"], spares[driver["spare"]]["y"])
+        loads = []
+        for item in assignments:
+            for pin, connection in item["pins"].items():
+                if connection == net and cells[item["master"]]["pins"][pin] == "input":
+                    loads.append(("gate", item, pin, (spares[item["spare"]]["x"], spares[item["spare"]]["y"])))
+        for item in reconnections:
+            if item["new"] == net:
+                spot = places.get(item["instance"], (spares[item["instance"]]["x"], spares[item["instance"]]["y"])
+                                  if item["instance"] in spares else None)
+                if spot:
+                    loads.append(("endpoint", item, None, spot[:2]))
+        far = [load for load in loads
+               if abs(load[3][0] - origin[0]) + abs(load[3][1] - origin[1]) > arguments.group_reach]
+        reach = max((abs(load[3][0] - origin[0]) + abs(load[3][1] - origin[1]) for load in loads), default=0)
+        if reach <= arguments.buffer_reach or not far or not free[buffer_master]:
+            continue
+        closest = min(free[buffer_master],
+                      key=lambda name: abs(spares[name]["x"] - origin[0]) + abs(spares[name]["y"] - origin[1]))
+        if abs(spares[closest]["x"] - origin[0]) + abs(spares[closest]["y"] - origin[1]) > arguments.group_reach:
+            continue
+        buffer = take(buffer_master, origin)
+        buffered = routed_net(f"{net}_buffered")
+        assignments.append({"spare": buffer, "master": buffer_master, "pins": {"A": net, "Y": buffered},
+                            "cone_cell": f"buffer of {net}"})
+        for kind, item, pin, spot in far:
+            if kind == "gate":
+                item["pins"][pin] = buffered
+            else:
+                item["new"] = buffered
+        print(f"  {net} reaches {reach:.0f} um: {buffer} drives its {len(far)} far loads")
+
+    # Buffer the routed nets whose new loads lie far from their old pins
+    # Such a net keeps its driver, which was sized for its old loads, so a
+    # spare buffer beside its nearest old pin drives the far new loads.
+    leaf_nets = sorted({connection for item in assignments for pin, connection in item["pins"].items()
+                        if cells[item["master"]]["pins"][pin] == "input" and not connection.startswith("eco_14_")})
+    for net in leaf_nets:
+        old_points = []
+        driver = routed.drivers.get(net)
+        for user in ([driver] if driver else []) + routed.loads.get(net, []):
+            if user[0] in places:
+                old_points.append(places[user[0]][:2])
+        if not old_points:
+            continue
+        far = []
+        for item in assignments:
+            if item["master"] == buffer_master and item["cone_cell"].startswith("buffer"):
+                continue
+            for pin, connection in item["pins"].items():
+                if connection == net and cells[item["master"]]["pins"][pin] == "input":
+                    spot = (spares[item["spare"]]["x"], spares[item["spare"]]["y"])
+                    distance = min(abs(spot[0] - x) + abs(spot[1] - y) for x, y in old_points)
+                    if distance > arguments.buffer_reach:
+                        far.append((item, pin, spot))
+        if not far:
+            continue
+        middle = (sum(spot[0] for _, _, spot in far) / len(far), sum(spot[1] for _, _, spot in far) / len(far))
+        nearest = min(old_points, key=lambda point: abs(point[0] - middle[0]) + abs(point[1] - middle[1]))
+        closest = min(free[buffer_master],
+                      key=lambda name: abs(spares[name]["x"] - nearest[0]) + abs(spares[name]["y"] - nearest[1]))
+        if abs(spares[closest]["x"] - nearest[0]) + abs(spares[closest]["y"] - nearest[1]) > arguments.group_reach:
+            continue
+        buffer = take(buffer_master, nearest)
+        buffered = routed_net(f"{net}_buffered")
+        assignments.append({"spare": buffer, "master": buffer_master, "pins": {"A": net, "Y": buffered},
+                            "cone_cell": f"buffer of {net}"})
+        for item, pin, spot in far:
+            item["pins"][pin] = buffered
+        print(f"  {net}: {buffer} drives its {len(far)} new loads beyond {arguments.buffer_reach:.0f} um")
+
+    # Clock, scan enable and chain position of each taken flop
+    chains = read_chains(arguments.chains)
+    chain_edits = []
+    used_chains = set()
+    for name in new_registers:
+        spare = register_spare[name]
+        spare_place = (spares[spare]["x"], spares[spare]["y"])
+        clock_net, enable_net = nearest_clock_and_enable(routed, places, cells, arguments.near, spare_place,
+                                                         patched, name)
+        # Take the chain whose last top flop lies nearest, once each
+        best = None
+        for index, chain in enumerate(chains):
+            if index in used_chains or not chain["flops"]:
+                continue
+            last = plain_name(chain["flops"][-1])
+            if last not in places:
+                continue
+            distance = math.hypot(places[last][0] - spare_place[0], places[last][1] - spare_place[1])
+            if best is None or distance < best[0]:
+                best = (distance, index)
+        if best is None:
+            print("no scan chain is left to take the flop")
+            return 1
+        used_chains.add(best[1])
+        chain = chains[best[1]]
+        last = db_name(chain["flops"][-1])
+        last_plain = plain_name(last)
+        last_master, last_pins = routed.instance[last_plain]
+        scan_output = last_pins.get("QN", last_pins.get("Q"))[0]
+        # The chain's next element after the last flop: the first buffer on the
+        # way to its scan output, found from the port backwards
+        follower = scan_out_follower(routed, cells, chain["header"][1], scan_output)
+        if follower is None:
+            print(f"the last flop {last_plain} of chain {chain['header'][1]} reaches its port through "
+                  f"something other than buffers")
+            return 1
+        spare_output = register_outputs_for(register_outputs, name)
+        chain_edits.append({"chain": chain["header"][1], "last": last_plain, "flop": spare,
+                            "register": name, "scan_in_net": scan_output,
+                            "scan_out_buffer": follower[0], "scan_out_pin": follower[1],
+                            "flop_output_net": spare_output, "length": len(chain["flops"]) + 1})
+        reconnections += [
+            {"instance": spare, "pin": "CLK", "old": routed.instance[spare][1]["CLK"][0], "new": clock_net},
+            {"instance": spare, "pin": "SE", "old": None, "new": enable_net},
+            {"instance": spare, "pin": "SI", "old": None, "new": scan_output},
+            {"instance": follower[0], "pin": follower[1], "old": scan_output, "new": spare_output},
+        ]
+        chain["flops"].append(spare)
+
+    # Outputs of the taken flops
+    flop_outputs = []
+    for placeholder, (name, pin, net) in register_outputs.items():
+        flop_outputs.append({"instance": register_spare[name], "pin": pin, "new": net})
+
+    # Write the edit script
+    taken = {item["spare"] for item in assignments} | set(register_spare.values())
+    edit_path = work / "eco_edits.tcl"
+    nets_added = sorted(set(new_nets) | {item["new"] for item in flop_outputs})
+    with open(edit_path, "w") as out:
+        out.write("# Generated by flow/eco_spares.py: rewire the spare cells of the patch plan\n\n")
+        out.write(f"set eco_taken_spares {tcl_list(sorted(taken))}\n")
+        out.write(f"set eco_new_nets {tcl_list(nets_added)}\n\n")
+        for net in nets_added:
+            out.write(f"make_net {tcl_name(net)}\n")
+        for item in flop_outputs:
+            out.write(f"disconnect_pin_any {tcl_name(item['instance'] + '/' + item['pin'])}\n")
+            out.write(f"connect_pin {tcl_name(item['new'])} {tcl_name(item['instance'] + '/' + item['pin'])}\n")
+        for item in assignments:
+            for pin, net in sorted(item["pins"].items()):
+                out.write(f"disconnect_pin_any {tcl_name(item['spare'] + '/' + pin)}\n")
+                out.write(f"connect_pin {tcl_name(net)} {tcl_name(item['spare'] + '/' + pin)}\n")
+        for item in reconnections:
+            pin = db_name(item["instance"]) + "/" + item["pin"]
+            out.write(f"disconnect_pin_any {tcl_name(pin)}\n")
+            out.write(f"connect_pin {tcl_name(item['new'])} {tcl_name(pin)}\n")
+
+    # Nets whose pins change
+    touched = set(nets_added)
+    for item in assignments:
+        touched |= set(item["pins"].values())
+        for pin, bits in routed.instance[item["spare"]][1].items():
+            touched.add(bits[0])
+    for item in reconnections:
+        touched.add(item["new"])
+        if item["old"]:
+            touched.add(item["old"])
+        for pin, bits in routed.instance[plain_name(item["instance"])][1].items():
+            if pin == item["pin"]:
+                touched.add(bits[0])
+    for item in flop_outputs:
+        for pin, bits in routed.instance[item["instance"]][1].items():
+            if pin == item["pin"]:
+                touched.add(bits[0])
+    touched -= set(CONSTANTS)
+
+    # Cells that the change leaves without a load
+    new_loads = [net for item in assignments for pin, net in item["pins"].items()
+                 if cells[item["master"]]["pins"][pin] == "input"]
+    new_loads += [item["new"] for item in reconnections]
+    unloaded = unloaded_cells(routed, cells, reconnections, new_loads)
+
+    # Chain record and spare plan of the result
+    with open(work / "scan_chains.txt", "w") as out:
+        for chain in chains:
+            out.write("chain " + " ".join(chain["header"][:2]) + f" {len(chain['flops'])}\n")
+            for flop in chain["flops"]:
+                out.write(db_name(flop) + "\n")
+    start_plan = Path(arguments.spares).read_text().splitlines()
+    with open(work / "spares.txt", "w") as out:
+        for line in start_plan:
+            if line.split() and line.split()[0] in taken:
+                continue
+            out.write(line + "\n")
+
+    # Summary
+    taken_rows = []
+    functions = {}
+    for item in assignments:
+        functions[item["spare"]] = f"{item['master']} of the change ({item['cone_cell']})"
+    for name, spare in register_spare.items():
+        functions[spare] = f"register {name}"
+    for spare_name in sorted(taken):
+        spare = spares[spare_name]
+        taken_rows.append({"instance": spare_name, "master": spare["master"], "x_um": spare["x"], "y_um": spare["y"],
+                           "group": spare["group"],
+                           "distance_um": round(math.hypot(spare["x"] - center[0], spare["y"] - center[1]), 1),
+                           "function": functions[spare_name]})
+    with open(work / "spares_taken.txt", "w") as out:
+        out.write("# instance master x_um y_um group distance_um function\n")
+        for row in taken_rows:
+            out.write(f"{row['instance']} {row['master']} {row['x_um']:.3f} {row['y_um']:.3f} {row['group']} "
+                      f"{row['distance_um']:.1f} {row['function'].replace(' ', '_')}\n")
+    summary = {
+        "near": arguments.near,
+        "near_center_um": [round(center[0], 3), round(center[1], 3)],
+        "new_registers": {name: register_spare[name] for name in new_registers},
+        "spares_taken": taken_rows,
+        "groups_used": sorted({row["group"] for row in taken_rows}),
+        "nets_added": nets_added,
+        "nets_touched": sorted(touched),
+        "reconnections": reconnections,
+        "chains": chain_edits,
+        "cells_unloaded": unloaded,
+        "cells_added": 0,
+        "cells_removed": 0,
+    }
+    (work / "eco_plan.json").write_text(json.dumps(summary, indent=2) + "\n")
+    print(f"{len(taken)} spares taken from {len(summary['groups_used'])} groups, "
+          f"{len(nets_added)} new nets, {len(touched)} nets whose pins change, "
+          f"{len(unloaded)} cells left without a load")
+    print(f"wrote {edit_path}, {work / 'eco_plan.json'}, {work / 'scan_chains.txt'} and {work / 'spares.txt'}")
+    return 0
+
+
+def scan_out_follower(routed, cells, port, scan_output):
+    """The load of a flop's output net that starts the buffers towards a scan output port."""
+    net = port
+    for step in range(16):
+        driver = routed.drivers.get(net)
+        if driver is None:
+            return None
+        name, pin, _ = driver
+        master, pins = routed.instance[name]
+        inputs = [other for other, direction in cells[master]["pins"].items() if direction == "input"]
+        if len(inputs) != 1 or cells[master]["functions"].get(pin, "").strip() != inputs[0]:
+            return None
+        previous = pins[inputs[0]][0]
+        if previous == scan_output:
+            return (name, inputs[0])
+        net = previous
+    return None
+
+
+def improve(mapped, gate_spare, spares, free, cone_ports, net_of, spots, routed, places, register_spare):
+    fixed = defaultdict(list)
+    old_points = {}
+    for master, name, pins in mapped:
+        for net in pins.values():
+            known = net_of.get(net)
+            if net in cone_ports["leaves"] and known and not known.startswith("eco_14_"):
+                if net not in old_points:
+                    points = []
+                    driver = routed.drivers.get(known)
+                    users = ([driver] if driver else []) + routed.loads.get(known, [])
+                    for user in users:
+                        if user[0] in places:
+                            points.append(places[user[0]][:2])
+                    old_points[net] = points
+            elif net not in fixed:
+                # Endpoints and taken flops stay where they are
+                fixed[net] = [point for point in spots.get(("fixed", net), [])]
+    endpoint_points = {}
+    for port, (net, key) in cone_ports["outputs"].items():
+        key = tuple(key)
+        if key[0] == "register" and key[1] in register_spare:
+            spare = spares[register_spare[key[1]]]
+            endpoint_points[port] = [(spare["x"], spare["y"])]
+        elif key[0] in ("register", "pin") and key[1] in places:
+            endpoint_points[port] = [places[key[1]][:2]]
+        elif key[0] == "port":
+            driver = routed.drivers.get(key[1])
+            if driver and driver[0] in places:
+                endpoint_points[port] = [places[driver[0]][:2]]
+    for port, leaf in cone_ports["leaves"].items():
+        known = net_of.get(port)
+        if known and known.startswith("eco_14_"):
+            for name, spare in register_spare.items():
+                endpoint_points.setdefault(port, []).append((spares[spare]["x"], spares[spare]["y"]))
+    nets_of_cell = {name: set(pins.values()) for master, name, pins in mapped}
+    cells_of_net = defaultdict(set)
+    for master, name, pins in mapped:
+        for net in pins.values():
+            cells_of_net[net].add(name)
+    assignment = dict(gate_spare)
+
+    def position(name):
+        spare = spares[assignment[name]]
+        return (spare["x"], spare["y"])
+
+    def net_cost(net):
+        cells = [position(name) for name in cells_of_net[net]]
+        if net in old_points and old_points[net]:
+            return sum(min(abs(x - a) + abs(y - b) for a, b in old_points[net]) ** 2 for x, y in cells)
+        points = cells + endpoint_points.get(net, [])
+        if len(points) < 2:
+            return 0.0
+        xs = [x for x, y in points]
+        ys = [y for x, y in points]
+        return (max(xs) - min(xs) + max(ys) - min(ys)) ** 2
+
+    masters = {name: master for master, name, pins in mapped}
+    for sweep in range(30):
+        improved = False
+        for name in sorted(assignment):
+            master = masters[name]
+            current = assignment[name]
+            owners = {spare: other for other, spare in assignment.items() if masters[other] == master}
+            candidates = [spare for spare, value in spares.items() if value["master"] == master
+                          and (spare in free[master] or spare in owners)]
+            best = None
+            for candidate in candidates:
+                if candidate == current:
+                    continue
+                other = owners.get(candidate)
+                touched = nets_of_cell[name] | (nets_of_cell[other] if other else set())
+                before = sum(net_cost(net) for net in touched)
+                assignment[name] = candidate
+                if other:
+                    assignment[other] = current
+                after = sum(net_cost(net) for net in touched)
+                assignment[name] = current
+                if other:
+                    assignment[other] = candidate
+                if after < before - 1e-6 and (best is None or after - before < best[0]):
+                    best = (after - before, candidate, other)
+            if best:
+                _, candidate, other = best
+                assignment[name] = candidate
+                if other:
+                    assignment[other] = current
+                else:
+                    free[master].remove(candidate)
+                    free[master].append(current)
+                improved = True
+        if not improved:
+            break
+    total = sum(net_cost(net) for net in cells_of_net)
+    print(f"spare choice improved in {sweep + 1} sweeps, cost {total:.0f} um2")
+    return assignment
+
+
+def count_masters(masters):
+    counts = defaultdict(int)
+    for master in masters:
+        counts[master] += 1
+    return counts
+
+
+def output_pin(cells, master):
+    pins = [pin for pin, direction in cells[master]["pins"].items() if direction == "output"]
+    if len(pins) != 1:
+        raise ValueError(f"{master} has {len(pins)} outputs")
+    return pins[0]
+
+
+def register_outputs_for(register_outputs, name):
+    for placeholder, (register, pin, net) in register_outputs.items():
+        if register == name:
+            return net
+    raise KeyError(name)
+
+
+def nearest_clock_and_enable(routed, places, cells, prefix, spot, patched, register):
+    """Clock and scan enable nets of the nearest register that shares the new register's clock."""
+    clock_source = patched.instance[register][1]["CLK"][0]
+    peers = [name for name, (master, pins) in patched.instance.items()
+             if name in patched.sequential and pins.get("CLK", [None])[0] == clock_source and name != register]
+    best = None
+    for peer in peers:
+        if peer not in routed.instance or peer not in places:
+            continue
+        pins = routed.instance[peer][1]
+        if "SE" not in pins or "CLK" not in pins:
+            continue
+        distance = math.hypot(places[peer][0] - spot[0], places[peer][1] - spot[1])
+        if best is None or distance < best[0]:
+            best = (distance, pins["CLK"][0], pins["SE"][0])
+    if best is None:
+        raise ValueError(f"no scan register on the clock of {register} was found")
+    return best[1], best[2]
+
+
+def unloaded_cells(routed, cells, reconnections, new_loads):
+    loads = {bit: len(users) for bit, users in routed.loads.items()}
+    for bit in new_loads:
+        loads[bit] = loads.get(bit, 0) + 1
+    ports = set(routed.netlist["ports"])
+    for item in reconnections:
+        if item["old"]:
+            loads[item["old"]] -= 1
+    unloaded = []
+    queue = [item["old"] for item in reconnections if item["old"]]
+    seen = set()
+    while queue:
+        bit = queue.pop()
+        if bit in seen or loads.get(bit, 0) > 0 or bit in CONSTANTS or bit.split("[")[0] in ports:
+            continue
+        seen.add(bit)
+        driver = routed.drivers.get(bit)
+        if driver is None or driver[0] in routed.sequential:
+            continue
+        name = driver[0]
+        master, pins = routed.instance[name]
+        unloaded.append({"instance": name, "master": master, "net": bit})
+        for pin, bits in pins.items():
+            if cells[master]["pins"][pin] == "input":
+                loads[bits[0]] -= 1
+                queue.append(bits[0])
+    return unloaded
+
+
+def tcl_name(name):
+    return "{" + name + "}"
+
+
+def tcl_list(names):
+    return "[list " + " ".join(tcl_name(name) for name in names) + "]"
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,734 @@
+#!/usr/bin/env python3
+# Wires of a metal-only change
+
+import argparse
+import json
+import math
+import re
+import subprocess
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+ORIENTATIONS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
+
+
+# LEF
+
+def read_lef(paths):
+    """Layer widths and kinds, via shapes and macro pin shapes, in microns."""
+    layers = {}
+    vias = {}
+    macros = {}
+    for path in paths:
+        lines = Path(path).read_text().splitlines()
+        index = 0
+        while index < len(lines):
+            words = lines[index].split()
+            if not words:
+                index += 1
+                continue
+            if words[0] == "LAYER" and len(words) == 2:
+                name = words[1]
+                layer = {"type": None, "width": None}
+                index += 1
+                while index < len(lines) and lines[index].split()[:2] != ["END", name]:
+                    inner = lines[index].split()
+                    if inner[:1] == ["TYPE"]:
+                        layer["type"] = inner[1]
+                    elif inner[:1] == ["WIDTH"] and layer["width"] is None:
+                        layer["width"] = float(inner[1])
+                    index += 1
+                layers[name] = layer
+            elif words[0] == "VIA" and len(words) >= 2:
+                name = words[1]
+                shapes = []
+                layer = None
+                index += 1
+                while index < len(lines) and lines[index].split()[:2] != ["END", name]:
+                    inner = lines[index].replace(";", " ").split()
+                    if inner[:1] == ["LAYER"]:
+                        layer = inner[1]
+                    elif inner[:1] == ["RECT"]:
+                        shapes.append((layer, tuple(float(value) for value in inner[1:5])))
+                    index += 1
+                vias[name] = shapes
+            elif words[0] == "MACRO":
+                name = words[1]
+                macro = {"size": (0.0, 0.0), "pins": {}}
+                pin = None
+                layer = None
+                index += 1
+                while index < len(lines) and lines[index].split()[:2] != ["END", name]:
+                    inner = lines[index].replace(";", " ").split()
+                    if inner[:1] == ["SIZE"]:
+                        macro["size"] = (float(inner[1]), float(inner[3]))
+                    elif inner[:1] == ["PIN"]:
+                        pin = inner[1]
+                        macro["pins"][pin] = []
+                    elif inner[:1] == ["OBS"]:
+                        pin = None
+                    elif inner[:1] == ["LAYER"]:
+                        layer = inner[1]
+                    elif inner[:1] == ["RECT"] and pin is not None:
+                        values = [value for value in inner[1:] if value != "MASK"]
+                        if inner[1] == "MASK":
+                            values = inner[3:7]
+                        macro["pins"][pin].append((layer, tuple(float(value) for value in values[:4])))
+                    elif inner[:1] == ["POLYGON"] and pin is not None:
+                        values = [float(value) for value in inner[1:]]
+                        xs, ys = values[0::2], values[1::2]
+                        macro["pins"][pin].append((layer, (min(xs), min(ys), max(xs), max(ys))))
+                    elif inner[:2] == ["END", pin]:
+                        pin = None
+                    index += 1
+                macros[name] = macro
+            index += 1
+    return layers, vias, macros
+
+
+def place(box, origin, orientation, size):
+    """A macro-relative box placed as DEF places the macro (origin at the lower left after the turn)."""
+    x1, y1, x2, y2 = box
+    width, height = size
+    corners = []
+    for x, y in ((x1, y1), (x2, y2)):
+        if orientation == "N":
+            corners.append((x, y))
+        elif orientation == "S":
+            corners.append((width - x, height - y))
+        elif orientation == "FN":
+            corners.append((width - x, y))
+        elif orientation == "FS":
+            corners.append((x, height - y))
+        elif orientation == "W":
+            corners.append((height - y, x))
+        elif orientation == "E":
+            corners.append((y, width - x))
+        elif orientation == "FW":
+            corners.append((y, x))
+        elif orientation == "FE":
+            corners.append((height - y, width - x))
+        else:
+            raise ValueError(f"unknown orientation {orientation}")
+    (ax, ay), (bx, by) = corners
+    return (origin[0] + min(ax, bx), origin[1] + min(ay, by), origin[0] + max(ax, bx), origin[1] + max(ay, by))
+
+
+# DEF
+
+class Def:
+    def __init__(self, path):
+        self.path = path
+        self.lines = Path(path).read_text().splitlines(keepends=True)
+        self.units = 1000
+        self.components = {}
+        self.pins = {}
+        self.nets = {}
+        self.nets_begin = self.nets_end = None
+        section = None
+        index = 0
+        pin_text = []
+        while index < len(self.lines):
+            line = self.lines[index]
+            stripped = line.strip()
+            if stripped.startswith("UNITS DISTANCE MICRONS"):
+                self.units = int(stripped.split()[3])
+            elif re.match(r"(COMPONENTS|PINS|NETS|SPECIALNETS) ", stripped):
+                section = stripped.split()[0]
+                if section == "NETS":
+                    self.nets_begin = index
+            elif stripped.startswith("END ") and stripped.split()[1] == section:
+                if section == "NETS":
+                    self.nets_end = index
+                if section == "PINS" and pin_text:
+                    self.read_pin(" ".join(pin_text))
+                section = None
+            elif section == "COMPONENTS" and stripped.startswith("- "):
+                match = re.match(r"- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", stripped)
+                if match:
+                    self.components[match[1]] = (match[2], int(match[3]), int(match[4]), match[5])
+            elif section == "PINS":
+                if stripped.startswith("- ") and pin_text:
+                    self.read_pin(" ".join(pin_text))
+                    pin_text = []
+                pin_text.append(stripped)
+            elif section == "NETS" and stripped.startswith("- "):
+                start = index
+                while not self.lines[index].rstrip().endswith(";"):
+                    index += 1
+                text = "".join(self.lines[start:index + 1])
+                name = stripped.split()[1]
+                self.nets[name] = {"start": start, "end": index, "text": text}
+            index += 1
+
+    def read_pin(self, text):
+        name = text.split()[1]
+        net = re.search(r"\+ NET (\S+)", text)
+        layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+        placed = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", text)
+        if net and layer and placed:
+            self.pins[name] = {"net": net[1], "layer": layer[1], "box": tuple(int(layer[i]) for i in range(2, 6)),
+                               "origin": (int(placed[1]), int(placed[2])), "orient": placed[3]}
+
+
+def split_net(text):
+    """Header (name and connections, up to the routing) and routing elements of a net's text."""
+    body = text.strip()
+    if body.endswith(";"):
+        body = body[:-1]
+    match = re.search(r"\+ ROUTED ", body)
+    if not match:
+        return body, []
+    head = body[:match.start()]
+    routing = body[match.end():]
+    elements = [part.strip() for part in re.split(r"\sNEW\s", " " + routing) if part.strip()]
+    return head, elements
+
+
+def connections(head):
+    return re.findall(r"\( (\S+) (\S+) \)", head)
+
+
+def element_shapes(element, layers, vias, units):
+    """Boxes of one routing element, in database units, by layer."""
+    tokens = element.replace("(", " ( ").replace(")", " ) ").split()
+    layer = tokens[0]
+    position = 1
+    if tokens[position] == "TAPER":
+        position += 1
+    points = []
+    shapes = []
+    via = None
+    patch = None
+    while position < len(tokens):
+        token = tokens[position]
+        if token == "(":
+            values = []
+            position += 1
+            while tokens[position] != ")":
+                values.append(tokens[position])
+                position += 1
+            position += 1
+            if patch is not None:
+                patch = tuple(int(value) for value in values)
+                continue
+            x = points[-1][0] if values[0] == "*" else int(values[0])
+            y = points[-1][1] if values[1] == "*" else int(values[1])
+            extension = int(values[2]) if len(values) > 2 else None
+            points.append((x, y, extension))
+        elif token == "RECT":
+            patch = ()
+            position += 1
+        elif token == "TAPER" or token == "MASK":
+            position += 2 if token == "MASK" else 1
+        else:
+            via = token
+            position += 1
+    width = round(layers[layer]["width"] * units) if layers.get(layer, {}).get("width") else 0
+    half = width // 2
+    if patch:
+        x, y = points[0][:2]
+        shapes.append((layer, (x + patch[0], y + patch[1], x + patch[2], y + patch[3])))
+    elif len(points) >= 2:
+        for (x1, y1, e1), (x2, y2, e2) in zip(points, points[1:]):
+            first = half if e1 is None else e1
+            last = half if e2 is None else e2
+            if x1 == x2:
+                low, high = (y1 - first, y2 + last) if y1 <= y2 else (y2 - last, y1 + first)
+                shapes.append((layer, (x1 - half, low, x1 + half, high)))
+            else:
+                low, high = (x1 - first, x2 + last) if x1 <= x2 else (x2 - last, x1 + first)
+                shapes.append((layer, (low, y1 - half, high, y1 + half)))
+    if via:
+        if via not in vias:
+            raise KeyError(f"via {via} is not in the LEF")
+        x, y = points[-1][:2]
+        for via_layer, box in vias[via]:
+            shapes.append((via_layer, (x + round(box[0] * units), y + round(box[1] * units),
+                                       x + round(box[2] * units), y + round(box[3] * units))))
+    return shapes
+
+
+def touch(first, second):
+    return first[0] <= second[2] and second[0] <= first[2] and first[1] <= second[3] and second[1] <= first[3]
+
+
+class Wiring:
+    """A net's routing elements and the pins that they join."""
+
+    def __init__(self, def_file, lef, name, head, elements):
+        self.name = name
+        self.head = head
+        self.elements = elements
+        layers, vias, macros = lef
+        self.shapes = [element_shapes(element, layers, vias, def_file.units) for element in elements]
+        self.pins = {}
+        for instance, pin in connections(head):
+            self.pins[(instance, pin)] = pin_shapes(def_file, macros, instance, pin)
+
+    def graph(self, kept):
+        edges = defaultdict(set)
+        index = sorted(kept)
+        by_layer = defaultdict(list)
+        for element in index:
+            for layer, box in self.shapes[element]:
+                by_layer[layer].append((box, element))
+        for layer, items in by_layer.items():
+            items.sort()
+            for position, (box, element) in enumerate(items):
+                for other_box, other in items[position + 1:]:
+                    if other_box[0] > box[2]:
+                        break
+                    if other != element and touch(box, other_box):
+                        edges[element].add(other)
+                        edges[other].add(element)
+        return edges
+
+    def open_via(self, element, neighbours):
+        """A via whose top or bottom metal meets nothing but its own stack is a dangling end."""
+        metals = [layer for layer, box in self.shapes[element] if not layer.startswith("V")]
+        if len(metals) < 2:
+            return False
+        for metal in metals:
+            boxes = [box for layer, box in self.shapes[element] if layer == metal]
+            met = any(layer == metal and touch(box, other_box)
+                      for other in neighbours for layer, other_box in self.shapes[other] for box in boxes)
+            if not met:
+                return True
+        return False
+
+    def touching(self, element, pin_boxes):
+        return any(layer == pin_layer and touch(box, pin_box)
+                   for layer, box in self.shapes[element] for pin_layer, pin_box in pin_boxes)
+
+    def trim(self, removed_boxes):
+        """Drop the elements that only reached removed pins."""
+        return self.trim_from(set(range(len(self.elements))), removed_boxes)
+
+    def trim_from(self, kept, removed_boxes):
+        kept = set(kept)
+        edges = self.graph(kept)
+        current = [boxes for boxes in self.pins.values()]
+        # Elements on a removed pin would short it to its new net, so they go
+        # whatever they join; the dangling wire behind them follows
+        dropped = [element for element in kept if self.touching(element, removed_boxes)]
+        queue = []
+        for element in dropped:
+            kept.discard(element)
+            queue.extend(edges[element])
+        while queue:
+            element = queue.pop()
+            if element not in kept:
+                continue
+            if any(self.touching(element, boxes) for boxes in current):
+                continue
+            neighbours = [other for other in edges[element] if other in kept]
+            if len(neighbours) > 1 and not self.open_via(element, neighbours):
+                continue
+            kept.discard(element)
+            dropped.append(element)
+            queue.extend(neighbours)
+        return kept, dropped
+
+    def components(self, kept):
+        """Groups of pins joined by the kept elements, through wires and pins alike."""
+        edges = self.graph(kept)
+        parent = {}
+
+        def find(item):
+            while parent.setdefault(item, item) != item:
+                parent[item] = parent[parent[item]]
+                item = parent[item]
+            return item
+
+        def join(first, second):
+            parent[find(first)] = find(second)
+
+        for element in kept:
+            find(("element", element))
+            for other in edges[element]:
+                if other in kept:
+                    join(("element", element), ("element", other))
+        for pin, boxes in self.pins.items():
+            find(("pin", pin))
+            for element in kept:
+                if self.touching(element, boxes):
+                    join(("pin", pin), ("element", element))
+        groups = defaultdict(set)
+        for pin in self.pins:
+            groups[find(("pin", pin))].add(pin)
+        return groups
+
+
+def pin_shapes(def_file, macros, instance, pin):
+    if instance == "PIN":
+        data = def_file.pins.get(pin)
+        if data is None:
+            return []
+        box = data["box"]
+        x, y = data["origin"]
+        return [(data["layer"], (x + box[0], y + box[1], x + box[2], y + box[3]))]
+    master, x, y, orientation = def_file.components[instance]
+    macro = macros[master]
+    units = def_file.units
+    size = macro["size"]
+    shapes = []
+    for layer, box in macro["pins"].get(pin, []):
+        placed = place(box, (x / units, y / units), orientation, size)
+        shapes.append((layer, tuple(round(value * units) for value in placed)))
+    return shapes
+
+
+def centre(boxes):
+    xs = [(box[0] + box[2]) / 2 for layer, box in boxes]
+    ys = [(box[1] + box[3]) / 2 for layer, box in boxes]
+    return (sum(xs) / len(xs), sum(ys) / len(ys))
+
+
+def write_net(head, elements):
+    if not elements:
+        return head.rstrip() + " ;\n"
+    text = head.rstrip() + "\n      + ROUTED " + elements[0] + "\n"
+    for element in elements[1:]:
+        text += "      NEW " + element + "\n"
+    return text.rstrip("\n") + " ;\n"
+
+
+def replace_connections(head, keep):
+    """The net's header with only the given connections."""
+    first = head.index("(") if "(" in head else len(head)
+    name_part = head[:first].rstrip()
+    rest = re.sub(r"\( \S+ \S+ \)", "", head[first:]).strip()
+    pins = " ".join(f"( {instance} {pin} )" for instance, pin in keep)
+    return f"{name_part} {pins} {rest}".rstrip()
+
+
+# Steps
+
+def prepare(arguments):
+    """Trim the touched nets, and write the routing task of the new connections."""
+    lef = read_lef(arguments.lef)
+    start = Def(arguments.start)
+    edited = Def(arguments.edited)
+    plan = json.loads(Path(arguments.plan).read_text())
+    touched = set(plan["nets_touched"]) | set(plan["nets_added"])
+    names = {name.replace("\\", ""): name for name in edited.nets}
+    print(f"{len(touched)} nets touched by the plan; {len(edited.nets)} nets in the edited layout", flush=True)
+
+    trimmed_text = {}
+    scratch_text = {}
+    stubs = []
+    report = []
+    for plain in sorted(touched):
+        name = names.get(plain.replace("\\", ""))
+        if name is None:
+            raise KeyError(f"net {plain} of the plan is not in {arguments.edited}")
+        head, elements = split_net(edited.nets[name]["text"])
+        wiring = Wiring(edited, lef, name, head, elements)
+        old_pins = set()
+        if name in start.nets:
+            old_pins = set(connections(split_net(start.nets[name]["text"])[0]))
+        removed = old_pins - set(wiring.pins)
+        removed_boxes = [shape for instance, pin in removed for shape in pin_shapes(start, lef[2], instance, pin)]
+        kept, dropped = wiring.trim(removed_boxes) if removed_boxes else (set(range(len(elements))), [])
+        if removed and re.fullmatch(arguments.reroute, name):
+            # A spare group's tie wire runs over the taken spares' pins, so it is
+            # routed again whole, on free layers
+            dropped = sorted(range(len(elements)))
+            kept = set()
+        groups = wiring.components(kept)
+        # The group with the most old pins stays; every other pin is joined to it
+        main = None
+        for key, pins in groups.items():
+            score = len(pins & old_pins)
+            if score and (main is None or score > main[0]):
+                main = (score, key)
+        unjoined = set(wiring.pins)
+        if main is not None:
+            unjoined -= groups[main[1]]
+        lost = [pin for pin in unjoined if pin in old_pins]
+        if lost:
+            print(f"  {name}: old pins {' '.join(i + '/' + p for i, p in lost)} lost their wire with a removed pin")
+        kept_elements = [elements[index] for index in sorted(kept)]
+        trimmed_text[name] = write_net(head, kept_elements)
+        layers_dropped = sorted({elements[index].split()[0] for index in dropped})
+        entry = {"net": name, "elements": len(elements), "dropped": len(dropped), "layers_dropped": layers_dropped,
+                 "pins_cut_off": sorted(f"{i}/{p}" for i, p in lost),
+                 "pins_removed": sorted(f"{i}/{p}" for i, p in removed),
+                 "pins_added": sorted(f"{i}/{p}" for i, p in unjoined), "anchor": None}
+        if unjoined and kept_elements and main is not None:
+            # Route the new pins to the nearest joined pin, whose wire is left out
+            # of the routing task so that the new wire can land on it
+            targets = [pin for pin in wiring.pins if pin in unjoined]
+            spot = centre([shape for pin in targets for shape in wiring.pins[pin]])
+            joined = [pin for pin in groups[main[1]] if wiring.pins[pin]]
+            joined.sort(key=lambda pin: math.dist(spot, centre(wiring.pins[pin])))
+            # The anchor's own branch is left out of the task back to the
+            # junction, so that the router reaches the anchor as it did first.
+            # The nearest pin whose wire leaves it clear is taken, because a
+            # wire that runs on over a pin shuts in its access points.
+            choice = None
+            for anchor in joined:
+                anchor_boxes = wiring.pins[anchor]
+                others = {pin: boxes for pin, boxes in wiring.pins.items() if pin != anchor}
+                branch = Wiring.__new__(Wiring)
+                branch.shapes = wiring.shapes
+                branch.elements = wiring.elements
+                branch.pins = others
+                scratch_kept, _ = branch.trim_from(kept, anchor_boxes)
+                margin = round(arguments.anchor_clearance * edited.units)
+                near = [(layer, (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin))
+                        for layer, box in anchor_boxes]
+                near += [(upper, box) for layer, box in near for lower, upper in (("M1", "M2"), ("M1", "V1"))
+                         if layer == lower]
+                if not any(wiring.touching(index, near) for index in scratch_kept):
+                    choice = (anchor, scratch_kept)
+                    break
+            if choice is None:
+                anchor, scratch_kept = joined[0], branch.trim_from(kept, wiring.pins[joined[0]])[0]
+                print(f"  {name}: no pin of the net is clear of its own wire; {anchor[0]}/{anchor[1]} is taken")
+            else:
+                anchor, scratch_kept = choice
+            scratch_elements = [elements[index] for index in sorted(scratch_kept)]
+            stub = f"eco_stub_{len(stubs)}"
+            stubs.append({"stub": stub, "net": name, "pins": [list(pin) for pin in targets + [anchor]],
+                          "box": bounding_box([shape for pin in targets + [anchor] for shape in wiring.pins[pin]]
+                                              + [shape for index in sorted(kept - scratch_kept)
+                                                 for shape in wiring.shapes[index]])})
+            keep = [pin for pin in connections(head) if pin not in set(targets) | {anchor}]
+            scratch_text[name] = write_net(replace_connections(head, keep), scratch_elements)
+            scratch_text[stub] = write_net(f"    - {stub} " + " ".join(f"( {i} {p} )" for i, p in targets + [anchor])
+                                           + " + USE SIGNAL", [])
+            entry["anchor"] = f"{anchor[0]}/{anchor[1]}"
+            stubs[-1]["net_text"] = scratch_text[name]
+            stubs[-1]["stub_text"] = scratch_text[stub]
+        elif unjoined or (removed and not kept_elements and len(wiring.pins) > 1):
+            # A net without wire is routed whole
+            unjoined = set(wiring.pins)
+            entry["pins_added"] = sorted(f"{i}/{p}" for i, p in unjoined)
+            scratch_text[name] = write_net(head, [])
+            stubs.append({"stub": name, "net": name, "pins": [list(pin) for pin in wiring.pins], "whole": True})
+        else:
+            scratch_text[name] = trimmed_text[name]
+        report.append(entry)
+        print(f"  {name}: {len(elements)} elements, {len(dropped)} dropped, "
+              f"{len(unjoined)} pins to join" + (f" to {entry['anchor']}" if entry["anchor"] else ""))
+
+    write_def(edited, trimmed_text, {}, arguments.trimmed)
+    write_def(edited, scratch_text, {stub["stub"]: scratch_text[stub["stub"]] for stub in stubs
+                                     if not stub.get("whole")}, arguments.scratch)
+    Path(arguments.task).write_text(json.dumps({"stubs": stubs, "nets": report}, indent=1) + "\n")
+    print(f"wrote {arguments.trimmed}, {arguments.scratch} and {arguments.task}: "
+          f"{len(stubs)} connections to route")
+    return 0
+
+
+def write_def(design, replaced, added, path, blockages=()):
+    with open(path, "w") as out:
+        index = 0
+        special = next((number for number, line in enumerate(design.lines) if line.startswith("SPECIALNETS ")), None)
+        by_start = {net["start"]: (name, net["end"]) for name, net in design.nets.items() if name in replaced}
+        while index < len(design.lines):
+            line = design.lines[index]
+            if index == special and blockages:
+                out.write(f"BLOCKAGES {len(blockages)} ;\n")
+                for layer, box in blockages:
+                    out.write(f"    - LAYER {layer} RECT ( {box[0]} {box[1]} ) ( {box[2]} {box[3]} ) ;\n")
+                out.write("END BLOCKAGES\n")
+            if index == design.nets_begin:
+                count = len(design.nets) + len(added)
+                out.write(f"NETS {count} ;\n")
+                index += 1
+                continue
+            if index == design.nets_end:
+                for text in added.values():
+                    out.write(text)
+            if index in by_start:
+                name, end = by_start[index]
+                out.write(replaced[name])
+                index = end + 1
+                continue
+            out.write(line)
+            index += 1
+
+
+def bounding_box(shapes):
+    boxes = [box for layer, box in shapes]
+    return [min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes)]
+
+
+def batches(stubs, margin):
+    """Stubs in groups whose boxes lie apart, so that each group routes in one pass."""
+    groups = []
+    for stub in stubs:
+        box = stub["box"]
+        grown = (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
+        for group in groups:
+            if all(not touch(grown, other["box"]) and other["net"] != stub["net"] for other in group):
+                group.append(stub)
+                break
+        else:
+            groups.append([stub])
+    return groups
+
+
+def route(arguments):
+    """Route the new connections, pass by pass, and splice them into the trimmed layout."""
+    lef = read_lef(arguments.lef)
+    base = Def(arguments.trimmed)
+    task = json.loads(Path(arguments.task).read_text())
+    work = Path(arguments.work)
+    work.mkdir(parents=True, exist_ok=True)
+    current = {}
+    whole = [stub for stub in task["stubs"] if stub.get("whole")]
+    anchored = [stub for stub in task["stubs"] if not stub.get("whole")]
+    margin = round(arguments.batch_margin * base.units)
+    passes = ([whole] if whole else []) + batches(anchored, margin)
+    print(f"{len(whole)} nets routed whole and {len(anchored)} connections to old wires, in {len(passes)} passes",
+          flush=True)
+    for number, group in enumerate(passes):
+        replaced = dict(current)
+        added = {}
+        for stub in group:
+            if not stub.get("whole"):
+                replaced[stub["net"]] = rejoin(stub["net_text"], current.get(stub["net"]), base)
+                added[stub["stub"]] = stub["stub_text"]
+        task_def = work / f"pass_{number}.def"
+        routed_def = work / f"pass_{number}_routed.def"
+        # Keep the pins of later passes free, so that no wire of this pass runs
+        # over them and shuts in their access points
+        later = [tuple(pin) for other in passes[number + 1:] for stub in other for pin in stub["pins"]]
+        blocked = []
+        for instance, pin in later:
+            for layer, box in pin_shapes(base, lef[2], instance, pin):
+                if layer == "M1":
+                    blocked += [("M2", box), ("V1", box)]
+        write_def(base, replaced, added, task_def, blocked)
+        line = arguments.router.format(task=task_def, routed=routed_def, log=work / f"pass_{number}.log")
+        result = subprocess.run(line, shell=True)
+        if result.returncode != 0:
+            print(f"routing pass {number} failed; see {work / f'pass_{number}.log'}")
+            return 1
+        routed = Def(routed_def)
+        for stub in group:
+            name = stub["stub"]
+            if name not in routed.nets:
+                raise KeyError(f"pass {number} lacks {name}")
+            _, new_elements = split_net(routed.nets[name]["text"])
+            if not new_elements:
+                print(f"{name} was not routed")
+                return 1
+            net = stub["net"]
+            head, elements = split_net(current.get(net, base.nets[net]["text"]))
+            if not stub.get("whole"):
+                # Leave out new vias beside the net's own cuts, as far as the net
+                # stays in one piece
+                for spacing in (0.036, 0.018, 0.0):
+                    trial, dropped = drop_doubled_vias(elements, new_elements, lef, base.units, spacing)
+                    wiring = Wiring(base, lef, net, head, elements + trial)
+                    if len(wiring.components(set(range(len(elements) + len(trial))))) == 1:
+                        break
+                new_elements = trial
+                stub["vias_left_out"] = dropped
+            current[net] = write_net(head, elements + new_elements)
+            stub["elements_added"] = len(new_elements)
+            stub["layers_added"] = sorted({element.split()[0] for element in new_elements}
+                                          | {via_layer for element in new_elements for via_layer in via_cuts(element, lef)})
+        print(f"  pass {number}: {', '.join(stub['net'] for stub in group)}", flush=True)
+        violations = re.findall(r"Number of violations = (\d+)", Path(work / f"pass_{number}.log").read_text())
+        if violations and int(violations[-1]) > 0:
+            print(f"  pass {number} left {violations[-1]} router violations")
+
+    # Every pin of every touched net must be joined by its wire
+    for stub in task["stubs"]:
+        net = stub["net"]
+        head, elements = split_net(current[net])
+        wiring = Wiring(base, lef, net, head, elements)
+        groups = wiring.components(set(range(len(elements))))
+        if len(groups) != 1:
+            pieces = "; ".join(" ".join(f"{i}/{p}" for i, p in sorted(pins)) for pins in groups.values())
+            print(f"net {net} is in {len(groups)} pieces after the splice: {pieces}")
+            return 1
+    write_def(base, current, {}, arguments.output)
+    Path(arguments.task).write_text(json.dumps(task, indent=1) + "\n")
+    print(f"wrote {arguments.output}")
+    return 0
+
+
+def rejoin(net_text, current_text, base):
+    """The task's text of an anchored net, with the wires that earlier passes added."""
+    if current_text is None:
+        return net_text
+    head, elements = split_net(net_text)
+    _, now = split_net(current_text)
+    _, start = split_net(base.nets[head.split()[1]]["text"])
+    extra = [element for element in now if element not in start]
+    return write_net(head, elements + extra)
+
+
+def via_cuts(element, lef):
+    layers, vias, macros = lef
+    tokens = element.split()
+    return [layer for token in tokens if token in vias for layer, box in vias[token] if layers[layer]["type"] == "CUT"]
+
+
+def drop_doubled_vias(elements, new_elements, lef, units, cut_spacing):
+    """Leave out new vias whose cuts overlap or crowd the net's own cuts at the anchor."""
+    layers, vias, macros = lef
+    old_cuts = defaultdict(list)
+    for element in elements:
+        for layer, box in element_shapes(element, layers, vias, units):
+            if layers.get(layer, {}).get("type") == "CUT":
+                old_cuts[layer].append(box)
+    spacing = round(cut_spacing * units)
+    kept = []
+    dropped = 0
+    for element in new_elements:
+        shapes = element_shapes(element, layers, vias, units)
+        crowded = False
+        for layer, box in shapes:
+            if layers.get(layer, {}).get("type") != "CUT":
+                continue
+            grown = (box[0] - spacing + 1, box[1] - spacing + 1, box[2] + spacing - 1, box[3] + spacing - 1) \
+                if spacing else box
+            if any(touch(grown, old) for old in old_cuts[layer]):
+                crowded = True
+        if crowded:
+            dropped += 1
+        else:
+            kept.append(element)
+    return kept, dropped
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Trim, route and splice the wires of a metal-only change")
+    commands = parser.add_subparsers(dest="command", required=True)
+    first = commands.add_parser("prepare")
+    first.add_argument("--lef", nargs="+", required=True)
+    first.add_argument("--start", required=True, help="routed DEF before the change")
+    first.add_argument("--edited", required=True, help="DEF with the new connections and the old wires")
+    first.add_argument("--plan", required=True)
+    first.add_argument("--trimmed", required=True)
+    first.add_argument("--scratch", required=True)
+    first.add_argument("--task", required=True)
+    first.add_argument("--anchor-clearance", type=float, default=0.1,
+                       help="um around an anchor pin that its own remaining wire must keep clear")
+    first.add_argument("--reroute", default=r"spare_g\d+_tie",
+                       help="nets that are routed again whole when they lose a pin")
+    second = commands.add_parser("route")
+    second.add_argument("--lef", nargs="+", required=True)
+    second.add_argument("--trimmed", required=True)
+    second.add_argument("--task", required=True)
+    second.add_argument("--router", required=True, help="command that routes {task} into {routed}, logging to {log}")
+    second.add_argument("--work", required=True)
+    second.add_argument("--batch-margin", type=float, default=5.0,
+                        help="um between the connections that one pass routes")
+    second.add_argument("--output", required=True)
+    arguments = parser.parse_args()
+    return prepare(arguments) if arguments.command == "prepare" else route(arguments)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
