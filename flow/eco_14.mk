@@ -50,11 +50,15 @@ E14_LIBS := $(subst build/qpa_tile/qpa_tile_slow.lib,build/qpa_tile_13/qpa_tile_
 E14_SPARE_MASTERS := INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R \
 	AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R AO22x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R
 E14_TOP_LAYER := M5
+# Address registers whose decodes the change reads, run through every value
+# when the patched and routed nets are matched
+E14_EXHAUSTIVE := 'u_control_regs[.]write_address\\\[([0-9]+)\\\].*' 'u_control_regs[.]read_address\\\[([0-9]+)\\\].*'
+
 E14_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(SRAM_LEFS) build/qpa_tile_13/qpa_tile.lef
 E14_ENV = LEVEL=qpa_array_13 TOP=qpa_array BUILD_DIR=$(E14_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
 	SDC_FILE=$(SDC_qpa_array) TILE_LEF=build/qpa_tile_13/qpa_tile.lef TILE_LIB=build/qpa_tile_13/qpa_tile_slow.lib
-E14_ROUTER = $(E14_ENV) ROUTE_TASK_DEF={task} ROUTED_TASK_DEF={routed} ECO_TOP_LAYER=$(E14_TOP_LAYER) \
+E14_ROUTER = $(E14_ENV) ROUTE_TASK_DEF={task} ROUTED_TASK_DEF={routed} ROUTE_NETS={nets} ECO_TOP_LAYER=$(E14_TOP_LAYER) \
 	ECO_ROUTE_ITERATIONS=64 $(LAYOUT) flow/eco_14_route.tcl > {log} 2>&1
 
 .PHONY: eco-14 eco-14-plan eco-14-equivalence
@@ -68,12 +72,13 @@ $(E14_BUILD)/eco_plan.json: $(E14_BUILD)/stamps/eco_plan.hash
 	python3 flow/eco_spares.py --routed $(E14_START)/6_final.v --def $(E14_START)/6_final.def \
 	  --patched $(E14_BUILD)/1_synth.v --liberty $(E14_LIBS) --spares $(E14_START)/spares.txt \
 	  --chains $(E14_START)/scan_chains.txt --inserted 'scan_out*' --work $(E14_BUILD) \
-	  --remap "$(REMAP_COMMAND)" --spare-masters $(E14_SPARE_MASTERS) > $(E14_BUILD)/logs/eco_plan.log 2>&1 \
+	  --remap "$(REMAP_COMMAND)" --spare-masters $(E14_SPARE_MASTERS) --exhaustive $(E14_EXHAUSTIVE) \
+	  > $(E14_BUILD)/logs/eco_plan.log 2>&1 \
 	  || { tail -20 $(E14_BUILD)/logs/eco_plan.log; exit 1; }
 	@tail -2 $(E14_BUILD)/logs/eco_plan.log
 
 $(E14_BUILD)/stamps/eco_plan.hash: FORCE $(E14_BUILD)/1_synth.v $(E14_START)/6_final.odb
-	@$(call STAMP,flow/eco_spares.py flow/eco_patch.py tools/eco_remap.tcl tools/eco.mk $(E14_BUILD)/1_synth.v \
+	@$(call STAMP,flow/eco_spares.py flow/eco_patch.py flow/eco_14.mk tools/eco_remap.tcl tools/remap.mk $(E14_BUILD)/1_synth.v \
 	  $(E14_START)/6_final.v $(E14_START)/6_final.def $(E14_START)/spares.txt $(E14_START)/scan_chains.txt $(E14_LIBS),\
 	  $(E14_SPARE_MASTERS))
 
@@ -87,12 +92,28 @@ $(E14_BUILD)/6_final.odb: $(E14_BUILD)/stamps/6_final.hash
 	  --plan $(E14_BUILD)/eco_plan.json --trimmed $(E14_BUILD)/eco_2_trimmed.def --scratch $(E14_BUILD)/eco_2_scratch.def \
 	  --task $(E14_BUILD)/eco_route_task.json > $(E14_BUILD)/logs/eco_2_prepare.log 2>&1 \
 	  || { tail -20 $(E14_BUILD)/logs/eco_2_prepare.log; exit 1; }
-	rm -rf $(E14_BUILD)/eco_route
-	python3 flow/eco_wires.py route --lef $(E14_LEFS) --trimmed $(E14_BUILD)/eco_2_trimmed.def \
-	  --task $(E14_BUILD)/eco_route_task.json --work $(E14_BUILD)/eco_route --output $(E14_BUILD)/eco_4_spliced.def \
-	  --router "$(E14_ROUTER)" > $(E14_BUILD)/logs/eco_3_route.log 2>&1 || { tail -20 $(E14_BUILD)/logs/eco_3_route.log; exit 1; }
-	$(E14_ENV) ECO_DEF=$(E14_BUILD)/eco_4_spliced.def STAGE_OUTPUT=$(E14_BUILD)/eco_4_spliced \
-	  $(LAYOUT) flow/eco_14_load.tcl > $(E14_BUILD)/logs/eco_4_load.log 2>&1 || { tail -20 $(E14_BUILD)/logs/eco_4_load.log; exit 1; }
+	rm -f $(E14_BUILD)/eco_avoid.txt
+	for round in 1 2 3; do \
+	  rm -rf $(E14_BUILD)/eco_route && \
+	  python3 flow/eco_wires.py route --lef $(E14_LEFS) --trimmed $(E14_BUILD)/eco_2_trimmed.def \
+	    --task $(E14_BUILD)/eco_route_task.json --work $(E14_BUILD)/eco_route --output $(E14_BUILD)/eco_4_spliced.def \
+	    --avoid $(E14_BUILD)/eco_avoid.txt --router "$(E14_ROUTER)" > $(E14_BUILD)/logs/eco_3_route_$$round.log 2>&1 \
+	    || { tail -20 $(E14_BUILD)/logs/eco_3_route_$$round.log; exit 1; }; \
+	  $(E14_ENV) ECO_DEF=$(E14_BUILD)/eco_4_spliced.def STAGE_OUTPUT=$(E14_BUILD)/eco_4_spliced \
+	    $(LAYOUT) flow/eco_14_load.tcl > $(E14_BUILD)/logs/eco_4_load.log 2>&1 || { tail -20 $(E14_BUILD)/logs/eco_4_load.log; exit 1; }; \
+	  test $$round = 3 && break; \
+	  STAGE_INPUT=$(E14_BUILD)/eco_4_spliced.odb CHECK_THREADS=$(LAYOUT_THREADS) \
+	    DRC_REPORT=$(E14_BUILD)/reports/eco_round_$${round}_drc.rpt \
+	    $(LAYOUT) flow/eco_14_check.tcl > $(E14_BUILD)/logs/eco_round_$${round}_check.log 2>&1 \
+	    || { tail -20 $(E14_BUILD)/logs/eco_round_$${round}_check.log; exit 1; }; \
+	  grep -q "violation type" $(E14_BUILD)/reports/eco_round_$${round}_drc.rpt || break; \
+	  python3 flow/eco_wires.py violations --task $(E14_BUILD)/eco_route_task.json \
+	    --report $(E14_BUILD)/reports/eco_round_$${round}_drc.rpt --output $(E14_BUILD)/eco_avoid.txt; \
+	  python3 flow/eco_wires.py prepare --lef $(E14_LEFS) --start $(E14_START)/6_final.def --edited $(E14_BUILD)/eco_1_edit.def \
+	    --plan $(E14_BUILD)/eco_plan.json --trimmed $(E14_BUILD)/eco_2_trimmed.def --scratch $(E14_BUILD)/eco_2_scratch.def \
+	    --task $(E14_BUILD)/eco_route_task.json > $(E14_BUILD)/logs/eco_2_prepare.log 2>&1 \
+	    || { tail -20 $(E14_BUILD)/logs/eco_2_prepare.log; exit 1; }; \
+	done
 	python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['nets_touched']))" \
 	  $(E14_BUILD)/eco_plan.json > $(E14_BUILD)/eco_touched.txt
 	$(E14_ENV) STAGE_INPUT=$(E14_BUILD)/eco_4_spliced.odb STAGE_OUTPUT=$(E14_BUILD)/6_final ECO_TOUCHED=$(E14_BUILD)/eco_touched.txt \
@@ -104,9 +125,25 @@ $(E14_BUILD)/6_final.odb: $(E14_BUILD)/stamps/6_final.hash
 $(E14_BUILD)/6_final.odb: LAYOUT_THREADS := 8
 
 $(E14_BUILD)/stamps/6_final.hash: FORCE $(E14_BUILD)/eco_plan.json $(E14_START)/6_final.odb
-	@$(call STAMP,flow/eco_14_edit.tcl flow/eco_wires.py flow/eco_14_route.tcl flow/eco_14_load.tcl flow/eco_14_final.tcl \
+	@$(call STAMP,flow/eco_14_edit.tcl flow/eco_wires.py flow/eco_14_route.tcl flow/eco_14_load.tcl flow/eco_14_final.tcl flow/eco_14_check.tcl \
 	  flow/eco_masks.py flow/open.tcl flow/stage_report.tcl flow/settings/common.tcl flow/settings/back_end.tcl \
 	  $(E14_BUILD)/eco_plan.json $(E14_BUILD)/eco_edits.tcl $(E14_START)/6_final.odb $(E14_START)/6_final.def $(E14_LEFS) \
 	  $(SDC_qpa_array),$(LAYOUT_EXE) $(E14_TOP_LAYER))
 
 build/qpa_array_14/stamps/6_final_gds.hash: build/qpa_tile_13/6_final.gds build/qpa_tile_13/qpa_tile.lef
+
+# Picture of the taken spares and the new wires in the west of the top region
+.PHONY: eco-14-image
+eco-14-image: $(E14_BUILD)/6_final.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) TILE_LEF=build/qpa_tile_13/qpa_tile.lef IMAGE_DEF=$(E14_BUILD)/6_final.def \
+	  TAKEN=$(E14_BUILD)/spares_taken.txt IMAGE_AREA='0 35 75 175' IMAGE_FILE=doc/images/qpa_array_14_spares_taken.png \
+	  QT_QPA_PLATFORM=offscreen openroad -gui flow/eco_14_image.tcl > $(E14_BUILD)/logs/spares_taken_image.log 2>&1 \
+	  || { tail -20 $(E14_BUILD)/logs/spares_taken_image.log; exit 1; }
+	@grep "^Highlighted" $(E14_BUILD)/logs/spares_taken_image.log
+
+# Prove the edited netlist equal to the patched RTL
+eco-14-equivalence: $(E14_BUILD)/6_final.odb
+	python3 tests/equivalence/prove.py qpa_array --layout $(E14_BUILD)/6_final.def \
+	  --platform $(PLATFORM_DIR) --tile-lef build/qpa_tile_13/qpa_tile.lef --rtl $(RTL_qpa_array_14) \
+	  --blackbox $(BLACKBOXES_qpa_array_14) --stages $(E14_BUILD)/synth_stages --output build/equivalence/$(E14_LEVEL) \
+	  --threads $(PROOF_THREADS) --budget $(PROOF_BUDGET)

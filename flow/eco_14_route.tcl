@@ -21,6 +21,12 @@ set_thread_count $route_threads
 # The router moves plain neighbours to clear its own violations, but leaves
 # the wires of special nets alone, so every net with wire is made special and
 # only the nets without wire are routed.
+set route_file [open $::env(ROUTE_NETS)]
+set route_nets [dict create]
+foreach name [split [string trim [read $route_file]] "\n"] {
+  dict set route_nets $name 1
+}
+close $route_file
 set unrouted 0
 set held 0
 foreach net [$block getNets] {
@@ -30,11 +36,14 @@ foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
     $net setSpecial
     incr held
-  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+  } elseif {[dict exists $route_nets [$net getName]]} {
     incr unrouted
   } else {
     $net setSpecial
   }
+}
+if {$unrouted != [dict size $route_nets]} {
+  error "the task lists [dict size $route_nets] nets to route, but $unrouted of them are there without wire"
 }
 puts "Nets to route: $unrouted, nets held: $held"
 global_route -allow_congestion -congestion_report_file $build_dir/reports/eco_congestion.rpt

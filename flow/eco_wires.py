@@ -285,6 +285,22 @@ class Wiring:
                         edges[other].add(element)
         return edges
 
+    def floating(self):
+        """Elements that reach no pin through the wire."""
+        kept = set(range(len(self.elements)))
+        edges = self.graph(kept)
+        reached = set()
+        stack = [element for element in kept
+                 if any(self.touching(element, boxes) for boxes in self.pins.values())]
+        reached.update(stack)
+        while stack:
+            element = stack.pop()
+            for other in edges[element]:
+                if other not in reached:
+                    reached.add(other)
+                    stack.append(other)
+        return kept - reached
+
     def open_via(self, element, neighbours):
         """A via whose top or bottom metal meets nothing but its own stack is a dangling end."""
         metals = [layer for layer, box in self.shapes[element] if not layer.startswith("V")]
@@ -303,20 +319,34 @@ class Wiring:
                    for layer, box in self.shapes[element] for pin_layer, pin_box in pin_boxes)
 
     def trim(self, removed_boxes):
-        """Drop the elements that only reached removed pins."""
-        return self.trim_from(set(range(len(self.elements))), removed_boxes)
+        """Drop the elements on removed pins, and what no pin reaches any more."""
+        return self.trim_from(set(range(len(self.elements))), removed_boxes, prune=False)
 
-    def trim_from(self, kept, removed_boxes):
+    def trim_from(self, kept, removed_boxes, prune=True):
         kept = set(kept)
         edges = self.graph(kept)
         current = [boxes for boxes in self.pins.values()]
         # Elements on a removed pin would short it to its new net, so they go
-        # whatever they join; the dangling wire behind them follows
+        # whatever they join. The wire behind them stays as a dangling end, which
+        # keeps its area, and only pieces cut off from every pin go too.
         dropped = [element for element in kept if self.touching(element, removed_boxes)]
         queue = []
         for element in dropped:
             kept.discard(element)
             queue.extend(edges[element])
+        if not prune:
+            pinned = set()
+            stack = [element for element in kept
+                     if any(self.touching(element, boxes) for boxes in self.pins.values())]
+            pinned.update(stack)
+            while stack:
+                element = stack.pop()
+                for other in edges[element]:
+                    if other in kept and other not in pinned:
+                        pinned.add(other)
+                        stack.append(other)
+            floating = kept - pinned
+            return pinned, dropped + sorted(floating)
         while queue:
             element = queue.pop()
             if element not in kept:
@@ -450,7 +480,16 @@ def prepare(arguments):
         lost = [pin for pin in unjoined if pin in old_pins]
         if lost:
             print(f"  {name}: old pins {' '.join(i + '/' + p for i, p in lost)} lost their wire with a removed pin")
-        kept_elements = [elements[index] for index in sorted(kept)]
+        # A via that stood on a removed pin leaves its upper metal behind as a
+        # patch, so that the wire above keeps its shape and no new line end or
+        # small piece appears
+        patches = []
+        if kept and not re.fullmatch(arguments.reroute, name):
+            for index in dropped:
+                patch = via_top_patch(elements[index], lef, edited.units, removed_boxes)
+                if patch:
+                    patches.append(patch)
+        kept_elements = [elements[index] for index in sorted(kept)] + patches
         trimmed_text[name] = write_net(head, kept_elements)
         layers_dropped = sorted({elements[index].split()[0] for index in dropped})
         entry = {"net": name, "elements": len(elements), "dropped": len(dropped), "layers_dropped": layers_dropped,
@@ -462,13 +501,13 @@ def prepare(arguments):
             # of the routing task so that the new wire can land on it
             targets = [pin for pin in wiring.pins if pin in unjoined]
             spot = centre([shape for pin in targets for shape in wiring.pins[pin]])
-            joined = [pin for pin in groups[main[1]] if wiring.pins[pin]]
+            joined = [pin for pin in groups[main[1]] if wiring.pins[pin] and pin[0] != "PIN"]
             joined.sort(key=lambda pin: math.dist(spot, centre(wiring.pins[pin])))
             # The anchor's own branch is left out of the task back to the
             # junction, so that the router reaches the anchor as it did first.
             # The nearest pin whose wire leaves it clear is taken, because a
             # wire that runs on over a pin shuts in its access points.
-            choice = None
+            candidates = []
             for anchor in joined:
                 anchor_boxes = wiring.pins[anchor]
                 others = {pin: boxes for pin, boxes in wiring.pins.items() if pin != anchor}
@@ -482,33 +521,37 @@ def prepare(arguments):
                         for layer, box in anchor_boxes]
                 near += [(upper, box) for layer, box in near for lower, upper in (("M1", "M2"), ("M1", "V1"))
                          if layer == lower]
-                if not any(wiring.touching(index, near) for index in scratch_kept):
-                    choice = (anchor, scratch_kept)
-                    break
-            if choice is None:
-                anchor, scratch_kept = joined[0], branch.trim_from(kept, wiring.pins[joined[0]])[0]
-                print(f"  {name}: no pin of the net is clear of its own wire; {anchor[0]}/{anchor[1]} is taken")
-            else:
-                anchor, scratch_kept = choice
-            scratch_elements = [elements[index] for index in sorted(scratch_kept)]
+                clear = not any(wiring.touching(index, near) for index in scratch_kept)
+                candidates.append((not clear, len(candidates), anchor, scratch_kept))
+            candidates.sort(key=lambda item: item[:2])
+            if candidates[0][0]:
+                print(f"  {name}: no pin of the net is clear of its own wire; the nearest is taken")
             stub = f"eco_stub_{len(stubs)}"
-            stubs.append({"stub": stub, "net": name, "pins": [list(pin) for pin in targets + [anchor]],
-                          "box": bounding_box([shape for pin in targets + [anchor] for shape in wiring.pins[pin]]
-                                              + [shape for index in sorted(kept - scratch_kept)
-                                                 for shape in wiring.shapes[index]])})
-            keep = [pin for pin in connections(head) if pin not in set(targets) | {anchor}]
-            scratch_text[name] = write_net(replace_connections(head, keep), scratch_elements)
-            scratch_text[stub] = write_net(f"    - {stub} " + " ".join(f"( {i} {p} )" for i, p in targets + [anchor])
-                                           + " + USE SIGNAL", [])
-            entry["anchor"] = f"{anchor[0]}/{anchor[1]}"
-            stubs[-1]["net_text"] = scratch_text[name]
-            stubs[-1]["stub_text"] = scratch_text[stub]
+            options = []
+            for _, _, anchor, scratch_kept in candidates[:arguments.anchors]:
+                scratch_elements = [elements[index] for index in sorted(scratch_kept)] + patches
+                keep = [pin for pin in connections(head) if pin not in set(targets) | {anchor}]
+                options.append({
+                    "anchor": f"{anchor[0]}/{anchor[1]}",
+                    "pins": [list(pin) for pin in targets + [anchor]],
+                    "box": bounding_box([shape for pin in targets + [anchor] for shape in wiring.pins[pin]]
+                                        + [shape for index in sorted(kept - scratch_kept)
+                                           for shape in wiring.shapes[index]]),
+                    "net_text": write_net(replace_connections(head, keep), scratch_elements),
+                    "stub_text": write_net(f"    - {stub} " + " ".join(f"( {i} {p} )" for i, p in targets + [anchor])
+                                           + " + USE SIGNAL", []),
+                    "branch": [elements[index] for index in sorted(kept - scratch_kept)]})
+            stubs.append({"stub": stub, "net": name, "options": options[1:], **options[0]})
+            scratch_text[name] = options[0]["net_text"]
+            scratch_text[stub] = options[0]["stub_text"]
+            entry["anchor"] = options[0]["anchor"]
         elif unjoined or (removed and not kept_elements and len(wiring.pins) > 1):
             # A net without wire is routed whole
             unjoined = set(wiring.pins)
             entry["pins_added"] = sorted(f"{i}/{p}" for i, p in unjoined)
             scratch_text[name] = write_net(head, [])
-            stubs.append({"stub": name, "net": name, "pins": [list(pin) for pin in wiring.pins], "whole": True})
+            stubs.append({"stub": name, "net": name, "pins": [list(pin) for pin in wiring.pins], "whole": True,
+                          "box": bounding_box([shape for boxes in wiring.pins.values() for shape in boxes])})
         else:
             scratch_text[name] = trimmed_text[name]
         report.append(entry)
@@ -524,13 +567,31 @@ def prepare(arguments):
     return 0
 
 
-def write_def(design, replaced, added, path, blockages=()):
+def write_def(design, replaced, added, path, blockages=(), special_pins_last=False):
     with open(path, "w") as out:
         index = 0
+        if special_pins_last:
+            pins_begin = next(number for number, line in enumerate(design.lines) if line.startswith("PINS "))
+            pins_end = next(number for number, line in enumerate(design.lines) if line.startswith("END PINS"))
+            entries = []
+            for number in range(pins_begin + 1, pins_end):
+                if design.lines[number].lstrip().startswith("- "):
+                    entries.append([])
+                entries[-1].append(design.lines[number])
+            # The database that reads the file keeps the pins in its order, so the
+            # supply pins go last, where the routed start had them
+            ordered = [entry for entry in entries if "+ SPECIAL" not in entry[0]] + \
+                [entry for entry in entries if "+ SPECIAL" in entry[0]]
         special = next((number for number, line in enumerate(design.lines) if line.startswith("SPECIALNETS ")), None)
         by_start = {net["start"]: (name, net["end"]) for name, net in design.nets.items() if name in replaced}
         while index < len(design.lines):
             line = design.lines[index]
+            if special_pins_last and index == pins_begin:
+                out.write(line)
+                for entry in ordered:
+                    out.write("".join(entry))
+                index = pins_end
+                continue
             if index == special and blockages:
                 out.write(f"BLOCKAGES {len(blockages)} ;\n")
                 for layer, box in blockages:
@@ -551,6 +612,25 @@ def write_def(design, replaced, added, path, blockages=()):
                 continue
             out.write(line)
             index += 1
+
+
+def via_top_patch(element, lef, units, removed_boxes):
+    """The upper metal of a via element as a patch, when it clears the removed pins."""
+    layers, vias, macros = lef
+    tokens = element.replace("(", " ( ").replace(")", " ) ").split()
+    names = [token for token in tokens if token in vias]
+    if not names or "RECT" in tokens:
+        return None
+    numbers = [token for token in tokens if re.fullmatch(r"-?\d+", token)]
+    x, y = int(numbers[-2]), int(numbers[-1])
+    metals = [layer for layer, box in vias[names[0]] if layers[layer]["type"] == "ROUTING"]
+    top = max(metals, key=lambda layer: list(layers).index(layer))
+    boxes = [box for layer, box in vias[names[0]] if layer == top]
+    box = tuple(round(value * units) for value in boxes[0])
+    placed = (x + box[0], y + box[1], x + box[2], y + box[3])
+    if any(layer == top and touch(placed, other) for layer, other in removed_boxes):
+        return None
+    return f"{top} ( {x} {y} ) RECT ( {box[0]} {box[1]} {box[2]} {box[3]} )"
 
 
 def bounding_box(shapes):
@@ -582,13 +662,37 @@ def route(arguments):
     work = Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
     current = {}
+    # Connections whose anchor left a rule violation in an earlier round go to
+    # their next anchor
+    # The first time, the new wire keeps its cuts clear of the old branch's; each
+    # later time the connection moves to the next anchor.
+    rounds = defaultdict(int)
+    if arguments.avoid and Path(arguments.avoid).exists():
+        for name in Path(arguments.avoid).read_text().split():
+            rounds[name] += 1
+    avoid = set(rounds)
+    for stub in task["stubs"]:
+        if stub["net"] not in avoid or stub.get("whole"):
+            continue
+        for _ in range(rounds[stub["net"]] - 1):
+            if stub.get("options"):
+                stub.update(stub["options"].pop(0))
+        print(f"  {stub['net']}: its new wire crowded the old one in {rounds[stub['net']]} rounds; it is joined "
+              f"at {stub['anchor']} with its cuts clear of the old branch's")
     whole = [stub for stub in task["stubs"] if stub.get("whole")]
     anchored = [stub for stub in task["stubs"] if not stub.get("whole")]
     margin = round(arguments.batch_margin * base.units)
-    passes = ([whole] if whole else []) + batches(anchored, margin)
-    print(f"{len(whole)} nets routed whole and {len(anchored)} connections to old wires, in {len(passes)} passes",
-          flush=True)
-    for number, group in enumerate(passes):
+    spacing = round(arguments.conflict_spacing * base.units)
+    # Every connection is routed in a first pass. A new wire that comes near the
+    # branch that another net's anchor left out of the task would touch that
+    # branch once it is back, so such connections are routed again in later
+    # passes, apart, with every other wire held.
+    passes = [whole + anchored]
+    print(f"{len(whole)} nets routed whole and {len(anchored)} connections to old wires", flush=True)
+    number = -1
+    while number + 1 < len(passes):
+        number += 1
+        group = passes[number]
         replaced = dict(current)
         added = {}
         for stub in group:
@@ -600,18 +704,52 @@ def route(arguments):
         # Keep the pins of later passes free, so that no wire of this pass runs
         # over them and shuts in their access points
         later = [tuple(pin) for other in passes[number + 1:] for stub in other for pin in stub["pins"]]
+        # The pins of connections routed again stay free in every pass before theirs
         blocked = []
+        # Keep new cuts clear of the cuts of a crowded anchor's own branch, which
+        # comes back once the new wire is spliced in
+        clearance = round(arguments.cut_clearance * base.units)
+        for stub in group:
+            if stub["net"] in avoid and not stub.get("whole"):
+                for element in stub["branch"]:
+                    for layer, box in element_shapes(element, lef[0], lef[1], base.units):
+                        if lef[0].get(layer, {}).get("type") == "CUT":
+                            blocked.append((layer, (box[0] - clearance, box[1] - clearance,
+                                                    box[2] + clearance, box[3] + clearance)))
         for instance, pin in later:
             for layer, box in pin_shapes(base, lef[2], instance, pin):
                 if layer == "M1":
                     blocked += [("M2", box), ("V1", box)]
         write_def(base, replaced, added, task_def, blocked)
-        line = arguments.router.format(task=task_def, routed=routed_def, log=work / f"pass_{number}.log")
+        nets_file = work / f"pass_{number}.nets"
+        nets_file.write_text("\n".join(stub["stub"] for stub in group) + "\n")
+        line = arguments.router.format(task=task_def, routed=routed_def, log=work / f"pass_{number}.log",
+                                       nets=nets_file)
         result = subprocess.run(line, shell=True)
         if result.returncode != 0:
             print(f"routing pass {number} failed; see {work / f'pass_{number}.log'}")
             return 1
         routed = Def(routed_def)
+        if number == 0:
+            branches = [(stub["net"], shape) for stub in anchored for element in stub["branch"]
+                        for shape in element_shapes(element, lef[0], lef[1], base.units)]
+            again = []
+            for stub in group:
+                _, new_elements = split_net(routed.nets[stub["stub"]]["text"]) \
+                    if stub["stub"] in routed.nets else (None, [])
+                if not new_elements:
+                    again.append(stub)
+                    continue
+                shapes = [shape for element in new_elements
+                          for shape in element_shapes(element, lef[0], lef[1], base.units)]
+                if any(net != stub["net"] and layer == other_layer
+                       and touch((box[0] - spacing, box[1] - spacing, box[2] + spacing, box[3] + spacing), other)
+                       for layer, box in shapes for net, (other_layer, other) in branches):
+                    again.append(stub)
+            group = [stub for stub in group if stub not in again]
+            passes += batches(again, margin)
+            print(f"  pass 0: {len(group)} connections kept, {len(again)} come near another net's anchor "
+                  f"or were left unrouted, and are routed again in {len(passes) - 1} passes", flush=True)
         for stub in group:
             name = stub["stub"]
             if name not in routed.nets:
@@ -625,13 +763,19 @@ def route(arguments):
             if not stub.get("whole"):
                 # Leave out new vias beside the net's own cuts, as far as the net
                 # stays in one piece
-                for spacing in (0.036, 0.018, 0.0):
-                    trial, dropped = drop_doubled_vias(elements, new_elements, lef, base.units, spacing)
+                for cut_spacing in (0.036, 0.018, 0.0):
+                    trial, dropped = drop_doubled_vias(elements, new_elements, lef, base.units, cut_spacing)
                     wiring = Wiring(base, lef, net, head, elements + trial)
                     if len(wiring.components(set(range(len(elements) + len(trial))))) == 1:
                         break
                 new_elements = trial
                 stub["vias_left_out"] = dropped
+                # Drop new pieces that the left-out vias cut off from every pin
+                wiring = Wiring(base, lef, net, head, elements + new_elements)
+                floating = wiring.floating()
+                new_elements = [element for index, element in enumerate(new_elements)
+                                if len(elements) + index not in floating]
+                stub["pieces_left_out"] = len(floating)
             current[net] = write_net(head, elements + new_elements)
             stub["elements_added"] = len(new_elements)
             stub["layers_added"] = sorted({element.split()[0] for element in new_elements}
@@ -651,7 +795,7 @@ def route(arguments):
             pieces = "; ".join(" ".join(f"{i}/{p}" for i, p in sorted(pins)) for pins in groups.values())
             print(f"net {net} is in {len(groups)} pieces after the splice: {pieces}")
             return 1
-    write_def(base, current, {}, arguments.output)
+    write_def(base, current, {}, arguments.output, special_pins_last=True)
     Path(arguments.task).write_text(json.dumps(task, indent=1) + "\n")
     print(f"wrote {arguments.output}")
     return 0
@@ -672,6 +816,28 @@ def via_cuts(element, lef):
     layers, vias, macros = lef
     tokens = element.split()
     return [layer for token in tokens if token in vias for layer, box in vias[token] if layers[layer]["type"] == "CUT"]
+
+
+def crowded(elements, new_elements, lef, units, gap=20):
+    """True where a new metal shape comes within a gap of the net's old metal without touching it."""
+    layers, vias, macros = lef
+    old = defaultdict(list)
+    for element in elements:
+        for layer, box in element_shapes(element, layers, vias, units):
+            if layers.get(layer, {}).get("type") == "ROUTING":
+                old[layer].append(box)
+    for element in new_elements:
+        for layer, box in element_shapes(element, layers, vias, units):
+            if layers.get(layer, {}).get("type") != "ROUTING":
+                continue
+            for other in old[layer]:
+                if touch(box, other):
+                    continue
+                dx = max(other[0] - box[2], box[0] - other[2], 0)
+                dy = max(other[1] - box[3], box[1] - other[3], 0)
+                if max(dx, dy) < gap:
+                    return True
+    return False
 
 
 def drop_doubled_vias(elements, new_elements, lef, units, cut_spacing):
@@ -702,6 +868,20 @@ def drop_doubled_vias(elements, new_elements, lef, units, cut_spacing):
     return kept, dropped
 
 
+def violations(arguments):
+    """Nets of the routing task that a rule check finds violations on by themselves."""
+    task = json.loads(Path(arguments.task).read_text())
+    anchored = {stub["net"] for stub in task["stubs"] if not stub.get("whole")}
+    nets = set()
+    for match in re.finditer(r"srcs:((?: net:\S+)+)", Path(arguments.report).read_text()):
+        names = [name[4:] for name in match[1].split()]
+        nets.update(name for name in names if name in anchored)
+    earlier = Path(arguments.output).read_text() if Path(arguments.output).exists() else ""
+    Path(arguments.output).write_text(earlier + "".join(f"{name}\n" for name in sorted(nets)))
+    print(f"{len(nets)} anchored nets with rule violations: {' '.join(sorted(nets))}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Trim, route and splice the wires of a metal-only change")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -713,6 +893,7 @@ def main():
     first.add_argument("--trimmed", required=True)
     first.add_argument("--scratch", required=True)
     first.add_argument("--task", required=True)
+    first.add_argument("--anchors", type=int, default=4, help="anchor pins tried for each new connection")
     first.add_argument("--anchor-clearance", type=float, default=0.1,
                        help="um around an anchor pin that its own remaining wire must keep clear")
     first.add_argument("--reroute", default=r"spare_g\d+_tie",
@@ -721,12 +902,24 @@ def main():
     second.add_argument("--lef", nargs="+", required=True)
     second.add_argument("--trimmed", required=True)
     second.add_argument("--task", required=True)
-    second.add_argument("--router", required=True, help="command that routes {task} into {routed}, logging to {log}")
+    second.add_argument("--router", required=True,
+                        help="command that routes the nets listed in {nets} of {task} into {routed}, logging to {log}")
     second.add_argument("--work", required=True)
     second.add_argument("--batch-margin", type=float, default=5.0,
                         help="um between the connections that one pass routes")
+    second.add_argument("--avoid", help="file of nets whose anchors left rule violations in an earlier round")
+    second.add_argument("--cut-clearance", type=float, default=0.036,
+                        help="um that new cuts keep from the cuts of a crowded anchor's branch")
+    second.add_argument("--conflict-spacing", type=float, default=0.05,
+                        help="um that a wire of the first pass must keep from another net's left-out branch")
     second.add_argument("--output", required=True)
+    third = commands.add_parser("violations")
+    third.add_argument("--task", required=True)
+    third.add_argument("--report", required=True, help="rule check report of the spliced layout")
+    third.add_argument("--output", required=True)
     arguments = parser.parse_args()
+    if arguments.command == "violations":
+        return violations(arguments)
     return prepare(arguments) if arguments.command == "prepare" else route(arguments)
 
 
