@@ -19,6 +19,7 @@ CELL_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_2010
 RELEASES = {
     "1.2": ("build/qpa_lp/src", "gating_reset"),
     "1.3": ("build/qpa_13/src", "gating_reset_13"),
+    "1.4": ("build/qpa_14/src", "gating_reset_14"),
 }
 
 
@@ -28,7 +29,8 @@ def main():
                         help="simulator command with {top} and {files} in it")
     parser.add_argument("--release", choices=RELEASES, default="1.2", help="release whose RTL runs, default 1.2")
     parser.add_argument("--source", help="source root that holds rtl/, default the release's patched copy")
-    parser.add_argument("--work", help="build folder, default build/checks/gating_reset, or gating_reset_13 for 1.3")
+    parser.add_argument("--work", help="build folder, default build/checks/gating_reset, or gating_reset_13 and"
+                        " gating_reset_14 for 1.3 and 1.4")
     args = parser.parse_args()
 
     started = time.time()

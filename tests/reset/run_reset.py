@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import shutil
 import subprocess
 import sys
 import time
@@ -15,11 +16,16 @@ PLATFORM_DIR = Path(os.environ.get("PLATFORM_DIR") or
 CELL_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
                "asap7sc7p5t_SEQ_RVT_TT_220101.v"]
 
-# Lines that the bench must print, one for each output and handshake
+# Verdicts that the bench must print for each output
+# Every output has one for the whole run and every handshake one for each
+# reset that clears it. The stream ready also has one for the header offered
+# at the core reset's release, each response port five for the accesses
+# around the lone resets and one for OKAY while no response is valid, read
+# data one for the read left waiting, and rvalid one for the STATUS read.
 EXPECTED = {
-    "s_axis_tready": 2, "m_axis_tdata": 1, "m_axis_tvalid": 2, "m_axis_tlast": 2,
-    "s_axil_awready": 2, "s_axil_wready": 2, "s_axil_bresp": 1, "s_axil_bvalid": 2,
-    "s_axil_arready": 2, "s_axil_rdata": 1, "s_axil_rresp": 1, "s_axil_rvalid": 3,
+    "s_axis_tready": 4, "m_axis_tdata": 1, "m_axis_tvalid": 3, "m_axis_tlast": 3,
+    "s_axil_awready": 3, "s_axil_wready": 3, "s_axil_bresp": 7, "s_axil_bvalid": 3,
+    "s_axil_arready": 3, "s_axil_rdata": 2, "s_axil_rresp": 7, "s_axil_rvalid": 4,
 }
 
 
@@ -29,6 +35,10 @@ def main():
                         help="simulator command with {top} and {files} in it")
     parser.add_argument("--replace", action="append", default=[], metavar="RTL=COPY",
                         help="simulate COPY in place of the RTL file RTL")
+    parser.add_argument("--patch", help="simulate a copy of the sources with this patch applied (patch -p1 from"
+                        " the source root), written under the build folder")
+    parser.add_argument("--error-responses", action="store_true",
+                        help="expect SLVERR for an unlisted address, as from release 1.4 on")
     parser.add_argument("--work", help="build folder, default build/checks/reset")
     args = parser.parse_args()
 
@@ -49,7 +59,26 @@ def main():
             original, copy = replacement.split("=", 1)
             index = files.index(ROOT / original)
             files[index] = Path(copy).resolve()
-            print(f"Simulating {copy} in place of {original}")
+        if args.replace:
+            original, copy = args.replace[0].split("=", 1)
+            more = f", and {len(args.replace) - 1} more copies" if len(args.replace) > 1 else ""
+            print(f"Simulating {copy} in place of {original}{more}")
+
+        # Patch a copy of every design file
+        if args.patch:
+            patched = work / "patched"
+            shutil.rmtree(patched, ignore_errors=True)
+            for index, name in enumerate(design["files"]):
+                copy = patched / name
+                copy.parent.mkdir(parents=True, exist_ok=True)
+                shutil.copyfile(files[index], copy)
+                files[index] = copy
+            with open(args.patch) as handle:
+                applied = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch"], cwd=patched,
+                                         stdin=handle, capture_output=True, text=True)
+            if applied.returncode != 0:
+                raise RuntimeError(f"{args.patch} does not apply: {(applied.stdout + applied.stderr).strip()}")
+            print(f"Simulating a copy in {patched} with {args.patch} applied", flush=True)
         files += sorted((ROOT / "rtl" / "macros").glob("*.v"))
         files += [PLATFORM_DIR / "verilog" / "stdcell" / name for name in CELL_MODELS]
         files.append(ROOT / "tests" / "reset" / "reset_tb.sv")
@@ -57,10 +86,13 @@ def main():
             if not path.exists():
                 raise FileNotFoundError(f"no file {path}")
         file_list = work / "files.f"
-        file_list.write_text("\n".join(str(f) for f in files) + "\n")
+        plusargs = ["+error_responses"] if args.error_responses else []
+        file_list.write_text("\n".join([str(f) for f in files] + plusargs) + "\n")
 
         # Run the bench
-        print(f"Simulating {design['top']} from an unknown state through both resets", flush=True)
+        responses = "SLVERR" if args.error_responses else "OKAY"
+        print(f"Simulating {design['top']} from an unknown state through both resets, then each reset alone,"
+              f" with {responses} expected for an unlisted address", flush=True)
         log = work / "simulation.log"
         command = args.simulator.format(top="reset_tb", files=file_list)
         with open(log, "w") as handle:

@@ -16,9 +16,10 @@ from lef_file import read_lef
 
 PLATFORM_DIR = Path(os.environ.get("PLATFORM_DIR") or
                     Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7")
-CELL_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
-               "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SEQ_RVT_TT_220101.v",
-               "asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "empty.v"]
+
+# Kit models that a master is looked up in
+# The platform's dff.v defines the DFFHQN cells a second time, so it is left out.
+CELL_MODEL_FILES = ["asap7sc7p5t_*_RVT_TT_*.v", "empty.v"]
 SRAM_MODELS = sorted((ROOT / "rtl" / "macros").glob("*.v"))
 SHIFT_HALF_PERIOD_NS = 2.5
 CHAINS = {"tile": 8, "top": 4, "array": 12}
@@ -324,6 +325,43 @@ def simulation_netlist(source, output, keep_modules):
     output.write_text(text)
 
 
+def model_modules(paths):
+    """Module names defined in each model file."""
+    found = {}
+    for path in paths:
+        for name in re.findall(r"^[ \t]*module\s+([\w$]+)", Path(path).read_text(errors="replace"), re.M):
+            found.setdefault(name, path)
+    return found
+
+
+def cell_models(netlists, extra_models):
+    """The kit model files that define every master of the simulation netlists.
+
+    Masters defined by the netlists themselves or by extra_models (the SRAMs)
+    need no kit model. A master without one stops the run with its name.
+    """
+    kit = []
+    for pattern in CELL_MODEL_FILES:
+        kit += sorted((PLATFORM_DIR / "verilog" / "stdcell").glob(pattern))
+    if not kit:
+        raise FileNotFoundError(f"no cell models in {PLATFORM_DIR / 'verilog' / 'stdcell'}")
+    kit_modules = model_modules(kit)
+    own = model_modules(list(netlists) + list(extra_models))
+    uses = {}
+    for netlist in netlists:
+        for module in read_netlist(netlist).values():
+            for master, name, _ in module.instances:
+                if master != "assign" and master not in own:
+                    uses.setdefault(master, []).append(name)
+    missing = sorted(master for master in uses if master not in kit_modules)
+    if missing:
+        listed = "; ".join(f"{master} ({len(uses[master])} cells, such as {uses[master][0].strip()})"
+                           for master in missing[:4])
+        raise ValueError(f"no model in {', '.join(CELL_MODEL_FILES)} of the kit for {listed}")
+    files = sorted({kit_modules[master] for master in uses})
+    return files, sorted(uses)
+
+
 def pass_through(module, output):
     """A tile whose scan outputs follow its scan inputs, so the top's share alone sets each chain."""
     lines = [f"module {module.name} ("]
@@ -460,19 +498,118 @@ def measure(index, column, expected):
     return f"nothing (best {100 * best[0]:.0f}% at latency {best[1]})" if best else "nothing"
 
 
-def compare_record(record_path, chains):
-    """Lengths in the stitching record against the flops of each traced chain at its own level."""
+def plain(name):
+    """An instance name without its Verilog or DEF escapes."""
+    return name.strip().lstrip("\\").replace("\\", "")
+
+
+def read_record(path):
+    """Chains of a stitching record, each with its ports and its flops in shift order."""
+    chains = []
     problems = []
-    recorded = {}
-    for line in Path(record_path).read_text().splitlines():
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         words = line.split()
-        if words and words[0] == "chain":
-            recorded[words[1]] = int(words[3])
-    for start, (_, _, _, path) in chains.items():
-        length = sum("/" not in step for step in path)
-        if start in recorded and recorded[start] != length:
-            problems.append(f"{start}: {length} flops in the netlist, {recorded[start]} in {record_path}")
+        if not words:
+            continue
+        if words[0] == "chain" and len(words) == 4 and words[3].isdigit():
+            chains.append({"start": words[1], "end": words[2], "length": int(words[3]), "flops": []})
+        elif len(words) == 1 and words[0] != "chain" and chains:
+            chains[-1]["flops"].append(plain(words[0]))
+        else:
+            raise ValueError(f"unparsed line {number} of {path}: {line[:60]}")
+    if not chains:
+        raise ValueError(f"no chain in {path}")
+    for chain in chains:
+        if chain["length"] != len(chain["flops"]):
+            problems.append(f"{chain['end']} in {path} gives {chain['length']} flops and lists {len(chain['flops'])}")
+    return chains, problems
+
+
+def own_share(path):
+    """Flops of a traced chain after its last tile segment, the level's own share."""
+    tail = max((i for i, step in enumerate(path) if "/" in step), default=-1)
+    return [plain(step) for step in path[tail + 1:]]
+
+
+def compare_record(record_path, chains, by_end):
+    """Each traced chain's own share against the stitching record, flop by flop.
+
+    The tile's record names each chain by its scan input. The top's names a
+    chain that comes out of a tile by the tile's pin, so the top's chains are
+    matched by their scan output. A chain with no flops of its own level
+    may be left out of the record, as the tile passes of 1.0 to 1.2 are.
+    """
+    recorded, problems = read_record(record_path)
+    traced = {(end if by_end else start): own_share(path) for start, (end, _, _, path) in chains.items()}
+    seen = set()
+    for chain in recorded:
+        key = chain["end"] if by_end else chain["start"]
+        if key in seen:
+            problems.append(f"{key} is recorded twice in {record_path}")
+        seen.add(key)
+        flops = traced.get(key)
+        if flops is None:
+            problems.append(f"{key} is in {record_path} but no traced chain ends there")
+        elif flops != chain["flops"]:
+            first = next((i for i, (a, b) in enumerate(zip(flops, chain["flops"])) if a != b),
+                         min(len(flops), len(chain["flops"])))
+            found = flops[first] if first < len(flops) else "the end"
+            wanted = chain["flops"][first] if first < len(chain["flops"]) else "the end"
+            problems.append(f"{key}: {len(flops)} flops in the netlist, {chain['length']} in {record_path},"
+                            f" flop {first + 1} is {found}, recorded {wanted}")
+    for key, flops in traced.items():
+        if flops and key not in seen:
+            problems.append(f"{key} has {len(flops)} flops of its level and is not in {record_path}")
     return problems
+
+
+def spare_flops(plan):
+    """Spare scan flops of a spare plan."""
+    flops = set()
+    for line in Path(plan).read_text().splitlines():
+        words = line.split()
+        if len(words) >= 2 and not words[0].startswith("#") and SCAN_FLOP.match(words[1]):
+            flops.add(words[0])
+    return flops
+
+
+def base_changes(base, chains, plan):
+    """The top's shares against those of the database that a metal-only ECO started from.
+
+    Every share must be the base's share with nothing or some of the spare
+    flops that the ECO took appended at its tail, and every taken flop must
+    be on a chain. The taken flops are those of the base's spare plan that
+    the ECO's plan no longer lists. Returns the base's share length and the
+    added flops of each chain, the taken flops and the problems.
+    """
+    recorded, problems = read_record(base / "scan_chains.txt")
+    taken = spare_flops(base / "spares.txt") - spare_flops(plan)
+    shares = {end: own_share(path) for end, _, _, path in chains.values()}
+    shares_then = {}
+    placed = []
+    for chain in recorded:
+        end = chain["end"]
+        flops = shares.get(end)
+        if flops is None:
+            problems.append(f"{end} of {base.name} is not traced")
+            continue
+        kept = flops[:len(chain["flops"])]
+        if kept != chain["flops"]:
+            first = next((i for i, (a, b) in enumerate(zip(kept, chain["flops"])) if a != b), len(kept))
+            problems.append(f"{end}: the first {len(chain['flops'])} flops are not those of {base.name},"
+                            f" flop {first + 1} differs")
+            continue
+        added = flops[len(chain["flops"]):]
+        for flop in added:
+            if flop not in taken:
+                problems.append(f"{end}: {flop} is added at the tail and is no spare flop that the ECO took")
+        placed += added
+        shares_then[end] = (len(chain["flops"]), added)
+    for flop in sorted(taken - set(placed)):
+        problems.append(f"{flop} was taken from the spare plan and is on no chain")
+    for flop in sorted({f for f in placed if placed.count(f) > 1}):
+        problems.append(f"{flop} is on more than one chain")
+    return shares_then, taken, problems
 
 
 def tile_pass_problems(chains, tile_width):
@@ -510,6 +647,14 @@ def release_of(build, given):
     return match[1] if match else "1.2"
 
 
+def production(release):
+    """Whether a release has the chain plan of the production base, 1.3 and later."""
+    match = re.fullmatch(r"(\d+)\.(\d+)", release)
+    if not match:
+        raise ValueError(f"no release {release}")
+    return (int(match[1]), int(match[2])) >= (1, 3)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("case", choices=sorted(CHAINS),
@@ -526,12 +671,14 @@ def main():
     parser.add_argument("--work", help="build folder, default build/checks/scan/CASE")
     parser.add_argument("--release", help="release whose chain plan applies, default from a release folder's name"
                         " or 1.2")
+    parser.add_argument("--base", help="level folder of the database that a metal-only ECO started from, whose"
+                        " scan_chains.txt and spares.txt the top's shares are compared with")
     args = parser.parse_args()
 
     started = time.time()
     build = Path(args.build).absolute()
     release = release_of(build, args.release)
-    plan = CHAINS_13 if release == "1.3" else CHAINS
+    plan = CHAINS_13 if production(release) else CHAINS
     top_record = Path(args.top_record) if args.top_record else build / "qpa_array" / "scan_chains.txt"
     work = Path(args.work).resolve() if args.work else ROOT / "build" / "checks" / "scan" / args.case
     work.mkdir(parents=True, exist_ok=True)
@@ -570,11 +717,12 @@ def main():
         tile_chains = trace_chains(tile_graph, tile_starts, {})
         for start, (end, length, parity, _) in tile_chains.items():
             print(f"  tile chain {start} to {end}: {length} flops, {'inverted' if parity else 'true'}")
-        problems = compare_record(build / "qpa_tile" / "scan_chains.txt", tile_chains)
+        problems = compare_record(build / "qpa_tile" / "scan_chains.txt", tile_chains, by_end=False)
         gated, gates = gated_flops(tile_graph)
         print(f"  tile: {gated} scan flops clocked through {gates} clock gates", flush=True)
 
         # Trace the top's chains through the tiles
+        grown = {}
         if args.case == "tile":
             top = tile
             chains = tile_chains
@@ -587,11 +735,11 @@ def main():
             for start, (end, length, parity, _) in tile_chains.items():
                 segments["qpa_tile"][start] = (end, length, parity)
             top_graph = Graph(top, directions, {"qpa_tile": tile})
-            first = 8 if args.case == "top" and release != "1.3" else 0
+            first = 8 if args.case == "top" and not production(release) else 0
             starts = [f"scan_in[{i}]" for i in range(first, 12)]
 
-            # The top case of 1.3 takes the tiles as wires from scan input to scan output
-            if args.case == "top" and release == "1.3":
+            # The top case from 1.3 on takes the tiles as wires from scan input to scan output
+            if args.case == "top" and production(release):
                 for start, (end, _, _) in segments["qpa_tile"].items():
                     segments["qpa_tile"][start] = (end, 0, 0)
             chains = trace_chains(top_graph, starts, segments)
@@ -599,9 +747,23 @@ def main():
                 tiles = sum("/" in step for step in path)
                 print(f"  chain {start} to {end}: {length} flops ({len(path) - tiles} in the top) through"
                       f" {tiles} tile segments, {'inverted' if parity else 'true'}")
-            problems += compare_record(top_record, chains)
-            if release == "1.3":
+            print(f"  record {top_record}", flush=True)
+            problems += compare_record(top_record, chains, by_end=True)
+            if production(release):
                 problems += tile_pass_problems(chains, tile_width)
+
+            # Compare each share with the base of a metal-only ECO
+            if args.base:
+                base = Path(args.base)
+                shares_then, taken, changes = base_changes(base, chains, top_record.parent / "spares.txt")
+                print(f"  spare flops taken from {base.name}: {', '.join(sorted(taken)) or 'none'}")
+                for end, (length, added) in shares_then.items():
+                    if added:
+                        grown[end] = f"{len(added)} more than {base.name}'s {length}: {', '.join(added)}"
+                        print(f"  share of {end}: {length + len(added)} flops, {grown[end]} at the tail")
+                result(not changes, f"shares against {base.name}", "; ".join(changes[:4]) or
+                       f"{len(grown)} chains grown by the taken spare flops at their tails, "
+                       f"{len(shares_then) - len(grown)} as in {base.name}")
             gated, gates = gated_flops(top_graph)
             print(f"  top: {gated} scan flops clocked through {gates} clock gates", flush=True)
         crossed = [f"{start} ends at {end}" for start, (end, _, _, _) in chains.items()
@@ -611,23 +773,27 @@ def main():
             problems.append(f"{len(chains)} chains traced, wanted {plan[args.case]} for release {release}")
         result(not problems, "chain trace", "; ".join(problems[:4]) or
                f"{len(chains)} chains of {min(c[1] for c in chains.values())} to "
-               f"{max(c[1] for c in chains.values())} flops, lengths as stitched")
+               f"{max(c[1] for c in chains.values())} flops, each as recorded")
 
         # Build the simulation
-        files = [PLATFORM_DIR / "verilog" / "stdcell" / name for name in CELL_MODELS]
         tile_copy = work / "qpa_tile_sim.v"
-        if args.case == "top" and release == "1.3":
+        if args.case == "top" and production(release):
             pass_through(tile, tile_copy)
         elif args.case == "top":
             black_box(tile, tile_copy)
         else:
             simulation_netlist(tile_source, tile_copy, {"qpa_tile"})
-        files.append(tile_copy)
+        netlists = [tile_copy]
         if args.case != "tile":
             top_copy = work / "qpa_array_sim.v"
             simulation_netlist(top_source, top_copy, {"qpa_array"})
-            files.append(top_copy)
-            files += SRAM_MODELS
+            netlists.append(top_copy)
+
+        # Load a model for every master of the netlists
+        macros = SRAM_MODELS if args.case != "tile" else []
+        models, masters = cell_models(netlists, macros)
+        print(f"{len(masters)} cell masters, modelled in {', '.join(m.name for m in models)}", flush=True)
+        files = models + netlists + macros
         ordered = [(start, chains[start][0]) for start in sorted(chains, key=port_order)]
         cycles = max(c[1] for c in chains.values()) + 200
         bench = work / "scan_tb.sv"
@@ -651,6 +817,8 @@ def main():
         for index, (start, end) in enumerate(ordered):
             column = [row[index] for row in samples]
             ok, message = check_chain(index, chains[start], column)
+            if end in grown:
+                message += f", top share {grown[end]}"
             result(ok, f"chain {start} to {end}", message)
     except Exception as error:
         result(False, "scan shift", str(error))

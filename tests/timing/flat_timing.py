@@ -13,6 +13,13 @@ PLATFORM_DIR = Path(os.environ.get("PLATFORM_DIR") or
                     Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7")
 LEVELS = ("qpa_tile", "qpa_array")
 CORNER_NAMES = {"slow": "SS", "fast": "FF"}
+
+# Parasitics that a routed array is timed with, sign-off's first
+# Sign-off extracts each run's layout into parasitics/SS.spef and FF.spef,
+# and the flow's final stage writes 6_final.spef beside the database.
+SOURCES = ("signoff", "flow")
+SOURCE_LABELS = {"signoff": "sign-off parasitics", "flow": "flow extraction",
+                 "estimate": "placement estimate"}
 GROUPS = ("all", "between_tiles", "top_to_tiles", "tiles_to_top")
 GROUP_LABELS = {"all": "all paths", "between_tiles": "tile to tile", "top_to_tiles": "top to tiles",
                 "tiles_to_top": "tiles to top"}
@@ -35,17 +42,27 @@ def level_database(level, given, build):
     raise FileNotFoundError(f"no placed or final database of {level}")
 
 
-def prepare_level(timer, level, database, work, corners, build):
-    """Write the level's netlist and its parasitics, estimated or extracted."""
+def signoff_parasitics(database, corners, runs):
+    """Sign-off's parasitics of a database at each corner, from the run named after its build folder."""
+    run = database.resolve().parent.name
+    folder = runs / run / "parasitics"
+    return {corner: folder / f"{CORNER_NAMES[corner]}.spef" for corner in corners}
+
+
+def flow_parasitics(database):
+    """The flow's extraction beside a final database, unless the database was written after it."""
+    spef = database.with_suffix(".spef")
+    if database.name == "6_final.odb" and spef.exists() and spef.stat().st_mtime >= database.stat().st_mtime:
+        return spef
+    return None
+
+
+def prepare_level(timer, level, database, work, corners, build, runs):
+    """Write the level's netlist, and the parasitics that the flow left none of."""
     work.mkdir(parents=True, exist_ok=True)
     routed = database.name.startswith("6_final")
-    # A sign-off run is named after the build folder of its database (qpa_array_eco for the ECO)
-    run = database.resolve().parent.name
-    signoff_spefs = {c: ROOT / "build" / "signoff" / run / "parasitics" / f"{c}.spef" for c in corners}
-    if routed and all(p.exists() for p in signoff_spefs.values()):
-        method = "signoff"
-    else:
-        method = "extract" if routed else "estimate"
+    flow_spef = flow_parasitics(database) if routed else None
+    method = "estimate" if not routed else "flow" if flow_spef else "extract"
 
     # Redo only when the database or the method changed
     stamp = work / "stamp.txt"
@@ -53,36 +70,47 @@ def prepare_level(timer, level, database, work, corners, build):
     wanted = f"{database.resolve()} {database.stat().st_mtime} {script.stat().st_mtime} {method}\n"
     netlist = work / "netlist.v"
     spef = work / "parasitics.spef"
-    if not (stamp.exists() and stamp.read_text() == wanted and netlist.exists()
-            and (method == "signoff" or spef.exists())):
-        print(f"Writing the netlist and {'estimated' if method == 'estimate' else 'extracted'}"
-              f" parasitics of {level} from {database}", flush=True)
+    own_spef = method in ("estimate", "extract")
+    if not (stamp.exists() and stamp.read_text() == wanted and netlist.exists() and (spef.exists() or not own_spef)):
+        what = {"estimate": " and estimated parasitics", "extract": " and extracted parasitics"}.get(method, "")
+        print(f"Writing the netlist{what} of {level} from {database}", flush=True)
         environment = dict(os.environ, PLATFORM_DIR=str(PLATFORM_DIR), CHECK_WORK=str(work),
-                           CHECK_LEVEL=level, LEVEL_DB=str(database), PARASITICS="none" if method == "signoff" else method,
+                           CHECK_LEVEL=level, LEVEL_DB=str(database), PARASITICS=method if own_spef else "none",
                            TILE_VIEW=str(build / "qpa_tile" / "qpa_tile_slow.lib")
                            if level == "qpa_array" else "")
         log = work / "prepare.log"
         with open(log, "w") as handle:
             result = subprocess.run(f"{timer} tests/timing/level_parasitics.tcl", shell=True, cwd=ROOT,
                                     env=environment, stdout=handle, stderr=subprocess.STDOUT)
-        if result.returncode != 0 or not netlist.exists() or (method != "signoff" and not spef.exists()):
+        if result.returncode != 0 or not netlist.exists() or (own_spef and not spef.exists()):
             tail = log.read_text(errors="replace").splitlines()[-15:]
             print("\n".join("  | " + line for line in tail))
             raise RuntimeError(f"could not prepare {level}, see {log}")
         stamp.write_text(wanted)
-    spefs = signoff_spefs if method == "signoff" else {c: spef for c in corners}
-    return {"netlist": netlist, "spefs": spefs, "routed": routed, "method": method, "database": database}
+
+    # Parasitics of each source at each corner
+    sources = {}
+    if routed:
+        signoff = signoff_parasitics(database, corners, runs)
+        if all(path.exists() for path in signoff.values()):
+            sources["signoff"] = signoff
+        sources["flow"] = {corner: flow_spef or spef for corner in corners}
+    else:
+        sources["estimate"] = {corner: spef for corner in corners}
+    return {"netlist": netlist, "sources": sources, "routed": routed, "method": method, "database": database,
+            "signoff": signoff_parasitics(database, corners, runs)}
 
 
-def run_session(timer, corner, mode, levels, propagated, work):
-    """Time the linked array at one corner and mode, and return its FLAT lines."""
+def run_session(timer, source, corner, mode, levels, propagated, work):
+    """Time the linked array with one source of parasitics at one corner and mode, and return its FLAT lines."""
     environment = dict(os.environ, PLATFORM_DIR=str(PLATFORM_DIR), CHECK_WORK=str(work),
                        CHECK_CORNER=corner, CHECK_MODE=mode, CHECK_PROPAGATED="1" if propagated else "0",
+                       CHECK_SOURCE=source,
                        TILE_NETLIST=str(levels["qpa_tile"]["netlist"]),
                        TOP_NETLIST=str(levels["qpa_array"]["netlist"]),
-                       TILE_SPEF=str(levels["qpa_tile"]["spefs"][corner]),
-                       TOP_SPEF=str(levels["qpa_array"]["spefs"][corner]))
-    log = work / f"flat_{corner}_{mode}.log"
+                       TILE_SPEF=str(levels["qpa_tile"]["sources"][source][corner]),
+                       TOP_SPEF=str(levels["qpa_array"]["sources"][source][corner]))
+    log = work / f"flat_{source}_{corner}_{mode}.log"
     with open(log, "w") as handle:
         result = subprocess.run(f"{timer} tests/timing/flat_timing.tcl", shell=True, cwd=ROOT,
                                 env=environment, stdout=handle, stderr=subprocess.STDOUT)
@@ -95,12 +123,13 @@ def run_session(timer, corner, mode, levels, propagated, work):
     return lines, log
 
 
-def judge(lines, corner, mode, propagated, result):
-    """Turn one session's FLAT lines into verdicts."""
-    where = f"{CORNER_NAMES[corner]} {mode}"
+def judge(lines, source, corner, mode, propagated, result):
+    """Turn one session's FLAT lines into verdicts, and return the slack of all paths at both edges."""
+    where = f"{CORNER_NAMES[corner]} {mode}, {SOURCE_LABELS[source]}"
     slacks = {}
     insertion = {}
     flops = None
+    annotated = None
     for words in lines:
         if words[0] == "end":
             continue
@@ -117,8 +146,19 @@ def judge(lines, corner, mode, propagated, result):
             flops = (int(words[1]), int(words[2]))
         elif words[0] == "insertion" and len(words) == 7:
             insertion[words[1]] = (int(words[2]), float(words[3]), words[4], float(words[5]), words[6])
+        elif words[0] == "annotated" and len(words) >= 3:
+            annotated = (int(words[1]), int(words[2]), " ".join(words[3:]).strip("{}"))
         else:
             raise ValueError(f"unparsed timer line: FLAT {' '.join(words)}")
+
+    # Parasitics on every driven net
+    if annotated is None:
+        result(False, f"parasitics read, {where}", "no count")
+    else:
+        drivers, loaded, first = annotated
+        result(loaded == 0, f"parasitics read, {where}",
+               f"{drivers} drivers without parasitics, {loaded} of them with a load"
+               + (f", such as {first}" if loaded else ""))
 
     # Slack of each group
     for group in GROUPS:
@@ -141,12 +181,13 @@ def judge(lines, corner, mode, propagated, result):
                f"{flops[1]} of {flops[0]} flip-flops get no clock")
 
     # Insertion delay and skew in the functional mode
+    worst = {delay: slacks.get(("all", delay)) for delay in ("max", "min")}
     if mode != "func":
-        return
+        return worst
     if not propagated:
         result(False, f"clock insertion and skew, {where}",
                "not measured: the top has no clock tree yet, so clocks are ideal")
-        return
+        return worst
     for clock, limit in INSERTION_MAX.items():
         if clock not in insertion:
             result(False, f"insertion delay of {clock}, {where}", "no flip-flops found on it")
@@ -157,6 +198,20 @@ def judge(lines, corner, mode, propagated, result):
         skew = latest - earliest
         result(skew <= SKEW_MAX, f"skew of {clock}, {where}",
                f"{skew:.1f} ps, from {earliest:.1f} ps at {earliest_pin}, limit {SKEW_MAX:.0f} ps")
+    return worst
+
+
+def summary(figures, sources):
+    """Worst slack of all paths in each session, one column for each source of parasitics."""
+    print("Worst slack of all paths in ps, by the parasitics that each figure was timed with")
+    print(f"  {'':22s}" + "".join(f"{SOURCE_LABELS[source]:>24s}" for source in sources))
+    for corner, mode, delay in sorted({key[1:] for key in figures}, key=lambda k: (k[2], k[0] != "slow", k[1])):
+        check = "setup" if delay == "max" else "hold"
+        cells = []
+        for source in sources:
+            worst = figures.get((source, corner, mode, delay))
+            cells.append(f"{float(worst[0]):+.2f}" if worst and worst[0] != "none" else "none")
+        print(f"  {check + ' ' + CORNER_NAMES[corner] + ' ' + mode:22s}" + "".join(f"{cell:>24s}" for cell in cells))
 
 
 def main():
@@ -169,6 +224,8 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "shift"], choices=["func", "shift"])
     parser.add_argument("--build", default=str(ROOT / "build"),
                         help="folder that holds the levels qpa_tile and qpa_array, such as a release folder")
+    parser.add_argument("--signoff", default=str(ROOT / "build" / "signoff"),
+                        help="folder of the sign-off runs, default build/signoff")
     parser.add_argument("--work", help="build folder, default build/checks/timing")
     args = parser.parse_args()
 
@@ -193,27 +250,52 @@ def main():
             database = level_database(level, args.tile_db if level == "qpa_tile" else args.top_db, build)
             if not database.exists():
                 raise FileNotFoundError(f"no database {database}")
-            levels[level] = prepare_level(args.timer, level, database, work / level, args.corners, build)
+            levels[level] = prepare_level(args.timer, level, database, work / level, args.corners, build,
+                                          Path(args.signoff))
             state = "routed" if levels[level]["routed"] else "placed"
             wires = {"estimate": "wires estimated from the placement",
-                     "extract": "wires extracted from the routing",
-                     "signoff": "sign-off's extracted parasitics"}[levels[level]["method"]]
+                     "extract": "wires extracted here from the routing, as the flow left none",
+                     "flow": f"the flow's extraction {flow_parasitics(database)}"}[levels[level]["method"]]
             print(f"{level}: {state} database {database}, {wires}", flush=True)
+            if "signoff" in levels[level]["sources"]:
+                folder = levels[level]["sources"]["signoff"][args.corners[0]].parent
+                print(f"  sign-off parasitics in {folder}", flush=True)
+            elif levels[level]["routed"]:
+                missing = [str(path) for path in levels[level]["signoff"].values() if not path.exists()]
+                print(f"  no sign-off parasitics: {', '.join(missing)} missing", flush=True)
         propagated = all(levels[level]["routed"] for level in LEVELS)
         if not propagated:
             print("Estimates: a level is only placed, so clocks are ideal and slack is an estimate")
 
-        # Time each corner and mode in a session of its own
-        for corner in args.corners:
-            for mode in args.modes:
-                print(f"Timing {CORNER_NAMES[corner]} {mode}", flush=True)
-                session_started = time.time()
-                try:
-                    lines, log = run_session(args.timer, corner, mode, levels, propagated, work)
-                    print(f"  paths in {log} ({time.time() - session_started:.0f} s)", flush=True)
-                    judge(lines, corner, mode, propagated, result)
-                except Exception as error:
-                    result(False, f"timing {CORNER_NAMES[corner]} {mode}", str(error))
+        # Take each source of parasitics that both levels have
+        # With a placed level the run is an estimate, and a routed level
+        # takes part in it with the flow's extraction.
+        if propagated:
+            sources = [source for source in SOURCES if all(source in levels[level]["sources"] for level in LEVELS)]
+            if "signoff" not in sources:
+                print("No sign-off parasitics of both levels, so the array is timed with the flow's extraction"
+                      " alone", flush=True)
+        else:
+            sources = ["estimate"]
+            for level in LEVELS:
+                levels[level]["sources"].setdefault("estimate", levels[level]["sources"].get("flow"))
+
+        # Time each source, corner and mode in a session of its own
+        figures = {}
+        for source in sources:
+            for corner in args.corners:
+                for mode in args.modes:
+                    print(f"Timing {CORNER_NAMES[corner]} {mode} with the {SOURCE_LABELS[source]}", flush=True)
+                    session_started = time.time()
+                    try:
+                        lines, log = run_session(args.timer, source, corner, mode, levels, propagated, work)
+                        print(f"  paths in {log} ({time.time() - session_started:.0f} s)", flush=True)
+                        worst = judge(lines, source, corner, mode, propagated, result)
+                        for delay, figure in worst.items():
+                            figures[(source, corner, mode, delay)] = figure
+                    except Exception as error:
+                        result(False, f"timing {CORNER_NAMES[corner]} {mode}, {SOURCE_LABELS[source]}", str(error))
+        summary(figures, sources)
     except Exception as error:
         result(False, "flat timing", str(error))
 

@@ -25,6 +25,37 @@ foreach tile $tiles {
   read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
 }
 
+# Count the drivers with loads that the parasitics leave out
+# Spare cells and unused ports drive no load and have no parasitics, so
+# only a driver whose net has a load is counted.
+set listing $::env(CHECK_WORK)/unannotated_$::env(CHECK_SOURCE)_${corner}_${mode}.txt
+report_parasitic_annotation -report_unannotated > $listing
+set stream [open $listing r]
+set drivers 0
+set loaded {}
+foreach line [split [read $stream] "\n"] {
+  if {![string match " *" $line]} {
+    continue
+  }
+  set name [string trim $line]
+  incr drivers
+  if {[string first / $name] >= 0} {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+  } else {
+    set net [get_nets -quiet -of_objects [get_ports $name]]
+  }
+  if {![llength $net]} {
+    continue
+  }
+  set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+    [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  if {[llength $loads]} {
+    lappend loaded $name
+  }
+}
+close $stream
+puts "FLAT annotated $drivers [llength $loaded] [lrange $loaded 0 3]"
+
 # Apply the mode's constraints
 # Clocks are propagated only once both levels have their trees.
 set ::SIGNOFF_MODE $mode
