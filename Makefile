@@ -96,70 +96,76 @@ views: build/$(LEVEL)/qpa_tile.lef $(foreach corner,$(VIEW_CORNERS),build/$(LEVE
 test:
 	python3 tests/run_all.py
 
-# Sign-off of release 1.3 from a clean checkout, then the project's own checks
-# Both levels of the production base are built, signed off, proved equal to
-# their RTL and checked, and their views written. Releases 1.0, 1.1 and 1.2
-# are rebuilt beside them and compared with the checksums of their
-# hand-offs. SIGNOFF_OPTIONS=--release applies the release bars. The mutant
-# proofs and the damaged-view check depend only on the RTL and the hand-off
-# scripts, so they run here and not in CI.
+# Sign-off of release 1.4 from a clean checkout, then the project's own checks
+# Release 1.4 is a metal-only ECO of the routed 1.3 array, with the 1.3
+# tile. The tile is built and signed off as in release 1.3, the 1.3 array
+# is built as the ECO's start, and the ECO's netlist is proved equal to the
+# patched RTL before the array is signed off, checked and its views
+# written. Releases 1.0 to 1.3 are rebuilt and compared with the checksums
+# of their hand-offs. SIGNOFF_OPTIONS=--release applies the release bars.
+# The mutant proofs and the damaged-view check depend only on the RTL and
+# the hand-off scripts, so they run here and not in CI.
 #
-# The run keeps to 15 cores. The proofs take two cores throughout (four while
-# the 1.3 claims run beside the tile's layout). The rebuilt releases start
-# once the 1.3 array is built, beside the tile's sign-off on
-# SIGNOFF_TILE_JOBS cores, and the array's sign-off waits for them, because
-# its 10 cores and their 8 do not fit together.
+# Release 1.3 shares the build folders of qpa_tile_13 and qpa_array_13 with
+# release 1.4, so it is rebuilt in the same sequence as the 1.4 levels,
+# never beside another make call on those folders. Releases 1.0, 1.1 and
+# 1.2 are rebuilt beside the tile's layout and sign-off and the ECO, as in
+# the 1.3 run, at the price of more threads than cores while they and the
+# 1.4 levels are placed and routed. The array's sign-off on
+# SIGNOFF_ARRAY_JOBS cores waits for them and for the tile's verdict. The
+# proofs of releases 1.0 and 1.2 take two cores throughout, and those of
+# 1.3 and 1.4 two more beside the array's sign-off.
 SIGNOFF_OPTIONS ?=
-.PHONY: signoff signoff-levels check-releases check-release-1.0 check-release-1.1 check-release-1.2
-.PHONY: prove-mutants prove-mutants-1.2 prove-mutants-1.3
-signoff:
-	@mkdir -p build/logs
-	$(MAKE) lp-sources prod-sources
-	@python3 tests/mutants/prove.py --release 1.3 > build/logs/prove_mutants_1.3.log 2>&1 & current=$$!; \
-	{ python3 tests/mutants/prove.py; first=$$?; \
-	  python3 tests/mutants/prove.py --release 1.2 && exit $$first; } \
-	  > build/logs/prove_mutants.log 2>&1 & frozen=$$!; \
-	$(MAKE) check-releases > build/logs/check_releases.log 2>&1 & releases=$$!; \
-	status=0; $(MAKE) signoff-levels || status=1; \
-	echo "Waiting for the rebuilt releases 1.0, 1.1 and 1.2"; \
-	wait $$releases || { tail -20 build/logs/check_releases.log; status=1; }; \
-	grep "passed, .* failed" build/logs/check_releases.log; \
-	echo "Waiting for the mutant proofs"; \
-	wait $$current || { tail -20 build/logs/prove_mutants_1.3.log; status=1; }; \
-	wait $$frozen || { tail -20 build/logs/prove_mutants.log; status=1; }; \
-	grep "passed, .* failed" build/logs/prove_mutants.log build/logs/prove_mutants_1.3.log; exit $$status
-
-# The tile is signed off while the array is built and both are proved. The
-# array's sign-off, which needs the tile's verdict, follows, and the checks
-# and views, which read both runs' parasitics and verdicts, come last. The
-# earlier releases are rebuilt beside all of it, as in the release run of
-# 1.2, which keeps the run near an hour at the price of more threads than
-# cores while both tiles are placed and routed.
 SIGNOFF_TILE_JOBS ?= 6
 SIGNOFF_ARRAY_JOBS ?= 10
-signoff-levels:
-	$(MAKE) final gds views LEVEL=qpa_tile_13
-	@signoff run $(SIGNOFF_OPTIONS) -j $(SIGNOFF_TILE_JOBS) signoff/qpa_tile_13.toml \
-	  > build/logs/signoff_qpa_tile_13.log 2>&1 & tile=$$!; \
+.PHONY: signoff check-releases check-release-1.0 check-release-1.1 check-release-1.2
+.PHONY: prove-mutants prove-mutants-1.2 prove-mutants-1.3 prove-mutants-1.4
+signoff:
+	@mkdir -p build/logs
+	$(MAKE) lp-sources prod-sources eco-14-sources
+	@{ python3 tests/mutants/prove.py; first=$$?; \
+	  python3 tests/mutants/prove.py --release 1.2 && exit $$first; } \
+	  > build/logs/prove_mutants.log 2>&1 & frozen=$$!; \
+	{ $(MAKE) check-release-1.0 && $(MAKE) check-release-1.1 && $(MAKE) check-release-1.2; } \
+	  > build/logs/check_releases.log 2>&1 & releases=$$!; \
+	$(MAKE) final gds views LEVEL=qpa_tile_13 || { wait; exit 1; }; \
 	status=0; \
+	signoff run $(SIGNOFF_OPTIONS) -j $(SIGNOFF_TILE_JOBS) signoff/qpa_tile_13.toml \
+	  > build/logs/signoff_qpa_tile_13.log 2>&1 & tile=$$!; \
 	$(MAKE) final gds LEVEL=qpa_array_13 || status=1; \
+	$(MAKE) eco-14-plan || status=1; \
+	$(MAKE) eco-14 || status=1; \
 	$(MAKE) equivalence LEVEL=qpa_tile_13 || status=1; \
-	$(MAKE) equivalence LEVEL=qpa_array_13 || status=1; \
+	$(MAKE) eco-14-equivalence || status=1; \
+	$(MAKE) check-release-1.3 > build/logs/check_release_1.3.log 2>&1 \
+	  || { tail -20 build/logs/check_release_1.3.log; status=1; }; \
+	echo "Waiting for the rebuilt releases 1.0, 1.1 and 1.2"; \
+	wait $$releases || { tail -20 build/logs/check_releases.log; status=1; }; \
 	echo "Waiting for the sign-off of qpa_tile_13"; \
 	wait $$tile || status=1; \
 	grep "^SIGNOFF" build/logs/signoff_qpa_tile_13.log; \
-	signoff run $(SIGNOFF_OPTIONS) -j $(SIGNOFF_ARRAY_JOBS) signoff/qpa_array_13.toml || status=1; \
-	$(MAKE) checks RELEASE=1.3 || status=1; \
-	$(MAKE) handoff RELEASE=1.3 || status=1; \
-	$(MAKE) handoff-damage RELEASE=1.3 || status=1; \
+	{ python3 tests/mutants/prove.py --release 1.3; first=$$?; \
+	  python3 tests/mutants/prove.py --release 1.4 && exit $$first; } \
+	  > build/logs/prove_mutants_14.log 2>&1 & current=$$!; \
+	signoff run $(SIGNOFF_OPTIONS) -j $(SIGNOFF_ARRAY_JOBS) signoff/qpa_array_14.toml || status=1; \
+	$(MAKE) checks RELEASE=1.4 || status=1; \
+	$(MAKE) handoff RELEASE=1.4 || status=1; \
+	$(MAKE) handoff-damage RELEASE=1.4 || status=1; \
+	echo "Waiting for the mutant proofs"; \
+	wait $$current || { tail -20 build/logs/prove_mutants_14.log; status=1; }; \
+	wait $$frozen || { tail -20 build/logs/prove_mutants.log; status=1; }; \
+	grep "passed, .* failed" build/logs/check_releases.log build/logs/check_release_1.3.log \
+	  build/logs/prove_mutants.log build/logs/prove_mutants_14.log; \
 	exit $$status
 
+# Rebuilt releases 1.0 to 1.3 against the checksums of their hand-offs
+# make signoff runs these one by one in its own order (see above).
 check-releases:
 	$(MAKE) check-release-1.0
 	$(MAKE) check-release-1.1
 	$(MAKE) check-release-1.2
+	$(MAKE) check-release-1.3
 
-# Rebuilt releases 1.0, 1.1 and 1.2 against the checksums of their hand-offs
 check-release-1.0:
 	$(MAKE) handoff RELEASE=1.0
 	python3 tests/handoff/compare_release.py runs/12-release-1.0.sha256 --build build/release-1.0
@@ -179,7 +185,7 @@ check-release-1.3:
 	python3 tests/handoff/compare_release.py runs/18-release-1.3.sha256 --build build/release-1.3
 
 # Proofs that the mutants which survive the bench change no output
-# The proofs of releases 1.2 and 1.3 read their patched copies. Each claim
+# The proofs of releases 1.2, 1.3 and 1.4 read their patched copies. Each claim
 # runs two solver processes.
 PROOF_JOBS ?= 4
 prove-mutants:
@@ -191,11 +197,15 @@ prove-mutants-1.2: lp-sources
 prove-mutants-1.3: prod-sources
 	python3 tests/mutants/prove.py --release 1.3 -j $(PROOF_JOBS)
 
+prove-mutants-1.4: eco-14-sources
+	python3 tests/mutants/prove.py --release 1.4 -j $(PROOF_JOBS)
+
 # Hand-off views of both levels
 include flow/handoff.mk
 
 # ECO of the array
 include tools/eco.mk
+include tools/remap.mk
 include flow/eco.mk
 include flow/power.mk
 include flow/lp.mk
@@ -459,19 +469,34 @@ CHECK_OPTIONS = --build $(CHECK_BUILD)
 CHECK_SOURCE_1.1 = $(ECO_SOURCE)
 CHECK_SOURCE_1.2 = $(LP_SOURCE)
 CHECK_SOURCE_1.3 = $(PROD_SOURCE)
+CHECK_SOURCE_1.4 = $(E14_SOURCE)
 CHECK_SOURCES_1.1 = eco-sources
 CHECK_SOURCES_1.2 = lp-sources
 CHECK_SOURCES_1.3 = prod-sources
+CHECK_SOURCES_1.4 = eco-14-sources
 CHECK_RTL = $(if $(CHECK_SOURCE_$(RELEASE)),\
 	$(foreach file,$(sort $(RTL_qpa_tile) $(RTL_qpa_array)),--replace $(file)=$(CHECK_SOURCE_$(RELEASE))/$(file)))
 
-# The ECO keeps the scan chains of the database that it started from
-CHECK_SCAN_RECORD = build/$(ARRAY_OF_$(RELEASE_ARRAY_$(RELEASE)))/scan_chains.txt
+# Scan chain record of the top
+# The 1.1 ECO keeps the scan chains of the database that it started from.
+# The 1.4 ECO appends the spare flops that it takes to the tails of some
+# chains, so it has a record of its own, and each chain of the top is also
+# compared with the record and spare plan of the 1.3 array.
+CHECK_SCAN_RECORD = $(or $(CHECK_SCAN_RECORD_$(RELEASE)),build/$(ARRAY_OF_$(RELEASE_ARRAY_$(RELEASE)))/scan_chains.txt)
+CHECK_SCAN_RECORD_1.4 = build/qpa_array_14/scan_chains.txt
+CHECK_SCAN_BASE_1.4 = --base build/qpa_array_13
 
-checks: check-reset check-scan check-targets check-timing $(if $(filter 1.2 1.3,$(RELEASE)),check-gating) \
-	$(if $(filter 1.3,$(RELEASE)),check-bench)
+# The reset check expects SLVERR on unlisted addresses from release 1.4 on
+CHECK_RESET_OPTIONS_1.4 = --error-responses
 
-# Clock gate enables, SRAM clocks and a reset with the gates closed, on the RTL of release 1.2 or 1.3
+# Design whose testbench the bench input check runs
+CHECK_DESIGN_1.3 = designs/qpa_array_13.json
+CHECK_DESIGN_1.4 = designs/qpa_array_14.json
+
+checks: check-reset check-scan check-targets check-timing $(if $(filter 1.2 1.3 1.4,$(RELEASE)),check-gating) \
+	$(if $(filter 1.3 1.4,$(RELEASE)),check-bench)
+
+# Clock gate enables, SRAM clocks and a reset with the gates closed, on the RTL of release 1.2, 1.3 or 1.4
 .PHONY: check-gating
 check-gating: $(CHECK_SOURCES_$(RELEASE))
 	@status=0; \
@@ -479,10 +504,11 @@ check-gating: $(CHECK_SOURCES_$(RELEASE))
 	$(CHECK_ENV) python3 tests/gating/run_gate_check.py --release $(RELEASE) || status=1; \
 	exit $$status
 
-# Testbench of release 1.3 on a missing case file, an unreadable one and a run with no transfer
+# Testbench of release 1.3 or 1.4 on a missing case file, an unreadable one and a run with no transfer
 .PHONY: check-bench
-check-bench: prod-sources
-	$(CHECK_ENV) python3 tests/bench/run_bench_inputs.py
+check-bench: $(CHECK_SOURCES_$(RELEASE))
+	@test -n "$(CHECK_DESIGN_$(RELEASE))" || { echo "no testbench input check for release $(RELEASE)"; exit 1; }
+	$(CHECK_ENV) python3 tests/bench/run_bench_inputs.py --design $(CHECK_DESIGN_$(RELEASE))
 
 check-scan check-targets check-timing: | $(RELEASE_LINKS)
 
@@ -491,11 +517,11 @@ check-scan:
 	$(CHECK_ENV) python3 tests/scan/scan_shift.py tile $(CHECK_OPTIONS) || status=1; \
 	for case in top array; do \
 	  $(CHECK_ENV) python3 tests/scan/scan_shift.py $$case $(CHECK_OPTIONS) --netlist $(CHECK_ARRAY)/6_final.v \
-	    --top-record $(CHECK_SCAN_RECORD) || status=1; \
+	    --top-record $(CHECK_SCAN_RECORD) $(CHECK_SCAN_BASE_$(RELEASE)) || status=1; \
 	done; exit $$status
 
 check-reset: $(CHECK_SOURCES_$(RELEASE))
-	$(CHECK_ENV) python3 tests/reset/run_reset.py $(CHECK_RTL)
+	$(CHECK_ENV) python3 tests/reset/run_reset.py $(CHECK_RTL) $(CHECK_RESET_OPTIONS_$(RELEASE))
 
 check-targets:
 	@status=0; \

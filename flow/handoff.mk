@@ -1,8 +1,9 @@
 # Hand-off views of both levels
 
 # RELEASE picks the levels' databases: the routed tile and array for 1.0,
-# the same tile and the array's ECO for 1.1, the low-power base for 1.2 and
-# the production base for 1.3, the default.
+# the same tile and the array's ECO for 1.1, the low-power base for 1.2,
+# the production base for 1.3, the default, and for 1.4 the 1.3 tile and
+# the metal-only ECO of the 1.3 array.
 # The folder build/release-RELEASE links each level's build folder and
 # sign-off run under the module's name, so that the views, the read-back
 # and the manifest take them from there.
@@ -15,14 +16,21 @@ RELEASE_ARRAY_1.1 := qpa_array_eco
 RELEASE_ARRAY_1.2 := qpa_array_lp
 RELEASE_TILE_1.3 := qpa_tile_13
 RELEASE_ARRAY_1.3 := qpa_array_13
+RELEASE_TILE_1.4 := qpa_tile_13
+RELEASE_ARRAY_1.4 := qpa_array_14
 RELEASE_BUILD := build/release-$(RELEASE)
 ifeq ($(RELEASE_ARRAY_$(RELEASE)),)
-$(error no release $(RELEASE); the releases are 1.0, 1.1, 1.2 and 1.3)
+$(error no release $(RELEASE); the releases are 1.0, 1.1, 1.2, 1.3 and 1.4)
 endif
 
-# Level whose settings each module's views are made with
+# Level whose settings each module's views are made with. An ECO of the
+# array keeps the settings of the level that it starts from. The start of
+# release 1.4 is named here, because the rules below expand it before the
+# Makefile reads flow/eco_14.mk.
+RELEASE_START_1.4 := qpa_array_13
+HANDOFF_START := $(or $(RELEASE_START_$(RELEASE)),$(ARRAY_OF_$(RELEASE_ARRAY_$(RELEASE))))
 HANDOFF_SETTINGS_qpa_tile := $(RELEASE_TILE_$(RELEASE))
-HANDOFF_SETTINGS_qpa_array := $(ARRAY_OF_$(RELEASE_ARRAY_$(RELEASE)))
+HANDOFF_SETTINGS_qpa_array := $(HANDOFF_START)
 
 # HANDOFF_BUILD names the folder that the views are taken from. The release
 # folder is brought up to date first, and any other folder is taken as it is.
@@ -44,26 +52,41 @@ FROZEN_RECORD := runs/12-release-1.0.sha256
 # From release 1.3 the hand-off also defines the array's scan chains,
 # traced from the netlists that it hands over, and lists each level's spare
 # cells as its routed DEF places them, after checking them against their plan
-SCAN_DEFINITION_RELEASES := 1.3
+SCAN_DEFINITION_RELEASES := 1.3 1.4
 SCAN_DEFINITION := $(HANDOFF_NEW)/qpa_array/qpa_array_scan_chains
-SPARE_LIST_RELEASES := 1.3
-HANDOFF_LEVEL_qpa_tile := $(RELEASE_TILE_$(RELEASE))
-HANDOFF_LEVEL_qpa_array := $(RELEASE_ARRAY_$(RELEASE))
+SPARE_LIST_RELEASES := 1.3 1.4
 
 # $(call SPARE_LIST,module)
 SPARE_LIST = python3 tests/spares/check_spares.py --def $(HANDOFF_BUILD)/$(1)/6_final.def \
 	--plan $(HANDOFF_BUILD)/$(1)/spares.txt --chains $(HANDOFF_BUILD)/$(1)/scan_chains.txt \
-	--settings flow/settings/common.tcl $(call level_settings,$(HANDOFF_LEVEL_$(1))) \
-	--table $(HANDOFF_NEW)/$(1)/$(1)_spares.csv
+	--settings flow/settings/common.tcl $(call level_settings,$(HANDOFF_SETTINGS_$(1))) \
+	$(SPARES_TAKEN_$(1)) --table $(HANDOFF_NEW)/$(1)/$(1)_spares.csv
+
+# A metal-only ECO also hands over the spares that it took and the layers
+# that it changed, and keeps the tile and the array's abstract of the
+# release that it started from, which its record's checksums must show
+ECO_CHANGE_RELEASES := 1.4
+SPARES_TAKEN_qpa_array = $(if $(filter $(RELEASE),$(ECO_CHANGE_RELEASES)),--taken $(HANDOFF_BUILD)/qpa_array/spares_taken.txt)
+KEPT_RECORD_1.4 := runs/18-release-1.3.sha256
+KEPT_FILES := 'build/qpa_tile/*' 'handoff/qpa_tile/*' handoff/qpa_array/qpa_array.lef
+KEPT_OPTION = $(if $(KEPT_RECORD_$(RELEASE)),--kept $(KEPT_RECORD_$(RELEASE)))
+ECO_CHANGES = python3 tests/handoff/eco_changes.py --def $(HANDOFF_BUILD)/qpa_array/6_final.def \
+	--taken $(HANDOFF_BUILD)/qpa_array/spares_taken.txt --plan $(HANDOFF_BUILD)/qpa_array/spares.txt \
+	--start-plan build/$(HANDOFF_START)/spares.txt --masks $(HANDOFF_BUILD)/qpa_array/reports/masks.txt \
+	--taken-table $(HANDOFF_NEW)/qpa_array/qpa_array_spares_taken.csv \
+	--mask-table $(HANDOFF_NEW)/qpa_array/qpa_array_masks.csv
 
 .PHONY: handoff handoff-views handoff-check handoff-damage release-folder
 
 handoff:
 ifeq ($(HANDOFF_BUILD),$(RELEASE_BUILD))
 	$(MAKE) final gds views LEVEL=$(RELEASE_TILE_$(RELEASE))
-	$(MAKE) final gds LEVEL=$(ARRAY_OF_$(RELEASE_ARRAY_$(RELEASE)))
+	$(MAKE) final gds LEVEL=$(HANDOFF_START)
 ifeq ($(RELEASE_ARRAY_$(RELEASE)),qpa_array_eco)
 	$(MAKE) eco
+endif
+ifeq ($(RELEASE_ARRAY_$(RELEASE)),qpa_array_14)
+	$(MAKE) eco-14
 endif
 	$(MAKE) release-folder
 endif
@@ -81,7 +104,12 @@ ifneq ($(filter $(RELEASE),$(SPARE_LIST_RELEASES)),)
 	$(call SPARE_LIST,qpa_tile)
 	$(call SPARE_LIST,qpa_array)
 endif
-	python3 flow/handoff_manifest.py $(HANDOFF_NEW) --build $(HANDOFF_BUILD) --release $(RELEASE)
+ifneq ($(filter $(RELEASE),$(ECO_CHANGE_RELEASES)),)
+	$(ECO_CHANGES)
+	python3 tests/handoff/compare_release.py $(KEPT_RECORD_$(RELEASE)) --build $(HANDOFF_BUILD) \
+	  --handoff $(HANDOFF_NEW) --only $(KEPT_FILES)
+endif
+	python3 flow/handoff_manifest.py $(HANDOFF_NEW) --build $(HANDOFF_BUILD) --release $(RELEASE) $(KEPT_OPTION)
 	rm -rf $(HANDOFF) && mv $(HANDOFF_NEW) $(HANDOFF)
 	@echo "Hand-off views of release $(RELEASE) are in $(HANDOFF)"
 

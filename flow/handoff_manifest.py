@@ -10,6 +10,10 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "tests" / "handoff"))
+
+from compare_release import plain_form  # noqa: E402
+
 LEVELS = ("qpa_tile", "qpa_array")
 
 # Build files that each level's views are made from
@@ -21,6 +25,11 @@ SOURCES = {
                   "qpa_array/6_final.spef"],
 }
 
+# Records of a metal-only ECO, listed where the level has them and the
+# views are kept from an earlier release
+ECO_SOURCES = ["qpa_array/eco_plan.json", "qpa_array/spares.txt", "qpa_array/spares_taken.txt",
+               "qpa_array/scan_chains.txt", "qpa_array/reports/masks.txt"]
+
 
 def sha256(path):
     digest = hashlib.sha256()
@@ -28,6 +37,25 @@ def sha256(path):
         for block in iter(lambda: handle.read(1 << 20), b""):
             digest.update(block)
     return digest.hexdigest()
+
+
+def kept_files(record, files, handoff):
+    """Views whose checksum, or that of their undated form, is the one that the record gives."""
+    recorded = {}
+    for line in Path(record).read_text().splitlines():
+        fields = line.split()
+        if len(fields) >= 2 and not line.startswith("#") and fields[1].startswith("handoff/"):
+            recorded[fields[1].split("/", 1)[1]] = (fields[0], fields[2] if len(fields) > 2 else None)
+    kept = []
+    for entry in files:
+        if entry["file"] not in recorded:
+            continue
+        digest, plain_digest = recorded[entry["file"]]
+        form = plain_form(entry["file"])
+        if entry["sha256"] == digest or (form and plain_digest and hashlib.sha256(
+                form((handoff / entry["file"]).read_bytes())).hexdigest() == plain_digest):
+            kept.append(entry["file"])
+    return kept
 
 
 def git(*arguments):
@@ -66,6 +94,8 @@ def main():
     parser.add_argument("handoff", help="folder of the views")
     parser.add_argument("--build", default=str(ROOT / "build"), help="build folder that the views came from")
     parser.add_argument("--release", required=True, help="release that the views belong to")
+    parser.add_argument("--kept", help="checksums of the release that some views are kept from, such as"
+                        " runs/18-release-1.3.sha256")
     args = parser.parse_args()
     handoff = Path(args.handoff)
     build = Path(args.build)
@@ -90,11 +120,14 @@ def main():
         "dirty": bool(changed),
         "changed_files": changed,
         "build": str(build.resolve()),
-        "sources": {level: [{"file": name, "sha256": sha256(build / name)} for name in SOURCES[level]
+        "sources": {level: [{"file": name, "sha256": sha256(build / name)}
+                            for name in SOURCES[level] + (ECO_SOURCES if args.kept and level == "qpa_array" else [])
                             if (build / name).exists()] for level in LEVELS},
         "signoff": {level: signoff_run(build, level) for level in LEVELS},
         "files": files,
     }
+    if args.kept:
+        manifest["kept"] = {"record": args.kept, "files": kept_files(args.kept, files, handoff)}
     (handoff / "manifest.json").write_text(json.dumps(manifest, indent=2) + "\n")
     (handoff / "SHA256SUMS").write_text("".join(f"{entry['sha256']}  {entry['file']}\n" for entry in files))
 
@@ -103,6 +136,8 @@ def main():
     for level, run in manifest["signoff"].items():
         note = f", changed since: {', '.join(run['inputs_changed'])}" if run.get("inputs_changed") else ""
         print(f"  {level}: sign-off of {run.get('configuration', 'none')} {run['verdict']}, time {run['time']}, report file of {run.get('report_file_modified', 'none')}{note}")
+    if args.kept:
+        print(f"  {len(manifest['kept']['files'])} files as in {args.kept}")
     return 0
 
 

@@ -16,6 +16,7 @@ ROOT = Path(__file__).resolve().parent.parent
 LOGS = ROOT / "build" / "tests" / "logs"
 TIMES = ROOT / "build" / "tests" / "times.csv"
 LEVELS = ("qpa_tile_13", "qpa_array_13")
+ECO_LEVEL = "qpa_array_14"
 CORES = 15
 LOG_TAIL = 25
 
@@ -26,20 +27,27 @@ STEP_ENVIRONMENT = {name: value for name, value in os.environ.items()
                     if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES")}
 STEP_ENVIRONMENT.setdefault("PYTHONDONTWRITEBYTECODE", "1")
 
-# Function checks of releases 1.0, 1.1 and 1.2
+# Function checks of releases 1.0 to 1.3
 # Their RTL and bench are frozen, so their mutants and coverage are those of
-# their release records (runs/12, runs/15, runs/17), and CI runs their bench
-# alone. Each tile's bench is its array's bench on the same files, with a
-# subset of its runs, so only the array's runs.
+# their release records (runs/12, runs/15, runs/17, runs/18), and CI runs
+# their bench alone. Each tile's bench is its array's bench on the same
+# files, with a subset of its runs, so only the array's runs. The 1.3 tile
+# is also release 1.4's and keeps its mutants and coverage.
 FROZEN_CHECKS = "lock,design,bench"
-FROZEN_BENCHES = {"qpa_array": (), "qpa_array_eco": ("qpa_array_eco.sources",), "qpa_array_lp": ("qpa_lp.sources",)}
+FROZEN_BENCHES = {"qpa_array": (), "qpa_array_eco": ("qpa_array_eco.sources",), "qpa_array_lp": ("qpa_lp.sources",),
+                  "qpa_array_13": ()}
 
 # Cores of the steps that the Makefile does not pin
-FUNCTION_CORES = {"qpa_tile_13": 3, "qpa_array_13": 4, "qpa_array": 4, "qpa_array_eco": 4, "qpa_array_lp": 4}
+FUNCTION_CORES = {"qpa_tile_13": 3, "qpa_array_14": 4, "qpa_array_13": 4, "qpa_array": 4, "qpa_array_eco": 4,
+                  "qpa_array_lp": 4}
 EARLY_CORES = 3
 PROOF_CORES = 4
 CHECK_CORES = 4
 UNIT_CORES = 4
+
+# Flow settings of the ECO level, which keeps those of the 1.3 array that it edits
+ECO_SETTINGS = ["flow/settings/common.tcl", "flow/settings/qpa_array.tcl", "flow/settings/qpa_array_lp.tcl",
+                "flow/settings/qpa_array_13.tcl"]
 
 
 @dataclass(eq=False)
@@ -92,8 +100,9 @@ def router_gate(level, stage="6_final"):
 
 
 # Step makers
-# Steps that run make on layout targets take the lock "layout", because two
-# make calls that walk the same content stamps at once can clobber them.
+# Steps that run make on layout targets take the lock "layout", or
+# "layout_13" on those of the production base and its ECO, because two make
+# calls that walk the same content stamps at once can clobber them.
 
 def function_step(name, cores, after=(), checks="lock,design,bench,mutants,coverage"):
     return Step(f"{name}.function", f"sign-off function checks of {name}", "function",
@@ -153,17 +162,21 @@ def plan():
 
     # Longest chain first
     # The layout threads are those that the Makefile pins (tile 8, array 7,
-    # tile views 4), and the array's place step counts 8 for synthesis. Every
-    # other step waits at least for the 1.3 sources, so that the tile's
-    # layout and the 1.3 function checks take their cores first.
+    # tile views 4), and the array's place step and the ECO count 8 for
+    # synthesis. Every other step waits at least for the 1.3 sources, so that
+    # the tile's layout and the 1.4 function checks take their cores first.
     start = ("qpa_13.sources",)
+    eco = (f"{ECO_LEVEL}.eco",)
     steps = [
         Step("qpa_13.sources", "patched sources of the production base", "flow", ["make", "prod-sources"]),
+        Step("qpa_14.sources", "patched sources of release 1.4", "flow", ["make", "eco-14-sources"], after=start),
         place_step("qpa_tile_13", 8, after=start),
         final_step("qpa_tile_13", 8, targets=("final", "views")),
         place_step("qpa_array_13", 8, after=["qpa_tile_13.final"]),
         final_step("qpa_array_13", 7),
-        function_step("qpa_array_13", FUNCTION_CORES["qpa_array_13"], after=start),
+        Step(eco[0], f"metal-only ECO of the routed qpa_array_13 into {ECO_LEVEL}", "flow", ["make", "eco-14"],
+             threads=8, after=("qpa_array_13.final", "qpa_14.sources"), lock="layout_13"),
+        function_step(ECO_LEVEL, FUNCTION_CORES[ECO_LEVEL], after=["qpa_14.sources"]),
         function_step("qpa_tile_13", FUNCTION_CORES["qpa_tile_13"], after=start),
         Step("qpa_array_eco.sources", "patched sources of the ECO", "flow", ["make", "eco-sources"], after=start),
         Step("qpa_lp.sources", "patched sources of the low-power base", "flow", ["make", "lp-sources"],
@@ -180,6 +193,32 @@ def plan():
             floorplan_step(level),
             early_step(level, f"build/{level}/3_4_detail_place.def", [f"{level}.place"]),
         ]
+
+    # Gates and proof of the ECO, from its log and routed netlist
+    steps += [
+        slack_step(ECO_LEVEL, "6_final", eco),
+        router_step(ECO_LEVEL, "6_final", eco),
+        Step(f"{ECO_LEVEL}.equivalence", f"equivalence of {ECO_LEVEL}", "flow",
+             ["make", "eco-14-equivalence", f"PROOF_THREADS={PROOF_CORES}"], threads=PROOF_CORES, after=eco,
+             lock="layout_13"),
+    ]
+
+    # Checks of release 1.4, the 1.3 tile and the ECO
+    after_14 = ("qpa_tile_13.final", *eco)
+    release_14 = "RELEASE=1.4"
+    steps += [
+        Step("checks.handoff_14", "hand-off views of release 1.4, read back", "checks",
+             ["make", "handoff", release_14], threads=CHECK_CORES, after=after_14, lock="layout_13"),
+        Step("checks.scan_14", "scan shift of release 1.4", "checks", ["make", "check-scan", release_14],
+             threads=CHECK_CORES, after=after_14),
+        Step("checks.targets_14", "targets and pin alignment of release 1.4", "checks",
+             ["make", "check-targets", release_14], after=after_14),
+        Step(f"{ECO_LEVEL}.spares", f"spare cells of {ECO_LEVEL} against the plan less the spares taken", "checks",
+             [python, "tests/spares/check_spares.py", "--def", f"build/{ECO_LEVEL}/6_final.def",
+              "--plan", f"build/{ECO_LEVEL}/spares.txt", "--chains", f"build/{ECO_LEVEL}/scan_chains.txt",
+              "--taken", f"build/{ECO_LEVEL}/spares_taken.txt", "--settings", *ECO_SETTINGS, "--list"],
+             after=eco, lock="layout_13"),
+    ]
 
     # Checks on the final databases of release 1.3
     finals = tuple(f"{level}.final" for level in LEVELS)
@@ -230,6 +269,12 @@ def plan():
              threads=CHECK_CORES, after=("qpa_13.sources",)),
         Step("checks.bench", "testbench on bad case files and a run with no transfer", "checks",
              ["make", "check-bench"], threads=CHECK_CORES, after=("qpa_13.sources",)),
+        Step("checks.gating_14", "clock gate enables and SRAM clocks of release 1.4", "checks",
+             ["make", "check-gating", "RELEASE=1.4"], threads=CHECK_CORES, after=("qpa_14.sources",)),
+        Step("checks.reset_14", "four-state reset of release 1.4", "checks", ["make", "check-reset", "RELEASE=1.4"],
+             threads=CHECK_CORES, after=("qpa_14.sources",)),
+        Step("checks.bench_14", "1.4 testbench on bad case files and a run with no transfer", "checks",
+             ["make", "check-bench", "RELEASE=1.4"], threads=CHECK_CORES, after=("qpa_14.sources",)),
     ]
 
     # Model and generated cases

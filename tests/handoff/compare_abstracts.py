@@ -15,10 +15,12 @@ LEVELS = ("qpa_tile", "qpa_array")
 DIGITS = 4
 PIN_LIST = ROOT / "tests" / "cases" / "abstracts" / "qpa_tile_1.0_pins.txt"
 
-# Release 1.3 adds the tile's scan chains 4 and 5 each way, and keeps the array's abstract byte for byte
-ADDED_PINS = {"1.3": {"qpa_tile": [f"{bus}[{index}]" for bus in ("scan_in_e", "scan_out_e", "scan_in_w", "scan_out_w")
-                                   for index in (4, 5)]}}
-SAME_BYTES = {"1.3": {"qpa_array"}}
+# Release 1.3 adds the tile's scan chains 4 and 5 each way, and keeps the array's abstract byte for byte.
+# Release 1.4 hands over the 1.3 tile and keeps the array's abstract too.
+TILE_SCAN_PINS = [f"{bus}[{index}]" for bus in ("scan_in_e", "scan_out_e", "scan_in_w", "scan_out_w")
+                  for index in (4, 5)]
+ADDED_PINS = {"1.3": {"qpa_tile": TILE_SCAN_PINS}, "1.4": {"qpa_tile": TILE_SCAN_PINS}}
+SAME_BYTES = {"1.3": {"qpa_array"}, "1.4": {"qpa_array"}}
 
 
 def sha256(path):
@@ -165,8 +167,8 @@ def main():
     parser.add_argument("--build", default=str(ROOT / "build"), help="folder searched for a copy of those files")
     parser.add_argument("--levels", nargs="+", default=list(LEVELS), choices=LEVELS)
     parser.add_argument("--report", help="file that lists every difference")
-    parser.add_argument("--release", help="release of the views; 1.3 compares the tile with --pin-list and may add"
-                        " its new scan pins")
+    parser.add_argument("--release", help="release of the views; 1.3 and 1.4 compare the tile with --pin-list and"
+                        " may add its new scan pins")
     parser.add_argument("--pin-list", default=str(PIN_LIST), help="outline and pins of release 1.0's tile")
     args = parser.parse_args()
     added_pins = ADDED_PINS.get(args.release, {})

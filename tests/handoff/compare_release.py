@@ -2,6 +2,7 @@
 # Rebuilt release against its recorded checksums
 
 import argparse
+import fnmatch
 import hashlib
 import re
 import struct
@@ -84,8 +85,14 @@ def main():
     parser.add_argument("record", help="checksum file of the release, as kept in runs/")
     parser.add_argument("--build", required=True, help="release folder whose build/ and handoff/ entries are read")
     parser.add_argument("--write", metavar="HEADER", help="write the record from the folder, with this header")
+    parser.add_argument("--handoff", help="folder that the record's handoff/ entries are read from, default"
+                        " BUILD/handoff")
+    parser.add_argument("--only", nargs="+", metavar="PATTERN",
+                        help="compare only the recorded names that match one of these patterns, such as"
+                        " 'handoff/qpa_tile/*'")
     args = parser.parse_args()
     folder = Path(args.build)
+    handoff = Path(args.handoff) if args.handoff else folder / "handoff"
     if args.write:
         return write_record(args.record, folder, args.write)
 
@@ -96,14 +103,21 @@ def main():
             continue
         fields = line.split()
         entries.append((fields[0], fields[1], fields[2] if len(fields) > 2 else None))
+    if args.only:
+        entries = [entry for entry in entries if any(fnmatch.fnmatchcase(entry[1], pattern) for pattern in args.only)]
     if not entries:
-        print(f"no checksums in {args.record}")
+        print(f"no checksums in {args.record}" + (f" match {' '.join(args.only)}" if args.only else ""))
+        print("0 passed, 1 failed")
         return 1
     print(f"Comparing {len(entries)} files of {folder} with {args.record}", flush=True)
 
     for digest, name, plain_digest in entries:
-        relative = name.split("/", 1)[1] if name.startswith("build/") else name
-        path = folder / relative
+        if name.startswith("build/"):
+            path = folder / name.split("/", 1)[1]
+        elif name.startswith("handoff/"):
+            path = handoff / name.split("/", 1)[1]
+        else:
+            path = folder / name
         if not path.exists():
             print(f"FAIL {name}: missing")
             failed += 1

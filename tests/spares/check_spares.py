@@ -80,6 +80,8 @@ def main():
     parser.add_argument("--settings", nargs="+", required=True, help="flow settings of the level, base first")
     parser.add_argument("--list", action="store_true", help="print every spare with its type, place and ties")
     parser.add_argument("--table", help="CSV of every spare as the routed DEF places it, for the hand-off")
+    parser.add_argument("--taken", help="spares that a metal-only ECO took and the plan no longer lists,"
+                        " build/LEVEL/spares_taken.txt")
     args = parser.parse_args()
 
     passed = failed = 0
@@ -102,6 +104,9 @@ def main():
         design = read_def(args.def_file)
         uses = net_uses(args.def_file)
         chained = read_chain_members(args.chains)
+        taken = set()
+        if args.taken:
+            taken = {line.split()[0] for line in open(args.taken) if line.strip() and not line.startswith("#")}
         reach_boxes = [(*map(float, box[:4]), None if box[4] == "none" else float(box[4]))
                        for box in settings.get("spare_reach_boxes") or []]
         masters = {}
@@ -146,10 +151,11 @@ def main():
 
     # Every planned spare present, and no cell of the prefix unplanned
     missing = [n for n in plan if n not in design.components]
-    unplanned = [n for n in design.components if n.startswith(prefix) and n not in plan]
+    unplanned = [n for n in design.components if n.startswith(prefix) and n not in plan and n not in taken]
     result(not missing and not unplanned, "present",
            f"{len(plan) - len(missing)} of {len(plan)} planned spares in the layout, "
-           f"{len(unplanned)} cells of the prefix {prefix} not in the plan",
+           f"{len(unplanned)} cells of the prefix {prefix} not in the plan"
+           + (f" apart from the {len(taken)} taken" if args.taken else ""),
            [f"{n} missing" for n in missing] + [f"{n} not planned" for n in unplanned])
     present = [n for n in plan if n in design.components]
 
@@ -288,7 +294,7 @@ def main():
               f"{worst_far[1]}" if farther else "")
            + (f"; {exempted} cells in boxes left out" if exempted else ""), beyond)
 
-    total = cells + exempted + len(plan)
+    total = cells + exempted + len(plan) + sum(name in design.components for name in taken)
     share = 100 * len(plan) / total if total else 0.0
     print(f"{len(plan)} spare cells of {total} standard cells ({share:.2f}%)")
     print(f"{passed} passed, {failed} failed")
