@@ -71,7 +71,8 @@ $(E14_BUILD)/eco_plan.json: $(E14_BUILD)/stamps/eco_plan.hash
 	@mkdir -p $(E14_BUILD)/logs
 	python3 flow/eco_spares.py --routed $(E14_START)/6_final.v --def $(E14_START)/6_final.def \
 	  --patched $(E14_BUILD)/1_synth.v --liberty $(E14_LIBS) --spares $(E14_START)/spares.txt \
-	  --chains $(E14_START)/scan_chains.txt --inserted 'scan_out*' --work $(E14_BUILD) \
+	  --chains $(E14_START)/scan_chains.txt --tile-chains build/qpa_tile_13/scan_chains.txt \
+	  --inserted 'scan_out*' --work $(E14_BUILD) \
 	  --remap "$(REMAP_COMMAND)" --spare-masters $(E14_SPARE_MASTERS) --exhaustive $(E14_EXHAUSTIVE) \
 	  > $(E14_BUILD)/logs/eco_plan.log 2>&1 \
 	  || { tail -20 $(E14_BUILD)/logs/eco_plan.log; exit 1; }
@@ -79,7 +80,8 @@ $(E14_BUILD)/eco_plan.json: $(E14_BUILD)/stamps/eco_plan.hash
 
 $(E14_BUILD)/stamps/eco_plan.hash: FORCE $(E14_BUILD)/1_synth.v $(E14_START)/6_final.odb
 	@$(call STAMP,flow/eco_spares.py flow/eco_patch.py flow/eco_14.mk tools/eco_remap.tcl tools/remap.mk $(E14_BUILD)/1_synth.v \
-	  $(E14_START)/6_final.v $(E14_START)/6_final.def $(E14_START)/spares.txt $(E14_START)/scan_chains.txt $(E14_LIBS),\
+	  $(E14_START)/6_final.v $(E14_START)/6_final.def $(E14_START)/spares.txt $(E14_START)/scan_chains.txt \
+	  build/qpa_tile_13/scan_chains.txt $(E14_LIBS),\
 	  $(E14_SPARE_MASTERS))
 
 # Rewire, route, splice, check and time

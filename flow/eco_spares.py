@@ -110,6 +110,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--spares", required=True, help="spare plan of the start")
     parser.add_argument("--chains", required=True, help="scan chain record of the start")
+    parser.add_argument("--tile-chains", help="scan chain record of the tile, for the array chains' full lengths")
     parser.add_argument("--inserted", nargs="*", default=[])
     parser.add_argument("--work", required=True, help="folder for the plan's files")
     parser.add_argument("--remap", help="command that remaps a cone onto the spare masters, with {cone}, "
@@ -673,6 +674,20 @@ def plan(arguments, cells, routed, routed_netlist, patched, spares, cone_ports, 
     chains = read_chains(arguments.chains)
     chain_edits = []
     used_chains = set()
+    tile_lengths = {}
+    if arguments.tile_chains:
+        for chain in read_chains(arguments.tile_chains):
+            tile_lengths[chain["header"][1]] = len(chain["flops"])
+    for chain in chains:
+        chain["tiles"] = 0
+        match = re.match(r"(\w+)\\\[.*/scan_out_[ew]\[(\d+)\]$", chain["header"][0])
+        if match and tile_lengths:
+            row = match[1]
+            count = sum(1 for name, (master, pins) in routed.instance.items()
+                        if name.startswith(row) and master == routed.instance[chain["header"][0].split("/")[0]][0])
+            lane = match[2]
+            chain["tiles"] = count * (tile_lengths[f"scan_out_e[{lane}]"] + tile_lengths[f"scan_out_w[{lane}]"])
+    longest = max(len(chain["flops"]) + chain["tiles"] for chain in chains)
     for name in new_registers:
         spare = register_spare[name]
         spare_place = (spares[spare]["x"], spares[spare]["y"])
@@ -695,6 +710,10 @@ def plan(arguments, cells, routed, routed_netlist, patched, spares, cone_ports, 
             follower = scan_out_follower(routed, cells, chain["header"][1], last_output)
             if follower is None or not follower[0].startswith("scan_out_buffer"):
                 distance += 1000
+            # A chain already as long as the longest would make every pattern
+            # one shift cycle longer
+            if len(chain["flops"]) + chain["tiles"] >= longest:
+                distance += 500
             if best is None or distance < best[0]:
                 best = (distance, index)
         if best is None:
@@ -715,6 +734,7 @@ def plan(arguments, cells, routed, routed_netlist, patched, spares, cone_ports, 
             return 1
         spare_output = register_outputs_for(register_outputs, name)
         chain_edits.append({"chain": chain["header"][1], "last": last_plain, "flop": spare,
+                            "array_length": len(chain["flops"]) + 1 + chain["tiles"],
                             "register": name, "scan_in_net": scan_output,
                             "scan_out_buffer": follower[0], "scan_out_pin": follower[1],
                             "flop_output_net": spare_output, "length": len(chain["flops"]) + 1})
