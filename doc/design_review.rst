@@ -415,3 +415,74 @@ and the flow's stage reports.
        setup by 7.7 ps and input hold by 3.1 ps. The gates stay RVT, and
        flat timing holds the result.
      - flat timing (``make check-timing``), ``make clock-report``
+
+Metal-only revision of release 1.4
+----------------------------------
+
+The plan of release 1.4 (`Metal-only fix of release 1.4` in
+:doc:`floorplan`) was worked through the cases below against the 1.3
+sources, flow and checks, covering ordinary operation, resets and mode
+changes, and the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A response code that loads the decode of its address whenever no
+       response waits takes the unknown value of ``write_address`` or
+       ``read_address``, which have no reset, from power-up to the first
+       access. The RTL's ``case`` default turns it into SLVERR in
+       simulation, so the code reads SLVERR with no response waiting.
+     - high
+     - Each code is 0 whenever no response waits and is loaded only in the
+       cycle that makes its response (``write_now``, ``read_address_held``).
+       The RTL patch is written the same way, so that equivalence pairs the
+       taken flops with its registers.
+     - ``make check-reset RELEASE=1.4``, which tests both codes for unknowns
+       in every cycle and for OKAY whenever no response waits, and fails on
+       the two variants in ``tests/cases/error_response_idle/``; gate-level
+       simulation of sign-off loads every cell model that the netlist uses
+   * - R2
+     - A 1.4 patch in ``eco/`` is applied by the 1.1 ECO to the 1.0
+       sources, where it does not apply (revision 1 against 2), so the 1.1
+       sources, its bench in CI and ``check-release-1.1`` fail. Applied to
+       1.0 alone it would also lack the 1.2 and 1.3 patches.
+     - high
+     - The 1.4 patches stand in ``eco/1.4/`` and apply after ``eco/1.1-*``,
+       ``lp/`` and ``prod/`` to a copy of their own (``make
+       eco-14-sources``). The synthesis inputs of 1.1 are unchanged.
+     - CI, which builds the 1.1, 1.2, 1.3 and 1.4 sources; ``make
+       check-release-1.0`` to ``check-release-1.3`` in the release run
+   * - R3
+     - The two taken flops with their scan enable and scan input tied low
+       are neither loaded nor observed by any pattern, so a decode output
+       stuck at 0 behind them is untestable, against full scan. The
+       floorplan check passes only because it skips the spare prefix.
+     - medium
+     - Each taken flop is stitched in metal at the tail of a top share,
+       with its scan enable on the nearest ``scan_en`` net, its scan input
+       from the share's last flop and its output to the chain's scan-out
+       buffer. Two chains grow by one flop, which the 1.4 chain record and
+       definition give.
+     - ``make check-scan RELEASE=1.4`` through every chain of the 1.4
+       netlist; the spare check with the taken flops off the 1.4 plan
+   * - R4
+     - Clock nets route on M4 and above, so a taken flop's clock and scan
+       enable need M4 and M5 stubs with V3 and V4, and the 1.1 stage
+       destroys and routes again the whole wire of each touched net, so a
+       touched net's wire on M5 and above changes. Holding V4 and above
+       then fails the frozen check.
+     - medium
+     - V5 and every layer above it are held, and M1 to M5 with V1 to V4 are
+       free. The stage keeps the old wire of every touched net, trims only
+       the pieces on pins that left it and adds the new connections, routed
+       on M1 to M5. The tie wires of the groups that gave up spares are the
+       only nets routed again whole, and they lie on M1 to M4.
+     - the frozen check's ``layers`` in ``signoff/qpa_array_14.toml``; the
+       masks file of the hand-off

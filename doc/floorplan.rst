@@ -397,6 +397,64 @@ the floor. A spare flop is clocked by ``core_clk`` through the tree, with
 its scan enable, scan input and data tied low. It is on no scan chain, and
 a flop that a fix takes stays off the chains unless the fix stitches it.
 
+Metal-only fix of release 1.4
+-----------------------------
+
+Release 1.4 answers SLVERR for unlisted AXI4-Lite addresses and reads ``ID``
+revision 3, and it is made in the routed 1.3 array in metal and vias alone.
+No cell is added, removed, resized or moved, fillers and taps included, and
+the tile is 1.3's. The new logic is built from the top's spare cells by the
+stage of ``flow/eco_14.mk``:
+
+#. The patched RTL is synthesized as the 1.3 array was. Its netlist and the
+   routed 1.3 netlist are simulated with the same values on every register,
+   port and macro output, and each 12-bit address register also runs
+   through all 4,096 of its values, since random values almost never hit
+   one address. The endpoints whose values differ are the change.
+#. Each changed cone is taken over from the patched netlist down to routed
+   nets that carry the same values, once from any such net and once from
+   register and port outputs alone. Synthesis remaps both onto the spare
+   groups' masters and the smaller result is kept. Where the new next state
+   of a routed register only adds cases to its old one, as the ``ID`` bit
+   does, it is the old next state joined with two routed nets in one AO22
+   (both A inputs on the old net).
+#. The cells go to the nearest free spares of their masters, and moves and
+   swaps among spares of one master then shorten the new nets. A new net
+   that reaches further than 12 um, a taken flop's output and a routed net
+   whose new loads lie more than 12 um from its old pins get a spare buffer
+   beside the driver, which takes the far loads.
+#. The spares are rewired in the routed database. Each net that loses a pin
+   loses only the wire on that pin, and a via that stood on it leaves its
+   upper metal as a patch, so that the wire above keeps its shape. A tie
+   net of a group that gave up spares runs over their pins and is routed
+   again whole, on M1 to M4.
+#. Each new connection to a routed net is routed from its new pins to the
+   nearest old pin whose own wire leaves it clear, with that pin's branch
+   left out of the task and every other wire held. The new wire is then
+   spliced into the net beside its old wire, which stays as it was. New
+   nets are routed whole. Routing is limited to M1 to M5, so V5 and the
+   layers above keep their 1.3 masks. A connection whose new wire crowds
+   its own net's old wire is routed again with its cuts kept clear of the
+   old ones, and then to its next anchor.
+#. The result is checked against the router's rules, extracted and timed,
+   and the stage fails on any slew, load or fanout violation of a net whose
+   pins changed. The masks are compared with 1.3's layer by layer.
+
+The two response codes are ``cfg_clk`` registers on spare scan flops.
+Each flop's clock pin leaves its ``core_clk`` leaf for the ``cfg_clk`` leaf
+of the nearest control register, and in the shift mode the bypass mux puts
+it on ``core_clk`` with every other ``cfg_clk`` register. Its scan enable
+joins the ``scan_en`` net of that register. It is stitched at the tail of a
+top share: its scan input takes the share's last flop and its output
+drives the chain's scan-out buffer. The stage takes the chain whose last
+flop lies nearest, among those that reach their port through the scan-out
+buffer alone and are shorter than the longest, counted with their tile
+chains. A hold delay cell on the way out would put some 160 ps behind the
+taken flop, and a longest chain would make every pattern one shift cycle
+longer. Chains ``scan_out[1]`` and ``scan_out[7]`` grow from 4,614 to
+4,615 flops, and a pattern still takes 4,622 shift cycles.
+
+
 Budgets
 -------
 

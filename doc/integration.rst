@@ -12,6 +12,88 @@ packet formats and the register map are in :doc:`interface`.
 Each figure below names the run record (under ``runs/``) or the document
 that gives it.
 
+Changes in release 1.4
+----------------------
+
+Release 1.4 is a metal-only revision of the routed 1.3 array, made from
+its spare cells, with the 1.3 tile inside. Its one change of function is at
+the AXI4-Lite control port, and a driver that uses only the listed
+registers works on it unchanged.
+
+* ``ID`` reads revision 3 (0x5150_030E), where release 1.3 reads
+  0x5150_020E. Read bits 15:8 of ``ID`` to tell whether the array in hand
+  answers unlisted addresses with an error.
+* A read or write of an address that selects no register (0x01C, any
+  address with bits 1:0 other than 0, and every address from 0x030 up) is
+  answered SLVERR (``2'b10``) on ``s_axil_rresp`` or ``s_axil_bresp``.
+  Nothing else changes for such an access. The read still returns 0 and
+  the write is still dropped, with no effect on any register or on a
+  running kernel. SLVERR therefore tells you that software used a wrong
+  address, and there is nothing to recover in the array.
+* Every listed address still answers OKAY, also for a write to a read-only
+  register (ignored) and a read of ``COMMAND`` (0).
+* Releases 1.3 and earlier answer OKAY to every access. A driver that
+  probes the address map or reads a gap in it now gets SLVERR, which many
+  interconnects pass on to the processor as a bus error.
+
+The register map and the response table are in :doc:`interface`.
+
+Layout and views of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.4 array is the routed 1.3 array in which spare cells of the top
+region are connected by new wires. No cell is added, removed, moved or
+resized, and the 14 tiles are the 1.3 tile. ``make handoff RELEASE=1.4``
+writes the views into ``build/release-1.4/handoff``.
+
+* The outline, the pins and their order and shapes, and the supply pins
+  are those of release 1.0. The 1.4 hand-off fails unless the array's LEF
+  equals release 1.3's byte for byte, so your floorplan and routing to the
+  array need no change.
+* The tile's views are release 1.3's. The hand-off fails unless the tile's
+  GDS, netlists, SPEF, LEF, Liberty and SDC files and its spare list match
+  the checksums of release 1.3 (``runs/18-release-1.3.sha256``).
+  ``manifest.json`` names under ``kept`` every file that is unchanged from
+  release 1.3.
+* Take the array's GDS, netlists, SPEF, Liberty views and SDC files anew.
+  Only the masks listed in the hand-off's masks file changed
+  (``qpa_array/qpa_array_masks.csv``): M1 to M5 and V1 to V4. The base
+  layers, V5 and M6 to M9 are those of release 1.3 and can be reused.
+* ``qpa_array/qpa_array_spares_taken.csv`` lists every spare cell that the
+  change took, with its master, place, group, distance from the middle of
+  the control registers and use. ``qpa_array_spares.csv`` lists the spares
+  that are left for a later fix. Every spare of the tile is left.
+* The two new response registers are spare flops, each stitched at the
+  tail of one array chain. Chains 1 and 7 (``scan_in[1]`` to
+  ``scan_out[1]``, ``scan_in[7]`` to ``scan_out[7]``) hold 4,615 flops,
+  one more than in release 1.3, so their polarity is the opposite of 1.3's.
+  The other ten keep their 1.3 lengths of 4,614 to 4,621 flops. One
+  pattern still takes 4,622 shift cycles and one capture cycle, but
+  patterns made for release 1.3 do not fit the two longer chains. Generate
+  the 1.4 patterns from ``qpa_array/qpa_array_scan_chains.csv`` of the 1.4
+  hand-off.
+
+.. list-table:: Files of the 1.4 hand-off that are new or changed
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Contents
+   * - ``qpa_array/qpa_array.gds``, ``.v``, ``.pg.v``, ``.spef``,
+       ``_slow.lib``, ``_typical.lib``, ``_fast.lib``, ``_func.sdc``,
+       ``_shift.sdc``
+     - Views of the changed array
+   * - ``qpa_array/qpa_array_masks.csv``
+     - Each metal and via layer of the kit with ``changed`` or
+       ``unchanged`` against release 1.3, and the numbers of shapes removed
+       and added
+   * - ``qpa_array/qpa_array_spares_taken.csv``
+     - The spares taken, as above
+   * - ``qpa_array/qpa_array_spares.csv``
+     - The spares left
+   * - ``qpa_array/qpa_array_scan_chains.csv``, ``.txt``
+     - The 1.4 chain definition and its summary
+
 Changes in release 1.3
 ----------------------
 

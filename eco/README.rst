@@ -81,3 +81,45 @@ patched netlist has a register, port or macro that the routed one lacks,
 and when an output port changes. Such a change needs new cells of its own
 kind and is not made here. Clock and scan pins of registers are not
 compared, so a change of clocking would not be found.
+
+Release 1.4
+-----------
+
+Release 1.4 changes the routed array of release 1.3 in metal and vias
+alone, from the spare cells that release 1.3 placed. Its patches stand in
+``eco/1.4/`` rather than here, because the 1.1 ECO applies every patch of
+this folder to the 1.0 sources. ``make eco-14-sources`` applies the patches
+of ``eco/1.1-*``, ``lp/``, ``prod/`` and ``eco/1.4/``, in that order, to a
+copy in ``build/qpa_14/src/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 54
+
+   * - Patch
+     - Release
+     - Change
+   * - ``1.4/1.4-error-response-rtl.patch``
+     - 1.4
+     - SLVERR on ``s_axil_bresp`` and ``s_axil_rresp`` for an address that
+       selects no register, each response code loaded only in the cycle
+       that makes its response and 0 whenever none waits, and ``ID``
+       revision 3 (0x5150_030E)
+   * - ``1.4/1.4-error-response-bench.patch``
+     - 1.4
+     - The model's ``ID`` (revision 3) and its OKAY or SLVERR for each
+       address, its tests, the bench cases that read ``ID``, the
+       testbench's check of every response against the register table, the
+       case folder ``responses`` (run after ``counters`` with ``+then``),
+       and the case folder of the testbench copy
+
+``make eco-14-plan`` synthesizes the patched array and writes the patch
+plan (``build/qpa_array_14/eco_plan.json``: the spares taken, the nets
+whose pins change, the chains that grow) before any layout. ``make eco-14``
+then makes the change on ``build/qpa_array_13/6_final.odb`` and writes
+``build/qpa_array_14/6_final.{odb,def,v,spef,gds}``, with the masks that
+changed in ``reports/masks.txt``. ``make eco-14-equivalence`` proves the
+result equal to the patched RTL. The steps are described under
+`Metal-only fix of release 1.4` in ``doc/floorplan.rst``, and
+``signoff/qpa_array_14.toml`` signs the result off with a ``[frozen]``
+table that starts from the 1.3 array.
