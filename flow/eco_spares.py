@@ -117,12 +117,16 @@ def main():
                                         "{masters} and {output}; without it the cones are written and the plan stops")
     parser.add_argument("--spare-masters", nargs="+", default=[], help="spare masters that logic may use")
     parser.add_argument("--buffer-master", default="BUFx2_ASAP7_75t_R", help="spare master that drives long nets")
-    parser.add_argument("--delta-master", default="AO22x1_ASAP7_75t_R",
-                        help="spare master that joins a register's old next state with added cases")
+    parser.add_argument("--delta-leaves", nargs="*", default=[],
+                        help="registers, as patterns, whose nets may form the added cases of a next state")
     parser.add_argument("--buffer-reach", type=float, default=12.0,
                         help="um of a new net's reach beyond which it gets a spare buffer")
-    parser.add_argument("--tap-reach", type=float, default=25.0,
+    parser.add_argument("--tap-reach", type=float, default=45.0,
                         help="um from a routed net's old pin within which a spare buffer may take its far new loads")
+    parser.add_argument("--spare-reach", type=float, default=100.0,
+                        help="um from the middle of the near cells within which spares are taken")
+    parser.add_argument("--driver-reach", type=float, default=25.0,
+                        help="um from a new net's driver within which a spare buffer may take its far loads")
     parser.add_argument("--group-reach", type=float, default=15.0,
                         help="um within which loads stay on the driver itself")
     parser.add_argument("--near", default="u_control_regs.",
@@ -193,14 +197,13 @@ def main():
     for index, key in enumerate(targets):
         best = None
         stem = work / f"eco_cone_{index}_delta"
-        delta = delta_cone(routed, patched, key, arguments.delta_master, stem)
-        if delta is not None:
-            delta["outputs"] = {"delta": key}
-            delta["ports"]["outputs"] = {"o0": ["delta", list(key)]}
-            best = (1, "delta", delta, stem)
-            print(f"  cone {index} {key}: the old next state joined with {' and '.join(delta['terms'])} "
-                  f"in one {arguments.delta_master}")
-            choices.append((key, best))
+        delta = delta_cone(routed, patched, key, arguments.delta_leaves)
+        if delta is not None and arguments.remap:
+            write_cone(cells, delta, stem.with_suffix(".v"))
+            count = remap(arguments.remap, arguments.spare_masters, stem)
+            print(f"  cone {index} {key}: the old next state or-ed with {' & '.join(delta['terms'])}, "
+                  f"{count} spare gates")
+            choices.append((key, (count, "delta", delta, stem)))
             continue
         for leaves_kind in ("registers", "any"):
             by_value = value_index(routed, old_cones, leaves_kind)
@@ -226,12 +229,30 @@ def main():
     if not arguments.remap:
         return 0
 
+    # Remap every changed cone together as well, which lets cones that decode
+    # the same address share their gates, and keep that where it is smaller
+    if arguments.remap:
+        separate = sum(best[0] for key, best in choices)
+        for leaves_kind in ("any", "registers"):
+            by_value = value_index(routed, old_cones, leaves_kind)
+            for word, placeholder in placeholders.items():
+                by_value[word] = (-100, placeholder)
+            cone = take_cone(patched, cells, by_value, targets)
+            stem = work / f"eco_cone_joint_{leaves_kind}"
+            write_cone(cells, cone, stem.with_suffix(".v"))
+            count = remap(arguments.remap, arguments.spare_masters, stem)
+            print(f"  all cones together from {leaves_kind} nets: {len(cone['logic'])} gates over "
+                  f"{len(cone['leaves'])} nets, {count} spare gates (apart: {separate})")
+            if count < separate:
+                choices = [(targets[0], (count, f"joint {leaves_kind}", cone, stem))]
+                separate = count
+
     # Join the chosen cones under names of their own
     cone_ports = {"leaves": {}, "outputs": {}}
     mapped = []
     for index, (key, (count, leaves_kind, cone, stem)) in enumerate(choices):
         prefix = f"c{index}_"
-        (net, ) = cone["outputs"].keys()
+        net = next(iter(cone["outputs"]))
         if not cone["logic"]:
             cone_ports["outputs"][prefix + "o0"] = [net, list(key)]
             cone_ports["leaves"][prefix + "o0"] = net
@@ -250,14 +271,15 @@ def main():
                 new_registers, work)
 
 
-def delta_cone(routed, patched, key, master, stem):
-    """A register's new next state as its old one joined with one or two routed nets.
+def delta_cone(routed, patched, key, allowed, limit=200):
+    """A register's new next state as its old one or-ed with a product of routed nets.
 
-    Where the change only sets the next state in more cases (as a new ID bit
-    does), new = old | (a & b) for routed nets a and b that are both high in
-    every added case, and one AO22 spare with both A pins on the old net makes
-    it. Only registers that the routed netlist has qualify."""
-    if key[0] != "register" or key not in routed.endpoints:
+    Where the change only adds cases to a register's next state (as a new ID
+    bit does), the added cases are looked for as a product of up to three
+    routed nets or their complements. Only nets whose cone starts from the
+    registers named in allowed (the address and its valid) are taken, so that
+    the product cannot depend on data that the patterns happen to miss."""
+    if key[0] != "register" or key not in routed.endpoints or not allowed:
         return None
     old_net = routed.endpoints[key]
     old = routed.value(old_net)
@@ -268,38 +290,56 @@ def delta_cone(routed, patched, key, master, stem):
     added = new & ~old & mask
     if not added:
         return None
+    expressions = [re.compile(pattern) for pattern in allowed]
     candidates = []
     for bit, word in routed.values.items():
-        if bit in CONSTANTS or bit.startswith(("spare_", "clknet", "clkbuf")) or routed.kind.get(bit) == "port":
+        if bit in CONSTANTS or bit.startswith(("spare_", "clknet", "clkbuf")) or eco_patch.net_rank(routed, bit) is None:
             continue
-        if word & added == added and eco_patch.net_rank(routed, bit) is not None:
-            candidates.append((len(routed.loads.get(bit, [])), bit, word))
+        for value, inverted in ((word, False), (mask ^ word, True)):
+            if value & added != added:
+                continue
+            leaves = [net for net in routed.cone(bit) if routed.kind.get(net) in ("register", "port", "macro")]
+            if any(routed.kind.get(net) != "register" for net in leaves):
+                continue
+            names = {routed.drivers[net][0] for net in leaves}
+            if not all(any(expression.fullmatch(name) for expression in expressions) for name in names):
+                continue
+            excess = bin(value & ~new & mask).count("1")
+            candidates.append((excess, len(routed.loads.get(bit, [])), bit, inverted, value))
     candidates.sort()
-    for count, bit, word in candidates:
-        if (word & ~new & mask) == 0:
-            return write_delta(old_net, bit, bit, master, stem)
-    for position, (count, first, first_word) in enumerate(candidates):
-        for _, second, second_word in candidates[position + 1:]:
-            both = first_word & second_word
-            if (both & ~new & mask) == 0:
-                return write_delta(old_net, first, second, master, stem)
-    return None
-
-
-def write_delta(old_net, first, second, master, stem):
-    leaves = sorted({old_net, first, second})
-    local = {name: f"p{index}" for index, name in enumerate(leaves)}
-    with open(stem.with_suffix(".mapped.v"), "w") as out:
-        out.write("// Generated by flow/eco_spares.py: the old next state joined with the added cases\n")
-        out.write(f"module eco_cone ({', '.join(local[name] for name in leaves)}, o0);\n")
-        for name in leaves:
-            out.write(f"  input {local[name]};\n")
-        out.write("  output o0;\n")
-        out.write(f"  {master} g0 (\n    .Y(o0),\n    .A1({local[old_net]}),\n    .A2({local[old_net]}),\n"
-                  f"    .B1({local[first]}),\n    .B2({local[second]})\n  );\nendmodule\n")
-    cone = {"leaves": set(leaves), "logic": [None], "outputs": {"delta": None}, "terms": sorted({first, second}),
-            "ports": {"leaves": {local[name]: name for name in leaves}, "outputs": {}}}
-    return cone
+    candidates = candidates[:limit]
+    found = None
+    for first in candidates:
+        if first[0] == 0:
+            found = [first]
+            break
+    if found is None:
+        for position, first in enumerate(candidates):
+            for second in candidates[position + 1:]:
+                if first[4] & second[4] & ~new & mask == 0:
+                    found = [first, second]
+                    break
+            if found:
+                break
+    if found is None:
+        for position, first in enumerate(candidates):
+            for middle, second in enumerate(candidates[position + 1:], position + 1):
+                both = first[4] & second[4]
+                for third in candidates[middle + 1:]:
+                    if both & third[4] & ~new & mask == 0:
+                        found = [first, second, third]
+                        break
+                if found:
+                    break
+            if found:
+                break
+    if found is None:
+        return None
+    terms = " & ".join(("~{}" if inverted else "{}") for _, _, _, inverted, _ in found)
+    logic = [{"expression": "{} | (" + terms + ")", "inputs": [old_net] + [bit for _, _, bit, _, _ in found],
+              "net": "eco_n0"}]
+    return {"leaves": {old_net} | {bit for _, _, bit, _, _ in found}, "logic": logic, "outputs": {"eco_n0": key},
+            "terms": [("~" if inverted else "") + bit for _, _, bit, inverted, _ in found]}
 
 
 def value_index(routed, old_cones, leaves_kind):
@@ -362,7 +402,7 @@ def take_cone(patched, cells, by_value, keys):
 
     outputs = {}
     for key in keys:
-        outputs[rebuild(patched.endpoints[key])] = key
+        outputs[rebuild(patched.endpoints[key] if key in patched.endpoints else key[1])] = key
     return {"leaves": leaves, "logic": logic, "outputs": outputs}
 
 
@@ -381,6 +421,10 @@ def write_cone(cells, cone, path):
         for gate in cone["logic"]:
             out.write(f"  wire {gate['net']};\n")
         for gate in cone["logic"]:
+            if "expression" in gate:
+                names = [local.get(net, net) for net in gate["inputs"]]
+                out.write(f"  assign {gate['net']} = {gate['expression'].format(*names)};\n")
+                continue
             function = cells[gate["master"]]["functions"][gate["output"]]
             names = {pin: local.get(net, net) for pin, net in gate["inputs"].items()}
             out.write(f"  assign {gate['net']} = {verilog_expression(function, names)};\n")
@@ -441,9 +485,12 @@ def plan(arguments, cells, routed, routed_netlist, patched, spares, cone_ports, 
     # The cells are taken from the register outputs towards the leaves, each at
     # the middle of the routed pins that it joins, so that cells of one path
     # stay in one spare group where they can.
+    # Spares further than the reach from the control registers are left for
+    # fixes elsewhere, so that the change stays compact
     free = defaultdict(list)
     for name, spare in spares.items():
-        free[spare["master"]].append(name)
+        if math.hypot(spare["x"] - center[0], spare["y"] - center[1]) <= arguments.spare_reach:
+            free[spare["master"]].append(name)
 
     def location(net):
         """Middle of the placed pins of a routed net, or None."""
@@ -579,12 +626,79 @@ def plan(arguments, cells, routed, routed_netlist, patched, spares, cone_ports, 
             old = routed.instance[buffer][1][inputs[0]][0]
             reconnections.append({"instance": buffer, "pin": inputs[0], "old": old, "new": target})
 
+    # Buffer the taken flops' outputs first, then the routed nets and the new nets
+    # A spare gate of the smallest size drives a new net, so a net that runs
+    # further than the reach set here gets a spare buffer, which takes over the
+    # loads beyond the driver's own group.
+    # The taken flops' outputs are buffered the same way, so that their scan
+    # and port paths keep a short load.
+    buffer_master = arguments.buffer_master
+    flop_nets = {register_outputs_for(register_outputs, name): spare for name, spare in register_spare.items()}
+    for net in sorted(flop_nets):
+        drivers = [item for item in assignments
+                   if any(connection == net and cells[item["master"]]["pins"][pin] == "output"
+                          for pin, connection in item["pins"].items())]
+        if net in flop_nets:
+            drivers = [{"spare": flop_nets[net]}]
+        if len(drivers) != 1:
+            continue
+        driver = drivers[0]
+        origin = (spares[driver["spare"]]["x"], spares[driver["spare"]]["y"])
+        loads = []
+        for item in assignments:
+            for pin, connection in item["pins"].items():
+                if connection == net and cells[item["master"]]["pins"][pin] == "input":
+                    loads.append(("gate", item, pin, (spares[item["spare"]]["x"], spares[item["spare"]]["y"])))
+        for item in reconnections:
+            if item["new"] == net:
+                spot = places.get(item["instance"], (spares[item["instance"]]["x"], spares[item["instance"]]["y"])
+                                  if item["instance"] in spares else None)
+                if spot:
+                    loads.append(("endpoint", item, None, spot[:2]))
+        far = [load for load in loads
+               if abs(load[3][0] - origin[0]) + abs(load[3][1] - origin[1]) > arguments.group_reach]
+        reach = max((abs(load[3][0] - origin[0]) + abs(load[3][1] - origin[1]) for load in loads), default=0)
+        if reach <= arguments.buffer_reach or not far or not free[buffer_master]:
+            continue
+        closest = min(free[buffer_master],
+                      key=lambda name: abs(spares[name]["x"] - origin[0]) + abs(spares[name]["y"] - origin[1]))
+        if abs(spares[closest]["x"] - origin[0]) + abs(spares[closest]["y"] - origin[1]) > arguments.driver_reach:
+            continue
+        buffer = take(buffer_master, origin)
+        buffered = routed_net(f"{net}_buffered")
+        assignments.append({"spare": buffer, "master": buffer_master, "pins": {"A": net, "Y": buffered},
+                            "cone_cell": f"buffer of {net}"})
+        for kind, item, pin, spot in far:
+            if kind == "gate":
+                item["pins"][pin] = buffered
+            else:
+                item["new"] = buffered
+        print(f"  {net} reaches {reach:.0f} um: {buffer} drives its {len(far)} far loads")
+
     # Buffer the routed nets whose new loads lie far from their old pins
     # Such a net keeps its driver, which was sized for its old loads, so a
     # spare buffer beside its nearest old pin drives the far new loads.
     buffer_master = arguments.buffer_master
     leaf_nets = sorted({connection for item in assignments for pin, connection in item["pins"].items()
                         if cells[item["master"]]["pins"][pin] == "input" and not connection.startswith("eco_14_")})
+
+    # The nets whose new loads lie furthest take the buffers first
+    def reach_of(net):
+        points = []
+        driver = routed.drivers.get(net)
+        for user in ([driver] if driver else []) + routed.loads.get(net, []):
+            if user[0] in places:
+                points.append(places[user[0]][:2])
+        if not points:
+            return 0.0
+        total = 0.0
+        for item in assignments:
+            for pin, connection in item["pins"].items():
+                if connection == net and cells[item["master"]]["pins"][pin] == "input":
+                    spot = (spares[item["spare"]]["x"], spares[item["spare"]]["y"])
+                    total += min(abs(spot[0] - x) + abs(spot[1] - y) for x, y in points)
+        return total
+    leaf_nets.sort(key=lambda net: -reach_of(net))
     for net in leaf_nets:
         old_points = []
         driver = routed.drivers.get(net)
@@ -625,11 +739,7 @@ def plan(arguments, cells, routed, routed_netlist, patched, spares, cone_ports, 
     # A spare gate of the smallest size drives a new net, so a net that runs
     # further than the reach set here gets a spare buffer, which takes over the
     # loads beyond the driver's own group.
-    # The taken flops' outputs are buffered the same way, so that their scan
-    # and port paths keep a short load.
-    buffer_master = arguments.buffer_master
-    flop_nets = {register_outputs_for(register_outputs, name): spare for name, spare in register_spare.items()}
-    for net in list(new_nets) + sorted(flop_nets):
+    for net in list(new_nets):
         drivers = [item for item in assignments
                    if any(connection == net and cells[item["master"]]["pins"][pin] == "output"
                           for pin, connection in item["pins"].items())]
@@ -657,7 +767,7 @@ def plan(arguments, cells, routed, routed_netlist, patched, spares, cone_ports, 
             continue
         closest = min(free[buffer_master],
                       key=lambda name: abs(spares[name]["x"] - origin[0]) + abs(spares[name]["y"] - origin[1]))
-        if abs(spares[closest]["x"] - origin[0]) + abs(spares[closest]["y"] - origin[1]) > arguments.group_reach:
+        if abs(spares[closest]["x"] - origin[0]) + abs(spares[closest]["y"] - origin[1]) > arguments.driver_reach:
             continue
         buffer = take(buffer_master, origin)
         buffered = routed_net(f"{net}_buffered")
@@ -978,7 +1088,11 @@ def bus_variables(seed, buses):
     width = eco_patch.WIDTH
     random_part = eco_patch.make_variables(seed)
     extra = eco_patch.make_variables(seed + 1000)
-    patterns = 1 << 12
+    # Each bus runs through its values several times, each time beside other
+    # random values, because a wrong net can differ at one address only when
+    # other registers hold particular values too
+    rounds = 8
+    patterns = rounds << 12
     total = width + patterns * len(buses)
     eco_patch.WIDTH = total
     eco_patch.MASK = (1 << total) - 1
@@ -996,9 +1110,12 @@ def bus_variables(seed, buses):
             match = expression.fullmatch(key[1]) if key[0] == "register" else None
             if match:
                 bit = int(match[1])
-                part = sum(1 << value for value in range(patterns) if (value >> bit) & 1)
+                part = sum(1 << value for value in range(patterns) if ((value & 4095) >> bit) & 1)
             else:
-                part = (extra(key) | (extra((key, index)) << width)) & ((1 << patterns) - 1)
+                part = 0
+                for repeat in range(rounds):
+                    part |= extra((key, index, repeat)) << (repeat * 4096)
+                part &= (1 << patterns) - 1
             word |= part << offset
         cache[key] = word
         return word
