@@ -257,6 +257,26 @@ taps excluded.
      - 0
      - 0
      - 3,187 / 2,385
+   * - `19-eco-1.4`_
+     - top (1.4)
+     - 847cfb5
+     - metal-only change, sign-off FAIL (equiv, rtl, parasitics)
+     - +9.2
+     - 0
+     - +3.7
+     - —
+     - 0
+     - 2,385
+   * - `19-eco-1.4`_
+     - top (1.4)
+     - b7229f9
+     - metal-only change, stopped on one slew violation
+     - +2.3 (stage)
+     - 0
+     - +4.2 (stage)
+     - —
+     - 0
+     - —
 
 Records of other runs, whose figures do not fit the table:
 
@@ -282,3 +302,4 @@ Records of other runs, whose figures do not fit the table:
 .. _16-power-release-1.1: 16-power-release-1.1.rst
 .. _17-release-1.2: 17-release-1.2.rst
 .. _18-release-1.3: 18-release-1.3.rst
+.. _19-eco-1.4: 19-eco-1.4.rst
