@@ -422,7 +422,8 @@ stage of ``flow/eco_14.mk``:
    swaps among spares of one master then shorten the new nets. A new net
    that reaches further than 12 um, a taken flop's output and a routed net
    whose new loads lie more than 12 um from its old pins get a spare buffer
-   beside the driver, which takes the far loads.
+   beside the driver, or two spare inverters of one group where no buffer
+   is near, which take the far loads. The longest nets are served first.
 #. The spares are rewired in the routed database. Each net that loses a pin
    loses only the wire on that pin, and a via that stood on it leaves its
    upper metal as a patch, so that the wire above keeps its shape. A tie

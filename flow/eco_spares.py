@@ -117,6 +117,8 @@ def main():
                                         "{masters} and {output}; without it the cones are written and the plan stops")
     parser.add_argument("--spare-masters", nargs="+", default=[], help="spare masters that logic may use")
     parser.add_argument("--buffer-master", default="BUFx2_ASAP7_75t_R", help="spare master that drives long nets")
+    parser.add_argument("--inverter-master", default="INVx2_ASAP7_75t_R",
+                        help="spare master of which two serve as a buffer where no buffer is near")
     parser.add_argument("--delta-leaves", nargs="*", default=[],
                         help="registers, as patterns, whose nets may form the added cases of a next state")
     parser.add_argument("--buffer-reach", type=float, default=12.0,
@@ -739,7 +741,20 @@ def plan(arguments, cells, routed, routed_netlist, patched, spares, cone_ports, 
     # A spare gate of the smallest size drives a new net, so a net that runs
     # further than the reach set here gets a spare buffer, which takes over the
     # loads beyond the driver's own group.
-    for net in list(new_nets):
+    def new_net_reach(net):
+        drivers = [item for item in assignments
+                   if any(connection == net and cells[item["master"]]["pins"][pin] == "output"
+                          for pin, connection in item["pins"].items())]
+        if len(drivers) != 1:
+            return 0.0
+        origin = (spares[drivers[0]["spare"]]["x"], spares[drivers[0]["spare"]]["y"])
+        spots = [(spares[item["spare"]]["x"], spares[item["spare"]]["y"]) for item in assignments
+                 for pin, connection in item["pins"].items()
+                 if connection == net and cells[item["master"]]["pins"][pin] == "input"]
+        return max((abs(x - origin[0]) + abs(y - origin[1]) for x, y in spots), default=0.0)
+
+    # The longest nets take the buffers first
+    for net in sorted(new_nets, key=lambda name: -new_net_reach(name)):
         drivers = [item for item in assignments
                    if any(connection == net and cells[item["master"]]["pins"][pin] == "output"
                           for pin, connection in item["pins"].items())]
@@ -763,16 +778,30 @@ def plan(arguments, cells, routed, routed_netlist, patched, spares, cone_ports, 
         far = [load for load in loads
                if abs(load[3][0] - origin[0]) + abs(load[3][1] - origin[1]) > arguments.group_reach]
         reach = max((abs(load[3][0] - origin[0]) + abs(load[3][1] - origin[1]) for load in loads), default=0)
-        if reach <= arguments.buffer_reach or not far or not free[buffer_master]:
+        if reach <= arguments.buffer_reach or not far:
             continue
-        closest = min(free[buffer_master],
+        closest = min(free[buffer_master], default=None,
                       key=lambda name: abs(spares[name]["x"] - origin[0]) + abs(spares[name]["y"] - origin[1]))
-        if abs(spares[closest]["x"] - origin[0]) + abs(spares[closest]["y"] - origin[1]) > arguments.driver_reach:
-            continue
-        buffer = take(buffer_master, origin)
         buffered = routed_net(f"{net}_buffered")
-        assignments.append({"spare": buffer, "master": buffer_master, "pins": {"A": net, "Y": buffered},
-                            "cone_cell": f"buffer of {net}"})
+        if closest is not None and \
+                abs(spares[closest]["x"] - origin[0]) + abs(spares[closest]["y"] - origin[1]) <= arguments.driver_reach:
+            buffer = take(buffer_master, origin)
+            assignments.append({"spare": buffer, "master": buffer_master, "pins": {"A": net, "Y": buffered},
+                                "cone_cell": f"buffer of {net}"})
+        else:
+            # Where no spare buffer is near, two inverters of one group serve
+            pair = inverter_pair(free, spares, arguments.inverter_master, origin, arguments.driver_reach)
+            if pair is None:
+                new_nets.remove(buffered)
+                continue
+            middle = routed_net(f"{net}_inverted")
+            for name in pair:
+                free[arguments.inverter_master].remove(name)
+            assignments.append({"spare": pair[0], "master": arguments.inverter_master, "pins": {"A": net, "Y": middle},
+                                "cone_cell": f"first inverter of {net}"})
+            assignments.append({"spare": pair[1], "master": arguments.inverter_master,
+                                "pins": {"A": middle, "Y": buffered}, "cone_cell": f"second inverter of {net}"})
+            buffer = f"{pair[0]} and {pair[1]}"
         for kind, item, pin, spot in far:
             if kind == "gate":
                 item["pins"][pin] = buffered
@@ -1120,6 +1149,22 @@ def bus_variables(seed, buses):
         cache[key] = word
         return word
     return variable
+
+
+def inverter_pair(free, spares, master, origin, reach):
+    """Two free inverters of one group within reach of a point, nearest first."""
+    groups = defaultdict(list)
+    for name in free[master]:
+        groups[spares[name]["group"]].append(name)
+    best = None
+    for group, names in groups.items():
+        if len(names) < 2:
+            continue
+        spot = (spares[names[0]]["x"], spares[names[0]]["y"])
+        distance = abs(spot[0] - origin[0]) + abs(spot[1] - origin[1])
+        if distance <= reach and (best is None or distance < best[0]):
+            best = (distance, sorted(names)[:2])
+    return None if best is None else best[1]
 
 
 def count_masters(masters):

@@ -111,11 +111,16 @@ sources. Slack is the stage's own, in the flow's layout mode.
      - —
      - extraction found a net with metal that reaches no pin
    * - Every address value run eight times when nets are matched
-       (committed)
      - 0
      - +2.3
      - 1
      - ``spare_g39_6/B`` at 455 ps against 320 ps
+   * - Two spare inverters where no buffer is near, the longest nets
+       buffered first (committed)
+     - 0
+     - +2.8
+     - 1
+     - ``spare_g39_6/B`` at 428 ps against 320 ps
 
 The masks are compared with 1.3's layer by layer. In every run V5 and the
 layers above were unchanged, no cell was added, removed, resized or moved,
@@ -196,10 +201,11 @@ crowding connection again instead.
 Open
 ----
 
-* The committed stage stops on ``spare_g39_6/B`` (455 ps of slew against
+* The committed stage stops on ``spare_g39_6/B`` (428 ps of slew against
   320 ps): a NAND2 in group 53 drives a NOR2 in group 39, 45 um away,
   because the NAND2 and NOR2 spares near the control registers are all
-  taken and no buffer is left within 25 um of the driver. The stage's
+  taken and neither a buffer nor two inverters of one group are left within
+  25 um of the driver. The stage's
   result is therefore not signed off, not equivalence-checked, and not in
   CI. CI plans the change on the rebuilt 1.3 array.
 * The ``ID`` bit's cone needs a 12-bit address decode because the routed

@@ -271,9 +271,9 @@ taps excluded.
      - top (1.4)
      - b7229f9
      - metal-only change, stopped on one slew violation
-     - +2.3 (stage)
+     - +2.8 (stage)
      - 0
-     - +4.2 (stage)
+     - +4.4 (stage)
      - —
      - 0
      - —
