@@ -508,7 +508,8 @@ check-gating: $(CHECK_SOURCES_$(RELEASE))
 .PHONY: check-bench
 check-bench: $(CHECK_SOURCES_$(RELEASE))
 	@test -n "$(CHECK_DESIGN_$(RELEASE))" || { echo "no testbench input check for release $(RELEASE)"; exit 1; }
-	$(CHECK_ENV) python3 tests/bench/run_bench_inputs.py --design $(CHECK_DESIGN_$(RELEASE))
+	$(CHECK_ENV) python3 tests/bench/run_bench_inputs.py --design $(CHECK_DESIGN_$(RELEASE)) \
+	  --work build/checks/bench_inputs_$(RELEASE)
 
 check-scan check-targets check-timing: | $(RELEASE_LINKS)
 
