@@ -216,4 +216,9 @@ Open
   ended without a verdict on the 847cfb5 layout, with no relation found
   between the registers of the spare flops and the RTL's; sign-off's own
   equivalence ran to a verdict.
-* No release run, hand-off of 1.4 or timed CI run was made.
+* No release run or hand-off of 1.4 was made. CI on a clean clone of
+  commit 7286ce1, alone on the machine, passed 62 steps in 22.5 minutes,
+  with the patch plan taking 237 s after the 1.3 array's layout. An earlier
+  run on 3e31c21's parent failed one step, because the 1.3 and 1.4
+  testbench input checks built into one folder side by side; they now
+  have one each.
