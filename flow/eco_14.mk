@@ -52,6 +52,9 @@ E14_SPARE_MASTERS := INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR
 E14_TOP_LAYER := M5
 # Address registers whose decodes the change reads, run through every value
 # when the patched and routed nets are matched
+# Registers from which the added cases of a register's next state may be
+# formed: the read address, its valid and the control reset
+E14_DELTA_LEAVES := 'u_control_regs[.]read_address.*' 'u_clock_reset[.]u_cfg_reset_sync[.].*'
 E14_EXHAUSTIVE := 'u_control_regs[.]write_address\\\[([0-9]+)\\\].*' 'u_control_regs[.]read_address\\\[([0-9]+)\\\].*'
 
 E14_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -74,6 +77,7 @@ $(E14_BUILD)/eco_plan.json: $(E14_BUILD)/stamps/eco_plan.hash
 	  --chains $(E14_START)/scan_chains.txt --tile-chains build/qpa_tile_13/scan_chains.txt \
 	  --inserted 'scan_out*' --work $(E14_BUILD) \
 	  --remap "$(REMAP_COMMAND)" --spare-masters $(E14_SPARE_MASTERS) --exhaustive $(E14_EXHAUSTIVE) \
+	  --delta-leaves $(E14_DELTA_LEAVES) \
 	  > $(E14_BUILD)/logs/eco_plan.log 2>&1 \
 	  || { tail -20 $(E14_BUILD)/logs/eco_plan.log; exit 1; }
 	@tail -2 $(E14_BUILD)/logs/eco_plan.log

@@ -285,22 +285,6 @@ class Wiring:
                         edges[other].add(element)
         return edges
 
-    def floating(self):
-        """Elements that reach no pin through the wire."""
-        kept = set(range(len(self.elements)))
-        edges = self.graph(kept)
-        reached = set()
-        stack = [element for element in kept
-                 if any(self.touching(element, boxes) for boxes in self.pins.values())]
-        reached.update(stack)
-        while stack:
-            element = stack.pop()
-            for other in edges[element]:
-                if other not in reached:
-                    reached.add(other)
-                    stack.append(other)
-        return kept - reached
-
     def open_via(self, element, neighbours):
         """A via whose top or bottom metal meets nothing but its own stack is a dangling end."""
         metals = [layer for layer, box in self.shapes[element] if not layer.startswith("V")]
@@ -760,22 +744,23 @@ def route(arguments):
                 return 1
             net = stub["net"]
             head, elements = split_net(current.get(net, base.nets[net]["text"]))
+            # A new via that stands exactly where the net has one already is left
+            # out; the new wire still ends on the same point, where extraction
+            # joins it to the old wire. Every other new via stays, because
+            # extraction joins a new wire to the net only at shared points and
+            # pins, and a new wire that crowds the old one is routed again in a
+            # later round instead.
             if not stub.get("whole"):
-                # Leave out new vias beside the net's own cuts, as far as the net
-                # stays in one piece
-                for cut_spacing in (0.036, 0.018, 0.0):
-                    trial, dropped = drop_doubled_vias(elements, new_elements, lef, base.units, cut_spacing)
-                    wiring = Wiring(base, lef, net, head, elements + trial)
-                    if len(wiring.components(set(range(len(elements) + len(trial))))) == 1:
-                        break
-                new_elements = trial
-                stub["vias_left_out"] = dropped
-                # Drop new pieces that the left-out vias cut off from every pin
-                wiring = Wiring(base, lef, net, head, elements + new_elements)
-                floating = wiring.floating()
-                new_elements = [element for index, element in enumerate(new_elements)
-                                if len(elements) + index not in floating]
-                stub["pieces_left_out"] = len(floating)
+                old_vias = {element.split(")")[0] + ")" + " " + element.split()[-1]
+                            for element in elements if element.split()[-1].startswith("VIA")}
+                kept_new = []
+                for element in new_elements:
+                    key = element.split(")")[0] + ")" + " " + element.split()[-1]
+                    if element.split()[-1].startswith("VIA") and key in old_vias:
+                        continue
+                    kept_new.append(element)
+                stub["vias_left_out"] = len(new_elements) - len(kept_new)
+                new_elements = kept_new
             current[net] = write_net(head, elements + new_elements)
             stub["elements_added"] = len(new_elements)
             stub["layers_added"] = sorted({element.split()[0] for element in new_elements}
@@ -816,56 +801,6 @@ def via_cuts(element, lef):
     layers, vias, macros = lef
     tokens = element.split()
     return [layer for token in tokens if token in vias for layer, box in vias[token] if layers[layer]["type"] == "CUT"]
-
-
-def crowded(elements, new_elements, lef, units, gap=20):
-    """True where a new metal shape comes within a gap of the net's old metal without touching it."""
-    layers, vias, macros = lef
-    old = defaultdict(list)
-    for element in elements:
-        for layer, box in element_shapes(element, layers, vias, units):
-            if layers.get(layer, {}).get("type") == "ROUTING":
-                old[layer].append(box)
-    for element in new_elements:
-        for layer, box in element_shapes(element, layers, vias, units):
-            if layers.get(layer, {}).get("type") != "ROUTING":
-                continue
-            for other in old[layer]:
-                if touch(box, other):
-                    continue
-                dx = max(other[0] - box[2], box[0] - other[2], 0)
-                dy = max(other[1] - box[3], box[1] - other[3], 0)
-                if max(dx, dy) < gap:
-                    return True
-    return False
-
-
-def drop_doubled_vias(elements, new_elements, lef, units, cut_spacing):
-    """Leave out new vias whose cuts overlap or crowd the net's own cuts at the anchor."""
-    layers, vias, macros = lef
-    old_cuts = defaultdict(list)
-    for element in elements:
-        for layer, box in element_shapes(element, layers, vias, units):
-            if layers.get(layer, {}).get("type") == "CUT":
-                old_cuts[layer].append(box)
-    spacing = round(cut_spacing * units)
-    kept = []
-    dropped = 0
-    for element in new_elements:
-        shapes = element_shapes(element, layers, vias, units)
-        crowded = False
-        for layer, box in shapes:
-            if layers.get(layer, {}).get("type") != "CUT":
-                continue
-            grown = (box[0] - spacing + 1, box[1] - spacing + 1, box[2] + spacing - 1, box[3] + spacing - 1) \
-                if spacing else box
-            if any(touch(grown, old) for old in old_cuts[layer]):
-                crowded = True
-        if crowded:
-            dropped += 1
-        else:
-            kept.append(element)
-    return kept, dropped
 
 
 def violations(arguments):

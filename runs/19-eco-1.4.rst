@@ -219,6 +219,6 @@ Open
 * No release run or hand-off of 1.4 was made. CI on a clean clone of
   commit 7286ce1, alone on the machine, passed 62 steps in 22.5 minutes,
   with the patch plan taking 237 s after the 1.3 array's layout. An earlier
-  run on 3e31c21's parent failed one step, because the 1.3 and 1.4
+  run on b7229f9 failed one step, because the 1.3 and 1.4
   testbench input checks built into one folder side by side; they now
   have one each.
