@@ -269,7 +269,7 @@ taps excluded.
      - 2,385
    * - `19-eco-1.4`_
      - top (1.4)
-     - 3e31c21
+     - 42e70e7
      - metal-only change, stopped on one slew violation
      - +2.8 (stage)
      - 0
