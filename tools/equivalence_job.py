@@ -98,6 +98,16 @@ def summarize(report_path):
     return lines
 
 
+def refuted(exit_code, report_path):
+    """True for an exit of 1 with a difference that the checker traced, not one seen under names or a guess."""
+    if exit_code != 1 or not Path(report_path).is_file():
+        return False
+    report = json.loads(Path(report_path).read_text())
+    comparison = report.get("comparison", {})
+    return (report.get("verdict") == "NOT-EQUIVALENT" and comparison.get("difference_kind") == "refuted"
+            and comparison.get("differences_found", 0) > 0)
+
+
 def passed(exit_code, report_path):
     """Only an exit of 0 with an equivalent verdict in the report passes."""
     if exit_code != 0 or not Path(report_path).is_file():
