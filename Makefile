@@ -137,6 +137,7 @@ signoff:
 	$(MAKE) eco-14 || status=1; \
 	$(MAKE) equivalence LEVEL=qpa_tile_13 || status=1; \
 	$(MAKE) eco-14-equivalence || status=1; \
+	$(MAKE) eco-14-equivalence-faults || status=1; \
 	$(MAKE) check-release-1.3 > build/logs/check_release_1.3.log 2>&1 \
 	  || { tail -20 build/logs/check_release_1.3.log; status=1; }; \
 	echo "Waiting for the rebuilt releases 1.0, 1.1 and 1.2"; \

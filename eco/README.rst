@@ -119,7 +119,13 @@ whose pins change, the chains that grow) before any layout. ``make eco-14``
 then makes the change on ``build/qpa_array_13/6_final.odb`` and writes
 ``build/qpa_array_14/6_final.{odb,def,v,spef,gds}``, with the masks that
 changed in ``reports/masks.txt``. ``make eco-14-equivalence`` proves the
-result equal to the patched RTL. The steps are described under
+result equal to the patched RTL, with each taken spare flop named after
+the register that the plan's ``new_registers`` gives it, so that the
+proof can pair them. ``make eco-14-equivalence-faults`` runs the same
+proof on copies of the layout with the two new registers' data inputs
+crossed and with one taken flop's clock left on its old leaf, and fails
+unless both copies differ. Both targets build the layout first, unless you
+give ``E14_PROOF_AFTER=``. The steps are described under
 `Metal-only fix of release 1.4` in ``doc/floorplan.rst``, and
 ``signoff/qpa_array_14.toml`` signs the result off with a ``[frozen]``
 table that starts from the 1.3 array.

@@ -64,7 +64,7 @@ E14_ENV = LEVEL=qpa_array_13 TOP=qpa_array BUILD_DIR=$(E14_BUILD) PLATFORM_DIR=$
 E14_ROUTER = $(E14_ENV) ROUTE_TASK_DEF={task} ROUTED_TASK_DEF={routed} ROUTE_NETS={nets} ECO_TOP_LAYER=$(E14_TOP_LAYER) \
 	ECO_ROUTE_ITERATIONS=64 $(LAYOUT) flow/eco_14_route.tcl > {log} 2>&1
 
-.PHONY: eco-14 eco-14-plan eco-14-equivalence
+.PHONY: eco-14 eco-14-plan eco-14-equivalence eco-14-equivalence-faults
 eco-14-plan: $(E14_BUILD)/eco_plan.json
 eco-14: $(E14_BUILD)/6_final.odb $(E14_BUILD)/6_final.gds
 
@@ -148,8 +148,19 @@ eco-14-image: $(E14_BUILD)/6_final.odb
 	@grep "^Highlighted" $(E14_BUILD)/logs/spares_taken_image.log
 
 # Prove the edited netlist equal to the patched RTL
-eco-14-equivalence: $(E14_BUILD)/6_final.odb
-	python3 tests/equivalence/prove.py qpa_array --layout $(E14_BUILD)/6_final.def \
-	  --platform $(PLATFORM_DIR) --tile-lef build/qpa_tile_13/qpa_tile.lef --rtl $(RTL_qpa_array_14) \
-	  --blackbox $(BLACKBOXES_qpa_array_14) --stages $(E14_BUILD)/synth_stages --output build/equivalence/$(E14_LEVEL) \
-	  --threads $(PROOF_THREADS) --budget $(PROOF_BUDGET)
+# The plan names the spare flop of each new register, so that the proof can
+# pair them. The stage writes its DEF before the limit check, so
+# E14_PROOF_AFTER= proves the layout of a stage that stopped on a limit.
+E14_PROOF_AFTER ?= $(E14_BUILD)/6_final.odb
+E14_PROOF_ARGS = qpa_array --platform $(PLATFORM_DIR) --tile-lef build/qpa_tile_13/qpa_tile.lef --rtl $(RTL_qpa_array_14) \
+	--blackbox $(BLACKBOXES_qpa_array_14) --stages $(E14_BUILD)/synth_stages --threads $(PROOF_THREADS) --budget $(PROOF_BUDGET)
+
+eco-14-equivalence: $(E14_PROOF_AFTER)
+	python3 tests/equivalence/prove.py $(E14_PROOF_ARGS) --layout $(E14_BUILD)/6_final.def \
+	  --plan $(E14_BUILD)/eco_plan.json --output build/equivalence/$(E14_LEVEL)
+
+# The same proof on copies of the layout with the new registers' data inputs
+# crossed and with one taken flop's clock left on its old leaf
+eco-14-equivalence-faults: $(E14_PROOF_AFTER)
+	python3 tests/equivalence/run_faults.py --def $(E14_BUILD)/6_final.def --plan $(E14_BUILD)/eco_plan.json \
+	  --work build/tests/equivalence/$(E14_LEVEL) -- $(E14_PROOF_ARGS)

@@ -198,6 +198,68 @@ by overlap, which extraction does not join. The stage now leaves out a new
 via only where the net has the same via at the same point, and routes a
 crowding connection again instead.
 
+Equivalence of the layout
+-------------------------
+
+The project's proof of the committed stage's layout (42e70e7) against the
+patched RTL ended with no answer after 536 s, because the equivalence
+checker found no relation between the registers. It pairs registers by
+name, and the two taken flops keep their names in the spare grid
+(``spare_g49_12`` and ``spare_g21_12``), so ``read_error`` and
+``write_error`` had no partner.
+
+``tests/equivalence/prove.py`` now takes the patch plan (``--plan``) and
+names each taken flop after the register that the plan's
+``new_registers`` gives it, in the proof's copy of the netlist. The names
+only guide the pairing, and every compare point is still proved. The
+polarity is the same on both sides, because the synthesized flop and the
+spare scan flop each store their data input and drive only ``QN``. Both taken
+flops have their scan enable on a ``scan_en`` net, which the proof holds
+at 0, so their scan inputs are not read in it and are left to
+``check-scan``.
+
+``make eco-14-equivalence-faults`` proves the layout and two damaged
+copies of it, which it writes to ``build/tests/equivalence/qpa_array_14/``
+from the plan's connections. It passes only if the layout is proved equal
+and each copy ends in a traced difference. Given the crossed copy as its
+layout, it failed (2 passed, 1 failed).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 12 12
+
+   * - Netlist proved
+     - Result
+     - Proof (s)
+     - Whole run (s)
+   * - Layout, spare flops under their own names
+     - no answer
+     - 536
+     - 546
+   * - Layout, spare flops named from the plan
+     - equal, 6,156 of 6,156 compare points
+     - 5
+     - 12
+   * - Data inputs of the two taken flops crossed
+     - differs at ``s_axil_rresp[1]`` after 9 cycles
+     - 23
+     - 36
+   * - Clock of ``spare_g21_12`` left on its ``core_clk`` leaf
+     - differs at ``s_axil_bresp[1]`` after 48 cycles
+     - 28
+     - 35
+   * - Plan's two registers swapped
+     - no answer
+     - 493
+     - 503
+
+Each proof ran on 4 threads with a budget of 300 s, except the first
+(1,500 s) and the one with the plan's registers swapped (600 s). The fault
+check took 84 s in all. A wrong pair in the plan never passes, but its
+proof ends with no answer when the search runs out of time, and not with
+a difference. The layout proved here is the one that the stage writes
+before its limit check, which it then fails on ``spare_g39_6/B``.
+
 Open
 ----
 
@@ -206,16 +268,13 @@ Open
   because the NAND2 and NOR2 spares near the control registers are all
   taken and neither a buffer nor two inverters of one group are left within
   25 um of the driver. The stage's
-  result is therefore not signed off, not equivalence-checked, and not in
-  CI. CI plans the change on the rebuilt 1.3 array.
+  result is therefore not signed off and not in CI, although its layout
+  is proved equal to the patched RTL. CI plans the change on the rebuilt
+  1.3 array.
 * The ``ID`` bit's cone needs a 12-bit address decode because the routed
   array has no net for it, which with the two response decodes takes 57
   NAND2, NOR2 and INV spares, more than the groups near the control
   registers hold.
-* The project's equivalence proof of the layout (``make eco-14-equivalence``)
-  ended without a verdict on the 847cfb5 layout, with no relation found
-  between the registers of the spare flops and the RTL's; sign-off's own
-  equivalence ran to a verdict.
 * No release run or hand-off of 1.4 was made. CI on a clean clone of
   commit 7286ce1, alone on the machine, passed 62 steps in 22.5 minutes,
   with the patch plan taking 237 s after the 1.3 array's layout. An earlier

@@ -2,6 +2,7 @@
 # Layout netlist against the RTL
 
 import argparse
+import json
 import os
 import re
 import shutil
@@ -69,6 +70,26 @@ def without_ports(netlist, ports):
     return text[:module.start()] + header + body
 
 
+def verilog_name(name):
+    """Escaped Verilog identifier of a DEF instance name."""
+    name = name.replace("\\", "")
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else f"\\{name} "
+
+
+def with_register_names(text, registers):
+    """Copy of a netlist whose spare flops carry the names of the registers that they hold."""
+    for register, spare in sorted(registers.items()):
+        old, new = verilog_name(spare), verilog_name(register)
+        if re.search(rf"^\s*\S+\s+{re.escape(new)}\s*\(", text, re.M):
+            sys.exit(f"The netlist already has an instance {register}")
+        text, count = re.subn(rf"^(\s*\S+\s+){re.escape(old)}(\s*\()", lambda match: match[1] + new + match[2],
+                              text, flags=re.M)
+        if count != 1:
+            sys.exit(f"Spare {spare} of {register} is found {count} times in the netlist")
+        print(f"  {spare} holds {register}")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description="Prove the netlist of a layout equal to the RTL.")
     parser.add_argument("level", choices=sorted(CLOCKS))
@@ -82,6 +103,7 @@ def main():
     parser.add_argument("--budget", type=int, default=1500, help="wall-clock budget of the proof in seconds")
     parser.add_argument("--output", help="work folder (default: build/equivalence/LEVEL)")
     parser.add_argument("--stages", help="synthesis stages of the RTL (default: build/LEVEL/synth_stages)")
+    parser.add_argument("--plan", help="patch plan of a metal-only change, whose new registers stand on spare flops")
     args = parser.parse_args()
     folder = args.build_level or args.level
     layout = layout_def(args.layout or last_layout(folder))
@@ -121,7 +143,19 @@ def main():
 
     # Leave the scan outputs out of the netlist, as out of the reference
     print(f"Copying the netlist without {' '.join(scan_outputs)}")
-    (inputs / "net.v").write_text(without_ports(work / f"{args.level}.v", scan_outputs))
+    netlist = without_ports(work / f"{args.level}.v", scan_outputs)
+
+    # Rename the taken spare flops
+    # The checker pairs registers by name, and a taken flop keeps its name in
+    # the spare grid. The names only guide the pairing, so a wrong pair never
+    # passes, but its proof ends with no answer rather than a difference.
+    if args.plan:
+        registers = json.loads(Path(args.plan).read_text()).get("new_registers")
+        if not registers:
+            sys.exit(f"No new registers in {args.plan}")
+        print(f"Naming {len(registers)} spare flops after their registers")
+        netlist = with_register_names(netlist, registers)
+    (inputs / "net.v").write_text(netlist)
 
     # Write the reference from the RTL
     print("Writing the RTL reference")
