@@ -475,8 +475,9 @@ CHECK_SOURCES_1.1 = eco-sources
 CHECK_SOURCES_1.2 = lp-sources
 CHECK_SOURCES_1.3 = prod-sources
 CHECK_SOURCES_1.4 = eco-14-sources
-CHECK_RTL = $(if $(CHECK_SOURCE_$(RELEASE)),\
-	$(foreach file,$(sort $(RTL_qpa_tile) $(RTL_qpa_array)),--replace $(file)=$(CHECK_SOURCE_$(RELEASE))/$(file)))
+check_rtl = $(if $(CHECK_SOURCE_$(1)),\
+	$(foreach file,$(sort $(RTL_qpa_tile) $(RTL_qpa_array)),--replace $(file)=$(CHECK_SOURCE_$(1))/$(file)))
+CHECK_RTL = $(call check_rtl,$(RELEASE))
 
 # Scan chain record of the top
 # The 1.1 ECO keeps the scan chains of the database that it started from.
@@ -489,6 +490,11 @@ CHECK_SCAN_BASE_1.4 = --base build/qpa_array_13
 
 # The reset check expects SLVERR on unlisted addresses from release 1.4 on
 CHECK_RESET_OPTIONS_1.4 = --error-responses
+
+# Top netlist that the reset check also simulates, with the tiles as RTL
+# From release 1.4 the response codes come from spare cells rewired in
+# metal, so the routed netlist is run beside the RTL.
+CHECK_RESET_NETLIST_1.4 = $(CHECK_ARRAY)/6_final.v
 
 # Design whose testbench the bench input check runs
 CHECK_DESIGN_1.3 = designs/qpa_array_13.json
@@ -522,8 +528,34 @@ check-scan:
 	    --top-record $(CHECK_SCAN_RECORD) $(CHECK_SCAN_BASE_$(RELEASE)) || status=1; \
 	done; exit $$status
 
-check-reset: $(CHECK_SOURCES_$(RELEASE))
-	$(CHECK_ENV) python3 tests/reset/run_reset.py $(CHECK_RTL) $(CHECK_RESET_OPTIONS_$(RELEASE))
+check-reset: $(CHECK_SOURCES_$(RELEASE)) $(if $(CHECK_RESET_NETLIST_$(RELEASE)),| $(RELEASE_LINKS))
+	@status=0; \
+	$(CHECK_ENV) python3 tests/reset/run_reset.py $(CHECK_RTL) $(CHECK_RESET_OPTIONS_$(RELEASE)) || status=1; \
+	$(if $(CHECK_RESET_NETLIST_$(RELEASE)),$(CHECK_ENV) python3 tests/reset/run_reset.py $(CHECK_RTL) \
+	  $(CHECK_RESET_OPTIONS_$(RELEASE)) --netlist $(CHECK_RESET_NETLIST_$(RELEASE)) \
+	  --work build/checks/reset_netlist_$(RELEASE) || status=1;) \
+	exit $$status
+
+# Synthesized R1 variant of the 1.4 top, which the netlist run must reject
+# The patch is applied to a copy of the 1.4 RTL, and the top is synthesized
+# as qpa_array_14 is, into a folder of its own.
+RESET_VARIANT_PATCH ?= tests/cases/error_response_idle/qpa_control_regs.patch
+RESET_VARIANT = build/checks/reset_variant/$(basename $(notdir $(RESET_VARIANT_PATCH)))
+RESET_VARIANT_RTL = $(addprefix $(RESET_VARIANT)/src/,$(RTL_qpa_array))
+.PHONY: check-reset-variant
+check-reset-variant: $(RESET_VARIANT)/1_synth.v
+	$(CHECK_ENV) python3 tests/reset/run_reset.py $(call check_rtl,1.4) $(CHECK_RESET_OPTIONS_1.4) \
+	  --netlist $< --work $(RESET_VARIANT)/run --reject "R1 variant"
+
+$(RESET_VARIANT)/1_synth.v: $(RESET_VARIANT_PATCH) $(E14_SOURCE)/applied tools/synth.tcl tools/tools.mk tools/eco.mk
+	@echo "Synthesizing qpa_array_14 with $(RESET_VARIANT_PATCH) applied"
+	rm -rf $(RESET_VARIANT) && mkdir -p $(RESET_VARIANT)/src
+	cp -r $(E14_SOURCE)/rtl $(RESET_VARIANT)/src
+	patch -d $(RESET_VARIANT)/src -p1 --forward --quiet --no-backup-if-mismatch < $(RESET_VARIANT_PATCH)
+	$(call SYNTHESIZE_INTO,qpa_array,$(RESET_VARIANT),$(RESET_VARIANT_RTL),$(SDC_qpa_array_14),$(MACRO_LIBS_qpa_array_14),qpa_tile) \
+	  || { tail -20 $(RESET_VARIANT)/logs/1_synth.log; exit 1; }
+
+$(RESET_VARIANT)/1_synth.v: SYNTH_THREADS := $(CHECK_THREADS)
 
 check-targets:
 	@status=0; \

@@ -445,9 +445,11 @@ changes, and the budgets.
        The RTL patch is written the same way, so that equivalence pairs the
        taken flops with its registers.
      - ``make check-reset RELEASE=1.4``, which tests both codes for unknowns
-       in every cycle and for OKAY whenever no response waits, and fails on
-       the two variants in ``tests/cases/error_response_idle/``; gate-level
-       simulation of sign-off loads every cell model that the netlist uses
+       in every cycle and for OKAY whenever no response waits, on the RTL
+       and on the routed top, and fails on the two variants in
+       ``tests/cases/error_response_idle/``, as RTL and synthesized (``make
+       check-reset-variant``); gate-level simulation of sign-off loads every
+       cell model that the netlist uses
    * - R2
      - A 1.4 patch in ``eco/`` is applied by the 1.1 ECO to the 1.0
        sources, where it does not apply (revision 1 against 2), so the 1.1

@@ -221,6 +221,8 @@ def plan():
     # Unit benches and the RTL checks, on the RTL alone
     # The top-level benches take longest, so they start first. Each bench
     # runs on rtl/ (release 1.0) and on the copies of releases 1.2 and 1.3.
+    # The 1.4 reset check runs without the routed top, which CI does not lay
+    # out, and a synthesized R1 variant shows that the netlist run rejects it.
     copies = [
         ("", "", ()),
         ("_lp", " on the low-power base", ("env", "SOURCE=build/qpa_lp/src", "UNIT_TAG=lp", "REVISION=1")),
@@ -246,8 +248,11 @@ def plan():
              ["make", "check-bench"], threads=CHECK_CORES, after=("qpa_13.sources",)),
         Step("checks.gating_14", "clock gate enables and SRAM clocks of release 1.4", "checks",
              ["make", "check-gating", "RELEASE=1.4"], threads=CHECK_CORES, after=("qpa_14.sources",)),
-        Step("checks.reset_14", "four-state reset of release 1.4", "checks", ["make", "check-reset", "RELEASE=1.4"],
-             threads=CHECK_CORES, after=("qpa_14.sources",)),
+        Step("checks.reset_14", "four-state reset of release 1.4", "checks",
+             ["make", "check-reset", "RELEASE=1.4", "CHECK_RESET_NETLIST_1.4="], threads=CHECK_CORES,
+             after=("qpa_14.sources",)),
+        Step("checks.reset_14_variant", "four-state reset of a synthesized R1 variant of release 1.4", "checks",
+             ["make", "check-reset-variant"], threads=CHECK_CORES, after=("qpa_14.sources",)),
         Step("checks.bench_14", "1.4 testbench on bad case files and a run with no transfer", "checks",
              ["make", "check-bench", "RELEASE=1.4"], threads=CHECK_CORES, after=("qpa_14.sources",)),
     ]

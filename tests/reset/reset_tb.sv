@@ -66,6 +66,10 @@ module reset_tb;
   bit error_responses;
   initial error_responses = $test$plusargs("error_responses");
 
+  // A netlist run also judges the SLVERR bit of each code on its own
+  bit slverr_bits;
+  initial slverr_bits = $test$plusargs("slverr_bits");
+
   function automatic logic [1:0] expected_response(logic [11:0] address);
     return (error_responses && address == UNLISTED) ? 2'b10 : 2'b00;
   endfunction
@@ -155,6 +159,30 @@ module reset_tb;
   int read_idle_error_at = -1;
   string write_idle_error_in;
   string read_idle_error_in;
+
+  // SLVERR bit of the write code, then of the read code
+  string bit_names [2] = '{"s_axil_bresp[1]", "s_axil_rresp[1]"};
+  int bit_unknown_at [2] = '{-1, -1};
+  int bit_idle_at [2] = '{-1, -1};
+  logic bit_idle_value [2];
+  string bit_unknown_in [2];
+  string bit_idle_in [2];
+  int bit_wrong [2];
+  int bit_ones [2];
+  int bit_zeros [2];
+
+  function automatic void watch_bit(int index, logic valid, logic value);
+    if ($isunknown(value) && bit_unknown_at[index] < 0) begin
+      bit_unknown_at[index] = run_cycle;
+      bit_unknown_in[index] = stage;
+    end
+    if (valid === 1'b0 && value !== 1'b0 && bit_idle_at[index] < 0) begin
+      bit_idle_at[index] = run_cycle;
+      bit_idle_value[index] = value;
+      bit_idle_in[index] = stage;
+    end
+  endfunction
+
   always @(negedge core_clk) begin
     run_cycle++;
     if (watching) begin
@@ -172,6 +200,10 @@ module reset_tb;
         read_idle_error_at = run_cycle;
         read_idle_error_in = stage;
       end
+      if (slverr_bits) begin
+        watch_bit(0, s_axil_bvalid, s_axil_bresp[1]);
+        watch_bit(1, s_axil_rvalid, s_axil_rresp[1]);
+      end
     end
   end
 
@@ -180,6 +212,29 @@ module reset_tb;
       $display("RESET FAIL %s not OKAY without a valid response at cycle %0d, in %s", port, at, where);
     end else begin
       $display("RESET PASS %s OKAY in every cycle without a valid response", port);
+    end
+  endtask
+
+  task automatic report_bit(input int index);
+    if (bit_idle_at[index] >= 0) begin
+      $display("RESET FAIL %s %b without a valid response at cycle %0d, in %s", bit_names[index],
+               bit_idle_value[index], bit_idle_at[index], bit_idle_in[index]);
+    end else begin
+      $display("RESET PASS %s 0 in every cycle without a valid response", bit_names[index]);
+    end
+    if (bit_unknown_at[index] >= 0) begin
+      $display("RESET FAIL %s unknown at cycle %0d, in %s", bit_names[index], bit_unknown_at[index],
+               bit_unknown_in[index]);
+    end else begin
+      $display("RESET PASS %s known from %0d cycles after the first release to cycle %0d", bit_names[index],
+               SETTLE_CYCLES, run_cycle);
+    end
+    if (bit_wrong[index] > 0) begin
+      $display("RESET FAIL %s wrong in %0d of %0d responses", bit_names[index], bit_wrong[index],
+               bit_wrong[index] + bit_ones[index] + bit_zeros[index]);
+    end else begin
+      $display("RESET PASS %s right in %0d responses, %0d of them SLVERR", bit_names[index],
+               bit_ones[index] + bit_zeros[index], bit_ones[index]);
     end
   endtask
 
@@ -283,6 +338,14 @@ module reset_tb;
   task automatic report_response(input string port, input string access, input logic [11:0] address,
                                  input string when, input logic [1:0] response, input int waited);
     logic [1:0] wanted = expected_response(address);
+    int index = port == "s_axil_bresp" ? 0 : 1;
+    if (response[1] !== wanted[1]) begin
+      bit_wrong[index]++;
+    end else if (wanted[1]) begin
+      bit_ones[index]++;
+    end else begin
+      bit_zeros[index]++;
+    end
     if (waited >= ACCESS_CYCLES) begin
       $display("RESET FAIL %s no response to the %s of 0x%03h %s in %0d cycles", port, access, address, when,
                waited);
@@ -468,6 +531,11 @@ module reset_tb;
     // Report each output over the whole run
     report_idle("s_axil_bresp", write_idle_error_at, write_idle_error_in);
     report_idle("s_axil_rresp", read_idle_error_at, read_idle_error_in);
+    if (slverr_bits) begin
+      foreach (bit_names[i]) begin
+        report_bit(i);
+      end
+    end
     foreach (names[i]) begin
       if (names[i] == "scan_out") begin
         continue;

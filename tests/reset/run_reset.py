@@ -11,6 +11,10 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent.parent
+sys.path.insert(0, str(ROOT / "tests" / "scan"))
+
+from scan_shift import cell_models, simulation_netlist
+
 PLATFORM_DIR = Path(os.environ.get("PLATFORM_DIR") or
                     Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7")
 CELL_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
@@ -28,6 +32,14 @@ EXPECTED = {
     "s_axil_arready": 3, "s_axil_rdata": 2, "s_axil_rresp": 7, "s_axil_rvalid": 4,
 }
 
+# A netlist run also judges the SLVERR bit of each code on its own: OKAY
+# while no response waits, known, and right in every response
+SLVERR_BITS = {"s_axil_bresp[1]": 3, "s_axil_rresp[1]": 3}
+RESPONSE_PORTS = ("s_axil_bresp", "s_axil_rresp")
+
+# RTL files of the top, which a netlist of the top replaces
+TOP_RTL = "rtl/top/"
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -39,14 +51,23 @@ def main():
                         " the source root), written under the build folder")
     parser.add_argument("--error-responses", action="store_true",
                         help="expect SLVERR for an unlisted address, as from release 1.4 on")
-    parser.add_argument("--work", help="build folder, default build/checks/reset")
+    parser.add_argument("--netlist", help="simulate this gate netlist of the top, with the tiles and memories"
+                        " as RTL")
+    parser.add_argument("--reject", metavar="NAME",
+                        help="expect the bench to fail on the response codes and nothing else, and pass if it"
+                        " does, as for a design that breaks them")
+    parser.add_argument("--work", help="build folder, default build/checks/reset, or build/checks/reset_netlist"
+                        " with --netlist")
     args = parser.parse_args()
 
     started = time.time()
-    work = Path(args.work).resolve() if args.work else ROOT / "build" / "checks" / "reset"
+    default_work = "reset_netlist" if args.netlist else "reset"
+    work = Path(args.work).resolve() if args.work else ROOT / "build" / "checks" / default_work
     work.mkdir(parents=True, exist_ok=True)
     passed = failed = 0
-    counts = dict.fromkeys(EXPECTED, 0)
+    expected = dict(EXPECTED, **SLVERR_BITS) if args.netlist else dict(EXPECTED)
+    counts = dict.fromkeys(expected, 0)
+    failed_names = []
 
     try:
         if not args.simulator:
@@ -79,14 +100,36 @@ def main():
             if applied.returncode != 0:
                 raise RuntimeError(f"{args.patch} does not apply: {(applied.stdout + applied.stderr).strip()}")
             print(f"Simulating a copy in {patched} with {args.patch} applied", flush=True)
+
+        # Put a netlist in place of the top's RTL
+        if args.netlist:
+            files = [path for name, path in zip(design["files"], files) if not name.startswith(TOP_RTL)]
         files += sorted((ROOT / "rtl" / "macros").glob("*.v"))
-        files += [PLATFORM_DIR / "verilog" / "stdcell" / name for name in CELL_MODELS]
+        models = [PLATFORM_DIR / "verilog" / "stdcell" / name for name in CELL_MODELS]
+
+        # Copy the netlist without its physical cells and load a model for each of its masters
+        if args.netlist:
+            netlist = Path(args.netlist)
+            if not netlist.exists():
+                raise FileNotFoundError(f"no netlist {netlist}")
+            print(f"Simulating the netlist {netlist} in place of the top's RTL", flush=True)
+            copy = work / f"{design['top']}_netlist.v"
+            simulation_netlist(netlist, copy, {design["top"]})
+            if not copy.read_text().strip():
+                raise ValueError(f"no module {design['top']} in {netlist}")
+            netlist_models, masters = cell_models([copy], files)
+            models += [path for path in netlist_models if path not in models]
+            files.append(copy)
+            print(f"{len(masters)} cell masters, modelled in {', '.join(path.name for path in models)},"
+                  f" read in {time.time() - started:.1f} s", flush=True)
+        files += models
         files.append(ROOT / "tests" / "reset" / "reset_tb.sv")
         for path in files:
             if not path.exists():
                 raise FileNotFoundError(f"no file {path}")
         file_list = work / "files.f"
         plusargs = ["+error_responses"] if args.error_responses else []
+        plusargs += ["+slverr_bits"] if args.netlist else []
         file_list.write_text("\n".join([str(f) for f in files] + plusargs) + "\n")
 
         # Run the bench
@@ -107,11 +150,13 @@ def main():
             words = line.split()
             if words[1] == "END":
                 ended = True
-            elif words[1] in ("PASS", "FAIL") and words[2] in EXPECTED:
+            elif words[1] in ("PASS", "FAIL") and words[2] in expected:
                 print(" ".join(words[1:]))
                 counts[words[2]] += 1
                 passed += words[1] == "PASS"
                 failed += words[1] == "FAIL"
+                if words[1] == "FAIL":
+                    failed_names.append(words[2])
             elif words[1] in ("asserting", "releasing"):
                 print("  " + " ".join(words[1:]))
             else:
@@ -121,12 +166,30 @@ def main():
             print("\n".join("  | " + line for line in tail))
             raise RuntimeError(f"simulator exited with {run.returncode}"
                                f"{'' if ended else ' before the bench ended'}, see {log}")
-        missing = [name for name, count in EXPECTED.items() if counts[name] != count]
+        missing = [name for name, count in expected.items() if counts[name] != count]
         if missing:
             raise ValueError(f"no verdict or too many for {', '.join(missing)}")
     except Exception as error:
         print(f"FAIL reset check: {error}")
         failed += 1
+        failed_names.append("reset check")
+
+    # Turn the verdicts into one that the design was rejected on its response codes alone
+    if args.reject:
+        print(f"Bench verdicts: {passed} passed, {failed} failed")
+        others = sorted({name for name in failed_names if name.split("[")[0] not in RESPONSE_PORTS})
+        codes = sorted({name for name in failed_names if name.split("[")[0] in RESPONSE_PORTS})
+        if others:
+            problem = f"the run also failed on {', '.join(others)}"
+        elif not codes:
+            problem = "every response code passed"
+        elif args.netlist and not set(codes) & set(SLVERR_BITS):
+            problem = "neither SLVERR bit failed"
+        else:
+            problem = ""
+        verdict = problem or f"{len(failed_names)} failed verdicts, all on {', '.join(codes)}"
+        print(f"{'FAIL' if problem else 'PASS'} {args.reject} rejected: {verdict}")
+        passed, failed = (0, 1) if problem else (1, 0)
 
     print(f"{passed} passed, {failed} failed")
     return 1 if failed or not passed else 0
