@@ -50,11 +50,12 @@ E14_LIBS := $(subst build/qpa_tile/qpa_tile_slow.lib,build/qpa_tile_13/qpa_tile_
 E14_SPARE_MASTERS := INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R \
 	AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R AO22x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R
 E14_TOP_LAYER := M5
-# Address registers whose decodes the change reads, run through every value
-# when the patched and routed nets are matched
 # Registers from which the added cases of a register's next state may be
 # formed: the read address, its valid and the control reset
 E14_DELTA_LEAVES := 'u_control_regs[.]read_address.*' 'u_clock_reset[.]u_cfg_reset_sync[.].*'
+
+# Address registers whose decodes the change reads, run through every value
+# when the patched and routed nets are matched
 E14_EXHAUSTIVE := 'u_control_regs[.]write_address\\\[([0-9]+)\\\].*' 'u_control_regs[.]read_address\\\[([0-9]+)\\\].*'
 
 E14_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -77,14 +78,14 @@ $(E14_BUILD)/eco_plan.json: $(E14_BUILD)/stamps/eco_plan.hash
 	  --chains $(E14_START)/scan_chains.txt --tile-chains build/qpa_tile_13/scan_chains.txt \
 	  --inserted 'scan_out*' --work $(E14_BUILD) \
 	  --remap "$(REMAP_COMMAND)" --spare-masters $(E14_SPARE_MASTERS) --exhaustive $(E14_EXHAUSTIVE) \
-	  --delta-leaves $(E14_DELTA_LEAVES) \
+	  --delta-leaves $(E14_DELTA_LEAVES) --parasitics $(E14_START)/6_final.spef --goals signoff/qpa_array_14.toml \
 	  > $(E14_BUILD)/logs/eco_plan.log 2>&1 \
 	  || { tail -20 $(E14_BUILD)/logs/eco_plan.log; exit 1; }
 	@tail -2 $(E14_BUILD)/logs/eco_plan.log
 
 $(E14_BUILD)/stamps/eco_plan.hash: FORCE $(E14_BUILD)/1_synth.v $(E14_START)/6_final.odb
-	@$(call STAMP,flow/eco_spares.py flow/eco_patch.py flow/eco_14.mk tools/eco_remap.tcl tools/remap.mk $(E14_BUILD)/1_synth.v \
-	  $(E14_START)/6_final.v $(E14_START)/6_final.def $(E14_START)/spares.txt $(E14_START)/scan_chains.txt \
+	@$(call STAMP,flow/eco_spares.py flow/eco_patch.py flow/eco_slew.py flow/eco_14.mk tools/eco_remap.tcl tools/remap.mk $(E14_BUILD)/1_synth.v \
+	  $(E14_START)/6_final.v $(E14_START)/6_final.def $(E14_START)/6_final.spef signoff/qpa_array_14.toml $(E14_START)/spares.txt $(E14_START)/scan_chains.txt \
 	  build/qpa_tile_13/scan_chains.txt $(E14_LIBS),\
 	  $(E14_SPARE_MASTERS))
 

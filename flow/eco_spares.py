@@ -7,14 +7,30 @@ import math
 import re
 import subprocess
 import sys
+import tomllib
 from collections import defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import eco_patch  # noqa: E402
+import eco_slew  # noqa: E402
 
 MASK = eco_patch.MASK
 CONSTANTS = ("1'b0", "1'b1")
+
+# Spare masters that can take another's role
+# Each maps its pins to those of the role, and a pin that it leaves out stays
+# on the group's tie-low net, as the start has it. The penalty (um) keeps the
+# role's own master first where one is near.
+STAND_INS = {
+    "INVx2": {"AOI22x1": ({"A1": "A", "A2": "A", "Y": "Y"}, 4.0),
+              "OAI22x1": ({"A1": "A", "B1": "A", "Y": "Y"}, 4.0),
+              "NOR2x1": ({"A": "A", "Y": "Y"}, 8.0)},
+    "BUFx2": {"XOR2x2": ({"A": "A", "Y": "Y"}, 0.0),
+              "AO22x1": ({"A1": "A", "A2": "A", "Y": "Y"}, 4.0)},
+    "NAND2x1": {"AOI22x1": ({"A1": "A", "A2": "B", "Y": "Y"}, 4.0)},
+    "NOR2x1": {"OAI22x1": ({"A1": "A", "A2": "B", "B1": "A", "B2": "B", "Y": "Y"}, 4.0)},
+}
 
 
 # Layout facts of the start
@@ -116,24 +132,24 @@ def main():
     parser.add_argument("--remap", help="command that remaps a cone onto the spare masters, with {cone}, "
                                         "{masters} and {output}; without it the cones are written and the plan stops")
     parser.add_argument("--spare-masters", nargs="+", default=[], help="spare masters that logic may use")
-    parser.add_argument("--buffer-master", default="BUFx2_ASAP7_75t_R", help="spare master that drives long nets")
-    parser.add_argument("--inverter-master", default="INVx2_ASAP7_75t_R",
-                        help="spare master of which two serve as a buffer where no buffer is near")
+    parser.add_argument("--buffer-master", default="BUFx2_ASAP7_75t_R",
+                        help="master whose role a repeater of a long net takes")
+    parser.add_argument("--parasitics", required=True, help="SPEF of the start, for the routed nets' capacitance")
+    parser.add_argument("--slew-target", type=float, default=220.0,
+                        help="ps of estimated slew above which a net gets a repeater")
+    parser.add_argument("--wire-capacitance", type=float, default=0.25, help="fF per um of routed wire")
+    parser.add_argument("--detour", type=float, default=1.5,
+                        help="routed length of a new connection over its rectilinear length")
+    parser.add_argument("--slew-derate", type=float, default=1.15,
+                        help="routed slew over the table's, for the wire's resistance and the input slew")
     parser.add_argument("--delta-leaves", nargs="*", default=[],
                         help="registers, as patterns, whose nets may form the added cases of a next state")
-    parser.add_argument("--buffer-reach", type=float, default=12.0,
-                        help="um of a new net's reach beyond which it gets a spare buffer")
-    parser.add_argument("--tap-reach", type=float, default=45.0,
-                        help="um from a routed net's old pin within which a spare buffer may take its far new loads")
     parser.add_argument("--spare-reach", type=float, default=100.0,
                         help="um from the middle of the near cells within which spares are taken")
-    parser.add_argument("--driver-reach", type=float, default=25.0,
-                        help="um from a new net's driver within which a spare buffer may take its far loads")
-    parser.add_argument("--group-reach", type=float, default=15.0,
-                        help="um within which loads stay on the driver itself")
     parser.add_argument("--near", default="u_control_regs.",
                         help="instance prefix whose cells the spares are taken near")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--goals", help="sign-off configuration whose nets_rerouted goal must be the plan's count")
     parser.add_argument("--exhaustive", nargs="*", default=[],
                         help="register buses, as patterns whose group is the bit, that run through all values")
     arguments = parser.parse_args()
@@ -494,6 +510,17 @@ def plan(arguments, cells, routed, routed_netlist, patched, spares, cone_ports, 
         if math.hypot(spare["x"] - center[0], spare["y"] - center[1]) <= arguments.spare_reach:
             free[spare["master"]].append(name)
 
+    # Masters that stand in for others, with the pins left on the group's tie
+    stand_ins = check_stand_ins(cells, spare_masters)
+    logic_masters = {physical for serving in stand_ins.values() for physical in serving}
+    for name in [name for master in logic_masters for name in free[master]]:
+        if not tied_inputs(routed, spares, name):
+            print(f"spare {name} has an input that is not on its group's tie cell")
+            return 1
+
+    def serving(master):
+        return stand_ins.get(master, {master: {"pins": None, "penalty": 0.0}})
+
     def location(net):
         """Middle of the placed pins of a routed net, or None."""
         points = []
@@ -508,11 +535,13 @@ def plan(arguments, cells, routed, routed_netlist, patched, spares, cone_ports, 
         return (sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points))
 
     def take(master, target):
-        choices = free[master]
+        choices = [(math.hypot(spares[name]["x"] - target[0], spares[name]["y"] - target[1])
+                    + serving(master)[physical]["penalty"], name)
+                   for physical in serving(master) for name in free[physical]]
         if not choices:
-            raise ValueError(f"no free spare {master} is left")
-        best = min(choices, key=lambda name: math.hypot(spares[name]["x"] - target[0], spares[name]["y"] - target[1]))
-        choices.remove(best)
+            raise ValueError(f"no free spare serves as {master}")
+        best = min(choices)[1]
+        free[spares[best]["master"]].remove(best)
         return best
 
     assignments = []
@@ -582,20 +611,21 @@ def plan(arguments, cells, routed, routed_netlist, patched, spares, cone_ports, 
         for net in pins.values():
             spots[net].append((spare["x"], spare["y"]))
 
-    # Improve the choice by moves and swaps among spares of one master
+    # Improve the choice by moves and swaps among spares that can serve
     # The cost is the half perimeter of each new net and, for a routed net, the
     # distance from each new pin to the nearest old pin, squared so that one
     # long net costs more than several short ones.
     gate_spare = improve(mapped, gate_spare, spares, free, cone_ports, net_of, spots, routed, places,
-                         register_spare)
+                         register_spare, serving)
 
     # Connections of every taken spare
     for master, name, pins in mapped:
         spare = gate_spare[name]
-        connections = {}
-        for pin, net in pins.items():
-            connections[pin] = routed_net(net)
-        assignments.append({"spare": spare, "master": master, "pins": connections, "cone_cell": name})
+        physical = spares[spare]["master"]
+        pin_map = serving(master)[physical]["pins"] or {pin: pin for pin in pins}
+        connections = {pin: routed_net(pins[role_pin]) for pin, role_pin in pin_map.items()}
+        assignments.append({"spare": spare, "master": physical, "role": master, "pins": connections,
+                            "cone_cell": name})
 
     # Endpoints: register inputs, macro pins and output ports
     reconnections = []
@@ -627,187 +657,6 @@ def plan(arguments, cells, routed, routed_netlist, patched, spares, cone_ports, 
                 return 1
             old = routed.instance[buffer][1][inputs[0]][0]
             reconnections.append({"instance": buffer, "pin": inputs[0], "old": old, "new": target})
-
-    # Buffer the taken flops' outputs first, then the routed nets and the new nets
-    # A spare gate of the smallest size drives a new net, so a net that runs
-    # further than the reach set here gets a spare buffer, which takes over the
-    # loads beyond the driver's own group.
-    # The taken flops' outputs are buffered the same way, so that their scan
-    # and port paths keep a short load.
-    buffer_master = arguments.buffer_master
-    flop_nets = {register_outputs_for(register_outputs, name): spare for name, spare in register_spare.items()}
-    for net in sorted(flop_nets):
-        drivers = [item for item in assignments
-                   if any(connection == net and cells[item["master"]]["pins"][pin] == "output"
-                          for pin, connection in item["pins"].items())]
-        if net in flop_nets:
-            drivers = [{"spare": flop_nets[net]}]
-        if len(drivers) != 1:
-            continue
-        driver = drivers[0]
-        origin = (spares[driver["spare"]]["x"], spares[driver["spare"]]["y"])
-        loads = []
-        for item in assignments:
-            for pin, connection in item["pins"].items():
-                if connection == net and cells[item["master"]]["pins"][pin] == "input":
-                    loads.append(("gate", item, pin, (spares[item["spare"]]["x"], spares[item["spare"]]["y"])))
-        for item in reconnections:
-            if item["new"] == net:
-                spot = places.get(item["instance"], (spares[item["instance"]]["x"], spares[item["instance"]]["y"])
-                                  if item["instance"] in spares else None)
-                if spot:
-                    loads.append(("endpoint", item, None, spot[:2]))
-        far = [load for load in loads
-               if abs(load[3][0] - origin[0]) + abs(load[3][1] - origin[1]) > arguments.group_reach]
-        reach = max((abs(load[3][0] - origin[0]) + abs(load[3][1] - origin[1]) for load in loads), default=0)
-        if reach <= arguments.buffer_reach or not far or not free[buffer_master]:
-            continue
-        closest = min(free[buffer_master],
-                      key=lambda name: abs(spares[name]["x"] - origin[0]) + abs(spares[name]["y"] - origin[1]))
-        if abs(spares[closest]["x"] - origin[0]) + abs(spares[closest]["y"] - origin[1]) > arguments.driver_reach:
-            continue
-        buffer = take(buffer_master, origin)
-        buffered = routed_net(f"{net}_buffered")
-        assignments.append({"spare": buffer, "master": buffer_master, "pins": {"A": net, "Y": buffered},
-                            "cone_cell": f"buffer of {net}"})
-        for kind, item, pin, spot in far:
-            if kind == "gate":
-                item["pins"][pin] = buffered
-            else:
-                item["new"] = buffered
-        print(f"  {net} reaches {reach:.0f} um: {buffer} drives its {len(far)} far loads")
-
-    # Buffer the routed nets whose new loads lie far from their old pins
-    # Such a net keeps its driver, which was sized for its old loads, so a
-    # spare buffer beside its nearest old pin drives the far new loads.
-    buffer_master = arguments.buffer_master
-    leaf_nets = sorted({connection for item in assignments for pin, connection in item["pins"].items()
-                        if cells[item["master"]]["pins"][pin] == "input" and not connection.startswith("eco_14_")})
-
-    # The nets whose new loads lie furthest take the buffers first
-    def reach_of(net):
-        points = []
-        driver = routed.drivers.get(net)
-        for user in ([driver] if driver else []) + routed.loads.get(net, []):
-            if user[0] in places:
-                points.append(places[user[0]][:2])
-        if not points:
-            return 0.0
-        total = 0.0
-        for item in assignments:
-            for pin, connection in item["pins"].items():
-                if connection == net and cells[item["master"]]["pins"][pin] == "input":
-                    spot = (spares[item["spare"]]["x"], spares[item["spare"]]["y"])
-                    total += min(abs(spot[0] - x) + abs(spot[1] - y) for x, y in points)
-        return total
-    leaf_nets.sort(key=lambda net: -reach_of(net))
-    for net in leaf_nets:
-        old_points = []
-        driver = routed.drivers.get(net)
-        for user in ([driver] if driver else []) + routed.loads.get(net, []):
-            if user[0] in places:
-                old_points.append(places[user[0]][:2])
-        if not old_points:
-            continue
-        far = []
-        for item in assignments:
-            if item["master"] == buffer_master and item["cone_cell"].startswith("buffer"):
-                continue
-            for pin, connection in item["pins"].items():
-                if connection == net and cells[item["master"]]["pins"][pin] == "input":
-                    spot = (spares[item["spare"]]["x"], spares[item["spare"]]["y"])
-                    distance = min(abs(spot[0] - x) + abs(spot[1] - y) for x, y in old_points)
-                    if distance > arguments.buffer_reach:
-                        far.append((item, pin, spot))
-        if not far:
-            continue
-        middle = (sum(spot[0] for _, _, spot in far) / len(far), sum(spot[1] for _, _, spot in far) / len(far))
-        nearest = min(old_points, key=lambda point: abs(point[0] - middle[0]) + abs(point[1] - middle[1]))
-        if not free[buffer_master]:
-            continue
-        closest = min(free[buffer_master],
-                      key=lambda name: abs(spares[name]["x"] - nearest[0]) + abs(spares[name]["y"] - nearest[1]))
-        if abs(spares[closest]["x"] - nearest[0]) + abs(spares[closest]["y"] - nearest[1]) > arguments.tap_reach:
-            continue
-        buffer = take(buffer_master, nearest)
-        buffered = routed_net(f"{net}_buffered")
-        assignments.append({"spare": buffer, "master": buffer_master, "pins": {"A": net, "Y": buffered},
-                            "cone_cell": f"buffer of {net}"})
-        for item, pin, spot in far:
-            item["pins"][pin] = buffered
-        print(f"  {net}: {buffer} drives its {len(far)} new loads beyond {arguments.buffer_reach:.0f} um")
-
-    # Buffer the long new nets with spare buffers beside their drivers
-    # A spare gate of the smallest size drives a new net, so a net that runs
-    # further than the reach set here gets a spare buffer, which takes over the
-    # loads beyond the driver's own group.
-    def new_net_reach(net):
-        drivers = [item for item in assignments
-                   if any(connection == net and cells[item["master"]]["pins"][pin] == "output"
-                          for pin, connection in item["pins"].items())]
-        if len(drivers) != 1:
-            return 0.0
-        origin = (spares[drivers[0]["spare"]]["x"], spares[drivers[0]["spare"]]["y"])
-        spots = [(spares[item["spare"]]["x"], spares[item["spare"]]["y"]) for item in assignments
-                 for pin, connection in item["pins"].items()
-                 if connection == net and cells[item["master"]]["pins"][pin] == "input"]
-        return max((abs(x - origin[0]) + abs(y - origin[1]) for x, y in spots), default=0.0)
-
-    # The longest nets take the buffers first
-    for net in sorted(new_nets, key=lambda name: -new_net_reach(name)):
-        drivers = [item for item in assignments
-                   if any(connection == net and cells[item["master"]]["pins"][pin] == "output"
-                          for pin, connection in item["pins"].items())]
-        if net in flop_nets:
-            drivers = [{"spare": flop_nets[net]}]
-        if len(drivers) != 1:
-            continue
-        driver = drivers[0]
-        origin = (spares[driver["spare"]]["x"], spares[driver["spare"]]["y"])
-        loads = []
-        for item in assignments:
-            for pin, connection in item["pins"].items():
-                if connection == net and cells[item["master"]]["pins"][pin] == "input":
-                    loads.append(("gate", item, pin, (spares[item["spare"]]["x"], spares[item["spare"]]["y"])))
-        for item in reconnections:
-            if item["new"] == net:
-                spot = places.get(item["instance"], (spares[item["instance"]]["x"], spares[item["instance"]]["y"])
-                                  if item["instance"] in spares else None)
-                if spot:
-                    loads.append(("endpoint", item, None, spot[:2]))
-        far = [load for load in loads
-               if abs(load[3][0] - origin[0]) + abs(load[3][1] - origin[1]) > arguments.group_reach]
-        reach = max((abs(load[3][0] - origin[0]) + abs(load[3][1] - origin[1]) for load in loads), default=0)
-        if reach <= arguments.buffer_reach or not far:
-            continue
-        closest = min(free[buffer_master], default=None,
-                      key=lambda name: abs(spares[name]["x"] - origin[0]) + abs(spares[name]["y"] - origin[1]))
-        buffered = routed_net(f"{net}_buffered")
-        if closest is not None and \
-                abs(spares[closest]["x"] - origin[0]) + abs(spares[closest]["y"] - origin[1]) <= arguments.driver_reach:
-            buffer = take(buffer_master, origin)
-            assignments.append({"spare": buffer, "master": buffer_master, "pins": {"A": net, "Y": buffered},
-                                "cone_cell": f"buffer of {net}"})
-        else:
-            # Where no spare buffer is near, two inverters of one group serve
-            pair = inverter_pair(free, spares, arguments.inverter_master, origin, arguments.driver_reach)
-            if pair is None:
-                new_nets.remove(buffered)
-                continue
-            middle = routed_net(f"{net}_inverted")
-            for name in pair:
-                free[arguments.inverter_master].remove(name)
-            assignments.append({"spare": pair[0], "master": arguments.inverter_master, "pins": {"A": net, "Y": middle},
-                                "cone_cell": f"first inverter of {net}"})
-            assignments.append({"spare": pair[1], "master": arguments.inverter_master,
-                                "pins": {"A": middle, "Y": buffered}, "cone_cell": f"second inverter of {net}"})
-            buffer = f"{pair[0]} and {pair[1]}"
-        for kind, item, pin, spot in far:
-            if kind == "gate":
-                item["pins"][pin] = buffered
-            else:
-                item["new"] = buffered
-        print(f"  {net} reaches {reach:.0f} um: {buffer} drives its {len(far)} far loads")
 
     # Clock, scan enable and chain position of each taken flop
     chains = read_chains(arguments.chains)
@@ -885,6 +734,12 @@ def plan(arguments, cells, routed, routed_netlist, patched, spares, cone_ports, 
         ]
         chain["flops"].append(spare)
 
+    # Repeat the new nets and branches whose estimated slew is too high
+    tables = slew_tables(arguments.liberty, assignments, reconnections, routed, spares, flop_master, stand_ins)
+    old_capacitance = eco_slew.read_net_capacitance(arguments.parasitics)
+    estimates = repeat_long_nets(arguments, assignments, reconnections, register_spare, register_outputs, spares,
+                                 places, routed, tables, old_capacitance, free, serving, routed_net)
+
     # Outputs of the taken flops
     flop_outputs = []
     for placeholder, (name, pin, net) in register_outputs.items():
@@ -937,6 +792,19 @@ def plan(arguments, cells, routed, routed_netlist, patched, spares, cone_ports, 
     new_loads += [item["new"] for item in reconnections]
     unloaded = unloaded_cells(routed, cells, reconnections, new_loads)
 
+    # Hold the sign-off goal to the plan's count
+    if getattr(arguments, "goals", None):
+        goals = [goal for goal in tomllib.loads(Path(arguments.goals).read_text()).get("goal", [])
+                 if goal.get("figure") == "nets_rerouted"]
+        if len(goals) != 1:
+            print(f"{arguments.goals} has {len(goals)} nets_rerouted goals, not one")
+            return 1
+        if goals[0].get("max") != len(touched):
+            print(f"{arguments.goals} allows {goals[0].get('max')} rerouted nets, but the plan changes the pins "
+                  f"of {len(touched)} nets")
+            return 1
+        print(f"the nets_rerouted goal of {arguments.goals} is the plan's {len(touched)} nets")
+
     # Chain record and spare plan of the result
     with open(work / "scan_chains.txt", "w") as out:
         for chain in chains:
@@ -979,6 +847,7 @@ def plan(arguments, cells, routed, routed_netlist, patched, spares, cone_ports, 
         "reconnections": reconnections,
         "chains": chain_edits,
         "cells_unloaded": unloaded,
+        "slew_estimates": estimates,
         "cells_added": 0,
         "cells_removed": 0,
     }
@@ -1009,7 +878,7 @@ def scan_out_follower(routed, cells, port, scan_output):
     return None
 
 
-def improve(mapped, gate_spare, spares, free, cone_ports, net_of, spots, routed, places, register_spare):
+def improve(mapped, gate_spare, spares, free, cone_ports, net_of, spots, routed, places, register_spare, serving):
     fixed = defaultdict(list)
     old_points = {}
     for master, name, pins in mapped:
@@ -1066,26 +935,33 @@ def improve(mapped, gate_spare, spares, free, cone_ports, net_of, spots, routed,
         ys = [y for x, y in points]
         return (max(xs) - min(xs) + max(ys) - min(ys)) ** 2
 
-    masters = {name: master for master, name, pins in mapped}
+    # A stand-in costs as much as a pin that far from its net
+    roles = {name: master for master, name, pins in mapped}
+
+    def stand_in_cost(name):
+        return serving(roles[name])[spares[assignment[name]]["master"]]["penalty"] ** 2
+
     for sweep in range(30):
         improved = False
         for name in sorted(assignment):
-            master = masters[name]
             current = assignment[name]
-            owners = {spare: other for other, spare in assignment.items() if masters[other] == master}
-            candidates = [spare for spare, value in spares.items() if value["master"] == master
-                          and (spare in free[master] or spare in owners)]
+            current_master = spares[current]["master"]
+            owners = {spare: other for other, spare in assignment.items()}
+            candidates = [spare for physical in serving(roles[name]) for spare in free[physical]]
+            candidates += [spare for spare, other in owners.items()
+                           if spares[spare]["master"] in serving(roles[name]) and current_master in serving(roles[other])]
             best = None
             for candidate in candidates:
                 if candidate == current:
                     continue
                 other = owners.get(candidate)
                 touched = nets_of_cell[name] | (nets_of_cell[other] if other else set())
-                before = sum(net_cost(net) for net in touched)
+                moved = [name] + ([other] if other else [])
+                before = sum(net_cost(net) for net in touched) + sum(stand_in_cost(cell) for cell in moved)
                 assignment[name] = candidate
                 if other:
                     assignment[other] = current
-                after = sum(net_cost(net) for net in touched)
+                after = sum(net_cost(net) for net in touched) + sum(stand_in_cost(cell) for cell in moved)
                 assignment[name] = current
                 if other:
                     assignment[other] = candidate
@@ -1097,14 +973,219 @@ def improve(mapped, gate_spare, spares, free, cone_ports, net_of, spots, routed,
                 if other:
                     assignment[other] = current
                 else:
-                    free[master].remove(candidate)
-                    free[master].append(current)
+                    free[spares[candidate]["master"]].remove(candidate)
+                    free[current_master].append(current)
                 improved = True
         if not improved:
             break
     total = sum(net_cost(net) for net in cells_of_net)
     print(f"spare choice improved in {sweep + 1} sweeps, cost {total:.0f} um2")
     return assignment
+
+
+def check_stand_ins(cells, spare_masters):
+    """Stand-ins by role master, each checked against the role's function with its left-out pins at 0."""
+    stand_ins = {}
+    for base, others in STAND_INS.items():
+        role = next((master for master in spare_masters if master.startswith(base + "_")), None)
+        if role is None:
+            continue
+        suffix = role[len(base):]
+        inputs = [pin for pin, direction in cells[role]["pins"].items() if direction == "input"]
+        size = 1 << len(inputs)
+        words = {pin: sum(1 << pattern for pattern in range(size) if pattern >> index & 1)
+                 for index, pin in enumerate(inputs)}
+        mask = (1 << size) - 1
+        wanted = eco_patch.apply(cells[role]["functions"]["Y"], words) & mask
+        stand_ins[role] = {role: {"pins": None, "penalty": 0.0}}
+        for other, (pins, penalty) in others.items():
+            physical = other + suffix
+            if physical not in spare_masters:
+                continue
+            values = {pin: words[pins[pin]] if pin in pins else 0
+                      for pin, direction in cells[physical]["pins"].items() if direction == "input"}
+            if eco_patch.apply(cells[physical]["functions"]["Y"], values) & mask != wanted:
+                raise ValueError(f"{physical} wired as listed is no {role}")
+            stand_ins[role][physical] = {"pins": pins, "penalty": penalty}
+    return stand_ins
+
+
+def tied_inputs(routed, spares, name):
+    """Whether every input of a spare is on the output of a tie-low cell."""
+    master, pins = routed.instance[name]
+    for pin, bits in pins.items():
+        driver = routed.drivers.get(bits[0])
+        if driver is None or driver[0] == name:
+            continue
+        if not routed.instance[driver[0]][0].startswith("TIELO"):
+            return False
+    return True
+
+
+def slew_tables(liberty, assignments, reconnections, routed, spares, flop_master, stand_ins):
+    """Liberty tables of every master that drives or loads a net of the change."""
+    masters = {flop_master} | {physical for serving in stand_ins.values() for physical in serving}
+    nets = {net for item in assignments for net in item["pins"].values()}
+    nets |= {item["new"] for item in reconnections}
+    masters |= {routed.instance[item["instance"]][0] for item in reconnections}
+    for net in nets:
+        for user in [routed.drivers.get(net)] + routed.loads.get(net, []):
+            if user and user[0] in routed.instance:
+                masters.add(routed.instance[user[0]][0])
+    return eco_slew.read_tables(liberty, masters)
+
+
+def repeat_long_nets(arguments, assignments, reconnections, register_spare, register_outputs, spares, places,
+                     routed, tables, old_capacitance, free, serving, routed_net):
+    """Repeat the nets whose estimated slew is above the target, from spares that serve as buffers.
+
+    A new net's wire is its spanning tree, and a routed net gets a branch from
+    its nearest old pin to each new load. A repeater takes the loads nearer to
+    it than to the net's source, where that lowers the worse of the two
+    estimates."""
+    flop_of_net = {register_outputs_for(register_outputs, name): spare for name, spare in register_spare.items()}
+
+    def point(instance):
+        if instance in places:
+            return places[instance][:2]
+        return (spares[instance]["x"], spares[instance]["y"])
+
+    def pin_capacitance(master, pin):
+        return tables.get(master, {"capacitance": {}})["capacitance"].get(pin, 1.0)
+
+    def users(net):
+        """Driver (master, pin, point), old pin points, old capacitance and new loads of a net."""
+        loads = []
+        driver = None
+        for item in assignments:
+            for pin, connection in item["pins"].items():
+                if connection != net:
+                    continue
+                spot = (spares[item["spare"]]["x"], spares[item["spare"]]["y"])
+                if pin == "Y":
+                    driver = (item["master"], pin, spot)
+                else:
+                    loads.append((("gate", item, pin), spot, pin_capacitance(item["master"], pin)))
+        for item in reconnections:
+            if item["new"] == net and item["old"] != net:
+                master = routed.instance[item["instance"]][0]
+                loads.append((("endpoint", item, item["pin"]), point(item["instance"]),
+                              pin_capacitance(master, item["pin"])))
+        old_points = []
+        capacitance = 0.0
+        if net in flop_of_net:
+            spare = flop_of_net[net]
+            driver = (spares[spare]["master"], "QN", point(spare))
+        elif driver is None and net in routed.drivers:
+            name, pin, _ = routed.drivers[net]
+            if name in routed.instance:
+                driver = (routed.instance[name][0], pin, point(name) if name in places else None)
+            old_points = [point(name)] if name in places else []
+            capacitance = old_capacitance.get(net.replace("\\", ""), 0.0)
+            for load in routed.loads.get(net, []):
+                if load[0] in places:
+                    old_points.append(point(load[0]))
+                    capacitance += pin_capacitance(routed.instance[load[0]][0], load[1])
+        return driver, old_points, capacitance, loads
+
+    def estimate(driver, old_points, capacitance, loads):
+        """Slew (ps) and wire length (um) of a driver with its old and new loads."""
+        if driver is None or driver[0] not in tables or driver[1] not in tables[driver[0]]["transition"]:
+            return None, 0.0
+        if not old_points and driver[2] is None:
+            return None, 0.0
+        spots = [spot for _, spot, _ in loads]
+        if old_points:
+            length = sum(min(abs(x - a) + abs(y - b) for a, b in old_points) for x, y in spots)
+        else:
+            length = eco_slew.tree_length([driver[2]] + spots)
+        total = capacitance + sum(load for _, _, load in loads) + arguments.wire_capacitance * arguments.detour * length
+        slew = arguments.slew_derate * eco_slew.transition(tables[driver[0]]["transition"][driver[1]], 100.0, total)
+        return slew, length
+
+    def is_clock(loads):
+        return any(reference[2] == "CLK" for reference, _, _ in loads)
+
+    def all_nets():
+        nets = {net for item in assignments for net in item["pins"].values()}
+        nets |= {item["new"] for item in reconnections}
+        return sorted(net for net in nets if net not in CONSTANTS)
+
+    repeaters = 0
+    for attempt in range(60):
+        over = []
+        for net in all_nets():
+            driver, old_points, capacitance, loads = users(net)
+            slew, _ = estimate(driver, old_points, capacitance, loads)
+            if slew is not None and slew > arguments.slew_target and loads and not is_clock(loads):
+                over.append((slew, net))
+        if not over:
+            break
+        changed = False
+        for slew, net in sorted(over, reverse=True):
+            driver, old_points, capacitance, loads = users(net)
+            sources = old_points or [driver[2]]
+            if sources[0] is None:
+                continue
+            best = None
+            for physical, role in serving(arguments.buffer_master).items():
+                input_pins = [pin for pin in (role["pins"] or {"A": "A"}) if pin != "Y"]
+                for candidate in free[physical]:
+                    spot = (spares[candidate]["x"], spares[candidate]["y"])
+                    moved = [load for load in loads if abs(load[1][0] - spot[0]) + abs(load[1][1] - spot[1])
+                             < min(abs(load[1][0] - x) + abs(load[1][1] - y) for x, y in sources)]
+                    if not moved:
+                        continue
+                    kept = [load for load in loads if load not in moved]
+                    entry = (None, spot, sum(pin_capacitance(physical, pin) for pin in input_pins))
+                    first, _ = estimate(driver, old_points, capacitance, kept + [entry])
+                    second, _ = estimate((physical, "Y", spot), [], 0.0, moved)
+                    if first is None or second is None:
+                        continue
+                    score = (max(first, second) + role["penalty"], candidate)
+                    if best is None or score < best[0]:
+                        best = (score, candidate, physical, input_pins, moved)
+            if best is None or best[0][0] >= slew - 1.0:
+                continue
+            _, candidate, physical, input_pins, moved = best
+            free[physical].remove(candidate)
+            repeated = routed_net(f"{net}_repeated")
+            pins = {pin: net for pin in input_pins}
+            pins["Y"] = repeated
+            assignments.append({"spare": candidate, "master": physical, "role": arguments.buffer_master,
+                                "pins": pins, "cone_cell": f"repeater of {net}"})
+            for (kind, item, pin), _, _ in moved:
+                if kind == "gate":
+                    item["pins"][pin] = repeated
+                else:
+                    item["new"] = repeated
+            repeaters += 1
+            print(f"  {net} at {slew:.0f} ps: {candidate} ({physical}) repeats it to {len(moved)} loads, "
+                  f"now {best[0][0] - serving(arguments.buffer_master)[physical]['penalty']:.0f} ps at most")
+            changed = True
+            break
+        if not changed:
+            break
+
+    # Estimates of every net of the change
+    estimates = {}
+    for net in all_nets():
+        driver, old_points, capacitance, loads = users(net)
+        slew, length = estimate(driver, old_points, capacitance, loads)
+        if loads:
+            estimates[net] = {"driver": driver[0] if driver else None, "loads": len(loads),
+                              "new_wire_um": round(length, 1), "slew_ps": None if slew is None else round(slew, 1),
+                              "clock": is_clock(loads)}
+    worst = sorted((value["slew_ps"] or 0.0, net) for net, value in estimates.items())[::-1]
+    print(f"{repeaters} repeaters; estimated slew of the worst nets (target {arguments.slew_target:.0f} ps):")
+    for slew, net in worst[:12]:
+        value = estimates[net]
+        print(f"  {net:32s} {slew:6.1f} ps  {value['new_wire_um']:6.1f} um new wire  {value['loads']} new loads  "
+              f"driven by {value['driver']}")
+    missing = [net for net, value in estimates.items() if value["slew_ps"] is None]
+    if missing:
+        print(f"  no estimate for {len(missing)} nets without a timed driver: {' '.join(missing[:6])}")
+    return estimates
 
 
 def bus_variables(seed, buses):
@@ -1149,22 +1230,6 @@ def bus_variables(seed, buses):
         cache[key] = word
         return word
     return variable
-
-
-def inverter_pair(free, spares, master, origin, reach):
-    """Two free inverters of one group within reach of a point, nearest first."""
-    groups = defaultdict(list)
-    for name in free[master]:
-        groups[spares[name]["group"]].append(name)
-    best = None
-    for group, names in groups.items():
-        if len(names) < 2:
-            continue
-        spot = (spares[names[0]]["x"], spares[names[0]]["y"])
-        distance = abs(spot[0] - origin[0]) + abs(spot[1] - origin[1])
-        if distance <= reach and (best is None or distance < best[0]):
-            best = (distance, sorted(names)[:2])
-    return None if best is None else best[1]
 
 
 def count_masters(masters):
