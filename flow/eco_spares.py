@@ -40,7 +40,8 @@ def read_places(def_path):
     text = Path(def_path).read_text()
     units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)[1])
     places = {}
-    for match in re.finditer(r"^\s*- (\S+) (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", text, re.M):
+    for match in re.finditer(r"^\s*- (\S+) (\S+) (?:\+ SOURCE \w+ )?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)",
+                             text, re.M):
         name = match[1]
         places[name] = (int(match[3]) / units, int(match[4]) / units, match[2])
     return places
