@@ -43,13 +43,13 @@ $(E14_BUILD)/stamps/1_synth.hash: $(E14_SOURCE)/applied
 # The plan takes the patched netlist's changed cones, remaps them onto the
 # spare groups' masters and picks the nearest free spares. The layout then
 # rewires those spares in the routed database, trims the old wire of every
-# pin that left a net, routes each new connection on M1 to M5 while every
+# pin that left a net, routes each new connection on M1 to M4 while every
 # other wire is held, splices the new wire into its net and checks, extracts
 # and times the result. No cell is added, removed, resized or moved.
 E14_LIBS := $(subst build/qpa_tile/qpa_tile_slow.lib,build/qpa_tile_13/qpa_tile_slow.lib,$(ECO_LIBS))
 E14_SPARE_MASTERS := INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R \
 	AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R AO22x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R
-E14_TOP_LAYER := M5
+E14_TOP_LAYER := M4
 # Registers from which the added cases of a register's next state may be
 # formed: the read address, its valid and the control reset
 E14_DELTA_LEAVES := 'u_control_regs[.]read_address.*' 'u_clock_reset[.]u_cfg_reset_sync[.].*'

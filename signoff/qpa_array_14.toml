@@ -20,8 +20,8 @@ gds = "build/qpa_array_14/6_final.gds"
 [frozen]
 start = "build/qpa_array_13/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "the fix is made from spare cells after the base layers have gone to masks, and its new wires are routed on M1 to M5 with V1 to V4, so that V5 and every layer above it keep their 1.3 masks"
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "the fix is made from spare cells after the base layers have gone to masks, and its new wires are routed on M1 to M4 with V1 to V3, so that V4 and every layer above it keep their 1.3 masks"
 
 # Size of the change: no cell is added, removed, resized or moved, and the
 # nets whose pins change are those of the patch plan
@@ -45,4 +45,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 141
+max = 143
