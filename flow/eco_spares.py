@@ -71,15 +71,6 @@ def read_chains(path):
     return chains
 
 
-def db_name(name):
-    """Instance names are kept as the database writes them, with escaped brackets."""
-    return name
-
-
-def plain_name(name):
-    return name
-
-
 # Remapped logic
 
 def read_mapped(path):
@@ -286,8 +277,12 @@ def main():
         print(f"cone {index} {key}: {count} spare gates, from {leaves_kind} nets")
     (work / "eco_cone.json").write_text(json.dumps(cone_ports, indent=1) + "\n")
 
-    return plan(arguments, cells, routed, routed_netlist, patched, spares, cone_ports, mapped, register_outputs,
-                new_registers, work)
+    try:
+        plan(arguments, cells, routed, patched, spares, cone_ports, mapped, register_outputs, new_registers, work)
+    except PlanError as error:
+        print(error)
+        return 1
+    return 0
 
 
 def delta_cone(routed, patched, key, allowed, limit=200):
@@ -466,28 +461,19 @@ def remap(command, masters, stem):
     return len(mapped)
 
 
-def plan(arguments, cells, routed, routed_netlist, patched, spares, cone_ports, mapped, register_outputs,
-         new_registers, work):
-    places = read_places(arguments.def_file)
-    near = [places[name] for name in places if name.startswith(arguments.near)]
-    if not near:
-        print(f"no placed instance begins with {arguments.near}")
-        return 1
-    center = (sum(x for x, y, m in near) / len(near), sum(y for x, y, m in near) / len(near))
-    print(f"the spares are taken near {arguments.near}* at ({center[0]:.1f}, {center[1]:.1f}) um")
+class PlanError(Exception):
+    """A check that stops the plan, with the line that it prints."""
 
+
+def plan(arguments, cells, routed, patched, spares, cone_ports, mapped, register_outputs, new_registers, work):
+    places = read_places(arguments.def_file)
+    center = near_center(places, arguments.near)
     spare_masters = {spare["master"] for spare in spares.values()}
-    for master, name, pins in mapped:
-        if master not in spare_masters:
-            print(f"the remapped cone uses {master}, which no spare group holds")
-            return 1
-    print(f"the remapped change has {len(mapped)} gates: "
-          + ", ".join(f"{count} {master}" for master, count in
-                      sorted(count_masters(master for master, _, _ in mapped).items())))
+    check_mapped_masters(mapped, spare_masters)
 
     # Name the nets of the remapped cone in routed terms
     net_of = dict(cone_ports["leaves"])
-    for port, (net, key) in cone_ports["outputs"].items():
+    for port, (net, _) in cone_ports["outputs"].items():
         if net in cone_ports["leaves"].values():
             continue
         net_of[port] = None
@@ -500,40 +486,13 @@ def plan(arguments, cells, routed, routed_netlist, patched, spares, cone_ports, 
         new_nets.append(net_of[name])
         return net_of[name]
 
-    # Place the needed masters on the nearest free spares
-    # The cells are taken from the register outputs towards the leaves, each at
-    # the middle of the routed pins that it joins, so that cells of one path
-    # stay in one spare group where they can.
-    # Spares further than the reach from the control registers are left for
-    # fixes elsewhere, so that the change stays compact
-    free = defaultdict(list)
-    for name, spare in spares.items():
-        if math.hypot(spare["x"] - center[0], spare["y"] - center[1]) <= arguments.spare_reach:
-            free[spare["master"]].append(name)
-
-    # Masters that stand in for others, with the pins left on the group's tie
+    # Check the spares within reach and their stand-ins
+    free = free_spares(spares, center, arguments.spare_reach)
     stand_ins = check_stand_ins(cells, spare_masters)
-    logic_masters = {physical for serving in stand_ins.values() for physical in serving}
-    for name in [name for master in logic_masters for name in free[master]]:
-        if not tied_inputs(routed, spares, name):
-            print(f"spare {name} has an input that is not on its group's tie cell")
-            return 1
+    check_tied_spares(routed, free, stand_ins)
 
     def serving(master):
         return stand_ins.get(master, {master: {"pins": None, "penalty": 0.0}})
-
-    def location(net):
-        """Middle of the placed pins of a routed net, or None."""
-        points = []
-        driver = routed.drivers.get(net)
-        if driver and driver[0] in places:
-            points.append(places[driver[0]][:2])
-        for load in routed.loads.get(net, [])[:8]:
-            if load[0] in places:
-                points.append(places[load[0]][:2])
-        if not points:
-            return None
-        return (sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points))
 
     def take(master, target):
         choices = [(math.hypot(spares[name]["x"] - target[0], spares[name]["y"] - target[1])
@@ -545,298 +504,54 @@ def plan(arguments, cells, routed, routed_netlist, patched, spares, cone_ports, 
         free[spares[best]["master"]].remove(best)
         return best
 
-    assignments = []
-
-    # New registers on spare flops, nearest the registers of their cone
-    flop_master = [master for master in spare_masters if cells[master]["ff"]]
-    if len(flop_master) != 1:
-        print(f"the spare groups hold {len(flop_master)} kinds of flop, not one")
-        return 1
-    flop_master = flop_master[0]
-    register_spare = {}
-    for name in new_registers:
-        related = [place for inst, place in places.items()
-                   if inst.startswith(arguments.near) and inst.split("$")[0].endswith(("valid", "held"))]
-        target = center if not related else (sum(p[0] for p in related) / len(related),
-                                             sum(p[1] for p in related) / len(related))
-        register_spare[name] = take(flop_master, target)
-    for placeholder, (name, pin, master) in register_outputs.items():
-        spare_pin = output_pin(cells, flop_master)
-        if pin != spare_pin and cells[master]["functions"].get(pin) != cells[flop_master]["functions"].get(spare_pin):
-            print(f"{name} drives from {pin}, which the spare flop {flop_master} lacks")
-            return 1
-        net_of_placeholder = f"eco_14_{plain_name(name).split('.')[-1].split('$')[0]}_{spare_pin.lower()}"
-        for port, leaf in cone_ports["leaves"].items():
-            if leaf == placeholder:
-                net_of[port] = net_of_placeholder
-        register_outputs[placeholder] = (name, spare_pin, net_of_placeholder)
-
-    # Gates, from the endpoints towards the leaves
-    # Each gate goes to the free spare nearest the middle of what it joins:
-    # routed pins, the taken flops, the endpoints and the gates placed before it.
-    spots = defaultdict(list)
-    for port, leaf in cone_ports["leaves"].items():
-        known = net_of.get(port)
-        if known is None:
-            continue
-        if known.startswith("eco_14_"):
-            for name, spare in register_spare.items():
-                if register_outputs_for(register_outputs, name) == known:
-                    spots[port].append((spares[spare]["x"], spares[spare]["y"]))
-        else:
-            spot = location(known)
-            if spot:
-                spots[port].append(spot)
-    for port, (net, key) in cone_ports["outputs"].items():
-        key = tuple(key)
-        if key[0] == "register" and key[1] in register_spare:
-            spare = spares[register_spare[key[1]]]
-            spots[port].append((spare["x"], spare["y"]))
-        elif key[0] in ("register", "pin") and key[1] in places:
-            spots[port].append(places[key[1]][:2])
-        elif key[0] == "port":
-            driver = routed.drivers.get(key[1])
-            if driver and driver[0] in places:
-                spots[port].append(places[driver[0]][:2])
-    gate_spare = {}
-    pending = list(reversed(mapped))
-    while pending:
-        # Take next the gate that joins the most placed points
-        pending.sort(key=lambda cell: -sum(len(spots[net]) for net in cell[2].values()))
-        master, name, pins = pending.pop(0)
-        points = [point for net in pins.values() for point in spots[net]]
-        target = center if not points else (sum(x for x, y in points) / len(points),
-                                            sum(y for x, y in points) / len(points))
-        gate_spare[name] = take(master, target)
-        spare = spares[gate_spare[name]]
-        for net in pins.values():
-            spots[net].append((spare["x"], spare["y"]))
+    # Place the new registers, then the gates
+    flop_master = spare_flop_master(cells, spare_masters)
+    register_spare = place_registers(places, center, arguments.near, take, flop_master, new_registers)
+    name_register_outputs(cells, flop_master, register_outputs, cone_ports, net_of)
+    spots = fixed_spots(routed, places, spares, cone_ports, net_of, register_spare, register_outputs)
+    gate_spare = place_gates(mapped, spots, spares, center, take)
 
     # Improve the choice by moves and swaps among spares that can serve
-    # The cost is the half perimeter of each new net and, for a routed net, the
-    # distance from each new pin to the nearest old pin, squared so that one
-    # long net costs more than several short ones.
     gate_spare = improve(mapped, gate_spare, spares, free, cone_ports, net_of, spots, routed, places,
                          register_spare, serving)
 
-    # Connections of every taken spare
-    for master, name, pins in mapped:
-        spare = gate_spare[name]
-        physical = spares[spare]["master"]
-        pin_map = serving(master)[physical]["pins"] or {pin: pin for pin in pins}
-        connections = {pin: routed_net(pins[role_pin]) for pin, role_pin in pin_map.items()}
-        assignments.append({"spare": spare, "master": physical, "role": master, "pins": connections,
-                            "cone_cell": name})
-
-    # Endpoints: register inputs, macro pins and output ports
-    reconnections = []
-    for port, (net, key) in cone_ports["outputs"].items():
-        target = net_of[port] if port in cone_ports["leaves"] else routed_net(port)
-        key = tuple(key)
-        if key[0] == "register" and key[1] in register_spare:
-            reconnections.append({"instance": register_spare[key[1]], "pin": "D", "old": None, "new": target})
-            continue
-        if key[0] == "register":
-            old = routed.endpoints[key]
-            reconnections.append({"instance": key[1], "pin": key[2], "old": old, "new": target})
-        elif key[0] == "pin":
-            old = routed.endpoints[key]
-            reconnections.append({"instance": key[1], "pin": key[2], "old": old, "new": target})
-        else:
-            # An output port is driven through its port buffer: rewire the buffer's input
-            port_net = key[1]
-            driver = routed.drivers.get(port_net)
-            if driver is None:
-                print(f"output port {port_net} has no driver in the routed netlist")
-                return 1
-            buffer, buffer_pin, _ = driver
-            buffer_master = routed.instance[buffer][0]
-            function = cells[buffer_master]["functions"][buffer_pin]
-            inputs = [pin for pin, direction in cells[buffer_master]["pins"].items() if direction == "input"]
-            if len(inputs) != 1 or function.strip() != inputs[0]:
-                print(f"output port {port_net} is driven by {buffer_master}, which is no buffer")
-                return 1
-            old = routed.instance[buffer][1][inputs[0]][0]
-            reconnections.append({"instance": buffer, "pin": inputs[0], "old": old, "new": target})
-
-    # Clock, scan enable and chain position of each taken flop
+    # Wire the taken spares, the endpoints and the scan chains
+    assignments = connect_spares(mapped, gate_spare, spares, serving, routed_net)
+    reconnections = reconnect_endpoints(cells, routed, cone_ports, net_of, register_spare, routed_net)
     chains = read_chains(arguments.chains)
-    chain_edits = []
-    used_chains = set()
-    tile_lengths = {}
-    if arguments.tile_chains:
-        for chain in read_chains(arguments.tile_chains):
-            tile_lengths[chain["header"][1]] = len(chain["flops"])
-    for chain in chains:
-        chain["tiles"] = 0
-        match = re.match(r"(\w+)\\\[.*/scan_out_[ew]\[(\d+)\]$", chain["header"][0])
-        if match and tile_lengths:
-            row = match[1]
-            count = sum(1 for name, (master, pins) in routed.instance.items()
-                        if name.startswith(row) and master == routed.instance[chain["header"][0].split("/")[0]][0])
-            lane = match[2]
-            chain["tiles"] = count * (tile_lengths[f"scan_out_e[{lane}]"] + tile_lengths[f"scan_out_w[{lane}]"])
-    longest = max(len(chain["flops"]) + chain["tiles"] for chain in chains)
-    for name in new_registers:
-        spare = register_spare[name]
-        spare_place = (spares[spare]["x"], spares[spare]["y"])
-        clock_net, enable_net = nearest_clock_and_enable(routed, places, cells, arguments.near, spare_place,
-                                                         patched, name)
-        # Take the chain whose last top flop lies nearest, once each
-        best = None
-        for index, chain in enumerate(chains):
-            if index in used_chains or not chain["flops"]:
-                continue
-            last = plain_name(chain["flops"][-1])
-            if last not in places:
-                continue
-            distance = math.hypot(places[last][0] - spare_place[0], places[last][1] - spare_place[1])
-            # A chain whose last flop reaches its port through a hold delay cell
-            # would put that delay behind the taken flop's longer output, so a
-            # chain with the scan-out buffer alone is taken first
-            last_pins = routed.instance[last][1]
-            last_output = last_pins.get("QN", last_pins.get("Q"))[0]
-            follower = scan_out_follower(routed, cells, chain["header"][1], last_output)
-            if follower is None or not follower[0].startswith("scan_out_buffer"):
-                distance += 1000
-            # A chain already as long as the longest would make every pattern
-            # one shift cycle longer
-            if len(chain["flops"]) + chain["tiles"] >= longest:
-                distance += 500
-            if best is None or distance < best[0]:
-                best = (distance, index)
-        if best is None:
-            print("no scan chain is left to take the flop")
-            return 1
-        used_chains.add(best[1])
-        chain = chains[best[1]]
-        last = db_name(chain["flops"][-1])
-        last_plain = plain_name(last)
-        last_master, last_pins = routed.instance[last_plain]
-        scan_output = last_pins.get("QN", last_pins.get("Q"))[0]
-        # The chain's next element after the last flop: the first buffer on the
-        # way to its scan output, found from the port backwards
-        follower = scan_out_follower(routed, cells, chain["header"][1], scan_output)
-        if follower is None:
-            print(f"the last flop {last_plain} of chain {chain['header'][1]} reaches its port through "
-                  f"something other than buffers")
-            return 1
-        spare_output = register_outputs_for(register_outputs, name)
-        chain_edits.append({"chain": chain["header"][1], "last": last_plain, "flop": spare,
-                            "array_length": len(chain["flops"]) + 1 + chain["tiles"],
-                            "register": name, "scan_in_net": scan_output,
-                            "scan_out_buffer": follower[0], "scan_out_pin": follower[1],
-                            "flop_output_net": spare_output, "length": len(chain["flops"]) + 1})
-        reconnections += [
-            {"instance": spare, "pin": "CLK", "old": routed.instance[spare][1]["CLK"][0], "new": clock_net},
-            {"instance": spare, "pin": "SE", "old": None, "new": enable_net},
-            {"instance": spare, "pin": "SI", "old": None, "new": scan_output},
-            {"instance": follower[0], "pin": follower[1], "old": scan_output, "new": spare_output},
-        ]
-        chain["flops"].append(spare)
+    count_tile_flops(chains, arguments.tile_chains, routed)
+    chain_edits = put_flops_on_chains(cells, routed, patched, places, spares, chains, new_registers, register_spare,
+                                      register_outputs, reconnections)
 
     # Repeat the new nets and branches whose estimated slew is too high
-    tables = slew_tables(arguments.liberty, assignments, reconnections, routed, spares, flop_master, stand_ins)
+    tables = slew_tables(arguments.liberty, assignments, reconnections, routed, flop_master, stand_ins)
     old_capacitance = eco_slew.read_net_capacitance(arguments.parasitics)
     estimates = repeat_long_nets(arguments, assignments, reconnections, register_spare, register_outputs, spares,
                                  places, routed, tables, old_capacitance, free, serving, routed_net)
 
-    # Outputs of the taken flops
-    flop_outputs = []
-    for placeholder, (name, pin, net) in register_outputs.items():
-        flop_outputs.append({"instance": register_spare[name], "pin": pin, "new": net})
-
     # Write the edit script
+    flop_outputs = [{"instance": register_spare[name], "pin": pin, "new": net}
+                    for name, pin, net in register_outputs.values()]
     taken = {item["spare"] for item in assignments} | set(register_spare.values())
     edit_path = work / "eco_edits.tcl"
     nets_added = sorted(set(new_nets) | {item["new"] for item in flop_outputs})
-    with open(edit_path, "w") as out:
-        out.write("# Generated by flow/eco_spares.py: rewire the spare cells of the patch plan\n\n")
-        out.write(f"set eco_taken_spares {tcl_list(sorted(taken))}\n")
-        out.write(f"set eco_new_nets {tcl_list(nets_added)}\n\n")
-        for net in nets_added:
-            out.write(f"make_net {tcl_name(net)}\n")
-        for item in flop_outputs:
-            out.write(f"disconnect_pin_any {tcl_name(item['instance'] + '/' + item['pin'])}\n")
-            out.write(f"connect_pin {tcl_name(item['new'])} {tcl_name(item['instance'] + '/' + item['pin'])}\n")
-        for item in assignments:
-            for pin, net in sorted(item["pins"].items()):
-                out.write(f"disconnect_pin_any {tcl_name(item['spare'] + '/' + pin)}\n")
-                out.write(f"connect_pin {tcl_name(net)} {tcl_name(item['spare'] + '/' + pin)}\n")
-        for item in reconnections:
-            pin = db_name(item["instance"]) + "/" + item["pin"]
-            out.write(f"disconnect_pin_any {tcl_name(pin)}\n")
-            out.write(f"connect_pin {tcl_name(item['new'])} {tcl_name(pin)}\n")
+    write_edit_script(edit_path, taken, nets_added, flop_outputs, assignments, reconnections)
+    touched = count_touched_nets(routed, nets_added, assignments, reconnections, flop_outputs)
 
-    # Nets whose pins change
-    touched = set(nets_added)
-    for item in assignments:
-        touched |= set(item["pins"].values())
-        for pin, bits in routed.instance[item["spare"]][1].items():
-            touched.add(bits[0])
-    for item in reconnections:
-        touched.add(item["new"])
-        if item["old"]:
-            touched.add(item["old"])
-        for pin, bits in routed.instance[plain_name(item["instance"])][1].items():
-            if pin == item["pin"]:
-                touched.add(bits[0])
-    for item in flop_outputs:
-        for pin, bits in routed.instance[item["instance"]][1].items():
-            if pin == item["pin"]:
-                touched.add(bits[0])
-    touched -= set(CONSTANTS)
-
-    # Cells that the change leaves without a load
+    # Find the cells that the change leaves without a load
     new_loads = [net for item in assignments for pin, net in item["pins"].items()
                  if cells[item["master"]]["pins"][pin] == "input"]
     new_loads += [item["new"] for item in reconnections]
     unloaded = unloaded_cells(routed, cells, reconnections, new_loads)
 
-    # Hold the sign-off goal to the plan's count
-    if getattr(arguments, "goals", None):
-        goals = [goal for goal in tomllib.loads(Path(arguments.goals).read_text()).get("goal", [])
-                 if goal.get("figure") == "nets_rerouted"]
-        if len(goals) != 1:
-            print(f"{arguments.goals} has {len(goals)} nets_rerouted goals, not one")
-            return 1
-        if goals[0].get("max") != len(touched):
-            print(f"{arguments.goals} allows {goals[0].get('max')} rerouted nets, but the plan changes the pins "
-                  f"of {len(touched)} nets")
-            return 1
-        print(f"the nets_rerouted goal of {arguments.goals} is the plan's {len(touched)} nets")
+    if arguments.goals:
+        check_goal(arguments.goals, len(touched))
 
-    # Chain record and spare plan of the result
-    with open(work / "scan_chains.txt", "w") as out:
-        for chain in chains:
-            out.write("chain " + " ".join(chain["header"][:2]) + f" {len(chain['flops'])}\n")
-            for flop in chain["flops"]:
-                out.write(db_name(flop) + "\n")
-    start_plan = Path(arguments.spares).read_text().splitlines()
-    with open(work / "spares.txt", "w") as out:
-        for line in start_plan:
-            if line.split() and line.split()[0] in taken:
-                continue
-            out.write(line + "\n")
-
-    # Summary
-    taken_rows = []
-    functions = {}
-    for item in assignments:
-        functions[item["spare"]] = f"{item['master']} of the change ({item['cone_cell']})"
-    for name, spare in register_spare.items():
-        functions[spare] = f"register {name}"
-    for spare_name in sorted(taken):
-        spare = spares[spare_name]
-        taken_rows.append({"instance": spare_name, "master": spare["master"], "x_um": spare["x"], "y_um": spare["y"],
-                           "group": spare["group"],
-                           "distance_um": round(math.hypot(spare["x"] - center[0], spare["y"] - center[1]), 1),
-                           "function": functions[spare_name]})
-    with open(work / "spares_taken.txt", "w") as out:
-        out.write("# instance master x_um y_um group distance_um function\n")
-        for row in taken_rows:
-            out.write(f"{row['instance']} {row['master']} {row['x_um']:.3f} {row['y_um']:.3f} {row['group']} "
-                      f"{row['distance_um']:.1f} {row['function'].replace(' ', '_')}\n")
+    # Write the chain record, the spare plans and the summary
+    write_chain_record(work / "scan_chains.txt", chains)
+    write_spare_plan(arguments.spares, work / "spares.txt", taken)
+    taken_rows = taken_spare_rows(spares, taken, assignments, register_spare, center)
+    write_taken_spares(work / "spares_taken.txt", taken_rows)
     summary = {
         "near": arguments.near,
         "near_center_um": [round(center[0], 3), round(center[1], 3)],
@@ -857,7 +572,367 @@ def plan(arguments, cells, routed, routed_netlist, patched, spares, cone_ports, 
           f"{len(nets_added)} new nets, {len(touched)} nets whose pins change, "
           f"{len(unloaded)} cells left without a load")
     print(f"wrote {edit_path}, {work / 'eco_plan.json'}, {work / 'scan_chains.txt'} and {work / 'spares.txt'}")
-    return 0
+
+
+def near_center(places, near):
+    """Middle of the placed instances whose names begin with near."""
+    points = [places[name] for name in places if name.startswith(near)]
+    if not points:
+        raise PlanError(f"no placed instance begins with {near}")
+    center = (sum(x for x, y, _ in points) / len(points), sum(y for x, y, _ in points) / len(points))
+    print(f"the spares are taken near {near}* at ({center[0]:.1f}, {center[1]:.1f}) um")
+    return center
+
+
+def check_mapped_masters(mapped, spare_masters):
+    for master, _, _ in mapped:
+        if master not in spare_masters:
+            raise PlanError(f"the remapped cone uses {master}, which no spare group holds")
+    print(f"the remapped change has {len(mapped)} gates: "
+          + ", ".join(f"{count} {master}" for master, count in
+                      sorted(count_masters(master for master, _, _ in mapped).items())))
+
+
+def free_spares(spares, center, reach):
+    """Spares by master within the reach of the center.
+
+    Spares further out are left for fixes elsewhere, so that the change stays
+    compact."""
+    free = defaultdict(list)
+    for name, spare in spares.items():
+        if math.hypot(spare["x"] - center[0], spare["y"] - center[1]) <= reach:
+            free[spare["master"]].append(name)
+    return free
+
+
+def check_tied_spares(routed, free, stand_ins):
+    logic_masters = {physical for serving in stand_ins.values() for physical in serving}
+    for name in [name for master in logic_masters for name in free[master]]:
+        if not tied_inputs(routed, name):
+            raise PlanError(f"spare {name} has an input that is not on its group's tie cell")
+
+
+def spare_flop_master(cells, spare_masters):
+    flop_masters = [master for master in spare_masters if cells[master]["ff"]]
+    if len(flop_masters) != 1:
+        raise PlanError(f"the spare groups hold {len(flop_masters)} kinds of flop, not one")
+    return flop_masters[0]
+
+
+def place_registers(places, center, near, take, flop_master, new_registers):
+    """Spare flops for the new registers, nearest the valid and held registers of the near cells."""
+    register_spare = {}
+    for name in new_registers:
+        related = [place for inst, place in places.items()
+                   if inst.startswith(near) and inst.split("$")[0].endswith(("valid", "held"))]
+        target = center if not related else (sum(p[0] for p in related) / len(related),
+                                             sum(p[1] for p in related) / len(related))
+        register_spare[name] = take(flop_master, target)
+    return register_spare
+
+
+def name_register_outputs(cells, flop_master, register_outputs, cone_ports, net_of):
+    """Give each taken flop's output a net, in place of its register's placeholder."""
+    for placeholder, (name, pin, master) in register_outputs.items():
+        spare_pin = output_pin(cells, flop_master)
+        if pin != spare_pin and cells[master]["functions"].get(pin) != cells[flop_master]["functions"].get(spare_pin):
+            raise PlanError(f"{name} drives from {pin}, which the spare flop {flop_master} lacks")
+        net_of_placeholder = f"eco_14_{name.split('.')[-1].split('$')[0]}_{spare_pin.lower()}"
+        for port, leaf in cone_ports["leaves"].items():
+            if leaf == placeholder:
+                net_of[port] = net_of_placeholder
+        register_outputs[placeholder] = (name, spare_pin, net_of_placeholder)
+
+
+def net_middle(routed, places, net):
+    """Middle of the placed pins of a routed net, or None."""
+    points = []
+    driver = routed.drivers.get(net)
+    if driver and driver[0] in places:
+        points.append(places[driver[0]][:2])
+    for load in routed.loads.get(net, [])[:8]:
+        if load[0] in places:
+            points.append(places[load[0]][:2])
+    if not points:
+        return None
+    return (sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points))
+
+
+def fixed_spots(routed, places, spares, cone_ports, net_of, register_spare, register_outputs):
+    """Points of the cone's ports: routed pins, the taken flops and the endpoints."""
+    spots = defaultdict(list)
+    for port in cone_ports["leaves"]:
+        known = net_of.get(port)
+        if known is None:
+            continue
+        if known.startswith("eco_14_"):
+            for name, spare in register_spare.items():
+                if register_outputs_for(register_outputs, name) == known:
+                    spots[port].append((spares[spare]["x"], spares[spare]["y"]))
+        else:
+            spot = net_middle(routed, places, known)
+            if spot:
+                spots[port].append(spot)
+    for port, (_, key) in cone_ports["outputs"].items():
+        key = tuple(key)
+        if key[0] == "register" and key[1] in register_spare:
+            spare = spares[register_spare[key[1]]]
+            spots[port].append((spare["x"], spare["y"]))
+        elif key[0] in ("register", "pin") and key[1] in places:
+            spots[port].append(places[key[1]][:2])
+        elif key[0] == "port":
+            driver = routed.drivers.get(key[1])
+            if driver and driver[0] in places:
+                spots[port].append(places[driver[0]][:2])
+    return spots
+
+
+def place_gates(mapped, spots, spares, center, take):
+    """Spares for the gates, from the endpoints towards the leaves.
+
+    Each gate goes to the free spare nearest the middle of what it joins:
+    routed pins, the taken flops, the endpoints and the gates placed before it,
+    so that cells of one path stay in one spare group where they can."""
+    gate_spare = {}
+    pending = list(reversed(mapped))
+    while pending:
+        # Take next the gate that joins the most placed points
+        pending.sort(key=lambda cell: -sum(len(spots[net]) for net in cell[2].values()))
+        master, name, pins = pending.pop(0)
+        points = [point for net in pins.values() for point in spots[net]]
+        target = center if not points else (sum(x for x, y in points) / len(points),
+                                            sum(y for x, y in points) / len(points))
+        gate_spare[name] = take(master, target)
+        spare = spares[gate_spare[name]]
+        for net in pins.values():
+            spots[net].append((spare["x"], spare["y"]))
+    return gate_spare
+
+
+def connect_spares(mapped, gate_spare, spares, serving, routed_net):
+    """Connections of every taken spare, through the pins of its stand-in."""
+    assignments = []
+    for master, name, pins in mapped:
+        spare = gate_spare[name]
+        physical = spares[spare]["master"]
+        pin_map = serving(master)[physical]["pins"] or {pin: pin for pin in pins}
+        connections = {pin: routed_net(pins[role_pin]) for pin, role_pin in pin_map.items()}
+        assignments.append({"spare": spare, "master": physical, "role": master, "pins": connections,
+                            "cone_cell": name})
+    return assignments
+
+
+def reconnect_endpoints(cells, routed, cone_ports, net_of, register_spare, routed_net):
+    """New nets of the register inputs, macro pins and output ports."""
+    reconnections = []
+    for port, (_, key) in cone_ports["outputs"].items():
+        target = net_of[port] if port in cone_ports["leaves"] else routed_net(port)
+        key = tuple(key)
+        if key[0] == "register" and key[1] in register_spare:
+            reconnections.append({"instance": register_spare[key[1]], "pin": "D", "old": None, "new": target})
+            continue
+        if key[0] == "register":
+            old = routed.endpoints[key]
+            reconnections.append({"instance": key[1], "pin": key[2], "old": old, "new": target})
+        elif key[0] == "pin":
+            old = routed.endpoints[key]
+            reconnections.append({"instance": key[1], "pin": key[2], "old": old, "new": target})
+        else:
+            # An output port is driven through its port buffer: rewire the buffer's input
+            port_net = key[1]
+            driver = routed.drivers.get(port_net)
+            if driver is None:
+                raise PlanError(f"output port {port_net} has no driver in the routed netlist")
+            buffer, buffer_pin, _ = driver
+            buffer_master = routed.instance[buffer][0]
+            function = cells[buffer_master]["functions"][buffer_pin]
+            inputs = [pin for pin, direction in cells[buffer_master]["pins"].items() if direction == "input"]
+            if len(inputs) != 1 or function.strip() != inputs[0]:
+                raise PlanError(f"output port {port_net} is driven by {buffer_master}, which is no buffer")
+            old = routed.instance[buffer][1][inputs[0]][0]
+            reconnections.append({"instance": buffer, "pin": inputs[0], "old": old, "new": target})
+    return reconnections
+
+
+def count_tile_flops(chains, tile_chains, routed):
+    """Count the tile flops that each array chain passes through, which its full length includes."""
+    tile_lengths = {}
+    if tile_chains:
+        for chain in read_chains(tile_chains):
+            tile_lengths[chain["header"][1]] = len(chain["flops"])
+    for chain in chains:
+        chain["tiles"] = 0
+        match = re.match(r"(\w+)\\\[.*/scan_out_[ew]\[(\d+)\]$", chain["header"][0])
+        if match and tile_lengths:
+            row = match[1]
+            count = sum(1 for name, (master, _) in routed.instance.items()
+                        if name.startswith(row) and master == routed.instance[chain["header"][0].split("/")[0]][0])
+            lane = match[2]
+            chain["tiles"] = count * (tile_lengths[f"scan_out_e[{lane}]"] + tile_lengths[f"scan_out_w[{lane}]"])
+
+
+def put_flops_on_chains(cells, routed, patched, places, spares, chains, new_registers, register_spare,
+                        register_outputs, reconnections):
+    """Clock, scan enable and chain position of each taken flop, as chain edits and reconnections."""
+    chain_edits = []
+    used_chains = set()
+    longest = max(len(chain["flops"]) + chain["tiles"] for chain in chains)
+    for name in new_registers:
+        spare = register_spare[name]
+        spare_place = (spares[spare]["x"], spares[spare]["y"])
+        clock_net, enable_net = nearest_clock_and_enable(routed, places, spare_place, patched, name)
+        index = nearest_chain(cells, routed, places, chains, used_chains, longest, spare_place)
+        used_chains.add(index)
+        chain = chains[index]
+        last = chain["flops"][-1]
+        last_pins = routed.instance[last][1]
+        scan_output = last_pins.get("QN", last_pins.get("Q"))[0]
+        # The chain's next element after the last flop: the first buffer on the
+        # way to its scan output, found from the port backwards
+        follower = scan_out_follower(routed, cells, chain["header"][1], scan_output)
+        if follower is None:
+            raise PlanError(f"the last flop {last} of chain {chain['header'][1]} reaches its port through "
+                            f"something other than buffers")
+        spare_output = register_outputs_for(register_outputs, name)
+        chain_edits.append({"chain": chain["header"][1], "last": last, "flop": spare,
+                            "array_length": len(chain["flops"]) + 1 + chain["tiles"],
+                            "register": name, "scan_in_net": scan_output,
+                            "scan_out_buffer": follower[0], "scan_out_pin": follower[1],
+                            "flop_output_net": spare_output, "length": len(chain["flops"]) + 1})
+        reconnections.extend([
+            {"instance": spare, "pin": "CLK", "old": routed.instance[spare][1]["CLK"][0], "new": clock_net},
+            {"instance": spare, "pin": "SE", "old": None, "new": enable_net},
+            {"instance": spare, "pin": "SI", "old": None, "new": scan_output},
+            {"instance": follower[0], "pin": follower[1], "old": scan_output, "new": spare_output},
+        ])
+        chain["flops"].append(spare)
+    return chain_edits
+
+
+def nearest_chain(cells, routed, places, chains, used_chains, longest, spot):
+    """Index of the unused chain whose last top flop lies nearest the spot."""
+    best = None
+    for index, chain in enumerate(chains):
+        if index in used_chains or not chain["flops"]:
+            continue
+        last = chain["flops"][-1]
+        if last not in places:
+            continue
+        distance = math.hypot(places[last][0] - spot[0], places[last][1] - spot[1])
+        # A chain whose last flop reaches its port through a hold delay cell
+        # would put that delay behind the taken flop's longer output, so a
+        # chain with the scan-out buffer alone is taken first
+        last_pins = routed.instance[last][1]
+        last_output = last_pins.get("QN", last_pins.get("Q"))[0]
+        follower = scan_out_follower(routed, cells, chain["header"][1], last_output)
+        if follower is None or not follower[0].startswith("scan_out_buffer"):
+            distance += 1000
+        # A chain already as long as the longest would make every pattern
+        # one shift cycle longer
+        if len(chain["flops"]) + chain["tiles"] >= longest:
+            distance += 500
+        if best is None or distance < best[0]:
+            best = (distance, index)
+    if best is None:
+        raise PlanError("no scan chain is left to take the flop")
+    return best[1]
+
+
+def write_edit_script(path, taken, nets_added, flop_outputs, assignments, reconnections):
+    with open(path, "w") as out:
+        out.write("# Generated by flow/eco_spares.py: rewire the spare cells of the patch plan\n\n")
+        out.write(f"set eco_taken_spares {tcl_list(sorted(taken))}\n")
+        out.write(f"set eco_new_nets {tcl_list(nets_added)}\n\n")
+        for net in nets_added:
+            out.write(f"make_net {tcl_name(net)}\n")
+        for item in flop_outputs:
+            out.write(f"disconnect_pin_any {tcl_name(item['instance'] + '/' + item['pin'])}\n")
+            out.write(f"connect_pin {tcl_name(item['new'])} {tcl_name(item['instance'] + '/' + item['pin'])}\n")
+        for item in assignments:
+            for pin, net in sorted(item["pins"].items()):
+                out.write(f"disconnect_pin_any {tcl_name(item['spare'] + '/' + pin)}\n")
+                out.write(f"connect_pin {tcl_name(net)} {tcl_name(item['spare'] + '/' + pin)}\n")
+        for item in reconnections:
+            pin = item["instance"] + "/" + item["pin"]
+            out.write(f"disconnect_pin_any {tcl_name(pin)}\n")
+            out.write(f"connect_pin {tcl_name(item['new'])} {tcl_name(pin)}\n")
+
+
+def count_touched_nets(routed, nets_added, assignments, reconnections, flop_outputs):
+    """Nets whose pins change, without the constants."""
+    touched = set(nets_added)
+    for item in assignments:
+        touched |= set(item["pins"].values())
+        for pin, bits in routed.instance[item["spare"]][1].items():
+            touched.add(bits[0])
+    for item in reconnections:
+        touched.add(item["new"])
+        if item["old"]:
+            touched.add(item["old"])
+        for pin, bits in routed.instance[item["instance"]][1].items():
+            if pin == item["pin"]:
+                touched.add(bits[0])
+    for item in flop_outputs:
+        for pin, bits in routed.instance[item["instance"]][1].items():
+            if pin == item["pin"]:
+                touched.add(bits[0])
+    touched -= set(CONSTANTS)
+    return touched
+
+
+def check_goal(goals_path, count):
+    """Hold the nets_rerouted goal of the sign-off configuration to the plan's count."""
+    goals = [goal for goal in tomllib.loads(Path(goals_path).read_text()).get("goal", [])
+             if goal.get("figure") == "nets_rerouted"]
+    if len(goals) != 1:
+        raise PlanError(f"{goals_path} has {len(goals)} nets_rerouted goals, not one")
+    if goals[0].get("max") != count:
+        raise PlanError(f"{goals_path} allows {goals[0].get('max')} rerouted nets, but the plan changes the pins "
+                        f"of {count} nets")
+    print(f"the nets_rerouted goal of {goals_path} is the plan's {count} nets")
+
+
+def write_chain_record(path, chains):
+    with open(path, "w") as out:
+        for chain in chains:
+            out.write("chain " + " ".join(chain["header"][:2]) + f" {len(chain['flops'])}\n")
+            for flop in chain["flops"]:
+                out.write(flop + "\n")
+
+
+def write_spare_plan(start_path, path, taken):
+    """The start's spare plan without the taken spares."""
+    start_plan = Path(start_path).read_text().splitlines()
+    with open(path, "w") as out:
+        for line in start_plan:
+            if line.split() and line.split()[0] in taken:
+                continue
+            out.write(line + "\n")
+
+
+def taken_spare_rows(spares, taken, assignments, register_spare, center):
+    """Place, group, distance from the center and function of each taken spare."""
+    taken_rows = []
+    functions = {}
+    for item in assignments:
+        functions[item["spare"]] = f"{item['master']} of the change ({item['cone_cell']})"
+    for name, spare in register_spare.items():
+        functions[spare] = f"register {name}"
+    for spare_name in sorted(taken):
+        spare = spares[spare_name]
+        taken_rows.append({"instance": spare_name, "master": spare["master"], "x_um": spare["x"], "y_um": spare["y"],
+                           "group": spare["group"],
+                           "distance_um": round(math.hypot(spare["x"] - center[0], spare["y"] - center[1]), 1),
+                           "function": functions[spare_name]})
+    return taken_rows
+
+
+def write_taken_spares(path, taken_rows):
+    with open(path, "w") as out:
+        out.write("# instance master x_um y_um group distance_um function\n")
+        for row in taken_rows:
+            out.write(f"{row['instance']} {row['master']} {row['x_um']:.3f} {row['y_um']:.3f} {row['group']} "
+                      f"{row['distance_um']:.1f} {row['function'].replace(' ', '_')}\n")
 
 
 def scan_out_follower(routed, cells, port, scan_output):
@@ -880,6 +955,11 @@ def scan_out_follower(routed, cells, port, scan_output):
 
 
 def improve(mapped, gate_spare, spares, free, cone_ports, net_of, spots, routed, places, register_spare, serving):
+    """Gate spares after moves and swaps that lower the cost.
+
+    The cost is the half perimeter of each new net and, for a routed net, the
+    distance from each new pin to the nearest old pin, squared so that one
+    long net costs more than several short ones."""
     fixed = defaultdict(list)
     old_points = {}
     for master, name, pins in mapped:
@@ -1011,7 +1091,7 @@ def check_stand_ins(cells, spare_masters):
     return stand_ins
 
 
-def tied_inputs(routed, spares, name):
+def tied_inputs(routed, name):
     """Whether every input of a spare is on the output of a tie-low cell."""
     master, pins = routed.instance[name]
     for pin, bits in pins.items():
@@ -1023,7 +1103,7 @@ def tied_inputs(routed, spares, name):
     return True
 
 
-def slew_tables(liberty, assignments, reconnections, routed, spares, flop_master, stand_ins):
+def slew_tables(liberty, assignments, reconnections, routed, flop_master, stand_ins):
     """Liberty tables of every master that drives or loads a net of the change."""
     masters = {flop_master} | {physical for serving in stand_ins.values() for physical in serving}
     nets = {net for item in assignments for net in item["pins"].values()}
@@ -1254,7 +1334,7 @@ def register_outputs_for(register_outputs, name):
     raise KeyError(name)
 
 
-def nearest_clock_and_enable(routed, places, cells, prefix, spot, patched, register):
+def nearest_clock_and_enable(routed, places, spot, patched, register):
     """Clock and scan enable nets of the nearest register that shares the new register's clock."""
     clock_source = patched.instance[register][1]["CLK"][0]
     peers = [name for name, (master, pins) in patched.instance.items()
