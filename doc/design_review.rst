@@ -481,10 +481,12 @@ changes, and the budgets.
        touched net's wire on M5 and above changes. Holding V4 and above
        then fails the frozen check.
      - medium
-     - V5 and every layer above it are held, and M1 to M5 with V1 to V4 are
+     - V4 and every layer above it are held, and M1 to M4 with V1 to V3 are
        free. The stage keeps the old wire of every touched net, trims only
        the pieces on pins that left it and adds the new connections, routed
-       on M1 to M5. The tie wires of the groups that gave up spares are the
-       only nets routed again whole, and they lie on M1 to M4.
+       on M1 to M4, which reach a clock or scan enable net at its nearest
+       old pin rather than on its M4 and M5 trunk. The tie wires of the
+       groups that gave up spares are the only nets routed again whole, and
+       they lie on M1 to M4.
      - the frozen check's ``layers`` in ``signoff/qpa_array_14.toml``; the
        masks file of the hand-off

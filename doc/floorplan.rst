@@ -414,16 +414,26 @@ stage of ``flow/eco_14.mk``:
 #. Each changed cone is taken over from the patched netlist down to routed
    nets that carry the same values, once from any such net and once from
    register and port outputs alone. Synthesis remaps both onto the spare
-   groups' masters and the smaller result is kept. Where the new next state
-   of a routed register only adds cases to its old one, as the ``ID`` bit
-   does, it is the old next state joined with two routed nets in one AO22
-   (both A inputs on the old net).
-#. The cells go to the nearest free spares of their masters, and moves and
-   swaps among spares of one master then shorten the new nets. A new net
-   that reaches further than 12 um, a taken flop's output and a routed net
-   whose new loads lie more than 12 um from its old pins get a spare buffer
-   beside the driver, or two spare inverters of one group where no buffer
-   is near, which take the far loads. The longest nets are served first.
+   groups' masters and the smaller result is kept. All cones together are
+   remapped as one netlist as well, and kept where that is smaller. Where
+   the new next state of a routed register only adds cases to its old one,
+   as the ``ID`` bit does, the old next state joined with a product of up
+   to three routed nets is tried first, with nets that depend only on the
+   read address, its valid and the control reset.
+#. Each cell goes to the nearest free spare that can serve it, and moves
+   and swaps then shorten the new nets. A group's complex cells stand in
+   for the simple ones, with the inputs that they do not need left on the
+   group's tie-low net (table below), at a cost of 4 um against the cell's
+   own master, so that a gate whose own master is taken nearby need not
+   go to a far group.
+#. The slew of every net that gains a pin is estimated from its driver's
+   Liberty table at SS: its old capacitance from the 1.3 extraction, the
+   new pins, and 0.25 fF/um of wire over 1.5 times the new connections'
+   rectilinear length, with 15% added for the wire's resistance. A net
+   above 220 ps is repeated by the free buffer, XOR2 or AO22 spare that
+   lowers the worse of its two halves most, and that spare takes the loads
+   nearer to it than to the net's source. The worst net is served first,
+   until none is above 220 ps or no spare lowers it.
 #. The spares are rewired in the routed database. Each net that loses a pin
    loses only the wire on that pin, and a via that stood on it leaves its
    upper metal as a patch, so that the wire above keeps its shape. A tie
@@ -433,7 +443,7 @@ stage of ``flow/eco_14.mk``:
    nearest old pin whose own wire leaves it clear, with that pin's branch
    left out of the task and every other wire held. The new wire is then
    spliced into the net beside its old wire, which stays as it was. New
-   nets are routed whole. Routing is limited to M1 to M5, so V5 and the
+   nets are routed whole. Routing is limited to M1 to M4, so V4 and the
    layers above keep their 1.3 masks. A connection whose new wire crowds
    its own net's old wire is routed again with its cuts kept clear of the
    old ones, and then to its next anchor.
@@ -454,6 +464,28 @@ chains. A hold delay cell on the way out would put some 160 ps behind the
 taken flop, and a longest chain would make every pattern one shift cycle
 longer. Chains ``scan_out[1]`` and ``scan_out[7]`` grow from 4,614 to
 4,615 flops, and a pattern still takes 4,622 shift cycles.
+
+.. list-table:: Spares that stand in for another master
+   :header-rows: 1
+
+   * - Role
+     - Spare
+     - Wiring (other inputs on the tie-low net)
+   * - ``INVx2``
+     - ``AOI22x1``, ``OAI22x1``, ``NOR2x1``
+     - A1 = A2 = A; A1 = B1 = A; A = A
+   * - ``BUFx2``
+     - ``XOR2x2``, ``AO22x1``
+     - A = A; A1 = A2 = A
+   * - ``NAND2x1``
+     - ``AOI22x1``
+     - A1 = A, A2 = B
+   * - ``NOR2x1``
+     - ``OAI22x1``
+     - A1 = B1 = A, A2 = B2 = B
+
+The plan checks each wiring against the role's Liberty function, and every
+input of every spare that it may take against the group's tie-low cell.
 
 
 Budgets

@@ -57,8 +57,8 @@ writes the views into ``build/release-1.4/handoff``.
   release 1.3.
 * Take the array's GDS, netlists, SPEF, Liberty views and SDC files anew.
   Only the masks listed in the hand-off's masks file changed
-  (``qpa_array/qpa_array_masks.csv``): M1 to M5 and V1 to V4. The base
-  layers, V5 and M6 to M9 are those of release 1.3 and can be reused.
+  (``qpa_array/qpa_array_masks.csv``): M1 to M4 and V1 to V3. The base
+  layers, V4, M5 and V5 to M9 are those of release 1.3 and can be reused.
 * ``qpa_array/qpa_array_spares_taken.csv`` lists every spare cell that the
   change took, with its master, place, group, distance from the middle of
   the control registers and use. ``qpa_array_spares.csv`` lists the spares
@@ -1008,6 +1008,17 @@ For flat timing in place of the views, link the array's netlist with a copy
 of the tile netlist for every tile, read the tile SPEF into each copy and
 the array's SPEF into the top, and time each corner and mode in a session
 of its own, as ``runs/09-flat-timing.rst`` did.
+
+No SPEF file of a release holds a net twice. In a flat read, though, the
+east tile of each row (``north_row[6]`` and ``south_row[6]``) gives 12 nets
+that are entered more than once, because the top turns each scan chain back
+west there and joins that tile's ``scan_out_e[k]`` to its own
+``scan_in_w[k]`` (nets ``_08750_`` to ``_08755_`` and ``_09085_`` to
+``_09090_`` of the 1.3 top). Each such net then has three pieces, the two
+tile port nets and the top net between the ports. The project's timer warns
+that it sums them, which gives the net's full capacitance. A timer that
+keeps only the last entry of a name would drop two of the three pieces, so
+check how yours treats a net that several files enter.
 
 Read-back checks
 ~~~~~~~~~~~~~~~~
