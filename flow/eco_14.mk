@@ -50,6 +50,10 @@ E14_LIBS := $(subst build/qpa_tile/qpa_tile_slow.lib,build/qpa_tile_13/qpa_tile_
 E14_SPARE_MASTERS := INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R \
 	AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R AO22x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R
 E14_TOP_LAYER := M4
+
+# Routing rounds: a connection whose new wire breaks a rule beside its own
+# net's old wire is routed again in the next round with its cuts kept clear
+E14_ROUNDS := 1 2 3 4 5
 # Registers from which the added cases of a register's next state may be
 # formed: the read address, its valid and the control reset
 E14_DELTA_LEAVES := 'u_control_regs[.]read_address.*' 'u_clock_reset[.]u_cfg_reset_sync[.].*'
@@ -100,7 +104,7 @@ $(E14_BUILD)/6_final.odb: $(E14_BUILD)/stamps/6_final.hash
 	  --task $(E14_BUILD)/eco_route_task.json > $(E14_BUILD)/logs/eco_2_prepare.log 2>&1 \
 	  || { tail -20 $(E14_BUILD)/logs/eco_2_prepare.log; exit 1; }
 	rm -f $(E14_BUILD)/eco_avoid.txt
-	for round in 1 2 3; do \
+	for round in $(E14_ROUNDS); do \
 	  rm -rf $(E14_BUILD)/eco_route && \
 	  python3 flow/eco_wires.py route --lef $(E14_LEFS) --trimmed $(E14_BUILD)/eco_2_trimmed.def \
 	    --task $(E14_BUILD)/eco_route_task.json --work $(E14_BUILD)/eco_route --output $(E14_BUILD)/eco_4_spliced.def \
@@ -108,7 +112,7 @@ $(E14_BUILD)/6_final.odb: $(E14_BUILD)/stamps/6_final.hash
 	    || { tail -20 $(E14_BUILD)/logs/eco_3_route_$$round.log; exit 1; }; \
 	  $(E14_ENV) ECO_DEF=$(E14_BUILD)/eco_4_spliced.def STAGE_OUTPUT=$(E14_BUILD)/eco_4_spliced \
 	    $(LAYOUT) flow/eco_14_load.tcl > $(E14_BUILD)/logs/eco_4_load.log 2>&1 || { tail -20 $(E14_BUILD)/logs/eco_4_load.log; exit 1; }; \
-	  test $$round = 3 && break; \
+	  test $$round = $(lastword $(E14_ROUNDS)) && break; \
 	  STAGE_INPUT=$(E14_BUILD)/eco_4_spliced.odb CHECK_THREADS=$(LAYOUT_THREADS) \
 	    DRC_REPORT=$(E14_BUILD)/reports/eco_round_$${round}_drc.rpt \
 	    $(LAYOUT) flow/eco_14_check.tcl > $(E14_BUILD)/logs/eco_round_$${round}_check.log 2>&1 \
@@ -135,7 +139,7 @@ $(E14_BUILD)/stamps/6_final.hash: FORCE $(E14_BUILD)/eco_plan.json $(E14_START)/
 	@$(call STAMP,flow/eco_14_edit.tcl flow/eco_wires.py flow/eco_14_route.tcl flow/eco_14_load.tcl flow/eco_14_final.tcl flow/eco_14_check.tcl \
 	  flow/eco_masks.py flow/open.tcl flow/stage_report.tcl flow/settings/common.tcl flow/settings/back_end.tcl \
 	  $(E14_BUILD)/eco_plan.json $(E14_BUILD)/eco_edits.tcl $(E14_START)/6_final.odb $(E14_START)/6_final.def $(E14_LEFS) \
-	  $(SDC_qpa_array),$(LAYOUT_EXE) $(E14_TOP_LAYER))
+	  $(SDC_qpa_array),$(LAYOUT_EXE) $(E14_TOP_LAYER) $(E14_ROUNDS))
 
 build/qpa_array_14/stamps/6_final_gds.hash: build/qpa_tile_13/6_final.gds build/qpa_tile_13/qpa_tile.lef
 

@@ -16,6 +16,9 @@ set report [open $build_dir/reports/final_drc.rpt]
 set violations [regexp -all -line {violation type} [read $report]]
 close $report
 puts "Rule violations: $violations"
+if {$violations > 0} {
+  error "the change leaves $violations rule violations (reports/final_drc.rpt)"
+}
 check_antennas
 
 # Save before extraction

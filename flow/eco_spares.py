@@ -360,23 +360,24 @@ def value_index(routed, old_cones, leaves_kind):
     """Routed nets by value, the best net to tap for each."""
     by_value = {}
     for bit, word in routed.values.items():
-        if bit in CONSTANTS:
-            continue
-        if routed.kind.get(bit) == "port" and bit not in routed.loads:
+        if bit in CONSTANTS or routed.kind.get(bit) == "port":
             continue
         score = eco_patch.net_rank(routed, bit)
         if score is None or bit.startswith("spare_"):
             continue
-        if leaves_kind == "registers" and routed.kind.get(bit) not in ("register", "port", "macro"):
+
+        # Input ports are tapped behind their port buffers, where the router can
+        # reach them inside the core and sign-off finds the buffer it wants
+        # between a port and logic
+        behind_port = port_buffer_input(routed, bit) is not None
+        if leaves_kind == "registers" and routed.kind.get(bit) not in ("register", "macro") and not behind_port:
             continue
+
         # Leave out gate outputs that already drive many loads, whose slew has
         # no room for a further branch
-        driver = routed.drivers.get(bit)
-        if driver and routed.kind.get(bit) == "gate" and len(routed.loads.get(bit, [])) > 3:
+        if not behind_port and routed.kind.get(bit) == "gate" and len(routed.loads.get(bit, [])) > 3:
             continue
-        # Input ports are tapped behind their port buffers, where the router can
-        # reach them inside the core
-        if routed.kind.get(bit) == "port":
+        if behind_port:
             score = 3
         if bit in old_cones:
             score -= 10
@@ -384,6 +385,18 @@ def value_index(routed, old_cones, leaves_kind):
         if best is None or score < best[0]:
             by_value[word] = (score, bit)
     return by_value
+
+
+def port_buffer_input(routed, bit):
+    """The input port whose buffer drives a net, or None."""
+    driver = routed.drivers.get(bit)
+    if driver is None or driver[0] not in routed.instance:
+        return None
+    master, pins = routed.instance[driver[0]]
+    inputs = [bits[0] for pin, bits in pins.items() if pin != driver[1]]
+    if len(inputs) == 1 and routed.kind.get(inputs[0]) == "port" and master.startswith("BUF"):
+        return inputs[0]
+    return None
 
 
 def take_cone(patched, cells, by_value, keys):
@@ -1064,6 +1077,24 @@ def improve(mapped, gate_spare, spares, free, cone_ports, net_of, spots, routed,
     return assignment
 
 
+def load_splits(loads, spot, sources):
+    """Sets of loads that a repeater at a spot may take over from a net's sources.
+
+    The loads at one spot (the pins of one cell) move together. Up to six
+    spots, every non-empty set of them is tried; beyond that, those nearer
+    to the repeater than to any source."""
+    by_spot = defaultdict(list)
+    for load in loads:
+        by_spot[load[1]].append(load)
+    spots = sorted(by_spot)
+    if len(spots) > 6:
+        moved = [load for load in loads if abs(load[1][0] - spot[0]) + abs(load[1][1] - spot[1])
+                 < min(abs(load[1][0] - x) + abs(load[1][1] - y) for x, y in sources)]
+        return [moved] if moved else []
+    return [[load for index, place in enumerate(spots) if mask >> index & 1 for load in by_spot[place]]
+            for mask in range(1, 1 << len(spots))]
+
+
 def check_stand_ins(cells, spare_masters):
     """Stand-ins by role master, each checked against the role's function with its left-out pins at 0."""
     stand_ins = {}
@@ -1177,7 +1208,7 @@ def repeat_long_nets(arguments, assignments, reconnections, register_spare, regi
             return None, 0.0
         spots = [spot for _, spot, _ in loads]
         if old_points:
-            length = sum(min(abs(x - a) + abs(y - b) for a, b in old_points) for x, y in spots)
+            length = sum(min(abs(x - a) + abs(y - b) for a, b in old_points) for x, y in set(spots))
         else:
             length = eco_slew.tree_length([driver[2]] + spots)
         total = capacitance + sum(load for _, _, load in loads) + arguments.wire_capacitance * arguments.detour * length
@@ -1213,19 +1244,16 @@ def repeat_long_nets(arguments, assignments, reconnections, register_spare, regi
                 input_pins = [pin for pin in (role["pins"] or {"A": "A"}) if pin != "Y"]
                 for candidate in free[physical]:
                     spot = (spares[candidate]["x"], spares[candidate]["y"])
-                    moved = [load for load in loads if abs(load[1][0] - spot[0]) + abs(load[1][1] - spot[1])
-                             < min(abs(load[1][0] - x) + abs(load[1][1] - y) for x, y in sources)]
-                    if not moved:
-                        continue
-                    kept = [load for load in loads if load not in moved]
                     entry = (None, spot, sum(pin_capacitance(physical, pin) for pin in input_pins))
-                    first, _ = estimate(driver, old_points, capacitance, kept + [entry])
-                    second, _ = estimate((physical, "Y", spot), [], 0.0, moved)
-                    if first is None or second is None:
-                        continue
-                    score = (max(first, second) + role["penalty"], candidate)
-                    if best is None or score < best[0]:
-                        best = (score, candidate, physical, input_pins, moved)
+                    for moved in load_splits(loads, spot, sources):
+                        kept = [load for load in loads if load not in moved]
+                        first, _ = estimate(driver, old_points, capacitance, kept + [entry])
+                        second, _ = estimate((physical, "Y", spot), [], 0.0, moved)
+                        if first is None or second is None:
+                            continue
+                        score = (max(first, second) + role["penalty"], candidate)
+                        if best is None or score < best[0]:
+                            best = (score, candidate, physical, input_pins, moved)
             if best is None or best[0][0] >= slew - 1.0:
                 continue
             _, candidate, physical, input_pins, moved = best

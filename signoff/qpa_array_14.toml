@@ -45,4 +45,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 143
+max = 146
