@@ -815,8 +815,8 @@ def put_flops_on_chains(cells, routed, patched, places, spares, chains, new_regi
         reconnections.extend([
             {"instance": spare, "pin": "CLK", "old": routed.instance[spare][1]["CLK"][0], "new": clock_net},
             {"instance": spare, "pin": "SE", "old": None, "new": enable_net},
-            {"instance": spare, "pin": "SI", "old": None, "new": scan_output},
-            {"instance": follower[0], "pin": follower[1], "old": scan_output, "new": spare_output},
+            {"instance": spare, "pin": "SI", "old": None, "new": scan_output, "scan": True},
+            {"instance": follower[0], "pin": follower[1], "old": scan_output, "new": spare_output, "scan": True},
         ])
         chain["flops"].append(spare)
     return chain_edits
@@ -1240,12 +1240,17 @@ def repeat_long_nets(arguments, assignments, reconnections, register_spare, regi
             if sources[0] is None:
                 continue
             best = None
+
+            # Repeat the scan path from flop to flop and to the scan-out buffer
+            # only with the buffer master itself, which the chain tracers follow
+            functional = [load for load in loads if not (load[0][0] == "endpoint" and load[0][1].get("scan"))]
             for physical, role in serving(arguments.buffer_master).items():
+                movable = loads if physical == arguments.buffer_master else functional
                 input_pins = [pin for pin in (role["pins"] or {"A": "A"}) if pin != "Y"]
                 for candidate in free[physical]:
                     spot = (spares[candidate]["x"], spares[candidate]["y"])
                     entry = (None, spot, sum(pin_capacitance(physical, pin) for pin in input_pins))
-                    for moved in load_splits(loads, spot, sources):
+                    for moved in load_splits(movable, spot, sources):
                         kept = [load for load in loads if load not in moved]
                         first, _ = estimate(driver, old_points, capacitance, kept + [entry])
                         second, _ = estimate((physical, "Y", spot), [], 0.0, moved)
