@@ -17,6 +17,10 @@ LOGS = ROOT / "build" / "tests" / "logs"
 TIMES = ROOT / "build" / "tests" / "times.csv"
 LEVELS = ("qpa_tile_13", "qpa_array_13")
 ECO_LEVEL = "qpa_array_14"
+
+# Flow settings of the 1.4 change, which keeps those of the 1.3 array that it edits
+ECO_SETTINGS = ["flow/settings/common.tcl", "flow/settings/qpa_array.tcl", "flow/settings/qpa_array_lp.tcl",
+                "flow/settings/qpa_array_13.tcl"]
 CORES = 15
 LOG_TAIL = 25
 
@@ -170,7 +174,7 @@ def plan():
         final_step("qpa_tile_13", 8, targets=("final", "views")),
         place_step("qpa_array_13", 8, after=["qpa_tile_13.final"]),
         final_step("qpa_array_13", 7),
-        Step(eco[0], f"patch plan of {ECO_LEVEL} on the routed qpa_array_13", "flow", ["make", "eco-14-plan"],
+        Step(eco[0], f"metal-only change of the routed qpa_array_13 into {ECO_LEVEL}", "flow", ["make", "eco-14"],
              threads=8, after=("qpa_array_13.final", "qpa_14.sources"), lock="layout_13"),
         function_step(ECO_LEVEL, FUNCTION_CORES[ECO_LEVEL], after=["qpa_14.sources"]),
         function_step("qpa_tile_13", FUNCTION_CORES["qpa_tile_13"], after=start),
@@ -190,10 +194,31 @@ def plan():
             early_step(level, f"build/{level}/3_4_detail_place.def", [f"{level}.place"]),
         ]
 
-    # The layout of release 1.4 (make eco-14), its gates and proof, and the
-    # 1.4 hand-off, scan and target checks on it stay out of CI while the
-    # layout stage still stops on a slew violation of a net that it routes;
-    # CI plans the change only.
+    # Gates and proofs of the 1.4 change, from its log and routed netlist
+    steps += [
+        slack_step(ECO_LEVEL, "6_final", eco),
+        router_step(ECO_LEVEL, "6_final", eco),
+        Step(f"{ECO_LEVEL}.equivalence", f"equivalence of {ECO_LEVEL}, and of two damaged copies", "flow",
+             ["make", "eco-14-equivalence", "eco-14-equivalence-faults", f"PROOF_THREADS={PROOF_CORES}",
+              "PROOF_BUDGET=300"], threads=PROOF_CORES, after=eco, lock="layout_13"),
+    ]
+
+    # Checks of release 1.4, the 1.3 tile and the change
+    after_14 = ("qpa_tile_13.final", *eco)
+    release_14 = "RELEASE=1.4"
+    steps += [
+        Step("checks.handoff_14", "hand-off views of release 1.4, read back", "checks",
+             ["make", "handoff", release_14], threads=CHECK_CORES, after=after_14, lock="layout_13"),
+        Step("checks.scan_14", "scan shift of release 1.4", "checks", ["make", "check-scan", release_14],
+             threads=CHECK_CORES, after=after_14),
+        Step("checks.targets_14", "targets and pin alignment of release 1.4", "checks",
+             ["make", "check-targets", release_14], after=after_14),
+        Step(f"{ECO_LEVEL}.spares", f"spare cells of {ECO_LEVEL} against the plan less the spares taken", "checks",
+             [python, "tests/spares/check_spares.py", "--def", f"build/{ECO_LEVEL}/6_final.def",
+              "--plan", f"build/{ECO_LEVEL}/spares.txt", "--chains", f"build/{ECO_LEVEL}/scan_chains.txt",
+              "--taken", f"build/{ECO_LEVEL}/spares_taken.txt", "--settings", *ECO_SETTINGS, "--list"],
+             after=eco, lock="layout_13"),
+    ]
 
     # Checks on the final databases of release 1.3
     finals = tuple(f"{level}.final" for level in LEVELS)
@@ -221,8 +246,8 @@ def plan():
     # Unit benches and the RTL checks, on the RTL alone
     # The top-level benches take longest, so they start first. Each bench
     # runs on rtl/ (release 1.0) and on the copies of releases 1.2 and 1.3.
-    # The 1.4 reset check runs without the routed top, which CI does not lay
-    # out, and a synthesized R1 variant shows that the netlist run rejects it.
+    # A synthesized R1 variant shows that the 1.4 reset check's netlist run
+    # rejects it.
     copies = [
         ("", "", ()),
         ("_lp", " on the low-power base", ("env", "SOURCE=build/qpa_lp/src", "UNIT_TAG=lp", "REVISION=1")),
@@ -248,9 +273,8 @@ def plan():
              ["make", "check-bench"], threads=CHECK_CORES, after=("qpa_13.sources",)),
         Step("checks.gating_14", "clock gate enables and SRAM clocks of release 1.4", "checks",
              ["make", "check-gating", "RELEASE=1.4"], threads=CHECK_CORES, after=("qpa_14.sources",)),
-        Step("checks.reset_14", "four-state reset of release 1.4", "checks",
-             ["make", "check-reset", "RELEASE=1.4", "CHECK_RESET_NETLIST_1.4="], threads=CHECK_CORES,
-             after=("qpa_14.sources",)),
+        Step("checks.reset_14", "four-state reset of release 1.4, RTL and routed top", "checks",
+             ["make", "check-reset", "RELEASE=1.4"], threads=CHECK_CORES, after=("qpa_14.sources", *eco)),
         Step("checks.reset_14_variant", "four-state reset of a synthesized R1 variant of release 1.4", "checks",
              ["make", "check-reset-variant"], threads=CHECK_CORES, after=("qpa_14.sources",)),
         Step("checks.bench_14", "1.4 testbench on bad case files and a run with no transfer", "checks",
