@@ -185,6 +185,12 @@ check-release-1.3:
 	$(MAKE) handoff RELEASE=1.3
 	python3 tests/handoff/compare_release.py runs/18-release-1.3.sha256 --build build/release-1.3
 
+# Rebuilt release 1.4 against the checksums of its release run
+.PHONY: check-release-1.4
+check-release-1.4:
+	$(MAKE) handoff RELEASE=1.4
+	python3 tests/handoff/compare_release.py runs/20-release-1.4.sha256 --build build/release-1.4
+
 # Proofs that the mutants which survive the bench change no output
 # The proofs of releases 1.2, 1.3 and 1.4 read their patched copies. Each claim
 # runs two solver processes.
