@@ -35,6 +35,24 @@ qpa_array_13,setup_slack_ns,0.009545
 qpa_array_13,synth_cells,9738
 qpa_array_13,timed_endpoints,31346
 qpa_array_13,wire_length_um,244480
+qpa_array_14,bench_add_sustained_pct,98.51
+qpa_array_14,bench_cycles,4158
+qpa_array_14,bench_mul_sustained_pct,98.51
+qpa_array_14,bench_workload_end_ns,4354.62
+qpa_array_14,bench_workload_start_ns,879.241
+qpa_array_14,cell_area_um2,2384.98
+qpa_array_14,core_area_um2,92581.4
+qpa_array_14,die_area_um2,93294.3
+qpa_array_14,excepted_endpoints,16
+qpa_array_14,exceptions,5
+qpa_array_14,hold_slack_ns,0.003953
+qpa_array_14,max_delays_ns,0.833
+qpa_array_14,period_ns,0.833
+qpa_array_14,power_mw,196.311
+qpa_array_14,setup_slack_ns,0.008633
+qpa_array_14,synth_cells,9754
+qpa_array_14,timed_endpoints,31360
+qpa_array_14,wire_length_um,246894
 qpa_array_eco,bench_add_sustained_pct,98.51
 qpa_array_eco,bench_cycles,4158
 qpa_array_eco,bench_mul_sustained_pct,98.51
