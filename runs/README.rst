@@ -277,6 +277,26 @@ taps excluded.
      - —
      - 0
      - —
+   * - `20-release-1.4`_
+     - top (1.4), stage runs while reworking the plan
+     - b990f2b to ddfb040
+     - metal-only change, final stage
+     - +2.2 to +3.2 (stage)
+     - 0
+     - +4.0 to +4.8 (stage)
+     - 0
+     - 0
+     - —
+   * - `20-release-1.4`_
+     - tile (1.3), top (1.4), sign-off run with --record
+     - 7736494
+     - sign-off, PASS
+     - +8.2 / +8.6
+     - 0
+     - +8.0 / +4.0
+     - 0
+     - 0
+     - 3,187 / 2,385
 
 Records of other runs, whose figures do not fit the table:
 
@@ -303,3 +323,4 @@ Records of other runs, whose figures do not fit the table:
 .. _17-release-1.2: 17-release-1.2.rst
 .. _18-release-1.3: 18-release-1.3.rst
 .. _19-eco-1.4: 19-eco-1.4.rst
+.. _20-release-1.4: 20-release-1.4.rst
