@@ -10,15 +10,14 @@ near the control registers were all taken while their groups' complex
 cells were left. This record covers the rework of the patch plan, the
 layouts that followed and the sign-off of the result.
 
-``qpa_array_14`` gives SIGNOFF PASS: ``signoff run
-signoff/qpa_array_14.toml --record -j 14`` on the layout of ``make eco-14``
-at commit 43a8d2c (the stage of ddfb040), 30 checks passed with lock,
-frozen and levels among them, after ``signoff run signoff/qpa_tile_13.toml
--j 14`` gave SIGNOFF PASS for the 1.3 tile (28 passed, its figures equal to
-the 1.3 record). The figures are in ``runs/signoff.csv`` (commit 7736494).
-The release run from a clean clone, with ``--release``, was started at
-7736494 and had not finished when this record was written; see `Release
-run`_.
+``qpa_array_14`` gives SIGNOFF PASS with the release bars: ``make signoff
+SIGNOFF_OPTIONS=--release`` on a clean clone of commit 7736494 took 31.7
+minutes, signed off ``qpa_tile_13`` (28 passed) and ``qpa_array_14`` (31
+passed, lock, frozen, levels and the record's figures among them), and
+rebuilt releases 1.0 to 1.3 to their checksums (see `Release run`_). Its
+figures are those of the run with ``--record`` that commit 7736494 holds
+in ``runs/signoff.csv``, made on the layout built at 43a8d2c after ``signoff
+run signoff/qpa_tile_13.toml`` had passed on this machine.
 
 Patch plan before and after
 ---------------------------
@@ -291,19 +290,34 @@ RELEASE=1.4`` was not run outside the release run.
 Release run
 -----------
 
-``make signoff SIGNOFF_OPTIONS=--release`` on a clean clone of 7736494 was
-started at 17:02 UTC and had not finished when this record was written, so
-release 1.4 has no release run, no ``runs/20-release-1.4.sha256`` and no
-``--release`` sign-off yet, and ``make check-release-1.4`` has nothing to
-compare with. This is open.
+``make signoff SIGNOFF_OPTIONS=--release`` on a clean clone of 7736494
+ended with status 0 in 1,902 s (31.7 minutes), beside the CI run below:
+
+.. code-block:: text
+
+   SIGNOFF PASS qpa_tile_13: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS qpa_array_14: 31 passed; not applicable: antenna, rebuilt, faults
+   figures: ... power_mw=196.31 period_ns=0.833 setup_slack_ns=0.008633 hold_slack_ns=0.003953 ...
+   check_releases.log (1.0, 1.1, 1.2):  12 passed, 4 passed, 40 passed, 0 failed each
+   check_release_1.3.log:               12, 6, 7, 7 and 44 passed, 0 failed
+   prove_mutants.log: 4 and 2 passed; prove_mutants_14.log: 2 and 2 passed
+   eco-14-equivalence-faults: 3 passed, 0 failed
+
+It also ran the project's checks of 1.4, wrote the 1.4 hand-off and ran
+the damaged-view check on it. ``runs/20-release-1.4.sha256`` holds the 46
+checksums of its 1.4 build files and views, written by
+``tests/handoff/compare_release.py --write`` from that clone; ``make
+check-release-1.4`` on the build of 43a8d2c in the working folder passed
+46 of 46 against it.
 
 CI
 --
 
-The test command (``make test``) now runs the 1.4 stage itself, with its
-gates and the equivalence proof of its netlist. It was not timed alone on
-a clean clone after these commits; the last timed run (7286ce1, 22.5
-minutes) ran the plan only. This is open.
+``.ci/run`` on a clean clone of c40868c passed 70 steps in 13.5 minutes
+(816 s with the installs), including the 1.4 stage on the routed 1.3
+array, its gates and the equivalence proof of its netlist. It ran beside
+the release run, not alone, so the time was not measured alone; it is
+within the 30 minutes with the release run's load on the machine.
 
 Parasitics read twice
 ---------------------

@@ -297,6 +297,16 @@ taps excluded.
      - 0
      - 0
      - 3,187 / 2,385
+   * - `20-release-1.4`_
+     - tile (1.3), top (1.4), clean clone
+     - 7736494
+     - sign-off with release bars, PASS
+     - +8.2 / +8.6
+     - 0
+     - +8.0 / +4.0
+     - 0
+     - 0
+     - 3,187 / 2,385
 
 Records of other runs, whose figures do not fit the table:
 
