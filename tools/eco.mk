@@ -13,6 +13,7 @@ SYNTHESIZE_INTO = mkdir -p $(2)/logs $(2)/reports && \
 	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
 	SYNTH_EFFORT='$(SYNTH_EFFORT)' \
 	SYNTH_LATE_DERATE='$(SYNTH_LATE_DERATE)' \
+	SYNTH_LEAK_PRICE='$(SYNTH_LEAK_PRICE)' \
 	SYNTH_THREADS='$(SYNTH_THREADS)' \
 	SYNTH_STAGES_DIR='$(2)/synth_stages' \
 	gatesyn tools/synth.tcl $(1) $(2) > $(2)/logs/1_synth.log 2>&1

@@ -42,6 +42,13 @@ if {$wire_rc ne ""} {
   flow_source $wire_rc
 }
 
+# Price the leakiest threshold
+# A level that opens SLVT sets the share by which an SLVT cell counts as larger than its LVT twin.
+set leak_price [setting SYNTH_LEAK_PRICE]
+if {$leak_price ne ""} {
+  set_layout_estimate -figures [list leak_price $leak_price]
+}
+
 # Read the RTL
 set rtl_files [setting SYNTH_RTL_FILES]
 set blackbox_options {}
