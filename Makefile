@@ -218,6 +218,7 @@ include flow/power.mk
 include flow/lp.mk
 include flow/prod.mk
 include flow/eco_14.mk
+include flow/speed.mk
 
 # Clock arrival of a routed level by kind of branch, at the slow and fast corners
 .PHONY: clock-report
@@ -302,7 +303,7 @@ build/%/1_synth.v: build/%/stamps/1_synth.hash
 	$(call SYNTHESIZE_INTO,$(TOP_$*),build/$*,$(RTL_$*),$(SDC_$*),$(MACRO_LIBS_$*),$(BLACKBOXES_$*))
 
 build/%/stamps/1_synth.hash: FORCE
-	@$(call STAMP,$(RTL_$*) $(SDC_$*) $(MACRO_LIBS_$*) tools/synth.tcl tools/tools.mk)
+	@$(call STAMP,$(RTL_$*) $(SDC_$*) $(MACRO_LIBS_$*) tools/synth.tcl tools/tools.mk $(SYNTH_STAMP_$*))
 
 # Layout stages
 # A level reads the settings of its base first, and a level of the

@@ -22,7 +22,7 @@ SLVT_MAX = 0.25
 TOP_SIGNAL_LAYER = {"qpa_tile": "M6", "qpa_array": "M7"}
 TOP_POWER_LAYERS = {"qpa_tile": {"M6"}, "qpa_array": {"M8", "M9"}}
 SCAN_CHAINS = {"qpa_tile": 8, "qpa_array": 4}
-SCAN_CHAINS_13 = {"qpa_tile_13": 12, "qpa_array_13": 12}
+SCAN_CHAINS_13 = {"qpa_tile_13": 12, "qpa_array_13": 12, "qpa_tile_20": 12, "qpa_array_20": 12}
 EDGE_TILE_PINS = 323
 EDGE_TOLERANCE = 0.001
 

@@ -8,7 +8,7 @@ set top_name $::env(LEVEL)
 if {[info exists ::env(TOP)] && $::env(TOP) ne ""} {
   set top_name $::env(TOP)
 }
-set level_bases {qpa_tile_13 qpa_tile_lp qpa_array_13 qpa_array_lp}
+set level_bases {qpa_tile_20 qpa_tile_13 qpa_tile_13 qpa_tile_lp qpa_array_20 qpa_array_13 qpa_array_13 qpa_array_lp}
 proc level_settings {{suffix ""}} {
   global top_name level_bases
   set level $::env(LEVEL)

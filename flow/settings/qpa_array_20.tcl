@@ -1,0 +1,1 @@
+# Element array top level, 1.3 GHz speed grade

@@ -1,0 +1,1 @@
+# Element array back end, 1.3 GHz speed grade

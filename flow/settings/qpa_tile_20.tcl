@@ -1,0 +1,1 @@
+# Element tile, 1.3 GHz speed grade

@@ -1,0 +1,1 @@
+# Element tile back end, 1.3 GHz speed grade
