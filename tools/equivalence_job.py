@@ -66,6 +66,40 @@ def write_job(path, top, reference, netlist, libraries, clocks, several_domains,
     Path(path).write_text("\n".join(lines) + "\n")
 
 
+def write_reset_job(path, top, reference, netlist, libraries, clocks, resets, hints, threads, budget_seconds):
+    """Write a job that compares the outputs from a reset on, with the registers free.
+
+    The netlist may then hold registers that the reference lacks, such as
+    copies of one register. Paths are relative to the job's folder.
+    """
+    boxes = f"{reference}.boxes"
+    reset_map = ", ".join(f"{name}: {value}" for name, value in resets.items())
+    lines = [
+        "input_paths:",
+        f"  - {quoted_list([reference, boxes])}",
+        f"  - {quoted_list([netlist, boxes])}",
+        f"verilog_design1_top: '{top}'",
+        f"verilog_design2_top: '{top}'",
+        f"liberty_files: {quoted_list(libraries)}",
+        "mode: reset",
+        "registers: free",
+        "golden_x: free",
+        "coarse_cells: true",
+        f"clock: {quoted_list(clocks)}",
+        f"reset: {{{reset_map}}}",
+        "reset_cycles: 1",
+    ]
+    if hints:
+        lines.append(f"hints: {quoted_list(hints)}")
+    lines += [
+        f"threads: {threads}",
+        f"budget_wall_s: {budget_seconds}",
+        "report_json: report.json",
+        "log_file: check.log",
+    ]
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
 def prove_command(job):
     return ["eqcheck", "--config", str(job)]
 

@@ -4,7 +4,7 @@
 # leakiest twin of each cell so that synthesis takes it only on the worst
 # cones. The flops stay LVT.
 S20_SYNTH_VTS := LVT RVT SLVT
-S20_LEAK_PRICE ?= 0.04
+S20_LEAK_PRICE ?= 0.02
 build/qpa_tile_20/% build/qpa_array_20/%: SYNTH_VTS := $(S20_SYNTH_VTS)
 build/qpa_tile_20/% build/qpa_array_20/%: SYNTH_DONT_USE := $(SYNTH_DONT_USE) *DFF*_ASAP7_75t_SL
 build/qpa_tile_20/% build/qpa_array_20/%: SYNTH_LEAK_PRICE := $(S20_LEAK_PRICE)
