@@ -490,3 +490,101 @@ changes, and the budgets.
        they lie on M1 to M4.
      - the frozen check's ``layers`` in ``signoff/qpa_array_14.toml``; the
        masks file of the hand-off
+
+Speed grade of release 2.0
+--------------------------
+
+Release 2.0 runs the function of release 1.4 at 1.3 GHz (769 ps) under the
+level names ``qpa_tile_20`` and ``qpa_array_20`` (``speed/README.rst``).
+Its plan was worked through the cases below against the 1.3 layouts, the
+1.4 sources and the locked bench before any 2.0 layout. The trial figures
+are in ``runs/21-trial-2.0.rst`` and the release figures in
+``runs/22-release-2.0.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The multiplier's accumulate loop, from ``x_significand`` through the
+       Booth rows and the 11:2 compressor to ``acc_sum``, was the tile's
+       worst placed path at +13.6 ps at 833 ps, and with the same cells it
+       misses by about 50 ps at 769 ps. The plan split it with a register.
+       The multiplier works in every step (start in step 0, iterations in
+       1 to 8, the next start in 8, the add in 9, rounding in 10 and the
+       write in 11), so a register in the loop moves the write to step 12,
+       which the locked bench rejects. A carry-save rank of 262 flops
+       (95.5 um2) would also take the tile from 67.5% to 69.6% of its fixed
+       outline.
+     - high
+     - No register goes into the loop. It must close within its cycle by
+       its structure and SLVT on its cone, shown at the trial synthesis
+       before any layout. A new rank in the tile, of about 60 flops, is
+       the last resort.
+     - multiplier paths at SS in ``runs/21-trial-2.0.rst``, the locked
+       bench (product written in step 11)
+   * - S2
+     - The plan scaled the array's whole 1.2 goal, 205.0 mW x 1.3/1.2 =
+       222.0 mW, although 36.0 mW of it is the SRAMs' IR estimate, which
+       does not change with the clock. That let the top's cells and SRAM
+       models grow about 3 mW beyond the plan's own basis, and with every
+       tile at its goal the array would reach only about 211.6 mW, so the
+       goal checked little.
+     - medium
+     - The array's goal is the 36.0 mW as it is plus the other 169.0 mW
+       scaled by 1.3/1.2, 219.1 mW, and it is locked. The tile keeps
+       11.15 mW.
+     - the power goals of ``signoff/qpa_array_20.toml`` and
+       ``signoff/qpa_tile_20.toml``, power by level and unit in
+       ``runs/22-release-2.0.rst``
+   * - S3
+     - Synthesis mapped no SLVT in the 1.x releases, yet the repair, the
+       port buffers and the clock tree made 6% to 9% of the tile's cells
+       SLVT at 833 ps. The plan gave synthesis 20%, which with about 9%
+       more reaches 29%, so the repair stops at the 25% limit and leaves
+       cells slower at a shorter period.
+     - medium
+     - Synthesis gets 25% less the share that the repair and the tree take
+       at the 769 ps trial placement, about 15%. The trial reports both
+       shares.
+     - both shares in ``runs/21-trial-2.0.rst``, the SLVT share of ``make
+       check-floorplan`` on the placed levels and of ``make
+       check-targets`` on the routed ones
+   * - S4
+     - ``m_axis_tdata`` is an AND-OR of three 256-bit entries under the
+       one-hot ``send_entry``. At 769 ps the path from ``send_entry[2]`` to
+       ``m_axis_tdata[147]`` falls to about -33 ps, and the one from
+       ``m_axis_tready`` to ``beats_reserved[0]`` to about -29 ps. An output
+       register would close them, but a plain one sends every beat one
+       cycle later, and the bench, which checks data and
+       ``tlast`` at each handshake, still passes. A register that keeps
+       every cycle puts ``m_axis_tready`` on 258 more selects, and its 258
+       flops take 94 of the 176 um2 left in the top region.
+     - medium
+     - The output stays combinational from its entry registers.
+       ``send_entry`` is replicated for each data slice, and
+       ``beats_reserved`` computes both next values ahead of
+       ``m_axis_tready``. Every bench case runs on the 1.4 and the 2.0 RTL,
+       and every output port is compared cycle by cycle.
+     - ``tests/cycles/compare_ports.py`` in CI (``make check-cycles``),
+       shown failing on a variant with a registered stream output (``make
+       check-cycles-faults``), and the flat paths to and from the stream
+       ports in ``runs/22-release-2.0.rst``
+   * - S5
+     - The plan called release 2.0 a drop-in. With the same slot and NoC
+       wires the budgets outside the array shrink by 30 ps (stream input),
+       29 ps (stream output), 57 ps and 53 ps (AXI4-Lite input and
+       output), so a chip path that arrived at 390 ps against 400 ps misses
+       by 20 ps. Eight arrays also draw up to about 1,750 mW at the goals,
+       against 1,640 mW.
+     - medium
+     - Only the outline, pins and supplies are claimed unchanged. The
+       integration notes list the 2.0 port budgets and power as items that
+       the chip must close again at 1.3 GHz.
+     - `Changes in release 2.0` in :doc:`integration`, the SDC files of
+       the 2.0 hand-off

@@ -4,13 +4,197 @@ Integration notes
 ``qpa_array`` is a hardened block for the ASAP7 kit. It contains 14
 element tiles (``qpa_tile``) in two rows of seven and a top region with the
 sequencer and eight SRAMs at its west end. It runs on one clock,
-``core_clk`` at 1.2 GHz, and talks to the chip over a 256-bit AXI4-Stream
-input, a 256-bit AXI4-Stream output and an AXI4-Lite control port. These
-notes give what you need to place eight arrays on the chip's NoC. The
-packet formats and the register map are in :doc:`interface`.
+``core_clk``, at 1.3 GHz from release 2.0 and at 1.2 GHz in releases 1.0
+to 1.4, and talks to the chip over a 256-bit AXI4-Stream input, a 256-bit
+AXI4-Stream output and an AXI4-Lite control port. These notes give what
+you need to place eight arrays on the chip's NoC. The packet formats and
+the register map are in :doc:`interface`.
 
 Each figure below names the run record (under ``runs/``) or the document
-that gives it.
+that gives it. The sections after the release changes give the clocks,
+budgets and figures of releases 1.0 to 1.4, and `Changes in release 2.0`_
+gives those of release 2.0 where they differ.
+
+Changes in release 2.0
+----------------------
+
+Release 2.0 is a speed grade of both levels, built again from RTL and run
+at 1.3 GHz, for a chip whose memory pins run at 10.4 Gb/s. ``core_clk`` is
+one eighth of that pin rate, and ``cfg_clk`` half of ``core_clk``. The
+function is release 1.4's, cycle for cycle at every port, so a driver
+written for 1.4 works unchanged. The levels are built as ``qpa_tile_20``
+and ``qpa_array_20``, and their views still name the modules ``qpa_tile``
+and ``qpa_array``.
+
+The outline, the pins and the supply pins are unchanged, but the port
+budgets are shorter and the array draws more power. Release 2.0 is
+therefore no drop-in for a chip built around release 1.4, and you must
+close your side of every port and your supply again at 1.3 GHz. Release
+2.0 has not yet been signed off. Its trial is recorded in
+``runs/21-trial-2.0.rst`` and its release run in
+``runs/22-release-2.0.rst``.
+
+Clocks of release 2.0
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Clock
+     - Releases 1.0 to 1.4
+     - Release 2.0
+   * - ``core_clk``
+     - 1.2 GHz (833 ps)
+     - 1.3 GHz (769 ps)
+   * - ``cfg_clk``, ``core_clk`` divided by two
+     - 600 MHz (1,666 ps)
+     - 650 MHz (1,538 ps)
+   * - ``core_clk`` in the shift mode
+     - 200 MHz (5 ns)
+     - 200 MHz (5 ns)
+
+Drive ``cfg_phase`` and clock the AXI4-Lite master as before (`Control
+clock`_), now at 650 MHz. The bounds on the array's own clock are those of
+release 1.0. Insertion is held within 650 ps, or 765 ps for the control
+registers behind the divider, and skew within 120 ps in each clock. The flat
+``core_clk`` insertion of the routed 2.0 array is MEASURED-FIGURE at SS,
+and its skew MEASURED-FIGURE.
+
+Port budgets of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets outside the array are those of releases 1.0 to 1.4 scaled to
+the shorter periods, by 769/833 on ``core_clk`` and by 1,538/1,666 on
+``cfg_clk``, and rounded up to the ps. They count from the mean clock
+arrival at the port registers as before (`Port timing`_), and the
+minimum, drivers, loads, uncertainty and derates are unchanged.
+
+.. list-table:: Functional mode, time outside the array, max
+   :header-rows: 1
+   :widths: 44 10 16 15 15
+
+   * - Ports
+     - Dir
+     - Clock
+     - 1.2 GHz
+     - 1.3 GHz
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``,
+       ``m_axis_tready``
+     - in
+     - ``core_clk``
+     - 400 ps
+     - 370 ps
+   * - ``s_axis_tready``, ``m_axis_tdata``, ``m_axis_tvalid``,
+       ``m_axis_tlast``
+     - out
+     - ``core_clk``
+     - 380 ps
+     - 351 ps
+   * - ``cfg_phase``
+     - in
+     - ``core_clk``
+     - 400 ps
+     - 370 ps
+   * - ``s_axil_*`` inputs
+     - in
+     - ``cfg_clk``
+     - 750 ps
+     - 693 ps
+   * - ``s_axil_*`` outputs
+     - out
+     - ``cfg_clk``
+     - 700 ps
+     - 647 ps
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - ``core_clk``
+     - 333.2 ps (40%)
+     - 307.6 ps (40%)
+
+The shift mode keeps its budgets of 2.0 ns, 40% of the 5 ns shift period.
+The budgets come from ``constraints/qpa_array_20.sdc``, and the SDC files
+of the 2.0 hand-off hold them as the timer holds them.
+
+Each NoC and control path on your side loses 29 ps to 57 ps, so a path
+that met release 1.4 can miss release 2.0. For example, a stream input
+that reached the pin at 390 ps met the 400 ps budget and misses the
+370 ps budget by 20 ps. Time every path to and from the array again with
+the 2.0 SDC files or Liberty views, and close it before you take release
+2.0.
+
+On the array's side, the worst flat setup at SS is MEASURED-FIGURE on the
+paths from the stream inputs and MEASURED-FIGURE on the paths to the
+stream outputs. The stream output is still driven combinationally from
+its entry registers, so every beat leaves in the same cycle as in release
+1.4.
+
+Power of release 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+The array's power goal keeps the 36.0 mW of the SRAMs' IR estimate as it
+is, because that figure does not change with the clock, and scales the
+other 169.0 mW of the 1.2 goal by 1.3/1.2. The tile's goal is the 1.2
+goal of 10.3 mW scaled by 1.3/1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 13 13 14 26
+
+   * - Case
+     - One array
+     - Eight arrays
+     - Kind
+     - Source
+   * - Goal at TT on the workload, release 2.0
+     - 219.1 mW
+     - 1,752.8 mW
+     - sign-off goal
+     - ``signoff/qpa_array_20.toml``
+   * - Goal at TT on the workload, releases 1.2 to 1.4
+     - 205.0 mW
+     - 1,640 mW
+     - sign-off goal
+     - ``signoff/qpa_array_14.toml``
+   * - Workload at TT, sign-off figure, release 2.0
+     - MEASURED-FIGURE
+     - MEASURED-FIGURE
+     - measured
+     - ``runs/22-release-2.0.rst``
+
+Budget your supply for the 2.0 goal of eight arrays until the measured
+figure is in. Each tile's goal is 11.15 mW, where that of releases 1.2 to
+1.4 is 10.3 mW. The static IR shares are unchanged, 1.0% inside a tile
+and 2.0% from the array's pins to the tile pins, and release 2.0 measures
+MEASURED-FIGURE and MEASURED-FIGURE.
+
+Views and test of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ID`` reads revision 4 (0x5150_040E), where release 1.4 reads
+0x5150_030E, because the netlist and the scan chain definition are new.
+Read bits 15:8 of ``ID`` to tell which release and which chain definition
+apply to the array in hand.
+
+``make handoff RELEASE=2.0`` writes the views into
+``build/release-2.0/handoff``, with the same set of files as release 1.3
+(`Hand-off views`_), the scan chain definition and the spare cell lists
+included. There is no masks file and no list of taken spares, because
+release 2.0 is not a metal-only change.
+
+* The array's outline, its pins and their layers, order and shapes, and
+  the supply pins are those of release 1.0, and the array's LEF equals
+  1.0's byte for byte. Your floorplan and routing to the array need no
+  change.
+* The tile keeps the outline and pins of release 1.3.
+* Take every view of both levels anew. The GDS, netlists, SPEF, Liberty
+  views, the SDC files with their port budgets and the chain definition
+  describe new layouts.
+* Patterns made for release 1.3 or 1.4 are not valid for the new netlist
+  and chains. Generate the 2.0 patterns from ``qpa_array/qpa_array_scan_chains.csv``
+  of the 2.0 hand-off.
+* Both levels carry spare cells as in release 1.3, all of them left for a
+  later fix (`Using the spares`_).
 
 Changes in release 1.4
 ----------------------

@@ -21,7 +21,7 @@ Every port of ``qpa_array`` is on the west edge.
    * - ``core_clk``
      - in
      -
-     - Core clock, 1.2 GHz
+     - Core clock, 1.3 GHz (1.2 GHz up to release 1.4)
    * - ``core_rst_n``
      - in
      - (async)
@@ -205,11 +205,12 @@ the specification's section on the control registers.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5150_03\ *NN*
+     - 0x5150_04\ *NN*
      - bits 7:0 the element count *N*, bits 15:8 the revision, bits 31:16
-       0x5150. The revision is 0x03 in release 1.4, so ``ID`` reads
-       0x5150_030E with 14 elements. Release 1.3 reads revision 0x02,
-       releases 1.1 and 1.2 read 0x01 and release 1.0 reads 0x00.
+       0x5150. The revision is 0x04 in release 2.0, so ``ID`` reads
+       0x5150_040E with 14 elements. Release 1.4 reads revision 0x03,
+       release 1.3 reads 0x02, releases 1.1 and 1.2 read 0x01 and release
+       1.0 reads 0x00.
    * - 0x004
      - ``COMMAND``
      - WO

@@ -42,8 +42,14 @@ release 1.2.
 Release 1.4 changes the routed 1.3 array in metal alone, with cells taken
 from its spares, and keeps the 1.3 tile. Its patches in ``eco/1.4/`` apply
 after those of ``prod/``. The control port answers SLVERR to an access
-whose address selects no register, and ``ID`` reads revision 3. This
-document describes release 1.4, and says where an earlier release differs.
+whose address selects no register, and ``ID`` reads revision 3.
+
+Release 2.0 is a speed grade of both levels at 1.3 GHz, built again from
+RTL with the patches of ``speed/`` applied after those of ``eco/1.4/``. Its
+function is that of release 1.4, cycle for cycle at every port, except
+that ``ID`` reads revision 4, because the netlist and the scan chain
+definition are new. This document describes release 2.0, and says where
+an earlier release differs.
 
 Port lists, the register map and the packet formats are in
 :doc:`interface`. This document states the behaviour that you verify
@@ -489,12 +495,15 @@ Clocks
      - Drives
    * - ``core_clk``
      - port
-     - 833 ps (1.2 GHz)
+     - 769 ps (1.3 GHz)
      - everything except the control registers
    * - ``cfg_clk``
      - ``core_clk`` divided by 2
-     - 1666 ps
+     - 1,538 ps (650 MHz)
      - AXI4-Lite slave and control registers
+
+In releases 1.0 to 1.4 ``core_clk`` runs at 833 ps (1.2 GHz) and
+``cfg_clk`` at 1,666 ps (600 MHz).
 
 The divider is a register without reset that samples the input
 ``cfg_phase`` at every rising edge of ``core_clk``, and ``cfg_clk`` is its
@@ -527,7 +536,7 @@ The timing modes cover the transitions as follows.
      - What is timed
    * - ``func``
      - 0
-     - Functional paths at 1.2 GHz.
+     - Functional paths at 1.3 GHz (1.2 GHz up to release 1.4).
    * - ``shift``
      - Free, with the test controller's budget
      - Shift paths, capture paths, and the ``scan_en`` tree into every
@@ -538,8 +547,9 @@ The timing modes cover the transitions as follows.
    * - Layout only
      - Free. No outside share at the array, and 40% of the period outside
        a tile (60% up to release 1.2).
-     - The ``scan_en`` tree at 1.2 GHz, which is stricter than the shift
-       mode, so that hold repair also sees the shift paths.
+     - The ``scan_en`` tree at the functional clock, which is stricter
+       than the shift mode, so that hold repair also sees the shift
+       paths.
 
 Sign-off and the flat timing check time both ``func`` and ``shift`` at the
 slow and fast corners, at both levels.
@@ -774,8 +784,8 @@ registers, so its enable must settle earlier than the registers' data by
 the delay of that branch. Every enable is a function of registers except
 these:
 
-* ``cfg_phase``, which comes from a port with 400 ps of the period outside
-  the array.
+* ``cfg_phase``, which comes from a port with 370 ps of the period outside
+  the array (400 ps up to release 1.4).
 * The tile's enables from ``bc_in_valid``, ``bc_in_reset`` and
   ``rc_in_valid``, which come from the neighbor's register across a channel
   with 60% of the period outside the tile.
