@@ -23,8 +23,9 @@ SDC_qpa_array := constraints/qpa_array.sdc
 # qpa_array_lp build the low-power base of release 1.2 from the patched
 # sources of flow/lp.mk, and qpa_tile_13 and qpa_array_13 the production
 # base of release 1.3 from those of flow/prod.mk, with the same modules at
-# the top. A level of a later base reads the settings of the level that it
-# builds on (BASE_) first.
+# the top. flow/speed.mk adds qpa_tile_20 and qpa_array_20, the speed
+# grade of release 2.0. A level of a later base reads the settings of the
+# level that it builds on (BASE_) first.
 TILE_LEVELS := qpa_tile qpa_tile_lp qpa_tile_13
 ARRAY_LEVELS := qpa_array qpa_array_lp qpa_array_13
 TOP_qpa_tile := qpa_tile
@@ -96,25 +97,27 @@ views: build/$(LEVEL)/qpa_tile.lef $(foreach corner,$(VIEW_CORNERS),build/$(LEVE
 test:
 	python3 tests/run_all.py
 
-# Sign-off of release 1.4 from a clean checkout, then the project's own checks
-# Release 1.4 is a metal-only ECO of the routed 1.3 array, with the 1.3
-# tile. The tile is built and signed off as in release 1.3, the 1.3 array
-# is built as the ECO's start, and the ECO's netlist is proved equal to the
-# patched RTL before the array is signed off, checked and its views
-# written. Releases 1.0 to 1.3 are rebuilt and compared with the checksums
-# of their hand-offs. SIGNOFF_OPTIONS=--release applies the release bars.
-# The mutant proofs and the damaged-view check depend only on the RTL and
-# the hand-off scripts, so they run here and not in CI.
+# Sign-off of release 2.0 from a clean checkout, then the project's own checks
+# Release 2.0 is a new base of both levels, qpa_tile_20 and qpa_array_20,
+# built from the 2.0 RTL. The tile is built and signed off while the array
+# is built, and both routed netlists are proved equal to the RTL before the
+# array is signed off, checked and its views written. Releases 1.0 to 1.4
+# are rebuilt and compared with the checksums of their hand-offs.
+# SIGNOFF_OPTIONS=--release applies the release bars. The mutant proofs and
+# the damaged-view check depend only on the RTL and the hand-off scripts, so
+# they run here and not in CI. The mutant proofs stop at release 1.4,
+# because tests/mutants/prove.py has no claims of release 2.0.
 #
-# Release 1.3 shares the build folders of qpa_tile_13 and qpa_array_13 with
-# release 1.4, so it is rebuilt in the same sequence as the 1.4 levels,
-# never beside another make call on those folders. Releases 1.0, 1.1 and
-# 1.2 are rebuilt beside the tile's layout and sign-off and the ECO, as in
-# the 1.3 run, at the price of more threads than cores while they and the
-# 1.4 levels are placed and routed. The array's sign-off on
-# SIGNOFF_ARRAY_JOBS cores waits for them and for the tile's verdict. The
-# proofs of releases 1.0 and 1.2 take two cores throughout, and those of
-# 1.3 and 1.4 two more beside the array's sign-off.
+# Releases 1.0, 1.1 and 1.2 are rebuilt in the background from the start,
+# as in the 1.3 and 1.4 runs, at the price of more threads than cores while
+# they are placed and routed beside the 2.0 levels and releases 1.3 and
+# 1.4. Release 1.4 shares the build folders of qpa_tile_13 and qpa_array_13
+# with release 1.3, so the two are rebuilt one after the other in the main
+# sequence, after the proofs, never beside another make call on those
+# folders. The array's sign-off on SIGNOFF_ARRAY_JOBS cores waits for every
+# rebuilt release and for the tile's verdict. The proofs of releases 1.0
+# and 1.2 take two cores throughout, and those of 1.3 and 1.4 two more
+# beside the array's sign-off.
 SIGNOFF_OPTIONS ?=
 SIGNOFF_TILE_JOBS ?= 6
 SIGNOFF_ARRAY_JOBS ?= 10
@@ -122,50 +125,48 @@ SIGNOFF_ARRAY_JOBS ?= 10
 .PHONY: prove-mutants prove-mutants-1.2 prove-mutants-1.3 prove-mutants-1.4
 signoff:
 	@mkdir -p build/logs
-	$(MAKE) lp-sources prod-sources eco-14-sources
+	$(MAKE) lp-sources prod-sources eco-14-sources speed-sources
 	@{ python3 tests/mutants/prove.py; first=$$?; \
 	  python3 tests/mutants/prove.py --release 1.2 && exit $$first; } \
 	  > build/logs/prove_mutants.log 2>&1 & frozen=$$!; \
 	{ $(MAKE) check-release-1.0 && $(MAKE) check-release-1.1 && $(MAKE) check-release-1.2; } \
 	  > build/logs/check_releases.log 2>&1 & releases=$$!; \
-	$(MAKE) final gds views LEVEL=qpa_tile_13 || { wait; exit 1; }; \
+	$(MAKE) final gds views LEVEL=qpa_tile_20 || { wait; exit 1; }; \
 	status=0; \
-	signoff run $(SIGNOFF_OPTIONS) -j $(SIGNOFF_TILE_JOBS) signoff/qpa_tile_13.toml \
-	  > build/logs/signoff_qpa_tile_13.log 2>&1 & tile=$$!; \
-	$(MAKE) final gds LEVEL=qpa_array_13 || status=1; \
-	$(MAKE) eco-14-plan || status=1; \
-	$(MAKE) eco-14 || status=1; \
-	$(MAKE) equivalence LEVEL=qpa_tile_13 || status=1; \
-	$(MAKE) eco-14-equivalence || status=1; \
-	$(MAKE) eco-14-equivalence-faults || status=1; \
-	$(MAKE) check-release-1.3 > build/logs/check_release_1.3.log 2>&1 \
-	  || { tail -20 build/logs/check_release_1.3.log; status=1; }; \
+	signoff run $(SIGNOFF_OPTIONS) -j $(SIGNOFF_TILE_JOBS) signoff/qpa_tile_20.toml \
+	  > build/logs/signoff_qpa_tile_20.log 2>&1 & tile=$$!; \
+	$(MAKE) final gds LEVEL=qpa_array_20 || status=1; \
+	$(MAKE) equivalence LEVEL=qpa_tile_20 || status=1; \
+	$(MAKE) equivalence LEVEL=qpa_array_20 || status=1; \
+	{ $(MAKE) check-release-1.3 && $(MAKE) check-release-1.4; } > build/logs/check_releases_13.log 2>&1 \
+	  || { tail -20 build/logs/check_releases_13.log; status=1; }; \
 	echo "Waiting for the rebuilt releases 1.0, 1.1 and 1.2"; \
 	wait $$releases || { tail -20 build/logs/check_releases.log; status=1; }; \
-	echo "Waiting for the sign-off of qpa_tile_13"; \
+	echo "Waiting for the sign-off of qpa_tile_20"; \
 	wait $$tile || status=1; \
-	grep "^SIGNOFF" build/logs/signoff_qpa_tile_13.log; \
+	grep "^SIGNOFF" build/logs/signoff_qpa_tile_20.log; \
 	{ python3 tests/mutants/prove.py --release 1.3; first=$$?; \
 	  python3 tests/mutants/prove.py --release 1.4 && exit $$first; } \
 	  > build/logs/prove_mutants_14.log 2>&1 & current=$$!; \
-	signoff run $(SIGNOFF_OPTIONS) -j $(SIGNOFF_ARRAY_JOBS) signoff/qpa_array_14.toml || status=1; \
-	$(MAKE) checks RELEASE=1.4 || status=1; \
-	$(MAKE) handoff RELEASE=1.4 || status=1; \
-	$(MAKE) handoff-damage RELEASE=1.4 || status=1; \
+	signoff run $(SIGNOFF_OPTIONS) -j $(SIGNOFF_ARRAY_JOBS) signoff/qpa_array_20.toml || status=1; \
+	$(MAKE) checks RELEASE=2.0 || status=1; \
+	$(MAKE) handoff RELEASE=2.0 || status=1; \
+	$(MAKE) handoff-damage RELEASE=2.0 || status=1; \
 	echo "Waiting for the mutant proofs"; \
 	wait $$current || { tail -20 build/logs/prove_mutants_14.log; status=1; }; \
 	wait $$frozen || { tail -20 build/logs/prove_mutants.log; status=1; }; \
-	grep "passed, .* failed" build/logs/check_releases.log build/logs/check_release_1.3.log \
+	grep "passed, .* failed" build/logs/check_releases.log build/logs/check_releases_13.log \
 	  build/logs/prove_mutants.log build/logs/prove_mutants_14.log; \
 	exit $$status
 
-# Rebuilt releases 1.0 to 1.3 against the checksums of their hand-offs
+# Rebuilt releases 1.0 to 1.4 against the checksums of their hand-offs
 # make signoff runs these one by one in its own order (see above).
 check-releases:
 	$(MAKE) check-release-1.0
 	$(MAKE) check-release-1.1
 	$(MAKE) check-release-1.2
 	$(MAKE) check-release-1.3
+	$(MAKE) check-release-1.4
 
 check-release-1.0:
 	$(MAKE) handoff RELEASE=1.0
@@ -190,6 +191,16 @@ check-release-1.3:
 check-release-1.4:
 	$(MAKE) handoff RELEASE=1.4
 	python3 tests/handoff/compare_release.py runs/20-release-1.4.sha256 --build build/release-1.4
+
+# Rebuilt release 2.0 against the checksums of its release run
+# The checksums are written from the first release run that passes, and
+# the target stops before any rebuild while they are missing.
+.PHONY: check-release-2.0
+check-release-2.0:
+	@test -f runs/22-release-2.0.sha256 \
+	  || { echo "no checksums of release 2.0: runs/22-release-2.0.sha256 is missing"; exit 1; }
+	$(MAKE) handoff RELEASE=2.0
+	python3 tests/handoff/compare_release.py runs/22-release-2.0.sha256 --build build/release-2.0
 
 # Proofs that the mutants which survive the bench change no output
 # The proofs of releases 1.2, 1.3 and 1.4 read their patched copies. Each claim
@@ -219,6 +230,8 @@ include flow/lp.mk
 include flow/prod.mk
 include flow/eco_14.mk
 include flow/speed.mk
+include tests/equivalence/stream_output.mk
+include tests/cycles/cycles.mk
 
 # Clock arrival of a routed level by kind of branch, at the slow and fast corners
 .PHONY: clock-report
@@ -478,10 +491,12 @@ CHECK_SOURCE_1.1 = $(ECO_SOURCE)
 CHECK_SOURCE_1.2 = $(LP_SOURCE)
 CHECK_SOURCE_1.3 = $(PROD_SOURCE)
 CHECK_SOURCE_1.4 = $(E14_SOURCE)
+CHECK_SOURCE_2.0 = $(S20_SOURCE)
 CHECK_SOURCES_1.1 = eco-sources
 CHECK_SOURCES_1.2 = lp-sources
 CHECK_SOURCES_1.3 = prod-sources
 CHECK_SOURCES_1.4 = eco-14-sources
+CHECK_SOURCES_2.0 = speed-sources
 check_rtl = $(if $(CHECK_SOURCE_$(1)),\
 	$(foreach file,$(sort $(RTL_qpa_tile) $(RTL_qpa_array)),--replace $(file)=$(CHECK_SOURCE_$(1))/$(file)))
 CHECK_RTL = $(call check_rtl,$(RELEASE))
@@ -497,20 +512,35 @@ CHECK_SCAN_BASE_1.4 = --base build/qpa_array_13
 
 # The reset check expects SLVERR on unlisted addresses from release 1.4 on
 CHECK_RESET_OPTIONS_1.4 = --error-responses
+CHECK_RESET_OPTIONS_2.0 = --error-responses
 
 # Top netlist that the reset check also simulates, with the tiles as RTL
-# From release 1.4 the response codes come from spare cells rewired in
-# metal, so the routed netlist is run beside the RTL.
+# In release 1.4 the response codes come from spare cells rewired in
+# metal, so the routed netlist is run beside the RTL. Release 2.0
+# synthesizes them from its RTL, to which the equivalence proof ties the
+# routed netlist, so its reset check runs on the RTL alone.
 CHECK_RESET_NETLIST_1.4 = $(CHECK_ARRAY)/6_final.v
 
 # Design whose testbench the bench input check runs
 CHECK_DESIGN_1.3 = designs/qpa_array_13.json
 CHECK_DESIGN_1.4 = designs/qpa_array_14.json
+CHECK_DESIGN_2.0 = designs/qpa_array_20.json
 
-checks: check-reset check-scan check-targets check-timing $(if $(filter 1.2 1.3 1.4,$(RELEASE)),check-gating) \
-	$(if $(filter 1.3 1.4,$(RELEASE)),check-bench)
+# Constraints and core_clk period that flat timing reads
+# The array's constraints are those of its hand-off views. The period is
+# checked where a release's constraints are files of its own.
+CHECK_SDC = $(HANDOFF_SDC_qpa_array)
+CHECK_PERIOD_2.0 = 769
 
-# Clock gate enables, SRAM clocks and a reset with the gates closed, on the RTL of release 1.2, 1.3 or 1.4
+# Releases whose placed levels make checks compares with the floorplan targets
+# CI runs check-floorplan on the 1.3 levels, and a metal-only ECO has no
+# placement of its own.
+CHECK_PLACEMENT_RELEASES := 2.0
+
+checks: check-reset check-scan check-targets check-timing $(if $(filter 1.2 1.3 1.4 2.0,$(RELEASE)),check-gating) \
+	$(if $(filter 1.3 1.4 2.0,$(RELEASE)),check-bench) $(if $(filter $(CHECK_PLACEMENT_RELEASES),$(RELEASE)),check-placement)
+
+# Clock gate enables, SRAM clocks and a reset with the gates closed, on the RTL of release 1.2 or later
 .PHONY: check-gating
 check-gating: $(CHECK_SOURCES_$(RELEASE))
 	@status=0; \
@@ -518,14 +548,14 @@ check-gating: $(CHECK_SOURCES_$(RELEASE))
 	$(CHECK_ENV) python3 tests/gating/run_gate_check.py --release $(RELEASE) || status=1; \
 	exit $$status
 
-# Testbench of release 1.3 or 1.4 on a missing case file, an unreadable one and a run with no transfer
+# Testbench of release 1.3 or later on a missing case file, an unreadable one and a run with no transfer
 .PHONY: check-bench
 check-bench: $(CHECK_SOURCES_$(RELEASE))
 	@test -n "$(CHECK_DESIGN_$(RELEASE))" || { echo "no testbench input check for release $(RELEASE)"; exit 1; }
 	$(CHECK_ENV) python3 tests/bench/run_bench_inputs.py --design $(CHECK_DESIGN_$(RELEASE)) \
 	  --work build/checks/bench_inputs_$(RELEASE)
 
-check-scan check-targets check-timing: | $(RELEASE_LINKS)
+check-scan check-targets check-timing check-placement: | $(RELEASE_LINKS)
 
 check-scan:
 	@status=0; \
@@ -572,7 +602,22 @@ check-targets:
 	exit $$status
 
 check-timing:
-	$(CHECK_ENV) python3 tests/timing/flat_timing.py $(CHECK_OPTIONS) --top-db $(CHECK_ARRAY)/6_final.odb
+	$(CHECK_ENV) python3 tests/timing/flat_timing.py $(CHECK_OPTIONS) --top-db $(CHECK_ARRAY)/6_final.odb \
+	  --sdc $(CHECK_SDC) $(if $(CHECK_PERIOD_$(RELEASE)),--period $(CHECK_PERIOD_$(RELEASE)))
+
+# Utilization, pins, taps, scan and SLVT of both placed levels
+# The placed DEFs are read through the release folder as they stand, so
+# that no layout stage runs again.
+.PHONY: check-placement
+check-placement:
+	@status=0; \
+	python3 flow/check_floorplan.py qpa_tile --build-level $(RELEASE_TILE_$(RELEASE)) --pending signoff/pending \
+	  --def $(CHECK_BUILD)/qpa_tile/3_4_detail_place.def \
+	  --settings flow/settings/common.tcl $(call level_settings,$(RELEASE_TILE_$(RELEASE))) || status=1; \
+	python3 flow/check_floorplan.py qpa_array --build-level $(RELEASE_ARRAY_$(RELEASE)) --pending signoff/pending \
+	  --def $(CHECK_ARRAY)/3_4_detail_place.def --tile-lef $(CHECK_BUILD)/qpa_tile/qpa_tile.lef \
+	  --settings flow/settings/common.tcl $(call level_settings,$(RELEASE_ARRAY_$(RELEASE))) || status=1; \
+	exit $$status
 
 # Equivalence of the last layout with the RTL
 # The routed DEF is proved unless it is older than the placed one.

@@ -2,8 +2,8 @@
 
 # RELEASE picks the levels' databases: the routed tile and array for 1.0,
 # the same tile and the array's ECO for 1.1, the low-power base for 1.2,
-# the production base for 1.3, the default, and for 1.4 the 1.3 tile and
-# the metal-only ECO of the 1.3 array.
+# the production base for 1.3, the default, for 1.4 the 1.3 tile and the
+# metal-only ECO of the 1.3 array, and for 2.0 the speed grade's base.
 # The folder build/release-RELEASE links each level's build folder and
 # sign-off run under the module's name, so that the views, the read-back
 # and the manifest take them from there.
@@ -18,19 +18,31 @@ RELEASE_TILE_1.3 := qpa_tile_13
 RELEASE_ARRAY_1.3 := qpa_array_13
 RELEASE_TILE_1.4 := qpa_tile_13
 RELEASE_ARRAY_1.4 := qpa_array_14
+RELEASE_TILE_2.0 := qpa_tile_20
+RELEASE_ARRAY_2.0 := qpa_array_20
 RELEASE_BUILD := build/release-$(RELEASE)
 ifeq ($(RELEASE_ARRAY_$(RELEASE)),)
-$(error no release $(RELEASE); the releases are 1.0, 1.1, 1.2, 1.3 and 1.4)
+$(error no release $(RELEASE); the releases are 1.0, 1.1, 1.2, 1.3, 1.4 and 2.0)
 endif
 
 # Level whose settings each module's views are made with. An ECO of the
 # array keeps the settings of the level that it starts from. The start of
-# release 1.4 is named here, because the rules below expand it before the
-# Makefile reads flow/eco_14.mk.
+# release 1.4 and the array of release 2.0 are named here, because the
+# rules below expand them before the Makefile reads flow/eco_14.mk and
+# flow/speed.mk.
 RELEASE_START_1.4 := qpa_array_13
+RELEASE_START_2.0 := qpa_array_20
 HANDOFF_START := $(or $(RELEASE_START_$(RELEASE)),$(ARRAY_OF_$(RELEASE_ARRAY_$(RELEASE))))
 HANDOFF_SETTINGS_qpa_tile := $(RELEASE_TILE_$(RELEASE))
 HANDOFF_SETTINGS_qpa_array := $(HANDOFF_START)
+
+# Constraints that each module's views are written and read back with
+# Releases 1.0 to 1.4 share one file for each module. Those of the speed
+# grade are named here for the same reason as its array.
+RELEASE_SDC_qpa_tile_2.0 := constraints/qpa_tile_20.sdc
+RELEASE_SDC_qpa_array_2.0 := constraints/qpa_array_20.sdc
+HANDOFF_SDC_qpa_tile := $(or $(RELEASE_SDC_qpa_tile_$(RELEASE)),$(SDC_qpa_tile))
+HANDOFF_SDC_qpa_array := $(or $(RELEASE_SDC_qpa_array_$(RELEASE)),$(SDC_qpa_array))
 
 # HANDOFF_BUILD names the folder that the views are taken from. The release
 # folder is brought up to date first, and any other folder is taken as it is.
@@ -46,15 +58,16 @@ HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TILE_VIEW_DIR=$(HANDOFF_BUILD)/qpa_ti
 HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_NEW)/$(level)/$(level),\
 	.gds .v .pg.v .spef .lef $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) $(foreach corner,$(VIEW_CORNERS),_$(corner).lib)))
 
-# The pins and outline of both levels are frozen at release 1.0
+# The pins and outline of both levels are frozen at release 1.0, with the
+# tile's scan pins that release 1.3 added
 FROZEN_RECORD := runs/12-release-1.0.sha256
 
 # From release 1.3 the hand-off also defines the array's scan chains,
 # traced from the netlists that it hands over, and lists each level's spare
 # cells as its routed DEF places them, after checking them against their plan
-SCAN_DEFINITION_RELEASES := 1.3 1.4
+SCAN_DEFINITION_RELEASES := 1.3 1.4 2.0
 SCAN_DEFINITION := $(HANDOFF_NEW)/qpa_array/qpa_array_scan_chains
-SPARE_LIST_RELEASES := 1.3 1.4
+SPARE_LIST_RELEASES := 1.3 1.4 2.0
 
 # $(call SPARE_LIST,module)
 SPARE_LIST = python3 tests/spares/check_spares.py --def $(HANDOFF_BUILD)/$(1)/6_final.def \
@@ -132,12 +145,12 @@ handoff-views: $(HANDOFF_VIEWS)
 # Read every view back before it is handed over
 handoff-check:
 	$(CHECK_ENV) python3 tests/handoff/check_handoff.py $(HANDOFF_NEW) --build $(HANDOFF_BUILD) \
-	  --work $(HANDOFF_LOGS)/checks
+	  --work $(HANDOFF_LOGS)/checks --sdc $(HANDOFF_SDC_qpa_array)
 
 # Show that the read-back checks reject damaged copies of the views
 handoff-damage:
 	$(CHECK_ENV) python3 tests/handoff/test_damaged_views.py --handoff $(HANDOFF) --build $(HANDOFF_BUILD) \
-	  --work $(HANDOFF_LOGS)/damage
+	  --work $(HANDOFF_LOGS)/damage --sdc $(HANDOFF_SDC_qpa_array)
 
 $(HANDOFF_NEW)/%: LAYOUT_THREADS := 4
 
@@ -160,10 +173,10 @@ $(HANDOFF_NEW)/$(1)/$(1).pg.v: $(HANDOFF_BUILD)/$(1)/6_final.odb
 	  || { tail -20 $(HANDOFF_LOGS)/$(1)_netlist.log; exit 1; }
 
 # Constraints of each mode, written by the timer
-$(HANDOFF_NEW)/$(1)/$(1)_%.sdc: $(HANDOFF_BUILD)/$(1)/6_final.odb $$(SDC_$(1))
+$(HANDOFF_NEW)/$(1)/$(1)_%.sdc: $(HANDOFF_BUILD)/$(1)/6_final.odb $$(HANDOFF_SDC_$(1))
 	@echo "Writing the $$* constraints of $(1)"
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)
-	$(HANDOFF_ENV) LEVEL=$(HANDOFF_SETTINGS_$(1)) TOP=$(1) BUILD_DIR=$(HANDOFF_BUILD)/$(1) SDC_FILE=$$(SDC_$(1)) HANDOFF_MODE=$$* \
+	$(HANDOFF_ENV) LEVEL=$(HANDOFF_SETTINGS_$(1)) TOP=$(1) BUILD_DIR=$(HANDOFF_BUILD)/$(1) SDC_FILE=$$(HANDOFF_SDC_$(1)) HANDOFF_MODE=$$* \
 	  HANDOFF_SDC=$$@ $$(LAYOUT) flow/handoff_constraints.tcl > $(HANDOFF_LOGS)/$(1)_$$*_sdc.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/$(1)_$$*_sdc.log; exit 1; }
 endef
@@ -180,7 +193,7 @@ $(HANDOFF_NEW)/qpa_array/qpa_array.lef: $(HANDOFF_BUILD)/qpa_array/6_final.odb
 	@echo "Writing the array abstract"
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	$(HANDOFF_ENV) LEVEL=$(HANDOFF_SETTINGS_qpa_array) TOP=qpa_array BUILD_DIR=$(HANDOFF_BUILD)/qpa_array \
-	  SDC_FILE=$(SDC_qpa_array) TILE_LIB= \
+	  SDC_FILE=$(HANDOFF_SDC_qpa_array) TILE_LIB= \
 	  STAGE_INPUT=$< ABSTRACT_LEF=$@ $(LAYOUT) flow/abstract.tcl \
 	  > $(HANDOFF_LOGS)/qpa_array_abstract.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/qpa_array_abstract.log; exit 1; }
@@ -190,7 +203,7 @@ $(HANDOFF_NEW)/qpa_array/qpa_array_%.lib: $(HANDOFF_BUILD)/qpa_array/6_final.odb
 	@echo "Writing the array's $* view"
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	$(HANDOFF_ENV) LEVEL=$(HANDOFF_SETTINGS_qpa_array) TOP=qpa_array BUILD_DIR=$(HANDOFF_BUILD)/qpa_array \
-	  SDC_FILE=$(SDC_qpa_array) SDC_FOR_VIEWS=1 \
+	  SDC_FILE=$(HANDOFF_SDC_qpa_array) SDC_FOR_VIEWS=1 \
 	  TILE_LIB=$(HANDOFF_BUILD)/qpa_tile/qpa_tile_slow.lib STAGE_INPUT=$< VIEW_CORNER=$* VIEW_FILE=$@ \
 	  $(LAYOUT) flow/views.tcl > $(HANDOFF_LOGS)/qpa_array_view_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/qpa_array_view_$*.log; exit 1; }

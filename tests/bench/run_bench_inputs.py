@@ -16,7 +16,6 @@ PLATFORM_DIR = Path(os.environ.get("PLATFORM_DIR") or
                     Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7")
 CELL_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v"]
 SEQUENTIAL_MODEL = "asap7sc7p5t_SEQ_RVT_TT_220101.v"
-PERIOD = "+period_ns=0.833"
 VERILATOR_THREADS = 4
 
 # Runs: name, case folder made for it, and the line that the bench must print
@@ -92,6 +91,7 @@ def main():
 
         # List the design, the SRAM models and the bench
         design = json.loads((ROOT / args.design).read_text())
+        period = f"+period_ns={design['clocks'][0]['period_ns']}"
         bench = Path(args.bench).resolve() if args.bench else ROOT / design["bench"]["files"][-1]
         files = [ROOT / name for name in design["files"]]
         files += sorted((ROOT / "rtl" / "macros").glob("*.v"))
@@ -104,7 +104,7 @@ def main():
         for path in files + sequential + gate_model:
             if not path.is_file():
                 raise FileNotFoundError(f"no file {path}")
-        print(f"Testbench {os.path.relpath(bench, ROOT)}, design {args.design}", flush=True)
+        print(f"Testbench {os.path.relpath(bench, ROOT)}, design {args.design}, {period}", flush=True)
 
         # Lay the cases out where the bench looks for them, inside the run folder
         run_dir = work / "run"
@@ -130,7 +130,7 @@ def main():
         for simulator in ("verilator", "simulator"):
             for description, case, expected in RUNS:
                 log = work / f"{simulator}_{case}.log"
-                plusargs = [f"+test={case}", PERIOD]
+                plusargs = [f"+test={case}", period]
                 if simulator == "verilator":
                     command = [str(verilator_dir / "Vqpa_array_tb"), "+verilator+seed+1", *plusargs]
                 else:

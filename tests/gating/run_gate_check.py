@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Clock gate and SRAM clock checks of releases 1.2 to 1.4
+# Clock gate and SRAM clock checks of releases 1.2 to 2.0
 
 import argparse
 import json
@@ -23,6 +23,7 @@ RELEASES = {
     "1.2": ("designs/qpa_array_lp.json", "build/qpa_lp/src", "lp-sources", "gating"),
     "1.3": ("designs/qpa_array_13.json", "build/qpa_13/src", "prod-sources", "gating_13"),
     "1.4": ("designs/qpa_array_14.json", "build/qpa_14/src", "eco-14-sources", "gating_14"),
+    "2.0": ("designs/qpa_array_20.json", "build/qpa_20/src", "speed-sources", "gating_20"),
 }
 TOP_GATES = 28
 ELEMENTS = 14
@@ -308,8 +309,8 @@ def main():
                         help="check a copy with this gate's enable tied to 1 (u_collector.u_read_gate)")
     broken.add_argument("--clock-sram", metavar="SRAM",
                         help="check a copy with this SRAM clocked every cycle (u_collector.result_sram[1])")
-    parser.add_argument("--work", help="build folder, default build/checks/gating, or gating_13 and gating_14"
-                        " for 1.3 and 1.4")
+    parser.add_argument("--work", help="build folder, default build/checks/gating, or gating_13, gating_14 and"
+                        " gating_20 for 1.3, 1.4 and 2.0")
     args = parser.parse_args()
 
     started = time.time()

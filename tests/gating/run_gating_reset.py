@@ -20,6 +20,7 @@ RELEASES = {
     "1.2": ("build/qpa_lp/src", "gating_reset"),
     "1.3": ("build/qpa_13/src", "gating_reset_13"),
     "1.4": ("build/qpa_14/src", "gating_reset_14"),
+    "2.0": ("build/qpa_20/src", "gating_reset_20"),
 }
 
 
@@ -29,8 +30,8 @@ def main():
                         help="simulator command with {top} and {files} in it")
     parser.add_argument("--release", choices=RELEASES, default="1.2", help="release whose RTL runs, default 1.2")
     parser.add_argument("--source", help="source root that holds rtl/, default the release's patched copy")
-    parser.add_argument("--work", help="build folder, default build/checks/gating_reset, or gating_reset_13 and"
-                        " gating_reset_14 for 1.3 and 1.4")
+    parser.add_argument("--work", help="build folder, default build/checks/gating_reset, or gating_reset_13,"
+                        " gating_reset_14 and gating_reset_20 for 1.3, 1.4 and 2.0")
     args = parser.parse_args()
 
     started = time.time()

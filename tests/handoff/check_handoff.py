@@ -96,6 +96,8 @@ def main():
     parser.add_argument("--work", help="folder for logs, default BUILD/handoff_logs/checks")
     parser.add_argument("--reports", help="folder for the reports, default HANDOFF/reports")
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=CORNERS)
+    parser.add_argument("--sdc", default=str(port_arcs.SDC),
+                        help="constraints that the routed top is timed with, default constraints/qpa_array.sdc")
     args = parser.parse_args()
 
     started = time.time()
@@ -129,7 +131,7 @@ def main():
     for corner in args.corners:
         def arcs(corner=corner):
             problems, summary, _, _ = port_arcs.check_corner(args.timer, handoff, build, corner, work, reports,
-                                                             layout_cache=layouts)
+                                                             layout_cache=layouts, sdc=args.sdc)
             return problems, summary
         tally.say(f"Timing the array's ports at {corner}")
         tally.run(f"port arcs of qpa_array at {corner}", arcs)

@@ -13,14 +13,20 @@ import lef_view
 ROOT = Path(__file__).resolve().parent.parent.parent
 LEVELS = ("qpa_tile", "qpa_array")
 DIGITS = 4
-PIN_LIST = ROOT / "tests" / "cases" / "abstracts" / "qpa_tile_1.0_pins.txt"
+PIN_LISTS = {release: ROOT / "tests" / "cases" / "abstracts" / f"qpa_tile_{release}_pins.txt"
+             for release in ("1.0", "1.3")}
 
 # Release 1.3 adds the tile's scan chains 4 and 5 each way, and keeps the array's abstract byte for byte.
 # Release 1.4 hands over the 1.3 tile and keeps the array's abstract too.
+# Release 2.0 lays the tile out again with exactly the pins of the 1.3 tile,
+# and keeps the array's abstract.
 TILE_SCAN_PINS = [f"{bus}[{index}]" for bus in ("scan_in_e", "scan_out_e", "scan_in_w", "scan_out_w")
                   for index in (4, 5)]
 ADDED_PINS = {"1.3": {"qpa_tile": TILE_SCAN_PINS}, "1.4": {"qpa_tile": TILE_SCAN_PINS}}
-SAME_BYTES = {"1.3": {"qpa_array"}, "1.4": {"qpa_array"}}
+SAME_BYTES = {"1.3": {"qpa_array"}, "1.4": {"qpa_array"}, "2.0": {"qpa_array"}}
+
+# Release whose pin list holds the tile of a later release
+LISTED_TILE = {"1.3": "1.0", "1.4": "1.0", "2.0": "1.3"}
 
 
 def sha256(path):
@@ -89,7 +95,7 @@ def shape_text(shape):
     return f"{layer} ({x0:g}, {y0:g}) to ({x1:g}, {y1:g})"
 
 
-def compare_pins(new, old, added=()):
+def compare_pins(new, old, added=(), reference="release 1.0"):
     """Differences of names, directions, uses and shapes, and the number of shapes compared."""
     problems = []
     for name in sorted(set(old) - set(new)):
@@ -100,18 +106,18 @@ def compare_pins(new, old, added=()):
     for name in sorted(set(new) & set(old)):
         before, after = old[name], new[name]
         if before.direction != after.direction:
-            problems.append(f"{name} is {after.direction or 'without direction'} where release 1.0 has"
+            problems.append(f"{name} is {after.direction or 'without direction'} where {reference} has"
                             f" {before.direction}")
         if before.use != after.use:
-            problems.append(f"{name} is USE {after.use} where release 1.0 has {before.use}")
+            problems.append(f"{name} is USE {after.use} where {reference} has {before.use}")
         old_shapes, new_shapes = pin_shapes(before), pin_shapes(after)
         shapes += len(new_shapes)
         if len(old_shapes) != len(new_shapes):
-            problems.append(f"{name} has {len(new_shapes)} shapes, release 1.0 has {len(old_shapes)}")
+            problems.append(f"{name} has {len(new_shapes)} shapes, {reference} has {len(old_shapes)}")
         elif old_shapes != new_shapes:
             moved = sorted(set(new_shapes) - set(old_shapes))
             was = sorted(set(old_shapes) - set(new_shapes))
-            problems.append(f"{name} has {shape_text(moved[0])} where release 1.0 has {shape_text(was[0])}")
+            problems.append(f"{name} has {shape_text(moved[0])} where {reference} has {shape_text(was[0])}")
     return problems, shapes
 
 
@@ -168,11 +174,14 @@ def main():
     parser.add_argument("--levels", nargs="+", default=list(LEVELS), choices=LEVELS)
     parser.add_argument("--report", help="file that lists every difference")
     parser.add_argument("--release", help="release of the views; 1.3 and 1.4 compare the tile with --pin-list and"
-                        " may add its new scan pins")
-    parser.add_argument("--pin-list", default=str(PIN_LIST), help="outline and pins of release 1.0's tile")
+                        " may add its new scan pins, and 2.0 compares it with the list of the 1.3 tile")
+    parser.add_argument("--pin-list", help="outline and pins that the tile is held to, default the list of release"
+                        " 1.0's tile, or of 1.3's for 2.0")
     args = parser.parse_args()
     added_pins = ADDED_PINS.get(args.release, {})
     same_bytes_wanted = SAME_BYTES.get(args.release, set())
+    listed = LISTED_TILE.get(args.release)
+    pin_list = Path(args.pin_list) if args.pin_list else PIN_LISTS[listed or "1.0"]
 
     handoff = Path(args.handoff)
     build = Path(args.build)
@@ -193,9 +202,9 @@ def main():
 
     for level in args.levels:
         new_lef = handoff / level / f"{level}.lef"
-        if level in added_pins:
+        if level == "qpa_tile" and listed:
             try:
-                compare_with_list(new_lef, level, Path(args.pin_list), added_pins[level], result)
+                compare_with_list(new_lef, level, pin_list, added_pins.get(level, []), result, listed)
             except Exception as error:
                 result(False, f"abstract of {level}", f"could not compare: {error}")
             continue
@@ -234,27 +243,31 @@ def main():
     return 1 if failed or not passed else 0
 
 
-def compare_with_list(new_lef, level, pin_list, added, result):
-    """The outline and every pin of release 1.0 from its pin list, and exactly the added pins besides."""
+def compare_with_list(new_lef, level, pin_list, added, result, release="1.0"):
+    """The outline and every pin of an earlier release from its pin list, and exactly the added pins besides."""
     print(f"{level}: {new_lef} against {pin_list.name}, with {len(added)} added pins allowed", flush=True)
     old_outline, old_macro = read_pin_list(pin_list, level)
+    named = f"release {release}"
 
     # Compare the outline
     new_outline = outline(new_lef, level)
-    problems = [f"{key} {new_outline[key] or 'none'} where release 1.0 has {old_outline[key] or 'none'}"
+    problems = [f"{key} {new_outline[key] or 'none'} where {named} has {old_outline[key] or 'none'}"
                 for key in old_outline if new_outline[key] != old_outline[key]]
     size = new_outline["SIZE"].replace(" BY ", " x ")
     result(not problems, f"outline of {level}", f"{size} um, origin {new_outline['ORIGIN']},"
-           f" class {new_outline['CLASS']}, as in release 1.0", problems)
+           f" class {new_outline['CLASS']}, as in {named}", problems)
 
-    # Compare every pin of release 1.0
+    # Compare every pin of the earlier release
     new_macro = lef_view.read_lef(new_lef).get(level)
     if new_macro is None:
         raise ValueError(f"no macro {level} in {new_lef}")
-    problems, shapes = compare_pins(new_macro.pins, old_macro.pins, added)
+    problems, shapes = compare_pins(new_macro.pins, old_macro.pins, added, named)
     kept = len(set(new_macro.pins) & set(old_macro.pins))
-    result(not problems, f"pins of {level}", f"{kept} pins of release 1.0 and their {shapes} shapes with the"
-           f" names, directions, layers and places of release 1.0, no other pin but the added ones", problems)
+    others = "no other pin but the added ones" if added else "and no other pin"
+    result(not problems, f"pins of {level}", f"{kept} pins of {named} and their {shapes} shapes with the"
+           f" names, directions, layers and places of {named}, {others}", problems)
+    if not added:
+        return
 
     # Name the added pins and where they are
     problems = added_pin_problems(new_macro.pins, old_macro.pins, added)

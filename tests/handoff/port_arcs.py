@@ -6,6 +6,9 @@ from pathlib import Path
 from liberty_view import netlist_ports, port_bounds
 from session import run_timer
 
+# Constraints that the routed top is timed with, unless a release names its own
+SDC = Path(__file__).resolve().parent.parent.parent / "constraints" / "qpa_array.sdc"
+
 # Slews and load of the comparison, between the tables' index points
 DATA_SLEW = 30.0
 CLOCK_SLEW = 30.0
@@ -51,13 +54,15 @@ def port_figures(lines):
             figures[(words[1], words[2])] = (value, words[4:])
         elif words[:2] == ["PORTS", "insertion"] and len(words) == 3:
             extra["insertion"] = float(words[2])
+        elif words[:2] == ["PORTS", "period"] and len(words) == 3:
+            extra["period"] = float(words[2])
         elif words[:2] == ["PORTS", "inside"] and len(words) == 7:
             extra[f"inside_{words[2]}"] = words[3:]
     return figures, extra
 
 
-def time_layout(timer, build, corner, work):
-    environment = {"PORT_CORNER": corner, "PORT_SOURCE": "layout", "SDC_FOR_VIEWS": "1",
+def time_layout(timer, build, corner, work, sdc):
+    environment = {"PORT_CORNER": corner, "PORT_SOURCE": "layout", "SDC_FOR_VIEWS": "1", "PORT_SDC": str(sdc),
                    "PORT_TILE_VIEW": str(build / "qpa_tile" / f"qpa_tile_{corner}.lib"),
                    "PORT_DB": str(build / "qpa_array" / "6_final.odb"),
                    "PORT_SPEF": str(build / "qpa_array" / "6_final.spef"),
@@ -66,9 +71,9 @@ def time_layout(timer, build, corner, work):
     return port_figures(run_timer(timer, "tests/handoff/port_timing.tcl", environment, log, "PORTS"))
 
 
-def time_view(timer, view, harness, corner, work, tag):
+def time_view(timer, view, harness, corner, work, tag, period):
     environment = {"PORT_CORNER": corner, "PORT_SOURCE": "view", "PORT_VIEW": str(view),
-                   "PORT_HARNESS": str(harness),
+                   "PORT_HARNESS": str(harness), "PORT_PERIOD": str(period),
                    "PORT_DATA_SLEW": str(DATA_SLEW), "PORT_CLOCK_SLEW": str(CLOCK_SLEW), "PORT_LOAD": str(LOAD)}
     log = work / f"ports_view_{tag}.log"
     return port_figures(run_timer(timer, "tests/handoff/port_timing.tcl", environment, log, "PORTS"))[0]
@@ -110,7 +115,7 @@ def write_table(rows, corner, insertion, path):
     path.write_text("\n".join(lines) + "\n")
 
 
-def check_corner(timer, handoff, build, corner, work, reports, view=None, layout_cache=None):
+def check_corner(timer, handoff, build, corner, work, reports, view=None, layout_cache=None, sdc=SDC):
     """Problems of one corner's array view, a summary and the layout's extra figures."""
     view = Path(view) if view else handoff / "qpa_array" / f"qpa_array_{corner}.lib"
     harness = work / "qpa_array_harness.v"
@@ -118,12 +123,12 @@ def check_corner(timer, handoff, build, corner, work, reports, view=None, layout
     if layout_cache is not None and corner in layout_cache:
         layout, extra = layout_cache[corner]
     else:
-        layout, extra = time_layout(timer, build, corner, work)
+        layout, extra = time_layout(timer, build, corner, work, sdc)
         if layout_cache is not None:
             layout_cache[corner] = (layout, extra)
-    if "insertion" not in extra:
-        raise ValueError("the layout session printed no insertion delay")
-    modelled = time_view(timer, view, harness, corner, work, f"{corner}_{view.stem}")
+    if "insertion" not in extra or "period" not in extra:
+        raise ValueError("the layout session printed no insertion delay or no clock period")
+    modelled = time_view(timer, view, harness, corner, work, f"{corner}_{view.stem}", extra["period"])
     bounds = port_bounds(view, CLOCK_SLEW, DATA_SLEW, LOAD)
     rows, problems = compare(layout, modelled, bounds, extra["insertion"])
     if reports is not None:

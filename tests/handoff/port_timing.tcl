@@ -16,12 +16,13 @@ if {$source eq "layout"} {
   read_db $::env(PORT_DB)
   read_spef $::env(PORT_SPEF)
   set ::clock_tree_built 1
-  read_sdc constraints/qpa_array.sdc
+  read_sdc $::env(PORT_SDC)
+  puts "PORTS period [get_property [get_clocks core_clk] period]"
 } else {
   read_liberty $::env(PORT_VIEW)
   read_verilog $::env(PORT_HARNESS)
   link_design qpa_array_harness
-  create_clock -name core_clk -period 833 [get_ports core_clk]
+  create_clock -name core_clk -period $::env(PORT_PERIOD) [get_ports core_clk]
   set_propagated_clock [get_clocks core_clk]
 }
 puts "PORTS begin $corner $source"

@@ -93,6 +93,8 @@ def main():
     parser.add_argument("--build", default=str(ROOT / "build"), help="build folder that the views came from")
     parser.add_argument("--timer", default=os.environ.get("CHECK_TIMER"))
     parser.add_argument("--work", default=str(ROOT / "build" / "tests" / "handoff_damage"))
+    parser.add_argument("--sdc", default=str(port_arcs.SDC),
+                        help="constraints that the routed top is timed with, default constraints/qpa_array.sdc")
     args = parser.parse_args()
 
     handoff = Path(args.handoff).resolve()
@@ -122,7 +124,7 @@ def main():
     # One arc of the typical view moved by twice its tolerance
     layouts = {}
     problems, summary, rows, _ = port_arcs.check_corner(args.timer, handoff, build, "typical", work, None,
-                                                        layout_cache=layouts)
+                                                        layout_cache=layouts, sdc=args.sdc)
     clean = not problems
     print(f"{'PASS' if clean else 'FAIL'} undamaged typical view: {summary if clean else problems[0]}", flush=True)
     passed += clean
@@ -137,7 +139,7 @@ def main():
         shift_arc(handoff / "qpa_array" / "qpa_array_typical.lib", damaged, SHIFTED_PORT, "setup_rising", shift)
         print(f"Moving the {SHIFTED_KIND} arc of {SHIFTED_PORT} by {shift} ps, tolerance {row[5]:.2f} ps", flush=True)
         expect_failure(f"{SHIFTED_KIND} of {SHIFTED_PORT} moved by {shift} ps", lambda: port_arcs.check_corner(
-            args.timer, handoff, build, "typical", work, None, view=damaged, layout_cache=layouts)[:2])
+            args.timer, handoff, build, "typical", work, None, view=damaged, layout_cache=layouts, sdc=args.sdc)[:2])
 
     # The fast view handed over as the slow one
     wrong = work / "wrong_corner" / "qpa_array_slow.lib"
@@ -146,7 +148,7 @@ def main():
     expect_failure("fast view read as the slow one", lambda: liberty_view.check_view(
         args.timer, wrong, "qpa_array", "slow", handoff / "qpa_array" / "qpa_array.v", PLATFORM_DIR, work))
     expect_failure("fast view timed against the slow layout", lambda: port_arcs.check_corner(
-        args.timer, handoff, build, "slow", work, None, view=wrong)[:2])
+        args.timer, handoff, build, "slow", work, None, view=wrong, sdc=args.sdc)[:2])
 
     # A view that the timer cannot read
     broken = work / "broken" / "qpa_tile_typical.lib"

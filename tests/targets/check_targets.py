@@ -88,8 +88,8 @@ def slvt_message(figures):
     cells = figures["R"] + figures["L"] + figures["SL"]
     share = figures["SL"] / cells
     return share <= SLVT_MAX, (
-        f"{figures['SL']} SLVT of {cells} cells ({figures['L']} LVT, {figures['R']} RVT),"
-        f" {100 * share:.1f}%, limit {100 * SLVT_MAX:.0f}%")
+        f"{figures['SL']} SLVT of {cells} cells, {100 * share:.1f}%, limit {100 * SLVT_MAX:.0f}%,"
+        f" beside {figures['L']} LVT ({100 * figures['L'] / cells:.1f}%) and {figures['R']} RVT")
 
 
 def whole(top, tile):

@@ -101,11 +101,11 @@ def prepare_level(timer, level, database, work, corners, build, runs):
             "signoff": signoff_parasitics(database, corners, runs)}
 
 
-def run_session(timer, source, corner, mode, levels, propagated, work):
+def run_session(timer, source, corner, mode, levels, propagated, work, sdc):
     """Time the linked array with one source of parasitics at one corner and mode, and return its FLAT lines."""
     environment = dict(os.environ, PLATFORM_DIR=str(PLATFORM_DIR), CHECK_WORK=str(work),
                        CHECK_CORNER=corner, CHECK_MODE=mode, CHECK_PROPAGATED="1" if propagated else "0",
-                       CHECK_SOURCE=source,
+                       CHECK_SOURCE=source, CHECK_SDC=str(sdc),
                        TILE_NETLIST=str(levels["qpa_tile"]["netlist"]),
                        TOP_NETLIST=str(levels["qpa_array"]["netlist"]),
                        TILE_SPEF=str(levels["qpa_tile"]["sources"][source][corner]),
@@ -123,17 +123,20 @@ def run_session(timer, source, corner, mode, levels, propagated, work):
     return lines, log
 
 
-def judge(lines, source, corner, mode, propagated, result):
+def judge(lines, source, corner, mode, propagated, result, period=None):
     """Turn one session's FLAT lines into verdicts, and return the slack of all paths at both edges."""
     where = f"{CORNER_NAMES[corner]} {mode}, {SOURCE_LABELS[source]}"
     slacks = {}
     insertion = {}
+    periods = {}
     flops = None
     annotated = None
     for words in lines:
         if words[0] == "end":
             continue
-        if words[0] == "tiles" and len(words) == 2:
+        if words[0] == "period" and len(words) == 3:
+            periods[words[1]] = float(words[2])
+        elif words[0] == "tiles" and len(words) == 2:
             print(f"  {words[1]} tiles linked")
         elif words[0] == "registers" and len(words) == 3:
             print(f"  {words[1]} registers in the top, {words[2]} in the tiles")
@@ -150,6 +153,13 @@ def judge(lines, source, corner, mode, propagated, result):
             annotated = (int(words[1]), int(words[2]), " ".join(words[3:]).strip("{}"))
         else:
             raise ValueError(f"unparsed timer line: FLAT {' '.join(words)}")
+    print("  clock periods " + (", ".join(f"{name} {value:g} ps" for name, value in periods.items()) or "none"))
+
+    # Clock period of the functional mode, where one is wanted
+    if period is not None and mode == "func":
+        found = periods.get("core_clk")
+        result(found == period, f"core_clk period, {where}",
+               f"{found:g} ps, wanted {period:g} ps" if found is not None else "no core_clk")
 
     # Parasitics on every driven net
     if annotated is None:
@@ -227,6 +237,10 @@ def main():
     parser.add_argument("--signoff", default=str(ROOT / "build" / "signoff"),
                         help="folder of the sign-off runs, default build/signoff")
     parser.add_argument("--work", help="build folder, default build/checks/timing")
+    parser.add_argument("--sdc", default=str(ROOT / "constraints" / "qpa_array.sdc"),
+                        help="constraints of the array, default constraints/qpa_array.sdc")
+    parser.add_argument("--period", type=float,
+                        help="core_clk period in ps that the constraints must give in the functional mode")
     args = parser.parse_args()
 
     started = time.time()
@@ -243,6 +257,10 @@ def main():
     try:
         if not args.timer:
             raise RuntimeError("no timer command (set CHECK_TIMER or --timer)")
+        sdc = Path(args.sdc).resolve()
+        if not sdc.is_file():
+            raise FileNotFoundError(f"no constraints {args.sdc}")
+        print(f"Constraints {os.path.relpath(sdc, ROOT)}", flush=True)
 
         # Prepare each level
         levels = {}
@@ -288,9 +306,9 @@ def main():
                     print(f"Timing {CORNER_NAMES[corner]} {mode} with the {SOURCE_LABELS[source]}", flush=True)
                     session_started = time.time()
                     try:
-                        lines, log = run_session(args.timer, source, corner, mode, levels, propagated, work)
+                        lines, log = run_session(args.timer, source, corner, mode, levels, propagated, work, sdc)
                         print(f"  paths in {log} ({time.time() - session_started:.0f} s)", flush=True)
-                        worst = judge(lines, source, corner, mode, propagated, result)
+                        worst = judge(lines, source, corner, mode, propagated, result, args.period)
                         for delay, figure in worst.items():
                             figures[(source, corner, mode, delay)] = figure
                     except Exception as error:

@@ -60,7 +60,10 @@ puts "FLAT annotated $drivers [llength $loaded] [lrange $loaded 0 3]"
 # Clocks are propagated only once both levels have their trees.
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built $::env(CHECK_PROPAGATED)
-read_sdc constraints/qpa_array.sdc
+read_sdc $::env(CHECK_SDC)
+foreach clock [all_clocks] {
+  puts "FLAT period [get_name $clock] [format %.1f [get_property $clock period]]"
+}
 
 # Sort the register pins into top and tiles
 # A tile's cells carry the tile's name and a slash before their own.
