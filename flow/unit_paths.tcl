@@ -8,6 +8,8 @@ set ::clock_tree_built $routed
 source flow/open.tcl
 if {$routed} {
   read_spef $::env(SPEF_FILE)
+  # Count the port budgets again from the extracted clock arrival
+  read_sdc $::env(SDC_FILE)
 } else {
   estimate_parasitics -placement
 }

@@ -15,12 +15,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 LOGS = ROOT / "build" / "tests" / "logs"
 TIMES = ROOT / "build" / "tests" / "times.csv"
-LEVELS = ("qpa_tile_13", "qpa_array_13")
-ECO_LEVEL = "qpa_array_14"
-
-# Flow settings of the 1.4 change, which keeps those of the 1.3 array that it edits
-ECO_SETTINGS = ["flow/settings/common.tcl", "flow/settings/qpa_array.tcl", "flow/settings/qpa_array_lp.tcl",
-                "flow/settings/qpa_array_13.tcl"]
+LEVELS = ("qpa_tile_20", "qpa_array_20")
 CORES = 15
 LOG_TAIL = 25
 
@@ -31,19 +26,18 @@ STEP_ENVIRONMENT = {name: value for name, value in os.environ.items()
                     if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES")}
 STEP_ENVIRONMENT.setdefault("PYTHONDONTWRITEBYTECODE", "1")
 
-# Function checks of releases 1.0 to 1.3
+# Function checks of releases 1.0 to 1.4
 # Their RTL and bench are frozen, so their mutants and coverage are those of
-# their release records (runs/12, runs/15, runs/17, runs/18), and CI runs
-# their bench alone. Each tile's bench is its array's bench on the same
-# files, with a subset of its runs, so only the array's runs. The 1.3 tile
-# is also release 1.4's and keeps its mutants and coverage.
+# their release records (runs/12, runs/15, runs/17, runs/18, runs/20), and
+# CI runs their bench alone. Each tile's bench is its array's bench on the
+# same files, with a subset of its runs, so only the array's runs.
 FROZEN_CHECKS = "lock,design,bench"
 FROZEN_BENCHES = {"qpa_array": (), "qpa_array_eco": ("qpa_array_eco.sources",), "qpa_array_lp": ("qpa_lp.sources",),
-                  "qpa_array_13": ()}
+                  "qpa_array_13": ("qpa_13.sources",), "qpa_array_14": ("qpa_14.sources",)}
 
 # Cores of the steps that the Makefile does not pin
-FUNCTION_CORES = {"qpa_tile_13": 3, "qpa_array_14": 4, "qpa_array_13": 4, "qpa_array": 4, "qpa_array_eco": 4,
-                  "qpa_array_lp": 4}
+FUNCTION_CORES = {"qpa_tile_20": 3, "qpa_array_20": 4, "qpa_array_14": 3, "qpa_array_13": 3, "qpa_array": 3,
+                  "qpa_array_eco": 3, "qpa_array_lp": 3}
 EARLY_CORES = 3
 PROOF_CORES = 4
 CHECK_CORES = 4
@@ -100,9 +94,8 @@ def router_gate(level, stage="6_final"):
 
 
 # Step makers
-# Steps that run make on layout targets take the lock "layout", or
-# "layout_13" on those of the production base and its ECO, because two make
-# calls that walk the same content stamps at once can clobber them.
+# Steps that run make on layout targets take the lock "layout", because two
+# make calls that walk the same content stamps at once can clobber them.
 
 def function_step(name, cores, after=(), checks="lock,design,bench,mutants,coverage"):
     return Step(f"{name}.function", f"sign-off function checks of {name}", "function",
@@ -135,25 +128,20 @@ def equivalence_step(level, after, key=None, variables=()):
                 threads=PROOF_CORES, after=tuple(after))
 
 
-def layout_lock(level):
-    """The production base's levels have build folders and stamps of their own."""
-    return "layout_13" if level in LEVELS else "layout"
-
-
 def place_step(level, threads, after=()):
     return Step(f"{level}.place", f"flow of {level} through placement", "flow",
-                ["make", "place", f"LEVEL={level}"], threads=threads, after=tuple(after), lock=layout_lock(level))
+                ["make", "place", f"LEVEL={level}"], threads=threads, after=tuple(after), lock="layout")
 
 
 def final_step(level, threads, targets=("final",)):
     return Step(f"{level}.final", f"flow of {level} through detailed routing", "flow",
                 ["make", *targets, f"LEVEL={level}"], threads=threads, after=(f"{level}.place",),
-                lock=layout_lock(level))
+                lock="layout")
 
 
 def floorplan_step(level):
     return Step(f"{level}.floorplan", f"floorplan check of {level}", "flow",
-                ["make", "check-floorplan", f"LEVEL={level}"], after=(f"{level}.place",), lock=layout_lock(level))
+                ["make", "check-floorplan", f"LEVEL={level}"], after=(f"{level}.place",), lock="layout")
 
 
 def plan():
@@ -161,23 +149,23 @@ def plan():
     python = sys.executable
 
     # Longest chain first
-    # The layout threads are those that the Makefile pins (tile 8, array 7,
-    # tile views 4), and the array's place step and the ECO count 8 for
-    # synthesis. Every other step waits at least for the 1.3 sources, so that
-    # the tile's layout and the 1.4 function checks take their cores first.
-    start = ("qpa_13.sources",)
-    eco = (f"{ECO_LEVEL}.eco",)
+    # CI lays out release 2.0 alone: releases 1.0 to 1.4 are rebuilt to their
+    # checksums by the release run. The layout threads are those that the
+    # Makefile pins (tile 8, array 7, tile views 4), and the array's place
+    # step counts 8 for synthesis. Every other step waits at least for the
+    # 2.0 sources, so that the tile's layout takes its cores first.
+    start = ("qpa_20.sources",)
     steps = [
-        Step("qpa_13.sources", "patched sources of the production base", "flow", ["make", "prod-sources"]),
+        Step("qpa_20.sources", "patched sources of release 2.0", "flow", ["make", "speed-sources"]),
+        place_step("qpa_tile_20", 8, after=start),
+        final_step("qpa_tile_20", 8, targets=("final", "views")),
+        place_step("qpa_array_20", 8, after=["qpa_tile_20.final"]),
+        final_step("qpa_array_20", 7),
+        function_step("qpa_array_20", FUNCTION_CORES["qpa_array_20"], after=start),
+        function_step("qpa_tile_20", FUNCTION_CORES["qpa_tile_20"], after=start),
         Step("qpa_14.sources", "patched sources of release 1.4", "flow", ["make", "eco-14-sources"], after=start),
-        place_step("qpa_tile_13", 8, after=start),
-        final_step("qpa_tile_13", 8, targets=("final", "views")),
-        place_step("qpa_array_13", 8, after=["qpa_tile_13.final"]),
-        final_step("qpa_array_13", 7),
-        Step(eco[0], f"metal-only change of the routed qpa_array_13 into {ECO_LEVEL}", "flow", ["make", "eco-14"],
-             threads=8, after=("qpa_array_13.final", "qpa_14.sources"), lock="layout_13"),
-        function_step(ECO_LEVEL, FUNCTION_CORES[ECO_LEVEL], after=["qpa_14.sources"]),
-        function_step("qpa_tile_13", FUNCTION_CORES["qpa_tile_13"], after=start),
+        Step("qpa_13.sources", "patched sources of the production base", "flow", ["make", "prod-sources"],
+             after=start),
         Step("qpa_array_eco.sources", "patched sources of the ECO", "flow", ["make", "eco-sources"], after=start),
         Step("qpa_lp.sources", "patched sources of the low-power base", "flow", ["make", "lp-sources"],
              after=("qpa_array_eco.sources",)),
@@ -194,49 +182,25 @@ def plan():
             early_step(level, f"build/{level}/3_4_detail_place.def", [f"{level}.place"]),
         ]
 
-    # Gates and proofs of the 1.4 change, from its log and routed netlist
-    steps += [
-        slack_step(ECO_LEVEL, "6_final", eco),
-        router_step(ECO_LEVEL, "6_final", eco),
-        Step(f"{ECO_LEVEL}.equivalence", f"equivalence of {ECO_LEVEL}, and of two damaged copies", "flow",
-             ["make", "eco-14-equivalence", "eco-14-equivalence-faults", f"PROOF_THREADS={PROOF_CORES}",
-              "PROOF_BUDGET=300"], threads=PROOF_CORES, after=eco, lock="layout_13"),
-    ]
-
-    # Checks of release 1.4, the 1.3 tile and the change
-    after_14 = ("qpa_tile_13.final", *eco)
-    release_14 = "RELEASE=1.4"
-    steps += [
-        Step("checks.handoff_14", "hand-off views of release 1.4, read back", "checks",
-             ["make", "handoff", release_14], threads=CHECK_CORES, after=after_14, lock="layout_13"),
-        Step("checks.scan_14", "scan shift of release 1.4", "checks", ["make", "check-scan", release_14],
-             threads=CHECK_CORES, after=after_14),
-        Step("checks.targets_14", "targets and pin alignment of release 1.4", "checks",
-             ["make", "check-targets", release_14], after=after_14),
-        Step(f"{ECO_LEVEL}.spares", f"spare cells of {ECO_LEVEL} against the plan less the spares taken", "checks",
-             [python, "tests/spares/check_spares.py", "--def", f"build/{ECO_LEVEL}/6_final.def",
-              "--plan", f"build/{ECO_LEVEL}/spares.txt", "--chains", f"build/{ECO_LEVEL}/scan_chains.txt",
-              "--taken", f"build/{ECO_LEVEL}/spares_taken.txt", "--settings", *ECO_SETTINGS, "--list"],
-             after=eco, lock="layout_13"),
-    ]
-
-    # Checks on the final databases of release 1.3
+    # Checks on the final databases of release 2.0
     finals = tuple(f"{level}.final" for level in LEVELS)
-    release = "RELEASE=1.3"
+    release = "RELEASE=2.0"
     steps += [
-        Step("checks.handoff", "hand-off views of release 1.3, read back", "checks", ["make", "handoff", release],
-             threads=CHECK_CORES, after=finals, lock="layout_13"),
-        Step("checks.scan", "scan shift", "checks", ["make", "check-scan", release], threads=CHECK_CORES,
-             after=finals),
-        Step("checks.targets", "targets and pin alignment", "checks", ["make", "check-targets", release],
-             after=finals),
+        Step("checks.handoff", "hand-off views of release 2.0, read back", "checks", ["make", "handoff", release],
+             threads=CHECK_CORES, after=finals, lock="layout"),
+        Step("checks.scan", "scan shift of release 2.0", "checks", ["make", "check-scan", release],
+             threads=CHECK_CORES, after=finals),
+        Step("checks.targets", "targets and pin alignment of release 2.0", "checks",
+             ["make", "check-targets", release], after=finals),
+        Step("checks.timing", "flat timing of release 2.0", "checks", ["make", "check-timing", release],
+             threads=CHECK_CORES, after=finals),
     ]
     for level in LEVELS:
         steps += [
             Step(f"{level}.spares", f"spare cells of {level}", "checks", ["make", "check-spares", f"LEVEL={level}"],
-                 after=(f"{level}.final",), lock="layout_13"),
+                 after=(f"{level}.final",), lock="layout"),
             Step(f"{level}.spare_faults", f"spare check on damaged copies of {level}", "checks",
-                 ["make", "check-spares-faults", f"LEVEL={level}"], after=(f"{level}.final",), lock="layout_13"),
+                 ["make", "check-spares-faults", f"LEVEL={level}"], after=(f"{level}.final",), lock="layout"),
         ]
 
     # Benches of the frozen releases
@@ -245,15 +209,17 @@ def plan():
 
     # Unit benches and the RTL checks, on the RTL alone
     # The top-level benches take longest, so they start first. Each bench
-    # runs on rtl/ (release 1.0) and on the copies of releases 1.2 and 1.3.
-    # A synthesized R1 variant shows that the 1.4 reset check's netlist run
-    # rejects it.
+    # runs on rtl/ (release 1.0) and on the copies of releases 1.2, 1.3 and
+    # 2.0. The port comparison runs every bench case on the 1.4 and 2.0 RTL,
+    # and on a registered stream output that it must reject. A synthesized R1
+    # variant shows that the 1.4 reset check's netlist run rejects it.
     copies = [
         ("", "", ()),
         ("_lp", " on the low-power base", ("env", "SOURCE=build/qpa_lp/src", "UNIT_TAG=lp", "REVISION=1")),
         ("_13", " on the production base", ("env", "SOURCE=build/qpa_13/src", "UNIT_TAG=13", "REVISION=2")),
+        ("_20", " on the speed grade", ("env", "SOURCE=build/qpa_20/src", "UNIT_TAG=20", "REVISION=4")),
     ]
-    sources = {"": start, "_lp": ("qpa_lp.sources",), "_13": start}
+    sources = {"": start, "_lp": ("qpa_lp.sources",), "_13": ("qpa_13.sources",), "_20": start}
     scripts = sorted((ROOT / "tests" / "unit").glob("run_*.sh"))
     scripts.sort(key=lambda script: script.name != "run_top_units.sh")
     for script in scripts:
@@ -262,23 +228,34 @@ def plan():
             steps.append(Step(f"unit.{bench}{suffix}", f"unit bench {bench}{description}", "unit",
                               [*environment, "bash", str(script.relative_to(ROOT))], threads=UNIT_CORES,
                               after=sources[suffix]))
+    sources_14 = ("qpa_14.sources",)
     steps += [
-        Step("checks.gating", "clock gate enables and SRAM clocks of the production base", "checks",
-             ["make", "check-gating", release], threads=CHECK_CORES, after=("qpa_13.sources",)),
+        Step("checks.cycles", "output ports of the 1.4 and 2.0 RTL compared cycle by cycle", "checks",
+             ["make", "check-cycles"], threads=CHECK_CORES, after=sources_14),
+        Step("checks.cycles_faults", "port comparison on a registered stream output", "checks",
+             ["make", "check-cycles-faults"], threads=CHECK_CORES, after=("checks.cycles",)),
+        Step("checks.stream_output", "stream output of 2.0 proved equal to 1.4's, and damaged copies", "checks",
+             ["make", "check-stream-output"], threads=CHECK_CORES, after=sources_14),
+        Step("checks.gating", "clock gate enables and SRAM clocks of release 2.0", "checks",
+             ["make", "check-gating", release], threads=CHECK_CORES, after=start),
+        Step("checks.reset", "four-state reset of release 2.0", "checks", ["make", "check-reset", release],
+             threads=CHECK_CORES, after=start),
+        Step("checks.bench", "2.0 testbench on bad case files and a run with no transfer", "checks",
+             ["make", "check-bench", release], threads=CHECK_CORES, after=start),
+        Step("checks.gating_13", "clock gate enables and SRAM clocks of the production base", "checks",
+             ["make", "check-gating", "RELEASE=1.3"], threads=CHECK_CORES, after=("qpa_13.sources",)),
         Step("checks.gating_lp", "clock gate enables and SRAM clocks of the low-power base", "checks",
              ["make", "check-gating", "RELEASE=1.2"], threads=CHECK_CORES, after=("qpa_lp.sources",)),
-        Step("checks.reset", "four-state reset", "checks", ["make", "check-reset", release],
-             threads=CHECK_CORES, after=("qpa_13.sources",)),
-        Step("checks.bench", "testbench on bad case files and a run with no transfer", "checks",
-             ["make", "check-bench"], threads=CHECK_CORES, after=("qpa_13.sources",)),
+        Step("checks.reset_13", "four-state reset of the production base", "checks",
+             ["make", "check-reset", "RELEASE=1.3"], threads=CHECK_CORES, after=("qpa_13.sources",)),
+        Step("checks.bench_13", "1.3 testbench on bad case files and a run with no transfer", "checks",
+             ["make", "check-bench", "RELEASE=1.3"], threads=CHECK_CORES, after=("qpa_13.sources",)),
         Step("checks.gating_14", "clock gate enables and SRAM clocks of release 1.4", "checks",
-             ["make", "check-gating", "RELEASE=1.4"], threads=CHECK_CORES, after=("qpa_14.sources",)),
-        Step("checks.reset_14", "four-state reset of release 1.4, RTL and routed top", "checks",
-             ["make", "check-reset", "RELEASE=1.4"], threads=CHECK_CORES, after=("qpa_14.sources", *eco)),
+             ["make", "check-gating", "RELEASE=1.4"], threads=CHECK_CORES, after=sources_14),
         Step("checks.reset_14_variant", "four-state reset of a synthesized R1 variant of release 1.4", "checks",
-             ["make", "check-reset-variant"], threads=CHECK_CORES, after=("qpa_14.sources",)),
+             ["make", "check-reset-variant"], threads=CHECK_CORES, after=sources_14),
         Step("checks.bench_14", "1.4 testbench on bad case files and a run with no transfer", "checks",
-             ["make", "check-bench", "RELEASE=1.4"], threads=CHECK_CORES, after=("qpa_14.sources",)),
+             ["make", "check-bench", "RELEASE=1.4"], threads=CHECK_CORES, after=sources_14),
     ]
 
     # Model and generated cases
@@ -291,7 +268,9 @@ def plan():
         Step("model.tests_lp", "model tests of the low-power base", "model",
              [python, "build/qpa_lp/src/tests/model/run_tests.py"], after=("qpa_lp.sources",)),
         Step("model.tests_13", "model tests of the production base", "model",
-             [python, "build/qpa_13/src/tests/model/run_tests.py"], after=start),
+             [python, "build/qpa_13/src/tests/model/run_tests.py"], after=("qpa_13.sources",)),
+        Step("model.tests_20", "model tests of the speed grade", "model",
+             [python, "build/qpa_20/src/tests/model/run_tests.py"], after=start),
     ]
     return steps
 
