@@ -8,16 +8,19 @@ POWER_NAME = workload$(if $(filter fast,$(CORNER)),_ff)$(if $(filter slow,$(CORN
 
 # Levels and the tile inside each
 # qpa_tile and qpa_array_eco are release 1.1, qpa_tile_lp and qpa_array_lp
-# the low-power base of release 1.2, and qpa_tile_13 and qpa_array_13 the
-# production base of release 1.3.
-POWER_TILE_LEVELS := qpa_tile qpa_tile_lp qpa_tile_13
-POWER_ARRAY_LEVELS := qpa_array_eco qpa_array_lp qpa_array_13
+# the low-power base of release 1.2, qpa_tile_13 and qpa_array_13 the
+# production base of release 1.3, and qpa_tile_20 and qpa_array_20 the
+# speed grade of release 2.0.
+POWER_TILE_LEVELS := qpa_tile qpa_tile_lp qpa_tile_13 qpa_tile_20
+POWER_ARRAY_LEVELS := qpa_array_eco qpa_array_lp qpa_array_13 qpa_array_20
 POWER_TILE_OF_qpa_tile := qpa_tile
 POWER_TILE_OF_qpa_tile_lp := qpa_tile_lp
 POWER_TILE_OF_qpa_tile_13 := qpa_tile_13
+POWER_TILE_OF_qpa_tile_20 := qpa_tile_20
 POWER_TILE_OF_qpa_array_eco := qpa_tile
 POWER_TILE_OF_qpa_array_lp := qpa_tile_lp
 POWER_TILE_OF_qpa_array_13 := qpa_tile_13
+POWER_TILE_OF_qpa_array_20 := qpa_tile_20
 power_is_array = $(filter $(POWER_ARRAY_LEVELS),$(1))
 
 # Routed inputs of each level
@@ -27,6 +30,8 @@ POWER_BUILD_qpa_array_eco := build/qpa_array_eco
 POWER_BUILD_qpa_array_lp := build/qpa_array_lp
 POWER_BUILD_qpa_tile_13 := build/qpa_tile_13
 POWER_BUILD_qpa_array_13 := build/qpa_array_13
+POWER_BUILD_qpa_tile_20 := build/qpa_tile_20
+POWER_BUILD_qpa_array_20 := build/qpa_array_20
 
 # A layout experiment of a tile level
 # POWER_BUILD=folder reads 6_final.odb, 6_final.v and 6_final.spef from that
@@ -51,22 +56,34 @@ POWER_STAMPS := $(POWER_REPORT_DIR)/stamps
 POWER_ACTIVITY_STAMPS := $(POWER_ACTIVITY_DIR)/stamps
 
 # Sign-off figures at TT that each level is compared with
-# Releases 1.1 and 1.2 are compared with release 1.1's figures and the
-# production base with release 1.2's. The goals come from the locked limits.
+# Releases 1.1 and 1.2 are compared with release 1.1's figures, the
+# production base with release 1.2's and the speed grade with release 1.4's
+# (whose tile is qpa_tile_13). The goals come from the locked limits.
 POWER_SIGNOFF_MW_qpa_tile := 10.77
 POWER_SIGNOFF_MW_qpa_tile_lp := 10.77
 POWER_SIGNOFF_MW_qpa_tile_13 := 10.199
+POWER_SIGNOFF_MW_qpa_tile_20 := 10.163
 POWER_SIGNOFF_MW_qpa_array_eco := 227.7
 POWER_SIGNOFF_MW_qpa_array_lp := 227.7
 POWER_SIGNOFF_MW_qpa_array_13 := 197.15
+POWER_SIGNOFF_MW_qpa_array_20 := 196.31
 POWER_SIGNOFF_RELEASE_qpa_tile_13 := 1.2
 POWER_SIGNOFF_RELEASE_qpa_array_13 := 1.2
+POWER_SIGNOFF_RELEASE_qpa_tile_20 := 1.4
+POWER_SIGNOFF_RELEASE_qpa_array_20 := 1.4
 POWER_LIMITS_qpa_tile :=
 POWER_LIMITS_qpa_tile_lp := signoff/qpa_tile_lp.limits.toml
 POWER_LIMITS_qpa_tile_13 := signoff/qpa_tile_13.limits.toml
+POWER_LIMITS_qpa_tile_20 := signoff/qpa_tile_20.limits.toml
 POWER_LIMITS_qpa_array_eco := signoff/qpa_array_eco.limits.toml
 POWER_LIMITS_qpa_array_lp := signoff/qpa_array_lp.limits.toml
 POWER_LIMITS_qpa_array_13 := signoff/qpa_array_13.limits.toml
+POWER_LIMITS_qpa_array_20 := signoff/qpa_array_20.limits.toml
+
+# Release 1.4's figures were signed off at 833 ps, so the speed grade is
+# also compared with them at its own period for the same energy per cycle.
+POWER_SIGNOFF_PERIOD_NS_qpa_tile_20 := 0.833
+POWER_SIGNOFF_PERIOD_NS_qpa_array_20 := 0.833
 
 POWER_SDC_qpa_tile := $(SDC_qpa_tile)
 POWER_SDC_qpa_tile_lp := $(SDC_qpa_tile)
@@ -74,6 +91,8 @@ POWER_SDC_qpa_array_eco := $(SDC_qpa_array)
 POWER_SDC_qpa_array_lp := $(SDC_qpa_array)
 POWER_SDC_qpa_tile_13 := $(SDC_qpa_tile)
 POWER_SDC_qpa_array_13 := $(SDC_qpa_array)
+POWER_SDC_qpa_tile_20 := constraints/qpa_tile_20.sdc
+POWER_SDC_qpa_array_20 := constraints/qpa_array_20.sdc
 
 # Parasitics of the routed level, replaceable to compare with another extraction
 POWER_SPEF_qpa_tile ?= $(POWER_BUILD_qpa_tile)/6_final.spef
@@ -82,7 +101,9 @@ POWER_SPEF_qpa_array_eco ?= $(POWER_BUILD_qpa_array_eco)/6_final.spef
 POWER_SPEF_qpa_array_lp ?= $(POWER_BUILD_qpa_array_lp)/6_final.spef
 POWER_SPEF_qpa_tile_13 ?= $(POWER_BUILD_qpa_tile_13)/6_final.spef
 POWER_SPEF_qpa_array_13 ?= $(POWER_BUILD_qpa_array_13)/6_final.spef
-power_tile_view = build/$(POWER_TILE_OF_$(1))/qpa_tile_$(2).lib
+POWER_SPEF_qpa_tile_20 ?= $(POWER_BUILD_qpa_tile_20)/6_final.spef
+POWER_SPEF_qpa_array_20 ?= $(POWER_BUILD_qpa_array_20)/6_final.spef
+power_tile_view = $(POWER_BUILD_$(POWER_TILE_OF_$(1)))/qpa_tile_$(2).lib
 
 # Targets that build each routed input
 POWER_MAKES_qpa_tile := make final views LEVEL=qpa_tile
@@ -91,6 +112,8 @@ POWER_MAKES_qpa_array_eco := make eco
 POWER_MAKES_qpa_array_lp := make lp-sources and make final gds LEVEL=qpa_array_lp
 POWER_MAKES_qpa_tile_13 := make prod-sources and make final views LEVEL=qpa_tile_13
 POWER_MAKES_qpa_array_13 := make prod-sources and make final gds LEVEL=qpa_array_13
+POWER_MAKES_qpa_tile_20 := make speed-sources and make final views LEVEL=qpa_tile_20
+POWER_MAKES_qpa_array_20 := make speed-sources and make final gds LEVEL=qpa_array_20
 ifdef POWER_BUILD
 POWER_MAKES_$(LEVEL) := the layout run in $(POWER_BUILD_$(LEVEL))
 endif
@@ -122,6 +145,10 @@ POWER_ACTIVITY_INPUTS_qpa_tile_13 = $(POWER_BUILD_qpa_tile_13)/6_final.v $(PROD_
 	$(filter-out %/qpa_tile.sv,$(RTL_qpa_array_13))
 POWER_ACTIVITY_INPUTS_qpa_array_13 = $(POWER_BUILD_qpa_array_13)/6_final.v $(POWER_BUILD_qpa_tile_13)/6_final.v \
 	$(PROD_SOURCE)/tb/qpa_array_tb.sv
+POWER_ACTIVITY_INPUTS_qpa_tile_20 = $(POWER_BUILD_qpa_tile_20)/6_final.v $(S20_SOURCE)/tb/qpa_array_tb.sv \
+	$(filter-out %/qpa_tile.sv,$(RTL_qpa_array_20))
+POWER_ACTIVITY_INPUTS_qpa_array_20 = $(POWER_BUILD_qpa_array_20)/6_final.v $(POWER_BUILD_qpa_tile_20)/6_final.v \
+	$(S20_SOURCE)/tb/qpa_array_tb.sv
 
 define POWER_ACTIVITY
 $(POWER_ACTIVITY_DIR)/$(1)/workload.tsv: $(POWER_ACTIVITY_STAMPS)/activity_$(1).hash
@@ -130,7 +157,7 @@ $(POWER_ACTIVITY_DIR)/$(1)/workload.tsv: $(POWER_ACTIVITY_STAMPS)/activity_$(1).
 	  --netlist $(POWER_BUILD_$(1))/6_final.v --tile-netlist $(POWER_BUILD_$(POWER_TILE_OF_$(1)))/6_final.v
 
 $(POWER_ACTIVITY_STAMPS)/activity_$(1).hash: FORCE
-	@$$(call POWER_STAMP,$(1),$$(POWER_ACTIVITY_INPUTS_$(1)) $(POWER_ACTIVITY_SOURCES))
+	@$$(call POWER_STAMP,$(1),$$(POWER_ACTIVITY_INPUTS_$(1)) designs/$(1).json $(POWER_ACTIVITY_SOURCES))
 endef
 
 $(foreach level,$(POWER_TILE_LEVELS) $(POWER_ARRAY_LEVELS),$(eval $(call POWER_ACTIVITY,$(level))))
@@ -166,11 +193,12 @@ $(foreach level,$(POWER_TILE_LEVELS) $(POWER_ARRAY_LEVELS),\
 	$(eval $(call POWER_ANALYSIS,$(level),slow,workload_ss)))
 
 # Decode synthesized alone, for the size of qpa_decode
-# The paths of the patched copies are written out, because flow/lp.mk and
-# flow/prod.mk are read after this file.
+# The paths of the patched copies are written out, because flow/lp.mk,
+# flow/prod.mk and flow/speed.mk are read after this file.
 POWER_DECODE_qpa_tile := rtl/tile/qpa_decode.sv
 POWER_DECODE_qpa_tile_lp := build/qpa_lp/src/rtl/tile/qpa_decode.sv
 POWER_DECODE_qpa_tile_13 := build/qpa_13/src/rtl/tile/qpa_decode.sv
+POWER_DECODE_qpa_tile_20 := build/qpa_20/src/rtl/tile/qpa_decode.sv
 
 define POWER_DECODE
 $(POWER_REPORT_DIR)/$(1)/decode/1_synth.v: $(POWER_DECODE_$(1)) tools/synth.tcl
@@ -204,6 +232,7 @@ $(POWER_REPORT_DIR)/$(1)/$(3).json: $(POWER_REPORT_DIR)/$(1)/$(3).raw/done power
 	  --idle-activity $(POWER_ACTIVITY_DIR)/$(1)/idle.tsv \
 	  --signoff-mw $(POWER_SIGNOFF_MW_$(1)) --parasitics $(POWER_SPEF_$(1)) \
 	  $(if $(POWER_SIGNOFF_RELEASE_$(1)),--signoff-release $(POWER_SIGNOFF_RELEASE_$(1))) \
+	  $(if $(POWER_SIGNOFF_PERIOD_NS_$(1)),--signoff-period-ns $(POWER_SIGNOFF_PERIOD_NS_$(1))) \
 	  $(if $(POWER_BESIDE_$(1)),--beside $(call power_beside,$(1),$(3))) \
 	  $(if $(POWER_LIMITS_$(1)),--limits $(POWER_LIMITS_$(1))) \
 	  $(if $(call power_is_array,$(1)),--tile-report $(POWER_REPORT_DIR)/$(POWER_TILE_OF_$(1))/$(3).json,\
@@ -215,6 +244,10 @@ $(foreach level,$(POWER_TILE_LEVELS) $(POWER_ARRAY_LEVELS),\
 	$(eval $(call POWER_BREAKDOWN,$(level),typical,workload))\
 	$(eval $(call POWER_BREAKDOWN,$(level),fast,workload_ff))\
 	$(eval $(call POWER_BREAKDOWN,$(level),slow,workload_ss)))
+
+# Levels of the clock gating estimate and the extraction comparison
+# These studies serve releases 1.1 to 1.3 and take no speed grade level.
+POWER_STUDY_LEVELS := $(filter-out %_20,$(POWER_TILE_LEVELS) $(POWER_ARRAY_LEVELS))
 
 # Clock gating estimate of the free-running registers
 # The share of cycles in which a register group keeps its value comes from
@@ -272,7 +305,7 @@ $(POWER_GATING_DIR)/$(1)/timing.tsv: $(POWER_GATING_DIR)/$(1)/estimate.json powe
 $(POWER_GATING_DIR)/$(1)/timing.tsv: LAYOUT_THREADS = $(POWER_THREADS)
 endef
 
-$(foreach level,$(POWER_TILE_LEVELS) $(POWER_ARRAY_LEVELS),$(eval $(call POWER_GATING,$(level))))
+$(foreach level,$(POWER_STUDY_LEVELS),$(eval $(call POWER_GATING,$(level))))
 
 # Extraction comparison
 # The layout tool and OpenROAD each extract the routed DEF with the kit's
@@ -328,4 +361,4 @@ $(POWER_EXTRACTION_DIR)/$(1)/extraction.json: power/extraction.py \
 	  --json $$@ --table $$(@D)/extraction.rst
 endef
 
-$(foreach level,$(POWER_TILE_LEVELS) $(POWER_ARRAY_LEVELS),$(eval $(call POWER_EXTRACTION,$(level))))
+$(foreach level,$(POWER_STUDY_LEVELS),$(eval $(call POWER_EXTRACTION,$(level))))

@@ -22,8 +22,8 @@ TILE_NETLIST = ROOT / "build" / "qpa_tile" / "6_final.v"
 ECO = ROOT / "build" / "qpa_array_eco"
 LP_SOURCE = ROOT / "build" / "qpa_lp" / "src"
 PROD_SOURCE = ROOT / "build" / "qpa_13" / "src"
-PLUSARGS = ["+test=workload", "+period_ns=0.833"]
-PERIOD_NS = 0.833
+SPEED_SOURCE = ROOT / "build" / "qpa_20" / "src"
+TEST = "+test=workload"
 CLOCK = "core_clk"
 IDLE_CYCLES = 50
 
@@ -35,7 +35,8 @@ SRAM_MODELS = ["rtl/macros/fakeram_256x128.v", "rtl/macros/fakeram_256x64.v"]
 # (build/qpa_array_eco/src/tests/cases/...), so both 1.1 levels run from there.
 # The low-power base's bench carries the same patch, so its runs start in a
 # folder of their own in which that path leads to the base's own cases. The
-# production base's bench names its own copy's cases and runs from the root.
+# benches of the production base and the speed grade name their own copy's
+# cases and run from the root.
 LEVELS = {
     "qpa_tile": {
         "module": "qpa_tile",
@@ -54,6 +55,7 @@ LEVELS = {
         "netlist": ECO / "6_final.v",
         "tile_netlist": TILE_NETLIST,
         "bench": ECO / "src" / "tb" / "qpa_array_tb.sv",
+        "design": ROOT / "designs" / "qpa_array_eco.json",
         "sram_models": [ROOT / name for name in SRAM_MODELS],
         "dump": "dump_array.sv",
         "top": "power_dump_array",
@@ -78,6 +80,7 @@ LEVELS = {
         "netlist": ROOT / "build" / "qpa_array_lp" / "6_final.v",
         "tile_netlist": ROOT / "build" / "qpa_tile_lp" / "6_final.v",
         "bench": LP_SOURCE / "tb" / "qpa_array_tb.sv",
+        "design": ROOT / "designs" / "qpa_array_lp.json",
         "sram_models": [LP_SOURCE / name for name in SRAM_MODELS],
         "cases": LP_SOURCE / "tests" / "cases",
         "dump": "dump_array.sv",
@@ -103,8 +106,35 @@ LEVELS = {
         "netlist": ROOT / "build" / "qpa_array_13" / "6_final.v",
         "tile_netlist": ROOT / "build" / "qpa_tile_13" / "6_final.v",
         "bench": PROD_SOURCE / "tb" / "qpa_array_tb.sv",
+        "design": ROOT / "designs" / "qpa_array_13.json",
         "sram_models": [PROD_SOURCE / name for name in SRAM_MODELS],
         "cases": PROD_SOURCE / "tests" / "cases",
+        "dump": "dump_array.sv",
+        "top": "power_dump_array",
+        "instance": "dut",
+        "copies": [],
+    },
+    "qpa_tile_20": {
+        "module": "qpa_tile",
+        "netlist": ROOT / "build" / "qpa_tile_20" / "6_final.v",
+        "tile_netlist": ROOT / "build" / "qpa_tile_20" / "6_final.v",
+        "bench": SPEED_SOURCE / "tb" / "qpa_array_tb.sv",
+        "design": ROOT / "designs" / "qpa_tile_20.json",
+        "sram_models": [SPEED_SOURCE / name for name in SRAM_MODELS],
+        "cases": SPEED_SOURCE / "tests" / "cases",
+        "dump": "dump_tile.sv",
+        "top": "power_dump_tile",
+        "instance": "dut.north_row[0].u_north_tile",
+        "copies": TILE_COPIES,
+    },
+    "qpa_array_20": {
+        "module": "qpa_array",
+        "netlist": ROOT / "build" / "qpa_array_20" / "6_final.v",
+        "tile_netlist": ROOT / "build" / "qpa_tile_20" / "6_final.v",
+        "bench": SPEED_SOURCE / "tb" / "qpa_array_tb.sv",
+        "design": ROOT / "designs" / "qpa_array_20.json",
+        "sram_models": [SPEED_SOURCE / name for name in SRAM_MODELS],
+        "cases": SPEED_SOURCE / "tests" / "cases",
         "dump": "dump_array.sv",
         "top": "power_dump_array",
         "instance": "dut",
@@ -206,13 +236,22 @@ def simulation_netlist(source, output):
 
 # Simulation
 
-def file_list(level, settings, args, work, vcd):
+def design_period(design):
+    """Period of the core clock in the level's design file, in ns."""
+    description = json.loads(Path(design).read_text())
+    periods = [clock.get("period_ns") for clock in description.get("clocks", []) if clock.get("port") == CLOCK]
+    if len(periods) != 1 or not isinstance(periods[0], (int, float)) or periods[0] <= 0:
+        raise RuntimeError(f"{relative(design)} gives no single period_ns for {CLOCK}")
+    return float(periods[0])
+
+
+def file_list(level, settings, args, work, vcd, plusargs):
     """Sources, models and plusargs of the run, checked to exist."""
     cells = [PLATFORM_DIR / "verilog" / "stdcell" / name for name in CELL_MODELS]
     tile_copy = work / "qpa_tile_sim.v"
     simulation_netlist(args.tile_netlist, tile_copy)
     files = cells + [tile_copy]
-    if "design" in settings:
+    if settings["module"] == "qpa_tile":
         design = settings["design"]
         description = json.loads(design.read_text())
 
@@ -235,7 +274,7 @@ def file_list(level, settings, args, work, vcd):
         if not Path(path).is_file():
             raise FileNotFoundError(f"no file {path}")
     listing = work / "files.f"
-    listing.write_text("\n".join([str(f) for f in files] + PLUSARGS + [f"+power_vcd={vcd}"]) + "\n")
+    listing.write_text("\n".join([str(f) for f in files] + plusargs + [f"+power_vcd={vcd}"]) + "\n")
     return listing
 
 
@@ -280,16 +319,18 @@ def simulate(command, run_dir, log):
     return process.returncode, time.time() - started
 
 
-def read_log(log, run_dir):
+def read_log(log, run_dir, period_ns):
     """What the bench and the traffic marks printed."""
     text = Path(log).read_text(errors="replace")
     result = {"quiet": []}
     if "BENCH PASS" not in text or "BENCH FAIL" in text:
         tail = "\n".join("  | " + line for line in text.splitlines()[-15:])
         raise RuntimeError(f"the bench did not pass, see {log}\n{tail}")
-    match = re.search(r"^cycle 0: run workload from (\S+),", text, re.M)
+    match = re.search(r"^cycle 0: run workload from (\S+),.* period (\S+) ns", text, re.M)
     if not match:
-        raise RuntimeError(f"no case folder in {log}")
+        raise RuntimeError(f"no case folder or period in {log}")
+    if abs(float(match[2]) - period_ns) > 0.0005:
+        raise RuntimeError(f"the bench ran at {match[2]} ns, the design file gives {period_ns:.3f} ns")
     if not (Path(run_dir) / match[1]).is_dir():
         raise RuntimeError(f"the bench read its case from {match[1]}, which does not exist under {run_dir}")
     result["case"] = match[1]
@@ -384,7 +425,7 @@ def read_counts(path, windows):
     return header, scopes
 
 
-def write_activity(path, origin, level, instance, nets, bits, window, index, cycles, tick_ps, vcd_scope):
+def write_activity(path, origin, level, instance, nets, bits, window, index, cycles, tick_ps, vcd_scope, period_ns):
     """One activity file; returns the unknown nets, the nets that never toggle, all toggles and the clock's."""
     missing = [net for net in nets if net not in bits]
     if missing:
@@ -407,7 +448,7 @@ def write_activity(path, origin, level, instance, nets, bits, window, index, cyc
              f"# level {level}",
              f"# instance qpa_array_tb.{instance}",
              f"# window_ns {window[0]:.3f} {window[1]:.3f}",
-             f"# clock {CLOCK} period_ns {PERIOD_NS:.3f} cycles {cycles}",
+             f"# clock {CLOCK} period_ns {period_ns:.3f} cycles {cycles}",
              f"# unknown_nets {unknown}",
              "net\ttoggles\thigh_ns"]
     for net in nets:
@@ -466,20 +507,22 @@ def main():
         vcd = work / "activity.vcd"
         if vcd.exists():
             vcd.unlink()
+        period_ns = design_period(settings["design"])
+        plusargs = [TEST, f"+period_ns={period_ns:g}"]
         note(f"Building the file list in {relative(work)}")
-        listing = file_list(args.level, settings, args, work, vcd)
+        listing = file_list(args.level, settings, args, work, vcd, plusargs)
         binary = converter(ROOT / "build" / "power" / "activity")
 
         # Simulate the workload
         command = args.simulator.format(top=settings["top"], files=listing)
         log = work / "simulation.log"
-        note(f"Simulating {' '.join(PLUSARGS)} from {relative(run_dir)}")
+        note(f"Simulating {' '.join(plusargs)} from {relative(run_dir)}")
         note(f"  {command}")
         code, simulation_s = simulate(command, run_dir, log)
         note(f"Simulated in {simulation_s:.0f} s, exit {code}")
         if code != 0:
             raise RuntimeError(f"the simulator exited with {code}, see {log}")
-        bench = read_log(log, run_dir)
+        bench = read_log(log, run_dir, period_ns)
         cases = (run_dir / bench["case"]).resolve()
         if "cases" in settings and not cases.is_relative_to(settings["cases"].resolve()):
             raise RuntimeError(f"the bench read {bench['case']}, which is not under {relative(settings['cases'])}")
@@ -495,7 +538,7 @@ def main():
         idle = None
         short = 0
         for begin, end in stretches:
-            length = round((end - begin) / PERIOD_NS)
+            length = round((end - begin) / period_ns)
             after = begin >= bench["workload_end_ns"]
             if length < 8:
                 short += 1
@@ -536,7 +579,7 @@ def main():
              (f", {cycles[1]} in the idle window" if idle else ""))
 
         # Write the activity files
-        origin = (f"netlist {relative(args.netlist)}, bench {relative(args.bench)} {' '.join(PLUSARGS)}, "
+        origin = (f"netlist {relative(args.netlist)}, bench {relative(args.bench)} {' '.join(plusargs)}, "
                   f"zero-delay gate-level simulation on the kit's TT models")
         targets = [(out / "workload.tsv", settings["instance"], 0)]
         if idle:
@@ -549,7 +592,7 @@ def main():
                 raise RuntimeError(f"no scope {vcd_scope} in the dump")
             unknown, silent, toggles, clock_toggles = write_activity(
                 path, origin, args.level, instance, nets, bits, windows[index], index, cycles[index],
-                header["timescale_ps"], vcd_scope)
+                header["timescale_ps"], vcd_scope, period_ns)
             note(f"Wrote {relative(path)}: {len(nets)} nets, {silent} never toggle, {unknown} unknown after "
                  f"{bench['known_from']:.3f} ns, {toggles / len(nets) / cycles[index]:.4f} toggles a net a cycle, "
                  f"{CLOCK} {clock_toggles} toggles in {cycles[index]} cycles")

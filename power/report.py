@@ -37,8 +37,10 @@ TOP_UNITS = [
 ]
 OTHER_UNIT = ("other", "not attributed")
 SPARE_UNIT = ("spares", "spare cells")
-TILE_OF = {"qpa_array_eco": "qpa_tile", "qpa_array_lp": "qpa_tile_lp", "qpa_array_13": "qpa_tile_13"}
-LEVELS = ["qpa_tile", "qpa_tile_lp", "qpa_tile_13", "qpa_array_eco", "qpa_array_lp", "qpa_array_13"]
+TILE_OF = {"qpa_array_eco": "qpa_tile", "qpa_array_lp": "qpa_tile_lp", "qpa_array_13": "qpa_tile_13",
+           "qpa_array_20": "qpa_tile_20"}
+LEVELS = ["qpa_tile", "qpa_tile_lp", "qpa_tile_13", "qpa_tile_20", "qpa_array_eco", "qpa_array_lp", "qpa_array_13",
+          "qpa_array_20"]
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP|PHY_EDGE|TAP_)")
 SPARE = re.compile(r"^spare_")
 
@@ -73,6 +75,10 @@ DECODE_RULE = (
     "out_valid and out_reset) and the tile_id ports, and which reach a register outside the "
     "broadcast register. Logic that synthesis merged with a unit's own signals is not counted, "
     "so this is a lower bound.")
+ELEMENT_MATCH_RULE = (
+    "From release 2.0 the broadcast register holds the element match of a move "
+    "(u_broadcast.out_element_here) in place of the tile_id comparison, and it counts as an "
+    "instruction field.")
 
 
 def fail(message):
@@ -374,7 +380,7 @@ def attribute(design, kinds, unit_keys, level):
                 continue
             if key[1] == "port" and key[2].startswith("tile_id"):
                 tile_id |= 1 << index
-            elif key[1] != "port" and re.match(r"u_broadcast\.out_(word|valid|reset)\b", key[1]):
+            elif key[1] != "port" and re.match(r"u_broadcast\.out_(word|valid|reset|element_here)\b", key[1]):
                 instruction |= 1 << index
         allowed = instruction | tile_id
         others = 0
@@ -917,6 +923,8 @@ def main():
     parser.add_argument("--corner", default="typical", choices=["typical", "fast", "slow"])
     parser.add_argument("--signoff-mw", type=float, required=True)
     parser.add_argument("--signoff-release", default="1.1", help="release of the sign-off figure")
+    parser.add_argument("--signoff-period-ns", type=float,
+                        help="core_clk period of the sign-off figure, if it differs from the workload's")
     parser.add_argument("--beside", type=Path, help="report of the earlier release at the same corner")
     parser.add_argument("--tile-report", type=Path)
     parser.add_argument("--limits", type=Path)
@@ -977,6 +985,10 @@ def main():
     progress("attributing cells to units")
     units, decode, reasons, decode_fanout = attribute(design, kinds, unit_keys, args.level)
 
+    decode_rule = DECODE_RULE
+    if any(re.match(r"u_broadcast\.out_element_here\b", name) for name in design.cells):
+        decode_rule += " " + ELEMENT_MATCH_RULE
+
     # Groups
     groups, by_kind = group_rows(design, kinds, workload, clock_only, spare_fractions)
     standard_mw = standard_total(groups)
@@ -990,7 +1002,7 @@ def main():
                   parasitics=str(args.parasitics),
                   unit_check=unit_check,
                   method=dict(clock_pin_split=CLOCK_SPLIT_METHOD, attribution=ATTRIBUTION_RULE,
-                              decode=DECODE_RULE))
+                              decode=decode_rule))
     notes = []
     if corner_code == "FF":
         notes.append("The standard cells use the FF Liberty (0.77 V, 0 C). Its leakage is below TT's, which is "
@@ -1098,22 +1110,35 @@ def main():
                                        tiles_mw=14 * tile["totals"]["leakage_mw"])
         report["leakage_total_note"] = ("Top standard cells, SRAM Liberty and 14 x the tile's leakage; "
                                         "the specification's SRAM estimate has no leakage split.")
-    difference = total_mw - args.signoff_mw
+    # Scale a sign-off figure of another clock to this one, the SRAM estimate held
+    compare_mw = args.signoff_mw
+    scaled = {}
+    if args.signoff_period_ns is not None:
+        if args.signoff_period_ns <= 0:
+            fail(f"sign-off period {args.signoff_period_ns} ns")
+        if abs(args.signoff_period_ns - header["period_ns"]) > 1e-6:
+            fixed_mw = estimate if top_level else 0.0
+            compare_mw = (args.signoff_mw - fixed_mw) * args.signoff_period_ns / header["period_ns"] + fixed_mw
+            scaled = dict(signoff_period_ns=args.signoff_period_ns, signoff_scaled_mw=compare_mw,
+                          signoff_fixed_mw=fixed_mw)
+    difference = total_mw - compare_mw
     report["totals"] = dict(total_mw=total_mw, signoff_mw=args.signoff_mw, signoff_corner="TT",
-                            signoff_release=args.signoff_release,
+                            signoff_release=args.signoff_release, **scaled,
                             **(dict(goal_mw=goal_mw, goal_difference_mw=total_mw - goal_mw,
                                     goal_met=total_mw <= goal_mw if corner_code == "TT" else None)
                                if goal_mw is not None else {}),
-                            difference_mw=difference, difference_pct=100 * difference / args.signoff_mw,
-                            within_1pct=abs(difference) <= 0.01 * args.signoff_mw,
+                            difference_mw=difference, difference_pct=100 * difference / compare_mw,
+                            within_1pct=abs(difference) <= 0.01 * compare_mw,
                             internal_mw=sum(entry["internal_mw"] for entry in groups
                                             if "parent" not in entry and entry.get("internal_mw") is not None),
                             switching_mw=sum(entry["switching_mw"] for entry in groups
                                              if "parent" not in entry and entry.get("switching_mw") is not None),
                             leakage_mw=leakage_mw)
+    at_period = (f" at {args.signoff_period_ns:.3f} ns, {compare_mw:.4f} mW at {header['period_ns']:.3f} ns"
+                 if scaled else "")
     progress(f"total {total_mw:.4f} mW at {corner_code} against release {args.signoff_release}'s sign-off figure "
-             f"{args.signoff_mw} mW at TT: "
-             f"{difference:+.4f} mW ({100 * difference / args.signoff_mw:+.2f}%)")
+             f"{args.signoff_mw} mW at TT{at_period}: "
+             f"{difference:+.4f} mW ({100 * difference / compare_mw:+.2f}%)")
     if goal_mw is not None and corner_code == "TT":
         progress(f"goal {goal_mw} mW at TT ({args.limits}): {total_mw - goal_mw:+.4f} mW, "
                  f"{'met' if total_mw <= goal_mw else 'missed'}")
@@ -1168,7 +1193,7 @@ def main():
                                 reaching_units=dict(sorted(decode_fanout.items())),
                                 total_mw=sum(sum_power(workload, decode)) * 1e3,
                                 logic_mw=sum(sum_power(workload, logic)) * 1e3,
-                                buffers_mw=sum(sum_power(workload, buffers)) * 1e3, rule=DECODE_RULE)
+                                buffers_mw=sum(sum_power(workload, buffers)) * 1e3, rule=decode_rule)
         if args.decode_synthesis:
             report["decode"]["separate_synthesis"] = decode_synthesis(args.decode_synthesis)
 
@@ -1325,10 +1350,20 @@ def write_table(report, path, top_level):
     parts.append(f"Activity: {activity['file']} ({activity['instance']}, {activity['cycles']} cycles of "
                  f"{activity['period_ns']} ns in {activity['window_ns']:.3f} ns). Parasitics: {report['parasitics']}.")
     totals = report["totals"]
-    parts.append(f"Total {totals['total_mw']:.3f} mW at {report['corner']} against release "
-                 f"{totals.get('signoff_release', '1.1')}'s sign-off figure "
-                 f"{totals['signoff_mw']} mW at TT: {totals['difference_mw']:+.3f} mW "
-                 f"({totals['difference_pct']:+.2f}%), {'within' if totals['within_1pct'] else 'outside'} 1%.")
+    if "signoff_scaled_mw" in totals:
+        held = (f" with the SRAM estimate of {totals['signoff_fixed_mw']:.1f} mW held" if totals["signoff_fixed_mw"]
+                else "")
+        parts.append(f"Total {totals['total_mw']:.3f} mW at {report['corner']} against release "
+                     f"{totals['signoff_release']}'s sign-off figure {totals['signoff_mw']} mW at TT and "
+                     f"{totals['signoff_period_ns']:.3f} ns, which is {totals['signoff_scaled_mw']:.3f} mW at "
+                     f"{activity['period_ns']:.3f} ns for the same energy per cycle{held}: "
+                     f"{totals['difference_mw']:+.3f} mW ({totals['difference_pct']:+.2f}%), "
+                     f"{'within' if totals['within_1pct'] else 'outside'} 1%.")
+    else:
+        parts.append(f"Total {totals['total_mw']:.3f} mW at {report['corner']} against release "
+                     f"{totals.get('signoff_release', '1.1')}'s sign-off figure "
+                     f"{totals['signoff_mw']} mW at TT: {totals['difference_mw']:+.3f} mW "
+                     f"({totals['difference_pct']:+.2f}%), {'within' if totals['within_1pct'] else 'outside'} 1%.")
     if "goal_mw" in totals and totals["goal_met"] is not None:
         parts.append(f"The goal of {report['level']} is {totals['goal_mw']} mW at TT: "
                      f"{totals['goal_difference_mw']:+.3f} mW, {'met' if totals['goal_met'] else 'missed'}.")
