@@ -123,6 +123,23 @@ qpa_tile_13,setup_slack_ns,0.008218
 qpa_tile_13,synth_cells,18318
 qpa_tile_13,timed_endpoints,19111
 qpa_tile_13,wire_length_um,117660
+qpa_tile_20,bench_add_sustained_pct,98.51
+qpa_tile_20,bench_cycles,4158
+qpa_tile_20,bench_mul_sustained_pct,98.51
+qpa_tile_20,bench_workload_end_ns,4020.05
+qpa_tile_20,bench_workload_start_ns,811.689
+qpa_tile_20,cell_area_um2,3186.97
+qpa_tile_20,core_area_um2,4614.34
+qpa_tile_20,die_area_um2,4771.16
+qpa_tile_20,excepted_endpoints,0
+qpa_tile_20,exceptions,3
+qpa_tile_20,hold_slack_ns,0.008284
+qpa_tile_20,period_ns,0.769
+qpa_tile_20,power_mw,11.0649
+qpa_tile_20,setup_slack_ns,0.007394
+qpa_tile_20,synth_cells,18399
+qpa_tile_20,timed_endpoints,19116
+qpa_tile_20,wire_length_um,123266
 qpa_tile_lp,bench_add_sustained_pct,98.51
 qpa_tile_lp,bench_cycles,4158
 qpa_tile_lp,bench_mul_sustained_pct,98.51
