@@ -53,6 +53,24 @@ qpa_array_14,setup_slack_ns,0.008633
 qpa_array_14,synth_cells,9754
 qpa_array_14,timed_endpoints,31360
 qpa_array_14,wire_length_um,246894
+qpa_array_20,bench_add_sustained_pct,98.51
+qpa_array_20,bench_cycles,4158
+qpa_array_20,bench_mul_sustained_pct,98.51
+qpa_array_20,bench_workload_end_ns,4020.05
+qpa_array_20,bench_workload_start_ns,811.689
+qpa_array_20,cell_area_um2,2465.78
+qpa_array_20,core_area_um2,92581.4
+qpa_array_20,die_area_um2,93294.3
+qpa_array_20,excepted_endpoints,16
+qpa_array_20,exceptions,5
+qpa_array_20,hold_slack_ns,0.00407
+qpa_array_20,max_delays_ns,0.769
+qpa_array_20,period_ns,0.769
+qpa_array_20,power_mw,210.943
+qpa_array_20,setup_slack_ns,0.011186
+qpa_array_20,synth_cells,9890
+qpa_array_20,timed_endpoints,31480
+qpa_array_20,wire_length_um,245164
 qpa_array_eco,bench_add_sustained_pct,98.51
 qpa_array_eco,bench_cycles,4158
 qpa_array_eco,bench_mul_sustained_pct,98.51
