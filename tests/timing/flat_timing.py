@@ -20,9 +20,10 @@ CORNER_NAMES = {"slow": "SS", "fast": "FF"}
 SOURCES = ("signoff", "flow")
 SOURCE_LABELS = {"signoff": "sign-off parasitics", "flow": "flow extraction",
                  "estimate": "placement estimate"}
-GROUPS = ("all", "between_tiles", "top_to_tiles", "tiles_to_top")
+GROUPS = ("all", "between_tiles", "top_to_tiles", "tiles_to_top", "stream_inputs", "stream_outputs")
 GROUP_LABELS = {"all": "all paths", "between_tiles": "tile to tile", "top_to_tiles": "top to tiles",
-                "tiles_to_top": "tiles to top"}
+                "tiles_to_top": "tiles to top", "stream_inputs": "from the stream inputs",
+                "stream_outputs": "to the stream outputs"}
 
 # Clock targets of the specification, in ps
 INSERTION_MAX = {"core_clk": 650.0, "cfg_clk": 765.0}

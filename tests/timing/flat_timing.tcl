@@ -107,6 +107,8 @@ foreach delay {max min} {
   report_group between_tiles $delay [list -from $tile_clock_pins -through $tile_outputs -to $tile_data_pins]
   report_group top_to_tiles $delay [list -from $top_starts -to $tile_data_pins]
   report_group tiles_to_top $delay [list -from $tile_clock_pins -to $top_ends]
+  report_group stream_inputs $delay [list -from [get_ports -filter "direction == input" {s_axis_* m_axis_tready}]]
+  report_group stream_outputs $delay [list -to [get_ports -filter "direction == output" {m_axis_* s_axis_tready}]]
 }
 
 # List slew, capacitance and fanout misses
