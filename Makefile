@@ -105,8 +105,7 @@ test:
 # are rebuilt and compared with the checksums of their hand-offs.
 # SIGNOFF_OPTIONS=--release applies the release bars. The mutant proofs and
 # the damaged-view check depend only on the RTL and the hand-off scripts, so
-# they run here and not in CI. The mutant proofs stop at release 1.4,
-# because tests/mutants/prove.py has no claims of release 2.0.
+# they run here and not in CI.
 #
 # Releases 1.0, 1.1 and 1.2 are rebuilt in the background from the start,
 # as in the 1.3 and 1.4 runs, at the price of more threads than cores while
@@ -122,7 +121,7 @@ SIGNOFF_OPTIONS ?=
 SIGNOFF_TILE_JOBS ?= 6
 SIGNOFF_ARRAY_JOBS ?= 10
 .PHONY: signoff check-releases check-release-1.0 check-release-1.1 check-release-1.2
-.PHONY: prove-mutants prove-mutants-1.2 prove-mutants-1.3 prove-mutants-1.4
+.PHONY: prove-mutants prove-mutants-1.2 prove-mutants-1.3 prove-mutants-1.4 prove-mutants-2.0
 signoff:
 	@mkdir -p build/logs
 	$(MAKE) lp-sources prod-sources eco-14-sources speed-sources
@@ -146,7 +145,8 @@ signoff:
 	wait $$tile || status=1; \
 	grep "^SIGNOFF" build/logs/signoff_qpa_tile_20.log; \
 	{ python3 tests/mutants/prove.py --release 1.3; first=$$?; \
-	  python3 tests/mutants/prove.py --release 1.4 && exit $$first; } \
+	  python3 tests/mutants/prove.py --release 1.4; second=$$?; \
+	  python3 tests/mutants/prove.py --release 2.0 && exit $$((first || second)); } \
 	  > build/logs/prove_mutants_14.log 2>&1 & current=$$!; \
 	signoff run $(SIGNOFF_OPTIONS) -j $(SIGNOFF_ARRAY_JOBS) signoff/qpa_array_20.toml || status=1; \
 	$(MAKE) checks RELEASE=2.0 || status=1; \
@@ -203,7 +203,7 @@ check-release-2.0:
 	python3 tests/handoff/compare_release.py runs/22-release-2.0.sha256 --build build/release-2.0
 
 # Proofs that the mutants which survive the bench change no output
-# The proofs of releases 1.2, 1.3 and 1.4 read their patched copies. Each claim
+# The proofs of releases 1.2 to 2.0 read their patched copies. Each claim
 # runs two solver processes.
 PROOF_JOBS ?= 4
 prove-mutants:
@@ -217,6 +217,9 @@ prove-mutants-1.3: prod-sources
 
 prove-mutants-1.4: eco-14-sources
 	python3 tests/mutants/prove.py --release 1.4 -j $(PROOF_JOBS)
+
+prove-mutants-2.0: speed-sources
+	python3 tests/mutants/prove.py --release 2.0 -j $(PROOF_JOBS)
 
 # Hand-off views of both levels
 include flow/handoff.mk

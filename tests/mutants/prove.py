@@ -118,8 +118,9 @@ CLAIMS = [
 # and the RTL from their patched copies. Their arrays draw no mutant of the
 # south bundle register's reset, so the two south_reset claims have no 1.2
 # form. Release 1.3 keeps the survivors of 1.2, whose files it leaves as
-# they are, and so does release 1.4, which changes only the control
-# registers.
+# they are, and so do release 1.4, which changes only the control
+# registers, and release 2.0, which leaves the collector and the
+# multiplier as they are.
 CLAIMS_LP = [
     Claim(
         name="collector_fill",
@@ -151,6 +152,8 @@ RELEASES = {
                    made_by="make prod-sources"),
     "1.4": Release(source="build/qpa_14/src", output="build/mutants_14", claims=CLAIMS_LP,
                    made_by="make eco-14-sources"),
+    "2.0": Release(source="build/qpa_20/src", output="build/mutants_20", claims=CLAIMS_LP,
+                   made_by="make speed-sources"),
 }
 
 
@@ -263,7 +266,7 @@ def main():
     parser.add_argument("--replace", action="append", default=[], metavar="RTL=COPY",
                         help="prove against a copy in place of one RTL file")
     parser.add_argument("--output", help="work folder (default: build/mutants, build/mutants_lp for 1.2, "
-                                         "build/mutants_13 for 1.3, build/mutants_14 for 1.4)")
+                                         "build/mutants_13 for 1.3, build/mutants_14 for 1.4, build/mutants_20 for 2.0)")
     parser.add_argument("-j", "--jobs", type=int, default=1, help="claims proved side by side, two solver processes each")
     parser.add_argument("--budget", type=int, default=3600, help="seconds allowed for each claim")
     args = parser.parse_args()
