@@ -488,6 +488,45 @@ The plan checks each wiring against the role's Liberty function, and every
 input of every spare that it may take against the group's tie-low cell.
 
 
+
+Speed grade of release 2.0
+--------------------------
+
+Release 2.0 keeps this floorplan, the scan chains, the spare cells and the
+clock structure of release 1.3, and builds both levels at 769 ps. The
+tile's feedthrough split stays at 40%, 20% and 40% of the period, so each
+edge port sees 461 ps outside the tile. These settings differ from 1.3's,
+each for a cause that a 2.0 run showed (``runs/21-trial-2.0.rst``,
+``runs/22-release-2.0.rst``):
+
+* Synthesis maps to LVT and RVT and takes SLVT where its leakage price of
+  0.02 lets it, which keeps the placed tile at 67.8% of its core. The
+  routed levels end at 4.9% (tile) and 3.7% (top) SLVT.
+* The tile's hold repair uses the kit's hold delay cells, as the top's has
+  since 1.3. They took the tile's hold buffers from 0.218 to 0.064 mW at
+  TT and from 2.4% to 1.4% of its cell area.
+* The tile's clock sinks are clustered within 40 um, not 30 um. Its
+  registers lie wider apart at 769 ps, and with 30 um the tree took 236
+  buffers where 1.3's took 203. With 40 um it takes 214.
+* The tile's threshold raise stops at 3.5 ps of the flow's setup, because
+  the sign-off command reads the 2.0 tile 3.5 ps higher. Sign-off reads
+  +7.4 ps.
+* The tiles' clock pins aim at the top's mean arrival less the 2.0 tile's
+  own insertion, 161 ps at SS.
+* The top's raise keeps 20 ps of its own setup on the paths to the
+  outputs, because flat timing read them 12.2 ps lower than the top alone.
+* The top's hold repair uses the two smaller hold delay cells. With all
+  four, a ``cfg_clk`` register at a chain's tail took an HB3 and an HB4
+  (204 ps at SS) in front of ``scan_out[4]``, which the slow and fast
+  corners timed in one session asked for, and the path then missed setup
+  to the port.
+
+The tile's add pipeline no longer compares the element number of a move
+with ``tile_id`` behind the broadcast register. The broadcast register
+takes the match with the word, so that the enable of the add pipeline's
+first clock gate starts at a register and not at the ``tile_id`` ports,
+whose budget is that of every edge input.
+
 Budgets
 -------
 
@@ -497,7 +536,7 @@ Budgets
    * - Item
      - Target
    * - Setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty
-     - 833 ps, both levels and flat
+     - 769 ps from release 2.0 (833 ps up to 1.4), both levels and flat
    * - Hold at SS and FF, 8 ps uncertainty
      - 0, both levels and flat
    * - Hold buffers

@@ -10,7 +10,8 @@ each can be rebuilt from the checkout and compared with the checksums of
 its hand-off.
 
 Release 2.0, the 1.3 GHz speed grade with the levels ``qpa_tile_20`` and
-``qpa_array_20``, is being built. Its sources are described in
+``qpa_array_20``, is the current release (``runs/22-release-2.0.rst`` and
+the README). Its sources are described in
 ``speed/README.rst``, and what changes for the chip in :doc:`integration`.
 
 .. list-table:: Releases and their sources
