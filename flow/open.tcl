@@ -88,3 +88,9 @@ set_dont_use $dont_use_cells
 if {[info exists hold_delay_cells]} {
   unset_dont_use $hold_delay_cells
 }
+
+# Free them in the stages that repair hold alone, where the level asks for that
+# Placement repair otherwise takes them as small buffers on setup paths.
+if {[info exists hold_repair_delay_cells] && "fast" in $stage_corners} {
+  unset_dont_use $hold_repair_delay_cells
+}
