@@ -503,14 +503,16 @@ each for a cause that a 2.0 run showed (``runs/21-trial-2.0.rst``,
   0.02 lets it, which keeps the placed tile at 67.8% of its core. The
   routed levels end at 4.9% (tile) and 3.7% (top) SLVT.
 * The tile's hold repair uses the kit's hold delay cells, as the top's has
-  since 1.3. They took the tile's hold buffers from 0.218 to 0.064 mW at
-  TT and from 2.4% to 1.4% of its cell area.
+  since 1.3, from the clock tree on. They took the tile's hold buffers from
+  0.218 to 0.064 mW at TT and from 2.4% to 1.3% of its cell area. The
+  placement stages keep them barred, because placement repair took them as
+  small buffers on setup paths.
 * The tile's clock sinks are clustered within 40 um, not 30 um. Its
   registers lie wider apart at 769 ps, and with 30 um the tree took 236
-  buffers where 1.3's took 203. With 40 um it takes 214.
+  buffers where 1.3's took 203. With 40 um it takes 201.
 * The tile's threshold raise stops at 3.5 ps of the flow's setup, because
-  the sign-off command reads the 2.0 tile 3.5 ps higher. Sign-off reads
-  +7.4 ps.
+  the sign-off command reads the 2.0 tile 3 to 3.5 ps higher. Sign-off reads
+  +6.6 ps.
 * The tiles' clock pins aim at the top's mean arrival less the 2.0 tile's
   own insertion, 161 ps at SS.
 * The top's raise keeps 20 ps of its own setup on the paths to the

@@ -58,8 +58,8 @@ Drive ``cfg_phase`` and clock the AXI4-Lite master as before (`Control
 clock`_), now at 650 MHz. The bounds on the array's own clock are those of
 release 1.0. Insertion is held within 650 ps, or 765 ps for the control
 registers behind the divider, and skew within 120 ps in each clock. The flat
-``core_clk`` insertion of the routed 2.0 array is 368.5 ps at SS, and its
-skew 95.1 ps (``runs/22-release-2.0.rst``).
+``core_clk`` insertion of the routed 2.0 array is 363.6 ps at SS, and its
+skew 91.8 ps (``runs/22-release-2.0.rst``).
 
 Port budgets of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -123,9 +123,9 @@ that reached the pin at 390 ps met the 400 ps budget and misses the
 the 2.0 SDC files or Liberty views, and close it before you take release
 2.0.
 
-On the array's side, the worst flat setup at SS is +10.5 ps on the paths
-from the stream inputs and +13.6 ps on the paths to the stream outputs,
-with the sign-off parasitics (+9.4 ps and +11.9 ps with the flow's
+On the array's side, the worst flat setup at SS is +19.3 ps on the paths
+from the stream inputs and +29.1 ps on the paths to the stream outputs,
+with the sign-off parasitics (+19.6 ps and +20.8 ps with the flow's
 extraction). The stream output is still driven combinationally from
 its entry registers, so every beat leaves in the same cycle as in release
 1.4.
@@ -158,8 +158,8 @@ goal of 10.3 mW scaled by 1.3/1.2.
      - sign-off goal
      - ``signoff/qpa_array_14.toml``
    * - Workload at TT, sign-off figure, release 2.0
-     - 210.94 mW
-     - 1,687.5 mW
+     - 210.17 mW
+     - 1,681.4 mW
      - measured
      - ``runs/22-release-2.0.rst``
 
@@ -167,7 +167,7 @@ Budget your supply for the 2.0 goal of eight arrays, which leaves room
 for a later revision. Each tile's goal is 11.15 mW, where that of releases 1.2 to
 1.4 is 10.3 mW. The static IR shares are unchanged, 1.0% inside a tile
 and 2.0% from the array's pins to the tile pins, and release 2.0 measures
-0.35% and 1.47%.
+0.34% and 1.12%.
 
 Views and test of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

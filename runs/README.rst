@@ -307,6 +307,126 @@ taps excluded.
      - 0
      - 0
      - 3,187 / 2,385
+   * - `21-trial-2.0`_
+     - tile (2.0), SLVT price 0.04
+     - 2ffb2ce
+     - detailed placement
+     - +0.5
+     - 0
+     - —
+     - 0 (trial)
+     - —
+     - 3,155 (68.4%)
+   * - `21-trial-2.0`_
+     - tile (2.0), SLVT price 0.02
+     - 4bd7d75
+     - final
+     - +3.9
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - —
+   * - `21-trial-2.0`_
+     - tile (2.0), element match registered
+     - 1a3058b
+     - final
+     - +5.0
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 3,223
+   * - `21-trial-2.0`_
+     - top (2.0)
+     - 1a3058b
+     - detailed placement
+     - +68.1
+     - 0
+     - —
+     - 0 (trial)
+     - —
+     - — (61.2% of the top region)
+   * - `22-release-2.0`_
+     - tile (2.0), sign-off
+     - 1a3058b
+     - sign-off, FAIL (power 11.238 mW)
+     - +8.5
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 3,223
+   * - `22-release-2.0`_
+     - top (2.0), sign-off
+     - a5689cf
+     - sign-off, FAIL (levels)
+     - +9.1
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 2,504
+   * - `22-release-2.0`_
+     - tile (2.0), sign-off with --record
+     - c5a9bf5
+     - sign-off, PASS (11.065 mW)
+     - +7.4
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 3,187
+   * - `22-release-2.0`_
+     - top (2.0), sign-off with --record
+     - 7a7e01d
+     - sign-off, PASS (210.94 mW)
+     - +11.2
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 2,466
+   * - `22-release-2.0`_
+     - tile (2.0), array (2.0), clean clone
+     - 7a7e01d
+     - sign-off with release bars, PASS; CI then failed the placed tile at -11.7 ps
+     - +7.4 / +11.2
+     - 0
+     - +8.3 / +4.1
+     - 0
+     - 0
+     - 3,187 / 2,466
+   * - `22-release-2.0`_
+     - tile (2.0), sign-off with --record
+     - b01b091
+     - sign-off, PASS (11.003 mW)
+     - +6.6
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 3,186
+   * - `22-release-2.0`_
+     - top (2.0), sign-off with --record
+     - b01b091
+     - sign-off, PASS (210.15 mW); flat timing failed (-3.2 ps setup, -2.8 ps hold)
+     - +7.0
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 2,481
+   * - `22-release-2.0`_
+     - top (2.0), sign-off with --record
+     - dc68c49
+     - sign-off, PASS (210.17 mW); flat timing clean
+     - +6.1
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 2,495
 
 Records of other runs, whose figures do not fit the table:
 
@@ -334,3 +454,5 @@ Records of other runs, whose figures do not fit the table:
 .. _18-release-1.3: 18-release-1.3.rst
 .. _19-eco-1.4: 19-eco-1.4.rst
 .. _20-release-1.4: 20-release-1.4.rst
+.. _21-trial-2.0: 21-trial-2.0.rst
+.. _22-release-2.0: 22-release-2.0.rst

@@ -58,19 +58,19 @@ qpa_array_20,bench_cycles,4158
 qpa_array_20,bench_mul_sustained_pct,98.51
 qpa_array_20,bench_workload_end_ns,4020.05
 qpa_array_20,bench_workload_start_ns,811.689
-qpa_array_20,cell_area_um2,2465.78
+qpa_array_20,cell_area_um2,2495.37
 qpa_array_20,core_area_um2,92581.4
 qpa_array_20,die_area_um2,93294.3
 qpa_array_20,excepted_endpoints,16
 qpa_array_20,exceptions,5
-qpa_array_20,hold_slack_ns,0.00407
+qpa_array_20,hold_slack_ns,0.004639
 qpa_array_20,max_delays_ns,0.769
 qpa_array_20,period_ns,0.769
-qpa_array_20,power_mw,210.943
-qpa_array_20,setup_slack_ns,0.011186
+qpa_array_20,power_mw,210.165
+qpa_array_20,setup_slack_ns,0.006137
 qpa_array_20,synth_cells,9890
 qpa_array_20,timed_endpoints,31480
-qpa_array_20,wire_length_um,245164
+qpa_array_20,wire_length_um,246999
 qpa_array_eco,bench_add_sustained_pct,98.51
 qpa_array_eco,bench_cycles,4158
 qpa_array_eco,bench_mul_sustained_pct,98.51
@@ -146,18 +146,18 @@ qpa_tile_20,bench_cycles,4158
 qpa_tile_20,bench_mul_sustained_pct,98.51
 qpa_tile_20,bench_workload_end_ns,4020.05
 qpa_tile_20,bench_workload_start_ns,811.689
-qpa_tile_20,cell_area_um2,3186.97
+qpa_tile_20,cell_area_um2,3186.14
 qpa_tile_20,core_area_um2,4614.34
 qpa_tile_20,die_area_um2,4771.16
 qpa_tile_20,excepted_endpoints,0
 qpa_tile_20,exceptions,3
-qpa_tile_20,hold_slack_ns,0.008284
+qpa_tile_20,hold_slack_ns,0.008188
 qpa_tile_20,period_ns,0.769
-qpa_tile_20,power_mw,11.0649
-qpa_tile_20,setup_slack_ns,0.007394
+qpa_tile_20,power_mw,11.0031
+qpa_tile_20,setup_slack_ns,0.006608
 qpa_tile_20,synth_cells,18399
 qpa_tile_20,timed_endpoints,19116
-qpa_tile_20,wire_length_um,123266
+qpa_tile_20,wire_length_um,123224
 qpa_tile_lp,bench_add_sustained_pct,98.51
 qpa_tile_lp,bench_cycles,4158
 qpa_tile_lp,bench_mul_sustained_pct,98.51
