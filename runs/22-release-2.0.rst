@@ -10,13 +10,14 @@ registered element match (``runs/21-trial-2.0.rst``). The array's outline
 and every pin are release 1.0's, and the tile keeps 1.3's outline and pins.
 
 ``make signoff SIGNOFF_OPTIONS=--release`` ran on a fresh clone of commit
-7a7e01d, with an empty ``build/`` and a copy of the locked limits beside
-the clone, and exited 0 after 1,858 s (31.0 minutes). It built both 2.0
-levels from the RTL to GDS, signed off the tile while the array was built,
-proved both routed netlists equal to the RTL, signed off the array, ran the
-project's checks, wrote and read back the 2.0 hand-off and showed damaged
-views rejected. Beside it, releases 1.0 to 1.4 were rebuilt and compared
-with their checksums, and the mutant proofs of releases 1.0 to 1.4 ran.
+dc68c49, with an empty ``build/`` and a copy of the locked limits beside
+the clone, and exited 0 after 2,186 s (36.4 minutes), beside two sign-off
+runs of this record in the working build. It built both 2.0 levels from the
+RTL to GDS, signed off the tile while the array was built, proved both
+routed netlists equal to the RTL, signed off the array, ran the project's
+checks, wrote and read back the 2.0 hand-off and showed damaged views
+rejected. Beside it, releases 1.0 to 1.4 were rebuilt and compared with
+their checksums, and the mutant proofs of releases 1.0 to 2.0 ran.
 ``runs/22-release-2.0.sha256`` holds the checksums of the 2.0 build files
 and views (44 files), and ``make check-release-2.0`` compares a rebuild
 with them. The layouts of the working build that the figures below were
@@ -28,19 +29,23 @@ measured on have the same DEF checksums.
     SIGNOFF PASS qpa_array_20: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     PASS qpa_tile: 6_final.def is equal to the RTL         (qpa_tile_20)
     PASS qpa_array: 6_final.def is equal to the RTL        (qpa_array_20)
-    reset 43 passed, scan 13 + 13 + 13 passed, targets 2 + 5 passed, flat timing 100 passed,
+    reset 43 passed, scan 13 + 13 + 13 passed, targets 2 + 5 passed, flat timing 132 passed,
     gating 24 + 42 passed, bench inputs 8 passed, placement 9 + 11 passed
     hand-off 2.0: read back 12 passed, abstracts 5 passed, spares 7 + 7 passed, damaged views 9 passed (each rejected)
     releases 1.0, 1.1 and 1.2 against their checksums: 40 passed, 0 failed each
     releases 1.3 and 1.4 against their checksums: 44 and 46 passed, 0 failed
-    mutant proofs: 1.0 4 passed, 1.2 2 passed, 1.3 2 passed, 1.4 2 passed
+    mutant proofs: 1.0 4 passed, 1.2 2 passed, 1.3 2 passed, 1.4 2 passed, 2.0 2 passed
 
 The hand-off writes ``qpa_array.lef`` equal byte for byte to release 1.0's
 and holds the tile's pins to release 1.3's. The array's 12 scan chains hold
-4,616 to 4,630 flops (mean 4,619.8, the longest 0.2% over it), so a pattern
-takes 4,631 shift cycles. The tile carries 234 spare cells (1.15% of its
-standard cells) and the top 854 (5.98%), every cell within 20 um of a whole
-group (the worst 17.8 and 19.7 um) and 40 um in the pin-side strips.
+4,616 to 4,630 flops (mean 4,619.8, the longest 0.22% over it), so a
+pattern takes 4,631 shift cycles. The tile carries 234 spare cells (1.15%
+of its standard cells) and the top 854 (6.00%), every cell within 20 um of
+a whole group (the worst 17.8 and 19.7 um) and within 40 um in the
+pin-side strips.
+
+An earlier release run, on commit 7a7e01d, also passed (31.0 minutes). Its
+layouts were replaced because CI failed on its placed tile (below).
 
 Sign-off figures
 ----------------
@@ -295,6 +300,33 @@ registered element match. These later runs decided the layout:
        +29.1 ps at SS
      -
 
+CI
+--
+
+``.ci/run`` on a fresh clone of commit 42268a2, alone on the machine, with
+``CI=true`` and a copy of the shared limits beside the clone, exited 0
+after 572 s: 76 steps passed in 9.5 minutes. CI lays out release 2.0 alone
+(tile through routing and views in 3.8 minutes, the array behind it in 1.9
+minutes), with the gates, early sign-off and equivalence proof of each
+level, the 2.0 hand-off, scan, target, flat timing and spare checks, the
+port comparison with release 1.4 and its fault run, and the function checks
+of both levels with mutants and coverage. The array's function checks are
+the longest step (8.2 minutes beside the layout). Releases 1.0 to 1.4 leave
+CI's layout steps for the release run and keep their benches and RTL
+checks.
+
+::
+
+    qpa_tile_20.final                        8    0:17    3:48     212  PASS
+    qpa_array_20.final                       7    4:01    5:42     101  PASS
+    qpa_array_20.function                    4    0:02    8:16     494  PASS
+    checks.timing                            4    6:03    6:43      41  PASS
+    total wall time 9.5 min (570 s) on 15 cores
+    76 passed, 0 failed
+
+An earlier CI run on commit 6a2eab3, beside other work, failed one step
+(the placed tile at -11.7 ps) and passed the other 75 in 10.4 minutes.
+
 Pictures
 --------
 
@@ -310,9 +342,7 @@ What was not run
 ----------------
 
 The mutants, coverage and gate-level runs are the sign-off command's, on
-the tile's and the array's own configurations. The 2.0 mutant proofs ran by
-hand at commit dc63ac5, after the release run had started, because the
-release run's commit did not yet name release 2.0 in the proof script
-(2 passed, 112 s); ``make signoff`` runs them from that commit on. The
-flat stream groups were added to the flat timing check at commit 830ed32
-and ran on the same layouts.
+the tile's and the array's own configurations. The power breakdown by
+group was run by hand (``make power-report``) and is not part of the
+release run. The DRC deck ran on sampled windows of each die, as at every
+release. 

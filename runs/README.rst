@@ -427,6 +427,16 @@ taps excluded.
      - 0
      - 0
      - 2,495
+   * - `22-release-2.0`_
+     - tile (2.0), top (2.0), clean clone
+     - dc68c49
+     - sign-off with release bars, PASS
+     - +6.6 / +6.1
+     - 0
+     - +8.2 / +4.6
+     - 0
+     - 0
+     - 3,186 / 2,495
 
 Records of other runs, whose figures do not fit the table:
 
