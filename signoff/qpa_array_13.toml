@@ -1,4 +1,4 @@
-include = ["signoff/qpa_array_13.limits.toml", "signoff/qpa_array_common.toml"]
+include = ["signoff/qpa_array_13.limits.toml", "signoff/qpa_array_common.toml", "signoff/qpa_array_okay.toml"]
 design = "designs/qpa_array_13.json"
 
 # The 14 tiles as macros and eight SRAMs make each tool run longer

@@ -46,3 +46,9 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 146
+
+# Response bit that the interface leaves unused
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "bit 0 of each response code is 0, because the interface answers OKAY or SLVERR and never EXOKAY or DECERR; bit 1 carries SLVERR"

@@ -97,8 +97,8 @@ reason = "scan flops are swapped in and chained after placement, and the RTL tie
 # Response bit that the interface leaves unused, and write data that it ignores
 [[allow]]
 what = "constant_output"
-names = ["s_axil_bresp", "s_axil_rresp"]
-reason = "bit 0 of each response code is 0, because the interface answers OKAY or SLVERR and never EXOKAY or DECERR"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "bit 0 of each response code is 0, because the interface answers OKAY or SLVERR and never EXOKAY or DECERR; bit 1 carries SLVERR"
 
 [[allow]]
 what = "unread_input"

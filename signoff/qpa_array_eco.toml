@@ -1,4 +1,4 @@
-include = ["signoff/qpa_array_eco.limits.toml", "signoff/qpa_array_common.toml"]
+include = ["signoff/qpa_array_eco.limits.toml", "signoff/qpa_array_common.toml", "signoff/qpa_array_okay.toml"]
 design = "designs/qpa_array_eco.json"
 
 # Fourteen tiles as macros and eight SRAMs make each tool run longer
