@@ -29,9 +29,9 @@ and ``qpa_array``.
 The outline, the pins and the supply pins are unchanged, but the port
 budgets are shorter and the array draws more power. Release 2.0 is
 therefore no drop-in for a chip built around release 1.4, and you must
-close your side of every port and your supply again at 1.3 GHz. Release
-2.0 has not yet been signed off. Its trial is recorded in
-``runs/21-trial-2.0.rst`` and its release run in
+close your side of every port and your supply again at 1.3 GHz. Both
+levels of release 2.0 give SIGNOFF PASS, and its release run passed. Its
+trial is recorded in ``runs/21-trial-2.0.rst`` and its release run in
 ``runs/22-release-2.0.rst``.
 
 Clocks of release 2.0
@@ -578,7 +578,11 @@ Connect ``core_rst_n`` to the ARESETn of both stream endpoints and
 reset with the domain that it talks to. Each input is asserted
 asynchronously into a two-stage synchronizer of its own clock, followed by
 two more registers of that clock, so the domain sees both edges
-synchronously. You do not need to time the reset inputs against a clock.
+synchronously. You do not need to time the reset inputs' edges against a
+clock, but hold each reset input low for at least three cycles of its own
+clock: three ``core_clk`` cycles for ``core_rst_n``, and three ``cfg_clk``
+cycles (six ``core_clk`` cycles) for ``cfg_rst_n``. A shorter pulse can end
+before the domain is in reset, and a transfer accepted then is lost.
 Inside the array the wire from each reset pin to its synchronizer is bound
 to one ``core_clk`` period and has no hold check.
 

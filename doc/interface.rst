@@ -222,9 +222,9 @@ the specification's section on the control registers.
      - ``STATUS``
      - RO
      - 0
-     - bit 0 ``busy``, a kernel runs; bit 1 ``pending``, a start waits for
-       its memories; bit 2 ``done``, a kernel has ended since the last
-       start command that was not dropped; bit 3 ``core_reset``, the core
+     - bit 0 ``busy``, a kernel runs; bit 1 ``pending``, a start has acted
+       and its kernel has not yet started; bit 2 ``done``, a kernel has
+       ended since the last start command that was not dropped; bit 3 ``core_reset``, the core
        domain is in reset; bit 4 ``dropped``, a start command was dropped
        since the last one that was not dropped; bits 11:8 loaded flags and bits 15:12 fresh flags, of
        program 0, program 1, bank 0 and bank 1 in that order
@@ -272,11 +272,17 @@ the specification's section on the control registers.
      - Results written into the collector by the running or last kernel
 
 The counters and ``STATUS`` bits 0 to 2, 4 and 8 to 15 are core registers
-and clear during a core reset, while bit 3 reads 1. ``KERNEL_CYCLES`` counts
-every cycle from the first word that the kernel issues to its end, so it
-equals ``WORDS_ISSUED`` + 12 + ``HELD_CYCLES``. The counters clear when a kernel starts, count while it runs, keep their
-values after it ends, and stop at their largest value. The configuration
-registers clear during a control reset.
+and clear as a core reset begins, while bit 3 reads 1. A start that acts
+during the reset sets bit 4 again. ``KERNEL_CYCLES`` counts every cycle from
+the kernel's start to its end, and equals ``WORDS_ISSUED`` + 12 +
+``HELD_CYCLES``. Every kernel holds 3 cycles before its first word, while
+that word is read, and at least 3 after its 12 closing no-operations, while
+they leave the sequencer, with more until its last result is in the
+collector: a one-word kernel without results reads ``KERNEL_CYCLES`` 19,
+``WORDS_ISSUED`` 1 and ``HELD_CYCLES`` 6. The counters clear when a kernel
+starts, count while it runs, keep their values after it ends, and stop at
+their largest value. The configuration registers clear during a control
+reset.
 
 Requests that meet
 ------------------
@@ -290,13 +296,16 @@ Requests that meet
    * - A read and a write of one register accepted in the same ``cfg_clk``
        cycle
      - The read returns the value before the write.
-   * - A start written while a kernel runs, a start is pending, or the core
-       is in reset
-     - Dropped, and ``STATUS.dropped`` set (held clear during a core
-       reset).
+   * - A start that acts while a kernel runs, a start is pending, or the
+       core is in reset (when a command acts is in :doc:`specification`)
+     - Dropped, and ``STATUS.dropped`` set, also during a core reset.
    * - A start arrives before the packet that loads its program or bank
      - The start is pending until the load is complete (and fresh if the
        start requires it), then runs.
+   * - A start and a header for its program or bank
+     - A header accepted up to one ``core_clk`` cycle after the start acts
+       is taken first: the kernel waits for that load and runs on it. A
+       header offered later is held until the kernel ends.
    * - A header for the program or bank in use
      - Held (``s_axis_tready`` 0) until the kernel ends.
    * - A header for the other program or bank during a kernel

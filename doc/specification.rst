@@ -418,13 +418,16 @@ Each program memory and each broadcast bank has two flags:
   and when a kernel that uses the memory starts.
 
 A start command names a program and a bank, and can require a fresh
-program, a fresh bank or both. The kernel starts at the first cycle in
-which the named memories are loaded (and fresh where required) and the core
-is idle. Until then the start is *pending*. A start command written while a
-kernel runs, while another start is pending, or while the core is in reset
-is dropped. ``STATUS.dropped`` is then set, except during a core reset,
-which holds it clear. A pending start whose memories become ready starts
-before the next header is accepted.
+program, a fresh bank or both. It acts in the core in the cycle that
+`Control registers`_ gives. A start that acts while a kernel runs, while
+another start is pending, or while the core is in reset is dropped, and
+``STATUS.dropped`` is set; a core reset clears that flag as it begins. Any
+other start is *pending*, and ``STATUS.pending`` reads 1, until its kernel
+starts. The kernel starts one or two cycles after the first cycle in which
+the named memories are loaded (and fresh where required) and the core is
+idle, because it also waits while the stream input can take a header. A
+pending start whose memories become ready starts before the next header is
+accepted.
 
 The fresh flags let a host send new operands and a start without waiting
 for the load to finish, in either order of arrival. For example, when a
@@ -468,7 +471,20 @@ Control registers
 The control registers are reached over AXI4-Lite on ``cfg_clk``. Counters
 and sticky status bits are ``core_clk`` registers, which the read
 multiplexer samples directly. A command write becomes one strobe of one
-``core_clk`` cycle on the core side, so every command acts exactly once.
+``core_clk`` cycle on the core side, so every command acts exactly once. It
+acts two ``core_clk`` cycles after ``s_axil_bvalid`` rises for the write,
+at the ``cfg_clk`` edge at which the master can first take the response,
+and the start conditions (a kernel running, a start pending, the core in
+reset) are judged then. A start accepted just after
+``core_rst_n`` rises, while the core is still in reset, therefore goes
+pending. A header for one of the start's memories that is accepted up to
+one ``core_clk`` cycle after the start acts is taken before it: it clears
+the memory's loaded flag, and the kernel waits for that load and runs on
+its data. For example, a write accepted at ``core_clk`` edge 0 has
+``s_axil_bvalid`` from edge 2, the master takes the response at edge 4 and
+the start acts there. A header for its bank accepted at edge 5 loads the
+data that the kernel then uses, and one offered for edge 6 or later waits
+until the kernel ends.
 
 The response of each access is decoded from all 12 bits of its address. An
 address of the register table in :doc:`interface` is answered OKAY, also
@@ -567,25 +583,30 @@ own clock, and the synchronizer's output passes through two more registers
 of that clock. The last register is the domain's reset, so the domain's
 logic sees both edges of its reset synchronously: it is asserted two to
 three cycles after the input falls and released four to five cycles after
-the input rises. Every register other than the synchronizers is reset
-synchronously. ``cfg_clk`` runs through every reset, because its divider
-has no reset.
+the input rises. Hold each reset input low for at least three cycles of its
+own clock: three ``core_clk`` cycles for ``core_rst_n``, and three
+``cfg_clk`` cycles (six ``core_clk`` cycles) for ``cfg_rst_n``. A shorter
+pulse can end before the domain is in reset. Every register other than the
+synchronizers is reset synchronously. ``cfg_clk`` runs through every reset,
+because its divider has no reset.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40
 
    * - Reset
-     - During the reset
+     - During the reset, from the domain's reset (2 to 3 cycles after the
+       input falls)
      - After it ends
    * - ``core_rst_n`` alone
      - ``s_axis_tready``, ``m_axis_tvalid`` and ``m_axis_tlast`` are 0. Any
        packet in progress on either stream ends. The sequencer stops, the
        loaded and fresh flags, the collector and the counters clear, and
        the tiles are cleared through the bundle's reset bit. The program
-       and bank memories keep their contents. The control
+       and bank memories keep their contents, with every beat accepted
+       before the pin falls written. The control
        registers stay readable, ``STATUS.core_reset`` reads 1, and a start
-       command is dropped.
+       command is dropped and sets ``STATUS.dropped``.
      - The first beat offered in any cycle is accepted as soon as the
        domain's reset has been released, and it is taken as a header.
        Programs and banks must be loaded again before a start. Register
