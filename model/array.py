@@ -121,9 +121,10 @@ class Array:
             tile.reset()
 
     def set_core_reset(self, asserted):
-        """Hold or release the core domain reset."""
+        """Hold or release the core domain reset, which clears the core as it begins."""
+        if asserted and not self.in_reset:
+            self._clear_core()
         self.in_reset = asserted
-        self._clear_core()
 
     def reset(self):
         """Pulse the core domain reset."""
@@ -247,9 +248,7 @@ class Array:
 
     def start(self, program, bank, fresh_program=False, fresh_bank=False):
         """Start command; returns "started", "pending" or "dropped"."""
-        if self.in_reset:
-            return "dropped"
-        if self.busy or self.pending is not None:
+        if self.in_reset or self.busy or self.pending is not None:
             self.dropped = True
             return "dropped"
         self.pending = (program, bank, fresh_program, fresh_bank)
