@@ -187,7 +187,11 @@ slew of a touched net is 214 ps against 320 ps. The stage is in
 
 ``qpa_array_14`` gave SIGNOFF PASS with 30 checks, lock, frozen and levels
 among them, on the layout built at commit 43a8d2c, whose figures commit
-7736494 records. Flat timing of the 14 tiles and the 1.4 top is clean in
+7736494 records. Its configuration allows a constant output on bit 0 of
+``s_axil_bresp`` and ``s_axil_rresp`` alone, since bit 1 carries SLVERR.
+With that allowance, and on the layout rebuilt to the release's checksums,
+it gave SIGNOFF PASS again at commit f8b4d21 with the same figures
+(``runs/23-response-allowance.rst``). Flat timing of the 14 tiles and the 1.4 top is clean in
 both modes at SS and FF with both sets of parasitics, with
 ``m_axis_tdata[147]`` at +2.04 ps on the flow's extraction. The layout is
 proved equal to the patched RTL, and the 1.4 hand-off writes the array LEF

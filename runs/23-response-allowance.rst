@@ -81,6 +81,31 @@ constant, and neither name of the allowance is idle. Every figure that the
 four runs wrote into ``runs/signoff.csv`` equals the one it held, so the
 file is unchanged.
 
+Release run and CI
+------------------
+
+``make signoff SIGNOFF_OPTIONS=--release`` ran on a fresh clone of commit
+77fb900, with an empty ``build/`` and a copy of the locked limits beside
+the clone, and exited 0 after 3,177 s (53.0 minutes) on this machine,
+alone on it:
+
+* ``qpa_tile_20``: SIGNOFF PASS, 28 passed, with the release bars.
+* ``qpa_array_20``: SIGNOFF PASS, 30 passed, with the release bars and the
+  narrowed allowance.
+* Releases 1.0 to 1.4 rebuilt and equal to their checksums, the mutant
+  proofs of 1.0 to 2.0 passed, the 2.0 hand-off written and its 9 damaged
+  copies rejected. Its build files and views also equal the 44 checksums
+  of ``runs/22-release-2.0.sha256``.
+* The case check of each patched copy (1.1 to 2.0) printed the one
+  ``core_reset`` line that differs only outside its mask, and no fault.
+
+``.ci/run`` on a fresh clone of commit d9cd13e, alone on the machine,
+exited 0 after 937 s: 77 steps passed in 15.5 minutes. The steps are those
+of record 22 and the fault run of the bench case check. The layout steps
+took about twice as long as in record 22 (``qpa_tile_20.final`` 431 s
+against 212 s), and the release run 53.0 minutes against 36.4, with
+nothing else running beside either; the cause was not looked into.
+
 Not run
 -------
 

@@ -437,6 +437,36 @@ taps excluded.
      - 0
      - 0
      - 3,186 / 2,495
+   * - `23-response-allowance`_
+     - top (2.0), sign-off with --record
+     - f8b4d21
+     - sign-off, PASS (210.17 mW), response bit 0 alone allowed constant
+     - +6.1
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 2,495
+   * - `23-response-allowance`_
+     - top (1.4), sign-off with --record
+     - f8b4d21
+     - sign-off, PASS (196.31 mW), response bit 0 alone allowed constant
+     - +8.6
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 2,385
+   * - `23-response-allowance`_
+     - tile (2.0), top (2.0), clean clone
+     - 77fb900
+     - sign-off with release bars, PASS
+     - +6.6 / +6.1
+     - 0
+     - +8.2 / +4.6
+     - 0
+     - 0
+     - 3,186 / 2,495
 
 Records of other runs, whose figures do not fit the table:
 
@@ -466,3 +496,4 @@ Records of other runs, whose figures do not fit the table:
 .. _20-release-1.4: 20-release-1.4.rst
 .. _21-trial-2.0: 21-trial-2.0.rst
 .. _22-release-2.0: 22-release-2.0.rst
+.. _23-response-allowance: 23-response-allowance.rst
