@@ -30,9 +30,8 @@ How make builds an ECO
 
 #. Copy ``rtl/``, ``tb/``, ``model/``, ``tests/cases/`` and
    ``tests/model/`` to ``build/qpa_array_eco/src/`` and apply every patch
-   here, in name order. ``tests/model/check_cases.py`` then confirms that
-   the patched cases are those of the patched model, in every bit that the
-   bench compares.
+   here, in name order. ``tb/make_cases.py --check`` then confirms that the
+   patched cases are those of the patched model.
 #. Synthesize the patched ``qpa_array`` into
    ``build/qpa_array_eco/1_synth.v``, with the settings of the 1.0 synthesis.
 #. Compare that netlist with the routed 1.0 netlist

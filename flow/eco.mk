@@ -32,7 +32,7 @@ $(ECO_SOURCE)/applied: $(ECO_DIR)/stamps/sources.hash
 	for patch in $(ECO_PATCHES); do \
 	  patch -d $(ECO_SOURCE) -p1 --forward --quiet --no-backup-if-mismatch < $$patch || exit 1; \
 	done
-	python3 tests/model/check_cases.py --root $(ECO_SOURCE)
+	python3 $(ECO_SOURCE)/tb/make_cases.py --check
 	touch $@
 
 $(ECO_DIR)/stamps/sources.hash: FORCE

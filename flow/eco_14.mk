@@ -23,7 +23,7 @@ $(E14_SOURCE)/applied: $(E14_DIR)/stamps/sources.hash
 	for patch in $(E14_PATCHES); do \
 	  patch -d $(E14_SOURCE) -p1 --forward --quiet --no-backup-if-mismatch < $$patch || exit 1; \
 	done
-	python3 tests/model/check_cases.py --root $(E14_SOURCE)
+	python3 $(E14_SOURCE)/tb/make_cases.py --check
 	touch $@
 
 $(E14_DIR)/stamps/sources.hash: FORCE

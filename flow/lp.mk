@@ -21,7 +21,7 @@ $(LP_SOURCE)/applied: $(LP_DIR)/stamps/sources.hash
 	for patch in $(LP_PATCHES); do \
 	  patch -d $(LP_SOURCE) -p1 --forward --quiet --no-backup-if-mismatch < $$patch || exit 1; \
 	done
-	python3 tests/model/check_cases.py --root $(LP_SOURCE)
+	python3 $(LP_SOURCE)/tb/make_cases.py --check
 	touch $@
 
 $(LP_DIR)/stamps/sources.hash: FORCE

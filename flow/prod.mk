@@ -19,7 +19,7 @@ $(PROD_SOURCE)/applied: $(PROD_DIR)/stamps/sources.hash
 	for patch in $(PROD_PATCHES); do \
 	  patch -d $(PROD_SOURCE) -p1 --forward --quiet --no-backup-if-mismatch < $$patch || exit 1; \
 	done
-	python3 tests/model/check_cases.py --root $(PROD_SOURCE)
+	python3 $(PROD_SOURCE)/tb/make_cases.py --check
 	touch $@
 
 $(PROD_DIR)/stamps/sources.hash: FORCE

@@ -21,7 +21,7 @@ $(S20_SOURCE)/applied: $(S20_DIR)/stamps/sources.hash
 	for patch in $(S20_PATCHES); do \
 	  patch -d $(S20_SOURCE) -p1 --forward --quiet --no-backup-if-mismatch < $$patch || exit 1; \
 	done
-	python3 tests/model/check_cases.py --root $(S20_SOURCE)
+	python3 $(S20_SOURCE)/tb/make_cases.py --check
 	touch $@
 
 $(S20_DIR)/stamps/sources.hash: FORCE

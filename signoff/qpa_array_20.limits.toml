@@ -1,6 +1,7 @@
 # Element array top level, 1.3 GHz speed grade (release 2.0): the
 # specification's limits at the faster clock, with the port budgets scaled
-# to the period and release 1.2's power goal scaled to the clock
+# to the period and release 1.2's power goal, apart from its fixed SRAM
+# figures, scaled to the clock
 kind = "block"
 kit = "asap7"
 
