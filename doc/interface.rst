@@ -304,8 +304,9 @@ Requests that meet
        start requires it), then runs.
    * - A start and a header for its program or bank
      - A header accepted up to one ``core_clk`` cycle after the start acts
-       is taken first: the kernel waits for that load and runs on it. A
-       header offered later is held until the kernel ends.
+       is taken first: the kernel waits for that load and runs on it. If
+       the start's memories were ready when it acted, a header offered
+       later is held until the kernel ends.
    * - A header for the program or bank in use
      - Held (``s_axis_tready`` 0) until the kernel ends.
    * - A header for the other program or bank during a kernel

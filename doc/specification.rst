@@ -475,16 +475,17 @@ multiplexer samples directly. A command write becomes one strobe of one
 acts two ``core_clk`` cycles after ``s_axil_bvalid`` rises for the write,
 at the ``cfg_clk`` edge at which the master can first take the response,
 and the start conditions (a kernel running, a start pending, the core in
-reset) are judged then. A start accepted just after
-``core_rst_n`` rises, while the core is still in reset, therefore goes
-pending. A header for one of the start's memories that is accepted up to
-one ``core_clk`` cycle after the start acts is taken before it: it clears
-the memory's loaded flag, and the kernel waits for that load and runs on
-its data. For example, a write accepted at ``core_clk`` edge 0 has
-``s_axil_bvalid`` from edge 2, the master takes the response at edge 4 and
-the start acts there. A header for its bank accepted at edge 5 loads the
-data that the kernel then uses, and one offered for edge 6 or later waits
-until the kernel ends.
+reset) are judged then. A start accepted while the core is still in reset
+therefore goes pending if it acts after the core's reset has been released,
+four to five cycles after ``core_rst_n`` rises, and is dropped otherwise. A
+header for one of the start's memories that is accepted up to one
+``core_clk`` cycle after the start acts is taken before it: it clears the
+memory's loaded flag, and the kernel waits for that load and runs on its
+data. For a start whose memories are ready, a write accepted at
+``core_clk`` edge 0 has ``s_axil_bvalid`` from edge 2, the master takes the
+response at edge 4 and the start acts there. A header for its bank accepted
+at edge 5 loads the data that the kernel then uses, and one offered for
+edge 6 or later waits until the kernel ends.
 
 The response of each access is decoded from all 12 bits of its address. An
 address of the register table in :doc:`interface` is answered OKAY, also
