@@ -473,6 +473,8 @@ Records of other runs, whose figures do not fit the table:
 * `13-ci-time`_, the CI run on commit dcc689a (68 minutes for 33 steps,
   one after the other) and the first run of the CI that runs its steps
   side by side, on commit 073d89f (14.3 minutes for 38 steps).
+* `24-case-check`_, the exact bench case check on commit 81b887c and the
+  CI run on commit 2fcc031 (16.1 minutes for 76 steps).
 
 .. _01-trial-synthesis: 01-trial-synthesis.rst
 .. _02-first-placement: 02-first-placement.rst
@@ -497,3 +499,4 @@ Records of other runs, whose figures do not fit the table:
 .. _21-trial-2.0: 21-trial-2.0.rst
 .. _22-release-2.0: 22-release-2.0.rst
 .. _23-response-allowance: 23-response-allowance.rst
+.. _24-case-check: 24-case-check.rst
